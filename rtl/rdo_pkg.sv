@@ -1,0 +1,159 @@
+// Shared sizes, codes and field positions of the lane
+package rdo_pkg;
+
+  // Sizing parameter
+  localparam int COLUMNS = 8;
+  localparam int LINE_UNITS = COLUMNS / 4;
+
+  // Sample widths
+  localparam int SAMPLE_W = 16;
+  localparam int ENGINE_OUT_W = 18;
+  localparam int LEVEL_W = 16;
+
+  // Candidate sequence number and abort tag
+  localparam int SEQ_W = 2;
+
+  typedef struct packed {
+    logic [SEQ_W-1:0] seq;
+    logic [3:0] tx_type;
+  } tag_t;
+
+  // One-dimensional transform kinds
+  typedef enum logic [1:0] {
+    KIND_DCT = 2'd0,
+    KIND_ADST = 2'd1,
+    KIND_FLIPADST = 2'd2,
+    KIND_IDTX = 2'd3
+  } kind_t;
+
+  typedef enum logic {
+    PASS_ROW = 1'b0,
+    PASS_COLUMN = 1'b1
+  } pass_t;
+
+  // Configuration that travels with every line through an engine
+  typedef struct packed {
+    logic [2:0] n_log2;
+    kind_t kind;
+    pass_t pass;
+    logic [2:0] other_log2;
+    tag_t tag;
+  } line_cfg_t;
+
+  // Header beat fields
+  localparam int HDR_SIZE_LSB = 0;
+  localparam int HDR_MASK_LSB = 4;
+  localparam int HDR_QINDEX_LSB = 20;
+  localparam int HDR_LAMBDA_LSB = 28;
+  localparam int HDR_BLOCK_LSB = 44;
+  localparam int HDR_CANDIDATE_LSB = 52;
+
+  // Output header beat fields
+  localparam int OUT_BLOCK_LSB = 0;
+  localparam int OUT_CANDIDATE_LSB = 8;
+  localparam int OUT_SIZE_LSB = 16;
+  localparam int OUT_TYPE_LSB = 20;
+  localparam int OUT_NONZERO_LSB = 24;
+  localparam int OUT_NO_WINNER_BIT = 35;
+  localparam int OUT_ERROR_BIT = 36;
+
+  // Size codes: width and height as log2
+  localparam int SIZE_CODES = 14;
+
+  function automatic logic [2:0] size_w_log2(input logic [3:0] code);
+    case (code)
+      4'd0: return 3'd2;
+      4'd1: return 3'd3;
+      4'd2: return 3'd4;
+      4'd3: return 3'd5;
+      4'd4: return 3'd2;
+      4'd5: return 3'd3;
+      4'd6: return 3'd3;
+      4'd7: return 3'd4;
+      4'd8: return 3'd4;
+      4'd9: return 3'd5;
+      4'd10: return 3'd2;
+      4'd11: return 3'd4;
+      4'd12: return 3'd3;
+      4'd13: return 3'd5;
+      default: return 3'd2;
+    endcase
+  endfunction
+
+  function automatic logic [2:0] size_h_log2(input logic [3:0] code);
+    case (code)
+      4'd0: return 3'd2;
+      4'd1: return 3'd3;
+      4'd2: return 3'd4;
+      4'd3: return 3'd5;
+      4'd4: return 3'd3;
+      4'd5: return 3'd2;
+      4'd6: return 3'd4;
+      4'd7: return 3'd3;
+      4'd8: return 3'd5;
+      4'd9: return 3'd4;
+      4'd10: return 3'd4;
+      4'd11: return 3'd2;
+      4'd12: return 3'd5;
+      4'd13: return 3'd3;
+      default: return 3'd2;
+    endcase
+  endfunction
+
+  // Column (vertical) kind of an AV1 transform type
+  function automatic kind_t type_column_kind(input logic [3:0] tx_type);
+    case (tx_type)
+      4'd0: return KIND_DCT;
+      4'd1: return KIND_ADST;
+      4'd2: return KIND_DCT;
+      4'd3: return KIND_ADST;
+      4'd4: return KIND_FLIPADST;
+      4'd5: return KIND_DCT;
+      4'd6: return KIND_FLIPADST;
+      4'd7: return KIND_ADST;
+      4'd8: return KIND_FLIPADST;
+      4'd9: return KIND_IDTX;
+      4'd10: return KIND_DCT;
+      4'd11: return KIND_IDTX;
+      4'd12: return KIND_ADST;
+      4'd13: return KIND_IDTX;
+      4'd14: return KIND_FLIPADST;
+      default: return KIND_IDTX;
+    endcase
+  endfunction
+
+  // Row (horizontal) kind of an AV1 transform type
+  function automatic kind_t type_row_kind(input logic [3:0] tx_type);
+    case (tx_type)
+      4'd0: return KIND_DCT;
+      4'd1: return KIND_DCT;
+      4'd2: return KIND_ADST;
+      4'd3: return KIND_ADST;
+      4'd4: return KIND_DCT;
+      4'd5: return KIND_FLIPADST;
+      4'd6: return KIND_FLIPADST;
+      4'd7: return KIND_FLIPADST;
+      4'd8: return KIND_ADST;
+      4'd9: return KIND_IDTX;
+      4'd10: return KIND_IDTX;
+      4'd11: return KIND_DCT;
+      4'd12: return KIND_IDTX;
+      4'd13: return KIND_ADST;
+      4'd14: return KIND_IDTX;
+      default: return KIND_FLIPADST;
+    endcase
+  endfunction
+
+  // Memory BIST operation, broadcast to every collar
+  typedef struct packed {
+    logic write;
+    logic read;
+    logic data;
+    logic [6:0] addr;
+    logic small_active;
+    logic [5:0] small_addr;
+  } bist_op_t;
+
+  localparam int MACROS = 36;
+
+endpackage
