@@ -144,15 +144,31 @@ package rdo_pkg;
     endcase
   endfunction
 
-  // Memory BIST operation, broadcast to every collar
+  // Memory BIST operation, broadcast to every collar. A collar of a 64-word
+  // macro takes only addresses below 64 and stays idle for the others.
+  // expected is the bit that every captured bit must equal in this cycle, so it
+  // trails the read that produced the word by the collar's three stages.
   typedef struct packed {
     logic write;
     logic read;
     logic data;
     logic [6:0] addr;
-    logic small_active;
-    logic [5:0] small_addr;
+    logic expected;
   } bist_op_t;
+
+  // An SRAM read: re at a wrapper in cycle n, request flop in n+1, macro
+  // output in n+2, rdata from the capture flops in n+3
+  localparam int SRAM_READ_LATENCY = 3;
+
+  // Cost tables after reset, entry k in bits [8k+7:8k]
+  localparam logic [15:0][7:0] DEFAULT_LEVEL_COST = {
+    8'd255, 8'd248, 8'd232, 8'd216, 8'd200, 8'd184, 8'd168, 8'd152,
+    8'd136, 8'd120, 8'd104, 8'd88, 8'd72, 8'd56, 8'd40, 8'd2
+  };
+  localparam logic [15:0][7:0] DEFAULT_TYPE_COST = {
+    8'd60, 8'd56, 8'd52, 8'd48, 8'd44, 8'd40, 8'd36, 8'd32,
+    8'd28, 8'd24, 8'd20, 8'd16, 8'd12, 8'd8, 8'd4, 8'd0
+  };
 
   localparam int MACROS = 36;
 

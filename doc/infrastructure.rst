@@ -1,0 +1,415 @@
+==============
+Infrastructure
+==============
+
+The infrastructure is everything in the lane that is not datapath: the 36
+SRAM wrappers with their BIST collars, the March C- controller, the AHB-Lite
+register file on ``hclk``, the crossings between ``hclk`` and ``clk``, the two
+banks of cost tables on the core side, and the reset synchronisers, clock gates
+and synchronisers that every unit uses. This chapter describes how each part
+works, its latencies and its ports. The register map and what software sees
+are in the Interface_ chapter.
+
+Memories and collars
+====================
+
+Each macro sits inside a wrapper together with its collar. The collar holds a
+request flop for every macro input, so every macro pin is driven straight from
+a flop. The BIST multiplexer sits in front of those flops, on the D side, so a
+functional path reaches a macro pin through one multiplexer and one flop and
+nothing after the flop. The macro's read data goes straight into the capture
+flops, which are functional, and the BIST comparator reads the capture flops'
+outputs. The macro instance is ``u_macro`` and both its clock pins take the
+wrapper's ``clk`` with no gate between.
+
+==================  ====================  ============================================
+Wrapper             Macro                 Functional ports
+==================  ====================  ============================================
+rdo_sram_2p_128x64  fakeregfile_128x64    ``we``, ``waddr[6:0]``, ``wdata[63:0]``,
+                                          ``wmask[63:0]``, ``re``, ``raddr[6:0]``,
+                                          ``rdata[63:0]``
+rdo_sram_2p_64x64   fakeregfile_64x64     the same with 6-bit addresses
+rdo_sram_1p_128x64  fakeram7_128x64       ``ce``, ``we``, ``addr[6:0]``,
+                                          ``wdata[63:0]``, ``rdata[63:0]``
+==================  ====================  ============================================
+
+Every wrapper also has ``clk``, ``rst`` (the synchronous core reset),
+``bist_mode``, ``bist_op`` (``rdo_pkg::bist_op_t``) and ``bist_fail``. The
+two-port write mask is per bit, and a single-port write always writes the whole
+word. A single-port access is a read when ``ce`` is high and ``we`` is low.
+
+Timing
+------
+
+A request is sampled at the end of the cycle in which it is presented. The
+macro sees it one cycle later, and its read data is captured one cycle after
+that. Counted from the request flop, a read takes two cycles. Counted from the
+wrapper's ports, a read presented in cycle n returns ``rdata`` in cycle n+3
+(``rdo_pkg::SRAM_READ_LATENCY``). ``rdata`` then holds until the next read.
+
+==========================================  ======================================
+Case                                        Result
+==========================================  ======================================
+``re`` in cycle n                           ``rdata`` valid in cycle n+3
+``we`` in cycle n                           the macro is written at the end of
+                                            cycle n+1
+read and write of one word in cycle n       the read returns the old word
+read in cycle n+1 after a write in cycle n  the read returns the new word
+==========================================  ======================================
+
+Note that the datapath should present requests from its own logic, not from
+an extra flop, because the collar's request flop is already the register stage
+in front of the macro. The request flops of ``we``, ``re`` and ``ce`` reset to
+0, and the address, data and mask flops have no reset because those enables
+qualify them. The capture flops load every cycle and have no reset.
+
+BIST collar
+-----------
+
+While ``bist_mode`` is high the request flops take the broadcast operation
+instead of the functional ports. A write writes the data bit to all 64 bits
+under a full mask. A 64-word collar takes only addresses below 64 and stays
+idle for the others. Two flops in the collar follow each read to the capture
+flops, and in the cycle after the capture the comparator checks the captured
+word against ``bist_op.expected``. ``bist_fail`` is a flop, high for one cycle
+per failing word, four cycles after the operation reached the collar.
+
+=============  =====  ==========================================================
+Field          Bits   Meaning
+=============  =====  ==========================================================
+``write``      1      write ``data`` to every bit of word ``addr``
+``read``       1      read word ``addr``
+``data``       1      the bit written, or for a read the bit it should return
+``addr``       7      word address, 0 to 127
+``expected``   1      the bit every captured bit must equal in this cycle, which
+                      is ``data`` of the read three cycles earlier
+=============  =====  ==========================================================
+
+Behavioural models and fault injection
+======================================
+
+The kit has no simulation model with these pins, so models/ holds one for each
+macro with exactly the pin names and directions of the kit's LEF and Liberty
+views (power pins aside). The two-port models write on ``wclk`` under
+``wmask_in`` and read on ``rclk`` into ``rdata_out``, which holds between
+reads. The single-port model writes on ``clk`` when ``ce_in`` and ``we_in``
+are high and reads into ``rd_out`` when ``ce_in`` alone is high. A read of the
+word written at the same edge returns the old word. An unknown enable, or an
+unknown address with the enable high, makes the whole array unknown in a
+four-state simulation.
+
+A testbench injects faults through the package ``rdo_sram_fault_pkg``
+(tests/unit/infra/rdo_sram_fault_pkg.sv), which the models read at every
+access. The bench only writes package variables, so it needs no parameter
+override, no reference into the design, no plusarg and no file. The package
+must be in every compile that contains the models, in a file of its own that
+holds no module, ahead of the models.
+
+========================  ============================================================
+Variable                  Meaning
+========================  ============================================================
+``stuck_macro``           the macro with the stuck bit, by the end of its hierarchical
+                          name; empty for none
+``stuck_addr``,           word and bit that always read as ``stuck_value``
+``stuck_bit``
+``coupling_macro``        the macro with the coupling fault; empty for none
+``coupling_aggressor``,   a write that moves bit ``coupling_bit`` of the aggressor
+``coupling_victim``,      word to ``coupling_rise`` forces the same bit of the victim
+``coupling_bit``,         word to ``coupling_value``
+``coupling_rise``,
+``coupling_value``
+========================  ============================================================
+
+A model matches a name when its own hierarchical name ends with it at a
+hierarchy boundary, with backslashes and spaces ignored. For example
+``u_coefbuf.g_bank[2].u_sram.u_macro`` picks the same macro in the RTL and in a
+netlist whose synthesis flattened that path into one escaped instance name.
+Only the instance picked by a variable is affected, so the rest of the lane
+runs as usual.
+
+Memory BIST
+===========
+
+``rdo_mbist`` runs March C- on all 36 macros at once::
+
+  w0; up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up r0
+
+It issues one operation a cycle to every collar. In an element with a read and
+a write, address a is read in one cycle and written in the next, and address
+a+1 is read only after that. The two-port macros therefore run exactly like the
+single-port ones, and a write to one word lands before the neighbouring word is
+read. This is what lets the test find a coupling fault between neighbouring
+words. If the read of a+1 overlapped the write of a, a fault from word 40 to
+word 41 in ``up (r0, w1)`` would be missed, because 41 would be read before 40
+is written. The 64-word macros take addresses 0 to 63 and are idle while the
+controller steps through 64 to 127 (in a descending element they are idle
+first).
+
+The fail pulses come back five cycles after their read (request flop, macro,
+capture flop, compare flop and the controller's input flop). The controller
+delays each read's address by the same amount, ORs every pulse into the fail
+map, and keeps the index and address of the first failing macro. Of several
+macros failing in the same cycle the lowest index is kept.
+
+=========================================  ============
+Part of a run                              Core cycles
+=========================================  ============
+first cycle, before the first operation    1
+w0 and r0, 128 addresses x 1               256
+four read and write elements, 128 x 2      1,024
+after the last read, until its fail pulse  5
+total with ``bist_mode`` high              1,286
+=========================================  ============
+
+BIST_CYCLES holds the number of cycles with ``bist_mode`` high, 1,286 for every
+run. The drain before the run is not counted, because its length depends on the
+traffic in flight and on ``coef_ready``. STATUS[4] shows that wait.
+
+Handshake with the datapath
+---------------------------
+
+All four signals are on ``clk``.
+
+==================  =====  =======================================================
+Signal              From   Meaning
+==================  =====  =======================================================
+``drain_request``   BIST   high from the accepted start until the cycle after
+                           ``reinit``
+``drain_done``      lane   high while the lane is empty: input closed, no
+                           accepted candidate left, its ``md_`` result issued and
+                           its ``coef_`` packet taken by the sink, no SRAM request
+                           outstanding
+``bist_mode``       BIST   high while the controller owns every collar
+``reinit``          BIST   one cycle after the run, restart the buffers and the
+                           sequencer as after a core reset (the tables are kept)
+==================  =====  =======================================================
+
+A run goes as follows.
+
+1. Software writes 1 to BIST_CTRL. The start crosses to the core, and the
+   controller raises ``drain_request`` and shows STATUS[3].
+2. The sequencer lets the candidate whose header it has already accepted finish
+   its beats, then holds ``res_ready`` low. Every accepted candidate completes
+   on ``md_`` and ``coef_``. A candidate boundary is never broken.
+3. The sequencer raises ``drain_done``. Until then the controller waits and
+   STATUS[4] reads 1, for example while ``coef_ready`` is held low.
+4. In the cycle after it sees ``drain_done`` the controller raises
+   ``bist_mode`` and starts issuing operations one cycle later. The datapath
+   must keep every buffer's clock gate open while ``bist_mode`` is high,
+   because the collar flops share their buffer's gate.
+5. After the last fail pulse ``bist_mode`` falls, and in the next cycle
+   ``reinit`` is high for one cycle with ``drain_request`` still high.
+6. ``drain_request`` falls. STATUS[3] falls and STATUS[5] rises in the same
+   snapshot, with the result registers, and the sequencer reopens the input.
+
+A start while a run is in progress is ignored. A core reset stops the run with
+no result. A fabric reset does not touch it.
+
+Register file
+=============
+
+``rdo_regfile`` is an AHB-Lite slave on ``hclk``. Every bus input lands in a
+flop first, each on its own with no logic in front. The transfer in its data
+phase comes from those flops when ``hready`` was high in the previous cycle,
+and from a copy of itself while a data phase is stretched. These flops have no
+reset. The bus must be idle with ``hready`` high for at least one ``hclk``
+cycle while ``hresetn`` is low, which sets them, and an address phase captured
+while the register file is still in reset survives into its data phase.
+
+Reads are answered in their first data-phase cycle. ``hrdata`` is a
+multiplexer over flops selected by the registered address, with no path from
+a bus input, because with a registered address phase an output flop would cost
+every read a wait state. Writes are posted. ``hwdata`` lands in a flop at the
+end of the data phase and the register takes it one cycle later. A read in
+that cycle returns the value being written, so back-to-back transfers need no
+wait state.
+
+``hreadyout`` is a flop, and its value for a data phase is set before that
+transfer is known. Wait states therefore start from state alone.
+
+=============================================  =================================
+Condition                                      ``hreadyout`` in the data phase
+=============================================  =================================
+normal                                         high, no wait state
+register file in reset                         low until it leaves reset, then
+                                               the transfer is carried out
+commit busy, or a clear of the staged tables   low for one cycle, then high
+pending after a fabric reset                   unless the transfer writes a
+                                               staged table register
+write to a staged table register while a       low until the commit ends
+commit is busy
+=============================================  =================================
+
+``hreadyout`` is also ANDed with the fabric reset, which asserts
+asynchronously, so no transfer completes from the moment ``hresetn`` falls.
+``hresp`` is always OKAY. ``hsize``, ``hburst``, ``hprot``, ``htrans[0]``,
+``haddr[1:0]`` and ``hwdata[31:8]`` are not used.
+
+Crossings
+=========
+
+Each direction has its own synchroniser for the other side's reset, so each
+side knows when the other is in reset. Requests go from ``hclk`` to ``clk`` as
+toggles. The core's acknowledges come back inside the status snapshot rather
+than through synchronisers of their own, so the register file sees a request
+done in the same snapshot that shows its effect (STATUS[1] after a commit,
+STATUS[5] and the result after a BIST run).
+
+=====================  =================  =============  ========================
+Crossing               Direction          Mechanism      Qualifies
+=====================  =================  =============  ========================
+core reset flag        ``clk`` to hclk    rdo_sync
+fabric reset flag      ``hclk`` to clk    rdo_sync
+table commit           ``hclk`` to clk    toggle,        the staged tables
+                                          rdo_sync
+BIST start             ``hclk`` to clk    toggle,
+                                          rdo_sync
+status snapshot        ``clk`` to hclk    toggle and     the 141-bit snapshot
+                                          acknowledge
+=====================  =================  =============  ========================
+
+Table commit, step by step
+--------------------------
+
+1. A write of 1 to COMMIT toggles the fabric's request, unless a commit is
+   already busy or STATUS[0] reads 1. COMMIT[0] and STATUS[2] read 1 from the
+   cycle after the write.
+2. From now until the acknowledge returns the staged registers do not change.
+   A write to them waits with ``hreadyout`` low.
+3. Two or three ``clk`` edges later the core sees the toggle. It picks the bank
+   that is not active and waits until ``bank_in_use`` shows it free.
+4. In the next cycle it copies all 32 entries into that bank in one edge,
+   makes the bank active, clears ``tables_default`` and toggles its
+   acknowledge.
+5. The next status snapshot carries the acknowledge. When it arrives,
+   COMMIT[0] and STATUS[2] fall, STATUS[1] reads 0 and IRQ_STATUS[1] is set.
+
+With a free bank a commit reads busy for 6 to 8 ``hclk`` cycles in the unit
+bench. A candidate whose header is accepted in the cycle of the copy gets the
+old bank, and the bank in use by it is never the one being written, because a
+candidate only ever takes the active bank.
+
+Status snapshot
+---------------
+
+The core loads a snapshot and toggles its request whenever the previous one
+has been acknowledged, and the fabric copies the snapshot when it sees the
+toggle. The snapshot holds both acknowledges, ``tables_default``, the BIST
+state and result, BIST_CYCLES, the four sticky error bits and both counters.
+One round trip takes three ``hclk`` and three ``clk`` cycles at most, about
+10 ns, so what software reads is at most that old. The counters are kept on
+the core as two 16-bit halves with the carry in a flop, and no snapshot is
+taken in the cycle a carry is on its way.
+
+Cost tables
+===========
+
+``rdo_cost_tables`` keeps two banks of 16 level costs and 16 type costs, 8 bits
+each, as flops, with ``active_bank``. Both banks hold the defaults after a core
+reset (level 0 costs 2, level k costs 24 + 16k for k from 1 to 14, level 15
+costs 255, and type t costs 4t), bank 0 is active and ``tables_default`` is
+high. ``bank_in_use[b]`` must be high from the cycle after a header that took
+bank b is accepted until that candidate's last use of the tables.
+
+Resets
+======
+
+``rdo_reset_sync`` is a pair of DFFASRHQNx1 flops. Their output QN is the
+inverse of the stored bit, so the first flop is forced low through SETN while
+the reset pin is low and loads 1 (QN of a D tied low) after the release. The
+second flop is forced high through RESETN and loads the inverse of the first.
+The output is therefore high at once when the pin falls and low on the second
+clock edge after the pin rises. These are the only flops with an asynchronous
+reset, and they stay off the scan chains.
+
+A reset of one side never toggles a handshake. A requester holds its toggle in
+its own reset, and only when both sides are in reset do both toggles return to
+0. An acknowledger realigns its acknowledge to the synchronised request in its
+own reset, on leaving it, and while the other side is in reset, and copies
+nothing then.
+
+=========================  ===================================  ===================================
+What                       ``rst_n`` alone                      ``hresetn`` alone
+=========================  ===================================  ===================================
+core tables                defaults, ``tables_default`` set     kept
+commit in flight           dropped, busy clears                 copied once or dropped, never twice
+staged tables              kept                                 defaults, once no commit is busy
+BIST run                   stopped, no result                   runs on, result read afterwards
+counters, sticky bits      zero                                 kept and counted on
+core status reads          reset values, STATUS[0] set          values from before the reset until
+                                                                the next snapshot
+AHB                        answers, COMMIT and BIST_CTRL        ``hreadyout`` low, an address phase
+                           writes are ignored while STATUS[0]   in the release is carried out
+                           reads 1                              afterwards
+=========================  ===================================  ===================================
+
+STATUS[0] follows the core reset through the two-flop synchroniser, so it can
+lag ``rst_n`` by up to three ``hclk`` cycles either way. Software should wait
+for STATUS[0] to read 0 before it commits or starts BIST after a core reset.
+
+Minimum reset length
+--------------------
+
+Each reset must be held while both clocks run, for at least 15 ns (6 ``hclk``
+cycles, about 21 ``clk`` cycles). The longest need is at power-up, when both
+resets are low and the toggles start unknown. Each side then has to see the
+other's reset through its synchroniser (three edges at most, with one for
+metastability), set its toggle to 0, and let the fabric realign its copy of the
+acknowledges and clear the staged tables, which is six ``hclk`` edges.
+
+A core reset alone needs less. A commit requested just before the fabric saw
+the core's reset reaches the core within three ``hclk`` and three ``clk``
+edges, and the core must still be in reset then to drop it, which takes
+``rst_n`` low for 3 ``hclk`` plus 1 ``clk`` cycles (8.3 ns), since the core's
+reset releases two ``clk`` edges after the pin. A fabric reset alone needs one
+``hclk`` edge with the reset asserted and an idle bus cycle. We state one
+figure for both resets so that a test of either, alone or together, uses the
+same length.
+
+Module ports
+============
+
+``rdo_sync #(WIDTH)`` has ``clk``, ``rst`` (synchronous), ``d`` and ``q``, two
+flops. ``rdo_reset_sync`` has ``clk``, ``reset_n`` and ``reset``.
+``rdo_clock_gate`` has ``clk``, ``enable``, ``test_enable`` and
+``gated_clk`` around ICGx1, and its ``enable`` must be forced high by the
+unit's reset. The other modules are wired as follows (all core-side signals on
+``clk``, all fabric-side ones on ``hclk``).
+
+=================  ============================================================
+Module             Ports
+=================  ============================================================
+rdo_mbist          ``clk``, ``rst``, ``start``, ``drain_request``,
+                   ``drain_done``, ``reinit``, ``bist_mode``, ``bist_op``,
+                   ``bist_fail[35:0]``, ``busy``, ``waiting``, ``done``,
+                   ``failed``, ``result_valid``, ``first_macro[5:0]``,
+                   ``first_addr[6:0]``, ``fail_map[35:0]``, ``cycles[15:0]``
+rdo_cost_tables    ``clk``, ``rst``, ``staged_level_cost``,
+                   ``staged_type_cost`` (``[15:0][7:0]``), ``commit_pending``,
+                   ``commit_accept``, ``bank_in_use[1:0]``, ``level_cost``,
+                   ``type_cost`` (``[1:0][15:0][7:0]``, bank, entry, bit),
+                   ``active_bank``, ``tables_default``
+rdo_regfile        ``hclk``, ``rst``, the AHB-Lite slave ports, the staged
+                   tables, ``commit_request``, ``start_request`` and the
+                   fabric side of rdo_cdc_link
+rdo_cdc_link       fabric side: ``hclk``, ``fabric_rst``, ``commit_request``,
+                   ``start_request``, ``core_in_reset``, ``commit_busy``,
+                   ``bist_busy`` and the status fields; core side: ``clk``,
+                   ``core_rst``, ``commit_pending``, ``commit_accept``,
+                   ``bist_start``, the status inputs from rdo_mbist and
+                   rdo_cost_tables, and the event pulses ``candidate_done``,
+                   ``type_aborted`` (at most one each per cycle) and
+                   ``error_seen[3:0]`` (framing, empty mask, sample clamped,
+                   invalid size)
+=================  ============================================================
+
+The unit testbench (tests/unit/infra/rdo_infra_tb.sv) wires these modules as
+the top level does, and is the reference for the connections. Its tests cover
+the wrappers' timing, the register map, the counters, a commit under a busy
+bank, each reset alone during a commit at minimum length and in each cycle of
+the commit's round trip, an access in each of the first cycles after
+``hresetn`` rises, BIST runs with stuck-at and neighbour coupling faults, and
+resets during a run. tests/unit/infra/run.sh builds it with Verilator and runs
+every test.
+
+.. _Interface: interface.html

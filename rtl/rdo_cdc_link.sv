@@ -1,0 +1,214 @@
+// Every crossing between the register file (hclk) and the core (clk): the
+// reset flags, the table commit and BIST start requests, and the status
+// return with the core's counters and sticky error bits. The core's
+// acknowledges of both requests travel inside the status snapshot, so the
+// register file sees a request done in the same snapshot that shows its effect.
+module rdo_cdc_link (
+  // Fabric side
+  input  logic hclk,
+  input  logic fabric_rst,
+  input  logic commit_request,
+  input  logic start_request,
+  output logic core_in_reset,
+  output logic commit_busy,
+  output logic bist_busy,
+  output logic tables_default,
+  output logic bist_waiting,
+  output logic bist_done,
+  output logic bist_failed,
+  output logic result_valid,
+  output logic [5:0] first_macro,
+  output logic [6:0] first_addr,
+  output logic [rdo_pkg::MACROS-1:0] fail_map,
+  output logic [15:0] bist_cycles,
+  output logic [3:0] errors,
+  output logic [31:0] candidates,
+  output logic [31:0] aborts,
+
+  // Core side
+  input  logic clk,
+  input  logic core_rst,
+  output logic commit_pending,
+  input  logic commit_accept,
+  output logic bist_start,
+  input  logic core_tables_default,
+  input  logic core_bist_busy,
+  input  logic core_bist_waiting,
+  input  logic core_bist_done,
+  input  logic core_bist_failed,
+  input  logic core_result_valid,
+  input  logic [5:0] core_first_macro,
+  input  logic [6:0] core_first_addr,
+  input  logic [rdo_pkg::MACROS-1:0] core_fail_map,
+  input  logic [15:0] core_bist_cycles,
+  input  logic candidate_done,
+  input  logic type_aborted,
+  input  logic [3:0] error_seen
+);
+
+  typedef struct packed {
+    logic commit_ack;
+    logic start_ack;
+    logic tables_default;
+    logic bist_busy;
+    logic bist_waiting;
+    logic bist_done;
+    logic bist_failed;
+    logic result_valid;
+    logic [5:0] first_macro;
+    logic [6:0] first_addr;
+    logic [rdo_pkg::MACROS-1:0] fail_map;
+    logic [15:0] bist_cycles;
+    logic [3:0] errors;
+    logic [31:0] candidates;
+    logic [31:0] aborts;
+  } status_t;
+
+  logic fabric_in_reset;
+  logic commit_req;
+  logic start_req;
+  logic commit_ack;
+  logic start_ack;
+  logic start_busy;
+  logic [3:0] core_errors;
+  logic [15:0] candidates_low;
+  logic [15:0] candidates_high;
+  logic candidates_carry;
+  logic [15:0] aborts_low;
+  logic [15:0] aborts_high;
+  logic aborts_carry;
+  status_t live;
+  status_t reset_value;
+  status_t seen;
+
+  // Reset flags
+  rdo_sync u_core_reset_sync (
+    .clk(hclk),
+    .rst(1'b0),
+    .d(core_rst),
+    .q(core_in_reset)
+  );
+
+  rdo_sync u_fabric_reset_sync (
+    .clk(clk),
+    .rst(1'b0),
+    .d(fabric_rst),
+    .q(fabric_in_reset)
+  );
+
+  // Table commit
+  rdo_cdc_request u_commit (
+    .send_clk(hclk),
+    .send_rst(fabric_rst),
+    .receiver_in_reset(core_in_reset),
+    .request(commit_request),
+    .ack_seen(seen.commit_ack),
+    .req_toggle(commit_req),
+    .busy(commit_busy),
+    .receive_clk(clk),
+    .receive_rst(core_rst),
+    .sender_in_reset(fabric_in_reset),
+    .accept(commit_accept),
+    .pending(commit_pending),
+    .ack_toggle(commit_ack)
+  );
+
+  // BIST start, taken at once by the controller
+  rdo_cdc_request u_start (
+    .send_clk(hclk),
+    .send_rst(fabric_rst),
+    .receiver_in_reset(core_in_reset),
+    .request(start_request),
+    .ack_seen(seen.start_ack),
+    .req_toggle(start_req),
+    .busy(start_busy),
+    .receive_clk(clk),
+    .receive_rst(core_rst),
+    .sender_in_reset(fabric_in_reset),
+    .accept(bist_start),
+    .pending(bist_start),
+    .ack_toggle(start_ack)
+  );
+
+  // Counters and sticky errors. Each counter is two 16-bit halves with the
+  // carry between them in a flop, to keep one adder per cycle, and no
+  // snapshot is taken while a carry is on its way.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      candidates_low <= '0;
+      candidates_high <= '0;
+      candidates_carry <= 1'b0;
+      aborts_low <= '0;
+      aborts_high <= '0;
+      aborts_carry <= 1'b0;
+      core_errors <= '0;
+    end else begin
+      candidates_low <= candidates_low + 16'(candidate_done);
+      candidates_carry <= candidate_done && candidates_low == 16'hFFFF;
+      candidates_high <= candidates_high + 16'(candidates_carry);
+      aborts_low <= aborts_low + 16'(type_aborted);
+      aborts_carry <= type_aborted && aborts_low == 16'hFFFF;
+      aborts_high <= aborts_high + 16'(aborts_carry);
+      core_errors <= core_errors | error_seen;
+    end
+  end
+
+  // Status return
+  always_comb begin
+    live.commit_ack = commit_ack;
+    live.start_ack = start_ack;
+    live.tables_default = core_tables_default;
+    live.bist_busy = core_bist_busy;
+    live.bist_waiting = core_bist_waiting;
+    live.bist_done = core_bist_done;
+    live.bist_failed = core_bist_failed;
+    live.result_valid = core_result_valid;
+    live.first_macro = core_first_macro;
+    live.first_addr = core_first_addr;
+    live.fail_map = core_fail_map;
+    live.bist_cycles = core_bist_cycles;
+    live.errors = core_errors;
+    live.candidates = {candidates_high, candidates_low};
+    live.aborts = {aborts_high, aborts_low};
+  end
+
+  // While the core is in reset the fabric shows reset values, and takes
+  // both requests as acknowledged because the core realigns to them
+  always_comb begin
+    reset_value = '0;
+    reset_value.commit_ack = commit_req;
+    reset_value.start_ack = start_req;
+    reset_value.tables_default = 1'b1;
+  end
+
+  rdo_cdc_status #(
+    .WIDTH($bits(status_t))
+  ) u_status (
+    .send_clk(clk),
+    .send_rst(core_rst),
+    .receiver_in_reset(fabric_in_reset),
+    .live(live),
+    .hold(candidates_carry | aborts_carry),
+    .receive_clk(hclk),
+    .receive_rst(fabric_rst),
+    .sender_in_reset(core_in_reset),
+    .reset_value(reset_value),
+    .status(seen)
+  );
+
+  // Fabric view
+  assign bist_busy = start_busy | seen.bist_busy;
+  assign tables_default = seen.tables_default;
+  assign bist_waiting = seen.bist_waiting;
+  assign bist_done = seen.bist_done;
+  assign bist_failed = seen.bist_failed;
+  assign result_valid = seen.result_valid;
+  assign first_macro = seen.first_macro;
+  assign first_addr = seen.first_addr;
+  assign fail_map = seen.fail_map;
+  assign bist_cycles = seen.bist_cycles;
+  assign errors = seen.errors;
+  assign candidates = seen.candidates;
+  assign aborts = seen.aborts;
+
+endmodule

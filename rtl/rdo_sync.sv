@@ -1,0 +1,23 @@
+// Two-flop synchroniser for single control bits
+module rdo_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] first;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      first <= '0;
+      q <= '0;
+    end else begin
+      first <= d;
+      q <= first;
+    end
+  end
+
+endmodule

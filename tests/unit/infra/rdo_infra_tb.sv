@@ -1,0 +1,1245 @@
+// Unit testbench of the lane infrastructure: SRAM wrappers and collars, March
+// C- BIST, register file, crossings, cost tables and reset synchronisers,
+// wired as the top level wires them. One test per run, chosen by +test=NAME.
+`timescale 1ns / 1ps
+
+module rdo_infra_tb;
+
+  import rdo_pkg::*;
+
+  // Register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_COMMIT = 12'h00C;
+  localparam logic [11:0] REG_BIST_CTRL = 12'h010;
+  localparam logic [11:0] REG_BIST_RESULT = 12'h014;
+  localparam logic [11:0] REG_FAILMAP0 = 12'h018;
+  localparam logic [11:0] REG_FAILMAP1 = 12'h01C;
+  localparam logic [11:0] REG_CANDIDATES = 12'h020;
+  localparam logic [11:0] REG_ABORTS = 12'h024;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h028;
+  localparam logic [11:0] REG_LEVEL_COST = 12'h040;
+  localparam logic [11:0] REG_TYPE_COST = 12'h080;
+  localparam logic [11:0] REG_BIST_CYCLES = 12'h0C0;
+
+  // Minimum reset lengths of the Infrastructure chapter, in ns
+  localparam real CORE_RESET_NS = 15.0;
+  localparam real FABRIC_RESET_NS = 15.0;
+
+  string test_name;
+  int errors = 0;
+  int seed = 1;
+
+  // Clocks, asynchronous to each other
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  real clk_start;
+  real hclk_start;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "ahb";
+    end
+    void'($value$plusargs("seed=%d", seed));
+    clk_start = 0.1 + 0.001 * ((seed * 317) % 600);
+    hclk_start = 0.2 + 0.001 * ((seed * 911) % 2300);
+  end
+
+  initial begin
+    #(clk_start);
+    forever begin
+      clk = 1'b1;
+      #0.370;
+      clk = 1'b0;
+      #0.371;
+    end
+  end
+
+  initial begin
+    #(hclk_start);
+    forever begin
+      hclk = 1'b1;
+      #1.25;
+      hclk = 1'b0;
+      #1.25;
+    end
+  end
+
+  // Watchdog
+  initial begin
+    #400000;
+    $display("BENCH FAIL watchdog");
+    $fatal(1, "watchdog");
+  end
+
+  // Resets
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+  logic core_rst;
+  logic fabric_rst;
+
+  rdo_reset_sync u_core_reset (
+    .clk(clk),
+    .reset_n(rst_n),
+    .reset(core_rst)
+  );
+
+  rdo_reset_sync u_fabric_reset (
+    .clk(hclk),
+    .reset_n(hresetn),
+    .reset(fabric_rst)
+  );
+
+  // AHB bus and a one-slave interconnect: hready follows this slave only in
+  // its data phase
+  logic hsel = 1'b0;
+  logic [11:0] haddr = '0;
+  logic [1:0] htrans = 2'b00;
+  logic hwrite = 1'b0;
+  logic [2:0] hsize = 3'd2;
+  logic [2:0] hburst = 3'd0;
+  logic [3:0] hprot = 4'd0;
+  logic [31:0] hwdata = '0;
+  logic hready;
+  logic [31:0] hrdata;
+  logic hreadyout;
+  logic hresp;
+  logic irq;
+  logic data_phase = 1'b0;
+
+  assign hready = data_phase ? hreadyout : 1'b1;
+
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      data_phase <= 1'b0;
+    end else if (hready) begin
+      data_phase <= hsel & htrans[1];
+    end
+  end
+
+  // Register file and crossings
+  logic [15:0][7:0] staged_level_cost;
+  logic [15:0][7:0] staged_type_cost;
+  logic commit_request;
+  logic start_request;
+  logic core_in_reset;
+  logic commit_busy;
+  logic bist_busy;
+  logic tables_default;
+  logic bist_waiting;
+  logic bist_done;
+  logic bist_failed;
+  logic result_valid;
+  logic [5:0] first_macro;
+  logic [6:0] first_addr;
+  logic [MACROS-1:0] fail_map;
+  logic [15:0] bist_cycles;
+  logic [3:0] error_bits;
+  logic [31:0] candidates;
+  logic [31:0] aborts;
+
+  logic commit_pending;
+  logic commit_accept;
+  logic bist_start;
+  logic core_tables_default;
+  logic core_bist_busy;
+  logic core_bist_waiting;
+  logic core_bist_done;
+  logic core_bist_failed;
+  logic core_result_valid;
+  logic [5:0] core_first_macro;
+  logic [6:0] core_first_addr;
+  logic [MACROS-1:0] core_fail_map;
+  logic [15:0] core_bist_cycles;
+  logic candidate_done = 1'b0;
+  logic type_aborted = 1'b0;
+  logic [3:0] error_seen = '0;
+
+  rdo_regfile u_regfile (
+    .hclk(hclk),
+    .rst(fabric_rst),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hburst(hburst),
+    .hprot(hprot),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hrdata(hrdata),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .irq(irq),
+    .staged_level_cost(staged_level_cost),
+    .staged_type_cost(staged_type_cost),
+    .commit_request(commit_request),
+    .start_request(start_request),
+    .core_in_reset(core_in_reset),
+    .commit_busy(commit_busy),
+    .bist_busy(bist_busy),
+    .tables_default(tables_default),
+    .bist_waiting(bist_waiting),
+    .bist_done(bist_done),
+    .bist_failed(bist_failed),
+    .result_valid(result_valid),
+    .first_macro(first_macro),
+    .first_addr(first_addr),
+    .fail_map(fail_map),
+    .bist_cycles(bist_cycles),
+    .errors(error_bits),
+    .candidates(candidates),
+    .aborts(aborts)
+  );
+
+  rdo_cdc_link u_link (
+    .hclk(hclk),
+    .fabric_rst(fabric_rst),
+    .commit_request(commit_request),
+    .start_request(start_request),
+    .core_in_reset(core_in_reset),
+    .commit_busy(commit_busy),
+    .bist_busy(bist_busy),
+    .tables_default(tables_default),
+    .bist_waiting(bist_waiting),
+    .bist_done(bist_done),
+    .bist_failed(bist_failed),
+    .result_valid(result_valid),
+    .first_macro(first_macro),
+    .first_addr(first_addr),
+    .fail_map(fail_map),
+    .bist_cycles(bist_cycles),
+    .errors(error_bits),
+    .candidates(candidates),
+    .aborts(aborts),
+    .clk(clk),
+    .core_rst(core_rst),
+    .commit_pending(commit_pending),
+    .commit_accept(commit_accept),
+    .bist_start(bist_start),
+    .core_tables_default(core_tables_default),
+    .core_bist_busy(core_bist_busy),
+    .core_bist_waiting(core_bist_waiting),
+    .core_bist_done(core_bist_done),
+    .core_bist_failed(core_bist_failed),
+    .core_result_valid(core_result_valid),
+    .core_first_macro(core_first_macro),
+    .core_first_addr(core_first_addr),
+    .core_fail_map(core_fail_map),
+    .core_bist_cycles(core_bist_cycles),
+    .candidate_done(candidate_done),
+    .type_aborted(type_aborted),
+    .error_seen(error_seen)
+  );
+
+  // Core tables
+  logic [1:0] bank_in_use = 2'b00;
+  logic [1:0][15:0][7:0] level_cost;
+  logic [1:0][15:0][7:0] type_cost;
+  logic active_bank;
+
+  rdo_cost_tables u_tables (
+    .clk(clk),
+    .rst(core_rst),
+    .staged_level_cost(staged_level_cost),
+    .staged_type_cost(staged_type_cost),
+    .commit_pending(commit_pending),
+    .commit_accept(commit_accept),
+    .bank_in_use(bank_in_use),
+    .level_cost(level_cost),
+    .type_cost(type_cost),
+    .active_bank(active_bank),
+    .tables_default(core_tables_default)
+  );
+
+  // BIST controller and a sequencer stand-in that drains when asked
+  logic drain_request;
+  logic drain_block = 1'b0;
+  logic drain_done;
+  logic reinit;
+  logic bist_mode;
+  bist_op_t bist_op;
+  logic [MACROS-1:0] bist_fail;
+  int reinit_count = 0;
+
+  assign drain_done = drain_request & ~drain_block;
+
+  always @(posedge clk) begin
+    if (reinit) begin
+      reinit_count <= reinit_count + 1;
+    end
+  end
+
+  rdo_mbist u_mbist (
+    .clk(clk),
+    .rst(core_rst),
+    .start(bist_start),
+    .drain_request(drain_request),
+    .drain_done(drain_done),
+    .reinit(reinit),
+    .bist_mode(bist_mode),
+    .bist_op(bist_op),
+    .bist_fail(bist_fail),
+    .busy(core_bist_busy),
+    .waiting(core_bist_waiting),
+    .done(core_bist_done),
+    .failed(core_bist_failed),
+    .result_valid(core_result_valid),
+    .first_macro(core_first_macro),
+    .first_addr(core_first_addr),
+    .fail_map(core_fail_map),
+    .cycles(core_bist_cycles)
+  );
+
+  // The 36 macros in the lane's index order, with shared functional inputs
+  logic we128 = 1'b0;
+  logic [6:0] waddr128 = '0;
+  logic re128 = 1'b0;
+  logic [6:0] raddr128 = '0;
+  logic we64 = 1'b0;
+  logic [5:0] waddr64 = '0;
+  logic re64 = 1'b0;
+  logic [5:0] raddr64 = '0;
+  logic [63:0] wdata = '0;
+  logic [63:0] wmask = '0;
+  logic ce1 = 1'b0;
+  logic we1 = 1'b0;
+  logic [6:0] addr1 = '0;
+  logic [63:0] rdata [MACROS];
+
+  for (genvar i = 0; i < 4; i++) begin : g_res
+    rdo_sram_2p_128x64 u_sram (
+      .clk(clk), .rst(core_rst),
+      .we(we128), .waddr(waddr128), .wdata(wdata), .wmask(wmask),
+      .re(re128), .raddr(raddr128), .rdata(rdata[i]),
+      .bist_mode(bist_mode), .bist_op(bist_op), .bist_fail(bist_fail[i])
+    );
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_row
+    rdo_sram_2p_128x64 u_sram (
+      .clk(clk), .rst(core_rst),
+      .we(we128), .waddr(waddr128), .wdata(wdata), .wmask(wmask),
+      .re(re128), .raddr(raddr128), .rdata(rdata[4 + i]),
+      .bist_mode(bist_mode), .bist_op(bist_op), .bist_fail(bist_fail[4 + i])
+    );
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_fwd
+    rdo_sram_2p_64x64 u_sram (
+      .clk(clk), .rst(core_rst),
+      .we(we64), .waddr(waddr64), .wdata(wdata), .wmask(wmask),
+      .re(re64), .raddr(raddr64), .rdata(rdata[12 + i]),
+      .bist_mode(bist_mode), .bist_op(bist_op), .bist_fail(bist_fail[12 + i])
+    );
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_inv
+    rdo_sram_2p_64x64 u_sram (
+      .clk(clk), .rst(core_rst),
+      .we(we64), .waddr(waddr64), .wdata(wdata), .wmask(wmask),
+      .re(re64), .raddr(raddr64), .rdata(rdata[20 + i]),
+      .bist_mode(bist_mode), .bist_op(bist_op), .bist_fail(bist_fail[20 + i])
+    );
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_coef
+    rdo_sram_1p_128x64 u_sram (
+      .clk(clk), .rst(core_rst),
+      .ce(ce1), .we(we1), .addr(addr1), .wdata(wdata), .rdata(rdata[28 + i]),
+      .bist_mode(bist_mode), .bist_op(bist_op), .bist_fail(bist_fail[28 + i])
+    );
+  end
+
+  // Clock gate
+  logic gate_enable = 1'b0;
+  logic gate_test = 1'b0;
+  logic gated_clk;
+  int gated_edges = 0;
+
+  rdo_clock_gate u_gate (
+    .clk(clk),
+    .enable(gate_enable),
+    .test_enable(gate_test),
+    .gated_clk(gated_clk)
+  );
+
+  always @(posedge gated_clk) begin
+    gated_edges <= gated_edges + 1;
+  end
+
+  // Checks that hold in every test
+  logic reset_gate_error = 1'b0;
+
+  always @(posedge hclk) begin
+    if (hresp !== 1'b0) begin
+      $error("hresp is not OKAY");
+      errors++;
+    end
+    if (fabric_rst && hreadyout !== 1'b0) begin
+      $error("hreadyout high while the register file is in reset");
+      errors++;
+    end
+  end
+
+  // Core tables never change while the fabric is in reset unless a commit
+  // that was already pending lands, and a commit is taken at most once
+  int accepts = 0;
+
+  always @(posedge clk) begin
+    if (!core_rst && commit_accept) begin
+      accepts <= accepts + 1;
+    end
+  end
+
+  // ---------------------------------------------------------------- helpers
+
+  task automatic check(input bit condition, input string what);
+    if (!condition) begin
+      $error("%s", what);
+      errors++;
+    end
+  endtask
+
+  task automatic hclk_cycles(input int count);
+    repeat (count) @(posedge hclk);
+    #0.1;
+  endtask
+
+  task automatic clk_cycles(input int count);
+    repeat (count) @(posedge clk);
+    #0.05;
+  endtask
+
+  // One AHB transfer list, pipelined as AHB-Lite allows: the address phase of
+  // each transfer overlaps the data phase of the one before
+  typedef struct {
+    bit write;
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [2:0] size;
+  } transfer_t;
+
+  logic [31:0] read_results [$];
+  int wait_states;
+
+  task automatic ahb_run(input transfer_t list [$]);
+    int in_address;
+    int in_data;
+    in_address = 0;
+    in_data = -1;
+    read_results.delete();
+    wait_states = 0;
+    forever begin
+      if (in_address < list.size()) begin
+        hsel = 1'b1;
+        htrans = 2'b10;
+        hwrite = list[in_address].write;
+        haddr = list[in_address].addr;
+        hsize = list[in_address].size;
+      end else begin
+        hsel = 1'b0;
+        htrans = 2'b00;
+      end
+      if (in_data >= 0 && list[in_data].write) begin
+        hwdata = list[in_data].data;
+      end
+      @(posedge hclk);
+      if (hready) begin
+        if (in_data >= 0 && !list[in_data].write) begin
+          read_results.push_back(hrdata);
+        end
+        if (in_address < list.size()) begin
+          in_data = in_address;
+          in_address++;
+        end else begin
+          in_data = -1;
+        end
+      end else if (in_data >= 0) begin
+        wait_states++;
+      end
+      #0.1;
+      if (in_data < 0 && in_address >= list.size()) begin
+        break;
+      end
+    end
+    hsel = 1'b0;
+    htrans = 2'b00;
+  endtask
+
+  task automatic ahb_write(input logic [11:0] addr, input logic [31:0] data);
+    transfer_t list [$];
+    list.push_back('{1'b1, addr, data, 3'd2});
+    ahb_run(list);
+  endtask
+
+  task automatic ahb_read(input logic [11:0] addr, output logic [31:0] data);
+    transfer_t list [$];
+    list.push_back('{1'b0, addr, 32'd0, 3'd2});
+    ahb_run(list);
+    data = read_results[0];
+  endtask
+
+  task automatic expect_read(input logic [11:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    ahb_read(addr, value);
+    if (value !== expected) begin
+      $error("%s: read 0x%03h = 0x%08h, expected 0x%08h", what, addr, value, expected);
+      errors++;
+    end
+  endtask
+
+  task automatic poll(input logic [11:0] addr, input logic [31:0] mask, input logic [31:0] value, input int limit,
+                      input string what);
+    logic [31:0] data;
+    int tries;
+    tries = 0;
+    forever begin
+      ahb_read(addr, data);
+      if ((data & mask) === value) begin
+        break;
+      end
+      tries++;
+      if (tries > limit) begin
+        $error("%s: 0x%03h stays 0x%08h", what, addr, data);
+        errors++;
+        break;
+      end
+    end
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    #(FABRIC_RESET_NS);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    hclk_cycles(4);
+    poll(REG_STATUS, 32'h1, 32'h0, 20, "core leaves reset");
+    check_known();
+  endtask
+
+  // No control output is unknown once both resets have acted
+  task automatic check_known();
+    check(!$isunknown({hreadyout, hresp, irq, hrdata}), "AHB outputs unknown after reset");
+    check(!$isunknown({commit_busy, bist_busy, tables_default, bist_waiting, bist_done, bist_failed}), "status unknown after reset");
+    check(!$isunknown({candidates, aborts, fail_map, bist_cycles, error_bits}), "counters unknown after reset");
+    check(!$isunknown({commit_pending, bist_start, active_bank, core_tables_default}), "core handshake unknown after reset");
+    check(!$isunknown({drain_request, reinit, bist_mode, bist_op, bist_fail}), "BIST outputs unknown after reset");
+    check(!$isunknown({staged_level_cost, staged_type_cost, level_cost, type_cost}), "tables unknown after reset");
+    check(!$isunknown({g_res[0].u_sram.u_macro.wen_in, g_res[0].u_sram.u_macro.ren_in}), "macro enables unknown after reset");
+    check(!$isunknown({g_fwd[0].u_sram.u_macro.wen_in, g_fwd[0].u_sram.u_macro.ren_in}), "macro enables unknown after reset");
+    check(!$isunknown({g_coef[0].u_sram.u_macro.ce_in}), "macro enables unknown after reset");
+  endtask
+
+  function automatic logic [7:0] default_level(input int k);
+    return DEFAULT_LEVEL_COST[k];
+  endfunction
+
+  task automatic write_tables(input int base);
+    transfer_t list [$];
+    for (int k = 0; k < 16; k++) begin
+      list.push_back('{1'b1, REG_LEVEL_COST + 12'(4 * k), 32'(base + k), 3'd2});
+      list.push_back('{1'b1, REG_TYPE_COST + 12'(4 * k), 32'(base + 100 + k), 3'd2});
+    end
+    ahb_run(list);
+  endtask
+
+  task automatic check_bank(input int bank, input int base, input string what);
+    for (int k = 0; k < 16; k++) begin
+      check(level_cost[bank][k] == 8'(base + k), $sformatf("%s: level %0d of bank %0d", what, k, bank));
+      check(type_cost[bank][k] == 8'(base + 100 + k), $sformatf("%s: type %0d of bank %0d", what, k, bank));
+    end
+  endtask
+
+  task automatic check_bank_default(input int bank, input string what);
+    for (int k = 0; k < 16; k++) begin
+      check(level_cost[bank][k] == DEFAULT_LEVEL_COST[k], $sformatf("%s: level %0d of bank %0d", what, k, bank));
+      check(type_cost[bank][k] == DEFAULT_TYPE_COST[k], $sformatf("%s: type %0d of bank %0d", what, k, bank));
+    end
+  endtask
+
+  task automatic core_events(input int candidates_count, input int aborts_count, input logic [3:0] error_events);
+    @(negedge clk);
+    for (int i = 0; i < candidates_count || i < aborts_count; i++) begin
+      candidate_done = i < candidates_count;
+      type_aborted = i < aborts_count;
+      error_seen = i == 0 ? error_events : 4'd0;
+      @(negedge clk);
+    end
+    candidate_done = 1'b0;
+    type_aborted = 1'b0;
+    error_seen = '0;
+  endtask
+
+  // ------------------------------------------------------------------ tests
+
+  // Register map, reset values, masking, unmapped addresses, wait states
+  task automatic test_ahb();
+    transfer_t list [$];
+    logic [31:0] value;
+    power_up();
+    expect_read(REG_ID, 32'h5244_4F01, "ID");
+    check(wait_states == 0, "read with wait states");
+    expect_read(REG_CTRL, 32'h0, "CTRL reset");
+    expect_read(REG_STATUS, 32'h2, "STATUS after reset");
+    expect_read(REG_COMMIT, 32'h0, "COMMIT reset");
+    expect_read(REG_BIST_CTRL, 32'h0, "BIST_CTRL reads zero");
+    expect_read(REG_BIST_RESULT, 32'h0, "BIST_RESULT reset");
+    expect_read(REG_FAILMAP0, 32'h0, "FAILMAP0 reset");
+    expect_read(REG_FAILMAP1, 32'h0, "FAILMAP1 reset");
+    expect_read(REG_CANDIDATES, 32'h0, "CANDIDATES reset");
+    expect_read(REG_ABORTS, 32'h0, "ABORTS reset");
+    expect_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS reset");
+    expect_read(REG_BIST_CYCLES, 32'h0, "BIST_CYCLES reset");
+    for (int k = 0; k < 16; k++) begin
+      expect_read(REG_LEVEL_COST + 12'(4 * k), 32'(DEFAULT_LEVEL_COST[k]), "LEVEL_COST reset");
+      expect_read(REG_TYPE_COST + 12'(4 * k), 32'(DEFAULT_TYPE_COST[k]), "TYPE_COST reset");
+    end
+
+    // Unmapped addresses read zero and ignore writes
+    begin
+      logic [11:0] unmapped [7];
+      unmapped = '{12'h02C, 12'h030, 12'h03C, 12'h0C4, 12'h100, 12'h400, 12'hFFC};
+      foreach (unmapped[i]) begin
+        ahb_write(unmapped[i], 32'hFFFF_FFFF);
+        expect_read(unmapped[i], 32'h0, "unmapped");
+      end
+    end
+
+    // Read-only registers ignore writes
+    ahb_write(REG_ID, 32'h0);
+    expect_read(REG_ID, 32'h5244_4F01, "ID after write");
+    ahb_write(REG_CANDIDATES, 32'h1234);
+    expect_read(REG_CANDIDATES, 32'h0, "CANDIDATES after write");
+
+    // Back-to-back writes and reads with no wait state, a read right after a
+    // write of the same register returns the new value, sizes act as words
+    list.delete();
+    list.push_back('{1'b1, REG_CTRL, 32'hFFFF_FFFF, 3'd0});
+    list.push_back('{1'b0, REG_CTRL, 32'h0, 3'd1});
+    list.push_back('{1'b1, REG_LEVEL_COST + 12'h3 + 12'd4, 32'hABCD_EF5A, 3'd0});
+    list.push_back('{1'b0, REG_LEVEL_COST + 12'h4, 32'h0, 3'd0});
+    list.push_back('{1'b1, REG_TYPE_COST + 12'h3C, 32'h0000_0177, 3'd2});
+    list.push_back('{1'b1, REG_TYPE_COST + 12'h3C, 32'h0000_0033, 3'd2});
+    list.push_back('{1'b0, REG_TYPE_COST + 12'h3C, 32'h0, 3'd2});
+    list.push_back('{1'b0, REG_ID, 32'h0, 3'd2});
+    ahb_run(list);
+    check(wait_states == 0, $sformatf("%0d wait states in back-to-back transfers", wait_states));
+    check(read_results.size() == 4, "read count");
+    check(read_results[0] === 32'h3, $sformatf("CTRL read after write 0x%08h", read_results[0]));
+    check(read_results[1] === 32'h5A, $sformatf("LEVEL_COST[1] read after write 0x%08h", read_results[1]));
+    check(read_results[2] === 32'h33, $sformatf("TYPE_COST[15] read after two writes 0x%08h", read_results[2]));
+    check(read_results[3] === 32'h5244_4F01, "ID in a burst");
+
+    // Counters and sticky bits come back from the core
+    core_events(37, 5, 4'b1010);
+    hclk_cycles(12);
+    expect_read(REG_CANDIDATES, 32'd37, "CANDIDATES");
+    expect_read(REG_ABORTS, 32'd5, "ABORTS");
+    expect_read(REG_STATUS, 32'h2 | (32'b1010 << 7), "STATUS sticky errors");
+
+    // IRQ_STATUS is write-1-to-clear, irq follows CTRL
+    ahb_write(REG_CTRL, 32'h2);
+    write_tables(10);
+    list.delete();
+    list.push_back('{1'b1, REG_COMMIT, 32'h1, 3'd2});
+    list.push_back('{1'b0, REG_COMMIT, 32'h0, 3'd2});
+    list.push_back('{1'b0, REG_STATUS, 32'h0, 3'd2});
+    ahb_run(list);
+    check(read_results[0] === 32'h1, "COMMIT reads busy right after the write");
+    check(read_results[1][2] === 1'b1, "STATUS shows the commit busy right after the write");
+    poll(REG_COMMIT, 32'h1, 32'h0, 30, "commit ends");
+    hclk_cycles(2);
+    expect_read(REG_IRQ_STATUS, 32'h2, "commit done interrupt");
+    check(irq === 1'b1, "irq with CTRL[1]");
+    ahb_write(REG_CTRL, 32'h1);
+    hclk_cycles(1);
+    check(irq === 1'b0, "irq masked by CTRL");
+    ahb_write(REG_IRQ_STATUS, 32'h1);
+    expect_read(REG_IRQ_STATUS, 32'h2, "write 1 to the other bit");
+    ahb_write(REG_IRQ_STATUS, 32'h2);
+    expect_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS cleared");
+
+    // Clock gate: opens with enable or test enable only
+    @(negedge clk);
+    gated_edges = 0;
+    gate_enable = 1'b0;
+    clk_cycles(5);
+    check(gated_edges == 0, "gated clock runs while disabled");
+    @(negedge clk);
+    gate_enable = 1'b1;
+    clk_cycles(5);
+    check(gated_edges == 5, $sformatf("gated clock gave %0d edges for 5", gated_edges));
+    @(negedge clk);
+    gate_enable = 1'b0;
+    gate_test = 1'b1;
+    gated_edges = 0;
+    clk_cycles(3);
+    check(gated_edges == 3, "test enable opens the gate");
+  endtask
+
+  // Counters across the carry between their halves
+  task automatic test_counters();
+    power_up();
+    core_events(65540, 65537, 4'b0100);
+    hclk_cycles(12);
+    expect_read(REG_CANDIDATES, 32'd65540, "CANDIDATES past 16 bits");
+    expect_read(REG_ABORTS, 32'd65537, "ABORTS past 16 bits");
+    expect_read(REG_STATUS, 32'h2 | (32'b0100 << 7), "sample clamped seen");
+    core_events(1, 0, 4'b1000);
+    hclk_cycles(12);
+    expect_read(REG_CANDIDATES, 32'd65541, "CANDIDATES");
+    expect_read(REG_STATUS, 32'h2 | (32'b1100 << 7), "sticky bits add up");
+  endtask
+
+  // Commit, and a commit that waits for a bank in use while the bus keeps going
+  task automatic test_commit();
+    transfer_t list [$];
+    logic [31:0] value;
+    int start_accepts;
+    power_up();
+    check(active_bank == 1'b0, "bank 0 active after reset");
+    write_tables(20);
+    ahb_write(REG_COMMIT, 32'h1);
+    begin
+      int busy_cycles;
+      busy_cycles = 0;
+      while (commit_busy !== 1'b1 && busy_cycles < 4) begin
+        @(posedge hclk);
+        busy_cycles++;
+      end
+      while (commit_busy === 1'b1) begin
+        @(posedge hclk);
+        busy_cycles++;
+      end
+      $display("commit with a free bank: busy for %0d hclk cycles after the COMMIT write", busy_cycles);
+    end
+    poll(REG_COMMIT, 32'h1, 32'h0, 30, "commit ends");
+    check(active_bank == 1'b1, "commit makes bank 1 active");
+    check_bank(1, 20, "first commit");
+    check_bank_default(0, "old bank kept");
+    expect_read(REG_STATUS, 32'h0, "tables no longer at default");
+
+    // Bank 0 is in use by a candidate in flight: the commit waits
+    @(negedge clk);
+    bank_in_use = 2'b01;
+    write_tables(40);
+    start_accepts = accepts;
+    ahb_write(REG_COMMIT, 32'h1);
+    hclk_cycles(20);
+    expect_read(REG_COMMIT, 32'h1, "commit waits for the bank");
+    expect_read(REG_LEVEL_COST + 12'h8, 32'd42, "read of a staged register during a commit");
+
+    // A staged write waits with hreadyout low until the commit ends
+    fork
+      begin
+        list.delete();
+        list.push_back('{1'b1, REG_LEVEL_COST + 12'h8, 32'd99, 3'd2});
+        ahb_run(list);
+      end
+      begin
+        hclk_cycles(30);
+        check(hreadyout === 1'b0, "staged write not held during the commit");
+        ahb_write_during_hold_check();
+        @(negedge clk);
+        bank_in_use = 2'b00;
+      end
+    join
+    check(wait_states > 25, $sformatf("staged write waited only %0d cycles", wait_states));
+    check(accepts == start_accepts + 1, "commit taken once");
+    check(active_bank == 1'b0, "second commit makes bank 0 active");
+    check_bank(0, 40, "second commit copies the values from before the held write");
+    expect_read(REG_LEVEL_COST + 12'h8, 32'd99, "held write done after the commit");
+
+    // A COMMIT write while a commit is busy starts no second commit
+    @(negedge clk);
+    bank_in_use = 2'b10;
+    start_accepts = accepts;
+    ahb_write(REG_COMMIT, 32'h1);
+    ahb_write(REG_COMMIT, 32'h1);
+    hclk_cycles(10);
+    @(negedge clk);
+    bank_in_use = 2'b00;
+    poll(REG_COMMIT, 32'h1, 32'h0, 30, "commit ends");
+    hclk_cycles(20);
+    check(accepts == start_accepts + 1, "a COMMIT write while busy started another commit");
+
+    // Sustained traffic: candidates keep taking the active bank, and the one
+    // that still uses the older bank finishes, so the commit lands
+    start_accepts = accepts;
+    write_tables(60);
+    fork
+      ahb_write(REG_COMMIT, 32'h1);
+      begin
+        for (int i = 0; i < 40; i++) begin
+          @(negedge clk);
+          bank_in_use = 2'b00;
+          bank_in_use[active_bank] = 1'b1;
+          if (i < 20) begin
+            bank_in_use[~active_bank] = 1'b1;
+          end
+        end
+      end
+    join
+    poll(REG_COMMIT, 32'h1, 32'h0, 40, "commit under traffic ends");
+    check(accepts == start_accepts + 1, "commit under traffic taken once");
+    check_bank(int'(active_bank), 60, "commit under traffic");
+    @(negedge clk);
+    bank_in_use = 2'b00;
+  endtask
+
+  task automatic ahb_write_during_hold_check();
+    check(staged_level_cost[2] == 8'd42, "staged register changed while held");
+  endtask
+
+  // Core reset alone while a commit waits, then a commit right after it ends
+  task automatic test_reset_core();
+    logic [31:0] value;
+    int start_accepts;
+    power_up();
+
+    // What the fabric reads while the core is in reset
+    core_events(3, 2, 4'b0001);
+    hclk_cycles(10);
+    expect_read(REG_CANDIDATES, 32'd3, "counter before the core reset");
+    rst_n = 1'b0;
+    hclk_cycles(4);
+    expect_read(REG_STATUS, 32'h3, "STATUS while the core is in reset");
+    expect_read(REG_CANDIDATES, 32'h0, "counters read as reset values");
+    expect_read(REG_BIST_RESULT, 32'h0, "BIST result reads as reset value");
+    rst_n = 1'b1;
+    hclk_cycles(8);
+    expect_read(REG_STATUS, 32'h2, "STATUS after the core reset");
+
+    // A commit waiting for a bank meets a core reset of minimum length
+    write_tables(70);
+    @(negedge clk);
+    bank_in_use = 2'b10;
+    start_accepts = accepts;
+    ahb_write(REG_COMMIT, 32'h1);
+    hclk_cycles(6);
+    rst_n = 1'b0;
+    #(CORE_RESET_NS);
+    rst_n = 1'b1;
+    @(negedge clk);
+    bank_in_use = 2'b00;
+    check(accepts == start_accepts, "commit copied across the core reset");
+
+    // A COMMIT write in the first cycle after the release
+    ahb_write(REG_COMMIT, 32'h1);
+    hclk_cycles(30);
+    check(accepts == start_accepts || accepts == start_accepts + 1, "commit taken more than once");
+    if (accepts == start_accepts) begin
+      // The write fell while STATUS[0] still read 1, so it was ignored
+      check_bank_default(0, "core tables after the core reset");
+      check_bank_default(1, "core tables after the core reset");
+      expect_read(REG_STATUS, 32'h2, "tables at default after the core reset");
+      expect_read(REG_COMMIT, 32'h0, "ignored commit not busy");
+      ahb_write(REG_COMMIT, 32'h1);
+      poll(REG_COMMIT, 32'h1, 32'h0, 30, "commit after the core reset");
+    end
+    check(accepts == start_accepts + 1, "commit after the core reset");
+    check_bank(1, 70, "commit after the core reset");
+    expect_read(REG_STATUS, 32'h0, "tables committed");
+    expect_read(REG_CANDIDATES, 32'h0, "counters cleared by the core reset");
+  endtask
+
+  // Fabric reset alone while a commit waits, and the core keeps running
+  task automatic test_reset_fabric();
+    int start_accepts;
+    power_up();
+    write_tables(80);
+    core_events(9, 0, 4'b0000);
+    @(negedge clk);
+    bank_in_use = 2'b10;
+    start_accepts = accepts;
+    ahb_write(REG_COMMIT, 32'h1);
+    ahb_write(REG_CTRL, 32'h3);
+    hclk_cycles(5);
+    hresetn = 1'b0;
+    hclk_cycles(2);
+    @(negedge clk);
+    bank_in_use = 2'b00;
+    core_events(4, 0, 4'b0000);
+    #(FABRIC_RESET_NS - 5.0);
+    hresetn = 1'b1;
+    hclk_cycles(3);
+    poll(REG_COMMIT, 32'h1, 32'h0, 30, "commit busy clears after the fabric reset");
+    check(accepts <= start_accepts + 1, "commit taken twice");
+    if (accepts == start_accepts + 1) begin
+      check_bank(1, 80, "commit that landed across the fabric reset");
+    end else begin
+      check_bank_default(1, "commit skipped across the fabric reset");
+    end
+    expect_read(REG_CTRL, 32'h0, "CTRL reset by the fabric reset");
+    expect_read(REG_LEVEL_COST, 32'(DEFAULT_LEVEL_COST[0]), "staged tables reset by the fabric reset");
+    expect_read(REG_TYPE_COST + 12'h3C, 32'(DEFAULT_TYPE_COST[15]), "staged tables reset by the fabric reset");
+    expect_read(REG_CANDIDATES, 32'd13, "core kept counting through the fabric reset");
+
+    // A commit right after, with no bank in use, lands once
+    start_accepts = accepts;
+    ahb_write(REG_COMMIT, 32'h1);
+    poll(REG_COMMIT, 32'h1, 32'h0, 30, "commit after the fabric reset");
+    check(accepts == start_accepts + 1, "commit after the fabric reset taken once");
+  endtask
+
+  // A reset of minimum length in each cycle of a commit's round trip
+  task automatic test_reset_sweep();
+    int start_accepts;
+    int start_bank;
+    logic [31:0] value;
+    power_up();
+    for (int offset = 0; offset < 24; offset++) begin
+      write_tables(offset);
+      start_accepts = accepts;
+      ahb_write(REG_COMMIT, 32'h1);
+      clk_cycles(offset);
+      rst_n = 1'b0;
+      #(CORE_RESET_NS);
+      rst_n = 1'b1;
+      hclk_cycles(4);
+      poll(REG_STATUS, 32'h1, 32'h0, 20, "core leaves reset");
+      hclk_cycles(4);
+      check(accepts <= start_accepts + 1, $sformatf("core reset %0d cycles into a commit: taken twice", offset));
+      expect_read(REG_STATUS, 32'h2, $sformatf("core reset %0d cycles into a commit", offset));
+      check(active_bank == 1'b0, "active bank after a core reset");
+      check_bank_default(0, "tables after a core reset");
+      start_accepts = accepts;
+      ahb_write(REG_COMMIT, 32'h1);
+      poll(REG_COMMIT, 32'h1, 32'h0, 30, "commit after a swept core reset");
+      check(accepts == start_accepts + 1, "commit after a swept core reset taken once");
+      check_bank(1, offset, "commit after a swept core reset");
+    end
+
+    for (int offset = 0; offset < 10; offset++) begin
+      write_tables(30 + offset);
+      start_accepts = accepts;
+      start_bank = int'(active_bank);
+      ahb_write(REG_COMMIT, 32'h1);
+      hclk_cycles(offset);
+      hresetn = 1'b0;
+      #(FABRIC_RESET_NS);
+      hresetn = 1'b1;
+      hclk_cycles(3);
+      poll(REG_COMMIT, 32'h1, 32'h0, 30, "commit busy clears after a swept fabric reset");
+      check(accepts <= start_accepts + 1, $sformatf("fabric reset %0d cycles into a commit: taken twice", offset));
+      if (accepts == start_accepts + 1) begin
+        check(int'(active_bank) != start_bank, "landed commit switches the bank");
+        check_bank(int'(active_bank), 30 + offset, "commit that landed across a fabric reset");
+      end else begin
+        check(int'(active_bank) == start_bank, "skipped commit keeps the bank");
+      end
+      expect_read(REG_LEVEL_COST + 12'h3C, 32'(DEFAULT_LEVEL_COST[15]), "staged tables reset by the fabric reset");
+      ahb_read(REG_STATUS, value);
+      check(value[0] == 1'b0 && value[2] == 1'b0, "STATUS after a swept fabric reset");
+    end
+  endtask
+
+  // An address phase in the first cycles after hresetn rises is carried out
+  task automatic test_reset_release();
+    transfer_t list [$];
+    for (int cycle = 0; cycle < 4; cycle++) begin
+      power_up();
+      ahb_write(REG_CTRL, 32'h0);
+      @(posedge hclk);
+      #0.2;
+      hresetn = 1'b0;
+      #(FABRIC_RESET_NS);
+      @(posedge hclk);
+      #0.3;
+      hresetn = 1'b1;
+      repeat (cycle) begin
+        @(posedge hclk);
+        #0.1;
+      end
+      list.delete();
+      list.push_back('{1'b1, REG_CTRL, 32'h3, 3'd2});
+      list.push_back('{1'b0, REG_CTRL, 32'h0, 3'd2});
+      list.push_back('{1'b1, REG_LEVEL_COST + 12'h4, 32'h77, 3'd2});
+      list.push_back('{1'b0, REG_LEVEL_COST + 12'h4, 32'h0, 3'd2});
+      ahb_run(list);
+      check(read_results[0] === 32'h3, $sformatf("write %0d cycles after hresetn rose lost (0x%08h)", cycle, read_results[0]));
+      check(read_results[1] === 32'h77, $sformatf("staged write %0d cycles after hresetn rose (0x%08h)", cycle, read_results[1]));
+      if (cycle < 2) begin
+        check(wait_states > 0, "transfer in the reset release finished without waiting");
+      end
+    end
+  endtask
+
+  // BIST through AHB with no fault, waiting on the drain first
+  task automatic test_bist();
+    int start_reinit;
+    logic [31:0] value;
+    power_up();
+    ahb_write(REG_CTRL, 32'h1);
+    drain_block = 1'b1;
+    start_reinit = reinit_count;
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    expect_read(REG_STATUS, 32'h2 | 32'h8, "BIST busy right after the start");
+    hclk_cycles(10);
+    expect_read(REG_STATUS, 32'h2 | 32'h8 | 32'h10, "BIST waits for the drain");
+    check(bist_mode === 1'b0, "BIST took the macros before the drain");
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    drain_block = 1'b0;
+    poll(REG_STATUS, 32'h38, 32'h20, 800, "BIST done");
+    check(reinit_count == start_reinit + 1, "one reinit pulse");
+    check(drain_request === 1'b0, "lane reopened");
+    expect_read(REG_STATUS, 32'h22, "STATUS after a passing run");
+    expect_read(REG_BIST_RESULT, 32'h0, "no failing macro");
+    expect_read(REG_FAILMAP0, 32'h0, "fail map");
+    expect_read(REG_FAILMAP1, 32'h0, "fail map");
+    expect_read(REG_IRQ_STATUS, 32'h1, "BIST done interrupt");
+    check(irq === 1'b1, "irq on BIST done");
+    ahb_read(REG_BIST_CYCLES, value);
+    $display("FIGURE mbist_cycles %0d", value);
+    check(value > 0 && value <= 6000, "BIST cycles within 6,000");
+    check(value == 1286, $sformatf("BIST cycles %0d, the chapter gives 1,286", value));
+  endtask
+
+  // Faults: stuck-at in a single-port and a 64-word macro, coupling between
+  // neighbouring words in two-port macros of both sizes
+  task automatic run_bist_expect(input logic [35:0] map, input int macro, input int addr, input string what);
+    logic [31:0] value;
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    poll(REG_STATUS, 32'h28, 32'h20, 800, "BIST done");
+    if (map == '0) begin
+      expect_read(REG_STATUS, 32'h20, {what, ": STATUS"});
+      expect_read(REG_BIST_RESULT, 32'h0, {what, ": result"});
+    end else begin
+      expect_read(REG_STATUS, 32'h60, {what, ": STATUS failed"});
+      expect_read(REG_BIST_RESULT, 32'h8000_0000 | (32'(addr) << 16) | 32'(macro), {what, ": first failing macro"});
+    end
+    expect_read(REG_FAILMAP0, map[31:0], {what, ": fail map"});
+    expect_read(REG_FAILMAP1, 32'(map[35:32]), {what, ": fail map"});
+  endtask
+
+  task automatic test_bist_fault();
+    power_up();
+    write_tables(1);
+    ahb_write(REG_COMMIT, 32'h1);
+    poll(REG_COMMIT, 32'h1, 32'h0, 30, "commit ends");
+
+    rdo_sram_fault_pkg::stuck_macro = "g_coef[2].u_sram.u_macro";
+    rdo_sram_fault_pkg::stuck_addr = 77;
+    rdo_sram_fault_pkg::stuck_bit = 13;
+    rdo_sram_fault_pkg::stuck_value = 1'b1;
+    run_bist_expect(36'h1 << 30, 30, 77, "stuck-at 1 in coefficient bank 2");
+
+    rdo_sram_fault_pkg::stuck_macro = "g_inv[7].u_sram.u_macro";
+    rdo_sram_fault_pkg::stuck_addr = 63;
+    rdo_sram_fault_pkg::stuck_bit = 0;
+    rdo_sram_fault_pkg::stuck_value = 1'b0;
+    run_bist_expect(36'h1 << 27, 27, 63, "stuck-at 0 in inverse transpose bank 7");
+    rdo_sram_fault_pkg::stuck_macro = "";
+
+    // Aggressor below the victim: only the up (r0, w1) element sees it, and
+    // only because word 40's write lands before word 41 is read
+    rdo_sram_fault_pkg::coupling_macro = "g_row[1].u_sram.u_macro";
+    rdo_sram_fault_pkg::coupling_aggressor = 40;
+    rdo_sram_fault_pkg::coupling_victim = 41;
+    rdo_sram_fault_pkg::coupling_bit = 17;
+    rdo_sram_fault_pkg::coupling_rise = 1'b1;
+    rdo_sram_fault_pkg::coupling_value = 1'b1;
+    run_bist_expect(36'h1 << 5, 5, 41, "coupling 40 to 41 in row-result bank 1");
+
+    // Aggressor above the victim, falling: only a descending element sees it
+    rdo_sram_fault_pkg::coupling_macro = "g_fwd[3].u_sram.u_macro";
+    rdo_sram_fault_pkg::coupling_aggressor = 20;
+    rdo_sram_fault_pkg::coupling_victim = 19;
+    rdo_sram_fault_pkg::coupling_bit = 63;
+    rdo_sram_fault_pkg::coupling_rise = 1'b0;
+    rdo_sram_fault_pkg::coupling_value = 1'b0;
+    run_bist_expect(36'h1 << 15, 15, 19, "coupling 20 to 19 in forward transpose bank 3");
+
+    // Two faults at once: the first failing cycle decides
+    rdo_sram_fault_pkg::coupling_macro = "g_res[3].u_sram.u_macro";
+    rdo_sram_fault_pkg::coupling_aggressor = 0;
+    rdo_sram_fault_pkg::coupling_victim = 1;
+    rdo_sram_fault_pkg::coupling_bit = 5;
+    rdo_sram_fault_pkg::coupling_rise = 1'b1;
+    rdo_sram_fault_pkg::coupling_value = 1'b1;
+    rdo_sram_fault_pkg::stuck_macro = "g_coef[7].u_sram.u_macro";
+    rdo_sram_fault_pkg::stuck_addr = 2;
+    rdo_sram_fault_pkg::stuck_bit = 40;
+    rdo_sram_fault_pkg::stuck_value = 1'b1;
+    run_bist_expect((36'h1 << 3) | (36'h1 << 35), 3, 1, "two faults");
+
+    // The fault gone, the next run passes, and the tables were not touched
+    rdo_sram_fault_pkg::coupling_macro = "";
+    rdo_sram_fault_pkg::stuck_macro = "";
+    run_bist_expect('0, 0, 0, "clean run after faults");
+    check_bank(1, 1, "BIST leaves the tables alone");
+  endtask
+
+  // Resets during a BIST run
+  task automatic test_bist_reset();
+    logic [31:0] value;
+    power_up();
+    // Fabric reset: the run goes on and its result shows afterwards
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    hclk_cycles(100);
+    hresetn = 1'b0;
+    #(FABRIC_RESET_NS);
+    hresetn = 1'b1;
+    hclk_cycles(3);
+    expect_read(REG_STATUS, 32'hA, "BIST still busy after the fabric reset");
+    poll(REG_STATUS, 32'h28, 32'h20, 800, "BIST done after the fabric reset");
+    ahb_read(REG_BIST_CYCLES, value);
+    check(value == 1286, "run length across the fabric reset");
+
+    // Core reset: the run stops with no result and the lane reopens
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    hclk_cycles(100);
+    check(bist_mode === 1'b1, "BIST running");
+    rst_n = 1'b0;
+    #0.1;
+    check(core_rst === 1'b1, "core reset asserts at once");
+    #(CORE_RESET_NS);
+    check(bist_mode === 1'b0, "BIST stopped by the core reset");
+    rst_n = 1'b1;
+    hclk_cycles(8);
+    expect_read(REG_STATUS, 32'h2, "no BIST result after a core reset");
+    check(drain_request === 1'b0, "lane open after the core reset");
+
+    // BIST start while the core is in reset is ignored
+    rst_n = 1'b0;
+    hclk_cycles(4);
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    #(CORE_RESET_NS);
+    rst_n = 1'b1;
+    hclk_cycles(10);
+    expect_read(REG_STATUS, 32'h2, "start during the core reset ignored");
+
+    // A start in the first cycle after the core reset ends runs or is
+    // ignored, never half done
+    rst_n = 1'b0;
+    #(CORE_RESET_NS);
+    rst_n = 1'b1;
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    hclk_cycles(4);
+    ahb_read(REG_STATUS, value);
+    if (value[3]) begin
+      poll(REG_STATUS, 32'h28, 32'h20, 800, "BIST started after the core reset");
+    end else begin
+      check(value == 32'h2, "start after the core reset ignored cleanly");
+    end
+  endtask
+
+  // SRAM wrappers in functional mode: read latency, write mask, a read and a
+  // write of one word in the same cycle
+  task automatic test_sram();
+    power_up();
+    rdo_sram_fault_pkg::stuck_macro = "";
+
+    // Two-port 128x64
+    @(posedge clk);
+    #0.05;
+    we128 = 1'b1;
+    waddr128 = 7'd5;
+    wdata = 64'h0123_4567_89AB_CDEF;
+    wmask = '1;
+    @(posedge clk);
+    #0.05;
+    we128 = 1'b0;
+    re128 = 1'b1;
+    raddr128 = 7'd5;
+    @(posedge clk);
+    #0.05;
+    re128 = 1'b0;
+    @(posedge clk);
+    #0.05;
+    check(rdata[0] !== 64'h0123_4567_89AB_CDEF, "2p128 read data one cycle early");
+    @(posedge clk);
+    #0.05;
+    check(rdata[0] === 64'h0123_4567_89AB_CDEF, "2p128 read after write, three cycles");
+    check(rdata[11] === 64'h0123_4567_89AB_CDEF, "row-result bank 7 read");
+
+    // Masked write, and a read of the same word in the same cycle
+    we128 = 1'b1;
+    wdata = 64'hFFFF_FFFF_FFFF_FFFF;
+    wmask = 64'h0000_FFFF_0000_0000;
+    re128 = 1'b1;
+    @(posedge clk);
+    #0.05;
+    we128 = 1'b0;
+    @(posedge clk);
+    #0.05;
+    re128 = 1'b0;
+    @(posedge clk);
+    #0.05;
+    check(rdata[2] === 64'h0123_4567_89AB_CDEF, "read in the write's cycle returns the old word");
+    @(posedge clk);
+    #0.05;
+    check(rdata[2] === 64'h0123_FFFF_89AB_CDEF, "masked write");
+
+    // Two-port 64x64
+    we64 = 1'b1;
+    waddr64 = 6'd63;
+    wdata = 64'hDEAD_BEEF_0000_1111;
+    wmask = '1;
+    @(posedge clk);
+    #0.05;
+    we64 = 1'b0;
+    re64 = 1'b1;
+    raddr64 = 6'd63;
+    @(posedge clk);
+    #0.05;
+    re64 = 1'b0;
+    clk_cycles(2);
+    check(rdata[12] === 64'hDEAD_BEEF_0000_1111, "2p64 read after write");
+    check(rdata[27] === 64'hDEAD_BEEF_0000_1111, "inverse transpose bank 7 read");
+
+    // Single-port
+    ce1 = 1'b1;
+    we1 = 1'b1;
+    addr1 = 7'd127;
+    wdata = 64'h5555_AAAA_3333_CCCC;
+    @(posedge clk);
+    #0.05;
+    we1 = 1'b0;
+    @(posedge clk);
+    #0.05;
+    ce1 = 1'b0;
+    @(posedge clk);
+    #0.05;
+    check(rdata[28] !== 64'h5555_AAAA_3333_CCCC, "1p read data early");
+    @(posedge clk);
+    #0.05;
+    check(rdata[28] === 64'h5555_AAAA_3333_CCCC, "1p read after write, three cycles");
+    check(rdata[35] === 64'h5555_AAAA_3333_CCCC, "coefficient bank 7 read");
+    check(bist_fail === '0, "collar compare outside BIST");
+  endtask
+
+  // ------------------------------------------------------------------- main
+
+  initial begin
+    #1;
+    case (test_name)
+      "ahb": test_ahb();
+      "counters": test_counters();
+      "commit": test_commit();
+      "reset_core": test_reset_core();
+      "reset_fabric": test_reset_fabric();
+      "reset_release": test_reset_release();
+      "reset_sweep": test_reset_sweep();
+      "bist": test_bist();
+      "bist_fault": test_bist_fault();
+      "bist_reset": test_bist_reset();
+      "sram": test_sram();
+      default: begin
+        $error("unknown test %s", test_name);
+        errors++;
+      end
+    endcase
+    hclk_cycles(4);
+    if (errors == 0) begin
+      $display("BENCH PASS %s", test_name);
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    end
+    $finish;
+  end
+
+endmodule
