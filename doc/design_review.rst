@@ -1,0 +1,246 @@
+=============
+Design review
+=============
+
+Before any design work the plan was reviewed by reviewers who had only the
+requirements and the plan. They worked concrete cases through it (area and pin
+counts against the floorplan, budgets across boundaries and corners, the clock
+and power plans, the design's own hazards) and reported only faults they could
+show with a failing case. The plan was then fixed, and the Specification_
+holds the result.
+
+Findings R1 to R13 come from the first review. R14 to R19 come from a second
+review of the fixed plan. Each row gives the failing case, its severity, the
+fix or the rule that the specification now takes, and the test or run that
+covers it, named as in the Verification_ chapter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - A stream of 32x32 DCT_DCT candidates. Each candidate keeps its residual
+       half from its first input beat to its last SSE read, which spans four
+       dependent 128-cycle passes and their tails (about 550 to 585 cycles).
+       With two halves the lane then takes one candidate every 275 to 292
+       cycles, above the 270 allowed.
+     - The forward row pass takes its input from the stream, so only the SSE
+       reads the residual buffer. For 32x32 the input of candidate n+2 follows
+       the SSE of candidate n through the same half, whose word map alternates
+       between raster and transposed order. Both engines schedule lines across
+       passes and candidates. The forward engine never pairs passes of two
+       candidates.
+     - ``+test=workload``, ``interval_32x32`` against its goal
+   * - R2
+     - high
+     - A 32x32 DCT_DCT stream with ``md_threshold`` active. Candidate n's SSE
+       crosses the threshold while the forward engine and the quantizer already
+       run the column pass of candidate n+1, also DCT_DCT. An abort that names
+       only the type drops the one type of n+1.
+     - Work and abort carry a tag of candidate sequence number and type, and a
+       unit drops only work whose tag matches.
+     - ``+test=aborts`` (even candidates of a 32x32 DCT_DCT stream abort while
+       the odd ones must win), and the collar assertion on the 4-cycle bound
+   * - R3
+     - high
+     - A 16x16 block with all 16 types, priced in inverse pairs (row k, row
+       k+1, column k, column k+1). The levels of type k+2 are written before
+       type k is decided, so the best, k, k+1 and k+2 are live together. Four
+       fixed level regions stall every pair by about 20 cycles, about 1,184
+       cycles against 1,100.
+     - The coefficient buffer is a pool of slots sized to the block, best and
+       output are pointers, and the quantizer never writes the bank pair that
+       the output reads.
+     - ``+test=workload``, ``interval_16x16`` against its goal, and
+       ``+test=stress +seed=2`` with ``coef_ready`` low half the time
+   * - R4
+     - high
+     - The toggle handshake of a table commit. After a commit, request and
+       acknowledge both stand at 1. A pulse on ``hresetn`` alone returns the request
+       to 0, and the core copies the reset-value tables at its next boundary.
+       Or ``rst_n`` is asserted after a commit flips the request, the
+       acknowledge resets to equal it, and the commit is lost while software
+       sees it done. BIST start and status use the same scheme.
+     - A reset never toggles a handshake. Each side realigns its acknowledge to
+       the synchronised request on leaving reset and while the other side is
+       in reset, and copies nothing. A sticky status bit shows that the core
+       tables hold their defaults.
+     - ``+test=reset +seed=1`` and ``+seed=2`` (each reset in every cycle of a
+       commit's and a BIST start's crossing and around the status return, each
+       followed by a commit or start in the first cycle after it), and
+       ``+test=tables``
+   * - R5
+     - high
+     - BIST is started while candidates are in flight. March C- overwrites every
+       macro, the output sends March data as the previous winner's levels, and
+       the accepted candidates are priced on zeros.
+     - A start closes the input, drains every accepted candidate through
+       ``md_`` and ``coef_`` and only then runs. It waits, shown in the status,
+       while ``coef_ready`` is low. Buffer and sequencer state is reinitialised
+       after the run.
+     - ``+test=bist`` (a start in mid-traffic, every accepted candidate and the
+       traffic after the run checked)
+   * - R6
+     - high
+     - A 16 by 13 bit rotation with its two products and rounding shift in one
+       stage takes about 760 ps in RVT and 600 ps in LVT at SS, against about
+       570 ps of logic per stage. Only SLVT closes it, and at least 36
+       rotators of 600 or more cells would use the whole 28% SLVT allowance.
+     - Two pipeline stages per rotation (carry-save products, then add and
+       rounding) in RVT and LVT, with the pass tails derived again for the
+       deeper pipeline.
+     - trial synthesis and placed timing at SS, and the SLVT share check
+   * - R7
+     - medium
+     - Sustained 16x16 traffic leaves no gap between candidates, so a table
+       commit taken only between candidates never lands, and one taken at a
+       stage boundary prices a candidate's levels and type costs with two
+       different tables.
+     - Two core-side table banks. Each candidate latches the active bank with
+       its header and keeps it, and a commit fills only a bank that no
+       candidate in flight uses.
+     - ``+test=tables`` (three commits under sustained 16x16 and 8x8 traffic,
+       each candidate checked against the tables it may have used)
+   * - R8
+     - medium
+     - An 8x32 header with every mask bit set. A 32-point rule applied per
+       dimension admits six 2D types (DCT_ADST among them) that AV1 cannot
+       code at that size, and the lane spends passes on them.
+     - The lane prices the mask ANDed with its size rule, which allows only
+       DCT_DCT and IDTX where a side is 32. A mask with no allowed type gives
+       a no-winner result with the error flag.
+     - ``+test=errors`` (masks outside each size's allowed set, empty effective
+       masks) and ``+test=random +seed=1``
+   * - R9
+     - medium
+     - A collar scan flop driving a macro input at the fast corner. About 53 ps
+       of clock-to-output after the early derate meets a hold of 55 ps (50 ps
+       derated) plus 8 ps uncertainty, about -10 ps on all 4,584 macro input
+       pins, or some 4,600 hold buffers in the collar channels.
+     - The macro clock pins hang on their own branch of the tree about 20 ps
+       early, and the halos leave room for hold buffers.
+     - clock-tree and routed runs, hold at FF in every mode, with the hold
+       buffer count in the run record (not run yet, the flow reaches
+       placement)
+   * - R10
+     - medium
+     - The plan's 235 x 157 um outline holds its own area estimate at 57.5%
+       only, and an outline sized from the trial netlist ends above 64% once
+       the scan swap and the hold buffers are in.
+     - The outline is sized at RTL freeze from the placed design with scan
+       flops, before the clock tree, and the CI floorplan check measures that
+       same stage.
+     - CI floorplan check (utilization at placement), and the die area goal at
+       RTL freeze
+   * - R11
+     - medium
+     - ``rst_n`` falls just after a clock edge. Through a two-flop synchroniser
+       with synchronous resets, ``res_ready``, ``coef_valid`` and ``md_valid``
+       stay high for up to three cycles, so beats are taken and dropped, a
+       packet loses its ``coef_last`` and a stale cost goes north. A unit
+       whose clock gate is off never sees the reset.
+     - The synchronisers assert asynchronously, the handshake outputs are gated
+       by the asynchronously asserted reset, and the reset opens every clock
+       gate.
+     - the reset check of every bench run (no handshake while a reset is low),
+       ``+test=reset`` with resets in every cycle of a transfer, and
+       ``+test=stress +seed=2``
+   * - R12
+     - medium
+     - A 4x4 block with 16 types. A pass takes 2 cycles and the turn from row
+       to column at least 5, so a pair takes 11 cycles instead of 8. With one
+       block per region a 4x4 stream is held by its tails to about 15 cycles
+       per candidate against 4 of engine work.
+     - Regions are allocated by block size, so small blocks keep several
+       candidates in flight, and the specification states the interval of
+       every size.
+     - ``+test=workload``, which prints the interval of every size (no target)
+   * - R13
+     - medium
+     - Every type of a candidate aborts against ``md_threshold``. The ``md_``
+       port has no code for no winner, so mode decision either never hears
+       that the candidate ended or gets a type and cost that it may select
+       although no levels were sent.
+     - ``md_no_winner``, with its own pin flop, is raised with ``md_valid``.
+     - ``+test=aborts`` (every type aborting, with ``md_no_winner`` and a
+       header-only packet)
+   * - R14
+     - high
+     - Small blocks keep many candidates in flight, but the candidate sequence
+       number has 2 bits. With five or more candidates in flight two of them
+       carry the same number, so an abort of one type can drop the same type
+       of another candidate.
+     - The sequence number is sized for the most candidates that can be in
+       flight. A number is reused only after its candidate has retired and any
+       abort carrying it has passed every repeater. The first implementation
+       grants a header only when the next of its four numbers is free, and
+       frees a number only when its packet has left, so at most four
+       candidates are in flight.
+     - no test yet
+   * - R15
+     - high
+     - The input of a later candidate follows the SSE through a residual half.
+       When the two block sizes differ, their word orders differ too, and the
+       input writes words that the SSE has not read yet.
+     - The input follows the SSE only when both candidates are 32x32.
+       Otherwise a region is written again only after its last SSE read.
+     - no run targets it yet, although the mixed sizes of ``+test=random``
+       and ``+test=stress`` pass through the rule
+   * - R16
+     - high
+     - BIST is started while a candidate is half received. If the input closed
+       at once, the rest of that candidate could never enter, the candidate
+       would never complete, the drain would never finish, and the lane would
+       hang.
+     - The BIST start closes the input only at a candidate boundary.
+     - ``+test=bist`` (a start inside a 32x32 candidate in mid-traffic)
+   * - R17
+     - medium
+     - Overlapping the reads and writes of the two-port macros in the BIST
+       makes the test something other than March C-. A read of one address
+       then happens before the write of the address below it has completed,
+       so coupling faults between neighbouring addresses go unseen.
+     - The two-port macros run like the single-port ones. Each address's write
+       completes before the next address's read.
+     - ``+test=bist`` and test ``bist_fault`` of the infrastructure unit bench
+       (a coupling fault between neighbouring words of a two-port macro)
+   * - R18
+     - medium
+     - An AHB write whose address phase falls in the first cycle after
+       ``hresetn`` rises, while the register file is still held by its
+       synchroniser. The transfer would be acknowledged and lost.
+     - The address phase is captured during the reset release, and
+       ``hreadyout`` stays low until the register file has left reset, after
+       which the transfer is carried out.
+     - test ``reset_release`` of the infrastructure unit bench (a write in each
+       of the first cycles after ``hresetn`` rises), and ``+test=reset`` (an ID
+       read in the first cycle after every ``hresetn``)
+   * - R19
+     - high
+     - At 32x32 the forward engine's row tail cannot be filled by the next
+       candidate's rows, which wait for a residual half. If the column pass
+       waits for the whole row pass to be written, the tail adds to every
+       candidate and the interval exceeds 270.
+     - The column pass tracks row results by tile. It starts before the row
+       tail ends and reads each tile once it is written.
+     - not implemented yet, because the first implementation starts the
+       forward column pass once every row is written. ``+test=workload``
+       measures ``interval_32x32`` against its goal.
+
+What was checked and found sound in the first review: the 2x2-patch residual
+words give different banks for row and column tiles in each half under a
+checkerboard split, an eight-bank skew exists that puts every aligned 2x4 and
+4x2 tile on eight banks, the capacity of the row-result store and the
+transposes holds for every size, the macro area is about 10,006 um2, the port
+budgets leave 386, 419 and 239 ps, the pin counts fit each edge, the SRAM read
+path takes about 300 ps, the early abort reaches across the die in time, and
+the BIST takes about 1,300 to 1,400 cycles against 6,000.
+
+.. _Specification: specification.html
+.. _Verification: verification.html

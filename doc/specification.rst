@@ -1,0 +1,726 @@
+=============
+Specification
+=============
+
+The lane
+========
+
+``rdo_lane`` prices the AV1 transform types of one residual block and returns
+the cheapest. A candidate (a header beat and its residual) arrives from the
+west on a 128-bit stream. The forward engine transforms it once per row type
+and once per 2D type, the quantizer turns the coefficients into levels, and
+the inverse engine rebuilds the residual so that the SSE and rate unit can
+price each type as SSE plus lambda times rate. The winner's cost goes north to
+mode decision and its levels go east to the entropy coder. Software configures
+the lane over AHB-Lite on the fabric clock.
+
+The lane is one flat level in ASAP7 at 1.35 GHz. It holds 36 SRAM macros with
+memory BIST, full scan and about 80,000 cells. The sizing parameter
+``COLUMNS`` (in ``rdo_pkg``) is 8, so each engine moves eight samples a cycle.
+Every figure below is for ``COLUMNS`` = 8 unless it says otherwise.
+
+This specification is the plan of the lane with its floorplan, clocking and
+budgets. What is seen at the ports and registers is defined in the Interface_
+chapter. The chapters below hold the detail of each part, and this document
+does not repeat them.
+
+================================  =============================================
+Chapter                           Content
+================================  =============================================
+Arithmetic_                       transforms, quantizer, dequantizer and cost
+Engine_                           the forward and inverse transform engines
+Datapath_                         units, memory maps, schedule and intervals
+`Quantizer and SSE`_              quantizer, dequantizer and SSE and rate RTL
+Infrastructure_                   SRAM wrappers and collars, BIST, register
+                                  file, crossings and resets
+Interface_                        ports, stream formats, registers, resets
+`Design review`_                  the review of the plan and its coverage
+Verification_                     testbench, reference model and runs
+Integration_                      hand-off to the chip
+================================  =============================================
+
+Figures that rest on the SRAMs' typical-only timing and power views are
+estimates and are marked so. The measured figures (area, slack, drop,
+intervals, BIST cycles) are kept in the run records under runs/ and in the
+README's table of targets.
+
+Changes from the architecture plan
+----------------------------------
+
+The implementation takes the plan with the following changes. The review
+findings behind them are listed in the Design review chapter.
+
+* The abort tag is a candidate sequence number and the type. The sequence
+  number must be wide enough for every candidate that can be in flight, and a
+  number is reused only after its candidate has retired and any abort carrying
+  it has passed every repeater. The first implementation has two bits. A
+  candidate holds its number from the grant of its header until its packet
+  has left, and a header is granted only when the next number is free, so at
+  most four candidates are in flight and every abort has long passed the
+  repeaters before its number returns.
+* The input of a candidate follows the SSE of an earlier candidate through the
+  same residual half only when both are 32x32. Otherwise a region of the half
+  is written again only after its last SSE read.
+* A BIST start closes the input at a candidate boundary, never inside a
+  candidate.
+* BIST runs the two-port macros like single-port ones. Each address's write
+  completes before the next address's read, so the test stays March C- and
+  still finds coupling faults between neighbouring addresses.
+* An AHB address phase that falls in the cycles while ``hresetn`` is being
+  released is captured, and ``hreadyout`` stays low until the register file
+  has left reset. The access is then carried out.
+* The forward column pass tracks row results by tile. It may start before the
+  row pass's tail has ended and reads a tile only once it is written.
+* The effective type mask is the header's mask ANDed with the size rule. When
+  either side is 32 the rule allows only DCT_DCT and IDTX, where the plan
+  wrote the rule per dimension.
+
+Data flow and units
+===================
+
+The data flow is U-shaped. The forward path runs west to east along the south
+half of the die, and the inverse path returns east to west along the north
+half, ending at the SSE beside the residual buffer and the ``md_`` pins.
+
+::
+
+  res_ --> input and header --+--> residual buffer (4 x 2P 128x64) -----------+
+                              |                                               | column tiles
+                              | row tiles                                     v
+                              +--> forward engine, row pass              SSE and rate --> md_
+                                     |                                     ^    ^    |
+                                     v                                     |    |    | early abort
+                                   row-result store (8 x 2P 128x64)        |    |    v to every unit
+                                     |                                     |    |
+                                     v                                     |    |
+                                   forward engine, column pass             |    |
+                                     |                                     |    |
+                                     v                   level magnitudes  |    |
+                                   quantizer and dequantizer --------------+    |
+                                     |         |                                |
+                                     |         +--> coefficient buffer (8 x 1P 128x64) --> output --> coef_
+                                     v dequantized values                       |
+                                   forward transpose (8 x 2P 64x64)             |
+                                     |                                          |
+                                     v                                          |
+                                   inverse engine, row pass                     |
+                                     |                                          |
+                                     v                                          |
+                                   inverse transpose (8 x 2P 64x64)             |
+                                     |                                          |
+                                     v                    reconstruction        |
+                                   inverse engine, column pass -----------------+
+
+The forward engine takes its row-pass input straight from the stream. It runs
+every row type that the type set needs on a line pair before it accepts the
+next pair, and the input is paced to that. Only the SSE reads the residual
+buffer. The row results of every row type wait in the row-result store, so
+each 2D type needs only its column pass in the forward engine.
+
+==========================  ========================================================
+Unit                        Role
+==========================  ========================================================
+input and header            parses the header, checks framing, clamps samples,
+                            writes the residual buffer and passes each row tile
+                            to the forward engine
+residual buffer             two halves of 1,024 samples, each holding one 32x32
+                            block or several smaller ones
+forward engine              row passes per row type, column pass per 2D type
+row-result store            row results of every row type of the current and the
+                            next block (4,096 samples)
+quantizer and dequantizer   levels to the coefficient buffer, level magnitudes to
+                            the rate sum, dequantized values to the forward
+                            transpose
+forward transpose           two regions of one 32x32 block, eight skewed banks
+inverse engine              AV1 inverse row pass, inverse transpose, column pass
+inverse transpose           two regions of one 32x32 block, eight skewed banks
+SSE and rate                SSE against the residual, rate from the level and type
+                            cost tables, cost compare and early abort
+coefficient buffer          pool of level slots sized to the block, with best and
+                            output pointers
+sequencer                   type order, pass scheduling, abort, winner and output
+                            hand-off
+output and ``md_`` port     the output packet on ``coef_`` and the result on
+                            ``md_``
+register file               AHB-Lite slave on ``hclk``
+memory BIST                 March C- controller and one collar per macro
+==========================  ========================================================
+
+The Datapath chapter describes each unit, its memory maps and its schedule.
+The Engine chapter describes the butterfly network and its pipeline. The
+arithmetic that both follow (forward and inverse transforms, rounding and
+clamping, quantization and cost) is defined in the Arithmetic chapter, and the
+reference model implements it bit for bit.
+
+Both engines are built from ``COLUMNS`` sample lanes grouped in line units of
+four. A line unit takes four consecutive samples of one row or column per
+cycle, so an N-point line takes N/4 cycles. At ``COLUMNS`` = 8 the two line
+units work on two adjacent lines, and a beat is a 2x4 tile in a row pass and a
+4x2 tile in a column pass. A rotation takes two pipeline stages (carry-save
+products, then the carry-propagate add and the rounding shift), because a
+one-stage rotation closes only in SLVT.
+
+Early abort
+-----------
+
+The running cost of a type only grows, since its rate is complete before its
+SSE starts. Once the running cost reaches the bound (the candidate's best cost
+so far, or ``md_threshold`` when ``md_threshold_block`` matches the candidate's
+block tag and is lower) the type cannot win and is dropped. The compare sits in
+the SSE and rate unit. Every piece of work carries a tag of the candidate
+sequence number and the type, and the abort broadcasts that tag. Registered
+repeaters, one per floorplan region, carry it to both engines, the quantizer
+and every SRAM enable within 4 cycles of the compare, and each unit drops only
+the work whose tag matches. An assertion in each SRAM collar checks the
+4-cycle bound. The reach is derived under Timing budgets.
+
+Memories
+========
+
+Each macro sits behind a wrapper with a collar. Every macro input is driven
+straight from a collar flop, and the BIST multiplexer sits in front of those
+flops, so the functional path to a macro pin carries no BIST logic. Read data
+goes straight into the collar's capture flops, which are functional, and the
+BIST comparator reads their outputs. A read returns its data three cycles
+after its enable (request flop, macro, capture flop). A read issued one cycle
+after a write to the same word returns the new data, and one issued in the same
+cycle returns the old word.
+
+==================  ====================  =====  ========  ======================  ==========
+Buffer              Macro                 Count  Words     Wrapper                 BIST index
+==================  ====================  =====  ========  ======================  ==========
+residual            fakeregfile_128x64    4      128       ``rdo_sram_2p_128x64``  0 to 3
+row-result store    fakeregfile_128x64    8      128       ``rdo_sram_2p_128x64``  4 to 11
+forward transpose   fakeregfile_64x64     8      64        ``rdo_sram_2p_64x64``   12 to 19
+inverse transpose   fakeregfile_64x64     8      64        ``rdo_sram_2p_64x64``   20 to 27
+coefficient         fakeram7_128x64       8      128       ``rdo_sram_1p_128x64``  28 to 35
+==================  ====================  =====  ========  ======================  ==========
+
+Every word is 64 bits. The fakeregfile macros are two-port (one read and one
+write port on the same clock) and fakeram7_128x64 is single-port. Each wrapper
+names its macro instance ``u_macro``.
+
+The word maps at the level of the plan are as follows. The Datapath chapter
+gives each map bit for bit.
+
+* Residual buffer. A 64-bit word holds a 2x2 patch of samples, so both a row
+  tile and a column tile take two words from one half. Banks 0 and 1 form one
+  half and banks 2 and 3 the other, and the patches of a half are split over
+  its two banks in a checkerboard, so the two words of any tile lie in
+  different banks. A half holds 1,024 samples (one 32x32 block or several
+  smaller ones). For 32x32 the map alternates between raster and transposed
+  order on successive uses.
+* Row-result store. Eight banks of 128 words of four samples (4,096 samples),
+  holding the row results of every row type of the current and the next
+  block.
+* Forward and inverse transposes. Eight banks of 64 words of four samples in
+  two regions of 1,024 samples. Each bank stores one sample per 16-bit lane
+  under a write mask, and the banks are skewed so that any aligned 2x4 or 4x2
+  tile falls on eight different banks.
+* Coefficient buffer. Eight single-port banks of 128 words of four levels
+  (4,096 levels), used as a pool of slots sized to the block (sixteen slots of
+  256 levels at 16x16, four of 1,024 at 32x32). The best type and the output
+  are pointers into the pool, so a new best copies nothing. The quantizer's
+  write slot never lies in the bank pair that the output is reading, because
+  the banks are single-port.
+
+Clocks, resets and modes
+========================
+
+=========  ===========  ==============================================================
+Clock      Period       Domain
+=========  ===========  ==============================================================
+``clk``    741 ps       every unit except the register file, and the BIST
+``hclk``   2.5 ns       register file and the fabric side of the crossings,
+                        asynchronous to ``clk``
+=========  ===========  ==============================================================
+
+Clock gates are ICG cells behind ``rdo_clock_gate``, one per unit and one per
+buffer, and the collar flops of a buffer share their buffer's gate. The test
+enable of every gate is ``scan_en``. The wrappers own the macro clock pins,
+which take ``clk`` with no gate between, so that the clock tree can hang them
+on a branch of their own about 20 ps early (see SRAM paths under Timing
+budgets).
+
+Configuration written over AHB crosses to the core by a toggle handshake. The
+core holds two banks of the level and type cost tables. A commit fills the
+bank that is neither active nor used by a candidate in flight and then makes
+it active. Each candidate latches the active bank when its header is accepted
+and is priced with that bank to the end, so software can change the tables
+under sustained traffic. Status, counters and BIST results return to the
+fabric side by the same kind of crossing. Single control bits cross through
+``rdo_sync``, a two-flop synchroniser. The Infrastructure chapter describes
+each crossing.
+
+Each reset input is asynchronous and active low. ``rdo_reset_sync`` (a pair of
+DFFASRHQNx1 flops, the only flops off the scan chains) asserts its output at
+once and releases it on the second clock edge, giving ``core_rst`` on ``clk``
+and ``fabric_rst`` on ``hclk``. Every other flop resets synchronously from
+these, because the ASAP7 scan flops have no asynchronous reset, or has no
+reset where a valid bit qualifies it. The synchroniser output also gates the
+handshake outputs (``res_ready``, ``coef_valid``, ``md_valid``), so no port
+completes a transfer from the moment its reset is asserted, and it opens every
+clock gate so that a stalled unit still sees the reset. A reset of one domain
+never toggles a handshake. On leaving reset, and while the other side is in
+reset, each side realigns its acknowledge to the synchronised request and
+copies nothing. What each reset does at the ports, and how long each must be
+held, is given in the Interface chapter (section Resets).
+
+======  ====================  ===========  =================================================
+Mode    Clocks                ``scan_en``  What runs
+======  ====================  ===========  =================================================
+func    ``clk`` 741 ps,       0            normal operation
+        ``hclk`` 2.5 ns
+mbist   ``clk`` 741 ps,       0            the BIST controller owns every macro, started
+        ``hclk`` 2.5 ns                    through the register file
+shift   both 5 ns from        1            scan shift through the 16 chains
+        their own pins
+======  ====================  ===========  =================================================
+
+Each mode has its own constraints. Those of ``func`` and ``mbist`` differ only
+in the BIST controller's ``bist_mode`` register, which they hold at 0 and 1, so
+that each mode times its own paths into the collars. In ``shift`` the
+crossings are bounded by half a period, the time that the lockup latches leave.
+The Integration chapter says how the chip applies the constraints.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is 3:2 with the long edges north and south. It is sized at RTL
+freeze from the placed design with its scan flops, before the clock tree and
+timing repair, so that cells, taps and macros fill 62% of the core. The CI
+floorplan check measures utilization at that same stage.
+
+The macro area is the sum over the three macro types.
+
+====================  ==================  =====  ==============
+Macro                 Size (um)           Count  Area (um2)
+====================  ==================  =====  ==============
+fakeregfile_128x64    8.36 x 33.60        12     3,370.8
+fakeregfile_64x64     8.36 x 28.00        16     3,745.3
+fakeram7_128x64       16.72 x 21.60       8      2,889.2
+total                                     36     10,005.2
+====================  ==================  =====  ==============
+
+The first estimate of the cells is 80,000 at about 0.14 um2 each, or
+11,200 um2. The core then needs
+
+  A = (11,200 + 10,005) / 0.62 = 34,202 um2,
+
+and with width W = 1.5 H this gives H = sqrt(A / 1.5) = 151.0 um and
+W = 226.5 um. The floorplan script counts the core in placement rows of
+0.27 um and makes it 560 rows tall, so the core is 226.8 x 151.2 um and stays
+exactly 3:2. The die adds 1.62 um at the west and east and 1.08 um at the south
+and north, 230.04 x 153.36 um, which is 3:2 as well. At freeze the cell area of
+the placed, scan-swapped design replaces the estimate in the same formula and
+the row count is set from it. The frozen outline and its measured utilization
+are in the run records.
+
+Pins
+----
+
+Each interface has its own edge, facing the unit that serves it.
+
+=====  ===================================  ====  ===============================
+Edge   Ports                                Pins  Served by
+=====  ===================================  ====  ===============================
+west   ``res_``                             131   input and header, residual
+                                                  buffer
+east   ``coef_``                            131   output
+north  ``md_``                              94    SSE and rate, cost compare
+south  AHB-Lite, scan, clocks, resets       131   register file, BIST, reset
+                                                  synchronisers
+=====  ===================================  ====  ===============================
+
+The west and east edges are about 151 um long and hold 131 pins each, so even
+the pitch of about 1 um that the pin script uses leaves room. The north edge
+holds 94 pins on 227 um, and the south edge 94 AHB-Lite pins, 33 scan pins and
+the 4 clock and reset pins. Every budgeted input lands in a flop placed within
+about 15 um of its pin, and every budgeted output comes straight from a flop,
+apart from ``hrdata``, which the register file drives from a multiplexer over
+flops so that reads need no wait state. The ``md_`` ports have a flop at every
+pin, because the north budget leaves too little time for logic (see Timing
+budgets).
+
+The pin script spreads the pins of each edge evenly over a stretch of it, with
+every bus in bit order. It writes the pin order file that goes with the
+hand-off (Integration chapter).
+
+=====  =====  ================  ==========  ================================================
+Edge   Layer  Stretch (um)      Pitch (um)  Order
+=====  =====  ================  ==========  ================================================
+west   M4     y = 16 to 148     1.02        ``res_ready``, ``res_valid``, ``res_last``, then
+                                            ``res_data`` from bit 0, south to north
+east   M4     y = 16 to 148     1.02        ``coef_ready``, ``coef_valid``, ``coef_last``, then
+                                            ``coef_data`` from bit 0, south to north
+north  M5     x = 27 to 71      0.47        ``md_threshold``, ``md_threshold_block``, then the
+                                            outputs, west to east, above the SSE
+south  M5     x = 20 to 210     1.46        ``scan_in``, ``scan_en``, resets and clocks, AHB
+                                            inputs, AHB outputs, ``scan_out``, west to east
+=====  =====  ================  ==========  ================================================
+
+Macro rows
+----------
+
+::
+
+                   north: md_ pins
+   +--------------------------------------------------------------+
+   |RES | SSE, rate,     | INVERSE TRANSPOSE row  | inverse engine |
+   |BUF | cost, abort    |------------------------+                |
+   | 4  | sequencer      | inverse engine channel                  |
+   |128 |----------------+ FORWARD TRANSPOSE row                   | east:
+   |x64 | forward engine channel        quantizer, dequantizer     | coef_
+   |    | ROW-RESULT STORE row          COEFFICIENT BUFFER (2 x 4) | pins
+   |    |     register file, BIST controller, reset synchronisers  |
+   +--------------------------------------------------------------+
+     west: res_ pins        south: AHB, scan, clocks
+
+The residual buffer stands as a column of four macros near the west edge,
+next to the ``res_`` pins and to the SSE, with bank 0 at the top and the pins
+facing east. Each eight-bank buffer is a macro row of four mirrored pairs
+(banks 2k and 2k+1 in pair k, MY and R0) whose pin edges face a shared collar
+channel, so the lane select, skew and BIST logic of two banks sits beside
+their pins and only 16 bits per bank travel to the engine. Pairs stand back to
+back. The row-result store stands on the south band, the inverse transpose
+along the north edge and the forward transpose halfway between them. The
+coefficient buffer is four mirrored pairs stacked in front of the east edge,
+two columns of four single-port macros sharing one collar channel. The macros
+keep R0 or MY orientation because their pins are on M4 on one vertical edge.
+Signals cross the macro rows on M5 to M7.
+
+==================================  =======  ==================================
+Floorplan dimension                 um       Holds
+==================================  =======  ==================================
+west strip                          16.2     ``res_`` port flops
+east strip                          10.8     ``coef_`` port flops
+south band                          12.96    register file, BIST controller,
+                                             reset synchronisers
+collar channel                      13.5     collar logic of a mirrored pair
+inverse transpose offset from the   32.4     SSE and cost compare at the
+west end of the rows                         north-west corner
+macro halo                          1.08     tap rows, pin access, hold buffers
+tap distance                        25       within the kit's 30 um rule
+==================================  =======  ==================================
+
+A row of four pairs is 4 x (2 x 8.36 + 13.5) = 120.9 um long. Macros sit on the
+placement site grid in x and on a 2.16 um grid in y, where the rows meet the
+M4 tracks of their pins. The floorplan script stops with an error if the
+coefficient buffer would run into a macro row, which tells us to widen the
+core.
+
+Each engine's 128-bit buses to its eight skewed banks are the densest wiring
+of the lane. The mirrored pairs keep the wide part of each bus inside the
+collar channel, and the engine channel between two macro rows carries only the
+16-bit lanes.
+
+The floorplan, pin and macro placement scripts find the macros by master and
+instance name, and the CI floorplan check holds the placed design to the
+utilization, keep-outs, pin sides, macro orientation and routing layers.
+
+Power grid and static IR drop
+=============================
+
+The grid has follow-pin rails on M1 and M2, straps on M5 and M6 that also run
+over the macros and reach their M4 supply pins, and a mesh on M8 and M9 that
+carries no signals. Narrow M7 straps join M6 to M8, because the vias cannot be
+stacked from M6 to M8 directly. Signals route on M2 to M7 and clocks on M4 to
+M7. The M9 straps are the block's supply pins.
+
+=====  ================  ==========  ==========  ====================
+Layer  Use               Width (um)  Pitch (um)  Note
+=====  ================  ==========  ==========  ====================
+M1     follow-pin rail   0.018       0.54        with the cell rows
+M2     follow-pin rail   0.018       0.54        with the cell rows
+M5     strap             0.12        5.4         also over the macros
+M6     strap             0.288       5.4
+M7     strap             0.544       10.8        joins M6 to M8
+M8     mesh              1.6         10.8        no signals
+M9     mesh, block pins  1.6         10.8        no signals
+=====  ================  ==========  ==========  ====================
+
+The pitch is that of one rail, and each VDD strap has its VSS partner beside
+it. The vias from M6 to M7 and from M8 to M9 use wider cut pitches than the
+defaults, which would break the spacing rules of V6 and V8.
+
+The requirements allow a static drop of 2.5% of the supply per rail, and the
+block and the chip level share it because their drops add. The block takes
+1.5% and leaves 1.0% to the chip's bumps and upper grid. At the typical
+corner, where sign-off computes the drop, the supply is 0.7 V, so the block's
+share is 10.5 mV per rail and the chip's 7.0 mV.
+
+We assume that the chip feeds the lane through a flip-chip bump array on M9
+with a 50 um pitch per rail. The VDD feed points lie at x = 12.5 + 50i and
+y = 12.5 + 50j um from the die's lower-left corner, and the VSS points 25 um
+further in both directions. Each point sits on the rail's M9 strap nearest to
+its grid position, which is never more than 5.4 um away. On the 230.04 x
+153.36 um die this gives VDD 15 points (five in x, three in y) and VSS 12 (four
+in x, three in y). A grid fed over all its top straps would hide
+most of the drop, which is why the points are modelled.
+
+The power is that of the workload run on the routed netlist, with each macro
+counted as 2.0 mW per two-port and 1.5 mW per single-port instance (56 mW for
+the 28 two-port macros and 12 mW for the 8 single-port ones). These macro
+figures are estimates, since the kit gives the macros no power model. The
+measured drop per rail is in the run records.
+
+Timing budgets
+==============
+
+All budgets are at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip
+variation, early and late, on cells and nets.
+
+Stage budget
+------------
+
+A register-to-register stage on ``clk`` has the following time for logic.
+
+==========================================  =========
+Step                                        ps
+==========================================  =========
+period at 1.35 GHz                          741
+setup uncertainty                           -22
+on-chip variation (5% of the launch path)   -30
+clock-to-output of the launching flop       -85
+setup of the capturing flop                 -35
+logic and wire                              569
+==========================================  =========
+
+About 570 ps is 12 to 15 simple gate levels, or one 16-bit adder and a
+multiplexer. A 16 by 13 bit rotation does not fit (about 760 ps in RVT and
+600 ps in LVT), so rotations take two stages. The flow maps to RVT and LVT
+only, so no SLVT cell is used against the 28% allowed.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the port registers. From the
+period we take the uncertainty and the outside budget, then the port flop's
+setup or clock-to-output, on-chip variation on the short inside path (about
+20 ps) and the spread of the port registers around the mean arrival (up to
+about 30 ps). What is left serves the pin buffer and the wire to the flop.
+
+=====================  ======  ========  =====================  ====  ====  ===========
+Edge and direction     Period  Outside   After uncertainty and  Flop  OCV,  Left for
+                       (ps)    (ps)      outside budget (ps)    (ps)  skew  buffer and
+                                                                      (ps)  wire (ps)
+=====================  ======  ========  =====================  ====  ====  ===========
+west input             741     333       386                    35    50    301
+west output (ready)    741     333       386                    85    50    251
+east output            741     300       419                    85    50    284
+east input (ready)     741     300       419                    35    50    334
+north input            741     480       239                    35    50    154
+north output           741     480       239                    85    50    104
+south input (AHB)      2,500   1,250     1,228                  35    50    1,143
+south output (AHB)     2,500   1,250     1,228                  85    50    1,093
+=====================  ======  ========  =====================  ====  ====  ===========
+
+The north edge is the tight one. Mode decision spends 65% of its cycle in the
+compare tree that both lanes share, which leaves the 480 ps budget, and only a
+flop at the pin with a short wire fits in the remaining 104 ps. The handshake
+outputs (``res_ready``, ``coef_valid``, ``md_valid``) pass one AND gate with
+the reset gate after their flop, which the 251 to 284 ps covers. Every
+budgeted port has a BUFx2_ASAP7_75t_R driver and a 5 fF load.
+
+SRAM paths
+----------
+
+The macros have only a typical view, so sign-off derates them by 10%, and the
+figures below are estimates. The read path runs from the macro clock to the
+collar's capture flop.
+
+=============================================  ========
+Step                                           ps
+=============================================  ========
+clock to read data, 218 ps typical, +10%       240
+wire from the macro pin to the capture flop    15
+setup of the capture flop                      35
+read path                                      290
+=============================================  ========
+
+The read path uses about 290 ps of the 719 ps after uncertainty, and the
+macro clock's 20 ps early arrival adds to that margin. The input side runs from
+a collar flop (85 ps clock-to-output and a short wire) to the macro's 50 ps
+setup, derated to 55 ps, and costs about 160 ps with the early macro clock.
+Hold is the harder side there. At the fast corner a collar flop's clock-to-output
+of about 53 ps after the early derate misses the macro's 55 ps hold plus 8 ps
+uncertainty by about 10 ps, and the macro clock's 20 ps early branch turns that
+into about 10 ps of margin on all macro input pins.
+
+Early abort reach
+-----------------
+
+The compare sits in the SSE and rate unit at the north-west, and the farthest
+enable it must reach (the coefficient buffer and the inverse engine at the
+east) lies about 250 um away in Manhattan distance. The abort takes four
+registered steps: the compare's own flop, a repeater per floorplan region
+(west, south, north and east), the unit's abort flop, and the collar's request
+flop at the macro pin. Three of these steps carry wire, the longest about 120
+um. At the M5 figures of the flow's wire model (19 ohm and 0.17 fF per um) such
+a wire has about 2.3 kohm and 21 fF, some 20 ps of wire delay, so each step
+with its buffers and fanout fits well inside a 570 ps stage. These are
+estimates, and the routed timing and the collar assertions check the bound.
+
+Scan
+====
+
+Every flop except the reset synchronisers is on a scan chain. The flow maps
+plain flops to DFFHQN (DFFHQx4 has no scan twin) and swaps them for SDFH scan
+flops after the floorplan. There are 16 chains, stitched by placement after
+global placement, and each must lie within 10% of the mean length (the number
+of scan flops divided by 16). Chain 0 starts on the register file's ``hclk``
+flops and the other chains on ``clk`` flops, and every chain ends on ``clk``
+flops. Where a chain passes from ``hclk`` flops to ``clk`` flops it has a DLLx1
+lockup latch, which hands the data over at the falling edge, and no chain ends
+on the first stage of a synchroniser. ``scan_en`` drives every scan flop and
+every clock gate's test enable through a buffer tree. Shift runs at 200 MHz (5
+ns on both clocks), so one load takes as many 5 ns cycles as the longest chain
+has flops. The shift constraints give the scan ports 1 ns each way, a fifth of
+the period.
+
+The scan ports exist in the RTL with the outputs tied low until insertion, so
+the RTL, the LEF and the netlist have the same ports. Two project scripts
+check the result, one simulating a shift through every chain and one holding
+the chain lengths to the 10% rule. The chain count and lengths of the last run
+are in the run records.
+
+Memory BIST
+===========
+
+The BIST controller ``rdo_mbist`` runs March C- on all 36 macros at once, in
+the ``clk`` domain. In the usual notation the test is::
+
+  w0; up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up r0
+
+The test makes 10 operations per address. The controller issues one operation
+a cycle to every collar, and the two-port macros run like the single-port ones,
+so each address's write completes before the next address's read. The
+128-word macros step through addresses 0 to 127, and the 64-word ones through 0
+to 63 and stay idle for the rest of each element.
+
+=============================================  ============
+Part of a run                                  Core cycles
+=============================================  ============
+first cycle, before the first operation        1
+w0 and r0 elements, 128 addresses x 1 each     256
+four read-write elements, 128 addresses x 2    1,024
+after the last read, until its fail pulse      5
+run, as BIST_CYCLES counts it                  1,286
+=============================================  ============
+
+A fail reaches the controller five cycles after its read (request flop, macro,
+capture flop, compare flop and the controller's input flop), so the run ends
+five cycles after the last read. The count leaves out the drain before the run
+and the crossing of the start request, because the drain depends on the traffic
+in flight and on ``coef_ready``. Against the limit of 6,000 cycles a run needs
+about a fifth. The Infrastructure chapter describes the controller and the
+collars.
+
+Software starts a run through the register file. The start first closes the
+input at the next candidate boundary and drains every accepted candidate
+through ``md_`` and ``coef_``, and only then does the controller take the
+macros. If the entropy coder holds ``coef_ready`` low the BIST waits, and the
+status shows it. The collars' comparators report to the controller, which
+records pass or fail, a 36-bit fail map and the index and address of the first
+failing macro. After the run the buffer and sequencer state is reinitialised
+as after ``rst_n``, and the input opens again. The Interface chapter gives the
+registers and the order of events.
+
+Throughput
+==========
+
+Work per candidate
+------------------
+
+An engine moves ``COLUMNS`` samples a cycle, so one pass over a W x H block
+takes W H / ``COLUMNS`` cycles. The forward engine needs one row pass per row
+kind in the effective mask and one column pass per 2D type. The inverse engine
+needs a row pass and a column pass per 2D type. A size with no 32-point side
+allows all 16 types, which use four row kinds (DCT, ADST, flipped ADST and
+identity). A size with a 32-point side allows DCT_DCT and IDTX, which use two.
+
+=======  =================  ====================  ====================  =============
+Size     Pass (cycles)      Forward, full mask    Inverse, full mask    Input beats
+=======  =================  ====================  ====================  =============
+4x4      2                  20 passes, 40         32 passes, 64         3
+8x8      8                  160                   256                   9
+16x16    32                 640                   1,024                 33
+32x32    128                4 passes, 512         4 passes, 512         129
+4x8      4                  80                    128                   5
+8x4      4                  80                    128                   5
+8x16     16                 320                   512                   17
+16x8     16                 320                   512                   17
+16x32    64                 256                   256                   65
+32x16    64                 256                   256                   65
+4x16     8                  160                   256                   9
+16x4     8                  160                   256                   9
+8x32     32                 128                   128                   33
+32x8     32                 128                   128                   33
+=======  =================  ====================  ====================  =============
+
+A 32x32 candidate with DCT_DCT alone costs 128 + 128 = 256 cycles on each
+engine. For 16x16 with all 16 types the inverse engine needs
+16 x (32 + 32) = 1,024 cycles and the forward engine 4 x 32 + 16 x 32 = 640,
+so the inverse engine sets the pace. The targets are 1,100 cycles for 16x16
+with all types and 270 for 32x32 DCT, scaled by 8 / ``COLUMNS``, which leaves
+76 and 14 cycles per candidate for whatever the schedule cannot hide.
+
+Tails and lifetimes
+-------------------
+
+Every pass has a tail from its last read to its last write (capture flop,
+rotation stages, rounding and clamping, the last line's output and the write
+flop), and a pass that needs its result waits for it. The design hides tails
+in three ways.
+
+1. The inverse engine schedules lines, not passes. While column pass k waits
+   for the tail of row pass k, the engine runs the lines of the next ready row
+   pass, of the next type or of the next candidate, in the other
+   inverse-transpose region. For 16x16 the order is row k, row k+1, column k,
+   column k+1, so every 32-cycle row pass covers a tail of up to 32 cycles.
+2. The forward column pass tracks row results by tile. At 32x32 there is no
+   second type whose rows could fill the row tail, and the next candidate's
+   rows cannot come yet because its input waits for a residual half. The
+   column pass therefore starts before the row tail ends and reads each tile
+   once it is written. Its first column pair needs the last rows only at its
+   eighth beat, so most of the tail is covered.
+3. A residual half is reused while the SSE reads it. A 32x32 candidate holds
+   its half from its first input beat to its last SSE read, four dependent
+   128-cycle passes and their tails (about 550 to 585 cycles), so two halves
+   alone would cap the interval near 275 to 292 cycles. When both candidates
+   are 32x32 the input of candidate n+2 follows the SSE of candidate n through
+   the same half, because the half's word map alternates between raster and
+   transposed order and the input writes exactly the words the SSE has just
+   read, in the same order. For other sizes the block sizes can differ, so a
+   region is written again only after its last SSE read.
+
+Regions are allocated by block size, so small blocks keep several candidates
+in flight and their short passes do not leave the engines idle. The forward
+engine never holds a candidate's column passes back for the next candidate's
+row passes, since that would keep three residuals live.
+
+The first implementation keeps up to four candidates in flight. The forward
+engine walks the types of each candidate in ascending order, and types of the
+next candidate enter while the current one's last types are still in the
+inverse engine and the SSE. The inverse engine runs a column pass as soon as
+its rows are written and fills the wait with the next row pass. A 32x32 input
+follows the SSE of the 32x32 candidate two places earlier through the same
+half. The forward column pass, however, still starts only once every row of its
+candidate is written, so the tile tracking of item 2 is not in the RTL yet and
+the 32x32 row tail is exposed. The schedule and the interval of every size are
+derived in the Datapath chapter. The testbench measures the steady-state
+interval of each size on a sustained stream, and the measured intervals
+against the targets are in the run records and the README.
+
+.. _Arithmetic: arithmetic.html
+.. _Engine: engine.html
+.. _Datapath: datapath.html
+.. _Quantizer and SSE: arith_units.html
+.. _Infrastructure: infrastructure.html
+.. _Interface: interface.html
+.. _Design review: design_review.html
+.. _Verification: verification.html
+.. _Integration: integration.html
