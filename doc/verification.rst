@@ -1,0 +1,193 @@
+============
+Verification
+============
+
+The lane is verified at its ports by one self-checking testbench,
+``tb/rdo_lane_tb.sv``, against the reference model in ``model/``. The bench was
+written from the Interface_ chapter and the reference model, not from the RTL.
+It drives candidates on ``res_``, takes packets on ``coef_``, moves
+``md_threshold``, reaches the register file over AHB-Lite and pulses both
+resets. Every ``md_`` result and every ``coef_`` beat is compared bit for bit
+with what the model expects. The sign-off command runs the bench in Verilator,
+once for each run in the table below, and each run ends with ``BENCH PASS`` only
+when every check in it has passed.
+
+Cases from the reference model
+==============================
+
+``tests/gen_lane_cases.py`` draws the candidates, prices them with
+``model/lane.py`` and writes one case per run family to ``tests/cases/lane/``
+(``workload``, ``random``, ``tables``, ``bist``, ``reset``, ``errors`` and
+``aborts``). A case has four files that the bench reads with ``$readmemh``:
+
+==============  ==========================================================================
+File            Lines
+==============  ==========================================================================
+``.in.hex``     ``res_`` beats: bit 129 marks a candidate's first beat, bit 128 is
+                ``res_last``, bits [127:0] are ``res_data``
+``.exp.hex``    for each candidate, every outcome it may have: an ``md_`` record (bit 131
+                set: cost, type, tags, no-winner bit, packet length, table or outcome
+                number, aborted types), followed by its ``coef_`` packet (bit 128 is
+                ``coef_last``)
+``.idx.hex``    a count line, then one line per candidate: where its beats and outcomes
+                start, its group, the threshold it runs under and the sticky STATUS bits
+                it must set
+``.tables.hex`` the cost tables of the case, table 0 being the reset defaults
+==============  ==========================================================================
+
+Every file starts with a line saying that it is generated, and by which
+command. The generator is deterministic, so running
+``python3 tests/gen_lane_cases.py`` again gives the same files.
+
+Most candidates have exactly one outcome. Two kinds have several, and the bench
+accepts only those that the Interface chapter allows.
+
+* Table commits. A candidate whose header is taken while a commit is in
+  progress may be priced with the old or the new tables. The case holds its
+  result under every table, the bench notes which commits were in progress when
+  the header was taken, and the tables used must never go back from one
+  candidate to the next. A header taken before the COMMIT write must get the
+  old tables, and one taken after COMMIT[0] has read 0 the new ones. Every
+  candidate of such a case is drawn again until each table gives it a
+  different ``md_`` result, so the bench can always tell which table priced it.
+* ``md_threshold`` changed while a candidate is priced. When the model gives
+  the same result at the lower and the higher threshold, that result is the
+  only outcome. Otherwise the outcomes are no winner and every type whose cost
+  is below the higher threshold, with that cost and that type's levels.
+
+Checks in every run
+===================
+
+* Each ``md_`` result, in candidate order, against the outcomes allowed for
+  the oldest candidate outstanding, and the packet against the outcome that the
+  ``md_`` result chose. A packet header offered before its ``md_`` result is an
+  error.
+* Once ``coef_valid`` is high, ``coef_data`` and ``coef_last`` hold until the
+  beat is taken.
+* While ``rst_n`` is low, ``res_ready``, ``coef_valid`` and ``md_valid`` are
+  low at every core edge. While ``hresetn`` is low, no AHB data phase completes
+  (``hreadyout`` high with a transfer pending). ``hresetn`` does not stop the
+  streams, since the core keeps running through a fabric reset.
+* ``hresp`` is always OKAY, and no output is unknown once the resets have acted
+  (this matters in the four-state simulator).
+* A watchdog ends the run when no transfer has moved for 12,000 core cycles
+  with work outstanding, or when the run exceeds its cycle budget.
+* At the end of a run, CANDIDATES and ABORTS match the results seen since the
+  last core reset.
+
+The bench models a one-slave AHB-Lite interconnect, which drives ``hready``
+from ``hreadyout`` only during this slave's data phase and holds it high
+otherwise and while ``hresetn`` is low. Tasks never read the bus outputs at the
+edge that wakes them. Verilator resumes such a task after the design's flops
+have updated, so an ``always`` block samples the outputs at each ``hclk`` edge
+and the tasks read those samples. Reset edges fall at least 100 ps away from
+the edges of their own clock, so no check races a reset.
+
+Runs
+====
+
+The sign-off command appends ``+period_ns=0.741`` to each run. The fabric clock
+runs at 2.5 ns with a phase drawn from the seed.
+
+=========================  =====================================================================  ================
+Run                        What it checks                                                         Review findings
+=========================  =====================================================================  ================
+``+test=workload``         Sustained streams of every size with ``coef_ready`` high: 16x16 with   R1, R3, R12
+                           all types, 32x32 DCT_DCT alone, and each other size with the full
+                           mask. Prints ``FIGURE interval_WxH`` for every size (the mean
+                           interval between ``md_`` results once the stream has settled),
+                           ``FIGURE columns`` and ``FIGURE cycles``. The residuals look like
+                           prediction residuals, so the activity serves for power.
+``+test=random +seed=1``   64 candidates drawn from a pool of 140 (every size, random masks,      R8
+                           qindex, lambda and residuals, including 0 and 255 for qindex and
+                           0 and 65,535 for lambda, and extreme and all-zero residuals), with
+                           few gaps and stalls.
+``+test=stress +seed=2``   40 candidates from the same pool with 30% gaps on ``res_valid``,       R3, R11
+                           withdrawn beats, noise on ``res_data`` between beats, ``coef_ready``
+                           low half the time with long low bursts, and ``md_threshold`` changing
+                           every cycle under a block tag that no candidate carries.
+``+test=tables``           Reset values and access rules of every register (word access, unmapped R4, R7
+                           addresses, read-only registers, IDLE and BUSY transfers, the interrupt
+                           and its clearing). Three commits under sustained 16x16 and 8x8
+                           traffic, one of them with a staged write that must wait until the
+                           commit ends, so that the commit copies the value from before the
+                           write. Every candidate is checked against the table window of its
+                           header, and probes after idle commits check the table exactly.
+``+test=bist``             An idle run (``FIGURE mbist_cycles`` from BIST_CYCLES), its            R5, R16, R17
+                           interrupt, a second start while busy, a start inside a 32x32 candidate
+                           in mid-traffic with a commit during the run, a drain held by
+                           ``coef_ready`` low (STATUS[4]), stuck bits in three macros (fail map,
+                           first failing macro and address), a coupling fault between
+                           neighbouring words of a two-port macro, and traffic after each run.
+``+test=reset +seed=1``,   Both resets at their minimum length (15 ns) together and each alone    R4, R11, R18
+``+test=reset +seed=2``    in mid-traffic; STATUS, CANDIDATES and ID read while ``rst_n`` is
+                           low; ``rst_n`` at its minimum 0 to 24 core cycles into a commit,
+                           each followed by a commit in the first cycle after it; ``hresetn``
+                           during a staged write held by a commit that waits for a 16x16
+                           candidate's bank; ``hresetn`` 0 to 32 core cycles into a commit (the
+                           core finishes or skips the copy, and a commit reported done must have
+                           landed); ``rst_n`` in each cycle of a BIST start's crossing and inside
+                           the run, then BIST in the first cycle after the reset; ``hresetn``
+                           across a BIST start; both resets around the end of a run (the status
+                           return); then eight rounds from random states, each cutting traffic,
+                           commits, BIST or reads with a random reset. The two seeds take
+                           alternate offsets of each sweep, so together they cover every cycle.
+                           An ID read follows every ``hresetn`` in its first cycle, and a header
+                           is offered through every ``rst_n``.
+``+test=errors``           ``res_last`` early (on the header, inside the body, one beat short),   R8
+                           a final beat without ``res_last`` and the discarded beats after it,
+                           size codes 14 and 15, empty effective masks, masks outside each
+                           size's allowed set, reserved header bits, equal tags, and samples
+                           outside -255 to 255. After each group STATUS[10:7] must hold exactly
+                           the sticky bits set so far.
+``+test=aborts``           A 32x32 DCT_DCT stream whose even candidates abort against the         R2, R13
+                           threshold while the odd ones, of the same type, must win; every type
+                           aborting (``md_no_winner`` and a header-only packet); a threshold
+                           equal to the best cost and one above it; a threshold of another
+                           block; ``md_threshold`` rising and falling in mid-type, checked
+                           against the outcomes the Interface chapter allows. ABORTS is checked
+                           after every group with a fixed threshold.
+=========================  =====================================================================  ================
+
+The register file ignores COMMIT and BIST_CTRL writes while STATUS[0] still
+reads 1, which it can for up to three ``hclk`` cycles after ``rst_n`` rises
+(Infrastructure chapter, section Resets). A commit or BIST start in the first
+cycle after a core reset may therefore be ignored. The bench accepts that only
+when STATUS shows it (STATUS[1] still set, no BIST result), and then repeats
+the request once STATUS[0] reads 0, which must succeed.
+
+R6, R9 and R10 are covered by synthesis, the clock-tree and routed runs and the
+CI floorplan check, not by the bench. R14 and R15 concern schedules with
+several candidates priced at once, which the first implementation does not
+have.
+
+Injected faults
+===============
+
+The SRAM models take faults from ``rdo_sram_fault_pkg``: a stuck bit, or a
+coupling between two words, in the macro whose instance name ends with a given
+path. The bist run sets them between runs and clears them before functional
+traffic resumes. The fail map index of a macro follows the BIST index of the
+Specification (residual buffer 0 to 3, row-result store 4 to 11, forward
+transpose 12 to 19, inverse transpose 20 to 27, coefficient buffer 28 to 35).
+
+Running the bench
+=================
+
+``tb/run.sh`` builds the bench with Verilator from ``tb/files.f``, runs every
+run of the table and prints each run's verdict, time and figures, then a line
+``N passed, M failed``. ``tb/run.sh --poppy`` also runs each in the four-state
+simulator, and ``tb/run.sh --random-start`` adds a Verilator build whose
+variables start at random values. Runs can be named on the command line, for
+example ``tb/run.sh "+test=reset +seed=3"``.
+
+With the default runs, ``tb/run.sh`` also runs ``+test=selftest`` on the case
+``tests/cases/lane/selftest``, whose expected values are wrong in three places
+(an ``md_`` cost, a level and a ``coef_last`` flag). That run must end in
+``BENCH FAIL`` with exactly those three errors, which shows that the
+scoreboard does fail on a wrong expectation. It is not a sign-off run.
+
+The sign-off command allows 40 seconds for all runs together in Verilator, so
+the cases are sized to that. Logs are in ``build/bench/logs/``.
+
+.. _Interface: interface.html
