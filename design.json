@@ -80,6 +80,9 @@
   "top": "rdo_lane_tb",
   "files": [
    "tests/unit/infra/rdo_sram_fault_pkg.sv",
+   "models/fakeregfile_128x64.sv",
+   "models/fakeregfile_64x64.sv",
+   "models/fakeram7_128x64.sv",
    "tb/rdo_tb_pkg.sv",
    "tb/rdo_lane_tb.sv"
   ],
@@ -87,9 +90,18 @@
   "data": [
    "tests/cases/lane"
   ],
-  "seconds": 40,
+  "seconds": 14,
+  "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=random +seed=1",
+   "+test=stress +seed=2",
+   "+test=tables",
+   "+test=bist",
+   "+test=reset +seed=1",
+   "+test=reset +seed=2",
+   "+test=errors",
+   "+test=aborts"
   ]
  },
  "spec": "doc/specification.rst",

@@ -1,0 +1,264 @@
+// Input of the forward engine. A job is one pair of lines: a row pair of the
+// arriving candidate from the input's line-pair buffer, or a column pair of a
+// column pass read from the row-result store. A job is granted whole, and the
+// engine input is booked for its length. Column jobs go first, so a column pass
+// is never held back by the next candidate's rows. Row beats are released by
+// the input SRAM_READ_LATENCY cycles after their grant, so both sources meet
+// the engine input register in the same order as their grants.
+module rdo_fwd_feed
+  import rdo_pkg::*;
+  import rdo_datapath_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  output logic clock_enable,
+
+  input  logic abort_valid,
+  input  tag_t abort_tag,
+
+  // Row jobs
+  input  logic job_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  row_job_t job,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic job_grant,
+  input  logic row_beat_valid,
+  input  row_job_t row_beat_job,
+  input  logic [127:0] row_beat_data,
+
+  // Column passes
+  input  logic pass_valid,
+  input  column_pass_t pass,
+  output logic pass_accept,
+
+  // Row-result store
+  output logic read,
+  output logic read_half,
+  output logic [1:0] read_kind_slot,
+  output logic [3:0] read_column,
+  output logic [2:0] read_quad,
+  output logic [2:0] read_w_log2,
+  output logic [2:0] read_h_log2,
+  input  logic [127:0] read_data,
+
+  // Engine
+  output logic engine_valid,
+  output line_cfg_t engine_cfg,
+  output logic [COLUMNS*SAMPLE_W-1:0] engine_data,
+  output logic [LINE_META_W-1:0] engine_meta
+);
+
+  // Column pass being granted
+  logic active;
+  column_pass_t current;
+  logic [3:0] next_column;
+  logic [3:0] last_column;
+  logic current_killed;
+
+  // Engine input booking
+  logic [2:0] hold;
+  logic grant_column;
+  logic grant_row;
+
+  assign current_killed = abort_valid && abort_tag == current.tag;
+  assign grant_column = hold == 3'd0 && active && !current_killed;
+  assign grant_row = hold == 3'd0 && !grant_column && job_valid;
+  assign job_grant = grant_row;
+  assign pass_accept = !active;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= 1'b0;
+      hold <= '0;
+    end else begin
+      if (grant_column) begin
+        hold <= 3'((8'd1 << (current.h_log2 - 3'd2)) - 8'd1);
+      end else if (grant_row) begin
+        hold <= 3'((8'd1 << (job.w_log2 - 3'd2)) - 8'd1);
+      end else if (hold != 3'd0) begin
+        hold <= hold - 3'd1;
+      end
+      if (pass_valid && pass_accept) begin
+        active <= 1'b1;
+      end else if (current_killed || (grant_column && next_column == last_column)) begin
+        active <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_valid && pass_accept) begin
+      current <= pass;
+      next_column <= '0;
+      last_column <= 4'((8'd1 << (pass.w_log2 - 3'd1)) - 8'd1);
+    end else if (grant_column) begin
+      next_column <= next_column + 4'd1;
+    end
+  end
+
+  // Column job reads, one beat a cycle. The engine must see every beat of a
+  // line it has started, and drops the rest itself once the line's tag is
+  // aborted. So an abort stops a job whose first beat has not yet reached the
+  // engine at once, but lets a started one run to its end without reads.
+  localparam int DELAY = SRAM_READ_LATENCY;
+
+  logic streaming;
+  logic stream_reads;
+  column_pass_t stream;
+  logic [3:0] stream_column;
+  logic [2:0] stream_quad;
+  logic [2:0] stream_end;
+  logic stream_last;
+  logic stream_hit;
+  logic stream_started;
+  logic stream_slot;
+
+  assign stream_hit = abort_valid && abort_tag == stream.tag;
+  assign stream_started = 4'(stream_quad) > 4'(DELAY);
+  assign stream_slot = streaming && !(stream_hit && !stream_started);
+  assign read = streaming && stream_reads && !stream_hit;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      streaming <= 1'b0;
+      stream_reads <= 1'b0;
+    end else if (grant_column) begin
+      streaming <= 1'b1;
+      stream_reads <= 1'b1;
+    end else begin
+      if ((stream_hit && !stream_started) || stream_quad == stream_end) begin
+        streaming <= 1'b0;
+      end
+      if (stream_hit) begin
+        stream_reads <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant_column) begin
+      stream <= current;
+      stream_column <= next_column;
+      stream_quad <= '0;
+      stream_end <= 3'((8'd1 << (current.h_log2 - 3'd2)) - 8'd1);
+      stream_last <= next_column == last_column;
+    end else if (streaming) begin
+      stream_quad <= stream_quad + 3'd1;
+    end
+  end
+
+  assign read_half = stream.tag.seq[0];
+  assign read_kind_slot = stream.kind_slot;
+  assign read_column = stream_column;
+  assign read_quad = stream_quad;
+  assign read_w_log2 = stream.w_log2;
+  assign read_h_log2 = stream.h_log2;
+
+  // Configuration and metadata of the beats in flight. A beat at stage d whose
+  // line's first beat is still in the delay line is dropped with its line.
+  logic [DELAY-1:0] delay_valid;
+  logic [DELAY-1:0] delay_drop;
+  logic [2:0] delay_quad [DELAY];
+  line_cfg_t delay_cfg [DELAY];
+  line_meta_t delay_meta [DELAY];
+  line_cfg_t read_cfg;
+  line_meta_t read_meta;
+
+  always_comb begin
+    read_cfg.n_log2 = stream.h_log2;
+    read_cfg.kind = stream.kind;
+    read_cfg.pass = PASS_COLUMN;
+    read_cfg.other_log2 = stream.w_log2;
+    read_cfg.tag = stream.tag;
+    read_meta.pass = PASS_COLUMN;
+    read_meta.last = stream_last;
+    read_meta.seq = stream.tag.seq;
+    read_meta.tx_type = stream.tag.tx_type;
+    read_meta.kind_slot = stream.kind_slot;
+    read_meta.line = stream_column;
+    read_meta.entry = stream.entry;
+    for (int d = 0; d < DELAY; d++) begin
+      delay_drop[d] = abort_valid && abort_tag == delay_cfg[d].tag && 4'(delay_quad[d]) < 4'(DELAY - d);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      delay_valid <= '0;
+    end else begin
+      delay_valid[0] <= stream_slot;
+      for (int d = 1; d < DELAY; d++) begin
+        delay_valid[d] <= delay_valid[d-1] && !delay_drop[d-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delay_cfg[0] <= read_cfg;
+    delay_meta[0] <= read_meta;
+    delay_quad[0] <= stream_quad;
+    for (int d = 1; d < DELAY; d++) begin
+      delay_cfg[d] <= delay_cfg[d-1];
+      delay_meta[d] <= delay_meta[d-1];
+      delay_quad[d] <= delay_quad[d-1];
+    end
+  end
+
+  // Row beat configuration
+  line_cfg_t row_cfg;
+  line_meta_t row_meta;
+
+  always_comb begin
+    row_cfg.n_log2 = row_beat_job.w_log2;
+    row_cfg.kind = row_beat_job.kind;
+    row_cfg.pass = PASS_ROW;
+    row_cfg.other_log2 = row_beat_job.h_log2;
+    row_cfg.tag.seq = row_beat_job.seq;
+    row_cfg.tag.tx_type = 4'd0;
+    row_meta.pass = PASS_ROW;
+    row_meta.last = row_beat_job.last;
+    row_meta.seq = row_beat_job.seq;
+    row_meta.tx_type = 4'd0;
+    row_meta.kind_slot = row_beat_job.kind_slot;
+    row_meta.line = row_beat_job.pair;
+    row_meta.entry = '0;
+  end
+
+  // Engine input register
+  logic column_arrives;
+  logic input_valid;
+  line_meta_t input_meta;
+
+  assign column_arrives = delay_valid[DELAY-1] && !delay_drop[DELAY-1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= column_arrives || row_beat_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (column_arrives) begin
+      engine_cfg <= delay_cfg[DELAY-1];
+      input_meta <= delay_meta[DELAY-1];
+      engine_data <= read_data;
+    end else if (row_beat_valid) begin
+      engine_cfg <= row_cfg;
+      input_meta <= row_meta;
+      engine_data <= row_beat_data;
+    end
+  end
+
+  assign engine_valid = input_valid;
+  assign engine_meta = input_meta;
+
+  assign clock_enable = active || pass_valid || streaming || (|delay_valid)
+                     || input_valid || job_valid || row_beat_valid || hold != 3'd0;
+
+  // The sources never meet at the engine input
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(column_arrives && row_beat_valid))
+    else $error("row and column beats collide at the forward engine input");
+
+endmodule

@@ -1,0 +1,214 @@
+// Input of the inverse engine: the sequencer's row and column passes, one
+// beat a cycle and back to back. A row pass reads row tiles from the forward
+// transpose, a column pass column tiles from the inverse transpose. Both
+// buffers have the same read latency, so the beats reach the engine input
+// register in the order of their reads.
+module rdo_inv_feed
+  import rdo_pkg::*;
+  import rdo_datapath_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  output logic clock_enable,
+
+  input  logic abort_valid,
+  input  tag_t abort_tag,
+
+  input  logic pass_valid,
+  input  inverse_pass_t pass,
+  output logic pass_accept,
+  output logic pass_done,
+  output pass_t pass_done_kind,
+  output logic [ENTRY_W-1:0] pass_done_entry,
+
+  // Forward transpose, row tiles
+  output logic row_read,
+  // Inverse transpose, column tiles
+  output logic column_read,
+  output logic [2:0] read_region,
+  output logic [3:0] read_line,
+  output logic [2:0] read_quad,
+  output logic [2:0] read_w_log2,
+  input  logic [127:0] row_data,
+  input  logic [127:0] column_data,
+
+  // Engine
+  output logic engine_valid,
+  output line_cfg_t engine_cfg,
+  output logic [COLUMNS*SAMPLE_W-1:0] engine_data,
+  output logic [LINE_META_W-1:0] engine_meta
+);
+
+  // A pass is read one beat a cycle. The engine must see every beat of a line
+  // it has started, and drops the rest itself once the line's tag is aborted.
+  // So an abort ends the pass at once if the current line's first beat has not
+  // yet reached the engine, and otherwise after that line, without reads.
+  localparam int DELAY = TRANSPOSE_READ_LATENCY;
+
+  logic active;
+  logic reads;
+  inverse_pass_t current;
+  logic [3:0] line;
+  logic [3:0] line_end;
+  logic [2:0] quad;
+  logic [2:0] quad_end;
+  logic hit;
+  logic started;
+  logic stop;
+  logic finishing;
+
+  assign hit = abort_valid && abort_tag == current.tag;
+  assign started = 4'(quad) > 4'(DELAY);
+  assign stop = active && hit && !started;
+  assign finishing = active && !stop && quad == quad_end && (line == line_end || hit || !reads);
+  assign pass_accept = !active || finishing || stop;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= 1'b0;
+      reads <= 1'b0;
+    end else if (pass_valid && pass_accept) begin
+      active <= 1'b1;
+      reads <= 1'b1;
+    end else begin
+      if (finishing || stop) begin
+        active <= 1'b0;
+      end
+      if (hit) begin
+        reads <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_valid && pass_accept) begin
+      current <= pass;
+      line <= '0;
+      quad <= '0;
+      if (pass.pass == PASS_ROW) begin
+        line_end <= 4'((8'd1 << (pass.h_log2 - 3'd1)) - 8'd1);
+        quad_end <= 3'((8'd1 << (pass.w_log2 - 3'd2)) - 8'd1);
+      end else begin
+        line_end <= 4'((8'd1 << (pass.w_log2 - 3'd1)) - 8'd1);
+        quad_end <= 3'((8'd1 << (pass.h_log2 - 3'd2)) - 8'd1);
+      end
+    end else if (active) begin
+      if (quad == quad_end) begin
+        quad <= '0;
+        line <= line + 4'd1;
+      end else begin
+        quad <= quad + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pass_done <= 1'b0;
+    end else begin
+      pass_done <= finishing || stop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pass_done_kind <= current.pass;
+    pass_done_entry <= current.entry;
+  end
+
+  // Reads
+  logic slot;
+  logic issue;
+
+  assign slot = active && !stop;
+  assign issue = slot && reads && !hit;
+  assign row_read = issue && current.pass == PASS_ROW;
+  assign column_read = issue && current.pass == PASS_COLUMN;
+  assign read_region = current.region;
+  assign read_line = line;
+  assign read_quad = quad;
+  assign read_w_log2 = current.w_log2;
+
+  // Configuration and metadata of the beats in flight. A beat at stage d whose
+  // line's first beat is still in the delay line is dropped with its line.
+  logic [DELAY-1:0] delay_valid;
+  logic [DELAY-1:0] delay_drop;
+  logic [2:0] delay_quad [DELAY];
+  line_cfg_t delay_cfg [DELAY];
+  line_meta_t delay_meta [DELAY];
+  line_cfg_t read_cfg;
+  line_meta_t read_meta;
+
+  always_comb begin
+    read_cfg.kind = current.kind;
+    read_cfg.pass = current.pass;
+    read_cfg.tag = current.tag;
+    if (current.pass == PASS_ROW) begin
+      read_cfg.n_log2 = current.w_log2;
+      read_cfg.other_log2 = current.h_log2;
+    end else begin
+      read_cfg.n_log2 = current.h_log2;
+      read_cfg.other_log2 = current.w_log2;
+    end
+    read_meta.pass = current.pass;
+    read_meta.last = line == line_end;
+    read_meta.seq = current.tag.seq;
+    read_meta.tx_type = current.tag.tx_type;
+    read_meta.kind_slot = '0;
+    read_meta.line = line;
+    read_meta.entry = current.entry;
+    for (int d = 0; d < DELAY; d++) begin
+      delay_drop[d] = abort_valid && abort_tag == delay_cfg[d].tag && 4'(delay_quad[d]) < 4'(DELAY - d);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      delay_valid <= '0;
+    end else begin
+      delay_valid[0] <= slot;
+      for (int d = 1; d < DELAY; d++) begin
+        delay_valid[d] <= delay_valid[d-1] && !delay_drop[d-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delay_cfg[0] <= read_cfg;
+    delay_meta[0] <= read_meta;
+    delay_quad[0] <= quad;
+    for (int d = 1; d < DELAY; d++) begin
+      delay_cfg[d] <= delay_cfg[d-1];
+      delay_meta[d] <= delay_meta[d-1];
+      delay_quad[d] <= delay_quad[d-1];
+    end
+  end
+
+  // Engine input register
+  logic arrives;
+  logic input_valid;
+  line_meta_t input_meta;
+
+  assign arrives = delay_valid[DELAY-1] && !delay_drop[DELAY-1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= arrives;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (delay_valid[DELAY-1]) begin
+      engine_cfg <= delay_cfg[DELAY-1];
+      input_meta <= delay_meta[DELAY-1];
+      engine_data <= delay_cfg[DELAY-1].pass == PASS_ROW ? row_data : column_data;
+    end
+  end
+
+  assign engine_valid = input_valid;
+  assign engine_meta = input_meta;
+
+  assign clock_enable = active || pass_valid || pass_done || (|delay_valid) || input_valid;
+
+endmodule

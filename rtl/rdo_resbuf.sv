@@ -1,0 +1,128 @@
+// Residual buffer: two halves of two banks. A 64-bit word holds a 2x2 patch,
+// and the patches of a half alternate between its banks in a checkerboard, so
+// a row tile (written by the input) and a column tile (read for the SSE) each
+// take one word from both banks. A 32x32 block may use the transposed word map,
+// in which the input writes exactly the words that the SSE read under the
+// raster map, in the same order.
+module rdo_resbuf
+  import rdo_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  output logic clock_enable,
+
+  // Row tile from the input
+  input  logic write,
+  input  logic write_half,
+  input  logic write_map,
+  input  logic [3:0] write_pair,
+  input  logic [2:0] write_quad,
+  input  logic [2:0] write_w_log2,
+  input  logic [127:0] write_data,
+
+  // Column tile for the SSE, SRAM_READ_LATENCY cycles later
+  input  logic read,
+  input  logic read_half,
+  input  logic read_map,
+  input  logic [3:0] read_column,
+  input  logic [2:0] read_quad,
+  input  logic [2:0] read_w_log2,
+  output logic [127:0] read_data,
+
+  input  logic bist_mode,
+  input  bist_op_t bist_op,
+  output logic [3:0] bist_fail
+);
+
+  logic [3:0] we;
+  logic [3:0][6:0] waddr;
+  logic [3:0][63:0] wdata;
+  logic [3:0] re;
+  logic [3:0][6:0] raddr;
+  logic [3:0][63:0] rdata;
+
+  // Write: patch 0 (left pair of columns) lies in the bank of the row pair's parity
+  logic [6:0] write_addr0;
+  logic [6:0] write_addr1;
+  logic [63:0] patch0;
+  logic [63:0] patch1;
+  logic write_parity;
+
+  assign patch0 = {write_data[95:80], write_data[79:64], write_data[31:16], write_data[15:0]};
+  assign patch1 = {write_data[127:112], write_data[111:96], write_data[63:48], write_data[47:32]};
+  assign write_parity = write_pair[0];
+  assign write_addr0 = write_map ? {write_quad, 1'b0, write_pair[3:1]} : 7'((8'(write_pair) << (write_w_log2 - 3'd2)) | 8'(write_quad));
+  assign write_addr1 = write_map ? {write_quad, 1'b1, write_pair[3:1]} : write_addr0;
+
+  // Read: patch 0 (upper pair of rows) lies in the bank of the column's parity
+  logic [6:0] read_addr0;
+  logic [6:0] read_addr1;
+  logic read_parity;
+
+  assign read_parity = read_column[0];
+  assign read_addr0 = read_map ? {read_column, read_quad} : 7'((8'(read_quad) << (read_w_log2 - 3'd1)) | 8'(read_column[3:1]));
+  assign read_addr1 = read_map ? read_addr0 : 7'(8'(read_addr0) | (8'd1 << (read_w_log2 - 3'd2)));
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic half;
+      logic parity;
+      half = b[1];
+      parity = b[0];
+      we[b] = write && write_half == half;
+      waddr[b] = parity == write_parity ? write_addr0 : write_addr1;
+      wdata[b] = parity == write_parity ? patch0 : patch1;
+      re[b] = read && read_half == half;
+      raddr[b] = parity == read_parity ? read_addr0 : read_addr1;
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_bank
+    rdo_sram_2p_128x64 u_sram (
+      .clk(clk),
+      .rst(rst),
+      .we(we[i]),
+      .waddr(waddr[i]),
+      .wdata(wdata[i]),
+      .wmask('1),
+      .re(re[i]),
+      .raddr(raddr[i]),
+      .rdata(rdata[i]),
+      .bist_mode(bist_mode),
+      .bist_op(bist_op),
+      .bist_fail(bist_fail[i])
+    );
+  end
+
+  // Bank order of the words in flight
+  logic [SRAM_READ_LATENCY-1:0] pending;
+  logic [SRAM_READ_LATENCY-1:0] pending_half;
+  logic [SRAM_READ_LATENCY-1:0] pending_parity;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= '0;
+    end else begin
+      pending <= {pending[SRAM_READ_LATENCY-2:0], read};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_half <= {pending_half[SRAM_READ_LATENCY-2:0], read_half};
+    pending_parity <= {pending_parity[SRAM_READ_LATENCY-2:0], read_parity};
+  end
+
+  // Column tile: k = 0..3 rows of the left column, k = 4..7 of the right
+  logic [63:0] word0;
+  logic [63:0] word1;
+  logic [1:0] base;
+
+  assign base = {pending_half[SRAM_READ_LATENCY-1], 1'b0};
+  assign word0 = rdata[base | 2'(pending_parity[SRAM_READ_LATENCY-1])];
+  assign word1 = rdata[base | 2'(!pending_parity[SRAM_READ_LATENCY-1])];
+  assign read_data = {word1[63:48], word1[31:16], word0[63:48], word0[31:16],
+                      word1[47:32], word1[15:0], word0[47:32], word0[15:0]};
+
+  assign clock_enable = write || read || (|pending) || bist_mode;
+
+endmodule

@@ -1,0 +1,132 @@
+// Row-result store: the forward row results of every row kind of two blocks.
+// Each half has two parity groups of two banks in depth, a word holds a 2x2
+// patch, and patches alternate between the groups in a checkerboard, so a row
+// tile from the engine and a column tile for the column pass each take one word
+// from both groups. The kinds of a block follow each other in a group.
+module rdo_rowstore
+  import rdo_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  output logic clock_enable,
+
+  // Row tile of the forward row pass
+  input  logic write,
+  input  logic write_half,
+  input  logic [1:0] write_kind_slot,
+  input  logic [3:0] write_pair,
+  input  logic [2:0] write_quad,
+  input  logic [2:0] write_w_log2,
+  input  logic [2:0] write_h_log2,
+  input  logic [127:0] write_data,
+
+  // Column tile for the forward column pass, SRAM_READ_LATENCY cycles later
+  input  logic read,
+  input  logic read_half,
+  input  logic [1:0] read_kind_slot,
+  input  logic [3:0] read_column,
+  input  logic [2:0] read_quad,
+  input  logic [2:0] read_w_log2,
+  input  logic [2:0] read_h_log2,
+  output logic [127:0] read_data,
+
+  input  logic bist_mode,
+  input  bist_op_t bist_op,
+  output logic [7:0] bist_fail
+);
+
+  logic [7:0] we;
+  logic [7:0][6:0] waddr;
+  logic [7:0][63:0] wdata;
+  logic [7:0] re;
+  logic [7:0][6:0] raddr;
+  logic [7:0][63:0] rdata;
+
+  // Write: both patches at one group address, patch 0 in the row pair's parity
+  logic [7:0] write_addr;
+  logic [63:0] patch0;
+  logic [63:0] patch1;
+  logic [2:0] write_bank0;
+  logic [2:0] write_bank1;
+
+  assign write_addr = (8'(write_kind_slot) << (write_w_log2 + write_h_log2 - 3'd3))
+                    | (8'(write_pair) << (write_w_log2 - 3'd2)) | 8'(write_quad);
+  assign patch0 = {write_data[95:80], write_data[79:64], write_data[31:16], write_data[15:0]};
+  assign patch1 = {write_data[127:112], write_data[111:96], write_data[63:48], write_data[47:32]};
+  assign write_bank0 = {write_half, write_pair[0], write_addr[7]};
+  assign write_bank1 = {write_half, !write_pair[0], write_addr[7]};
+
+  // Read: patch 0 (upper row pair) in the column's parity
+  logic [7:0] read_base;
+  logic [7:0] read_addr0;
+  logic [7:0] read_addr1;
+  logic [2:0] read_bank0;
+  logic [2:0] read_bank1;
+
+  assign read_base = (8'(read_kind_slot) << (read_w_log2 + read_h_log2 - 3'd3)) | 8'(read_column[3:1]);
+  assign read_addr0 = read_base | (8'({read_quad, 1'b0}) << (read_w_log2 - 3'd2));
+  assign read_addr1 = read_base | (8'({read_quad, 1'b1}) << (read_w_log2 - 3'd2));
+  assign read_bank0 = {read_half, read_column[0], read_addr0[7]};
+  assign read_bank1 = {read_half, !read_column[0], read_addr1[7]};
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      we[b] = write && (3'(b) == write_bank0 || 3'(b) == write_bank1);
+      waddr[b] = write_addr[6:0];
+      wdata[b] = 3'(b) == write_bank0 ? patch0 : patch1;
+      re[b] = read && (3'(b) == read_bank0 || 3'(b) == read_bank1);
+      raddr[b] = 3'(b) == read_bank0 ? read_addr0[6:0] : read_addr1[6:0];
+    end
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_bank
+    rdo_sram_2p_128x64 u_sram (
+      .clk(clk),
+      .rst(rst),
+      .we(we[i]),
+      .waddr(waddr[i]),
+      .wdata(wdata[i]),
+      .wmask('1),
+      .re(re[i]),
+      .raddr(raddr[i]),
+      .rdata(rdata[i]),
+      .bist_mode(bist_mode),
+      .bist_op(bist_op),
+      .bist_fail(bist_fail[i])
+    );
+  end
+
+  // Banks of the words in flight
+  logic [SRAM_READ_LATENCY-1:0] pending;
+  logic [2:0] pending_bank0 [SRAM_READ_LATENCY];
+  logic [2:0] pending_bank1 [SRAM_READ_LATENCY];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= '0;
+    end else begin
+      pending <= {pending[SRAM_READ_LATENCY-2:0], read};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_bank0[0] <= read_bank0;
+    pending_bank1[0] <= read_bank1;
+    for (int d = 1; d < SRAM_READ_LATENCY; d++) begin
+      pending_bank0[d] <= pending_bank0[d-1];
+      pending_bank1[d] <= pending_bank1[d-1];
+    end
+  end
+
+  // Column tile: k = 0..3 rows of the left column, k = 4..7 of the right
+  logic [63:0] word0;
+  logic [63:0] word1;
+
+  assign word0 = rdata[pending_bank0[SRAM_READ_LATENCY-1]];
+  assign word1 = rdata[pending_bank1[SRAM_READ_LATENCY-1]];
+  assign read_data = {word1[63:48], word1[31:16], word0[63:48], word0[31:16],
+                      word1[47:32], word1[15:0], word0[47:32], word0[15:0]};
+
+  assign clock_enable = write || read || (|pending) || bist_mode;
+
+endmodule

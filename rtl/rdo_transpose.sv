@@ -1,0 +1,188 @@
+// Transpose buffer: eight banks of 64 words of four 16-bit lanes, one sample
+// per lane under a write mask. Sample (r, c) lies in bank {r[0], c[1]^r[1], c[0]}
+// at index (r/2)*(W/4) + c/4 of its region (lane = index[1:0], word = index/4),
+// so every aligned 2x4 row tile and 4x2 column tile falls on eight different
+// banks. WRITE_COLUMNS = 1 writes column tiles and reads row tiles (forward
+// transpose), WRITE_COLUMNS = 0 the other way round (inverse transpose).
+// Regions are granules of 256 samples, eight words per bank.
+module rdo_transpose
+  import rdo_pkg::*;
+#(
+  parameter bit WRITE_COLUMNS = 1'b1
+) (
+  input  logic clk,
+  input  logic rst,
+  output logic clock_enable,
+
+  input  logic write,
+  input  logic [2:0] write_region,
+  input  logic [3:0] write_line,
+  input  logic [2:0] write_quad,
+  input  logic [2:0] write_w_log2,
+  input  logic [127:0] write_data,
+
+  // Tile TRANSPOSE_READ_LATENCY cycles after the request
+  input  logic read,
+  input  logic [2:0] read_region,
+  input  logic [3:0] read_line,
+  input  logic [2:0] read_quad,
+  input  logic [2:0] read_w_log2,
+  output logic [127:0] read_data,
+
+  input  logic bist_mode,
+  input  bist_op_t bist_op,
+  output logic [7:0] bist_fail
+);
+
+  logic [7:0] we;
+  logic [7:0][5:0] waddr;
+  logic [7:0][63:0] wdata;
+  logic [7:0][63:0] wmask;
+  logic [7:0] re;
+  logic [7:0][5:0] raddr;
+  logic [7:0][63:0] rdata;
+
+  // Index of a sample from its row pair and column quad
+  function automatic logic [6:0] sample_index(input logic [3:0] row_pair, input logic [2:0] quad,
+                                               input logic [2:0] w_log2);
+    return 7'((8'(row_pair) << (w_log2 - 3'd2)) | 8'(quad));
+  endfunction
+
+  function automatic logic [5:0] word_of(input logic [2:0] region, input logic [4:0] word);
+    return {region, 3'b000} | 6'(word);
+  endfunction
+
+  function automatic logic [63:0] lane_mask(input logic [1:0] lane);
+    return 64'hFFFF << (16 * lane);
+  endfunction
+
+  // Row tile access (line = row pair, quad = column quad): one index for all banks.
+  // Column tile access (line = column pair, quad = row quad): two indices, the
+  // upper one for banks whose bit 1 differs from the column pair's parity.
+  logic [6:0] write_index_low;
+  logic [6:0] write_index_high;
+  logic [6:0] read_index_low;
+  logic [6:0] read_index_high;
+
+  if (WRITE_COLUMNS) begin : g_column_write
+    assign write_index_low = sample_index({write_quad, 1'b0}, 3'(write_line[3:1]), write_w_log2);
+    assign write_index_high = sample_index({write_quad, 1'b1}, 3'(write_line[3:1]), write_w_log2);
+    assign read_index_low = sample_index(read_line, read_quad, read_w_log2);
+    assign read_index_high = read_index_low;
+  end else begin : g_row_write
+    assign write_index_low = sample_index(write_line, write_quad, write_w_log2);
+    assign write_index_high = write_index_low;
+    assign read_index_low = sample_index({read_quad, 1'b0}, 3'(read_line[3:1]), read_w_log2);
+    assign read_index_high = sample_index({read_quad, 1'b1}, 3'(read_line[3:1]), read_w_log2);
+  end
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      logic [2:0] bank;
+      logic upper;
+      logic [2:0] k;
+      logic [6:0] index;
+      bank = 3'(b);
+      if (WRITE_COLUMNS) begin
+        upper = bank[1] ^ write_line[0];
+        k = {bank[0], upper, bank[2]};
+      end else begin
+        upper = 1'b0;
+        k = {bank[2], bank[1] ^ write_line[0], bank[0]};
+      end
+      index = upper ? write_index_high : write_index_low;
+      we[b] = write;
+      waddr[b] = word_of(write_region, index[6:2]);
+      wdata[b] = {4{write_data[16*k +: 16]}};
+      wmask[b] = lane_mask(index[1:0]);
+      if (WRITE_COLUMNS) begin
+        upper = 1'b0;
+      end else begin
+        upper = bank[1] ^ read_line[0];
+      end
+      index = upper ? read_index_high : read_index_low;
+      re[b] = read;
+      raddr[b] = word_of(read_region, index[6:2]);
+    end
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_bank
+    rdo_sram_2p_64x64 u_sram (
+      .clk(clk),
+      .rst(rst),
+      .we(we[i]),
+      .waddr(waddr[i]),
+      .wdata(wdata[i]),
+      .wmask(wmask[i]),
+      .re(re[i]),
+      .raddr(raddr[i]),
+      .rdata(rdata[i]),
+      .bist_mode(bist_mode),
+      .bist_op(bist_op),
+      .bist_fail(bist_fail[i])
+    );
+  end
+
+  // Lane and bank order of the words in flight
+  logic [SRAM_READ_LATENCY-1:0] pending;
+  logic [SRAM_READ_LATENCY-1:0] pending_parity;
+  logic [1:0] pending_lane_low [SRAM_READ_LATENCY];
+  logic [1:0] pending_lane_high [SRAM_READ_LATENCY];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= '0;
+    end else begin
+      pending <= {pending[SRAM_READ_LATENCY-2:0], read};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_parity <= {pending_parity[SRAM_READ_LATENCY-2:0], read_line[0]};
+    pending_lane_low[0] <= read_index_low[1:0];
+    pending_lane_high[0] <= read_index_high[1:0];
+    for (int d = 1; d < SRAM_READ_LATENCY; d++) begin
+      pending_lane_low[d] <= pending_lane_low[d-1];
+      pending_lane_high[d] <= pending_lane_high[d-1];
+    end
+  end
+
+  // Lane select: the captured words come straight from the collars, so the
+  // multiplexer gets a cycle of its own
+  logic parity;
+  logic [1:0] lane_low;
+  logic [1:0] lane_high;
+  logic [127:0] tile;
+
+  assign parity = pending_parity[SRAM_READ_LATENCY-1];
+  assign lane_low = pending_lane_low[SRAM_READ_LATENCY-1];
+  assign lane_high = pending_lane_high[SRAM_READ_LATENCY-1];
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      logic [2:0] position;
+      logic [2:0] bank;
+      logic upper;
+      logic [1:0] lane;
+      position = 3'(k);
+      if (WRITE_COLUMNS) begin
+        // row tile, k = 4a + i
+        bank = {position[2], position[1] ^ parity, position[0]};
+        upper = 1'b0;
+      end else begin
+        // column tile, k = 4j + i
+        bank = {position[0], parity ^ position[1], position[2]};
+        upper = position[1];
+      end
+      lane = upper ? lane_high : lane_low;
+      tile[16*k +: 16] = rdata[bank][16*lane +: 16];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_data <= tile;
+  end
+
+  assign clock_enable = write || read || (|pending) || bist_mode;
+
+endmodule
