@@ -1,0 +1,20 @@
+# Tools of the implementation flow and how they are called. Makefile.flow includes this file.
+
+SYNTHESIS := gatesyn
+LAYOUT := laypnr
+VIEWER := openroad
+
+# Synthesis runs tools/synth.tcl, which takes its settings from the environment
+SYNTH_RUN = $(SYNTHESIS) tools/synth.tcl
+SYNTH_THREADS := 4
+SYNTH_EFFORT := medium
+SYNTH_VT := RVT LVT
+
+# A layout stage runs one script of flow/ and exits
+STAGE_RUN = $(LAYOUT) -exit
+
+# Pictures come from the viewer without a display
+IMAGE_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init
+
+# Versions, which go into the stamps so that a new tool redoes its stages
+TOOL_VERSIONS := $(shell $(SYNTHESIS) --version 2>&1 | head -1; $(LAYOUT) -version 2>&1 | head -1)
