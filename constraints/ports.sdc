@@ -1,0 +1,7 @@
+# Drivers and loads of every port
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Budgets count from the mean clock arrival at the port registers.
+source /opt/signoff/sdc.tcl

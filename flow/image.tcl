@@ -1,0 +1,15 @@
+# Pictures of a stage's DEF: the layout, and the estimated routing congestion over it
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram7_128x64} {
+    read_lef $platform/lef/$macro.lef
+}
+read_def $::env(FLOW_DEF)
+
+save_image -resolution 0.2 $::env(FLOW_IMAGE)
+if {[info exists ::env(FLOW_CONGESTION_IMAGE)]} {
+    save_image -resolution 0.2 -display_option {"Heat Maps/Estimated Congestion (RUDY)" true} $::env(FLOW_CONGESTION_IMAGE)
+}

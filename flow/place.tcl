@@ -1,0 +1,30 @@
+# Placement: a first global placement for the scan chains, then repair and legal placement
+source [file join [file dirname [info script]] setup.tcl]
+
+set_routing_layers -signal $flow_signal_layers -clock $flow_clock_layers
+
+switch $::env(FLOW_STEP) {
+    global {
+        # scan_en gets its own tree once the flops have places
+        set_dont_touch [get_nets scan_en]
+        global_placement -timing_driven -density $place_density -random_seed $place_seed
+    }
+    detail {
+        # The chains and the scan_en tree came in at the places of their flops
+        global_placement -incremental -density $place_density -random_seed $place_seed
+
+        buffer_ports
+        estimate_parasitics -placement
+        repair_design
+        global_connect
+        detailed_placement
+        check_placement
+
+        report_design_area
+        estimate_parasitics -placement
+        puts [format "setup at ss: worst %.1f ps, total %.1f ps" [worst_slack -max -corner ss] [total_negative_slack -max -corner ss]]
+        puts [format "hold at ff: worst %.1f ps, total %.1f ps" [worst_slack -min -corner ff] [total_negative_slack -min -corner ff]]
+    }
+}
+
+write_stage

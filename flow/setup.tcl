@@ -1,0 +1,59 @@
+# Libraries, corners and wire models, read by every stage
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+
+set platform $::env(PLATFORM_DIR)
+set libs $platform/lib/NLDM
+set sram_masters {fakeregfile_128x64 fakeregfile_64x64 fakeram7_128x64}
+set_thread_count $flow_threads
+
+# Slow corner for setup, fast corner for hold. The macros have a typical view only, which serves both.
+define_corners ss ff
+foreach corner {ss ff} kit {SS FF} {
+    foreach vt $flow_vt {
+        foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
+            read_liberty -corner $corner $libs/asap7sc7p5t_${group}_${vt}_${kit}_nldm_${date}.lib.gz
+        }
+        read_liberty -corner $corner $libs/asap7sc7p5t_SEQ_${vt}_${kit}_nldm_220123.lib
+    }
+    foreach macro $sram_masters {
+        read_liberty -corner $corner $libs/$macro.lib
+    }
+}
+
+# The first stage reads the netlist, every later one the database of the stage before
+if {[file extension $::env(FLOW_INPUT)] eq ".odb"} {
+    read_db $::env(FLOW_INPUT)
+} else {
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt $flow_vt {
+        read_lef $platform/lef/asap7sc7p5t_28_[dict get {RVT R LVT L SLVT SL} $vt]_1x_220121a.lef
+    }
+    foreach macro $sram_masters {
+        read_lef $platform/lef/$macro.lef
+    }
+    read_verilog $::env(FLOW_INPUT)
+    link_design $::env(FLOW_TOP)
+}
+
+# Stages time the union of the modes: scan_en and the BIST mode select are left free, so that
+# shift and BIST paths get their repairs too. A report of one mode keeps its straps.
+read_sdc $::env(FLOW_SDC)
+if {![info exists ::env(FLOW_MODE)]} {
+    unset_case_analysis [get_ports scan_en]
+    if {[info exists bist_mode_pin]} {
+        unset_case_analysis $bist_mode_pin
+    }
+}
+
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# Stage output: the database and a DEF of it
+proc write_stage {} {
+    write_db $::env(FLOW_OUTPUT).odb
+    write_def $::env(FLOW_OUTPUT).def
+}
