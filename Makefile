@@ -1,0 +1,166 @@
+# Build and test of the rdo_lane block
+
+SHELL := /bin/bash
+.SHELLFLAGS := -euo pipefail -c
+.DELETE_ON_ERROR:
+
+PYTHON ?= python3
+THREADS ?= 4
+BUILD := build
+CHECKS := $(BUILD)/checks
+SIGNOFF_CONFIG := signoff/rdo_lane.toml
+
+.PHONY: all
+all: checks
+
+# Flow stages (synth, floorplan, place, and later cts, route, gds). Makefile.flow includes the
+# tool fragment tools/flow.mk itself.
+include Makefile.flow
+
+# What the checks read from the flow: the placed design with its scan chains, before the clock tree
+FLOW_SETTINGS ?= flow/settings.tcl
+PLACED_DEF ?= $(FLOW_BUILD)/3_3_detail.def
+SCAN_CHAINS ?= $(FLOW_BUILD)/$(FLOW_TOP).scan_chains
+SLVT_DESIGN ?= $(PLACED_DEF)
+
+# Sources in compile order, from design.json
+RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+MACRO_MODELS ?= tests/unit/infra/rdo_sram_fault_pkg.sv models/fakeregfile_128x64.sv \
+	models/fakeregfile_64x64.sv models/fakeram7_128x64.sv
+CELL_MODELS := $(CHECKS)/cells/cells.v
+
+# Model, lint and bench
+
+.PHONY: model-test lint bench
+model-test:
+	$(PYTHON) -m pytest -q model
+
+$(CELL_MODELS): scripts/scan_shift/cell_models.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scan_shift/cell_models.py $@
+
+lint: $(CELL_MODELS)
+	@test -n "$(RTL_FILES)" || { echo "lint: no RTL files, design.json is missing or unreadable"; exit 1; }
+	verilator --lint-only --timing --top-module rdo_lane scripts/lint.vlt \
+		-v $(CELL_MODELS) $(addprefix -v ,$(filter models/%,$(MACRO_MODELS))) \
+		$(filter-out models/%,$(MACRO_MODELS)) $(RTL_FILES)
+	@echo "lint: clean"
+
+bench:
+	tb/run.sh
+
+# Own checks on the current build
+
+.PHONY: checks check-floorplan check-slvt check-scan check-xcheck
+checks: check-floorplan check-slvt check-scan check-xcheck
+
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings $(FLOW_SETTINGS) --chains $(SCAN_CHAINS)
+
+check-slvt:
+	$(PYTHON) scripts/check_slvt.py $(SLVT_DESIGN)
+
+# The scan netlist is the placed design's, with its chains and lockup latches
+$(CHECKS)/scan_shift/placed.v: $(PLACED_DEF) scripts/scan_shift/def_to_verilog.tcl
+	@mkdir -p $(@D)
+	DEF_IN=$< VERILOG_OUT=$@ openroad -exit -no_init -no_splash -threads $(THREADS) \
+		scripts/scan_shift/def_to_verilog.tcl > $(@D)/def_to_verilog.log 2>&1 || \
+		{ tail -20 $(@D)/def_to_verilog.log; exit 1; }
+
+check-scan: $(CHECKS)/scan_shift/placed.v
+	$(PYTHON) scripts/scan_shift/scan_shift.py --netlist $< --chains $(SCAN_CHAINS) \
+		--models $(MACRO_MODELS) --out $(CHECKS)/scan_shift --threads $(THREADS)
+
+# Four-state reset check on the RTL, and on the placed netlist once the flow has placed the lane
+check-xcheck:
+	@test -n "$(RTL_FILES)" || { echo "xcheck: no RTL files, design.json is missing or unreadable"; exit 1; }
+	tools/reset_xcheck.sh $(CHECKS)/xcheck/rtl $(RTL_FILES) $(MACRO_MODELS)
+	@if [ -f $(PLACED_DEF) ]; then \
+		$(MAKE) --no-print-directory $(CHECKS)/scan_shift/placed.v && \
+		tools/reset_xcheck.sh $(CHECKS)/xcheck/netlist rtl/rdo_pkg.sv $(CHECKS)/scan_shift/placed.v \
+			$(MACRO_MODELS); \
+	else \
+		echo "xcheck: no placed netlist yet, the netlist was not simulated"; \
+	fi
+
+# Each check on its bad input must fail, and say why
+SELFTEST := $(CHECKS)/selftest
+BAD := tests/cases/checks
+
+# $(call expect_failure,NAME,PATTERN,COMMAND)
+define expect_failure
+	@if $(3) > $(SELFTEST)/$(1).log 2>&1; then \
+		cat $(SELFTEST)/$(1).log; echo "selftest $(1): passed on a bad input"; exit 1; fi
+	@grep -E -q '$(2)' $(SELFTEST)/$(1).log || \
+		{ cat $(SELFTEST)/$(1).log; echo "selftest $(1): failed without '$(2)'"; exit 1; }
+	@grep -E '$(2)' $(SELFTEST)/$(1).log | sed 's/^/    /'
+	@echo "selftest $(1): failed as it should"
+endef
+
+.PHONY: checks-selftest
+checks-selftest:
+	@rm -rf $(SELFTEST)
+	@mkdir -p $(SELFTEST)
+	$(call expect_failure,floorplan,^(utilization|outline|halos|pin sides|orientation|layers|chains|chain cover) .*FAIL$$,\
+		$(PYTHON) scripts/check_floorplan.py --def $(BAD)/floorplan_bad/placed.def \
+		--settings $(BAD)/floorplan_bad/settings.tcl --chains $(BAD)/floorplan_bad/chains.txt)
+	@test "$$(grep -c 'FAIL$$' $(SELFTEST)/floorplan.log)" -eq 8 || { echo "selftest floorplan: not every rule failed"; exit 1; }
+	$(call expect_failure,floorplan_unparsed,^input .*cannot parse.*FAIL$$,\
+		$(PYTHON) scripts/check_floorplan.py --def $(BAD)/floorplan_bad/unparsed.def \
+		--settings $(BAD)/floorplan_bad/settings.tcl --chains $(BAD)/floorplan_bad/chains.txt)
+	$(call expect_failure,floorplan_missing,^input .*missing input.*FAIL$$,\
+		$(PYTHON) scripts/check_floorplan.py --def $(BAD)/floorplan_bad/placed.def \
+		--settings $(BAD)/floorplan_bad/settings.tcl --chains $(BAD)/floorplan_bad/no_such_chains.txt)
+	$(call expect_failure,slvt,^slvt share +30.0%.*FAIL$$,\
+		$(PYTHON) scripts/check_slvt.py $(BAD)/slvt_over.v)
+	$(call expect_failure,scan_shift,^chain 1: 3 flops.* [1-9][0-9]* wrong$$,\
+		$(PYTHON) scripts/scan_shift/scan_shift.py --netlist $(BAD)/scan_broken/rdo_lane.v \
+		--chains $(BAD)/scan_broken/chains.txt --out $(SELFTEST)/scan_shift --threads $(THREADS))
+	$(call expect_failure,xcheck,coef_valid unknown,\
+		tools/reset_xcheck.sh $(SELFTEST)/xcheck rtl/rdo_pkg.sv $(BAD)/xcheck_unreset/rdo_lane.sv)
+	@echo "6 passed, 0 failed"
+
+# CI: sign-off's source checks, the model, the checks' self-test, and the flow as far as it goes.
+# The scan shift simulation stays out: its Verilator build alone takes longer than the rest.
+
+EARLY_OUT := $(BUILD)/signoff/rdo_lane.ci_early
+
+.PHONY: ci ci-signoff-sources ci-place ci-early ci-placed-checks
+ci: ci-signoff-sources model-test checks-selftest ci-early ci-placed-checks
+
+ci-signoff-sources:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS)
+
+ci-place:
+	$(MAKE) place
+	@test -f $(PLACED_DEF) || { echo "ci: the flow left no placed DEF at $(PLACED_DEF)"; exit 1; }
+
+ci-early: ci-place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(EARLY_OUT) -j $(THREADS)
+
+ci-placed-checks: ci-place
+	$(MAKE) check-floorplan check-slvt check-xcheck
+
+# Full rebuild to GDS, sign-off and the own checks
+
+.PHONY: signoff views clean
+signoff:
+	$(MAKE) clean
+	$(MAKE) gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
+
+# Hand-off views, as the flow's stages leave them
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES ?= $(FINAL_GDS) $(FINAL_LEF) $(FINAL_LIBS) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_SDCS)
+
+views: gds
+	@test -n "$(strip $(HANDOFF_FILES))" || { echo "views: the flow names no hand-off files"; exit 1; }
+	@mkdir -p $(HANDOFF)
+	cp $(HANDOFF_FILES) $(HANDOFF)/
+	@ls -l $(HANDOFF)
+
+clean:
+	rm -rf $(FLOW_BUILD) $(BUILD)/checks $(BUILD)/signoff $(BUILD)/handoff $(BUILD)/bench

@@ -1,0 +1,98 @@
+Build and test
+==============
+
+The lane builds from its own checkout with the installed tools. Synthesis, place and route,
+four-state simulation and equivalence each run in a tool of their own, and every file that names
+one of them lives in ``tools/`` (``tools/README.rst`` lists them with their versions and steps).
+Besides those we need:
+
+* ``signoff``, the sign-off command, which judges the bench, the constraints and the layout
+  against ``signoff/rdo_lane.toml``
+* Verilator 5, for the testbench, lint and the scan shift simulation
+* Yosys, which turns the kit's Liberty files into cell models for Verilator
+* OpenROAD, which writes the placed design's netlist and draws the layout pictures
+* Python 3 with pytest, for the reference model's tests and our own checks
+* the ASAP7 platform of OpenROAD-flow-scripts in ``$FLOW_HOME``
+
+Every build product goes under ``build/``. Nothing there is committed.
+
+Make targets
+------------
+
+=====================  =====================================================================
+Target                 What it does
+=====================  =====================================================================
+``model-test``         the reference model's tests (``pytest -q model``)
+``lint``               Verilator lint of the RTL, with the macros' and cells' models
+``bench``              the top-level testbench in Verilator, every run (``tb/run.sh``)
+``synth``              synthesis of the lane
+``floorplan``          outline, macros, pins, power grid and the swap to scan flops
+``place``              placement, scan stitching, and the placed design's timing reports
+``checks``             our own checks on the current build (below)
+``checks-selftest``    each of our checks on its bad input, which it must fail
+``ci``                 what CI runs (below)
+``signoff``            a clean rebuild to GDS, then ``signoff run signoff/rdo_lane.toml``
+                       and our own checks
+``views``              the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in
+                       ``build/handoff/``
+``clean``              removes the build products
+=====================  =====================================================================
+
+The flow's stages and their settings are in ``Makefile.flow``, ``flow/`` and ``constraints/``.
+A stage runs again only when the content of its inputs changes.
+
+Our own checks
+--------------
+
+The sign-off command measures most targets. These scripts cover the rest, each on the placed
+design with its scan flops, before the clock tree. Each prints one line a rule with its figure and
+PASS or FAIL, and exits non-zero on any failure, including a missing input or a line it cannot
+parse.
+
+==============================  ===============================================================
+Check                           Rules
+==============================  ===============================================================
+``scripts/check_floorplan.py``  Cells, taps and macros fill 60 to 64% of the core (62% planned).
+                                The outline is 3:2 within 1%, wider than tall. No cell but a
+                                tap lies within ``macro_halo`` of a macro. ``res_`` pins are on
+                                the west edge, ``coef_`` east, ``md_`` north, all others south.
+                                Macros are placed N or FN (R0 or MY). The flow's signal and
+                                clock layers end at M7, and nothing but the supplies uses M8
+                                and M9. There are 16 scan chains, each within 10% of the mean
+                                flop count, and every scan flop is on exactly one chain.
+``scripts/check_slvt.py``       SLVT cells (masters ending in ``_SL``) are at most 28% of the
+                                standard cells of a netlist or DEF. Taps, fillers and decaps
+                                are not counted.
+``scripts/scan_shift/``         A Verilator simulation of the placed netlist shifts a random
+                                pattern through all 16 chains with ``scan_en`` high, and checks
+                                every scan output once the chain's length has passed. Cell
+                                models come from Liberty, with our own model of the clock gate.
+                                A chain with an odd number of flops inverts, because every
+                                scan flop passes on its QN.
+``tools/reset_xcheck.sh``       A four-state simulation of the RTL, and of the placed netlist
+                                once it exists, holds both resets for their minimum length
+                                from an unknown start. None of ``res_ready``, ``coef_valid``,
+                                ``coef_last``, ``md_valid``, ``md_no_winner``, ``hreadyout``,
+                                ``hresp`` and ``irq`` may be unknown from then on. The bench is
+                                ``tests/xcheck/rdo_lane_xcheck_tb.sv``.
+==============================  ===============================================================
+
+The bad inputs are in ``tests/cases/checks/``. ``make checks-selftest`` runs each check on its
+bad input and passes only when the check fails with the expected message.
+
+Continuous integration
+----------------------
+
+CI runs ``.ci/run`` in a fresh clone. It installs the Debian packages and pytest that the project
+uses, then ``make -k ci``, which runs:
+
+#. ``signoff run signoff/rdo_lane.toml --only lock,design,bench``
+#. the model's tests and the checks' self-test
+#. the flow at full size as far as it reaches (placement for now)
+#. ``signoff run signoff/rdo_lane.toml --early`` on the placed DEF, into its own folder
+#. the floorplan, SLVT and reset checks on the placed design
+
+The scan shift simulation runs in ``make checks`` and ``make signoff`` only, because its Verilator
+build of the whole netlist takes longer than the rest of CI together. Any failing step fails the
+run. ``make -k`` still runs the independent steps after a failure,
+so one run shows every fault.
