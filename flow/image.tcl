@@ -9,7 +9,11 @@ foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram7_128x64} {
 }
 read_def $::env(FLOW_DEF)
 
-save_image -resolution 0.2 $::env(FLOW_IMAGE)
+set resolution 0.2
+if {[info exists ::env(FLOW_IMAGE_RESOLUTION)]} {
+    set resolution $::env(FLOW_IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(FLOW_IMAGE)
 if {[info exists ::env(FLOW_CONGESTION_IMAGE)]} {
     save_image -resolution 0.2 -display_option {"Heat Maps/Estimated Congestion (RUDY)" true} $::env(FLOW_CONGESTION_IMAGE)
 }
