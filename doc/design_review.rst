@@ -67,10 +67,13 @@ covers it, named as in the Verification_ chapter.
        Or ``rst_n`` is asserted after a commit flips the request, the
        acknowledge resets to equal it, and the commit is lost while software
        sees it done. BIST start and status use the same scheme.
-     - A reset never toggles a handshake. Each side realigns its acknowledge to
-       the synchronised request on leaving reset and while the other side is
-       in reset, and copies nothing. A sticky status bit shows that the core
-       tables hold their defaults.
+     - A reset of one side alone never changes a request toggle. Each side
+       realigns its acknowledge to the synchronised request, and copies
+       nothing, in its own reset and while the other side announces that it
+       clears its toggles, which it does only when both are in reset.
+       Realigning merely because the other side was in reset dropped a commit
+       that waited for its bank through ``hresetn`` while software saw it done.
+       A sticky status bit shows that the core tables hold their defaults.
      - ``+test=reset +seed=1`` and ``+seed=2`` (each reset in every cycle of a
        commit's and a BIST start's crossing and around the status return, each
        followed by a commit or start in the first cycle after it), and

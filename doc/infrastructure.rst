@@ -212,9 +212,10 @@ Register file
 flop first, each on its own with no logic in front. The transfer in its data
 phase comes from those flops when ``hready`` was high in the previous cycle,
 and from a copy of itself while a data phase is stretched. These flops have no
-reset. The bus must be idle with ``hready`` high for at least one ``hclk``
-cycle while ``hresetn`` is low, which sets them, and an address phase captured
-while the register file is still in reset survives into its data phase.
+reset, so an address phase captured while the register file is still in reset
+survives into its data phase. ``hready`` must come from ``hreadyout`` in
+every data phase of the lane, IDLE ones included, as the AHB-Lite multiplexer
+does.
 
 Reads are answered in their first data-phase cycle. ``hrdata`` is a
 multiplexer over flops selected by the registered address, with no path from
@@ -224,15 +225,22 @@ end of the data phase and the register takes it one cycle later. A read in
 that cycle returns the value being written, so back-to-back transfers need no
 wait state.
 
-``hreadyout`` is a flop, and its value for a data phase is set before that
-transfer is known. Wait states therefore start from state alone.
+Out of reset ``hreadyout`` is a flop, and its value for a data phase is set
+before that transfer is known. Wait states therefore start from state alone,
+which is why a busy commit costs every transfer, an IDLE one too, a wait
+state. AHB-Lite asks for none on IDLE transfers. Meeting that would need
+logic between the bus inputs and their flops, or a staged write posted and
+held through the commit, so we accept the single wait state.
 
 =============================================  =================================
 Condition                                      ``hreadyout`` in the data phase
 =============================================  =================================
 normal                                         high, no wait state
-register file in reset                         low until it leaves reset, then
-                                               the transfer is carried out
+register file in reset, no transfer in its     high
+data phase
+register file in reset, a transfer in its      low until the register file
+data phase                                     leaves reset, then the transfer
+                                               is carried out
 commit busy, or a clear of the staged tables   low for one cycle, then high
 pending after a fabric reset                   unless the transfer writes a
                                                staged table register
@@ -240,26 +248,37 @@ write to a staged table register while a       low until the commit ends
 commit is busy
 =============================================  =================================
 
-``hreadyout`` is also ANDed with the fabric reset, which asserts
-asynchronously, so no transfer completes from the moment ``hresetn`` falls.
-``hresp`` is always OKAY. ``hsize``, ``hburst``, ``hprot``, ``htrans[0]``,
-``haddr[1:0]`` and ``hwdata[31:8]`` are not used.
+In reset ``hreadyout`` is the inverse of the data-phase valid, selected by the
+fabric reset, which asserts asynchronously. A transfer in its data phase when
+``hresetn`` falls therefore never completes in reset. If the interconnect is
+reset with the lane it raises ``hready``, the transfer is abandoned and has no
+effect. Otherwise it waits and is carried out after the release, like one
+whose address phase falls in the release. The register file leaves reset on
+the second ``hclk`` edge after ``hresetn`` rises, and from that edge on no
+transfer waits unless a commit is busy. ``hresp`` is always OKAY. ``hsize``,
+``hburst``, ``hprot``, ``htrans[0]``, ``haddr[1:0]`` and ``hwdata[31:8]`` are
+not used.
 
 Crossings
 =========
 
 Each direction has its own synchroniser for the other side's reset, so each
-side knows when the other is in reset. Requests go from ``hclk`` to ``clk`` as
-toggles. The core's acknowledges come back inside the status snapshot rather
-than through synchronisers of their own, so the register file sees a request
-done in the same snapshot that shows its effect (STATUS[1] after a commit,
-STATUS[5] and the result after a BIST run).
+side knows when the other is in reset. The fabric holds its copy of the core's
+flag two ``hclk`` cycles past the synchroniser's output, for the reason given
+under Resets. Requests go from ``hclk`` to ``clk`` as toggles. The core's
+acknowledges come back inside the status snapshot rather than through
+synchronisers of their own, so the register file sees a request done in the
+same snapshot that shows its effect (STATUS[1] after a commit, STATUS[5] and
+the result after a BIST run).
 
 =====================  =================  =============  ========================
 Crossing               Direction          Mechanism      Qualifies
 =====================  =================  =============  ========================
-core reset flag        ``clk`` to hclk    rdo_sync
+core reset flag        ``clk`` to hclk    rdo_sync,
+                                          held 2 cycles
 fabric reset flag      ``hclk`` to clk    rdo_sync
+toggle clear notice    ``hclk`` to clk    rdo_sync       the clear of the request
+                                                         toggles
 table commit           ``hclk`` to clk    toggle,        the staged tables
                                           rdo_sync
 BIST start             ``hclk`` to clk    toggle,
@@ -272,8 +291,9 @@ Table commit, step by step
 --------------------------
 
 1. A write of 1 to COMMIT toggles the fabric's request, unless a commit is
-   already busy or STATUS[0] reads 1. COMMIT[0] and STATUS[2] read 1 from the
-   cycle after the write.
+   already busy. If STATUS[0] read 1 when the write was taken, the request
+   waits in the fabric until STATUS[0] reads 0 and toggles then. COMMIT[0]
+   and STATUS[2] read 1 from the cycle after the write.
 2. From now until the acknowledge returns the staged registers do not change.
    A write to them waits with ``hreadyout`` low.
 3. Two or three ``clk`` edges later the core sees the toggle. It picks the bank
@@ -299,7 +319,8 @@ state and result, BIST_CYCLES, the four sticky error bits and both counters.
 One round trip takes three ``hclk`` and three ``clk`` cycles at most, about
 10 ns, so what software reads is at most that old. The counters are kept on
 the core as two 16-bit halves with the carry in a flop, and no snapshot is
-taken in the cycle a carry is on its way.
+taken in the cycle a carry is on its way. Nor is one taken while the fabric is
+in reset (see Resets).
 
 Cost tables
 ===========
@@ -322,40 +343,87 @@ The output is therefore high at once when the pin falls and low on the second
 clock edge after the pin rises. These are the only flops with an asynchronous
 reset, and they stay off the scan chains.
 
-A reset of one side never toggles a handshake. A requester holds its toggle in
-its own reset, and only when both sides are in reset do both toggles return to
-0. An acknowledger realigns its acknowledge to the synchronised request in its
-own reset, on leaving it, and while the other side is in reset, and copies
-nothing then.
+A reset of one side alone never changes a request toggle, and never makes the
+other side repeat a request. A requester holds its toggle in its own reset. Only when both sides are in reset does the fabric return its
+request toggles to 0, and it announces that one ``hclk`` cycle ahead on a flag
+of its own, synchronised to ``clk``, which stays up for at least one cycle
+after the last clear. The core realigns its acknowledges to the synchronised
+requests, copying nothing, in its own reset and while it sees that flag. The
+flag leads and trails the clear by one ``hclk`` cycle, more than the two
+``clk`` cycles by which two synchronisers can differ, so the core takes every
+cleared toggle as a realignment and never as a request. The core does not
+realign merely because the fabric is in reset. A commit that reached the core
+before ``hresetn`` fell is therefore copied once its bank is free, during the
+fabric reset or after it, and the staged tables are held for it because the
+fabric's clear waits while a commit is busy. Its acknowledge comes back in
+the first snapshot after the release, and only then are COMMIT[0] cleared and
+IRQ_STATUS[1] set.
+
+The status return runs the other way under the same rule. The core returns
+its toggle to 0 only in its own reset while the fabric is in reset, and takes
+no snapshot while the fabric is in reset or announces a clear, so every
+snapshot that the fabric copies after its reset carries acknowledges that have
+followed the clear. The fabric acknowledges every toggle it sees, and copies
+the snapshot only when neither side is in reset. It shows the core's reset
+values while its copy of the core's reset flag is high and for one cycle
+after its own last clear, and meanwhile compares each request toggle with
+itself, so a clear never shows as a busy cycle. That copy of the flag is held
+two ``hclk`` cycles past its synchroniser, because a toggle that the core
+makes on its last reset edge passes a synchroniser of its own and can reach
+the fabric one cycle after the flag. The fabric must still take it as a
+realignment, not as a snapshot from before the reset.
+
+A core reset never makes the register file ignore a COMMIT or BIST_CTRL
+write. If STATUS[0] read 1 when the register file took the write, the request
+waits in the fabric, with COMMIT[0] or STATUS[3] reading 1, and goes to the
+core once STATUS[0] reads 0. The commit or run is then carried out as usual
+and sets its IRQ_STATUS bit. If STATUS[0] read 0, the request goes to the core
+at once, and a core reset that overtakes it in the crossing drops it like any
+other request on its way. Note that a staged table write waits while a commit
+waits, so a core held in reset also holds such a write.
 
 =========================  ===================================  ===================================
 What                       ``rst_n`` alone                      ``hresetn`` alone
 =========================  ===================================  ===================================
 core tables                defaults, ``tables_default`` set     kept
-commit in flight           dropped, busy clears                 copied once or dropped, never twice
+commit in flight           dropped, busy clears with no         copied once when its bank is free,
+                           commit-done                          IRQ_STATUS[1] set after the release
+commit waiting for         copied once after the reset,         dropped with the register file,
+STATUS[0] to fall          IRQ_STATUS[1] set                    nothing reports it done
 staged tables              kept                                 defaults, once no commit is busy
 BIST run                   stopped, no result                   runs on, result read afterwards
+BIST start waiting for     runs after the reset                 dropped with the register file
+STATUS[0] to fall
 counters, sticky bits      zero                                 kept and counted on
 core status reads          reset values, STATUS[0] set          values from before the reset until
-                                                                the next snapshot
-AHB                        answers, COMMIT and BIST_CTRL        ``hreadyout`` low, an address phase
-                           writes are ignored while STATUS[0]   in the release is carried out
-                           reads 1                              afterwards
+                                                                the first snapshot after it
+AHB                        answers as usual                     ``hreadyout`` high, a transfer in
+                                                                its data phase is carried out after
+                                                                the release
 =========================  ===================================  ===================================
 
-STATUS[0] follows the core reset through the two-flop synchroniser, so it can
-lag ``rst_n`` by up to three ``hclk`` cycles either way. Software should wait
-for STATUS[0] to read 0 before it commits or starts BIST after a core reset.
+A COMMIT or BIST_CTRL write whose data phase ends in the last ``hclk`` cycle
+before ``hresetn`` falls can be lost with the rest of the register file,
+because its request leaves one cycle after the write. Nothing reports it done.
+
+STATUS[0] rises two or three ``hclk`` cycles after ``rst_n`` falls, and falls
+four or five cycles after the core leaves reset, which is two ``clk`` edges
+after ``rst_n`` rises. Software need not wait for it before a commit or a BIST
+start, since such a write waits for the core.
 
 Minimum reset length
 --------------------
 
 Each reset must be held while both clocks run, for at least 15 ns (6 ``hclk``
 cycles, about 21 ``clk`` cycles). The longest need is at power-up, when both
-resets are low and the toggles start unknown. Each side then has to see the
-other's reset through its synchroniser (three edges at most, with one for
-metastability), set its toggle to 0, and let the fabric realign its copy of the
-acknowledges and clear the staged tables, which is six ``hclk`` edges.
+resets are low and the toggles start unknown. The fabric has to see the core's
+reset through its synchroniser (three edges at most, with one for
+metastability), announce the clear on the next edge, clear its toggles on the
+one after, and clear the staged tables once its view of the acknowledges has
+followed, which is six ``hclk`` edges, with a seventh for the wait-state flop.
+The pin held low for 15 ns gives six edges, and the reset synchroniser keeps
+the register file in reset for two more. The core realigns to the cleared
+toggles in its own reset and for as long as it sees the announcement.
 
 A core reset alone needs less. A commit requested just before the fabric saw
 the core's reset reaches the core within three ``hclk`` and three ``clk``
@@ -407,7 +475,11 @@ The unit testbench (tests/unit/infra/rdo_infra_tb.sv) wires these modules as
 the top level does, and is the reference for the connections. Its tests cover
 the wrappers' timing, the register map, the counters, a commit under a busy
 bank, each reset alone during a commit at minimum length and in each cycle of
-the commit's round trip, an access in each of the first cycles after
+the commit's round trip, a fabric reset while a commit waits for its bank
+(the commit must land once and its interrupt must follow the copy), COMMIT
+and BIST_CTRL writes while the core is in reset and as it enters reset, IDLE
+transfers, the two resets overlapping at their ends in steps of 0.45 ns with
+both request toggles at 1, an access in each of the first cycles after
 ``hresetn`` rises, BIST runs with stuck-at and neighbour coupling faults, and
 resets during a run. tests/unit/infra/run.sh builds it with Verilator and runs
 every test.

@@ -157,11 +157,10 @@ Memory BIST
 The BIST has no pins of its own. The chip's software or test controller starts
 it through the register file and reads the result there.
 
-1. After a core reset, wait until STATUS[0] reads 0.
-2. Set CTRL[0] if an interrupt is wanted, then write 1 to BIST_CTRL.
-3. Keep ``coef_ready`` high, or the lane waits to drain (STATUS[4]).
-4. Wait for ``irq`` or for STATUS[5].
-5. Read STATUS[6] for pass or fail, BIST_RESULT for the first failing macro and
+1. Set CTRL[0] if an interrupt is wanted, then write 1 to BIST_CTRL.
+2. Keep ``coef_ready`` high, or the lane waits to drain (STATUS[4]).
+3. Wait for ``irq`` or for STATUS[5].
+4. Read STATUS[6] for pass or fail, BIST_RESULT for the first failing macro and
    address, BIST_FAILMAP0 and BIST_FAILMAP1 for every failing macro, and
    BIST_CYCLES for the length of the run.
 

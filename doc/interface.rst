@@ -16,8 +16,9 @@ Ports
 
 Every budgeted input lands in a flop before any logic, and every budgeted
 output comes straight from a flop, with two exceptions. The handshake outputs
-(``res_ready``, ``coef_valid``, ``md_valid``) and ``hreadyout`` pass one AND
-gate with their domain's reset after the flop. ``hrdata`` is a multiplexer over
+(``res_ready``, ``coef_valid``, ``md_valid``) pass one AND gate with their
+domain's reset after the flop, and in reset ``hreadyout`` is selected from the
+inverse of the data-phase valid instead of its flop. ``hrdata`` is a multiplexer over
 flops selected by the registered address, so that a read needs no wait state,
 and its 1.25 ns budget leaves ample time for it. Budgets are the outside
 delays, counted from the mean clock arrival at the port registers, with a
@@ -295,10 +296,13 @@ second cycle after its data phase, and a read in the cycle between returns the
 value being written. The exceptions are these:
 
 * From a COMMIT write until the commit has ended (COMMIT[0] reads 0), every
-  transfer takes one wait state, and a write to a staged table register waits
-  until the commit ends.
-* The first transfer after ``hresetn`` rises takes at least one wait state, and
-  a write to a staged table register waits until the tables have been set to
+  transfer takes one wait state, an IDLE transfer with ``hsel`` high
+  included, and a write to a staged table register waits until the commit
+  ends.
+* A transfer whose address phase falls before the register file has left
+  reset (the second ``hclk`` edge after ``hresetn`` rises) waits until then.
+  After a fabric reset that met a busy commit, a write to a staged table
+  register waits until the commit has ended and the tables have been set to
   their reset values.
 
 =============  ==============  ======  =============  ========================================
@@ -442,7 +446,7 @@ in reset.
      - reset values
    * - commit in progress
      - nothing copied, COMMIT[0] falls with no commit-done interrupt, STATUS[1] set
-     - copied if the core took the request before it saw the reset, otherwise dropped, never copied twice
+     - copied exactly once when its bank is free, and IRQ_STATUS[1] is set after the release; a commit still waiting for STATUS[0] to fall is dropped, and nothing reports it done
      - nothing copied
    * - BIST in progress
      - stopped with no result and no interrupt, the input reopens after the release
@@ -458,18 +462,21 @@ in reset.
        release
      - reset values
    * - AHB
-     - answers normally, and writes to COMMIT and BIST_CTRL have no effect while STATUS[0] is set
-     - ``hreadyout`` low, no transfer taken
-     - ``hreadyout`` low, no transfer taken
+     - answers normally; COMMIT and BIST_CTRL writes taken while STATUS[0] reads 1 wait and are carried out once it reads 0
+     - ``hreadyout`` high, no transfer completes; a transfer in its data phase waits and is carried out after the release, unless the interconnect ends it by raising ``hready``
+     - as for ``hresetn`` alone
 
-A reset of one domain never toggles a handshake between the domains. On leaving
-reset, and while the other side is in reset, each side realigns its
-acknowledge to the synchronised request and copies nothing.
+A reset of one domain alone never changes a request toggle between the
+domains, and never makes the other side repeat a request. Each side realigns
+its acknowledge to the synchronised request, copying nothing, in its own reset
+and while the other side announces that it is returning its toggles to 0,
+which it does only while both sides are in reset (Infrastructure chapter,
+section Resets).
 
 An AHB transfer whose address phase falls in the cycles while ``hresetn`` is
 being released is captured, ``hreadyout`` stays low until the register file
-has left reset, and the transfer is then carried out. ``hready`` must be high
-for at least one ``hclk`` cycle while ``hresetn`` is low.
+has left reset, and the transfer is then carried out. ``hready`` must come
+from ``hreadyout`` in every data phase of the lane, IDLE ones included.
 
 Minimum reset length
 --------------------
@@ -485,9 +492,10 @@ needs 3 ``hclk`` and 1 ``clk`` cycles (8.3 ns) and a fabric reset alone one
 test uses the same length. The Infrastructure_ chapter (section Resets) derives
 it.
 
-STATUS[0] follows the core reset through a two-flop synchroniser and can lag
-``rst_n`` by up to three ``hclk`` cycles either way. After a core reset,
-software waits for STATUS[0] to read 0 before it writes COMMIT or BIST_CTRL.
+STATUS[0] rises two or three ``hclk`` cycles after ``rst_n`` falls, and falls
+four or five ``hclk`` cycles after the core leaves reset (two ``clk`` edges
+after ``rst_n`` rises). A COMMIT or BIST_CTRL write taken while it reads 1
+waits for the core, so software need not poll it first.
 
 When both requests meet
 =======================
@@ -506,8 +514,14 @@ commit is busy                              value
 write of 1 to COMMIT while a commit is      no second commit is started
 busy
 write of 1 to BIST_CTRL while BIST is busy  ignored
-write of 1 to COMMIT or BIST_CTRL while     no effect, the core is not asked
-the core is in reset (STATUS[0])
+write of 1 to COMMIT or BIST_CTRL while     the request waits, COMMIT[0] or STATUS[3] reads 1, and
+STATUS[0] reads 1                           the commit or BIST run is carried out once STATUS[0]
+                                            reads 0
+``rst_n`` falling just after a COMMIT or    the request is dropped like any request already in the
+BIST_CTRL write taken while STATUS[0]       crossing: no commit-done or BIST result, STATUS[1] set
+read 0
+``hresetn`` while a commit waits for its    the commit is copied once when the bank is free, and
+bank                                        IRQ_STATUS[1] is set after the release
 commit during a BIST run                    carried out, the tables are flops and BIST does not
                                             touch them
 BIST start during traffic                   the input closes at the next candidate boundary, every

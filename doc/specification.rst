@@ -261,9 +261,11 @@ reset where a valid bit qualifies it. The synchroniser output also gates the
 handshake outputs (``res_ready``, ``coef_valid``, ``md_valid``), so no port
 completes a transfer from the moment its reset is asserted, and it opens every
 clock gate so that a stalled unit still sees the reset. A reset of one domain
-never toggles a handshake. On leaving reset, and while the other side is in
-reset, each side realigns its acknowledge to the synchronised request and
-copies nothing. What each reset does at the ports, and how long each must be
+alone never changes a request toggle. Each side realigns its acknowledge to
+the synchronised request, copying nothing, in its own reset and while the
+other side announces that it is returning its toggles to 0, which it does
+only while both sides are in reset. A request that reached the core before a
+fabric reset is therefore still carried out. What each reset does at the ports, and how long each must be
 held, is given in the Interface chapter (section Resets).
 
 ======  ====================  ===========  =================================================

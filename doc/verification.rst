@@ -149,12 +149,12 @@ Run                        What it checks                                       
                            after every group with a fixed threshold.
 =========================  =====================================================================  ================
 
-The register file ignores COMMIT and BIST_CTRL writes while STATUS[0] still
-reads 1, which it can for up to three ``hclk`` cycles after ``rst_n`` rises
-(Infrastructure chapter, section Resets). A commit or BIST start in the first
-cycle after a core reset may therefore be ignored. The bench accepts that only
-when STATUS shows it (STATUS[1] still set, no BIST result), and then repeats
-the request once STATUS[0] reads 0, which must succeed.
+A COMMIT or BIST_CTRL write taken while STATUS[0] still reads 1, which it can
+for up to five ``hclk`` cycles after the core leaves reset (Infrastructure
+chapter, section Resets), waits for the core and is then carried out. The
+bench still accepts an ignored request when STATUS shows it (STATUS[1] still
+set, no BIST result) and repeats it once STATUS[0] reads 0; with the current
+register file that branch is never taken.
 
 R6, R9 and R10 are covered by synthesis, the clock-tree and routed runs and the
 CI floorplan check, not by the bench. R14 and R15 concern schedules with

@@ -64,7 +64,12 @@ module rdo_cdc_link (
     logic [31:0] aborts;
   } status_t;
 
+  logic core_reset_seen;
+  logic [1:0] core_reset_hold;
   logic fabric_in_reset;
+  logic fabric_clear;
+  logic fabric_clearing;
+  logic core_reset_view;
   logic commit_req;
   logic start_req;
   logic commit_ack;
@@ -81,13 +86,21 @@ module rdo_cdc_link (
   status_t reset_value;
   status_t seen;
 
-  // Reset flags
+  // Reset flags. The fabric holds the core's flag two cycles longer, because
+  // a status toggle made on the core's last reset edge can arrive a cycle
+  // after the flag falls, and must still be taken as a realignment.
   rdo_sync u_core_reset_sync (
     .clk(hclk),
     .rst(1'b0),
     .d(core_rst),
-    .q(core_in_reset)
+    .q(core_reset_seen)
   );
+
+  always_ff @(posedge hclk) begin
+    core_reset_hold <= {core_reset_hold[0], core_reset_seen};
+  end
+
+  assign core_in_reset = core_reset_seen | core_reset_hold[1];
 
   rdo_sync u_fabric_reset_sync (
     .clk(clk),
@@ -96,18 +109,41 @@ module rdo_cdc_link (
     .q(fabric_in_reset)
   );
 
+  // Request toggles return to 0 only while both sides are in reset. The clear
+  // is announced one hclk cycle ahead and the notice stays a cycle after it,
+  // more than the two clk cycles by which two synchronisers can differ, so
+  // the core always realigns to a cleared toggle instead of taking it as a
+  // request.
+  always_ff @(posedge hclk) begin
+    fabric_clear <= fabric_rst & core_in_reset;
+  end
+
+  rdo_sync u_fabric_clear_sync (
+    .clk(clk),
+    .rst(1'b0),
+    .d(fabric_clear),
+    .q(fabric_clearing)
+  );
+
+  // While the fabric shows the core's reset values it takes both requests as
+  // acknowledged, because the core realigns to them. The view lasts a cycle
+  // past the last clear, so that the acknowledges copied into it follow even
+  // a clear made as the core's flag falls.
+  assign core_reset_view = core_in_reset | fabric_clear;
+
   // Table commit
   rdo_cdc_request u_commit (
     .send_clk(hclk),
     .send_rst(fabric_rst),
     .receiver_in_reset(core_in_reset),
+    .clear(fabric_clear),
     .request(commit_request),
-    .ack_seen(seen.commit_ack),
+    .ack_seen(core_reset_view ? commit_req : seen.commit_ack),
     .req_toggle(commit_req),
     .busy(commit_busy),
     .receive_clk(clk),
     .receive_rst(core_rst),
-    .sender_in_reset(fabric_in_reset),
+    .sender_clearing(fabric_clearing),
     .accept(commit_accept),
     .pending(commit_pending),
     .ack_toggle(commit_ack)
@@ -118,13 +154,14 @@ module rdo_cdc_link (
     .send_clk(hclk),
     .send_rst(fabric_rst),
     .receiver_in_reset(core_in_reset),
+    .clear(fabric_clear),
     .request(start_request),
-    .ack_seen(seen.start_ack),
+    .ack_seen(core_reset_view ? start_req : seen.start_ack),
     .req_toggle(start_req),
     .busy(start_busy),
     .receive_clk(clk),
     .receive_rst(core_rst),
-    .sender_in_reset(fabric_in_reset),
+    .sender_clearing(fabric_clearing),
     .accept(bist_start),
     .pending(bist_start),
     .ack_toggle(start_ack)
@@ -172,8 +209,7 @@ module rdo_cdc_link (
     live.aborts = {aborts_high, aborts_low};
   end
 
-  // While the core is in reset the fabric shows reset values, and takes
-  // both requests as acknowledged because the core realigns to them
+  // Reset values
   always_comb begin
     reset_value = '0;
     reset_value.commit_ack = commit_req;
@@ -181,6 +217,9 @@ module rdo_cdc_link (
     reset_value.tables_default = 1'b1;
   end
 
+  // No snapshot is taken while the fabric is in reset or clears its request
+  // toggles, so a snapshot that the fabric copies after its reset carries
+  // acknowledges that have already followed the clear
   rdo_cdc_status #(
     .WIDTH($bits(status_t))
   ) u_status (
@@ -188,10 +227,10 @@ module rdo_cdc_link (
     .send_rst(core_rst),
     .receiver_in_reset(fabric_in_reset),
     .live(live),
-    .hold(candidates_carry | aborts_carry),
+    .hold(candidates_carry | aborts_carry | fabric_in_reset | fabric_clearing),
     .receive_clk(hclk),
     .receive_rst(fabric_rst),
-    .sender_in_reset(core_in_reset),
+    .sender_in_reset(core_reset_view),
     .reset_value(reset_value),
     .status(seen)
   );

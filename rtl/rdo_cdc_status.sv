@@ -3,8 +3,10 @@
 // has been acknowledged, so the receiver's copy trails the live status by one
 // round trip. The snapshot is held still until the acknowledge returns, so
 // the toggle qualifies it. The sender skips cycles in which hold is high.
-// While the sender is in reset the receiver shows reset_value instead. Reset
-// rules as in rdo_cdc_request.
+// While the sender is in reset the receiver shows reset_value instead. The
+// sender returns its toggle to 0 only in its own reset while the receiver is
+// in reset, and the receiver, which only ever copies, acknowledges every
+// toggle it sees but copies the snapshot only when neither side is in reset.
 module rdo_cdc_status #(
   parameter int WIDTH = 8
 ) (
@@ -65,11 +67,7 @@ module rdo_cdc_status #(
   );
 
   always_ff @(posedge receive_clk) begin
-    if (sender_in_reset) begin
-      ack_toggle <= receive_rst ? 1'b0 : req_seen;
-    end else if (receive_rst || req_seen != ack_toggle) begin
-      ack_toggle <= req_seen;
-    end
+    ack_toggle <= req_seen;
   end
 
   always_ff @(posedge receive_clk) begin

@@ -5,8 +5,9 @@
 // the end of the data phase and the register takes it one cycle later, and a
 // read in that cycle sees the value being written. hreadyout is a flop whose
 // value for the next data phase is decided before that transfer is known, so
-// every stall (reset, a commit in progress) starts from state, and only a
-// write to the staged tables then waits for the commit to end.
+// a stall for a commit in progress starts from state, and only a write to the
+// staged tables then waits for the commit to end. In reset hreadyout is high
+// except while a transfer is in its data phase, which waits for the release.
 module rdo_regfile (
   input  logic hclk,
   input  logic rst,
@@ -76,6 +77,7 @@ module rdo_regfile (
   logic ready_q;
   logic [31:0] wdata_q;
 
+  logic idle_phase;
   logic held_valid;
   logic held_write;
   logic [9:0] held_addr;
@@ -89,6 +91,8 @@ module rdo_regfile (
   logic [9:0] w_addr;
   logic w_commit;
   logic w_start;
+  logic w_core_in_reset;
+  logic w_overtaken;
   logic clear_pending;
   logic clear;
   logic staged_blocked;
@@ -130,7 +134,8 @@ module rdo_regfile (
     held_addr <= cur_addr;
   end
 
-  assign complete = cur_valid & ready & ~rst;
+  assign idle_phase = ready_q & sel_q & ~trans_q;
+  assign complete = cur_valid & hreadyout;
 
   // Posted write
   always_ff @(posedge hclk) begin
@@ -143,31 +148,40 @@ module rdo_regfile (
 
   always_ff @(posedge hclk) begin
     w_addr <= cur_addr;
+    w_core_in_reset <= core_in_reset;
   end
 
+  // A COMMIT or BIST_CTRL write taken while STATUS[0] reads 1 waits in the
+  // crossing until the core leaves reset. One taken while it reads 0 goes to
+  // the core, so a core reset that overtakes it on its way drops it, as it
+  // drops every request already in the crossing.
   assign w_commit = w_valid && w_addr == ADDR_COMMIT && wdata_q[0];
   assign w_start = w_valid && w_addr == ADDR_BIST_CTRL && wdata_q[0];
-  assign commit_request = w_commit;
-  assign start_request = w_start;
-  assign commit_busy_view = commit_busy | (w_commit & ~core_in_reset);
-  assign bist_busy_view = bist_busy | (w_start & ~core_in_reset);
+  assign w_overtaken = core_in_reset & ~w_core_in_reset;
+  assign commit_request = w_commit & ~w_overtaken;
+  assign start_request = w_start & ~w_overtaken;
+  assign commit_busy_view = commit_busy | commit_request;
+  assign bist_busy_view = bist_busy | start_request;
 
   // Wait states. A write to the staged tables waits while a commit is busy
   // or while the clear that a fabric reset left pending has not been done.
+  // Every other transfer held by the state-based wait completes one cycle
+  // later, an IDLE one included. ready needs no reset, because in reset
+  // hreadyout does not use it and it is decided afresh in every cycle.
   assign staged_blocked = commit_busy_view | clear_pending;
   assign cur_staged_write = cur_valid && cur_write && (cur_addr[9:4] == PAGE_LEVEL_COST || cur_addr[9:4] == PAGE_TYPE_COST);
 
   always_ff @(posedge hclk) begin
-    if (rst) begin
-      ready <= 1'b0;
-    end else if (cur_valid && !ready) begin
+    if (cur_valid && !hreadyout) begin
       ready <= !(cur_staged_write && staged_blocked);
+    end else if (idle_phase && !hreadyout) begin
+      ready <= 1'b1;
     end else begin
       ready <= !(staged_blocked || (complete && cur_write && cur_addr == ADDR_COMMIT));
     end
   end
 
-  assign hreadyout = ready & ~rst;
+  assign hreadyout = rst ? !cur_valid : ready;
   assign hresp = 1'b0;
 
   // Staged tables. A fabric reset clears them only once no commit is copying
@@ -176,7 +190,7 @@ module rdo_regfile (
 
   always_ff @(posedge hclk) begin
     if (rst) begin
-      clear_pending <= 1'b1;
+      clear_pending <= commit_busy;
     end else if (!commit_busy) begin
       clear_pending <= 1'b0;
     end

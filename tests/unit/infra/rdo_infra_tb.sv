@@ -92,7 +92,7 @@ module rdo_infra_tb;
   );
 
   // AHB bus and a one-slave interconnect: hready follows this slave only in
-  // its data phase
+  // its data phase, an IDLE one included
   logic hsel = 1'b0;
   logic [11:0] haddr = '0;
   logic [1:0] htrans = 2'b00;
@@ -114,7 +114,7 @@ module rdo_infra_tb;
     if (!hresetn) begin
       data_phase <= 1'b0;
     end else if (hready) begin
-      data_phase <= hsel & htrans[1];
+      data_phase <= hsel;
     end
   end
 
@@ -372,13 +372,39 @@ module rdo_infra_tb;
   // Checks that hold in every test
   logic reset_gate_error = 1'b0;
 
+  // The slave's own view of its data phase: an address phase taken with
+  // hready high, held while hready is low
+  logic slave_phase = 1'b0;
+  bit fabric_edges_seen = 1'b0;
+
   always @(posedge hclk) begin
     if (hresp !== 1'b0) begin
       $error("hresp is not OKAY");
       errors++;
     end
-    if (fabric_rst && hreadyout !== 1'b0) begin
-      $error("hreadyout high while the register file is in reset");
+    if (fabric_rst && fabric_edges_seen && hreadyout !== !slave_phase) begin
+      $error("hreadyout %b in reset with %0s transfer in its data phase", hreadyout, slave_phase ? "a" : "no");
+      errors++;
+    end
+    if (hready) begin
+      slave_phase <= hsel & htrans[1];
+    end
+    fabric_edges_seen <= 1'b1;
+  end
+
+  // Watches for the reset tests: no commit busy and no counter value that
+  // the core had before its reset may show while a watch is on
+  bit busy_watch = 1'b0;
+  bit stale_watch = 1'b0;
+  logic [31:0] stale_candidates;
+
+  always @(posedge hclk) begin
+    if (busy_watch && !fabric_rst && commit_busy !== 1'b0) begin
+      $error("commit busy with no COMMIT write");
+      errors++;
+    end
+    if (stale_watch && candidates === stale_candidates) begin
+      $error("CANDIDATES shows %0d, the count from before the core reset", candidates);
       errors++;
     end
   end
@@ -466,6 +492,29 @@ module rdo_infra_tb;
     end
     hsel = 1'b0;
     htrans = 2'b00;
+  endtask
+
+  // An IDLE transfer with hsel high; returns the wait states of its data phase
+  task automatic ahb_idle_transfer(output int waits);
+    hsel = 1'b1;
+    htrans = 2'b00;
+    forever begin
+      @(posedge hclk);
+      if (hready) begin
+        break;
+      end
+    end
+    #0.1;
+    hsel = 1'b0;
+    waits = 0;
+    forever begin
+      @(posedge hclk);
+      if (hready) begin
+        break;
+      end
+      waits++;
+    end
+    #0.1;
   endtask
 
   task automatic ahb_write(input logic [11:0] addr, input logic [31:0] data);
@@ -827,20 +876,16 @@ module rdo_infra_tb;
     bank_in_use = 2'b00;
     check(accepts == start_accepts, "commit copied across the core reset");
 
-    // A COMMIT write in the first cycle after the release
+    // A COMMIT write in the first cycle after the release, while STATUS[0]
+    // still reads 1: it waits for the core and is carried out once
+    ahb_read(REG_STATUS, value);
+    check(value[0] === 1'b1, "STATUS[0] still set in the first cycle after the core reset");
     ahb_write(REG_COMMIT, 32'h1);
+    expect_read(REG_COMMIT, 32'h1, "commit written while STATUS[0] is set reads busy");
+    poll(REG_COMMIT, 32'h1, 32'h0, 30, "commit after the core reset");
     hclk_cycles(30);
-    check(accepts == start_accepts || accepts == start_accepts + 1, "commit taken more than once");
-    if (accepts == start_accepts) begin
-      // The write fell while STATUS[0] still read 1, so it was ignored
-      check_bank_default(0, "core tables after the core reset");
-      check_bank_default(1, "core tables after the core reset");
-      expect_read(REG_STATUS, 32'h2, "tables at default after the core reset");
-      expect_read(REG_COMMIT, 32'h0, "ignored commit not busy");
-      ahb_write(REG_COMMIT, 32'h1);
-      poll(REG_COMMIT, 32'h1, 32'h0, 30, "commit after the core reset");
-    end
-    check(accepts == start_accepts + 1, "commit after the core reset");
+    check(accepts == start_accepts + 1, $sformatf("commit after the core reset taken %0d times", accepts - start_accepts));
+    expect_read(REG_IRQ_STATUS, 32'h2, "commit-done after the core reset");
     check_bank(1, 70, "commit after the core reset");
     expect_read(REG_STATUS, 32'h0, "tables committed");
     expect_read(REG_CANDIDATES, 32'h0, "counters cleared by the core reset");
@@ -885,8 +930,60 @@ module rdo_infra_tb;
     check(accepts == start_accepts + 1, "commit after the fabric reset taken once");
   endtask
 
+  // Fabric reset while a commit waits for a bank in use. The request reached
+  // the core before hresetn fell, so the copy must land exactly once when the
+  // bank frees, during the reset or after it, and IRQ_STATUS[1] after the
+  // release must stand for that copy.
+  task automatic test_reset_fabric_wait();
+    logic [31:0] value;
+    int start_accepts;
+    int start_bank;
+    power_up();
+    for (int step = 0; step < 16; step++) begin
+      write_tables(3 * step);
+      @(negedge clk);
+      bank_in_use = 2'b00;
+      bank_in_use[~active_bank] = 1'b1;
+      start_accepts = accepts;
+      start_bank = int'(active_bank);
+      ahb_write(REG_COMMIT, 32'h1);
+      hclk_cycles(3 + step % 3);
+      expect_read(REG_COMMIT, 32'h1, "commit waits for the bank");
+      #(0.3 * (step % 7));
+      fork
+        begin
+          hresetn = 1'b0;
+          #(FABRIC_RESET_NS);
+          hresetn = 1'b1;
+        end
+        begin
+          #(2.0 * step);
+          @(negedge clk);
+          bank_in_use = 2'b00;
+        end
+      join
+      hclk_cycles(3);
+      poll(REG_COMMIT, 32'h1, 32'h0, 40, "commit busy clears after the fabric reset");
+      ahb_read(REG_IRQ_STATUS, value);
+      check(!(value[1] && accepts == start_accepts),
+            $sformatf("bank freed %0d ns into hresetn: IRQ_STATUS[1] set, but no copy was made", 2 * step));
+      check(accepts == start_accepts + 1,
+            $sformatf("bank freed %0d ns into hresetn: commit taken %0d times, not once", 2 * step,
+                      accepts - start_accepts));
+      check(int'(active_bank) != start_bank, "landed commit switches the bank");
+      check_bank(int'(active_bank), 3 * step, "commit that waited through hresetn");
+      check(value == 32'h2, $sformatf("IRQ_STATUS 0x%08h after a commit through hresetn, bank freed at %0d ns",
+                                      value, 2 * step));
+      ahb_read(REG_STATUS, value);
+      check(value[2:0] == 3'b000, $sformatf("STATUS 0x%08h after the commit through hresetn", value));
+      expect_read(REG_LEVEL_COST + 12'h3C, 32'(DEFAULT_LEVEL_COST[15]), "staged tables cleared once the commit ended");
+      ahb_write(REG_IRQ_STATUS, 32'h3);
+    end
+  endtask
+
   // A reset of minimum length in each cycle of a commit's round trip
   task automatic test_reset_sweep();
+    logic busy_at_reset;
     int start_accepts;
     int start_bank;
     logic [31:0] value;
@@ -919,22 +1016,244 @@ module rdo_infra_tb;
       start_bank = int'(active_bank);
       ahb_write(REG_COMMIT, 32'h1);
       hclk_cycles(offset);
+      busy_at_reset = commit_busy;
       hresetn = 1'b0;
       #(FABRIC_RESET_NS);
       hresetn = 1'b1;
       hclk_cycles(3);
       poll(REG_COMMIT, 32'h1, 32'h0, 30, "commit busy clears after a swept fabric reset");
       check(accepts <= start_accepts + 1, $sformatf("fabric reset %0d cycles into a commit: taken twice", offset));
+      // From one cycle on, the request has gone to the core before hresetn
+      // falls, so it must land. At 0 the posted write can be lost with the
+      // rest of the register file, and nothing may then report it done. A
+      // commit still busy when hresetn falls reports done after the release;
+      // one done before it had its interrupt cleared by the reset.
+      check(offset == 0 || accepts == start_accepts + 1, $sformatf("fabric reset %0d cycles into a commit: lost", offset));
+      ahb_read(REG_IRQ_STATUS, value);
+      check(value == (busy_at_reset ? 32'h2 : 32'h0),
+            $sformatf("IRQ_STATUS 0x%08h after a fabric reset %0d cycles into a commit (busy %b)", value, offset,
+                      busy_at_reset));
       if (accepts == start_accepts + 1) begin
         check(int'(active_bank) != start_bank, "landed commit switches the bank");
         check_bank(int'(active_bank), 30 + offset, "commit that landed across a fabric reset");
       end else begin
+        check(!busy_at_reset, "commit busy at the fabric reset never landed");
         check(int'(active_bank) == start_bank, "skipped commit keeps the bank");
       end
+      ahb_write(REG_IRQ_STATUS, 32'h3);
       expect_read(REG_LEVEL_COST + 12'h3C, 32'(DEFAULT_LEVEL_COST[15]), "staged tables reset by the fabric reset");
       ahb_read(REG_STATUS, value);
       check(value[0] == 1'b0 && value[2] == 1'b0, "STATUS after a swept fabric reset");
     end
+  endtask
+
+  // COMMIT and BIST_CTRL written while the core is in reset wait for it and
+  // are carried out once. IDLE transfers after a fabric reset and during a
+  // commit.
+  task automatic test_reset_requests();
+    logic [31:0] value;
+    int start_accepts;
+    int start_reinit;
+    int waits;
+    power_up();
+
+    // COMMIT while the core is held in reset
+    write_tables(50);
+    start_accepts = accepts;
+    rst_n = 1'b0;
+    hclk_cycles(5);
+    ahb_write(REG_COMMIT, 32'h1);
+    expect_read(REG_STATUS, 32'h7, "commit written in a core reset reads busy");
+    hclk_cycles(20);
+    check(accepts == start_accepts, "commit copied while the core is in reset");
+    expect_read(REG_COMMIT, 32'h1, "commit still waiting for the core");
+    rst_n = 1'b1;
+    poll(REG_COMMIT, 32'h1, 32'h0, 40, "commit written in a core reset ends");
+    hclk_cycles(10);
+    check(accepts == start_accepts + 1, $sformatf("commit written in a core reset taken %0d times", accepts - start_accepts));
+    check_bank(1, 50, "commit written in a core reset");
+    expect_read(REG_STATUS, 32'h0, "tables committed after the core reset");
+    expect_read(REG_IRQ_STATUS, 32'h2, "commit-done after the core reset");
+    ahb_write(REG_IRQ_STATUS, 32'h3);
+
+    // COMMIT in each hclk cycle after rst_n rises lands once
+    for (int offset = 0; offset < 10; offset++) begin
+      write_tables(60 + offset);
+      rst_n = 1'b0;
+      #(CORE_RESET_NS);
+      rst_n = 1'b1;
+      hclk_cycles(offset);
+      start_accepts = accepts;
+      ahb_write(REG_COMMIT, 32'h1);
+      poll(REG_COMMIT, 32'h1, 32'h0, 40, "commit after the core reset release");
+      hclk_cycles(10);
+      check(accepts == start_accepts + 1,
+            $sformatf("commit %0d cycles after rst_n rose taken %0d times", offset, accepts - start_accepts));
+      check(active_bank == 1'b1, "commit after a core reset fills bank 1");
+      check_bank(1, 60 + offset, $sformatf("commit %0d cycles after rst_n rose", offset));
+      expect_read(REG_IRQ_STATUS, 32'h2, $sformatf("commit-done, commit %0d cycles after rst_n rose", offset));
+      ahb_write(REG_IRQ_STATUS, 32'h3);
+    end
+
+    // BIST_CTRL while the core is held in reset
+    start_reinit = reinit_count;
+    rst_n = 1'b0;
+    hclk_cycles(5);
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    hclk_cycles(20);
+    check(drain_request === 1'b0, "BIST started while the core is in reset");
+    expect_read(REG_STATUS, 32'hB, "BIST start written in a core reset reads busy");
+    rst_n = 1'b1;
+    poll(REG_STATUS, 32'h2B, 32'h22, 800, "BIST written in a core reset ends");
+    check(reinit_count == start_reinit + 1, "BIST written in a core reset ran once");
+    expect_read(REG_IRQ_STATUS, 32'h1, "BIST done after the core reset");
+    ahb_write(REG_IRQ_STATUS, 32'h3);
+
+    // BIST_CTRL written from 7.2 ns before to 5.6 ns after rst_n falls: a
+    // start taken while STATUS[0] read 0 goes to the core and the reset drops
+    // it, one taken while it read 1 waits and runs once after the reset
+    for (int step = 0; step < 32; step++) begin
+      start_reinit = reinit_count;
+      fork
+        begin
+          #(0.4 * step);
+          ahb_write(REG_BIST_CTRL, 32'h1);
+        end
+        begin
+          #7.2;
+          rst_n = 1'b0;
+          #(CORE_RESET_NS);
+          rst_n = 1'b1;
+        end
+      join
+      poll(REG_STATUS, 32'hB, 32'h2, 800, "BIST start around rst_n settles");
+      ahb_read(REG_STATUS, value);
+      if (reinit_count == start_reinit) begin
+        check(value == 32'h2, $sformatf("dropped BIST start, step %0d: STATUS 0x%08h", step, value));
+        expect_read(REG_IRQ_STATUS, 32'h0, "no BIST done for a dropped start");
+      end else begin
+        check(reinit_count == start_reinit + 1, $sformatf("BIST start, step %0d, ran %0d times", step,
+                                                         reinit_count - start_reinit));
+        check(value == 32'h22, $sformatf("BIST start, step %0d, ran: STATUS 0x%08h", step, value));
+        expect_read(REG_IRQ_STATUS, 32'h1, "BIST done for a start that waited for the core");
+      end
+      $display("BIST start %0.1f ns after rst_n fell: %0s", 0.4 * step - 7.2,
+               reinit_count == start_reinit ? "dropped" : "ran after the reset");
+      ahb_write(REG_IRQ_STATUS, 32'h3);
+    end
+
+    // IDLE transfers: none waits right after a fabric reset, and one held by
+    // the wait state of a busy commit completes a cycle later
+    hresetn = 1'b0;
+    #(FABRIC_RESET_NS);
+    hresetn = 1'b1;
+    hclk_cycles(2);
+    check(fabric_rst === 1'b0, "register file out of reset two cycles after hresetn");
+    ahb_idle_transfer(waits);
+    check(waits == 0, $sformatf("IDLE transfer after a fabric reset took %0d wait states", waits));
+    ahb_idle_transfer(waits);
+    check(waits == 0, $sformatf("second IDLE transfer took %0d wait states", waits));
+    @(negedge clk);
+    bank_in_use = 2'b00;
+    bank_in_use[~active_bank] = 1'b1;
+    ahb_write(REG_COMMIT, 32'h1);
+    for (int i = 0; i < 4; i++) begin
+      ahb_idle_transfer(waits);
+      check(waits <= 1, $sformatf("IDLE transfer during a commit took %0d wait states", waits));
+    end
+    ahb_read(REG_ID, value);
+    check(wait_states == 1, $sformatf("read during a commit took %0d wait states", wait_states));
+    expect_read(REG_COMMIT, 32'h1, "commit still waiting for its bank");
+    @(negedge clk);
+    bank_in_use = 2'b00;
+    poll(REG_COMMIT, 32'h1, 32'h0, 40, "commit ends");
+    ahb_idle_transfer(waits);
+    check(waits == 0, $sformatf("IDLE transfer after the commit took %0d wait states", waits));
+  endtask
+
+  // Resets overlapping at their ends: a fabric reset starting from 8 ns
+  // before to 14 ns after the end of a core reset, and the reverse, with
+  // both request toggles at 1. Nothing may be copied or started, no commit
+  // may show busy or done, and no status from before the core reset may come
+  // back.
+  task automatic test_reset_overlap();
+    logic [31:0] value;
+    int start_accepts;
+    int start_reinit;
+    real lead;
+    power_up();
+    for (int step = 0; step < 98; step++) begin
+      write_tables(step);
+      ahb_write(REG_COMMIT, 32'h1);
+      poll(REG_COMMIT, 32'h1, 32'h0, 40, "commit before the overlap");
+      ahb_write(REG_BIST_CTRL, 32'h1);
+      poll(REG_STATUS, 32'h28, 32'h20, 800, "BIST before the overlap");
+      core_events(5 + step, 0, 4'b0000);
+      hclk_cycles(12);
+      stale_candidates = candidates;
+      start_accepts = accepts;
+      start_reinit = reinit_count;
+      lead = -8.0 + 0.45 * (step % 49);
+      $display("overlap %0d at %0t: %0s first, the other %0.2f ns after its end", step, $time,
+               step < 49 ? "rst_n" : "hresetn", lead);
+      fork
+        begin
+          if (step < 49) begin
+            rst_n = 1'b0;
+            #(CORE_RESET_NS);
+            rst_n = 1'b1;
+          end else begin
+            #(CORE_RESET_NS + lead);
+            rst_n = 1'b0;
+            #(CORE_RESET_NS);
+            rst_n = 1'b1;
+          end
+        end
+        begin
+          if (step < 49) begin
+            #(CORE_RESET_NS + lead);
+            hresetn = 1'b0;
+            #(FABRIC_RESET_NS);
+            hresetn = 1'b1;
+          end else begin
+            hresetn = 1'b0;
+            #(FABRIC_RESET_NS);
+            hresetn = 1'b1;
+          end
+        end
+        begin
+          // The fabric shows reset values from the edge after it sees the flag
+          wait (core_in_reset === 1'b1);
+          @(posedge hclk);
+          #0.1;
+          stale_watch = 1'b1;
+        end
+        begin
+          busy_watch = 1'b1;
+        end
+      join
+      hclk_cycles(4);
+      poll(REG_STATUS, 32'h1, 32'h0, 20, "core leaves reset");
+      hclk_cycles(20);
+      stale_watch = 1'b0;
+      busy_watch = 1'b0;
+      check(accepts == start_accepts, $sformatf("overlap %0.2f ns (%0s first): commit replayed", lead,
+                                                step < 49 ? "rst_n" : "hresetn"));
+      check(reinit_count == start_reinit && drain_request === 1'b0,
+            $sformatf("overlap %0.2f ns: BIST start replayed", lead));
+      expect_read(REG_STATUS, 32'h2, $sformatf("STATUS after the overlap %0.2f ns", lead));
+      expect_read(REG_IRQ_STATUS, 32'h0, $sformatf("IRQ_STATUS after the overlap %0.2f ns", lead));
+      expect_read(REG_CANDIDATES, 32'h0, "counters after the overlap");
+      expect_read(REG_LEVEL_COST, 32'(DEFAULT_LEVEL_COST[0]), "staged tables after the overlap");
+      check_bank_default(0, "core tables after the overlap");
+      check(active_bank == 1'b0, "bank 0 active after the overlap");
+    end
+    start_accepts = accepts;
+    write_tables(7);
+    ahb_write(REG_COMMIT, 32'h1);
+    poll(REG_COMMIT, 32'h1, 32'h0, 40, "commit after the overlaps");
+    check(accepts == start_accepts + 1, "commit after the overlaps taken once");
+    check_bank(1, 7, "commit after the overlaps");
   endtask
 
   // An address phase in the first cycles after hresetn rises is carried out
@@ -962,8 +1281,13 @@ module rdo_infra_tb;
       ahb_run(list);
       check(read_results[0] === 32'h3, $sformatf("write %0d cycles after hresetn rose lost (0x%08h)", cycle, read_results[0]));
       check(read_results[1] === 32'h77, $sformatf("staged write %0d cycles after hresetn rose (0x%08h)", cycle, read_results[1]));
-      if (cycle < 2) begin
+      // The register file leaves reset on the second hclk edge after hresetn
+      // rises. An address phase before that edge waits, and from it on no
+      // transfer waits.
+      if (cycle < 1) begin
         check(wait_states > 0, "transfer in the reset release finished without waiting");
+      end else begin
+        check(wait_states == 0, $sformatf("%0d wait states %0d cycles after hresetn rose", wait_states, cycle));
       end
     end
   endtask
@@ -1076,7 +1400,9 @@ module rdo_infra_tb;
   // Resets during a BIST run
   task automatic test_bist_reset();
     logic [31:0] value;
+    int start_reinit;
     power_up();
+    start_reinit = reinit_count;
     // Fabric reset: the run goes on and its result shows afterwards
     ahb_write(REG_BIST_CTRL, 32'h1);
     hclk_cycles(100);
@@ -1103,28 +1429,26 @@ module rdo_infra_tb;
     expect_read(REG_STATUS, 32'h2, "no BIST result after a core reset");
     check(drain_request === 1'b0, "lane open after the core reset");
 
-    // BIST start while the core is in reset is ignored
+    // BIST start while the core is in reset waits for the core, then runs
     rst_n = 1'b0;
     hclk_cycles(4);
     ahb_write(REG_BIST_CTRL, 32'h1);
+    expect_read(REG_STATUS, 32'hB, "start during the core reset reads busy");
     #(CORE_RESET_NS);
+    check(bist_mode === 1'b0 && drain_request === 1'b0, "BIST started while the core is in reset");
     rst_n = 1'b1;
-    hclk_cycles(10);
-    expect_read(REG_STATUS, 32'h2, "start during the core reset ignored");
+    poll(REG_STATUS, 32'h2B, 32'h22, 800, "BIST started during the core reset ends");
+    ahb_read(REG_BIST_CYCLES, value);
+    check(value == 1286, "run started during the core reset");
 
-    // A start in the first cycle after the core reset ends runs or is
-    // ignored, never half done
+    // A start in the first cycle after the core reset ends runs
     rst_n = 1'b0;
     #(CORE_RESET_NS);
     rst_n = 1'b1;
     ahb_write(REG_BIST_CTRL, 32'h1);
-    hclk_cycles(4);
-    ahb_read(REG_STATUS, value);
-    if (value[3]) begin
-      poll(REG_STATUS, 32'h28, 32'h20, 800, "BIST started after the core reset");
-    end else begin
-      check(value == 32'h2, "start after the core reset ignored cleanly");
-    end
+    expect_read(REG_STATUS, 32'hB, "start while STATUS[0] is set reads busy");
+    poll(REG_STATUS, 32'h2B, 32'h22, 800, "BIST started after the core reset");
+    check(reinit_count == start_reinit + 3, $sformatf("%0d runs ended, 3 expected", reinit_count - start_reinit));
   endtask
 
   // SRAM wrappers in functional mode: read latency, write mask, a read and a
@@ -1224,6 +1548,9 @@ module rdo_infra_tb;
       "reset_fabric": test_reset_fabric();
       "reset_release": test_reset_release();
       "reset_sweep": test_reset_sweep();
+      "reset_fabric_wait": test_reset_fabric_wait();
+      "reset_requests": test_reset_requests();
+      "reset_overlap": test_reset_overlap();
       "bist": test_bist();
       "bist_fault": test_bist_fault();
       "bist_reset": test_bist_reset();

@@ -7,7 +7,8 @@ cd "$(dirname "$0")/../../.."
 build=build/infra/verilator
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(sram ahb counters commit reset_core reset_fabric reset_release reset_sweep bist bist_fault bist_reset)
+  tests=(sram ahb counters commit reset_core reset_fabric reset_fabric_wait reset_requests reset_overlap reset_release
+         reset_sweep bist bist_fault bist_reset)
 fi
 
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
