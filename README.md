@@ -19,9 +19,11 @@ south), drawn by `flow/image.tcl` from `build/flow/3_3_detail.def`.
 
 The lane is **not signed off**. The RTL, the reference model, the testbench, the constraints
 for all three modes and the flow through placement exist at full size. No clock tree, routing,
-GDS or whole sign-off run exists yet, and the RTL is not frozen. Open items stand in
-`signoff/pending`. The figures below come from commit 0e8370e and the runs named; `runs/`
-holds the run table and records.
+GDS or whole sign-off run exists yet, and the RTL is not frozen. The checks that CI runs (lock,
+design, bench and the early sign-off on the placed design) pass; the misses below are those of
+the layout and the goals, which no sign-off run has judged yet. The layout figures come from
+commit 0e8370e, the bench figures from commit acf5cfa, and the runs named; `runs/` holds the run
+table and records.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -36,7 +38,7 @@ holds the run table and records.
 | utilization at placement | 62% | 61.7% | place-c8-1 |
 | static IR drop | 2.5% per rail (1.5% for the block) | not run | |
 | routing M1 to M7, power on M8 and M9 | | flow settings only, not routed | |
-| top-level bench | every run passes | 7 of 9 runs pass; both reset runs fail on a lost table commit | bench |
+| top-level bench | every run passes | 9 of 9 runs pass (after the R4 crossing fix) | bench |
 
 The cell count is the first thing to settle. The engines alone take about 103,000 cells at eight
 columns, and a trial synthesis at `COLUMNS` = 4 gave 110,383 cells, but the datapath does not
