@@ -47,3 +47,12 @@ foreach pair [lsort -command {apply {{a b} {
         [string map {\\ {}} [get_full_name [get_property $end startpoint]]] [string map {\\ {}} [get_full_name [$end pin]]]]
 }
 close $file
+
+# The worst path of each pair in full
+set file [open $reports/$mode.setup_unit_paths.txt w]
+close $file
+foreach pair [dict keys $worst] {
+    set end [dict get $worst $pair]
+    report_checks -from [get_property $end startpoint] -to [$end pin] -path_delay max -scenes ss \
+        -fields {fanout capacitance slew} -digits 1 >> $reports/$mode.setup_unit_paths.txt
+}

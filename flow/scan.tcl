@@ -142,12 +142,25 @@ proc stitch_chains {} {
     for {set chain 0} {$chain < $::scan_chains} {incr chain} {
         set members [lindex $chains $chain]
 
+        # A chain of clk flops alone runs towards its scan output pin
+        set out_pin [[lindex [[$::block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+        set distance {}
+        foreach inst [list [lindex $members 0] [lindex $members end]] {
+            lassign [centre $inst] x y
+            lappend distance [expr {abs($x - [$out_pin xMin]) + abs($y - [$out_pin yMin])}]
+        }
+        if {[lindex $distance 0] < [lindex $distance 1] &&
+            [clock_port [[lindex $members 0] findITerm CLK]] eq "clk"} {
+            set members [lreverse $members]
+        }
+
         # A synchroniser's first stage may not end a chain: it swaps places with the flop before it.
         set last [expr {[llength $members] - 1}]
         for {set at $last} {$at > 0 && [regexp $::scan_sync_first_stage [plain_name [lindex $members $at]]]} {incr at -1} {}
         if {$at != $last} {
-            set members [lreplace $members $at $at [lindex $members $last]]
-            set members [lreplace $members $last $last [lindex [lindex $chains $chain] $at]]
+            set first_stage [lindex $members $last]
+            set members [lreplace $members $last $last [lindex $members $at]]
+            set members [lreplace $members $at $at $first_stage]
         }
         if {[regexp $::scan_sync_first_stage [plain_name [lindex $members end]]]} {
             error "chain $chain can only end on a synchroniser's first stage"

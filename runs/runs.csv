@@ -1,6 +1,7 @@
 run,date,commit,columns,stage,cells,registers,wns_func_ps,tns_func_ps,wns_mbist_ps,hold_ff_ps,overflow,drc,core_area_um2,utilization_pct,note
 synth-c8-1,2026-12-23,2cfd1e7,8,synthesis,173241,41539,-731,,,,,,,,"ideal clocks, before repair; 2.2x the planned 80,000 cells"
 synth-c4-trial,2026-12-23,2cfd1e7+COLUMNS=4,4,synthesis,110383,29707,-717,,,,,,,,"trial only: the datapath does not yet run at 4 columns"
-place-c8-1,2026-12-23,0e8370e,8,detailed placement,185201,41535,-213.4,-232906.9,-213.4,-11.8,0 (trial global route),,65509,61.7,"scan swapped and stitched, before clock tree"
+place-c8-0,2026-12-23,0e8370e,8,detailed placement,185433,41535,-213.4,-231745.3,-213.4,-11.8,0 (trial global route),,81629,49.6,"first outline of 864 rows, too large; sized the outline of place-c8-1"
+place-c8-1,2026-12-23,0e8370e+flow edits,8,detailed placement,185201,41535,-248.4,-248053.1,-248.4,-14.6,0 (trial global route),,65509,61.7,"774 rows; scan swapped and stitched, before clock tree; early sign-off fails only on missing port entries"
 early-1,2026-12-23,38b903b,8,early sign-off on placed DEF,185201,41535,,,,,,,65509,61.7,"sdc failed 18 of 30: no driver or budget for clocks, resets and scan ports, none in shift"
 early-2,2026-12-23,7da533e,8,early sign-off on placed DEF,185201,41535,,,,,,,65509,61.7,"lock, placement, exceptions, constrained and sdc pass (30 of 30)"

@@ -2,7 +2,7 @@ include = "signoff/rdo_lane.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/synth/rdo_lane.synth.v"
+synth = "build/flow/synth/rdo_lane.v"
 def = "build/flow/final/rdo_lane.def"
 gds = "build/flow/final/rdo_lane.gds"
 
@@ -76,3 +76,9 @@ input_ns = [0.0, 1.25]
 output_ns = [0.0, 1.25]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps plain flops for scan flops after the floorplan and stitches the chains after global placement"
