@@ -129,7 +129,7 @@ EARLY_OUT := $(BUILD)/signoff/rdo_lane.ci_early
 ci: ci-signoff-sources model-test checks-selftest ci-early ci-placed-checks
 
 ci-signoff-sources:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS)
 
 ci-place:
 	$(MAKE) place
