@@ -20,7 +20,8 @@ south), drawn by `flow/image.tcl` from `build/flow/3_3_detail.def`.
 The lane is **not signed off**. The RTL, the reference model, the testbench, the constraints
 for all three modes and the flow through placement exist at full size. No clock tree, routing,
 GDS or whole sign-off run exists yet, and the RTL is not frozen. The checks that CI runs (lock,
-design, bench and the early sign-off on the placed design) pass; the misses below are those of
+design, bench and the early sign-off on the placed design) pass, except the mutant check, which
+catches 24 of 30 mutants (85% asked) and stands in `signoff/pending`; the misses below are those of
 the layout and the goals, which no sign-off run has judged yet. The layout figures come from
 commit 0e8370e, the bench figures from commit acf5cfa, and the runs named; `runs/` holds the run
 table and records.
@@ -67,6 +68,6 @@ We need the sign-off command `signoff`, which judges the bench, the constraints 
 against `signoff/rdo_lane.toml`, together with the tools listed in `tools/README.rst`, Verilator
 5, OpenROAD, Python 3 with pytest, and the ASAP7 platform in `$FLOW_HOME`. The test command is
 `make ci`, which `.ci/run` calls after installing what it uses. It runs
-`signoff run signoff/rdo_lane.toml --only lock,design,bench`, the model tests, the flow through
+`signoff run signoff/rdo_lane.toml --only lock,design,bench,mutants`, the model tests, the flow through
 placement, `signoff run --early` on the placed DEF and our own checks. `doc/build.rst` lists every
 make target and check.
