@@ -86,7 +86,7 @@ Continuous integration
 CI runs ``.ci/run`` in a fresh clone. It installs the Debian packages and pytest that the project
 uses, then ``make -k ci``, which runs:
 
-#. ``signoff run signoff/rdo_lane.toml --only lock,design,bench``
+#. ``signoff run signoff/rdo_lane.toml --only lock,design,bench,mutants``
 #. the model's tests and the checks' self-test
 #. the flow at full size as far as it reaches (placement for now)
 #. ``signoff run signoff/rdo_lane.toml --early`` on the placed DEF, into its own folder
