@@ -37,12 +37,15 @@ module rdo_coefbuf
   input  logic decide_valid,
   input  logic decide_win,
   input  logic [3:0] decide_slot,
+  input  logic [1:0] decide_class,
   input  logic close,
   output logic best_valid,
   output logic [3:0] best_slot,
   output logic [10:0] best_nonzero,
   input  logic free,
   input  logic [3:0] free_slot,
+  input  logic [1:0] free_class,
+  input  logic pool_active,
 
   input  logic bist_mode,
   input  bist_op_t bist_op,
@@ -50,13 +53,17 @@ module rdo_coefbuf
 );
 
   logic [15:0] free_map;
-  logic [15:0][1:0] slot_class;
+  logic [1:0] best_class;
   logic [15:0][10:0] nonzero;
   logic [10:0] running;
 
-  // Allocation: the first free aligned group, away from the pair being sent if one is free
+  // Allocation: the first free aligned group, away from the pair being sent if
+  // one is free. The choice is registered, and a take makes it stale for a cycle.
   logic [15:0] fits;
   logic [15:0] preferred;
+  logic [3:0] choice;
+  logic chosen;
+  logic [1:0] chosen_class;
 
   always_comb begin
     for (int g = 0; g < 16; g++) begin
@@ -70,20 +77,34 @@ module rdo_coefbuf
   end
 
   always_comb begin
-    alloc_slot = '0;
+    choice = '0;
     for (int g = 15; g >= 0; g--) begin
       if (fits[g]) begin
-        alloc_slot = 4'(g);
+        choice = 4'(g);
       end
     end
     for (int g = 15; g >= 0; g--) begin
       if (preferred[g]) begin
-        alloc_slot = 4'(g);
+        choice = 4'(g);
       end
     end
   end
 
-  assign alloc_valid = |fits;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chosen <= 1'b0;
+      chosen_class <= '0;
+    end else begin
+      chosen <= (|fits) && !alloc_take;
+      chosen_class <= alloc_class;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    alloc_slot <= choice;
+  end
+
+  assign alloc_valid = chosen && chosen_class == alloc_class;
 
   function automatic logic [15:0] group(input logic [3:0] slot, input logic [1:0] size_class);
     case (size_class)
@@ -96,19 +117,20 @@ module rdo_coefbuf
   // Pool, best pointer and the winner's count. A close hands the best before
   // this cycle's decision, which belongs to the next candidate.
   logic [15:0] released;
+  logic [15:0] released_q;
   logic [15:0] taken;
   logic best_kept;
 
   always_comb begin
     released = '0;
     if (decide_valid && decide_win && best_valid && !close) begin
-      released = released | group(best_slot, slot_class[best_slot]);
+      released = released | group(best_slot, best_class);
     end
     if (decide_valid && !decide_win) begin
-      released = released | group(decide_slot, slot_class[decide_slot]);
+      released = released | group(decide_slot, decide_class);
     end
     if (free) begin
-      released = released | group(free_slot, slot_class[free_slot]);
+      released = released | group(free_slot, free_class);
     end
     taken = alloc_take ? group(alloc_slot, alloc_class) : '0;
   end
@@ -118,10 +140,14 @@ module rdo_coefbuf
   always_ff @(posedge clk) begin
     if (rst) begin
       free_map <= '1;
+      released_q <= '0;
       best_valid <= 1'b0;
       best_slot <= '0;
     end else begin
-      free_map <= (free_map | released) & ~taken;
+      // Released granules return a cycle late, which keeps the class lookups
+      // off the pool's own path
+      released_q <= released;
+      free_map <= (free_map | released_q) & ~taken;
       if (decide_valid && decide_win) begin
         best_valid <= 1'b1;
         best_slot <= decide_slot;
@@ -132,8 +158,8 @@ module rdo_coefbuf
   end
 
   always_ff @(posedge clk) begin
-    if (alloc_take) begin
-      slot_class[alloc_slot] <= alloc_class;
+    if (decide_valid && decide_win) begin
+      best_class <= decide_class;
     end
     if (write) begin
       running <= (write_first ? 11'd0 : running) + 11'(write_nonzero);
@@ -215,6 +241,7 @@ module rdo_coefbuf
 
   assign read_data = {rdata[2*pending_pair[SRAM_READ_LATENCY-1] + 1], rdata[2*pending_pair[SRAM_READ_LATENCY-1]]};
 
-  assign clock_enable = write || read || (|pending) || alloc_take || decide_valid || close || free || bist_mode;
+  assign clock_enable = write || read || (|pending) || alloc_take || decide_valid || close || free || bist_mode
+                     || released_q != '0 || pool_active;
 
 endmodule

@@ -88,9 +88,9 @@ package rdo_datapath_pkg;
     logic error;
   } result_t;
 
-  // Read latency of a tile from a skewed transpose buffer: the request cycle, the
-  // wrapper's three cycles and the lane select register
-  localparam int TRANSPOSE_READ_LATENCY = SRAM_READ_LATENCY + 1;
+  // Read latency of a tile from a two-port buffer: the buffer's request
+  // register, the wrapper's three cycles and the buffer's output register
+  localparam int BUFFER_READ_LATENCY = SRAM_READ_LATENCY + 2;
 
   // Granules of 256 samples that a block takes in a transpose buffer or the
   // coefficient buffer: 0 for one, 1 for two, 2 for four

@@ -3,7 +3,7 @@
 // column pass read from the row-result store. A job is granted whole, and the
 // engine input is booked for its length. Column jobs go first, so a column pass
 // is never held back by the next candidate's rows. Row beats are released by
-// the input SRAM_READ_LATENCY cycles after their grant, so both sources meet
+// the input BUFFER_READ_LATENCY cycles after their grant, so both sources meet
 // the engine input register in the same order as their grants.
 module rdo_fwd_feed
   import rdo_pkg::*;
@@ -100,7 +100,7 @@ module rdo_fwd_feed
   // line it has started, and drops the rest itself once the line's tag is
   // aborted. So an abort stops a job whose first beat has not yet reached the
   // engine at once, but lets a started one run to its end without reads.
-  localparam int DELAY = SRAM_READ_LATENCY;
+  localparam int DELAY = BUFFER_READ_LATENCY;
 
   logic streaming;
   logic stream_reads;
@@ -240,7 +240,7 @@ module rdo_fwd_feed
   end
 
   always_ff @(posedge clk) begin
-    if (column_arrives) begin
+    if (delay_valid[DELAY-1]) begin
       engine_cfg <= delay_cfg[DELAY-1];
       input_meta <= delay_meta[DELAY-1];
       engine_data <= read_data;

@@ -11,6 +11,7 @@ module rdo_input
   input  logic clk,
   input  logic gated_clk,
   input  logic rst,
+  input  logic port_rst,
   output logic clock_enable,
 
   // Pins
@@ -163,7 +164,15 @@ module rdo_input
     end
   end
 
-  assign close_now = closing && (track_now == T_HEADER || (track_now == T_BEATS && left_now == 8'd1 && ready_q));
+  // Boundary and last-beat tests without the header's size, which a header
+  // never needs here because every block has at least two beats
+  logic at_boundary;
+  logic one_left;
+
+  assign at_boundary = track == T_HEADER ? !(pin_taken && !pin_last) : (pin_taken && pin_last);
+  assign one_left = track == T_BEATS && !(pin_taken && pin_last)
+                 && (pin_taken ? track_left == 8'd2 : track_left == 8'd1);
+  assign close_now = closing && (at_boundary || (one_left && ready_q));
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -228,7 +237,16 @@ module rdo_input
   assign beat_pair = 4'(beat_count >> (decoded.w_log2 - 3'd2));
   assign beat_final = beat_count == beat_total - 8'd1;
   assign beat_pair_done = beat_quad == quad_mask;
-  assign follow_ok = !follow_active[seq] || beat_count < follow_limit[seq];
+  // The follow limit only grows, so a limit a cycle old is safe. The compare
+  // leaves room for a beat taken in this cycle, and a new candidate starts
+  // without room until its own limit has been looked at.
+  logic follow_room;
+
+  always_ff @(posedge gated_clk) begin
+    follow_room <= state == S_BEATS && {1'b0, beat_count} + 9'd1 < {1'b0, follow_limit[seq]};
+  end
+
+  assign follow_ok = !follow_active[seq] || follow_room;
 
   // A slot takes a beat once the last job of its previous pair has read that position
   assign beat_allowed = !slot_full[fill_slot]
@@ -375,7 +393,7 @@ module rdo_input
     if (push) begin
       skid[skid_write] <= {pin_bank, pin_last, pin_data};
     end
-    if (state == S_HEADER && pop) begin
+    if (state == S_HEADER) begin
       header_beat <= head[HDR_CANDIDATE_LSB+7:0];
       header_last <= head[128];
       header_bank <= head[129];
@@ -389,7 +407,7 @@ module rdo_input
     end
   end
 
-  assign res_ready = ready_q & ~rst;
+  assign res_ready = ready_q & ~port_rst;
 
   // Candidate end: the final beat by count, an early res_last, or the res_last
   // that closes an invalid size code
@@ -443,8 +461,9 @@ module rdo_input
     end
   end
 
+  // Qualified by stage_valid, so loaded every cycle to keep pop off the enables
   always_ff @(posedge gated_clk) begin
-    if (pop) begin
+    begin
       stage_data <= head[127:0];
       stage_seq <= seq;
       stage_pair <= beat_pair;
@@ -532,7 +551,7 @@ module rdo_input
 
   // Granted jobs wait so that their beats reach the feed with the column pass's
   // SRAM reads
-  localparam int LEAD = SRAM_READ_LATENCY - 1;
+  localparam int LEAD = BUFFER_READ_LATENCY - 1;
 
   logic [LEAD-1:0] delay_valid;
   row_job_t delay_job [LEAD];

@@ -43,7 +43,7 @@ module rdo_inv_feed
   // it has started, and drops the rest itself once the line's tag is aborted.
   // So an abort ends the pass at once if the current line's first beat has not
   // yet reached the engine, and otherwise after that line, without reads.
-  localparam int DELAY = TRANSPOSE_READ_LATENCY;
+  localparam int DELAY = BUFFER_READ_LATENCY;
 
   logic active;
   logic reads;
@@ -61,7 +61,10 @@ module rdo_inv_feed
   assign started = 4'(quad) > 4'(DELAY);
   assign stop = active && hit && !started;
   assign finishing = active && !stop && quad == quad_end && (line == line_end || hit || !reads);
-  assign pass_accept = !active || finishing || stop;
+
+  // The next pass is taken at the natural end of this one, and after an abort
+  // only once the pass has stopped, which keeps the abort off this path
+  assign pass_accept = !active || (quad == quad_end && line == line_end && reads);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -123,7 +123,7 @@ module rdo_inv_result
   assign res_read_quad = beat;
   assign res_read_w_log2 = w_log2;
 
-  localparam int DELAY = SRAM_READ_LATENCY;
+  localparam int DELAY = BUFFER_READ_LATENCY;
 
   logic [DELAY-1:0] delay_valid;
   tag_t delay_tag [DELAY];

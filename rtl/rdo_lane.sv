@@ -68,8 +68,9 @@ module rdo_lane
   logic core_rst;
   logic fabric_rst;
   logic reinit;
-  logic reinit_q;
+  logic reinit_open;
   logic datapath_rst;
+  logic open_gates;
 
   rdo_reset_sync u_core_reset_sync (
     .clk(clk),
@@ -83,16 +84,23 @@ module rdo_lane
     .reset(fabric_rst)
   );
 
-  // After a BIST run the datapath starts again as after a core reset
+  // After a BIST run the datapath starts again as after a core reset. The
+  // datapath's reset is a register of the core reset and the BIST's reinit
+  // pulse, so that its fan-out has a cycle of its own. The handshake outputs
+  // take the core reset itself, and a copy of the pulse opens the clock gates.
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      reinit_q <= 1'b0;
+      reinit_open <= 1'b0;
     end else begin
-      reinit_q <= reinit;
+      reinit_open <= reinit;
     end
   end
 
-  assign datapath_rst = core_rst | reinit_q;
+  always_ff @(posedge clk) begin
+    datapath_rst <= core_rst | reinit;
+  end
+
+  assign open_gates = core_rst | reinit_open | datapath_rst;
 
   // ---------------------------------------------------------------------------
   // Clock gates, one per unit and per buffer
@@ -130,19 +138,19 @@ module rdo_lane
   logic output_enable;
   logic md_enable;
 
-  rdo_clock_gate u_input_gate (.clk(clk), .enable(input_enable | datapath_rst), .test_enable(scan_en), .gated_clk(input_clk));
-  rdo_clock_gate u_resbuf_gate (.clk(clk), .enable(resbuf_enable | datapath_rst), .test_enable(scan_en), .gated_clk(resbuf_clk));
-  rdo_clock_gate u_fwd_gate (.clk(clk), .enable(fwd_feed_enable | fwd_engine_enable | fwd_result_enable | datapath_rst), .test_enable(scan_en), .gated_clk(fwd_clk));
-  rdo_clock_gate u_rowstore_gate (.clk(clk), .enable(rowstore_enable | datapath_rst), .test_enable(scan_en), .gated_clk(rowstore_clk));
-  rdo_clock_gate u_quant_gate (.clk(clk), .enable(quant_enable | quant_result_enable | datapath_rst), .test_enable(scan_en), .gated_clk(quant_clk));
-  rdo_clock_gate u_coefbuf_gate (.clk(clk), .enable(coefbuf_enable | datapath_rst), .test_enable(scan_en), .gated_clk(coefbuf_clk));
-  rdo_clock_gate u_fwd_transpose_gate (.clk(clk), .enable(fwd_transpose_enable | datapath_rst), .test_enable(scan_en), .gated_clk(fwd_transpose_clk));
-  rdo_clock_gate u_inv_gate (.clk(clk), .enable(inv_feed_enable | inv_engine_enable | inv_result_enable | datapath_rst), .test_enable(scan_en), .gated_clk(inv_clk));
-  rdo_clock_gate u_inv_transpose_gate (.clk(clk), .enable(inv_transpose_enable | datapath_rst), .test_enable(scan_en), .gated_clk(inv_transpose_clk));
-  rdo_clock_gate u_sse_gate (.clk(clk), .enable(sse_enable | datapath_rst), .test_enable(scan_en), .gated_clk(sse_clk));
-  rdo_clock_gate u_sequencer_gate (.clk(clk), .enable(sequencer_enable | datapath_rst), .test_enable(scan_en), .gated_clk(sequencer_clk));
-  rdo_clock_gate u_output_gate (.clk(clk), .enable(output_enable | datapath_rst), .test_enable(scan_en), .gated_clk(output_clk));
-  rdo_clock_gate u_md_gate (.clk(clk), .enable(md_enable | datapath_rst), .test_enable(scan_en), .gated_clk(md_clk));
+  rdo_clock_gate u_input_gate (.clk(clk), .enable(input_enable | open_gates), .test_enable(scan_en), .gated_clk(input_clk));
+  rdo_clock_gate u_resbuf_gate (.clk(clk), .enable(resbuf_enable | open_gates), .test_enable(scan_en), .gated_clk(resbuf_clk));
+  rdo_clock_gate u_fwd_gate (.clk(clk), .enable(fwd_feed_enable | fwd_engine_enable | fwd_result_enable | open_gates), .test_enable(scan_en), .gated_clk(fwd_clk));
+  rdo_clock_gate u_rowstore_gate (.clk(clk), .enable(rowstore_enable | open_gates), .test_enable(scan_en), .gated_clk(rowstore_clk));
+  rdo_clock_gate u_quant_gate (.clk(clk), .enable(quant_enable | quant_result_enable | open_gates), .test_enable(scan_en), .gated_clk(quant_clk));
+  rdo_clock_gate u_coefbuf_gate (.clk(clk), .enable(coefbuf_enable | open_gates), .test_enable(scan_en), .gated_clk(coefbuf_clk));
+  rdo_clock_gate u_fwd_transpose_gate (.clk(clk), .enable(fwd_transpose_enable | open_gates), .test_enable(scan_en), .gated_clk(fwd_transpose_clk));
+  rdo_clock_gate u_inv_gate (.clk(clk), .enable(inv_feed_enable | inv_engine_enable | inv_result_enable | open_gates), .test_enable(scan_en), .gated_clk(inv_clk));
+  rdo_clock_gate u_inv_transpose_gate (.clk(clk), .enable(inv_transpose_enable | open_gates), .test_enable(scan_en), .gated_clk(inv_transpose_clk));
+  rdo_clock_gate u_sse_gate (.clk(clk), .enable(sse_enable | open_gates), .test_enable(scan_en), .gated_clk(sse_clk));
+  rdo_clock_gate u_sequencer_gate (.clk(clk), .enable(sequencer_enable | open_gates), .test_enable(scan_en), .gated_clk(sequencer_clk));
+  rdo_clock_gate u_output_gate (.clk(clk), .enable(output_enable | open_gates), .test_enable(scan_en), .gated_clk(output_clk));
+  rdo_clock_gate u_md_gate (.clk(clk), .enable(md_enable | open_gates), .test_enable(scan_en), .gated_clk(md_clk));
 
   // ---------------------------------------------------------------------------
   // Abort repeaters, one per floorplan region
@@ -400,6 +408,7 @@ module rdo_lane
     .clk(clk),
     .gated_clk(input_clk),
     .rst(datapath_rst),
+    .port_rst(core_rst),
     .clock_enable(input_enable),
     .active_bank(active_bank),
     .banks_held(input_banks),
@@ -470,6 +479,8 @@ module rdo_lane
   logic decide_valid;
   logic decide_win;
   logic [3:0] decide_slot;
+  logic [1:0] decide_class;
+  logic pool_active;
   logic close;
   logic best_valid;
   logic [3:0] best_slot;
@@ -546,6 +557,8 @@ module rdo_lane
     .decide_valid(decide_valid),
     .decide_win(decide_win),
     .decide_slot(decide_slot),
+    .decide_class(decide_class),
+    .pool_active(pool_active),
     .close(close),
     .best_valid(best_valid),
     .best_slot(best_slot),
@@ -892,6 +905,7 @@ module rdo_lane
   logic [1:0] avoid_pair;
   logic free;
   logic [3:0] free_slot;
+  logic [1:0] free_class;
 
   rdo_coefbuf u_coefbuf (
     .clk(coefbuf_clk),
@@ -918,12 +932,15 @@ module rdo_lane
     .decide_valid(decide_valid),
     .decide_win(decide_win),
     .decide_slot(decide_slot),
+    .decide_class(decide_class),
     .close(close),
     .best_valid(best_valid),
     .best_slot(best_slot),
     .best_nonzero(best_nonzero),
     .free(free),
     .free_slot(free_slot),
+    .free_class(free_class),
+    .pool_active(pool_active),
     .bist_mode(bist_mode),
     .bist_op(bist_op),
     .bist_fail(bist_fail[35:28])
@@ -1158,6 +1175,7 @@ module rdo_lane
   rdo_output u_output (
     .clk(output_clk),
     .rst(datapath_rst),
+    .port_rst(core_rst),
     .clock_enable(output_enable),
     .result_valid(result_valid),
     .result(result),
@@ -1175,6 +1193,7 @@ module rdo_lane
     .avoid_pair(avoid_pair),
     .free(free),
     .free_slot(free_slot),
+    .free_class(free_class),
     .packet_done(packet_done),
     .coef_valid(coef_valid),
     .coef_data(coef_data),
@@ -1186,6 +1205,7 @@ module rdo_lane
     .clk(clk),
     .gated_clk(md_clk),
     .rst(datapath_rst),
+    .port_rst(core_rst),
     .clock_enable(md_enable),
     .result_valid(result_valid),
     .result(result),

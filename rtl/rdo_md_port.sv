@@ -6,6 +6,7 @@ module rdo_md_port
   input  logic clk,
   input  logic gated_clk,
   input  logic rst,
+  input  logic port_rst,
   output logic clock_enable,
 
   input  logic result_valid,
@@ -55,7 +56,7 @@ module rdo_md_port
     end
   end
 
-  assign md_valid = valid_q & ~rst;
+  assign md_valid = valid_q & ~port_rst;
   assign clock_enable = result_valid || valid_q;
 
 endmodule

@@ -10,6 +10,7 @@ module rdo_output
 (
   input  logic clk,
   input  logic rst,
+  input  logic port_rst,
   output logic clock_enable,
 
   // Completed candidates
@@ -33,6 +34,7 @@ module rdo_output
   output logic [1:0] avoid_pair,
   output logic free,
   output logic [3:0] free_slot,
+  output logic [1:0] free_class,
   output logic packet_done,
 
   // Pins
@@ -49,6 +51,7 @@ module rdo_output
     logic [127:0] header;
     logic levels;
     logic [3:0] slot;
+    logic [1:0] size_class;
     logic [6:0] last_beat;
   } packet_t;
 
@@ -70,6 +73,7 @@ module rdo_output
     incoming.header[OUT_ERROR_BIT] = result.error;
     incoming.levels = result_levels;
     incoming.slot = result_slot;
+    incoming.size_class = granule_class(result_w_log2, result_h_log2);
     incoming.last_beat = 7'((8'd1 << (result_w_log2 + result_h_log2 - 3'd3)) - 8'd1);
   end
 
@@ -151,6 +155,7 @@ module rdo_output
 
   always_ff @(posedge clk) begin
     free_slot <= head.slot;
+    free_class <= head.size_class;
   end
 
   always_ff @(posedge clk) begin
@@ -168,12 +173,21 @@ module rdo_output
   assign push = header_push || in_flight[SRAM_READ_LATENCY-1];
   assign push_beat = header_push ? {!head.levels, head.header} : {in_flight_last[SRAM_READ_LATENCY-1], read_data};
 
-  // Pin register
+  // Pin register. coef_ready reaches only the selects between the values for
+  // a taken beat and those for a waiting one, all prepared from registers.
   logic out_valid;
   logic take;
+  logic have_next;
+  logic [2:0] count_kept;
+  logic [2:0] count_taken;
+  logic [128:0] next_beat;
 
+  assign have_next = buffer_count != 3'd0;
+  assign next_beat = buffer[buffer_read];
+  assign count_kept = buffer_count + 3'(push);
+  assign count_taken = buffer_count + 3'(push) - 3'(have_next);
   assign take = !out_valid || coef_ready;
-  assign pop = take && buffer_count != 3'd0;
+  assign pop = take && have_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -183,7 +197,7 @@ module rdo_output
       out_valid <= 1'b0;
       packet_done <= 1'b0;
     end else begin
-      buffer_count <= buffer_count + 3'(push) - 3'(pop);
+      buffer_count <= take ? count_taken : count_kept;
       if (push) begin
         buffer_write <= buffer_write + 2'd1;
       end
@@ -191,7 +205,7 @@ module rdo_output
         buffer_read <= buffer_read + 2'd1;
       end
       if (take) begin
-        out_valid <= buffer_count != 3'd0;
+        out_valid <= have_next;
       end
       packet_done <= out_valid && coef_ready && coef_last;
     end
@@ -201,8 +215,8 @@ module rdo_output
     if (push) begin
       buffer[buffer_write] <= push_beat;
     end
-    if (pop) begin
-      coef_data <= buffer[buffer_read][127:0];
+    if (take) begin
+      coef_data <= next_beat[127:0];
     end
   end
 
@@ -210,11 +224,11 @@ module rdo_output
     if (rst) begin
       coef_last <= 1'b0;
     end else if (pop) begin
-      coef_last <= buffer[buffer_read][128];
+      coef_last <= next_beat[128];
     end
   end
 
-  assign coef_valid = out_valid & ~rst;
+  assign coef_valid = out_valid & ~port_rst;
 
   assign clock_enable = result_valid || !queue_empty || buffer_count != 3'd0 || (|in_flight) || out_valid
                      || free || packet_done;

@@ -5,6 +5,7 @@
 // from both groups. The kinds of a block follow each other in a group.
 module rdo_rowstore
   import rdo_pkg::*;
+  import rdo_datapath_pkg::*;
 (
   input  logic clk,
   input  logic rst,
@@ -20,7 +21,7 @@ module rdo_rowstore
   input  logic [2:0] write_h_log2,
   input  logic [127:0] write_data,
 
-  // Column tile for the forward column pass, SRAM_READ_LATENCY cycles later
+  // Column tile for the forward column pass, BUFFER_READ_LATENCY cycles later
   input  logic read,
   input  logic read_half,
   input  logic [1:0] read_kind_slot,
@@ -35,47 +36,69 @@ module rdo_rowstore
   output logic [7:0] bist_fail
 );
 
-  logic [7:0] we;
-  logic [7:0][6:0] waddr;
-  logic [7:0][63:0] wdata;
-  logic [7:0] re;
-  logic [7:0][6:0] raddr;
-  logic [7:0][63:0] rdata;
-
   // Write: both patches at one group address, patch 0 in the row pair's parity
   logic [7:0] write_addr;
-  logic [63:0] patch0;
-  logic [63:0] patch1;
-  logic [2:0] write_bank0;
-  logic [2:0] write_bank1;
 
   assign write_addr = (8'(write_kind_slot) << (write_w_log2 + write_h_log2 - 3'd3))
                     | (8'(write_pair) << (write_w_log2 - 3'd2)) | 8'(write_quad);
-  assign patch0 = {write_data[95:80], write_data[79:64], write_data[31:16], write_data[15:0]};
-  assign patch1 = {write_data[127:112], write_data[111:96], write_data[63:48], write_data[47:32]};
-  assign write_bank0 = {write_half, write_pair[0], write_addr[7]};
-  assign write_bank1 = {write_half, !write_pair[0], write_addr[7]};
 
   // Read: patch 0 (upper row pair) in the column's parity
   logic [7:0] read_base;
   logic [7:0] read_addr0;
   logic [7:0] read_addr1;
-  logic [2:0] read_bank0;
-  logic [2:0] read_bank1;
 
   assign read_base = (8'(read_kind_slot) << (read_w_log2 + read_h_log2 - 3'd3)) | 8'(read_column[3:1]);
   assign read_addr0 = read_base | (8'({read_quad, 1'b0}) << (read_w_log2 - 3'd2));
   assign read_addr1 = read_base | (8'({read_quad, 1'b1}) << (read_w_log2 - 3'd2));
-  assign read_bank0 = {read_half, read_column[0], read_addr0[7]};
-  assign read_bank1 = {read_half, !read_column[0], read_addr1[7]};
+
+  // Request registers: the enables, patch selects and addresses of every bank
+  // are decoded a cycle ahead of the collars
+  logic [7:0] we;
+  logic [7:0] write_patch1;
+  logic [6:0] request_write_addr;
+  logic [63:0] request_patch0;
+  logic [63:0] request_patch1;
+  logic [7:0] re;
+  logic [7:0][6:0] raddr;
+  logic [7:0][63:0] wdata;
+  logic [7:0][6:0] waddr;
+  logic [7:0][63:0] rdata;
+  logic request_read;
+  logic [2:0] request_read_bank0;
+  logic [2:0] request_read_bank1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      we <= '0;
+      re <= '0;
+      request_read <= 1'b0;
+    end else begin
+      request_read <= read;
+      for (int b = 0; b < 8; b++) begin
+        we[b] <= write && (3'(b) == {write_half, write_pair[0], write_addr[7]}
+                           || 3'(b) == {write_half, !write_pair[0], write_addr[7]});
+        re[b] <= read && (3'(b) == {read_half, read_column[0], read_addr0[7]}
+                          || 3'(b) == {read_half, !read_column[0], read_addr1[7]});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_write_addr <= write_addr[6:0];
+    request_patch0 <= {write_data[95:80], write_data[79:64], write_data[31:16], write_data[15:0]};
+    request_patch1 <= {write_data[127:112], write_data[111:96], write_data[63:48], write_data[47:32]};
+    request_read_bank0 <= {read_half, read_column[0], read_addr0[7]};
+    request_read_bank1 <= {read_half, !read_column[0], read_addr1[7]};
+    for (int b = 0; b < 8; b++) begin
+      write_patch1[b] <= 3'(b) != {write_half, write_pair[0], write_addr[7]};
+      raddr[b] <= 3'(b) == {read_half, read_column[0], read_addr0[7]} ? read_addr0[6:0] : read_addr1[6:0];
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      we[b] = write && (3'(b) == write_bank0 || 3'(b) == write_bank1);
-      waddr[b] = write_addr[6:0];
-      wdata[b] = 3'(b) == write_bank0 ? patch0 : patch1;
-      re[b] = read && (3'(b) == read_bank0 || 3'(b) == read_bank1);
-      raddr[b] = 3'(b) == read_bank0 ? read_addr0[6:0] : read_addr1[6:0];
+      waddr[b] = request_write_addr;
+      wdata[b] = write_patch1[b] ? request_patch1 : request_patch0;
     end
   end
 
@@ -105,28 +128,32 @@ module rdo_rowstore
     if (rst) begin
       pending <= '0;
     end else begin
-      pending <= {pending[SRAM_READ_LATENCY-2:0], read};
+      pending <= {pending[SRAM_READ_LATENCY-2:0], request_read};
     end
   end
 
   always_ff @(posedge clk) begin
-    pending_bank0[0] <= read_bank0;
-    pending_bank1[0] <= read_bank1;
+    pending_bank0[0] <= request_read_bank0;
+    pending_bank1[0] <= request_read_bank1;
     for (int d = 1; d < SRAM_READ_LATENCY; d++) begin
       pending_bank0[d] <= pending_bank0[d-1];
       pending_bank1[d] <= pending_bank1[d-1];
     end
   end
 
-  // Column tile: k = 0..3 rows of the left column, k = 4..7 of the right
+  // Column tile, k = 0..3 rows of the left column and k = 4..7 of the right,
+  // registered because the captured words come late in their cycle
   logic [63:0] word0;
   logic [63:0] word1;
 
   assign word0 = rdata[pending_bank0[SRAM_READ_LATENCY-1]];
   assign word1 = rdata[pending_bank1[SRAM_READ_LATENCY-1]];
-  assign read_data = {word1[63:48], word1[31:16], word0[63:48], word0[31:16],
-                      word1[47:32], word1[15:0], word0[47:32], word0[15:0]};
 
-  assign clock_enable = write || read || (|pending) || bist_mode;
+  always_ff @(posedge clk) begin
+    read_data <= {word1[63:48], word1[31:16], word0[63:48], word0[31:16],
+                  word1[47:32], word1[15:0], word0[47:32], word0[15:0]};
+  end
+
+  assign clock_enable = write || read || (|we) || request_read || (|pending) || bist_mode;
 
 endmodule

@@ -67,6 +67,8 @@ module rdo_sequencer
   output logic decide_valid,
   output logic decide_win,
   output logic [3:0] decide_slot,
+  output logic [1:0] decide_class,
+  output logic pool_active,
   output logic close,
   input  logic best_valid,
   input  logic [3:0] best_slot,
@@ -123,6 +125,7 @@ module rdo_sequencer
   logic [CANDS-1:0][3:0] cand_row_kinds;
   logic [CANDS-1:0][7:0] cand_block;
   logic [CANDS-1:0][7:0] cand_tag;
+  logic [CANDS-1:0][1:0] cand_class;
   logic [CANDS-1:0] cand_input_done;
   logic [CANDS-1:0] cand_rows_done;
   logic [CANDS-1:0] cand_abandon;
@@ -273,18 +276,30 @@ module rdo_sequencer
   assign fcol_seq = fcol_ptr[SEQ_W-1:0];
   assign fcol_w_log2 = cand_w_log2[fcol_seq];
   assign fcol_h_log2 = cand_h_log2[fcol_seq];
-  assign fcol_class = granule_class(fcol_w_log2, fcol_h_log2);
+  // The class of the candidate being walked is registered when the pointer
+  // enters it, for the pool's registered choice
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fcol_class <= '0;
+    end else if (fcol_enter) begin
+      fcol_class <= cand_class[fcol_seq];
+    end
+  end
   assign fcol_region = region_fit(fwd_free, fcol_class);
 
-  always_comb begin
-    fcol_type = '0;
+  // The next type is kept in a register beside the remaining mask
+  function automatic logic [3:0] lowest(input logic [15:0] mask);
+    logic [3:0] found;
+    found = '0;
     for (int t = 15; t >= 0; t--) begin
-      if (fcol_remaining[t]) begin
-        fcol_type = 4'(t);
+      if (mask[t]) begin
+        found = 4'(t);
       end
     end
-    fcol_rest = fcol_remaining & ~(16'd1 << fcol_type);
-  end
+    return found;
+  endfunction
+
+  assign fcol_rest = fcol_remaining & ~(16'd1 << fcol_type);
 
   assign fcol_row_kind = type_row_kind(fcol_type);
   assign fcol_skip = !fcol_entered && fcol_ptr != alloc_ptr && cand_input_done[fcol_seq] && cand_abandon[fcol_seq];
@@ -330,7 +345,7 @@ module rdo_sequencer
   assign c_exists = ic_ptr != ir_ptr;
   assign r_seq = entry_seq[ir];
   assign c_seq = entry_seq[ic];
-  assign r_class = granule_class(cand_w_log2[r_seq], cand_h_log2[r_seq]);
+  assign r_class = cand_class[r_seq];
   assign r_region = region_fit(inv_free, r_class);
   assign r_skip = r_exists && entry_dead[ir];
   assign c_skip = c_exists && entry_dead[ic];
@@ -375,10 +390,21 @@ module rdo_sequencer
 
   assign cmp_seq = cmp_ptr[SEQ_W-1:0];
 
-  // Candidate two places after the one completing, which may follow it
+  // The candidate completed a cycle ago, and the one two places after it,
+  // which may follow it through its residual half
+  logic closing_result;
+  logic [SEQ_W:0] closed_ptr;
+  logic [SEQ_W-1:0] closed_seq;
   logic [SEQ_W-1:0] follower;
 
-  assign follower = cmp_seq + SEQ_W'(2);
+  always_ff @(posedge clk) begin
+    if (complete_now) begin
+      closed_ptr <= cmp_ptr;
+    end
+  end
+
+  assign closed_seq = closed_ptr[SEQ_W-1:0];
+  assign follower = closed_seq + SEQ_W'(2);
   assign cmp_pending = cmp_ptr != alloc_ptr && !cand_complete[cmp_seq];
   assign retire = rt_ptr != ic_ptr && entry_decided[rt] && cmp_pending && entry_seq[rt] == cmp_seq;
   assign win = !entry_aborted[rt];
@@ -386,9 +412,20 @@ module rdo_sequencer
                        && fcol_ptr != cmp_ptr;
   assign complete_now = (retire && entry_last[rt]) || complete_empty;
 
-  assign decide_valid = retire;
-  assign decide_win = win;
-  assign decide_slot = entry_slot[rt];
+  // The pool takes each decision a cycle after the retire
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decide_valid <= 1'b0;
+    end else begin
+      decide_valid <= retire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    decide_win <= win;
+    decide_slot <= entry_slot[rt];
+    decide_class <= cand_class[entry_seq[rt]];
+  end
 
   // -------------------------------------------------------------------------
   // State
@@ -413,18 +450,20 @@ module rdo_sequencer
       best_known <= 1'b0;
       follow_active <= '0;
     end else begin
-      // Completion
+      // Completion. The residual half is released a cycle later, from registers.
       if (complete_now) begin
         cand_complete[cmp_seq] <= 1'b1;
         cmp_ptr <= cmp_ptr + 1'b1;
-        if (cand_half[cmp_seq]) begin
-          half_busy[cmp_seq[0]] <= cand_valid[follower] && cand_half[follower] && !cand_complete[follower]
-                                && (alloc_ptr - cmp_ptr) > (SEQ_W+1)'(2);
+      end
+      if (closing_result) begin
+        if (cand_half[closed_seq]) begin
+          half_busy[closed_seq[0]] <= cand_valid[follower] && cand_half[follower] && !cand_complete[follower]
+                                   && (alloc_ptr - closed_ptr) > (SEQ_W+1)'(2);
         end
         follow_active[follower] <= 1'b0;
       end
-      // Header grant, after completion so that a follower granted as its
-      // leader completes keeps the half
+      // Header grant, after the release so that a follower granted as its
+      // leader's half is released keeps the half
       if (header_grant) begin
         cand_valid[alloc_seq] <= 1'b1;
         cand_complete[alloc_seq] <= 1'b0;
@@ -432,7 +471,7 @@ module rdo_sequencer
         if (!header_no_work) begin
           half_busy[alloc_seq[0]] <= 1'b1;
         end
-        follow_active[alloc_seq] <= !header_no_work && half_busy[alloc_seq[0]] && !(complete_now && cmp_seq == leader);
+        follow_active[alloc_seq] <= !header_no_work && half_busy[alloc_seq[0]] && !(closing_result && closed_seq == leader);
       end
 
       // Forward column pointer
@@ -491,7 +530,7 @@ module rdo_sequencer
   end
 
   function automatic logic [1:0] entry_class(input logic [ENTRY_W-1:0] entry);
-    return granule_class(cand_w_log2[entry_seq[entry]], cand_h_log2[entry_seq[entry]]);
+    return cand_class[entry_seq[entry]];
   endfunction
 
   always_ff @(posedge clk) begin
@@ -505,6 +544,7 @@ module rdo_sequencer
       cand_lambda[alloc_seq] <= header.lambda;
       cand_block[alloc_seq] <= header.block;
       cand_tag[alloc_seq] <= header.candidate;
+      cand_class[alloc_seq] <= granule_class(header.w_log2, header.h_log2);
       cand_bank[alloc_seq] <= header.bank;
       cand_half[alloc_seq] <= !header_no_work;
       cand_map[alloc_seq] <= !header_no_work && half_busy[alloc_seq[0]] && !cand_map[leader];
@@ -532,9 +572,11 @@ module rdo_sequencer
   always_ff @(posedge clk) begin
     if (fcol_enter) begin
       fcol_remaining <= cand_mask[fcol_seq];
+      fcol_type <= lowest(cand_mask[fcol_seq]);
       fcol_first <= 1'b1;
     end else if (fcol_issue) begin
       fcol_remaining <= fcol_rest;
+      fcol_type <= lowest(fcol_rest);
       fcol_first <= 1'b0;
     end
   end
@@ -602,19 +644,27 @@ module rdo_sequencer
   end
 
   // -------------------------------------------------------------------------
-  // Result of a completed candidate. The coefficient buffer closes the
-  // candidate one cycle later, once the last decision is in its best pointer.
+  // Result of a completed candidate. The coefficient buffer takes the last
+  // decision a cycle after the retire and closes the candidate a cycle later,
+  // so the result waits two cycles in two registers.
 
-  logic closing_result;
   result_t pending_result;
   logic [2:0] pending_w_log2;
   logic [2:0] pending_h_log2;
+  logic result_out;
+  result_t out_result;
+  logic [2:0] out_w_log2;
+  logic [2:0] out_h_log2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       closing_result <= 1'b0;
+      result_out <= 1'b0;
+      type_aborted <= 1'b0;
     end else begin
       closing_result <= complete_now;
+      result_out <= closing_result;
+      type_aborted <= retire && entry_aborted[rt];
     end
   end
 
@@ -640,16 +690,21 @@ module rdo_sequencer
         pending_result.cost <= '0;
       end
     end
+    if (closing_result) begin
+      out_result <= pending_result;
+      out_w_log2 <= pending_w_log2;
+      out_h_log2 <= pending_h_log2;
+    end
   end
 
-  assign close = closing_result;
-  assign result_valid = closing_result;
-  assign result = pending_result;
-  assign result_levels = !pending_result.no_winner;
+  assign close = result_out;
+  assign result_valid = result_out;
+  assign result = out_result;
+  assign result_levels = !out_result.no_winner;
   assign result_slot = best_slot;
-  assign result_nonzero = pending_result.no_winner ? 11'd0 : best_nonzero;
-  assign result_w_log2 = pending_w_log2;
-  assign result_h_log2 = pending_h_log2;
+  assign result_nonzero = out_result.no_winner ? 11'd0 : best_nonzero;
+  assign result_w_log2 = out_w_log2;
+  assign result_h_log2 = out_h_log2;
 
   // -------------------------------------------------------------------------
   // Residual reads of each candidate's last type, for its follower
@@ -688,14 +743,23 @@ module rdo_sequencer
   assign closing = drain_request || reopen_wait != '0;
   assign drain_done = drain_request && input_closed && cand_valid == '0;
 
-  assign candidate_done = complete_now;
-  assign type_aborted = retire && entry_aborted[rt];
+  assign candidate_done = closing_result;
+
+  // The pool refreshes its registered choice while candidates are in flight
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pool_active <= 1'b0;
+    end else begin
+      pool_active <= cand_valid != '0;
+    end
+  end
 
   assign clock_enable = header_valid || end_valid || rows_done || (|cand_valid) || closing
-                     || fcol_written || irow_written || ipass_done || done_valid || closing_result || packet_done;
+                     || fcol_written || irow_written || ipass_done || done_valid || closing_result || result_out
+                     || decide_valid || type_aborted || packet_done;
 
   // Checks
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) closing_result |-> best_valid == !pending_result.no_winner)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) result_out |-> best_valid == !out_result.no_winner)
     else $error("coefficient buffer's best slot disagrees with the result");
   assert property (@(posedge clk) disable iff (rst !== 1'b0) done_valid |-> done_tag == {entry_seq[rs], entry_type[rs]})
     else $error("SSE result out of entry order");

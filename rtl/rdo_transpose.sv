@@ -7,6 +7,7 @@
 // Regions are granules of 256 samples, eight words per bank.
 module rdo_transpose
   import rdo_pkg::*;
+  import rdo_datapath_pkg::*;
 #(
   parameter bit WRITE_COLUMNS = 1'b1
 ) (
@@ -21,7 +22,7 @@ module rdo_transpose
   input  logic [2:0] write_w_log2,
   input  logic [127:0] write_data,
 
-  // Tile TRANSPOSE_READ_LATENCY cycles after the request
+  // Tile BUFFER_READ_LATENCY cycles after the request
   input  logic read,
   input  logic [2:0] read_region,
   input  logic [3:0] read_line,
@@ -33,14 +34,6 @@ module rdo_transpose
   input  bist_op_t bist_op,
   output logic [7:0] bist_fail
 );
-
-  logic [7:0] we;
-  logic [7:0][5:0] waddr;
-  logic [7:0][63:0] wdata;
-  logic [7:0][63:0] wmask;
-  logic [7:0] re;
-  logic [7:0][5:0] raddr;
-  logic [7:0][63:0] rdata;
 
   // Index of a sample from its row pair and column quad
   function automatic logic [6:0] sample_index(input logic [3:0] row_pair, input logic [2:0] quad,
@@ -76,33 +69,76 @@ module rdo_transpose
     assign read_index_high = sample_index({read_quad, 1'b1}, 3'(read_line[3:1]), read_w_log2);
   end
 
-  always_comb begin
+  // Request registers. Each bank's sample and the index of each half of the
+  // banks (bit 1 of the bank number) are chosen a cycle ahead of the collars,
+  // so only the lane decode lies between these registers and the collars.
+  logic request_write;
+  logic [2:0] request_write_region;
+  logic [1:0][6:0] request_write_index;
+  logic [7:0][15:0] request_write_sample;
+  logic request_read;
+  logic [2:0] request_read_region;
+  logic request_read_parity;
+  logic [1:0][6:0] request_read_index;
+  logic [1:0] request_read_lane_low;
+  logic [1:0] request_read_lane_high;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_write <= 1'b0;
+      request_read <= 1'b0;
+    end else begin
+      request_write <= write;
+      request_read <= read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_write_region <= write_region;
+    request_read_region <= read_region;
+    request_read_parity <= read_line[0];
+    request_read_lane_low <= read_index_low[1:0];
+    request_read_lane_high <= read_index_high[1:0];
+    for (int half = 0; half < 2; half++) begin
+      logic upper;
+      upper = WRITE_COLUMNS ? (1'(half) ^ write_line[0]) : 1'b0;
+      request_write_index[half] <= upper ? write_index_high : write_index_low;
+      upper = WRITE_COLUMNS ? 1'b0 : (1'(half) ^ read_line[0]);
+      request_read_index[half] <= upper ? read_index_high : read_index_low;
+    end
     for (int b = 0; b < 8; b++) begin
       logic [2:0] bank;
-      logic upper;
       logic [2:0] k;
-      logic [6:0] index;
       bank = 3'(b);
       if (WRITE_COLUMNS) begin
-        upper = bank[1] ^ write_line[0];
-        k = {bank[0], upper, bank[2]};
+        k = {bank[0], bank[1] ^ write_line[0], bank[2]};
       end else begin
-        upper = 1'b0;
         k = {bank[2], bank[1] ^ write_line[0], bank[0]};
       end
-      index = upper ? write_index_high : write_index_low;
-      we[b] = write;
-      waddr[b] = word_of(write_region, index[6:2]);
-      wdata[b] = {4{write_data[16*k +: 16]}};
+      request_write_sample[b] <= write_data[16*k +: 16];
+    end
+  end
+
+  // Banks
+  logic [7:0] we;
+  logic [7:0][5:0] waddr;
+  logic [7:0][63:0] wdata;
+  logic [7:0][63:0] wmask;
+  logic [7:0] re;
+  logic [7:0][5:0] raddr;
+  logic [7:0][63:0] rdata;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      logic [6:0] index;
+      index = request_write_index[(b / 2) % 2];
+      we[b] = request_write;
+      waddr[b] = word_of(request_write_region, index[6:2]);
+      wdata[b] = {4{request_write_sample[b]}};
       wmask[b] = lane_mask(index[1:0]);
-      if (WRITE_COLUMNS) begin
-        upper = 1'b0;
-      end else begin
-        upper = bank[1] ^ read_line[0];
-      end
-      index = upper ? read_index_high : read_index_low;
-      re[b] = read;
-      raddr[b] = word_of(read_region, index[6:2]);
+      index = request_read_index[(b / 2) % 2];
+      re[b] = request_read;
+      raddr[b] = word_of(request_read_region, index[6:2]);
     end
   end
 
@@ -133,22 +169,22 @@ module rdo_transpose
     if (rst) begin
       pending <= '0;
     end else begin
-      pending <= {pending[SRAM_READ_LATENCY-2:0], read};
+      pending <= {pending[SRAM_READ_LATENCY-2:0], request_read};
     end
   end
 
   always_ff @(posedge clk) begin
-    pending_parity <= {pending_parity[SRAM_READ_LATENCY-2:0], read_line[0]};
-    pending_lane_low[0] <= read_index_low[1:0];
-    pending_lane_high[0] <= read_index_high[1:0];
+    pending_parity <= {pending_parity[SRAM_READ_LATENCY-2:0], request_read_parity};
+    pending_lane_low[0] <= request_read_lane_low;
+    pending_lane_high[0] <= request_read_lane_high;
     for (int d = 1; d < SRAM_READ_LATENCY; d++) begin
       pending_lane_low[d] <= pending_lane_low[d-1];
       pending_lane_high[d] <= pending_lane_high[d-1];
     end
   end
 
-  // Lane select: the captured words come straight from the collars, so the
-  // multiplexer gets a cycle of its own
+  // Lane select: the captured words come late in their cycle, so the
+  // multiplexer feeds a register
   logic parity;
   logic [1:0] lane_low;
   logic [1:0] lane_high;
@@ -183,6 +219,6 @@ module rdo_transpose
     read_data <= tile;
   end
 
-  assign clock_enable = write || read || (|pending) || bist_mode;
+  assign clock_enable = write || read || request_write || request_read || (|pending) || bist_mode;
 
 endmodule

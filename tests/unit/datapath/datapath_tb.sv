@@ -12,10 +12,10 @@
 //                    [19:4] mask, [35:20] lambda, [51:36] residual seed and
 //                    [55:52] the winner type to expect (F: the bench's own)
 module datapath_tb;
-  import rdo_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import rdo_pkg::*;
 
   logic clk = 1'b0;
   logic hclk = 1'b0;

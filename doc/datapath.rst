@@ -1,0 +1,330 @@
+========
+Datapath
+========
+
+The datapath moves a candidate from the ``res_`` pins through both engines to
+the ``md_`` and ``coef_`` pins. The input writes each row tile to the residual
+buffer and to a line-pair buffer, from which the forward engine runs every row
+kind of the effective mask on the pair. When the rows are written, the
+sequencer walks the candidate's types in ascending order. Each type takes an
+entry of the type table, a forward transpose region and a coefficient slot,
+and runs a forward column pass, an inverse row pass and an inverse column pass.
+The SSE and rate unit returns one result per type in entry order, and retiring
+the entries in that order decides the winner. The arithmetic of the passes is
+in the Arithmetic chapter and the engines in the Engine chapter. This chapter
+covers the units around them, their memory maps, the schedule and the
+intervals it gives.
+
+Units and hierarchy
+===================
+
+=====================  ===================  ===================================================
+Instance               Module               Role
+=====================  ===================  ===================================================
+``u_input``            rdo_input            pin flops, skid buffer, header decode, framing,
+                                            clamp, line-pair buffer and row jobs
+``u_resbuf``           rdo_resbuf           residual buffer, 4 x rdo_sram_2p_128x64
+``u_fwd_feed``         rdo_fwd_feed         forward engine input: row jobs and column passes
+``u_fwd_engine``       rdo_engine           forward transforms (INVERSE = 0)
+``u_fwd_result``       rdo_fwd_result       row results to the store, coefficients to the
+                                            quantizer
+``u_rowstore``         rdo_rowstore         row-result store, 8 x rdo_sram_2p_128x64
+``u_quant``            rdo_quant            quantizer and dequantizer
+``u_quant_result``     rdo_quant_result     levels, dequantized values and rate beats
+``u_coefbuf``          rdo_coefbuf          coefficient buffer, 8 x rdo_sram_1p_128x64,
+                                            slot pool, best and output pointers
+``u_fwd_transpose``    rdo_transpose        forward transpose, 8 x rdo_sram_2p_64x64
+``u_inv_feed``         rdo_inv_feed         inverse engine input: row and column passes
+``u_inv_engine``       rdo_engine           inverse transforms (INVERSE = 1)
+``u_inv_result``       rdo_inv_result       row results to the inverse transpose,
+                                            reconstruction and residual to the SSE
+``u_inv_transpose``    rdo_transpose        inverse transpose, 8 x rdo_sram_2p_64x64
+``u_sse``              rdo_sse_rate         rate, SSE, cost and early abort
+``u_sequencer``        rdo_sequencer        candidates, type table, pass order, winner,
+                                            completion and the BIST drain
+``u_output``           rdo_output           ``coef_`` packets
+``u_md_port``          rdo_md_port          ``md_`` pins
+``u_abort_west``,      rdo_abort_repeater   registered copies of the abort, one per
+``u_abort_south``,                          floorplan region
+``u_abort_north``,
+``u_abort_east``
+=====================  ===================  ===================================================
+
+Every buffer instantiates its wrappers in a generate loop, so a macro is
+``u_<buffer>.g_bank[i].u_sram.u_macro``. The register file, the crossings, the
+cost tables, the memory BIST and the reset synchronisers sit beside these
+units and are described in the Infrastructure chapter. The types shared by the
+units are in ``rdo_datapath_pkg``.
+
+Memory maps
+===========
+
+Residual buffer
+---------------
+
+A word holds a 2x2 patch: bits [15:0] row r, column c, [31:16] row r,
+column c+1, [47:32] row r+1, column c and [63:48] row r+1, column c+1. Half h
+(banks 2h and 2h+1) belongs to the candidates whose sequence number has
+bit 0 = h. The patch at (px, py) = (c/2, r/2) lies in bank 2h + ((px + py) mod 2).
+With the raster map its word is (py W/2 + px)/2, with the transposed map,
+which only 32x32 blocks use, (px H/2 + py)/2. A row tile is two horizontally
+adjacent patches and a column tile two vertically adjacent ones, so each takes
+one word from both banks of the half.
+
+The transposed map makes the 32x32 follow work. Step s of the input writes
+row tile (rp, cq) with s = 8 rp + cq, and step s of the SSE reads column tile
+(cp, rq) with s = 8 cp + rq. Under opposite maps both touch the same two words
+at the same step: the raster read of (cp, rq) and the transposed write of
+(rp, cq) = (cp, rq) both use parity cp mod 2 at word 16 rq + cp/2 and the
+other parity at 16 rq + cp/2 + 8.
+
+Row-result store
+----------------
+
+A word holds a 2x2 patch as above. Half h (banks 4h to 4h+3) holds the row
+results of the candidates with sequence bit 0 = h. Each half has two parity
+groups of two banks in depth, bank 4h + 2p + d, and a patch of parity
+p = (px + py) mod 2 lies in its group at address
+``slot << (log2 W + log2 H - 3) | py << (log2 W - 2) | px/2``, with d the
+address's bit 7. The slot of a row kind is the number of needed kinds below it
+(DCT, ADST, flipped ADST, identity). The largest case, two kinds of a 32x32
+block or four of a 16x16, fills 256 words of a group.
+
+Transposes
+----------
+
+Each bank stores one sample per 16-bit lane under a write mask. Sample (r, c)
+lies in bank ``{r[0], c[1] ^ r[1], c[0]}`` at index
+i = (r/2)(W/4) + c/4, in lane i mod 4 of word ``8 region + i/4``. Every
+aligned 2x4 row tile and 4x2 column tile covers the eight banks once. A row
+tile uses one index in all banks, a column tile two, one for the banks with
+bit 1 equal to the column pair's parity and one for the others. A region is a
+granule of 256 samples (eight words per bank), and a block takes one, two or
+four aligned granules (up to 256, 512 or 1,024 samples). The forward transpose
+is written in column tiles and read in row tiles, the inverse one the other
+way round (parameter ``WRITE_COLUMNS``).
+
+Coefficient buffer
+------------------
+
+A beat of eight levels is one word in both banks of a pair: bits [63:0] of the
+beat (column c) in bank 2p, bits [127:64] (column c+1) in bank 2p+1. The 4,096
+levels form sixteen granules of 256 levels (32 words of a pair). A slot is one,
+two or four aligned granules by block size, and granule g lies in pair g/4 at
+word ``32 (g mod 4) + beat``, with the beats in the packet's column-tile
+order. The pool hands out the first free aligned group, preferring a pair that
+the output is not reading. A write always takes its pair, so an output read
+of that pair waits a cycle.
+
+Sequencing
+==========
+
+Candidates
+----------
+
+The sequencer keeps four candidates by a 2-bit sequence number. A decoded
+header is granted when its sequence number is free (its last user's packet
+has left) and, for a candidate with work, when its residual half is free. A
+32x32 candidate may also be granted while the 32x32 candidate two places
+earlier still holds the half. It then follows that candidate's last type:
+its input may write beat n only once that type's residual read n has been
+issued (one beat of margin, so the compare is registered). A candidate with an
+invalid size or an empty effective mask takes no half and no work, and is
+completed in order once its input has ended. The cost table bank of a
+candidate is the one active when its header was taken at the pins, and the
+banks of headers still waiting in the input count as in use.
+
+Forward engine
+--------------
+
+The forward engine takes one job at a time, a pair of lines granted whole. A
+row job is a pair of rows from the line-pair buffer, replayed once per needed
+row kind. A column job is a column pair of a column pass, read from the
+row-result store. Column jobs go first, so a column pass is never held back by
+the next candidate's rows. The line-pair buffer has two slots of eight beats,
+so the next pair fills while the current one is replayed, and a slot takes a
+new beat only behind the reads of its previous pair's last job. A row beat is
+released ``BUFFER_READ_LATENCY`` cycles after its grant, so both kinds of job
+meet the engine input register in grant order.
+
+The column pointer enters a candidate once its last row job has been
+written, and issues its types in ascending order. Each type needs a free type
+table entry (eight), a forward transpose region and a coefficient slot.
+
+Inverse engine
+--------------
+
+The inverse engine runs the row and column passes of the type table entries in
+entry order, with at most eight row passes ahead of the column passes (the
+inverse transpose regions). Each cycle the sequencer offers the column pass of
+the oldest entry without one if that entry's row results are written, and
+otherwise the row pass of the oldest entry without one if its forward column
+pass is written and an inverse region is free. Passes follow each other with no
+gap. For 16x16 this gives row k, row k+1, column k, column k+1, and with
+eight regions a row pass can also run two types ahead when a tail is longer
+than one pass.
+
+Retiring
+--------
+
+The SSE and rate unit returns one result per type, in entry order, and the
+sequencer keeps it in the entry. An entry retires in order once it has its
+result and its column pass has been issued (or skipped). A type that was not
+aborted wins, because the SSE unit aborts every type whose cost reaches the
+best so far. The coefficient buffer takes each decision a cycle later: a win
+frees the old best slot and makes the type's slot the best, a loss frees the
+slot. When the candidate's last entry retires, its result goes to ``md_`` and
+to the output queue two cycles later, together with the best slot, which the
+output frees once it has read the packet's levels.
+
+Early abort
+-----------
+
+Work carries the tag {sequence number, type}. The SSE unit registers the abort
+and four repeaters, one per region, register it once more, so every unit sees
+the abort in the same cycle, two cycles after the compare, and gates its SRAM
+requests in that cycle. Every pipeline stage between the feeds and the SSE
+drops beats of the tag in that cycle. The engines need every beat of a line
+they have started, so a feed drops a line whose first beat has not yet reached
+the engine input and lets a started line run to its end without SRAM reads,
+for the engine to drop. The sequencer skips the remaining passes of an aborted
+entry and releases their regions.
+
+Latencies and tails
+===================
+
+=======================================  ======  =====================================
+Step                                     Cycles  Note
+=======================================  ======  =====================================
+buffer read, request to data register    5       request register, wrapper (3),
+                                                 output or lane select register
+feed read to engine input register       6
+forward engine, first beat in to out     37      Engine chapter
+inverse engine, first beat in to out     40      Engine chapter
+quantizer                                5       Quantizer and SSE chapter
+pass written to next pass issued         3       write stage, event, sequencer
+=======================================  ======  =====================================
+
+A pass's tail runs from its last read to the first read of the pass that
+needs its results. Measured on the inverse engine, the tail of a 32x32 row
+pass is 49 cycles: 5 to the engine, 40 in it, 7 more output beats of the last
+line, the result register and the event. The forward row tail is of the same
+size. A tail costs time only when no other pass is ready.
+
+Buffer lifetimes
+================
+
+======================  ===============================================  ============================
+Buffer                  Held from and until                              Capacity
+======================  ===============================================  ============================
+residual half           header grant to the candidate's last retire      one candidate per half, and
+                        (follow mode: the next 32x32 input shares it)    a second 32x32 in follow mode
+row-store half          header grant to the last forward column read     two candidates
+forward region          forward column pass to its inverse row pass's    8 granules of 256
+                        last read
+inverse region          inverse row pass to its column pass's last read  8 granules of 256
+coefficient slot        forward column pass to the decision, or to the   16 granules of 256
+                        last read of the packet for a winner
+type table entry        forward column pass to retire                    8 types
+======================  ===============================================  ============================
+
+Intervals
+=========
+
+With ``COLUMNS`` = 8 a pass over W x H samples takes P = W H / 8 cycles. A
+candidate with K row kinds and T types needs (K + T) P cycles of the forward
+engine and 2 T P of the inverse engine. The interval of a size is set by the
+largest of three limits.
+
+* The engines: max((K + T) P, 2 T P), plus any tail that nothing covers.
+* The type table: an entry lives about 170 + 2P cycles from its forward column
+  pass to its retire (both engine latencies, the read pipelines, the quantizer
+  and the SSE), and eight entries are in flight, so T types take about
+  T (170 + 2P) / 8 cycles.
+* The residual halves: two candidates share the buffer, so a size whose single
+  candidate takes long from input to retire runs at about half that time.
+
+=======  ======================  =====================  ==========  =========  ======
+Size     Engine work (fwd, inv)  Type table limit       Derived     Measured   Target
+=======  ======================  =====================  ==========  =========  ======
+4x4      40, 64                  348                    about 348   337
+8x8      160, 256                372                    about 372   380
+16x16    640, 1024               468                    1,024       1,024      1,100
+32x32    256, 256                53                     256 + 49    305        270
+4x8      80, 128                 356                    about 356   347
+8x4      80, 128                 356                    about 356   347
+8x16     320, 512                404                    512         496
+16x8     320, 512                404                    512         518
+4x16     160, 256                372                    about 372   381
+16x4     160, 256                372                    about 372   379
+16x32    256, 256                75                     256 + 49    303
+32x16    256, 256                75                     256 + 49    304
+8x32     128, 128                58                     halves      225
+32x8     128, 128                58                     halves      206
+=======  ======================  =====================  ==========  =========  ======
+
+The measured intervals come from the testbench's workload run with the
+reference model's cases (full masks, so DCT_DCT and IDTX where a side is 32,
+except the 32x32 stream, which is DCT_DCT alone). An aborted type ends its
+column pass early, so a measured interval can fall below the engine work. The
+16x16 stream with every
+type runs at the inverse engine's own work, because eight regions let row
+passes of later types cover every row tail.
+
+The 32x32 DCT_DCT stream misses its target by 35 cycles. A candidate has one
+type, so nothing is there to cover the inverse row tail of 49 cycles between
+its row and column pass. The next candidate's rows cannot come earlier,
+because its input follows the SSE reads of the candidate two places before it
+through their shared half, and its column pass follows those rows. Starting
+the column pass by the engine's fixed latency, tile by tile, would shorten the
+tail by about 16 cycles to about 289. Reaching 270 needs an inverse latency of
+about 20 cycles or a third residual half. The rectangles with a 32-point side
+have the same exposed tail. Small blocks are held by the type table and the
+two residual halves, since their halves are not shared out by block size.
+
+BIST drain and reinitialisation
+===============================
+
+While ``drain_request`` is high the input lowers ``res_ready`` so that no beat
+after a candidate's last is taken. It tracks the candidate boundaries at the
+pins by the size code and ``res_last``, because the parse stage behind the skid
+buffer learns them too late. ``drain_done`` is high once the input is closed
+at a boundary with nothing in flight and every candidate has left through
+``md_`` and ``coef_``. The cycle after ``reinit`` resets the datapath as a core
+reset does, except the cost tables, the register file and the BIST results.
+The input opens again 48 cycles after ``drain_request`` falls, two status
+snapshots later, so that software sees BIST busy fall before ``res_ready``
+rises.
+
+Resets and clock gates
+======================
+
+The datapath's synchronous reset is a register of the core reset and the BIST
+reinit pulse, so its fan-out has a cycle of its own. ``res_ready``,
+``coef_valid`` and ``md_valid`` come from flops and pass one AND gate with the
+core reset itself. Each unit and buffer has its own ``rdo_clock_gate``, opened
+by its own activity, by ``bist_mode`` for the buffers, and by reset. The
+engines, the quantizer and the SSE unit report no state of their own, so a
+counter keeps their gates open for 64, 8 and 24 cycles after their last input.
+The pin flops of ``res_`` and ``md_threshold`` run on the ungated clock.
+
+The ``coef_`` interface holds a beat until ``coef_ready`` takes it (Interface
+chapter), and a flop behind ``coef_ready`` cannot tell in time whether the
+beat on the pins was taken. So ``coef_ready`` selects, without a flop, between
+the prepared values of the output register for a taken beat and for a waiting
+one. It reaches only that select and the buffer pointers.
+
+Verification
+============
+
+``tests/unit/datapath/run.sh`` builds a bench of the whole lane in which a
+stand-in engine with the real engine's latency and port behaviour applies
+exact permutations and scalings. At qindex 0 every block then survives the
+quantizer, the SSE is zero, and the bench predicts every result and level from
+the default cost tables and the abort rule. It runs every size with random
+masks, gaps and ``coef_ready``, framing errors, thresholds, sustained streams
+and a candidate list from ``tests/cases/datapath/``. With ``--poppy`` it also
+runs in the four-state simulator. The bad input
+``tests/cases/datapath/bad_winner.hex`` claims a wrong winner and must fail.
+The lane testbench (Verification chapter) checks the real arithmetic against
+the reference model.
