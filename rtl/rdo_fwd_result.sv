@@ -19,7 +19,7 @@ module rdo_fwd_result
 
   // Engine
   input  logic engine_valid,
-  input  logic [COLUMNS*ENGINE_OUT_W-1:0] engine_data,
+  input  logic [TILE_SAMPLES*ENGINE_OUT_W-1:0] engine_data,
   input  logic [2:0] engine_beat,
   input  logic [LINE_META_W-1:0] engine_meta,
 
@@ -37,8 +37,8 @@ module rdo_fwd_result
 
   // Quantizer
   output logic quant_valid,
-  output logic [COLUMNS*ENGINE_OUT_W-1:0] quant_coef,
-  output logic [COLUMNS-1:0] quant_dc,
+  output logic [TILE_SAMPLES*ENGINE_OUT_W-1:0] quant_coef,
+  output logic [TILE_SAMPLES-1:0] quant_dc,
   output logic [7:0] quant_qindex,
   output logic quant_dq_shift,
   output tag_t quant_tag,
@@ -48,7 +48,7 @@ module rdo_fwd_result
   line_meta_t meta_in;
   line_meta_t meta;
   logic valid;
-  logic [COLUMNS*ENGINE_OUT_W-1:0] data;
+  logic [TILE_SAMPLES*ENGINE_OUT_W-1:0] data;
   logic [2:0] beat;
   logic [2:0] w_log2;
   logic [2:0] h_log2;
@@ -88,7 +88,7 @@ module rdo_fwd_result
   assign write_w_log2 = w_log2;
   assign write_h_log2 = h_log2;
 
-  for (genvar k = 0; k < COLUMNS; k++) begin : g_sample
+  for (genvar k = 0; k < TILE_SAMPLES; k++) begin : g_sample
     assign write_data[SAMPLE_W*k +: SAMPLE_W] = data[ENGINE_OUT_W*k +: SAMPLE_W];
   end
 
@@ -116,7 +116,7 @@ module rdo_fwd_result
 
   assign quant_valid = valid && meta.pass == PASS_COLUMN;
   assign quant_coef = data;
-  assign quant_dc = {{(COLUMNS-1){1'b0}}, meta.line == 4'd0 && beat == 3'd0};
+  assign quant_dc = {{(TILE_SAMPLES-1){1'b0}}, meta.line == 4'd0 && beat == 3'd0};
   assign quant_qindex = qindex;
   assign quant_dq_shift = 4'(w_log2) + 4'(h_log2) >= 4'd9;
   assign quant_tag = {meta.seq, meta.tx_type};

@@ -35,7 +35,7 @@ module rdo_inv_feed
   // Engine
   output logic engine_valid,
   output line_cfg_t engine_cfg,
-  output logic [COLUMNS*SAMPLE_W-1:0] engine_data,
+  output logic [TILE_SAMPLES*SAMPLE_W-1:0] engine_data,
   output logic [LINE_META_W-1:0] engine_meta
 );
 

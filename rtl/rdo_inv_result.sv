@@ -21,7 +21,7 @@ module rdo_inv_result
 
   // Engine
   input  logic engine_valid,
-  input  logic [COLUMNS*ENGINE_OUT_W-1:0] engine_data,
+  input  logic [TILE_SAMPLES*ENGINE_OUT_W-1:0] engine_data,
   input  logic [2:0] engine_beat,
   input  logic [LINE_META_W-1:0] engine_meta,
 
@@ -49,8 +49,8 @@ module rdo_inv_result
   output logic sse_valid,
   output tag_t sse_tag,
   output logic sse_start,
-  output logic [COLUMNS*SAMPLE_W-1:0] sse_recon,
-  output logic [COLUMNS*SAMPLE_W-1:0] sse_residual,
+  output logic [TILE_SAMPLES*SAMPLE_W-1:0] sse_recon,
+  output logic [TILE_SAMPLES*SAMPLE_W-1:0] sse_residual,
   output logic sse_last
 );
 
@@ -59,7 +59,7 @@ module rdo_inv_result
   line_meta_t meta;
   /* verilator lint_on UNUSEDSIGNAL */
   logic valid;
-  logic [COLUMNS*SAMPLE_W-1:0] data;
+  logic [TILE_SAMPLES*SAMPLE_W-1:0] data;
   logic [2:0] beat;
   logic [2:0] w_log2;
   logic [2:0] h_log2;
@@ -86,7 +86,7 @@ module rdo_inv_result
       transpose_region <= entry_region[meta_in.entry];
       res_read_map <= cand_map[meta_in.seq];
       sse_start_next <= entry_first[meta_in.entry] && meta_in.line == 4'd0 && engine_beat == 3'd0;
-      for (int k = 0; k < COLUMNS; k++) begin
+      for (int k = 0; k < TILE_SAMPLES; k++) begin
         data[SAMPLE_W*k +: SAMPLE_W] <= engine_data[ENGINE_OUT_W*k +: SAMPLE_W];
       end
     end
@@ -129,7 +129,7 @@ module rdo_inv_result
   tag_t delay_tag [DELAY];
   logic [DELAY-1:0] delay_start;
   logic [DELAY-1:0] delay_last;
-  logic [COLUMNS*SAMPLE_W-1:0] delay_data [DELAY];
+  logic [TILE_SAMPLES*SAMPLE_W-1:0] delay_data [DELAY];
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -636,11 +636,11 @@ module rdo_lane
 
   logic fwd_in_valid;
   line_cfg_t fwd_in_cfg;
-  logic [COLUMNS*SAMPLE_W-1:0] fwd_in_data;
+  logic [TILE_SAMPLES*SAMPLE_W-1:0] fwd_in_data;
   logic [LINE_META_W-1:0] fwd_in_meta;
   logic fwd_in_ready;
   logic fwd_out_valid;
-  logic [COLUMNS*ENGINE_OUT_W-1:0] fwd_out_data;
+  logic [TILE_SAMPLES*ENGINE_OUT_W-1:0] fwd_out_data;
   logic [2:0] fwd_out_beat;
   logic [LINE_META_W-1:0] fwd_out_meta;
 
@@ -724,8 +724,8 @@ module rdo_lane
     else $error("forward engine refused a beat");
 
   logic quant_in_valid;
-  logic [COLUMNS*ENGINE_OUT_W-1:0] quant_in_coef;
-  logic [COLUMNS-1:0] quant_in_dc;
+  logic [TILE_SAMPLES*ENGINE_OUT_W-1:0] quant_in_coef;
+  logic [TILE_SAMPLES-1:0] quant_in_dc;
   logic [7:0] quant_in_qindex;
   logic quant_in_dq_shift;
   tag_t quant_in_tag;
@@ -792,9 +792,9 @@ module rdo_lane
   // Quantizer, coefficient buffer and forward transpose
 
   logic quant_out_valid;
-  logic [COLUMNS*LEVEL_W-1:0] quant_out_level;
-  logic [COLUMNS*SAMPLE_W-1:0] quant_out_dequant;
-  logic [COLUMNS*4-1:0] quant_out_magnitude;
+  logic [TILE_SAMPLES*LEVEL_W-1:0] quant_out_level;
+  logic [TILE_SAMPLES*SAMPLE_W-1:0] quant_out_dequant;
+  logic [TILE_SAMPLES*4-1:0] quant_out_magnitude;
   tag_t quant_out_tag;
   logic [QUANT_META_W-1:0] quant_out_meta;
 
@@ -846,7 +846,7 @@ module rdo_lane
 
   logic rate_valid;
   tag_t rate_tag;
-  logic [COLUMNS*4-1:0] rate_magnitude;
+  logic [TILE_SAMPLES*4-1:0] rate_magnitude;
   logic rate_last;
   logic [15:0] rate_lambda;
   logic [15:0][7:0] rate_level_cost;
@@ -983,11 +983,11 @@ module rdo_lane
 
   logic inv_in_valid;
   line_cfg_t inv_in_cfg;
-  logic [COLUMNS*SAMPLE_W-1:0] inv_in_data;
+  logic [TILE_SAMPLES*SAMPLE_W-1:0] inv_in_data;
   logic [LINE_META_W-1:0] inv_in_meta;
   logic inv_in_ready;
   logic inv_out_valid;
-  logic [COLUMNS*ENGINE_OUT_W-1:0] inv_out_data;
+  logic [TILE_SAMPLES*ENGINE_OUT_W-1:0] inv_out_data;
   logic [2:0] inv_out_beat;
   logic [LINE_META_W-1:0] inv_out_meta;
 
@@ -1058,8 +1058,8 @@ module rdo_lane
   logic sse_valid;
   tag_t sse_tag;
   logic sse_start;
-  logic [COLUMNS*SAMPLE_W-1:0] sse_recon;
-  logic [COLUMNS*SAMPLE_W-1:0] sse_residual;
+  logic [TILE_SAMPLES*SAMPLE_W-1:0] sse_recon;
+  logic [TILE_SAMPLES*SAMPLE_W-1:0] sse_residual;
   logic sse_last;
 
   rdo_inv_result u_inv_result (

@@ -5,6 +5,9 @@ package rdo_pkg;
   localparam int COLUMNS = 8;
   localparam int LINE_UNITS = COLUMNS / 4;
 
+  // A datapath beat is a 2x4 or 4x2 tile, two lines of four samples, whatever COLUMNS is
+  localparam int TILE_SAMPLES = 8;
+
   // Sample widths
   localparam int SAMPLE_W = 16;
   localparam int ENGINE_OUT_W = 18;

@@ -1,4 +1,4 @@
-// Quantizer and dequantizer for one beat of COLUMNS forward coefficients.
+// Quantizer and dequantizer for one beat of forward coefficients, a tile of eight.
 // A level is round(|c| * dqDenom / q) by a 16-bit reciprocal multiply, capped at 32767, and the
 // dequantized value is (|level| * q) / dqDenom with the sign restored and clamped to 16 bits.
 // Each multiply takes a carry-save stage and an add stage, so a beat comes out QUANT_LATENCY
@@ -12,8 +12,8 @@ module rdo_quant
   input  logic rst,
 
   input  logic in_valid,
-  input  logic [COLUMNS*ENGINE_OUT_W-1:0] in_coef,
-  input  logic [COLUMNS-1:0] in_dc,
+  input  logic [TILE_SAMPLES*ENGINE_OUT_W-1:0] in_coef,
+  input  logic [TILE_SAMPLES-1:0] in_dc,
   input  logic [7:0] in_qindex,
   input  logic in_dq_shift,
   input  tag_t in_tag,
@@ -23,9 +23,9 @@ module rdo_quant
   input  tag_t abort_tag,
 
   output logic out_valid,
-  output logic [COLUMNS*LEVEL_W-1:0] out_level,
-  output logic [COLUMNS*SAMPLE_W-1:0] out_dequant,
-  output logic [COLUMNS*4-1:0] out_magnitude,
+  output logic [TILE_SAMPLES*LEVEL_W-1:0] out_level,
+  output logic [TILE_SAMPLES*SAMPLE_W-1:0] out_dequant,
+  output logic [TILE_SAMPLES*4-1:0] out_magnitude,
   output tag_t out_tag,
   output logic [META_W-1:0] out_meta
 );
@@ -77,9 +77,9 @@ module rdo_quant
   logic [QUANT_LATENCY-1:0][META_W-1:0] stage_meta;
   logic [QUANT_LATENCY-2:0] stage_dq_shift;
 
-  logic [COLUMNS-1:0] s1_dc;
-  logic [COLUMNS-1:0] s2_dc;
-  logic [COLUMNS-1:0] s3_dc;
+  logic [TILE_SAMPLES-1:0] s1_dc;
+  logic [TILE_SAMPLES-1:0] s2_dc;
+  logic [TILE_SAMPLES-1:0] s3_dc;
   logic [STEP_W-1:0] s1_dc_step;
   logic [STEP_W-1:0] s2_dc_step;
   logic [STEP_W-1:0] s3_dc_step;
@@ -136,7 +136,7 @@ module rdo_quant
   assign out_tag = stage_tag[QUANT_LATENCY-1];
   assign out_meta = stage_meta[QUANT_LATENCY-1];
 
-  for (genvar k = 0; k < COLUMNS; k++) begin : lane
+  for (genvar k = 0; k < TILE_SAMPLES; k++) begin : lane
     logic [COEF_W-1:0] coef;
     logic [COEF_W-1:0] magnitude;
     logic [RECIP_W-1:0] recip;

@@ -24,9 +24,9 @@ module rdo_quant_result
 
   // Quantizer
   input  logic quant_valid,
-  input  logic [COLUMNS*LEVEL_W-1:0] quant_level,
-  input  logic [COLUMNS*SAMPLE_W-1:0] quant_dequant,
-  input  logic [COLUMNS*4-1:0] quant_magnitude,
+  input  logic [TILE_SAMPLES*LEVEL_W-1:0] quant_level,
+  input  logic [TILE_SAMPLES*SAMPLE_W-1:0] quant_dequant,
+  input  logic [TILE_SAMPLES*4-1:0] quant_magnitude,
   input  tag_t quant_tag,
   input  logic [QUANT_META_W-1:0] quant_meta,
 
@@ -50,7 +50,7 @@ module rdo_quant_result
   // Rate
   output logic rate_valid,
   output tag_t rate_tag,
-  output logic [COLUMNS*4-1:0] rate_magnitude,
+  output logic [TILE_SAMPLES*4-1:0] rate_magnitude,
   output logic rate_last,
   output logic [15:0] rate_lambda,
   output logic [15:0][7:0] rate_level_cost,
@@ -72,7 +72,7 @@ module rdo_quant_result
 
   always_comb begin
     nonzero = '0;
-    for (int k = 0; k < COLUMNS; k++) begin
+    for (int k = 0; k < TILE_SAMPLES; k++) begin
       nonzero = nonzero + 4'(quant_magnitude[4*k +: 4] != 4'd0);
     end
   end

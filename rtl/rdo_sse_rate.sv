@@ -20,14 +20,14 @@ module rdo_sse_rate
 
   input  logic rate_valid,
   input  tag_t rate_tag,
-  input  logic [COLUMNS*4-1:0] rate_magnitude,
+  input  logic [TILE_SAMPLES*4-1:0] rate_magnitude,
   input  logic rate_last,
 
   input  logic sse_valid,
   input  tag_t sse_tag,
   input  logic cand_start,
-  input  logic [COLUMNS*SAMPLE_W-1:0] sse_recon,
-  input  logic [COLUMNS*SAMPLE_W-1:0] sse_residual,
+  input  logic [TILE_SAMPLES*SAMPLE_W-1:0] sse_recon,
+  input  logic [TILE_SAMPLES*SAMPLE_W-1:0] sse_residual,
   input  logic sse_last,
 
   output logic done_valid,
@@ -75,7 +75,7 @@ module rdo_sse_rate
   logic cost_last;
   tag_t cost_tag;
   logic [15:0] cost_lambda;
-  logic [COLUMNS-1:0][7:0] cost_level;
+  logic [TILE_SAMPLES-1:0][7:0] cost_level;
   logic [7:0] cost_type;
 
   always_ff @(posedge clk) begin
@@ -91,13 +91,13 @@ module rdo_sse_rate
     cost_tag <= rate_tag;
     cost_lambda <= lambda;
     cost_type <= rate_last ? type_cost[rate_tag.tx_type] : '0;
-    for (int k = 0; k < COLUMNS; k++) begin
+    for (int k = 0; k < TILE_SAMPLES; k++) begin
       cost_level[k] <= level_cost[rate_magnitude[4*k +: 4]];
     end
   end
 
   // Rate stage 2: beat sum, with the type cost on the last beat
-  logic [COLUMNS:0][BEAT_RATE_W-1:0] beat_rate_rows;
+  logic [TILE_SAMPLES:0][BEAT_RATE_W-1:0] beat_rate_rows;
   logic [BEAT_RATE_W-1:0] beat_rate_sum;
   logic [BEAT_RATE_W-1:0] beat_rate_carry;
   logic sum_valid;
@@ -106,13 +106,13 @@ module rdo_sse_rate
   logic [15:0] sum_lambda;
   logic [BEAT_RATE_W-1:0] sum_rate;
 
-  for (genvar k = 0; k < COLUMNS; k++) begin : beat_rate_row
+  for (genvar k = 0; k < TILE_SAMPLES; k++) begin : beat_rate_row
     assign beat_rate_rows[k] = BEAT_RATE_W'(cost_level[k]);
   end
-  assign beat_rate_rows[COLUMNS] = BEAT_RATE_W'(cost_type);
+  assign beat_rate_rows[TILE_SAMPLES] = BEAT_RATE_W'(cost_type);
 
   rdo_quant_csa #(
-    .ROWS(COLUMNS + 1),
+    .ROWS(TILE_SAMPLES + 1),
     .WIDTH(BEAT_RATE_W),
     .REGISTERED(1'b0)
   ) u_rate_csa (
@@ -223,8 +223,8 @@ module rdo_sse_rate
   logic diff_last;
   logic diff_start;
   tag_t diff_tag;
-  logic [COLUMNS-1:0][SAMPLE_W-1:0] error_magnitude;
-  logic [COLUMNS-1:0][SAMPLE_W-1:0] diff_magnitude;
+  logic [TILE_SAMPLES-1:0][SAMPLE_W-1:0] error_magnitude;
+  logic [TILE_SAMPLES-1:0][SAMPLE_W-1:0] diff_magnitude;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -241,7 +241,7 @@ module rdo_sse_rate
     diff_magnitude <= error_magnitude;
   end
 
-  for (genvar k = 0; k < COLUMNS; k++) begin : error
+  for (genvar k = 0; k < TILE_SAMPLES; k++) begin : error
     logic [SAMPLE_W-1:0] recon_sample;
     logic [SAMPLE_W-1:0] residual_sample;
     logic [DIFF_W-1:0] recon;
@@ -264,7 +264,7 @@ module rdo_sse_rate
   logic square_last;
   logic square_start;
   tag_t square_tag;
-  logic [2*COLUMNS-1:0][BEAT_SSE_W-1:0] square_terms;
+  logic [2*TILE_SAMPLES-1:0][BEAT_SSE_W-1:0] square_terms;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -280,7 +280,7 @@ module rdo_sse_rate
     square_tag <= diff_tag;
   end
 
-  for (genvar k = 0; k < COLUMNS; k++) begin : square
+  for (genvar k = 0; k < TILE_SAMPLES; k++) begin : square
     logic [SAMPLE_W-1:0] x;
     square_rows_t rows;
     logic [SQUARE_W-1:0] sum;
@@ -316,9 +316,9 @@ module rdo_sse_rate
   logic [BEAT_SSE_W-1:0] lanes_carry;
 
   rdo_quant_csa #(
-    .ROWS(2 * COLUMNS),
+    .ROWS(2 * TILE_SAMPLES),
     .WIDTH(BEAT_SSE_W),
-    .LIVE({(2 * COLUMNS){BEAT_SSE_W'((64'd1 << SQUARE_W) - 1)}})
+    .LIVE({(2 * TILE_SAMPLES){BEAT_SSE_W'((64'd1 << SQUARE_W) - 1)}})
   ) u_lanes_csa (
     .clk(clk),
     .rows(square_terms),

@@ -26,7 +26,7 @@ sys.path.insert(0, ROOT)
 
 from model import lane, quant, transforms  # noqa: E402
 
-COLUMNS = 8
+TILE_SAMPLES = 8
 QUANT_LATENCY = 5
 SSE_COMPARE = 6          # compare cycle of an SSE beat, after its input cycle
 RATE_SLOTS = 4
@@ -147,11 +147,11 @@ def quant_vectors(rng, cycles, abort_rate=0.06):
         meta = rng.randrange(256)
         dc = 0
         if rng.random() < 0.3:
-            dc = 1 << rng.randrange(COLUMNS)
+            dc = 1 << rng.randrange(TILE_SAMPLES)
         if rng.random() < 0.1:
             dc = rng.randrange(256)
         coefficients = []
-        for k in range(COLUMNS):
+        for k in range(TILE_SAMPLES):
             q = quant.dc_q(qindex) if dc >> k & 1 else quant.ac_q(qindex)
             if rng.random() < 0.3:
                 if not real:
@@ -226,8 +226,8 @@ def check_quant_bound():
 class TypeWork:
     def __init__(self, tx_type, rate_beats, sse_beats, rate, sse):
         self.tx_type = tx_type
-        self.rate_beats = rate_beats          # lists of COLUMNS capped magnitudes
-        self.sse_beats = sse_beats            # (recon, residual) lists of COLUMNS samples
+        self.rate_beats = rate_beats          # lists of TILE_SAMPLES capped magnitudes
+        self.sse_beats = sse_beats            # (recon, residual) lists of TILE_SAMPLES samples
         self.rate = rate
         self.sse = sse
         self.candidate = None
@@ -253,7 +253,7 @@ def make_type(tx_type, levels, recon, residual, tables):
     magnitudes = [min(abs(level), 15) for level in levels]
     rate = lane.rate_of([levels], tx_type, tables)
     sse = sum((r - s) ** 2 for r, s in zip(recon, residual))
-    return TypeWork(tx_type, chunks(magnitudes, COLUMNS), list(zip(chunks(recon, COLUMNS), chunks(residual, COLUMNS))),
+    return TypeWork(tx_type, chunks(magnitudes, TILE_SAMPLES), list(zip(chunks(recon, TILE_SAMPLES), chunks(residual, TILE_SAMPLES))),
                     rate, sse)
 
 
@@ -293,7 +293,7 @@ def random_candidate(rng, seq):
         if data is None or rng.random() >= 0.2:
             if rng.random() < 0.3:
                 beats = rng.choice((2, 4, 8, 16, 32, 64))
-            samples = beats * COLUMNS
+            samples = beats * TILE_SAMPLES
             style = rng.choice(("close", "close", "loose", "far", "wide", "saturate"))
             levels = [rng.choice((0, 0, 0, 1, -1, 2, rng.randint(-20, 20), rng.randint(-32768, 32767)))
                       for _ in range(samples)]

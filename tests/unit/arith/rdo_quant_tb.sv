@@ -21,8 +21,8 @@ module rdo_quant_tb;
   int dropped;
 
   logic in_valid;
-  logic [COLUMNS*ENGINE_OUT_W-1:0] in_coef;
-  logic [COLUMNS-1:0] in_dc;
+  logic [TILE_SAMPLES*ENGINE_OUT_W-1:0] in_coef;
+  logic [TILE_SAMPLES-1:0] in_dc;
   logic [7:0] in_qindex;
   logic in_dq_shift;
   tag_t in_tag;
@@ -30,9 +30,9 @@ module rdo_quant_tb;
   logic abort_valid;
   tag_t abort_tag;
   logic out_valid;
-  logic [COLUMNS*LEVEL_W-1:0] out_level;
-  logic [COLUMNS*SAMPLE_W-1:0] out_dequant;
-  logic [COLUMNS*4-1:0] out_magnitude;
+  logic [TILE_SAMPLES*LEVEL_W-1:0] out_level;
+  logic [TILE_SAMPLES*SAMPLE_W-1:0] out_dequant;
+  logic [TILE_SAMPLES*4-1:0] out_magnitude;
   tag_t out_tag;
   logic [7:0] out_meta;
 

@@ -28,11 +28,11 @@ module rdo_engine
   input  logic rst,
   input  logic in_valid,
   input  line_cfg_t in_cfg,
-  input  logic [COLUMNS*SAMPLE_W-1:0] in_data,
+  input  logic [TILE_SAMPLES*SAMPLE_W-1:0] in_data,
   input  logic [META_W-1:0] in_meta,
   output logic in_ready,
   output logic out_valid,
-  output logic [COLUMNS*ENGINE_OUT_W-1:0] out_data,
+  output logic [TILE_SAMPLES*ENGINE_OUT_W-1:0] out_data,
   output logic [2:0] out_beat,
   output logic [META_W-1:0] out_meta,
   input  logic abort_valid,
@@ -42,7 +42,7 @@ module rdo_engine
   typedef struct {
     longint ready;
     tag_t tag;
-    logic [COLUMNS*ENGINE_OUT_W-1:0] data;
+    logic [TILE_SAMPLES*ENGINE_OUT_W-1:0] data;
     logic [2:0] beat;
     logic [META_W-1:0] meta;
   } beat_t;
