@@ -69,7 +69,8 @@ bit 0 = h. The patch at (px, py) = (c/2, r/2) lies in bank 2h + ((px + py) mod 2
 With the raster map its word is (py W/2 + px)/2, with the transposed map,
 which only 32x32 blocks use, (px H/2 + py)/2. A row tile is two horizontally
 adjacent patches and a column tile two vertically adjacent ones, so each takes
-one word from both banks of the half.
+one word from both banks of the half. Every write takes the whole word (lane
+mask 1111), as in the row-result store.
 
 The transposed map makes the 32x32 follow work. Step s of the input writes
 row tile (rp, cq) with s = 8 rp + cq, and step s of the SSE reads column tile
@@ -93,7 +94,9 @@ block or four of a 16x16, fills 256 words of a group.
 Transposes
 ----------
 
-Each bank stores one sample per 16-bit lane under a write mask. Sample (r, c)
+Each bank stores one sample per 16-bit lane. A write gives the wrapper the
+sample and a one-hot lane mask, and the collar puts the sample on all four
+lanes of the data pins. Sample (r, c)
 lies in bank ``{r[0], c[1] ^ r[1], c[0]}`` at index
 i = (r/2)(W/4) + c/4, in lane i mod 4 of word ``8 region + i/4``. Every
 aligned 2x4 row tile and 4x2 column tile covers the eight banks once. A row

@@ -26,17 +26,27 @@ wrapper's ``clk`` with no gate between.
 Wrapper             Macro                 Functional ports
 ==================  ====================  ============================================
 rdo_sram_2p_128x64  fakeregfile_128x64    ``we``, ``waddr[6:0]``, ``wdata[63:0]``,
-                                          ``wmask[63:0]``, ``re``, ``raddr[6:0]``,
+                                          ``wmask[3:0]``, ``re``, ``raddr[6:0]``,
                                           ``rdata[63:0]``
-rdo_sram_2p_64x64   fakeregfile_64x64     the same with 6-bit addresses
+rdo_sram_2p_64x64   fakeregfile_64x64     ``we``, ``waddr[5:0]``, ``wdata[15:0]``,
+                                          ``wmask[3:0]``, ``re``, ``raddr[5:0]``,
+                                          ``rdata[63:0]``
 rdo_sram_1p_128x64  fakeram7_128x64       ``ce``, ``we``, ``addr[6:0]``,
                                           ``wdata[63:0]``, ``rdata[63:0]``
 ==================  ====================  ============================================
 
 Every wrapper also has ``clk``, ``rst`` (the synchronous core reset),
 ``bist_mode``, ``bist_op`` (``rdo_pkg::bist_op_t``) and ``bist_fail``. The
-two-port write mask is per bit, and a single-port write always writes the whole
-word. A single-port access is a read when ``ce`` is high and ``we`` is low.
+two-port write mask has one bit per 16-bit lane (bit l enables data bits
+16l+15 to 16l), because every user writes whole samples. The collar holds it
+in four flops, each driving the 16 mask pins of its lane. The residual buffer
+and the row-result store write whole words (mask 1111). The 64-word wrapper is
+used only by the transposes, which write one sample into one lane, so it takes
+a 16-bit sample and its collar drives that one set of 16 data flops onto all
+four lanes of the data pins. For example, ``wdata`` 0x1234 with ``wmask``
+0100 writes bits [47:32] of the word with 0x1234 and leaves the rest. A
+single-port write always writes the whole word, and a single-port access is a
+read when ``ce`` is high and ``we`` is low.
 
 Timing
 ------
@@ -60,19 +70,56 @@ read in cycle n+1 after a write in cycle n  the read returns the new word
 Note that the datapath should present requests from its own logic, not from
 an extra flop, because the collar's request flop is already the register stage
 in front of the macro. The request flops of ``we``, ``re`` and ``ce`` reset to
-0, and the address, data and mask flops have no reset because those enables
-qualify them. The capture flops load every cycle and have no reset.
+0, and the address, data and lane mask flops have no reset because those
+enables qualify them. The capture flops load every cycle and have no reset.
+
+==================  ===================================  ==============
+Wrapper             Collar flops                         Per wrapper
+==================  ===================================  ==============
+rdo_sram_2p_128x64  2 enables, 14 address, 64 data,      151
+                    4 lane mask, 64 capture, 3 BIST
+rdo_sram_2p_64x64   2 enables, 12 address, 16 data,      101
+                    4 lane mask, 64 capture, 3 BIST
+rdo_sram_1p_128x64  2 enables, 7 address, 64 data,       140
+                    64 capture, 3 BIST
+==================  ===================================  ==============
+
+With a per-bit mask and full data words the two-port collars held 211 and 209
+flops.
 
 BIST collar
 -----------
 
 While ``bist_mode`` is high the request flops take the broadcast operation
 instead of the functional ports. A write writes the data bit to all 64 bits
-under a full mask. A 64-word collar takes only addresses below 64 and stays
-idle for the others. Two flops in the collar follow each read to the capture
-flops, and in the cycle after the capture the comparator checks the captured
-word against ``bist_op.expected``. ``bist_fail`` is a flop, high for one cycle
-per failing word, four cycles after the operation reached the collar.
+with every lane enabled. A 64-word collar takes only addresses below 64 and
+stays idle for the others. Two flops in the collar follow each read to the
+capture flops, and in the cycle after the capture the comparator checks the
+captured word against ``bist_op.expected``. The comparator reduces the word to
+"all ones" and "any one" first and lets the expected bit select between them
+at the end, so ``expected`` drives a single gate in each collar instead of 64
+XORs. ``bist_fail`` is a flop, high for one cycle per failing word, four cycles
+after the operation reached the collar.
+
+Each buffer's collars take the operation from a registered copy of their own
+in the controller (``bist_op[4:0]`` of rdo_mbist, one per buffer). The flow is
+free to place each copy beside its buffer's macro row, so the broadcast has a
+whole cycle to cross the die with five loads per bit, and the wide fanout to
+the collars stays inside one region. ``bist_mode`` itself is not repeated,
+because the mode constraints hold it at the controller's flop. The stage was
+added for a 78 ps setup miss of ``expected`` in ``mbist`` in run place-c8-1. No
+placement has been run since, so the slack of the new paths is not measured
+yet.
+
+======  ==================  ======
+Copy    Buffer              Macros
+======  ==================  ======
+0       residual            0-3
+1       row-result store    4-11
+2       forward transpose   12-19
+3       inverse transpose   20-27
+4       coefficient         28-35
+======  ==================  ======
 
 =============  =====  ==========================================================
 Field          Bits   Meaning
@@ -145,11 +192,14 @@ is written. The 64-word macros take addresses 0 to 63 and are idle while the
 controller steps through 64 to 127 (in a descending element they are idle
 first).
 
-The fail pulses come back five cycles after their read (request flop, macro,
-capture flop, compare flop and the controller's input flop). The controller
-delays each read's address by the same amount, ORs every pulse into the fail
-map, and keeps the index and address of the first failing macro. Of several
-macros failing in the same cycle the lowest index is kept.
+The fail pulses come back six cycles after their read (repeater, request
+flop, macro, capture flop, compare flop and the controller's input flop). The
+controller delays each read's address by the same amount, ORs every pulse into
+the fail map, and keeps the index and address of the first failing macro. Of
+several macros failing in the same cycle the lowest index is kept. The
+expected bit needs no change for the repeater, because it travels through the
+same copy as the read it belongs to and still trails that read by three cycles
+at the collar.
 
 =========================================  ============
 Part of a run                              Core cycles
@@ -157,13 +207,15 @@ Part of a run                              Core cycles
 first cycle, before the first operation    1
 w0 and r0, 128 addresses x 1               256
 four read and write elements, 128 x 2      1,024
-after the last read, until its fail pulse  5
-total with ``bist_mode`` high              1,286
+after the last read, until its fail pulse  6
+total with ``bist_mode`` high              1,287
 =========================================  ============
 
-BIST_CYCLES holds the number of cycles with ``bist_mode`` high, 1,286 for every
-run. The drain before the run is not counted, because its length depends on the
-traffic in flight and on ``coef_ready``. STATUS[4] shows that wait.
+BIST_CYCLES holds the number of cycles with ``bist_mode`` high, 1,287 for every
+run (FIGURE mbist_cycles of the lane testbench's run ``test=bist`` and of the
+unit testbench's test ``bist``). The repeater stage costs one cycle. The drain
+before the run is not counted, because its length depends on the traffic in
+flight and on ``coef_ready``. STATUS[4] shows that wait.
 
 Handshake with the datapath
 ---------------------------
@@ -194,7 +246,8 @@ A run goes as follows.
 3. The sequencer raises ``drain_done``. Until then the controller waits and
    STATUS[4] reads 1, for example while ``coef_ready`` is held low.
 4. In the cycle after it sees ``drain_done`` the controller raises
-   ``bist_mode`` and starts issuing operations one cycle later. The datapath
+   ``bist_mode`` and starts issuing operations one cycle later, and they reach
+   the collars through the repeaters one cycle after that. The datapath
    must keep every buffer's clock gate open while ``bist_mode`` is high,
    because the collar flops share their buffer's gate.
 5. After the last fail pulse ``bist_mode`` falls, and in the next cycle
@@ -448,7 +501,7 @@ unit's reset. The other modules are wired as follows (all core-side signals on
 Module             Ports
 =================  ============================================================
 rdo_mbist          ``clk``, ``rst``, ``start``, ``drain_request``,
-                   ``drain_done``, ``reinit``, ``bist_mode``, ``bist_op``,
+                   ``drain_done``, ``reinit``, ``bist_mode``, ``bist_op[4:0]``,
                    ``bist_fail[35:0]``, ``busy``, ``waiting``, ``done``,
                    ``failed``, ``result_valid``, ``first_macro[5:0]``,
                    ``first_addr[6:0]``, ``fail_map[35:0]``, ``cycles[15:0]``
@@ -480,8 +533,11 @@ the commit's round trip, a fabric reset while a commit waits for its bank
 and BIST_CTRL writes while the core is in reset and as it enters reset, IDLE
 transfers, the two resets overlapping at their ends in steps of 0.45 ns with
 both request toggles at 1, an access in each of the first cycles after
-``hresetn`` rises, BIST runs with stuck-at and neighbour coupling faults, and
-resets during a run. tests/unit/infra/run.sh builds it with Verilator and runs
+``hresetn`` rises, BIST runs with stuck-at and neighbour coupling faults
+(among them two that only the closing r0 element finds, on the last word that a
+128-word and a 64-word macro read, which check the fail delay and the run's
+tail), and resets during a run. The wrapper test writes a 64-word macro with a
+full lane mask and then a single lane. tests/unit/infra/run.sh builds it with Verilator and runs
 every test.
 
 .. _Interface: interface.html

@@ -165,7 +165,7 @@ it through the register file and reads the result there.
    BIST_CYCLES for the length of the run.
 
 The lane closes its own input during the run, so the chip need not stop the
-``res_`` source. The run takes 1,286 core cycles after the drain
+``res_`` source. The run takes 1,287 core cycles after the drain
 (Specification, section Memory BIST), and all twenty lanes can run at once.
 
 .. _Interface: interface.html

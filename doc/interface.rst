@@ -402,7 +402,7 @@ the drain lasts. When the run ends, STATUS[3] falls, STATUS[5] rises, STATUS[6]
 and the BIST_RESULT, fail map and BIST_CYCLES registers show the result, and
 IRQ_STATUS[0] is set. The buffers and the sequencer then start again as after a
 core reset (the cost tables are kept), and ``res_ready`` rises again. A run
-takes 1,286 core cycles after the drain (Specification, section Memory BIST).
+takes 1,287 core cycles after the drain (Specification, section Memory BIST).
 A fail map bit is set for every macro that returned a wrong word, and
 BIST_RESULT holds the lowest-numbered macro that failed at the first failing
 read, with the address of that read.

@@ -609,13 +609,13 @@ Part of a run                                  Core cycles
 first cycle, before the first operation        1
 w0 and r0 elements, 128 addresses x 1 each     256
 four read-write elements, 128 addresses x 2    1,024
-after the last read, until its fail pulse      5
-run, as BIST_CYCLES counts it                  1,286
+after the last read, until its fail pulse      6
+run, as BIST_CYCLES counts it                  1,287
 =============================================  ============
 
-A fail reaches the controller five cycles after its read (request flop, macro,
-capture flop, compare flop and the controller's input flop), so the run ends
-five cycles after the last read. The count leaves out the drain before the run
+A fail reaches the controller six cycles after its read (the buffer's
+repeater of the operation, request flop, macro, capture flop, compare flop and
+the controller's input flop), so the run ends six cycles after the last read. The count leaves out the drain before the run
 and the crossing of the start request, because the drain depends on the traffic
 in flight and on ``coef_ready``. Against the limit of 6,000 cycles a run needs
 about a fifth. The Infrastructure chapter describes the controller and the

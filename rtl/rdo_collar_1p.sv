@@ -68,12 +68,19 @@ module rdo_collar_1p (
     end
   end
 
-  // Compare
+  // Compare: the word is reduced before the expected bit selects, so that
+  // bit reaches one gate per collar
+  logic all_ones;
+  logic any_one;
+
+  assign all_ones = &rdata;
+  assign any_one = |rdata;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       bist_fail <= 1'b0;
     end else begin
-      bist_fail <= bist_mode & captured & (rdata != {64{bist_op.expected}});
+      bist_fail <= bist_mode & captured & (bist_op.expected ? !all_ones : any_one);
     end
   end
 

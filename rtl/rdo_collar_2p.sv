@@ -2,8 +2,11 @@
 // Every macro input comes straight from a request flop, and the BIST
 // multiplexer sits in front of those flops. Read data lands in the capture
 // flops with nothing in between, and the comparator reads the capture flops.
+// The write mask is one flop per 16-bit lane. With DATA_W = 16 one sample
+// flop drives all four lanes of the data pins, and the mask picks the lane.
 module rdo_collar_2p #(
-  parameter int ADDR_W = 7
+  parameter int ADDR_W = 7,
+  parameter int DATA_W = 64
 ) (
   input  logic clk,
   input  logic rst,
@@ -11,8 +14,8 @@ module rdo_collar_2p #(
   // Functional side
   input  logic we,
   input  logic [ADDR_W-1:0] waddr,
-  input  logic [63:0] wdata,
-  input  logic [63:0] wmask,
+  input  logic [DATA_W-1:0] wdata,
+  input  logic [3:0] wmask,
   input  logic re,
   input  logic [ADDR_W-1:0] raddr,
   output logic [63:0] rdata,
@@ -35,6 +38,8 @@ module rdo_collar_2p #(
   localparam int WORDS = 1 << ADDR_W;
 
   logic bist_in_range;
+  logic [DATA_W-1:0] data_flops;
+  logic [3:0] lane_flops;
   logic read_pending;
   logic captured;
 
@@ -58,15 +63,21 @@ module rdo_collar_2p #(
   always_ff @(posedge clk) begin
     if (bist_mode) begin
       macro_waddr <= bist_op.addr[ADDR_W-1:0];
-      macro_wdata <= {64{bist_op.data}};
-      macro_wmask <= '1;
+      data_flops <= {DATA_W{bist_op.data}};
+      lane_flops <= '1;
       macro_raddr <= bist_op.addr[ADDR_W-1:0];
     end else begin
       macro_waddr <= waddr;
-      macro_wdata <= wdata;
-      macro_wmask <= wmask;
+      data_flops <= wdata;
+      lane_flops <= wmask;
       macro_raddr <= raddr;
     end
+  end
+
+  assign macro_wdata = {(64 / DATA_W){data_flops}};
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    assign macro_wmask[16*lane +: 16] = {16{lane_flops[lane]}};
   end
 
   // Capture flops
@@ -84,12 +95,19 @@ module rdo_collar_2p #(
     end
   end
 
-  // Compare
+  // Compare: the word is reduced before the expected bit selects, so that
+  // bit reaches one gate per collar
+  logic all_ones;
+  logic any_one;
+
+  assign all_ones = &rdata;
+  assign any_one = |rdata;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       bist_fail <= 1'b0;
     end else begin
-      bist_fail <= bist_mode & captured & (rdata != {64{bist_op.expected}});
+      bist_fail <= bist_mode & captured & (bist_op.expected ? !all_ones : any_one);
     end
   end
 

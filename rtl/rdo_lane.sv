@@ -241,7 +241,7 @@ module rdo_lane
   logic drain_request;
   logic drain_done;
   logic bist_mode;
-  bist_op_t bist_op;
+  bist_op_t [4:0] bist_op;
   logic [MACROS-1:0] bist_fail;
   logic bist_busy;
   logic bist_waiting;
@@ -627,7 +627,7 @@ module rdo_lane
     .read_w_log2(res_read_w_log2),
     .read_data(res_read_data),
     .bist_mode(bist_mode),
-    .bist_op(bist_op),
+    .bist_op(bist_op[0]),
     .bist_fail(bist_fail[3:0])
   );
 
@@ -784,7 +784,7 @@ module rdo_lane
     .read_h_log2(row_read_h_log2),
     .read_data(row_read_data),
     .bist_mode(bist_mode),
-    .bist_op(bist_op),
+    .bist_op(bist_op[1]),
     .bist_fail(bist_fail[11:4])
   );
 
@@ -942,7 +942,7 @@ module rdo_lane
     .free_class(free_class),
     .pool_active(pool_active),
     .bist_mode(bist_mode),
-    .bist_op(bist_op),
+    .bist_op(bist_op[4]),
     .bist_fail(bist_fail[35:28])
   );
 
@@ -977,7 +977,7 @@ module rdo_lane
     .read_w_log2(inv_read_w_log2),
     .read_data(fwd_transpose_read_data),
     .bist_mode(bist_mode),
-    .bist_op(bist_op),
+    .bist_op(bist_op[2]),
     .bist_fail(bist_fail[19:12])
   );
 
@@ -1120,7 +1120,7 @@ module rdo_lane
     .read_w_log2(inv_read_w_log2),
     .read_data(inv_transpose_read_data),
     .bist_mode(bist_mode),
-    .bist_op(bist_op),
+    .bist_op(bist_op[3]),
     .bist_fail(bist_fail[27:20])
   );
 

@@ -2,10 +2,15 @@
 // drain the lane and waits for drain_done, then owns every collar and issues
 // one operation a cycle: w0; up (r0, w1); up (r1, w0); down (r0, w1);
 // down (r1, w0); up r0, each address's write before the next address's read.
-// Fail pulses come back five cycles after their read (request flop, macro,
+// The operation reaches each buffer's collars through a registered copy of
+// its own (0 residual, 1 row-result, 2 forward transpose, 3 inverse transpose,
+// 4 coefficient buffer), which the flow places beside those collars. Fail
+// pulses come back six cycles after their read (repeater, request flop, macro,
 // capture flop, compare flop, input flop here). After the last compare the
 // controller pulses reinit to the datapath and reopens the lane.
-module rdo_mbist (
+module rdo_mbist #(
+  parameter int BUFFERS = 5
+) (
   input  logic clk,
   input  logic rst,
 
@@ -17,9 +22,9 @@ module rdo_mbist (
   input  logic drain_done,
   output logic reinit,
 
-  // Collars
+  // Collars, one operation copy per buffer
   output logic bist_mode,
-  output rdo_pkg::bist_op_t bist_op,
+  output rdo_pkg::bist_op_t [BUFFERS-1:0] bist_op,
   input  logic [rdo_pkg::MACROS-1:0] bist_fail,
 
   // Result
@@ -35,8 +40,8 @@ module rdo_mbist (
 );
 
   localparam int LAST_ELEMENT = 5;
-  localparam int TAIL_CYCLES = 6;
-  localparam int FAIL_DELAY = 5;
+  localparam int TAIL_CYCLES = 7;
+  localparam int FAIL_DELAY = 6;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -158,11 +163,21 @@ module rdo_mbist (
     addr_delay <= {addr_delay[FAIL_DELAY-2:0], op_addr};
   end
 
-  assign bist_op.write = op_write;
-  assign bist_op.read = op_read;
-  assign bist_op.data = op_data;
-  assign bist_op.addr = op_addr;
-  assign bist_op.expected = op_expected;
+  // Repeaters
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BUFFERS; b++) begin
+      if (rst) begin
+        bist_op[b].write <= 1'b0;
+        bist_op[b].read <= 1'b0;
+      end else begin
+        bist_op[b].write <= op_write;
+        bist_op[b].read <= op_read;
+      end
+      bist_op[b].data <= op_data;
+      bist_op[b].addr <= op_addr;
+      bist_op[b].expected <= op_expected;
+    end
+  end
 
   // Fail capture
   always_ff @(posedge clk) begin

@@ -51,14 +51,17 @@ module rdo_rowstore
   assign read_addr0 = read_base | (8'({read_quad, 1'b0}) << (read_w_log2 - 3'd2));
   assign read_addr1 = read_base | (8'({read_quad, 1'b1}) << (read_w_log2 - 3'd2));
 
-  // Request registers: the enables, patch selects and addresses of every bank
-  // are decoded a cycle ahead of the collars
+  // Request registers: the enables of every bank are decoded a cycle ahead of
+  // the collars. Each bank picks its patch and read address from the two
+  // registered ones by the bank numbers held here.
   logic [7:0] we;
-  logic [7:0] write_patch1;
+  logic request_write_parity;
   logic [6:0] request_write_addr;
   logic [63:0] request_patch0;
   logic [63:0] request_patch1;
   logic [7:0] re;
+  logic [6:0] request_read_addr0;
+  logic [6:0] request_read_addr1;
   logic [7:0][6:0] raddr;
   logic [7:0][63:0] wdata;
   logic [7:0][6:0] waddr;
@@ -84,21 +87,21 @@ module rdo_rowstore
   end
 
   always_ff @(posedge clk) begin
+    request_write_parity <= write_pair[0];
     request_write_addr <= write_addr[6:0];
     request_patch0 <= {write_data[95:80], write_data[79:64], write_data[31:16], write_data[15:0]};
     request_patch1 <= {write_data[127:112], write_data[111:96], write_data[63:48], write_data[47:32]};
     request_read_bank0 <= {read_half, read_column[0], read_addr0[7]};
     request_read_bank1 <= {read_half, !read_column[0], read_addr1[7]};
-    for (int b = 0; b < 8; b++) begin
-      write_patch1[b] <= 3'(b) != {write_half, write_pair[0], write_addr[7]};
-      raddr[b] <= 3'(b) == {read_half, read_column[0], read_addr0[7]} ? read_addr0[6:0] : read_addr1[6:0];
-    end
+    request_read_addr0 <= read_addr0[6:0];
+    request_read_addr1 <= read_addr1[6:0];
   end
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       waddr[b] = request_write_addr;
-      wdata[b] = write_patch1[b] ? request_patch1 : request_patch0;
+      wdata[b] = 1'((b / 2) % 2) != request_write_parity ? request_patch1 : request_patch0;
+      raddr[b] = 3'(b) == request_read_bank0 ? request_read_addr0 : request_read_addr1;
     end
   end
 

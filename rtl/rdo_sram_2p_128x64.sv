@@ -5,7 +5,7 @@ module rdo_sram_2p_128x64 (
   input  logic we,
   input  logic [6:0] waddr,
   input  logic [63:0] wdata,
-  input  logic [63:0] wmask,
+  input  logic [3:0] wmask,
   input  logic re,
   input  logic [6:0] raddr,
   output logic [63:0] rdata,

@@ -1,11 +1,12 @@
-// Two-port 64x64 SRAM: fakeregfile_64x64 behind its collar
+// Two-port 64x64 SRAM: fakeregfile_64x64 behind its collar. A write puts the
+// 16-bit sample into every lane that wmask selects.
 module rdo_sram_2p_64x64 (
   input  logic clk,
   input  logic rst,
   input  logic we,
   input  logic [5:0] waddr,
-  input  logic [63:0] wdata,
-  input  logic [63:0] wmask,
+  input  logic [15:0] wdata,
+  input  logic [3:0] wmask,
   input  logic re,
   input  logic [5:0] raddr,
   output logic [63:0] rdata,
@@ -23,7 +24,8 @@ module rdo_sram_2p_64x64 (
   logic [63:0] macro_rdata;
 
   rdo_collar_2p #(
-    .ADDR_W(6)
+    .ADDR_W(6),
+    .DATA_W(16)
   ) u_collar (
     .clk(clk),
     .rst(rst),

@@ -45,8 +45,8 @@ module rdo_transpose
     return {region, 3'b000} | 6'(word);
   endfunction
 
-  function automatic logic [63:0] lane_mask(input logic [1:0] lane);
-    return 64'hFFFF << (16 * lane);
+  function automatic logic [3:0] lane_mask(input logic [1:0] lane);
+    return 4'b0001 << lane;
   endfunction
 
   // Row tile access (line = row pair, quad = column quad): one index for all banks.
@@ -122,8 +122,8 @@ module rdo_transpose
   // Banks
   logic [7:0] we;
   logic [7:0][5:0] waddr;
-  logic [7:0][63:0] wdata;
-  logic [7:0][63:0] wmask;
+  logic [7:0][15:0] wdata;
+  logic [7:0][3:0] wmask;
   logic [7:0] re;
   logic [7:0][5:0] raddr;
   logic [7:0][63:0] rdata;
@@ -134,7 +134,7 @@ module rdo_transpose
       index = request_write_index[(b / 2) % 2];
       we[b] = request_write;
       waddr[b] = word_of(request_write_region, index[6:2]);
-      wdata[b] = {4{request_write_sample[b]}};
+      wdata[b] = request_write_sample[b];
       wmask[b] = lane_mask(index[1:0]);
       index = request_read_index[(b / 2) % 2];
       re[b] = request_read;

@@ -259,7 +259,7 @@ module rdo_infra_tb;
   logic drain_done;
   logic reinit;
   logic bist_mode;
-  bist_op_t bist_op;
+  bist_op_t [4:0] bist_op;
   logic [MACROS-1:0] bist_fail;
   int reinit_count = 0;
 
@@ -302,7 +302,8 @@ module rdo_infra_tb;
   logic re64 = 1'b0;
   logic [5:0] raddr64 = '0;
   logic [63:0] wdata = '0;
-  logic [63:0] wmask = '0;
+  logic [15:0] wdata64 = '0;
+  logic [3:0] wmask = '0;
   logic ce1 = 1'b0;
   logic we1 = 1'b0;
   logic [6:0] addr1 = '0;
@@ -313,7 +314,7 @@ module rdo_infra_tb;
       .clk(clk), .rst(core_rst),
       .we(we128), .waddr(waddr128), .wdata(wdata), .wmask(wmask),
       .re(re128), .raddr(raddr128), .rdata(rdata[i]),
-      .bist_mode(bist_mode), .bist_op(bist_op), .bist_fail(bist_fail[i])
+      .bist_mode(bist_mode), .bist_op(bist_op[0]), .bist_fail(bist_fail[i])
     );
   end
 
@@ -322,25 +323,25 @@ module rdo_infra_tb;
       .clk(clk), .rst(core_rst),
       .we(we128), .waddr(waddr128), .wdata(wdata), .wmask(wmask),
       .re(re128), .raddr(raddr128), .rdata(rdata[4 + i]),
-      .bist_mode(bist_mode), .bist_op(bist_op), .bist_fail(bist_fail[4 + i])
+      .bist_mode(bist_mode), .bist_op(bist_op[1]), .bist_fail(bist_fail[4 + i])
     );
   end
 
   for (genvar i = 0; i < 8; i++) begin : g_fwd
     rdo_sram_2p_64x64 u_sram (
       .clk(clk), .rst(core_rst),
-      .we(we64), .waddr(waddr64), .wdata(wdata), .wmask(wmask),
+      .we(we64), .waddr(waddr64), .wdata(wdata64), .wmask(wmask),
       .re(re64), .raddr(raddr64), .rdata(rdata[12 + i]),
-      .bist_mode(bist_mode), .bist_op(bist_op), .bist_fail(bist_fail[12 + i])
+      .bist_mode(bist_mode), .bist_op(bist_op[2]), .bist_fail(bist_fail[12 + i])
     );
   end
 
   for (genvar i = 0; i < 8; i++) begin : g_inv
     rdo_sram_2p_64x64 u_sram (
       .clk(clk), .rst(core_rst),
-      .we(we64), .waddr(waddr64), .wdata(wdata), .wmask(wmask),
+      .we(we64), .waddr(waddr64), .wdata(wdata64), .wmask(wmask),
       .re(re64), .raddr(raddr64), .rdata(rdata[20 + i]),
-      .bist_mode(bist_mode), .bist_op(bist_op), .bist_fail(bist_fail[20 + i])
+      .bist_mode(bist_mode), .bist_op(bist_op[3]), .bist_fail(bist_fail[20 + i])
     );
   end
 
@@ -348,7 +349,7 @@ module rdo_infra_tb;
     rdo_sram_1p_128x64 u_sram (
       .clk(clk), .rst(core_rst),
       .ce(ce1), .we(we1), .addr(addr1), .wdata(wdata), .rdata(rdata[28 + i]),
-      .bist_mode(bist_mode), .bist_op(bist_op), .bist_fail(bist_fail[28 + i])
+      .bist_mode(bist_mode), .bist_op(bist_op[4]), .bist_fail(bist_fail[28 + i])
     );
   end
 
@@ -1319,7 +1320,7 @@ module rdo_infra_tb;
     ahb_read(REG_BIST_CYCLES, value);
     $display("FIGURE mbist_cycles %0d", value);
     check(value > 0 && value <= 6000, "BIST cycles within 6,000");
-    check(value == 1286, $sformatf("BIST cycles %0d, the chapter gives 1,286", value));
+    check(value == 1287, $sformatf("BIST cycles %0d, the chapter gives 1,287", value));
   endtask
 
   // Faults: stuck-at in a single-port and a 64-word macro, coupling between
@@ -1377,6 +1378,25 @@ module rdo_infra_tb;
     rdo_sram_fault_pkg::coupling_value = 1'b0;
     run_bist_expect(36'h1 << 15, 15, 19, "coupling 20 to 19 in forward transpose bank 3");
 
+    // Falling aggressor below the victim, forcing 1: only the closing r0
+    // element sees it, on the last word it reads, so the reported address
+    // and the tail after the last read both depend on the fail delay
+    rdo_sram_fault_pkg::coupling_macro = "g_row[6].u_sram.u_macro";
+    rdo_sram_fault_pkg::coupling_aggressor = 126;
+    rdo_sram_fault_pkg::coupling_victim = 127;
+    rdo_sram_fault_pkg::coupling_bit = 33;
+    rdo_sram_fault_pkg::coupling_rise = 1'b0;
+    rdo_sram_fault_pkg::coupling_value = 1'b1;
+    run_bist_expect(36'h1 << 10, 10, 127, "coupling 126 to 127 in row-result bank 6");
+
+    // The same in a 64-word macro, seen on word 63 while the 128-word macros
+    // go on reading
+    rdo_sram_fault_pkg::coupling_macro = "g_inv[2].u_sram.u_macro";
+    rdo_sram_fault_pkg::coupling_aggressor = 62;
+    rdo_sram_fault_pkg::coupling_victim = 63;
+    rdo_sram_fault_pkg::coupling_bit = 2;
+    run_bist_expect(36'h1 << 22, 22, 63, "coupling 62 to 63 in inverse transpose bank 2");
+
     // Two faults at once: the first failing cycle decides
     rdo_sram_fault_pkg::coupling_macro = "g_res[3].u_sram.u_macro";
     rdo_sram_fault_pkg::coupling_aggressor = 0;
@@ -1413,7 +1433,7 @@ module rdo_infra_tb;
     expect_read(REG_STATUS, 32'hA, "BIST still busy after the fabric reset");
     poll(REG_STATUS, 32'h28, 32'h20, 800, "BIST done after the fabric reset");
     ahb_read(REG_BIST_CYCLES, value);
-    check(value == 1286, "run length across the fabric reset");
+    check(value == 1287, "run length across the fabric reset");
 
     // Core reset: the run stops with no result and the lane reopens
     ahb_write(REG_BIST_CTRL, 32'h1);
@@ -1439,7 +1459,7 @@ module rdo_infra_tb;
     rst_n = 1'b1;
     poll(REG_STATUS, 32'h2B, 32'h22, 800, "BIST started during the core reset ends");
     ahb_read(REG_BIST_CYCLES, value);
-    check(value == 1286, "run started during the core reset");
+    check(value == 1287, "run started during the core reset");
 
     // A start in the first cycle after the core reset ends runs
     rst_n = 1'b0;
@@ -1483,7 +1503,7 @@ module rdo_infra_tb;
     // Masked write, and a read of the same word in the same cycle
     we128 = 1'b1;
     wdata = 64'hFFFF_FFFF_FFFF_FFFF;
-    wmask = 64'h0000_FFFF_0000_0000;
+    wmask = 4'b0100;
     re128 = 1'b1;
     @(posedge clk);
     #0.05;
@@ -1498,11 +1518,15 @@ module rdo_infra_tb;
     #0.05;
     check(rdata[2] === 64'h0123_FFFF_89AB_CDEF, "masked write");
 
-    // Two-port 64x64
+    // Two-port 64x64: one sample into every lane of the mask
     we64 = 1'b1;
     waddr64 = 6'd63;
-    wdata = 64'hDEAD_BEEF_0000_1111;
+    wdata64 = 16'hBEEF;
     wmask = '1;
+    @(posedge clk);
+    #0.05;
+    wdata64 = 16'h1234;
+    wmask = 4'b0010;
     @(posedge clk);
     #0.05;
     we64 = 1'b0;
@@ -1512,8 +1536,8 @@ module rdo_infra_tb;
     #0.05;
     re64 = 1'b0;
     clk_cycles(2);
-    check(rdata[12] === 64'hDEAD_BEEF_0000_1111, "2p64 read after write");
-    check(rdata[27] === 64'hDEAD_BEEF_0000_1111, "inverse transpose bank 7 read");
+    check(rdata[12] === 64'hBEEF_BEEF_1234_BEEF, "2p64 lane write after a full write");
+    check(rdata[27] === 64'hBEEF_BEEF_1234_BEEF, "inverse transpose bank 7 read");
 
     // Single-port
     ce1 = 1'b1;

@@ -32,7 +32,7 @@ table and records.
 | hold at FF | no negative slack | -11.8 ps before the clock tree | place-c8-1 |
 | 16x16, all 16 types (x COLUMNS / 8) | 1,100 cycles | 1,024 | bench, test=workload |
 | 32x32 DCT (x COLUMNS / 8) | 270 cycles | 304, missed | bench, test=workload |
-| memory BIST, March C- over 36 macros | 6,000 cycles | 1,286 | bench, test=bist |
+| memory BIST, March C- over 36 macros | 6,000 cycles | 1,287 | bench, test=bist |
 | cells | about 80,000 | 173,241 after synthesis at COLUMNS = 8 | synth-c8-1 |
 | SLVT share | at most 28% | 0% | place-c8-1 |
 | scan chains | 16 within 10% of the mean | 16 of 2,595 or 2,596 flops | place-c8-1 |
