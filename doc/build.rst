@@ -80,6 +80,51 @@ Check                           Rules
 The bad inputs are in ``tests/cases/checks/``. ``make checks-selftest`` runs each check on its
 bad input and passes only when the check fails with the expected message.
 
+Equivalence
+-----------
+
+``make equiv`` proves a netlist of the flow equal to the RTL that ``design.json`` lists. By
+default it takes the placed netlist, which ``scripts/scan_shift/def_to_verilog.tcl`` writes from
+``build/flow/3_3_detail.def``, so the proof covers the scan swap, the stitched chains with their
+lockup latches, the ``scan_en`` buffer tree and the buffers and sizes of placement.
+``EQUIV_NETLIST=FILE`` names another netlist, for example the synthesized one in
+``build/flow/synth/rdo_lane.v``. The RTL reference is written anew from the sources on every run,
+and the work files go to ``build/equiv/``.
+
+The proof holds scan off. ``scan_en`` is 0 throughout, and ``scan_out`` is taken off the
+reference (where it is tied to 0) and off a copy of the netlist (where it ends the chains), so the
+shift path itself is left to the scan shift simulation. The 36 macros are compared at their pins.
+Both clocks, ``clk`` and ``hclk``, are listed. Because they are asynchronous, the check does not
+look for glitches on clocks and resets and does not judge the crossings between them, which the
+sign-off's crossing check covers. Registers of the netlist may power up in any state that the RTL
+can also be in. Where the RTL leaves a value unknown, the netlist must agree for every value it
+can take, so an unknown that reaches a register or port (such as an index out of range) fails the
+proof or leaves it without an answer. The check prints the reference's warnings before the proof
+for that reason. It fails on a difference, on a missing input or a refused netlist, and on a proof
+that finds no answer within 30 minutes (``EQUIV_BUDGET_S``).
+
+The synthesized netlist's inner stages guide the search, so the proof of the placed netlist needs
+``make synth`` from the same sources. We measured these proofs at ``COLUMNS`` = 8 (179,235 cells
+after synthesis) with four threads:
+
+=========================================  ===========  =======
+Netlist                                    Preparation  Proof
+=========================================  ===========  =======
+synthesized (``build/flow/synth``)         5 s          158 s
+placed and stitched (``3_3_detail.def``)   14 s         155 s
+=========================================  ===========  =======
+
+Preparation is the reference, the copy of the netlist and, for the placed design, writing its
+netlist from the DEF (10 s). Each proof peaked at about 5.5 GB of memory.
+
+The whole lane fits one proof, so it is not split into units. ``make checks-selftest`` runs the
+check on ``tests/cases/checks/equiv_gate_changed/rdo_activity.v``, the synthesized netlist of
+``rdo_activity`` with one NAND2 replaced by an AND2, and expects it to fail as not equivalent.
+That case is one unit, because a netlist of the whole lane is about 24 MB. A placed netlist of
+the whole lane with one NAND2 replaced by an AND2 in the output path also failed, but only after
+1,480 s and with no answer rather than a difference: the checker found the changed registers and
+the gate but no run from power-up that shows the change at a port.
+
 Continuous integration
 ----------------------
 
