@@ -9,15 +9,15 @@ rate of each type, compares the inverse engine's reconstruction with the
 residual, forms the cost and decides the early abort and the candidate's
 winner. Both take one beat of ``COLUMNS`` samples a cycle, never stall, and
 follow the rules of the Arithmetic chapter to the bit. Each multiply takes two
-stages, a carry-save stage and an add stage, so that both units close 741 ps
-at the slow corner in RVT and LVT cells.
+stages or more, carry-save stages and an add stage, so that both units close
+741 ps at the slow corner in RVT and LVT cells.
 
 Quantizer
 =========
 
 A beat enters with a DC flag for each sample, the candidate's qindex and the
-dqDenom shift, and leaves ``QUANT_LATENCY`` = 5 cycles later. A beat that
-enters in cycle n is at the outputs, with ``out_valid``, in cycle n + 5. The
+dqDenom shift, and leaves ``QUANT_LATENCY`` = 6 cycles later. A beat that
+enters in cycle n is at the outputs, with ``out_valid``, in cycle n + 6. The
 qindex, the shift and the DC flags are sampled with each beat, so a new
 candidate may follow the last beat of the previous one directly.
 
@@ -27,10 +27,12 @@ stage  work
 1      dc_q, ac_q and their reciprocals from qindex (``rdo_qlookup``),
        ``|c|``, ``|c| * dqDenom``, the sample's reciprocal
 2      ``|c| * dqDenom * recip(q)`` in carry-save form
-3      add, round (plus 2^15), shift by 16, cap at 32767
-4      signed level, magnitude capped at 15, the dequantizer product
-       in carry-save form
-5      add, divide by dqDenom, clamp to 16 bits
+3      add, round (plus 2^15), shift by 16
+4      cap at 32767, signed level, magnitude capped at 15, the
+       dequantizer's operands (inverted magnitude of a negative level,
+       q and its correction)
+5      the dequantizer product in carry-save form
+6      add, divide by dqDenom, clamp to 16 bits
 =====  ==============================================================
 
 Ports
@@ -59,7 +61,7 @@ out_meta          out  ``META_W``                       the beat's meta field
 The tag travels on its own pair of ports rather than inside the meta field, so
 the abort compare does not depend on how the caller lays out its meta bits.
 An abort drops every beat of its tag that entered in the abort cycle or in the
-four cycles before it. A beat that is already at the outputs in the abort
+five cycles before it. A beat that is already at the outputs in the abort
 cycle has been delivered. Every output comes straight from a flop.
 
 Widths
@@ -71,6 +73,10 @@ The input is any 18-bit coefficient, so ``|c|`` needs 18 bits and
 reciprocal of 2^13 or more, and theirs are 16384 and 8192, powers of two. The
 top three reciprocal bits therefore share one partial-product row, and the
 multiply has 13 rows instead of 15. The rounding constant is added in stage 3.
+The add and the cap were one stage at first, and with the cap's select and the
+magnitude's fan-out into the dequantizer rows that stage missed 741 ps by
+76 ps after placement, so the cap and the operands of the dequantizer have a
+stage of their own.
 
 ``|level| * q`` stays below 2^19 for every input. The level is at most
 ``(|c| * dqDenom * recip + 2^15) / 2^16`` and ``recip * q`` is at most
@@ -84,8 +90,10 @@ The dequantizer holds its signed product in 20 bits, and the 24-bit mask of
 the AV1 rule never acts. The vector generator checks the bound and the
 power-of-two property over both step tables.
 
-For a negative level the product rows take the inverted magnitude, and one
-more row adds ``q + dqDenom - 1 - q * 2^15``. The rows then sum to
+For a negative level the product rows take the inverted magnitude, and two
+more rows add ``q + dqDenom - 1 - q * 2^15``. Modulo 2^20 that is q in bits 0
+to 10, ``-q mod 32`` in bits 15 to 19 and ``dqDenom - 1`` in a row of its
+own at bit 0, so the rows need no adder. The rows then sum to
 ``-|level| * q + dqDenom - 1``, and an arithmetic right shift by
 ``dqDenom - 1`` gives ``-((|level| * q) >> (dqDenom - 1))``. This is the AV1
 rule, which truncates the magnitude before it restores the sign. For example a
@@ -114,8 +122,10 @@ rate   work
 2      sum of the beat (nine addends)
 3      add into the open slot of the tag, or open the lowest free
        slot
-4      lambda times rate in carry-save form (last beat only)
-5      add, shift by 4, write the lambda term into the slot
+4      lambda times rate in carry-save form, as two trees of eight
+       rows (last beat only)
+5      the two trees' four vectors to two, add, shift by 4
+6      write the lambda term into the slot
 =====  ===========================================================
 
 =====  ===========================================================
@@ -123,9 +133,11 @@ SSE    work
 =====  ===========================================================
 1      error magnitudes ``|reconstructed - residual|``, 16 bits
 2      squares in carry-save form
-3      sum of the eight lanes in carry-save form
-4      add, the beat's SSE
-5      type boundaries, the lambda term of a new type
+3      sum of the eight lanes in carry-save form, as two trees of
+       four lanes
+4      the two trees' four vectors to two, add, the beat's SSE
+5      type boundaries, the lambda term of a new type and its first
+       running cost
 6      running cost, saturating at 2^32 - 1
 7      compare, outputs registered
 =====  ===========================================================
@@ -135,14 +147,17 @@ so the unit squares full 16-bit error magnitudes and is exact for any two
 16-bit inputs. A square is below 2^32 and a beat's SSE below 2^35.
 
 The compare for an SSE beat that enters in cycle n happens in cycle n + 6, with
-the threshold and the apply bits of that cycle. The done record and the abort
+the threshold and its block of that cycle. The done record and the abort
 broadcast of that compare are at the outputs in cycle n + 7. The bound is the
 candidate's best cost and the threshold, each only where it applies:
 
 * The best cost applies from the candidate's second priced type on, and only
   when an earlier type of the candidate has finished (``best_valid``).
-* The threshold applies when ``threshold_apply`` has the bit of the type's
-  candidate sequence number set.
+* The threshold applies when ``threshold_block`` equals the block tag of the
+  type's candidate. The unit reads the candidate's block from ``cand_block``
+  by sequence number a cycle before the compare and keeps it with the beat,
+  so that the compare itself reads only the threshold's pin flops and the
+  unit's own registers.
 
 A type is aborted when its running cost is greater than or equal to a bound
 that applies, so a later type must be strictly cheaper than the best to win. A
@@ -161,8 +176,9 @@ level_cost         in   16 x 8                entry k in bits [8k+7:8k], sampled
                                               rate beat
 type_cost          in   16 x 8                sampled with the type's last rate beat
 threshold          in   32                    the registered ``md_threshold``
-threshold_apply    in   4                     bit s: the threshold applies to the candidate
-                                              with sequence number s
+threshold_block    in   8                     the registered ``md_threshold_block``
+cand_block         in   4 x 8                 entry s: block tag of the candidate with
+                                              sequence number s
 rate_valid         in   1                     a rate beat enters
 rate_tag           in   ``tag_t``
 rate_magnitude     in   ``COLUMNS`` x 4       ``min(|level|, 15)`` of each sample
@@ -192,7 +208,7 @@ result. They keep it until the first done record of the next candidate.
 Rules for the caller
 --------------------
 
-* The last rate beat of a type enters at least one cycle before its first SSE
+* The last rate beat of a type enters at least two cycles before its first SSE
   beat. An assertion checks that the lambda term is there when the SSE starts.
 * A type holds a rate slot from its first rate beat until three cycles after
   its first SSE beat. When a type's first rate beat enters, at most
@@ -207,10 +223,10 @@ Rules for the caller
 * After an abort the caller may send further beats of the aborted type, as its
   repeaters and engines catch up. The unit drops them, up to the start of the
   next type.
-* ``threshold_apply`` is evaluated every cycle, so a change of
-  ``md_threshold`` or ``md_threshold_block`` in the middle of a type counts
-  from the next compare on. Because the bits are per sequence number, the
-  caller need not know which candidate is at the compare in a given cycle.
+* ``threshold`` and ``threshold_block`` are compared every cycle, so a change
+  of ``md_threshold`` or ``md_threshold_block`` in the middle of a type counts
+  from the next compare on. A candidate's entry of ``cand_block`` must hold
+  from its first SSE beat until its last compare.
 
 Carry-save trees
 ================
@@ -222,8 +238,8 @@ rows, so the tree's depth follows the tallest column (the 16 rows of a
 16-bit square become 9, four adder levels), and it builds no flop for an
 output bit that can never be 1. Its rows must sum to less than 2^WIDTH, so
 that no carry is lost at the top. The same module builds the quantizer's two
-multiplies, the squares, the lane sum, the lambda multiply and (without its
-flops) the rate sum.
+multiplies, the squares, the lane sum, the two halves of the lambda multiply
+and (without their flops) the rate sum and the join of the lambda halves.
 
 Verification
 ============
@@ -235,6 +251,10 @@ expects them. Inputs that no valid qualifies are driven to X, so the
 four-state simulator shows that nothing reads them.
 ``tests/unit/arith/gen_arith_vectors.py`` writes the vectors from the
 reference model (``model.quant`` and ``model.lane``) and the unit's timing.
+The vectors give the threshold's apply bit per sequence number and cycle, and
+the SSE bench turns it into a block match: each sequence number has a block of
+its own, and ``threshold_block`` takes the block of the type at the compare
+when that type's bit is set.
 
 * Quantizer: 20,000 cycles a seed with random qindex, shift, DC flags, tags
   and aborts. Coefficients are uniform over 18 bits, small, extreme, within
@@ -255,21 +275,23 @@ sse_rate_bad.hex, short vector files with one expected value changed.
 =====  =================================  ===========================================
 seed   quantizer                          SSE and rate
 =====  =================================  ===========================================
-1      13,406 beats, 1,188 aborts, pass   586 types finished, 910 aborted, pass
-2      13,431 beats, 1,200 aborts, pass   613 types finished, 806 aborted, pass
-3      13,292 beats, 1,216 aborts, pass   609 types finished, 961 aborted, pass
+1      12,985 beats, 1,198 aborts, pass   572 types finished, 908 aborted, pass
+2      13,081 beats, 1,178 aborts, pass   544 types finished, 890 aborted, pass
+3      13,033 beats, 1,227 aborts, pass   587 types finished, 915 aborted, pass
 =====  =================================  ===========================================
 
-Over the three seeds the SSE vectors hold 1,853 aborts by the best and 824 by
-the threshold, 215 ties with the best, 21 ties with the threshold, 943 types
-that saturate, 1,107 types whose threshold changed while they were priced, 166
-candidates with no winner, 452 rate interleavings and all four rate slots in
-use.
+Over the three seeds the SSE vectors hold 1,618 aborts by the best and 1,095
+by the threshold, 205 ties with the best, 15 ties with the threshold, 932
+types that saturate, 1,086 types whose threshold changed while they were
+priced, 210 candidates with no winner, 440 rate interleavings and all four rate
+slots in use.
 
 Trial synthesis
 ===============
 
-Each unit was synthesized alone for the slow corner (SS, 0.63 V, 100 C) with
+These figures are from the units before the quantizer's sixth stage and the
+split of the lambda multiply, and were not measured again after them. Each unit
+was synthesized alone for the slow corner (SS, 0.63 V, 100 C) with
 RVT and LVT cells at 741 ps, 22 ps uncertainty and a 5% derate, with the
 project's register policy (every register kept). The figures are the synthesis
 tool's estimate of the layout, before any placement.

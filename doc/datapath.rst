@@ -178,7 +178,13 @@ best so far. The coefficient buffer takes each decision a cycle later: a win
 frees the old best slot and makes the type's slot the best, a loss frees the
 slot. When the candidate's last entry retires, its result goes to ``md_`` and
 to the output queue two cycles later, together with the best slot, which the
-output frees once it has read the packet's levels.
+output frees once it has read the packet's levels. The result register is
+loaded in the cycle after the last retire, from the type and cost of that
+retire (registered) if it won and from the best so far otherwise, and the best
+registers follow a winning retire a cycle later, so the retire decision drives
+no wide select or enable. The retire pointer also has a one-hot copy, through which the entry it
+names is read. The mode-decision port takes its own copy of the result's valid
+flop, so that the valid that enables its 46 pin flops is placed beside them.
 
 Early abort
 -----------
@@ -204,7 +210,7 @@ buffer read, request to data register    5       request register, wrapper (3),
 feed read to engine input register       6
 forward engine, first beat in to out     37      Engine chapter
 inverse engine, first beat in to out     40      Engine chapter
-quantizer                                5       Quantizer and SSE chapter
+quantizer                                6       Quantizer and SSE chapter
 pass written to next pass issued         3       write stage, event, sequencer
 =======================================  ======  =====================================
 
@@ -250,20 +256,20 @@ largest of three limits.
 =======  ======================  =====================  ==========  =========  ======
 Size     Engine work (fwd, inv)  Type table limit       Derived     Measured   Target
 =======  ======================  =====================  ==========  =========  ======
-4x4      40, 64                  348                    about 348   337
-8x8      160, 256                372                    about 372   380
+4x4      40, 64                  348                    about 348   339
+8x8      160, 256                372                    about 372   382
 16x16    640, 1024               468                    1,024       1,024      1,100
 32x32    256, 256                53                     256 + 49    305        270
-4x8      80, 128                 356                    about 356   347
-8x4      80, 128                 356                    about 356   347
+4x8      80, 128                 356                    about 356   349
+8x4      80, 128                 356                    about 356   349
 8x16     320, 512                404                    512         496
 16x8     320, 512                404                    512         518
-4x16     160, 256                372                    about 372   381
-16x4     160, 256                372                    about 372   379
+4x16     160, 256                372                    about 372   383
+16x4     160, 256                372                    about 372   381
 16x32    256, 256                75                     256 + 49    303
 32x16    256, 256                75                     256 + 49    304
 8x32     128, 128                58                     halves      225
-32x8     128, 128                58                     halves      206
+32x8     128, 128                58                     halves      207
 =======  ======================  =====================  ==========  =========  ======
 
 The measured intervals come from the testbench's workload run with the
@@ -304,8 +310,16 @@ Resets and clock gates
 
 The datapath's synchronous reset is a register of the core reset and the BIST
 reinit pulse, so its fan-out has a cycle of its own. ``res_ready``,
-``coef_valid`` and ``md_valid`` come from flops and pass one AND gate with the
-core reset itself. Each unit and buffer has its own ``rdo_clock_gate``, opened
+``coef_valid`` and ``md_valid`` come from flops and pass one AND gate with a
+reset of their own. Each of the three edges has its own ``rdo_reset_sync`` of
+``rst_n`` (``u_res_reset_sync``, ``u_coef_reset_sync``, ``u_md_reset_sync``),
+which asserts with ``rst_n`` at once and releases with the core reset. Its
+output drives only the gate at its pin, so the gate no longer waits for the
+buffer tree of the core reset, which reaches every clock gate and reset of the
+core. A port synchroniser that releases a cycle earlier or later than the core
+reset (two synchronisers can differ by one edge) changes nothing at the pin,
+because the output flop behind the gate is held low by the datapath reset for a
+cycle after the core reset ends, and a ready or valid flop rises only later. Each unit and buffer has its own ``rdo_clock_gate``, opened
 by its own activity, by ``bist_mode`` for the buffers, and by reset. The
 engines, the quantizer and the SSE unit report no state of their own, so a
 counter keeps their gates open for 64, 8 and 24 cycles after their last input.

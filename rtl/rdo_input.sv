@@ -478,24 +478,40 @@ module rdo_input
     end
   end
 
-  // A clamp counts only for a candidate that arrives whole
+  // A clamp counts only for a candidate that arrives whole. The range check of
+  // each sample is registered first and counted a cycle later, so that each
+  // check sits beside its sample's data and the count beside the parser. The
+  // count of a final beat still comes before the next header's grant.
   logic clamp_pending;
+  logic check_valid;
+  logic check_final;
+  logic [7:0] check_range;
+  logic check_clamped;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
+      check_valid <= 1'b0;
       clamp_event <= 1'b0;
       clamp_pending <= 1'b0;
       res_write <= 1'b0;
     end else begin
-      clamp_event <= stage_valid && stage_final && (clamp_pending || (|out_of_range));
-      if (state == S_GRANT || (stage_valid && stage_final)) begin
+      check_valid <= stage_valid;
+      clamp_event <= check_valid && check_final && (clamp_pending || check_clamped);
+      if (state == S_GRANT || (check_valid && check_final)) begin
         clamp_pending <= 1'b0;
-      end else if (stage_valid && (|out_of_range)) begin
+      end else if (check_valid && check_clamped) begin
         clamp_pending <= 1'b1;
       end
       res_write <= stage_valid && !stage_check_only;
     end
   end
+
+  always_ff @(posedge gated_clk) begin
+    check_final <= stage_final;
+    check_range <= out_of_range;
+  end
+
+  assign check_clamped = |check_range;
 
   always_ff @(posedge gated_clk) begin
     if (stage_valid) begin
@@ -688,7 +704,7 @@ module rdo_input
                && !ready_q && !ready_seen;
 
   assign clock_enable = pin_taken || skid_count != 2'd0 || state != S_HEADER || !ready_q || closing
-                     || stage_valid || res_write || clamp_pending || (|slot_full) || (|slot_draining) || (|delay_valid)
+                     || stage_valid || check_valid || res_write || clamp_pending || (|slot_full) || (|slot_draining) || (|delay_valid)
                      || stream_active || row_beat_valid || end_valid || clamp_event || empty_event
                      || size_event || framing_event;
 

@@ -61,6 +61,7 @@ module rdo_inv_result
   logic valid;
   logic [TILE_SAMPLES*SAMPLE_W-1:0] data;
   logic [2:0] beat;
+  logic beat_ends_line;
   logic [2:0] w_log2;
   logic [2:0] h_log2;
   tag_t tag;
@@ -81,6 +82,7 @@ module rdo_inv_result
     if (engine_valid) begin
       meta <= meta_in;
       beat <= engine_beat;
+      beat_ends_line <= engine_beat == 3'((8'd1 << (cand_w_log2[meta_in.seq] - 3'd2)) - 8'd1);
       w_log2 <= cand_w_log2[meta_in.seq];
       h_log2 <= cand_h_log2[meta_in.seq];
       transpose_region <= entry_region[meta_in.entry];
@@ -107,7 +109,7 @@ module rdo_inv_result
     if (rst) begin
       written <= 1'b0;
     end else begin
-      written <= transpose_write && meta.last && beat == 3'((8'd1 << (w_log2 - 3'd2)) - 8'd1);
+      written <= transpose_write && meta.last && beat_ends_line;
     end
   end
 

@@ -70,6 +70,7 @@ module rdo_lane
   logic reinit;
   logic reinit_open;
   logic datapath_rst;
+  logic sequencer_rst;
   logic open_gates;
 
   rdo_reset_sync u_core_reset_sync (
@@ -84,10 +85,37 @@ module rdo_lane
     .reset(fabric_rst)
   );
 
+  // Port gates. Each edge's handshake output has its own synchroniser of
+  // rst_n, so that its gate is driven by a flop beside the pin and not by the
+  // core reset, whose net reaches every clock gate and reset of the core. All
+  // of them assert with rst_n at once, and each gated output's own flop is
+  // held low by the datapath reset until after the release.
+  logic res_port_rst;
+  logic coef_port_rst;
+  logic md_port_rst;
+
+  rdo_reset_sync u_res_reset_sync (
+    .clk(clk),
+    .reset_n(rst_n),
+    .reset(res_port_rst)
+  );
+
+  rdo_reset_sync u_coef_reset_sync (
+    .clk(clk),
+    .reset_n(rst_n),
+    .reset(coef_port_rst)
+  );
+
+  rdo_reset_sync u_md_reset_sync (
+    .clk(clk),
+    .reset_n(rst_n),
+    .reset(md_port_rst)
+  );
+
   // After a BIST run the datapath starts again as after a core reset. The
   // datapath's reset is a register of the core reset and the BIST's reinit
-  // pulse, so that its fan-out has a cycle of its own. The handshake outputs
-  // take the core reset itself, and a copy of the pulse opens the clock gates.
+  // pulse, so that its fan-out has a cycle of its own. A copy of the pulse
+  // opens the clock gates.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       reinit_open <= 1'b0;
@@ -100,7 +128,24 @@ module rdo_lane
     datapath_rst <= core_rst | reinit;
   end
 
+  // The sequencer takes a copy of the datapath reset of its own, so that its
+  // resets do not wait at the end of the buffer tree of the datapath's reset
+  always_ff @(posedge clk) begin
+    sequencer_rst <= core_rst | reinit;
+  end
+
   assign open_gates = core_rst | reinit_open | datapath_rst;
+
+  // Checks of the lane stay off until a reset has been applied, because a
+  // random start state holds beats that no input made. The flag is read by the
+  // checks alone, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (datapath_rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Clock gates, one per unit and per buffer
@@ -408,7 +453,7 @@ module rdo_lane
     .clk(clk),
     .gated_clk(input_clk),
     .rst(datapath_rst),
-    .port_rst(core_rst),
+    .port_rst(res_port_rst),
     .clock_enable(input_enable),
     .active_bank(active_bank),
     .banks_held(input_banks),
@@ -455,7 +500,7 @@ module rdo_lane
   logic [CANDS-1:0][15:0] cand_lambda;
   logic [CANDS-1:0] cand_bank;
   logic [CANDS-1:0] cand_map;
-  logic [CANDS-1:0] threshold_apply;
+  logic [CANDS-1:0][7:0] cand_block;
   logic [31:0] threshold;
   logic [7:0] threshold_block;
 
@@ -504,6 +549,7 @@ module rdo_lane
   logic done_aborted;
 
   logic result_valid;
+  logic md_result_valid;
   result_t result;
   logic result_levels;
   logic [3:0] result_slot;
@@ -514,7 +560,7 @@ module rdo_lane
 
   rdo_sequencer u_sequencer (
     .clk(sequencer_clk),
-    .rst(datapath_rst),
+    .rst(sequencer_rst),
     .core_rst(core_rst),
     .clock_enable(sequencer_enable),
     .abort_valid(abort_west_valid),
@@ -535,8 +581,7 @@ module rdo_lane
     .cand_lambda(cand_lambda),
     .cand_bank(cand_bank),
     .cand_map(cand_map),
-    .threshold_apply(threshold_apply),
-    .threshold_block(threshold_block),
+    .cand_block(cand_block),
     .entry_slot(entry_slot),
     .entry_fwd_region(entry_fwd_region),
     .entry_inv_region(entry_inv_region),
@@ -579,6 +624,7 @@ module rdo_lane
     .done_cost(done_cost),
     .done_aborted(done_aborted),
     .result_valid(result_valid),
+    .md_result_valid(md_result_valid),
     .result(result),
     .result_levels(result_levels),
     .result_slot(result_slot),
@@ -720,7 +766,7 @@ module rdo_lane
   );
 
   // The feed books whole lines, one beat a cycle, which the engine always takes
-  assert property (@(posedge clk) disable iff (datapath_rst !== 1'b0) fwd_in_valid |-> fwd_in_ready)
+  assert property (@(posedge clk) disable iff (datapath_rst !== 1'b0 || !checks_armed) fwd_in_valid |-> fwd_in_ready)
     else $error("forward engine refused a beat");
 
   logic quant_in_valid;
@@ -1045,7 +1091,7 @@ module rdo_lane
     .abort_tag(abort_north_tag)
   );
 
-  assert property (@(posedge clk) disable iff (datapath_rst !== 1'b0) inv_in_valid |-> inv_in_ready)
+  assert property (@(posedge clk) disable iff (datapath_rst !== 1'b0 || !checks_armed) inv_in_valid |-> inv_in_ready)
     else $error("inverse engine refused a beat");
 
   logic inv_transpose_write;
@@ -1145,7 +1191,8 @@ module rdo_lane
     .level_cost(rate_level_cost),
     .type_cost(rate_type_cost),
     .threshold(threshold),
-    .threshold_apply(threshold_apply),
+    .threshold_block(threshold_block),
+    .cand_block(cand_block),
     .rate_valid(rate_valid),
     .rate_tag(rate_tag),
     .rate_magnitude(rate_magnitude),
@@ -1175,7 +1222,7 @@ module rdo_lane
   rdo_output u_output (
     .clk(output_clk),
     .rst(datapath_rst),
-    .port_rst(core_rst),
+    .port_rst(coef_port_rst),
     .clock_enable(output_enable),
     .result_valid(result_valid),
     .result(result),
@@ -1205,9 +1252,9 @@ module rdo_lane
     .clk(clk),
     .gated_clk(md_clk),
     .rst(datapath_rst),
-    .port_rst(core_rst),
+    .port_rst(md_port_rst),
     .clock_enable(md_enable),
-    .result_valid(result_valid),
+    .result_valid(md_result_valid),
     .result(result),
     .md_valid(md_valid),
     .md_no_winner(md_no_winner),

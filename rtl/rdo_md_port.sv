@@ -33,12 +33,15 @@ module rdo_md_port
     threshold_block <= md_threshold_block;
   end
 
-  // Result pin flops
+  // Result pin flops. The md_valid flop drives the pin alone, and a copy of
+  // it keeps the clock gate open, so that the pin's flop can sit at the pin.
   logic valid_q;
+  logic valid_pin;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       valid_q <= 1'b0;
+      valid_pin <= 1'b0;
       md_no_winner <= 1'b0;
       md_block <= '0;
       md_candidate <= '0;
@@ -46,6 +49,7 @@ module rdo_md_port
       md_cost <= '0;
     end else begin
       valid_q <= result_valid;
+      valid_pin <= result_valid;
       if (result_valid) begin
         md_no_winner <= result.no_winner;
         md_block <= result.block;
@@ -56,7 +60,7 @@ module rdo_md_port
     end
   end
 
-  assign md_valid = valid_q & ~port_rst;
+  assign md_valid = valid_pin & ~port_rst;
   assign clock_enable = result_valid || valid_q;
 
 endmodule

@@ -1,8 +1,9 @@
 // Quantizer and dequantizer for one beat of forward coefficients, a tile of eight.
 // A level is round(|c| * dqDenom / q) by a 16-bit reciprocal multiply, capped at 32767, and the
 // dequantized value is (|level| * q) / dqDenom with the sign restored and clamped to 16 bits.
-// Each multiply takes a carry-save stage and an add stage, so a beat comes out QUANT_LATENCY
-// cycles after it went in. An abort drops every beat of its tag that has not reached the outputs.
+// Each multiply takes a carry-save stage and an add stage, with the cap and the sign of the level
+// in a stage between them, so a beat comes out QUANT_LATENCY cycles after it went in. An abort
+// drops every beat of its tag that has not reached the outputs.
 module rdo_quant
   import rdo_pkg::*;
 #(
@@ -30,7 +31,7 @@ module rdo_quant
   output logic [META_W-1:0] out_meta
 );
 
-  localparam int QUANT_LATENCY = 5;
+  localparam int QUANT_LATENCY = 6;
 
   localparam int COEF_W = ENGINE_OUT_W;
   localparam int STEP_W = 11;
@@ -48,8 +49,15 @@ module rdo_quant
   // specification's 24-bit mask never acts.
   localparam int DEQUANT_W = 20;
 
+  // The quotient bits of the rounded product, from bit 16 up
+  localparam int QUOTIENT_W = PRODUCT_W - 16;
+
+  // Rows of the dequantizer: one per step bit, the correction of a negative level, and its
+  // dqDenom - 1 at bit 0
+  localparam int DEQUANT_ROWS = STEP_W + 2;
+
   typedef logic [QUANT_ROWS-1:0][PRODUCT_W-1:0] quant_rows_t;
-  typedef logic [STEP_W:0][DEQUANT_W-1:0] dequant_rows_t;
+  typedef logic [DEQUANT_ROWS-1:0][DEQUANT_W-1:0] dequant_rows_t;
 
   // Bits of the multiplier rows that can be 1
   function automatic quant_rows_t quant_live();
@@ -67,6 +75,7 @@ module rdo_quant
       live[i] = DEQUANT_W'((1 << MAGNITUDE_W) - 1) << i;
     end
     live[STEP_W] = '1;
+    live[STEP_W+1] = DEQUANT_W'(1);
     return live;
   endfunction
 
@@ -86,6 +95,8 @@ module rdo_quant
   logic [STEP_W-1:0] s1_ac_step;
   logic [STEP_W-1:0] s2_ac_step;
   logic [STEP_W-1:0] s3_ac_step;
+  logic [4:0] s3_dc_wrap;
+  logic [4:0] s3_ac_wrap;
 
   // Step lookup
   logic [STEP_W-1:0] lookup_dc_step;
@@ -130,6 +141,8 @@ module rdo_quant
     s1_ac_step <= lookup_ac_step;
     s2_ac_step <= s1_ac_step;
     s3_ac_step <= s2_ac_step;
+    s3_dc_wrap <= -s2_dc_step[4:0];
+    s3_ac_wrap <= -s2_ac_step[4:0];
   end
 
   assign out_valid = stage_valid[QUANT_LATENCY-1];
@@ -142,25 +155,29 @@ module rdo_quant
     logic [RECIP_W-1:0] recip;
     quant_rows_t quant_rows;
     logic [PRODUCT_W-1:0] quant_product;
-    logic [STEP_W-1:0] step;
+    logic [MAGNITUDE_W-1:0] capped;
     dequant_rows_t dequant_rows;
-    logic [MAGNITUDE_W-1:0] flipped;
-    logic [DEQUANT_W-1:0] correction;
     logic [DEQUANT_W-1:0] dequant_value;
     logic [DEQUANT_W-1:0] dequant_shifted;
     logic dequant_overflow;
     logic s1_negative;
     logic s2_negative;
     logic s3_negative;
+    logic s4_negative;
     logic [MULTIPLICAND_W-1:0] s1_multiplicand;
     logic [RECIP_W-1:0] s1_recip;
     logic [PRODUCT_W-1:0] s2_sum;
     logic [PRODUCT_W-1:0] s2_carry;
-    logic [MAGNITUDE_W-1:0] s3_magnitude;
-    logic [DEQUANT_W-1:0] s4_sum;
-    logic [DEQUANT_W-1:0] s4_carry;
+    logic [QUOTIENT_W-1:0] s3_quotient;
+    logic [MAGNITUDE_W-1:0] s4_flipped;
+    logic [STEP_W-1:0] s4_step;
+    logic [4:0] s4_wrap;
     logic [LEVEL_W-1:0] s4_level;
     logic [3:0] s4_cap;
+    logic [DEQUANT_W-1:0] s5_sum;
+    logic [DEQUANT_W-1:0] s5_carry;
+    logic [LEVEL_W-1:0] s5_level;
+    logic [3:0] s5_cap;
     logic [LEVEL_W-1:0] level;
     logic [SAMPLE_W-1:0] dequant;
     logic [3:0] cap;
@@ -174,6 +191,7 @@ module rdo_quant
       s1_negative <= coef[COEF_W-1];
       s2_negative <= s1_negative;
       s3_negative <= s2_negative;
+      s4_negative <= s3_negative;
       s1_multiplicand <= in_dq_shift ? {magnitude, 1'b0} : {1'b0, magnitude};
       s1_recip <= recip;
     end
@@ -197,49 +215,58 @@ module rdo_quant
       .carry(s2_carry)
     );
 
-    // Stage 3: round, shift by 16 and cap at 32767
+    // Stage 3: round and shift by 16
     assign quant_product = s2_sum + s2_carry + PRODUCT_W'(1 << 15);
 
     always_ff @(posedge clk) begin
-      s3_magnitude <= (|quant_product[PRODUCT_W-1:31]) ? '1 : quant_product[30:16];
+      s3_quotient <= quant_product[PRODUCT_W-1:16];
     end
 
-    // Stage 4: signed level, and |level| * q or -|level| * q + dqDenom - 1, carry-save.
-    // For a negative level the rows take ~|level|, and the last row adds q + dqDenom - 1 - (q << 15),
-    // which turns the sum of the rows into -|level| * q + dqDenom - 1.
-    assign step = s3_dc[k] ? s3_dc_step : s3_ac_step;
-    assign flipped = s3_magnitude ^ {MAGNITUDE_W{s3_negative}};
-    assign correction = DEQUANT_W'(step) + DEQUANT_W'(stage_dq_shift[2]) - (DEQUANT_W'(step) << MAGNITUDE_W);
+    // Stage 4: cap at 32767, the signed level, and the dequantizer's operands. For a negative
+    // level the rows take ~|level|, and the correction rows add q + dqDenom - 1 - (q << 15),
+    // which turns the sum of the rows into -|level| * q + dqDenom - 1. Modulo 2^20 the
+    // correction is q at bits 0 to 10, -q mod 32 at bits 15 to 19 and dqDenom - 1 at bit 0.
+    assign capped = (|s3_quotient[QUOTIENT_W-1:MAGNITUDE_W]) ? '1 : s3_quotient[MAGNITUDE_W-1:0];
 
+    always_ff @(posedge clk) begin
+      s4_flipped <= capped ^ {MAGNITUDE_W{s3_negative}};
+      s4_step <= s3_dc[k] ? s3_dc_step : s3_ac_step;
+      s4_wrap <= s3_dc[k] ? s3_dc_wrap : s3_ac_wrap;
+      s4_level <= s3_negative ? -LEVEL_W'(capped) : LEVEL_W'(capped);
+      s4_cap <= (|capped[MAGNITUDE_W-1:4]) ? 4'hF : capped[3:0];
+    end
+
+    // Stage 5: |level| * q or -|level| * q + dqDenom - 1, carry-save
     for (genvar i = 0; i < STEP_W; i++) begin : dequant_row
-      assign dequant_rows[i] = step[i] ? (DEQUANT_W'(flipped) << i) : '0;
+      assign dequant_rows[i] = s4_step[i] ? (DEQUANT_W'(s4_flipped) << i) : '0;
     end
-    assign dequant_rows[STEP_W] = s3_negative ? correction : '0;
+    assign dequant_rows[STEP_W] = s4_negative ? {s4_wrap, {(DEQUANT_W - STEP_W - 5){1'b0}}, s4_step} : '0;
+    assign dequant_rows[STEP_W+1] = DEQUANT_W'(s4_negative && stage_dq_shift[3]);
 
     rdo_quant_csa #(
-      .ROWS(STEP_W + 1),
+      .ROWS(DEQUANT_ROWS),
       .WIDTH(DEQUANT_W),
       .LIVE(dequant_live())
     ) u_dequant_csa (
       .clk(clk),
       .rows(dequant_rows),
-      .sum(s4_sum),
-      .carry(s4_carry)
+      .sum(s5_sum),
+      .carry(s5_carry)
     );
 
     always_ff @(posedge clk) begin
-      s4_level <= s3_negative ? -LEVEL_W'(s3_magnitude) : LEVEL_W'(s3_magnitude);
-      s4_cap <= (|s3_magnitude[MAGNITUDE_W-1:4]) ? 4'hF : s3_magnitude[3:0];
+      s5_level <= s4_level;
+      s5_cap <= s4_cap;
     end
 
-    // Stage 5: divide by dqDenom (an arithmetic shift, exact for the negative form above) and clamp
-    assign dequant_value = s4_sum + s4_carry;
-    assign dequant_shifted = stage_dq_shift[3] ? {dequant_value[DEQUANT_W-1], dequant_value[DEQUANT_W-1:1]} : dequant_value;
+    // Stage 6: divide by dqDenom (an arithmetic shift, exact for the negative form above) and clamp
+    assign dequant_value = s5_sum + s5_carry;
+    assign dequant_shifted = stage_dq_shift[4] ? {dequant_value[DEQUANT_W-1], dequant_value[DEQUANT_W-1:1]} : dequant_value;
     assign dequant_overflow = dequant_shifted[DEQUANT_W-1:15] != '0 && dequant_shifted[DEQUANT_W-1:15] != '1;
 
     always_ff @(posedge clk) begin
-      level <= s4_level;
-      cap <= s4_cap;
+      level <= s5_level;
+      cap <= s5_cap;
       if (dequant_overflow) begin
         dequant <= {dequant_shifted[DEQUANT_W-1], {(SAMPLE_W-1){!dequant_shifted[DEQUANT_W-1]}}};
       end else begin

@@ -37,8 +37,7 @@ module rdo_sequencer
   output logic [(1<<SEQ_W)-1:0][15:0] cand_lambda,
   output logic [(1<<SEQ_W)-1:0] cand_bank,
   output logic [(1<<SEQ_W)-1:0] cand_map,
-  output logic [(1<<SEQ_W)-1:0] threshold_apply,
-  input  logic [7:0] threshold_block,
+  output logic [(1<<SEQ_W)-1:0][7:0] cand_block,
 
   // Entries of the type table
   output logic [ENTRIES-1:0][3:0] entry_slot,
@@ -95,6 +94,7 @@ module rdo_sequencer
 
   // Completed candidates, in order
   output logic result_valid,
+  output logic md_result_valid,
   output result_t result,
   output logic result_levels,
   output logic [3:0] result_slot,
@@ -123,7 +123,6 @@ module rdo_sequencer
   logic [CANDS-1:0][3:0] cand_size;
   logic [CANDS-1:0][15:0] cand_mask;
   logic [CANDS-1:0][3:0] cand_row_kinds;
-  logic [CANDS-1:0][7:0] cand_block;
   logic [CANDS-1:0][7:0] cand_tag;
   logic [CANDS-1:0][1:0] cand_class;
   logic [CANDS-1:0] cand_input_done;
@@ -151,10 +150,6 @@ module rdo_sequencer
   assign header_grant = header_valid && !cand_valid[alloc_seq]
                      && (header_no_work || !half_busy[alloc_seq[0]] || follow_ok);
   assign grant_seq = alloc_seq;
-
-  for (genvar s = 0; s < CANDS; s++) begin : g_cand_out
-    assign threshold_apply[s] = cand_valid[s] && cand_block[s] == threshold_block;
-  end
 
   always_comb begin
     bank_in_use = input_banks;
@@ -384,6 +379,7 @@ module rdo_sequencer
   logic complete_empty;
   logic complete_now;
   logic best_known;
+  logic md_result_out;
   logic [3:0] best_type;
   logic [31:0] best_cost;
   logic win;
@@ -406,11 +402,43 @@ module rdo_sequencer
   assign closed_seq = closed_ptr[SEQ_W-1:0];
   assign follower = closed_seq + SEQ_W'(2);
   assign cmp_pending = cmp_ptr != alloc_ptr && !cand_complete[cmp_seq];
-  assign retire = rt_ptr != ic_ptr && entry_decided[rt] && cmp_pending && entry_seq[rt] == cmp_seq;
-  assign win = !entry_aborted[rt];
+  // The retire pointer is kept one-hot beside its count, so that the entry it
+  // names is read through AND-OR terms rather than through a decoder of rt
+  logic [ENTRIES-1:0] rt_select;
+  logic rt_decided;
+  logic rt_aborted;
+  logic rt_last;
+  logic [SEQ_W-1:0] rt_seq;
+  logic [3:0] rt_type;
+  logic [31:0] rt_cost;
+  logic [3:0] rt_slot;
+
+  always_comb begin
+    rt_decided = 1'b0;
+    rt_aborted = 1'b0;
+    rt_last = 1'b0;
+    rt_seq = '0;
+    rt_type = '0;
+    rt_cost = '0;
+    rt_slot = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (rt_select[e]) begin
+        rt_decided = rt_decided | entry_decided[e];
+        rt_aborted = rt_aborted | entry_aborted[e];
+        rt_last = rt_last | entry_last[e];
+        rt_seq = rt_seq | entry_seq[e];
+        rt_type = rt_type | entry_type[e];
+        rt_cost = rt_cost | entry_cost[e];
+        rt_slot = rt_slot | entry_slot[e];
+      end
+    end
+  end
+
+  assign retire = rt_ptr != ic_ptr && rt_decided && cmp_pending && rt_seq == cmp_seq;
+  assign win = !rt_aborted;
   assign complete_empty = !retire && cmp_pending && cand_input_done[cmp_seq] && cand_abandon[cmp_seq]
                        && fcol_ptr != cmp_ptr;
-  assign complete_now = (retire && entry_last[rt]) || complete_empty;
+  assign complete_now = (retire && rt_last) || complete_empty;
 
   // The pool takes each decision a cycle after the retire
   always_ff @(posedge clk) begin
@@ -423,8 +451,8 @@ module rdo_sequencer
 
   always_ff @(posedge clk) begin
     decide_win <= win;
-    decide_slot <= entry_slot[rt];
-    decide_class <= cand_class[entry_seq[rt]];
+    decide_slot <= rt_slot;
+    decide_class <= cand_class[rt_seq];
   end
 
   // -------------------------------------------------------------------------
@@ -445,6 +473,7 @@ module rdo_sequencer
       ic_ptr <= '0;
       rs_ptr <= '0;
       rt_ptr <= '0;
+      rt_select <= ENTRIES'(1);
       fwd_free <= '1;
       inv_free <= '1;
       best_known <= 1'b0;
@@ -499,6 +528,7 @@ module rdo_sequencer
       end
       if (retire) begin
         rt_ptr <= rt_ptr + 1'b1;
+        rt_select <= {rt_select[ENTRIES-2:0], rt_select[ENTRIES-1]};
       end
 
       // Regions: a forward region is released once the inverse row pass has read
@@ -516,7 +546,7 @@ module rdo_sequencer
 
       // Best type of the candidate being retired
       if (retire && win) begin
-        best_known <= !entry_last[rt];
+        best_known <= !rt_last;
       end else if (complete_now) begin
         best_known <= 1'b0;
       end
@@ -636,21 +666,32 @@ module rdo_sequencer
     end
   end
 
+  // The best type and cost follow a winning retire a cycle later, from
+  // registers (the pool's decision flops tell a win), so that the retire
+  // decision drives no enable of the best registers
+  logic retire_win;
+  logic [3:0] retired_type;
+  logic [31:0] retired_cost;
+
+  assign retire_win = decide_valid && decide_win;
+
   always_ff @(posedge clk) begin
-    if (retire && win) begin
-      best_type <= entry_type[rt];
-      best_cost <= entry_cost[rt];
+    retired_type <= rt_type;
+    retired_cost <= rt_cost;
+    if (retire_win) begin
+      best_type <= retired_type;
+      best_cost <= retired_cost;
     end
   end
 
   // -------------------------------------------------------------------------
   // Result of a completed candidate. The coefficient buffer takes the last
-  // decision a cycle after the retire and closes the candidate a cycle later,
-  // so the result waits two cycles in two registers.
+  // decision a cycle after the retire and closes the candidate a cycle later.
+  // The result is built in the cycle after the completion from registers: the
+  // type and cost of the last retire if it won, else the best so far, and the
+  // candidate's fields by the completed sequence number.
 
-  result_t pending_result;
-  logic [2:0] pending_w_log2;
-  logic [2:0] pending_h_log2;
+  logic has_winner;
   logic result_out;
   result_t out_result;
   logic [2:0] out_w_log2;
@@ -660,45 +701,39 @@ module rdo_sequencer
     if (rst) begin
       closing_result <= 1'b0;
       result_out <= 1'b0;
+      md_result_out <= 1'b0;
       type_aborted <= 1'b0;
     end else begin
       closing_result <= complete_now;
       result_out <= closing_result;
-      type_aborted <= retire && entry_aborted[rt];
+      md_result_out <= closing_result;
+      type_aborted <= retire && rt_aborted;
     end
   end
 
   always_ff @(posedge clk) begin
     if (complete_now) begin
-      pending_result.block <= cand_block[cmp_seq];
-      pending_result.candidate <= cand_tag[cmp_seq];
-      pending_result.size <= cand_size[cmp_seq];
-      pending_result.error <= cand_error[cmp_seq];
-      pending_w_log2 <= cand_w_log2[cmp_seq];
-      pending_h_log2 <= cand_h_log2[cmp_seq];
-      if (retire && win) begin
-        pending_result.no_winner <= 1'b0;
-        pending_result.tx_type <= entry_type[rt];
-        pending_result.cost <= entry_cost[rt];
-      end else if (best_known && !complete_empty) begin
-        pending_result.no_winner <= 1'b0;
-        pending_result.tx_type <= best_type;
-        pending_result.cost <= best_cost;
-      end else begin
-        pending_result.no_winner <= 1'b1;
-        pending_result.tx_type <= '0;
-        pending_result.cost <= '0;
-      end
+      has_winner <= (retire && win) || (best_known && !complete_empty);
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (closing_result) begin
-      out_result <= pending_result;
-      out_w_log2 <= pending_w_log2;
-      out_h_log2 <= pending_h_log2;
+      out_result.block <= cand_block[closed_seq];
+      out_result.candidate <= cand_tag[closed_seq];
+      out_result.size <= cand_size[closed_seq];
+      out_result.error <= cand_error[closed_seq];
+      out_result.no_winner <= !has_winner;
+      out_result.tx_type <= !has_winner ? '0 : retire_win ? retired_type : best_type;
+      out_result.cost <= !has_winner ? '0 : retire_win ? retired_cost : best_cost;
+      out_w_log2 <= cand_w_log2[closed_seq];
+      out_h_log2 <= cand_h_log2[closed_seq];
     end
   end
 
   assign close = result_out;
   assign result_valid = result_out;
+  assign md_result_valid = md_result_out;
   assign result = out_result;
   assign result_levels = !out_result.no_winner;
   assign result_slot = best_slot;
@@ -758,12 +793,24 @@ module rdo_sequencer
                      || fcol_written || irow_written || ipass_done || done_valid || closing_result || result_out
                      || decide_valid || type_aborted || packet_done;
 
-  // Checks
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) result_out |-> best_valid == !out_result.no_winner)
+  // Checks. They stay off until a reset has been applied, because a random
+  // start state holds results and entries that no input made. The flag is
+  // read by the checks alone, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) result_out |-> best_valid == !out_result.no_winner)
     else $error("coefficient buffer's best slot disagrees with the result");
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) done_valid |-> done_tag == {entry_seq[rs], entry_type[rs]})
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) done_valid |-> done_tag == {entry_seq[rs], entry_type[rs]})
     else $error("SSE result out of entry order");
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) (retire && entry_last[rt]) |-> !complete_empty)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) (retire && rt_last) |-> !complete_empty)
     else $error("two completions in one cycle");
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) rt_select == ENTRIES'(1) << rt)
+    else $error("one-hot retire pointer disagrees with its count");
 
 endmodule

@@ -16,7 +16,8 @@ module rdo_sse_rate
   input  logic [15:0][7:0] level_cost,
   input  logic [15:0][7:0] type_cost,
   input  logic [31:0] threshold,
-  input  logic [(1<<SEQ_W)-1:0] threshold_apply,
+  input  logic [7:0] threshold_block,
+  input  logic [(1<<SEQ_W)-1:0][7:0] cand_block,
 
   input  logic rate_valid,
   input  tag_t rate_tag,
@@ -172,25 +173,34 @@ module rdo_sse_rate
     rate_total = rate_base + RATE_W'(sum_rate);
   end
 
-  // Lambda multiply, carry-save then add and shift
+  // Lambda multiply: two carry-save trees of eight rows, then their four
+  // vectors to two and the add, then the shift into the slot
+  localparam lambda_rows_t LAMBDA_LIVE = lambda_live();
+
   logic multiply_valid;
   logic [SLOT_W-1:0] multiply_slot;
   logic [RATE_W-1:0] multiply_rate;
   logic [15:0] multiply_lambda;
   lambda_rows_t lambda_rows;
+  logic partial_valid;
+  logic [SLOT_W-1:0] partial_slot;
+  logic [3:0][LAMBDA_PRODUCT_W-1:0] partial;
+  logic [LAMBDA_PRODUCT_W-1:0] partial_sum;
+  logic [LAMBDA_PRODUCT_W-1:0] partial_carry;
+  logic [LAMBDA_PRODUCT_W-1:0] lambda_product;
   logic product_valid;
   logic [SLOT_W-1:0] product_slot;
-  logic [LAMBDA_PRODUCT_W-1:0] product_sum;
-  logic [LAMBDA_PRODUCT_W-1:0] product_carry;
-  logic [LAMBDA_PRODUCT_W-1:0] lambda_product;
+  logic [TERM_W-1:0] product_term;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       multiply_valid <= 1'b0;
+      partial_valid <= 1'b0;
       product_valid <= 1'b0;
     end else begin
       multiply_valid <= sum_valid && sum_last;
-      product_valid <= multiply_valid;
+      partial_valid <= multiply_valid;
+      product_valid <= partial_valid;
     end
   end
 
@@ -198,7 +208,9 @@ module rdo_sse_rate
     multiply_slot <= rate_slot;
     multiply_rate <= rate_total;
     multiply_lambda <= sum_lambda;
-    product_slot <= multiply_slot;
+    partial_slot <= multiply_slot;
+    product_slot <= partial_slot;
+    product_term <= lambda_product[LAMBDA_PRODUCT_W-1:4];
   end
 
   for (genvar i = 0; i < 16; i++) begin : lambda_row
@@ -206,17 +218,39 @@ module rdo_sse_rate
   end
 
   rdo_quant_csa #(
-    .ROWS(16),
+    .ROWS(8),
     .WIDTH(LAMBDA_PRODUCT_W),
-    .LIVE(lambda_live())
-  ) u_lambda_csa (
+    .LIVE(LAMBDA_LIVE[7:0])
+  ) u_lambda_low_csa (
     .clk(clk),
-    .rows(lambda_rows),
-    .sum(product_sum),
-    .carry(product_carry)
+    .rows(lambda_rows[7:0]),
+    .sum(partial[0]),
+    .carry(partial[1])
   );
 
-  assign lambda_product = product_sum + product_carry;
+  rdo_quant_csa #(
+    .ROWS(8),
+    .WIDTH(LAMBDA_PRODUCT_W),
+    .LIVE(LAMBDA_LIVE[15:8])
+  ) u_lambda_high_csa (
+    .clk(clk),
+    .rows(lambda_rows[15:8]),
+    .sum(partial[2]),
+    .carry(partial[3])
+  );
+
+  rdo_quant_csa #(
+    .ROWS(4),
+    .WIDTH(LAMBDA_PRODUCT_W),
+    .REGISTERED(1'b0)
+  ) u_lambda_join_csa (
+    .clk(clk),
+    .rows(partial),
+    .sum(partial_sum),
+    .carry(partial_carry)
+  );
+
+  assign lambda_product = partial_sum + partial_carry;
 
   // SSE stage 1: error magnitudes
   logic diff_valid;
@@ -307,21 +341,47 @@ module rdo_sse_rate
     assign square_terms[2*k+1] = BEAT_SSE_W'(carry);
   end
 
-  // SSE stage 3: sum of the lanes, carry-save
+  // SSE stage 3: sum of the lanes, carry-save, as two trees of four lanes each
+  localparam int HALF_TERMS = TILE_SAMPLES;
+
   logic lanes_valid;
   logic lanes_last;
   logic lanes_start;
   tag_t lanes_tag;
+  logic [3:0][BEAT_SSE_W-1:0] lanes_part;
   logic [BEAT_SSE_W-1:0] lanes_sum;
   logic [BEAT_SSE_W-1:0] lanes_carry;
 
   rdo_quant_csa #(
-    .ROWS(2 * TILE_SAMPLES),
+    .ROWS(HALF_TERMS),
     .WIDTH(BEAT_SSE_W),
-    .LIVE({(2 * TILE_SAMPLES){BEAT_SSE_W'((64'd1 << SQUARE_W) - 1)}})
-  ) u_lanes_csa (
+    .LIVE({HALF_TERMS{BEAT_SSE_W'((64'd1 << SQUARE_W) - 1)}})
+  ) u_lanes_low_csa (
     .clk(clk),
-    .rows(square_terms),
+    .rows(square_terms[HALF_TERMS-1:0]),
+    .sum(lanes_part[0]),
+    .carry(lanes_part[1])
+  );
+
+  rdo_quant_csa #(
+    .ROWS(HALF_TERMS),
+    .WIDTH(BEAT_SSE_W),
+    .LIVE({HALF_TERMS{BEAT_SSE_W'((64'd1 << SQUARE_W) - 1)}})
+  ) u_lanes_high_csa (
+    .clk(clk),
+    .rows(square_terms[2*HALF_TERMS-1:HALF_TERMS]),
+    .sum(lanes_part[2]),
+    .carry(lanes_part[3])
+  );
+
+  // The two halves' four vectors to two, ahead of the add of stage 4
+  rdo_quant_csa #(
+    .ROWS(4),
+    .WIDTH(BEAT_SSE_W),
+    .REGISTERED(1'b0)
+  ) u_lanes_join_csa (
+    .clk(clk),
+    .rows(lanes_part),
     .sum(lanes_sum),
     .carry(lanes_carry)
   );
@@ -340,7 +400,7 @@ module rdo_sse_rate
     lanes_tag <= square_tag;
   end
 
-  // SSE stage 4: beat SSE
+  // SSE stage 4: join of the halves and the beat SSE
   logic beat_valid;
   logic beat_last;
   logic beat_start;
@@ -405,7 +465,8 @@ module rdo_sse_rate
   logic next_start;
   tag_t next_tag;
   logic [BEAT_SSE_W-1:0] next_sse;
-  logic [TERM_W-1:0] next_term;
+  logic [BEAT_SSE_W:0] fresh_total;
+  logic [31:0] next_fresh;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -421,8 +482,11 @@ module rdo_sse_rate
     next_start <= beat_start;
     next_tag <= beat_tag;
     next_sse <= beat_sse;
-    next_term <= term;
+    next_fresh <= (|fresh_total[BEAT_SSE_W:32]) ? '1 : fresh_total[31:0];
   end
+
+  // A new type's first running cost, its lambda term plus its first beat
+  assign fresh_total = (BEAT_SSE_W + 1)'(term) + (BEAT_SSE_W + 1)'(beat_sse);
 
   // Rate slot state
   always_ff @(posedge clk) begin
@@ -452,7 +516,7 @@ module rdo_sse_rate
         slot_tag[i] <= sum_tag;
         slot_value[i] <= TERM_W'(rate_total);
       end else if (product_valid && product_slot == SLOT_W'(i)) begin
-        slot_value[i] <= lambda_product[LAMBDA_PRODUCT_W-1:4];
+        slot_value[i] <= product_term;
       end
     end
   end
@@ -462,15 +526,20 @@ module rdo_sse_rate
   logic running_last;
   logic running_fresh;
   tag_t running_tag;
+  logic [7:0] running_block;
   logic [31:0] running_cost;
   logic dead;
   logic abort_now;
   logic finish;
   logic kill;
-  logic [BEAT_SSE_W:0] running_total;
+  logic [BEAT_SSE_W:0] continued_total;
+  logic [31:0] continued_cost;
 
+  // A new type's first cost comes from stage 5, so the running add has only
+  // the running cost and the beat's SSE as operands
   assign kill = next_valid && !next_new && (dead || abort_now);
-  assign running_total = (next_new ? (BEAT_SSE_W + 1)'(next_term) : (BEAT_SSE_W + 1)'(running_cost)) + (BEAT_SSE_W + 1)'(next_sse);
+  assign continued_total = (BEAT_SSE_W + 1)'(running_cost) + (BEAT_SSE_W + 1)'(next_sse);
+  assign continued_cost = (|continued_total[BEAT_SSE_W:32]) ? '1 : continued_total[31:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -489,20 +558,23 @@ module rdo_sse_rate
   always_ff @(posedge clk) begin
     running_last <= next_last;
     running_tag <= next_tag;
+    running_block <= cand_block[next_tag.seq];
     if (next_valid) begin
-      running_cost <= (|running_total[BEAT_SSE_W:32]) ? '1 : running_total[31:0];
+      running_cost <= next_new ? next_fresh : continued_cost;
     end
     if (next_valid && next_new) begin
       running_fresh <= next_start;
     end
   end
 
-  // Compare: the first type of a candidate sees no best
+  // Compare: the first type of a candidate sees no best, and the threshold
+  // counts while its block is the candidate's. The candidate's block rides
+  // with the beat, so the pin flops of the threshold reach only this compare.
   logic over_best;
   logic over_threshold;
 
   assign over_best = best_valid && !running_fresh && running_cost >= best_cost;
-  assign over_threshold = threshold_apply[running_tag.seq] && running_cost >= threshold;
+  assign over_threshold = running_block == threshold_block && running_cost >= threshold;
   assign abort_now = running_valid && (over_best || over_threshold);
   assign finish = running_valid && running_last && !abort_now;
 
@@ -533,10 +605,21 @@ module rdo_sse_rate
     end
   end
 
-  // Rate of a type complete before its SSE, and no more types in flight than slots
-  assert property (@(posedge clk) disable iff (rst) new_type |-> (|term_hit))
+  // Rate of a type complete before its SSE, and no more types in flight than
+  // slots. The checks stay off until a reset has been applied, because a
+  // random start state holds beats and slots that no input made. The flag is
+  // read by the checks alone, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) new_type |-> (|term_hit))
     else $error("SSE of a type started before its rate was complete");
-  assert property (@(posedge clk) disable iff (rst) sum_valid |-> (|rate_target))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) sum_valid |-> (|rate_target))
     else $error("rate beat found no free slot");
 
 endmodule

@@ -27,7 +27,7 @@ sys.path.insert(0, ROOT)
 from model import lane, quant, transforms  # noqa: E402
 
 TILE_SAMPLES = 8
-QUANT_LATENCY = 5
+QUANT_LATENCY = 6
 SSE_COMPARE = 6          # compare cycle of an SSE beat, after its input cycle
 RATE_SLOTS = 4
 COST_MAX = lane.COST_MAX
@@ -448,7 +448,7 @@ def sse_vectors(rng, candidates, schedule, fixed):
         if sse_index < len(works):
             work = works[sse_index]
             candidate = work.candidate
-            ready = sse_index in rate_last_cycle and cycle > rate_last_cycle[sse_index]
+            ready = sse_index in rate_last_cycle and cycle > rate_last_cycle[sse_index] + 1
             if state is None and ready and rng.random() < 0.6:
                 first = work is candidate.types[0]
                 if candidate.model_result is not None and schedule.fixed is None:

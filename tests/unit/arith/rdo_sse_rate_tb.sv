@@ -25,6 +25,8 @@ module rdo_sse_rate_tb;
   logic [15:0][7:0] type_cost;
   logic [31:0] threshold;
   logic [3:0] threshold_apply;
+  logic [7:0] threshold_block;
+  logic [3:0][7:0] cand_block;
   logic rate_valid;
   tag_t rate_tag;
   logic [TILE_SAMPLES*4-1:0] rate_magnitude;
@@ -52,7 +54,8 @@ module rdo_sse_rate_tb;
     .level_cost(level_cost),
     .type_cost(type_cost),
     .threshold(threshold),
-    .threshold_apply(threshold_apply),
+    .threshold_block(threshold_block),
+    .cand_block(cand_block),
     .rate_valid(rate_valid),
     .rate_tag(rate_tag),
     .rate_magnitude(rate_magnitude),
@@ -77,6 +80,17 @@ module rdo_sse_rate_tb;
   initial begin
     clk = 1'b0;
     forever #1 clk = ~clk;
+  end
+
+  // The vectors give the apply bit of each sequence number per cycle. Each
+  // sequence number has a block of its own, and the threshold's block is that
+  // of the type at the compare when its apply bit is set.
+  for (genvar s = 0; s < 4; s++) begin : g_block
+    assign cand_block[s] = 8'(8'h10 + s);
+  end
+
+  always_comb begin
+    threshold_block = threshold_apply[dut.running_tag.seq] ? cand_block[dut.running_tag.seq] : 8'h00;
   end
 
   initial begin
