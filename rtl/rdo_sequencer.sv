@@ -176,7 +176,7 @@ module rdo_sequencer
                   && cand_size[leader] == 4'd3 && !cand_abandon[leader];
 
   for (genvar s = 0; s < CANDS; s++) begin : g_follow
-    assign follow_limit[s] = reads_done[SEQ_W'(s - 2)];
+    assign follow_limit[s] = reads_done[(s + CANDS - 2) % CANDS];
   end
 
   // -------------------------------------------------------------------------
