@@ -83,6 +83,9 @@ check-xcheck:
 		echo "xcheck: no placed netlist yet, the netlist was not simulated"; \
 	fi
 
+# Equivalence of the last netlist of the flow with the RTL
+include tools/equiv.mk
+
 # Each check on its bad input must fail, and say why
 SELFTEST := $(CHECKS)/selftest
 BAD := tests/cases/checks
@@ -118,7 +121,11 @@ checks-selftest:
 		--chains $(BAD)/scan_broken/chains.txt --out $(SELFTEST)/scan_shift --threads $(THREADS))
 	$(call expect_failure,xcheck,coef_valid unknown,\
 		tools/reset_xcheck.sh $(SELFTEST)/xcheck rtl/rdo_pkg.sv $(BAD)/xcheck_unreset/rdo_lane.sv)
-	@echo "6 passed, 0 failed"
+	$(call expect_failure,equiv,^equiv: FAIL: rdo_activity .*: not equivalent \(exit 1\),\
+		$(MAKE) --no-print-directory equiv EQUIV_TOP=rdo_activity EQUIV_SOURCES=rtl/rdo_activity.sv \
+		EQUIV_NETLIST=$(BAD)/equiv_gate_changed/rdo_activity.v EQUIV_CLOCKS=clk EQUIV_MACROS= \
+		EQUIV_CONSTANTS= EQUIV_REMOVE_PORTS= EQUIV_HINTS= EQUIV_WORK=$(SELFTEST)/equiv)
+	@echo "7 passed, 0 failed"
 
 # CI: sign-off's source checks, the model, the checks' self-test, and the flow as far as it goes.
 # The scan shift simulation stays out: its Verilator build alone takes longer than the rest.
