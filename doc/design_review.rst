@@ -185,7 +185,9 @@ covers it, named as in the Verification_ chapter.
        grants a header only when the next of its four numbers is free, and
        frees a number only when its packet has left, so at most four
        candidates are in flight.
-     - no test yet
+     - ``+test=aborts`` (the ``sequence`` stream: 4x4 DCT_DCT aborts with
+       winners of the same type one and four places later) and
+       ``+test=pool`` (four candidates in flight with ``coef_ready`` low)
    * - R15
      - high
      - The input of a later candidate follows the SSE through a residual half.
@@ -193,8 +195,9 @@ covers it, named as in the Verification_ chapter.
        input writes words that the SSE has not read yet.
      - The input follows the SSE only when both candidates are 32x32.
        Otherwise a region is written again only after its last SSE read.
-     - no run targets it yet, although the mixed sizes of ``+test=random``
-       and ``+test=stress`` pass through the rule
+     - ``+test=random +seed=1`` (the ``follow`` streams: 32x32 followed two
+       places later by every other size, smaller blocks followed by 32x32,
+       and 32x32 followed by 32x32)
    * - R16
      - high
      - BIST is started while a candidate is half received. If the input closed

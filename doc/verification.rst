@@ -17,8 +17,8 @@ Cases from the reference model
 
 ``tests/gen_lane_cases.py`` draws the candidates, prices them with
 ``model/lane.py`` and writes one case per run family to ``tests/cases/lane/``
-(``workload``, ``random``, ``tables``, ``bist``, ``reset``, ``errors`` and
-``aborts``). A case has four files that the bench reads with ``$readmemh``:
+(``workload``, ``random``, ``tables``, ``bist``, ``reset``, ``errors``,
+``aborts``, ``sequence`` and ``follow``). A case has four files that the bench reads with ``$readmemh``:
 
 ==============  ==========================================================================
 File            Lines
@@ -64,6 +64,8 @@ Checks in every run
   error.
 * Once ``coef_valid`` is high, ``coef_data`` and ``coef_last`` hold until the
   beat is taken.
+* Between results the ``md_`` fields keep the last result, or read zero after
+  a core reset or a BIST run.
 * While ``rst_n`` is low, ``res_ready``, ``coef_valid`` and ``md_valid`` are
   low at every core edge. While ``hresetn`` is low, no AHB data phase completes
   (``hreadyout`` high with a transfer pending). ``hresetn`` does not stop the
@@ -98,10 +100,18 @@ Run                        What it checks                                       
                            interval between ``md_`` results once the stream has settled),
                            ``FIGURE columns`` and ``FIGURE cycles``. The residuals look like
                            prediction residuals, so the activity serves for power.
-``+test=random +seed=1``   64 candidates drawn from a pool of 140 (every size, random masks,      R8
+``+test=random +seed=1``   64 candidates drawn from a pool of 140 (every size, random masks,      R8, R15
                            qindex, lambda and residuals, including 0 and 255 for qindex and
                            0 and 65,535 for lambda, and extreme and all-zero residuals), with
-                           few gaps and stalls.
+                           few gaps and stalls. Then the ``follow`` case: pairs of candidates
+                           n and n+2 in one residual half, each pair sent as first, a 4x4
+                           filler, second, filler, so that the second takes the half as soon as
+                           the input reaches it. The pairs put 32x32 before 16x16, 8x8, 4x4,
+                           16x32, 32x16, 8x32 and 32x8, smaller blocks before 32x32, and 32x32
+                           before 32x32 (the only pair whose input may follow the SSE), with one
+                           or two types; a second stream holds both halves with 32x32 and mixes
+                           sizes behind them. Last, the pool probes of ``+test=pool`` for 16x32
+                           and for 32x32 with DCT_DCT alone.
 ``+test=stress +seed=2``   40 candidates from the same pool with 30% gaps on ``res_valid``,       R3, R11
                            withdrawn beats, noise on ``res_data`` between beats, ``coef_ready``
                            low half the time with long low bursts, and ``md_threshold`` changing
@@ -138,15 +148,30 @@ Run                        What it checks                                       
                            a final beat without ``res_last`` and the discarded beats after it,
                            size codes 14 and 15, empty effective masks, masks outside each
                            size's allowed set, reserved header bits, equal tags, and samples
-                           outside -255 to 255. After each group STATUS[10:7] must hold exactly
-                           the sticky bits set so far.
+                           outside -255 to 255, and ``res_last`` on the last beat of a line
+                           pair, each followed by a well-formed candidate. The first two groups,
+                           all in range, come with 40% gaps, withdrawn beats and noise on
+                           ``res_data`` between beats, which must not set STATUS[9]. After each
+                           group STATUS[10:7] must hold exactly the sticky bits set so far.
 ``+test=aborts``           A 32x32 DCT_DCT stream whose even candidates abort against the         R2, R13
                            threshold while the odd ones, of the same type, must win; every type
                            aborting (``md_no_winner`` and a header-only packet); a threshold
                            equal to the best cost and one above it; a threshold of another
                            block; ``md_threshold`` rising and falling in mid-type, checked
                            against the outcomes the Interface chapter allows. ABORTS is checked
-                           after every group with a fixed threshold.
+                           after every group with a fixed threshold. Then the ``sequence``
+                           case: 48 4x4 DCT_DCT candidates back to back under one threshold, of
+                           two blocks, so that candidates that abort after their first SSE tile
+                           are followed one and four places later (the same 2-bit sequence
+                           number) by a winner of the same type; it runs again with
+                           ``coef_ready`` low at random. The run prints how often candidate
+                           n+1 and n+4 had their headers taken before n's result.
+``+test=pool``             ``coef_ready`` held low from an idle lane while five candidates are    R14
+                           sent: 16x32 and 32x16 with DCT_DCT and IDTX, 32x32 with DCT_DCT
+                           alone, and 32x32 with DCT_DCT and IDTX. The first four of each have
+                           a sequence number and ``coef_ready`` never holds a result back, so
+                           each must give its ``md_`` result although no packet leaves. The
+                           last probe fails on the current design (see below).
 =========================  =====================================================================  ================
 
 A COMMIT or BIST_CTRL write taken while STATUS[0] still reads 1, which it can
@@ -157,9 +182,18 @@ set, no BIST result) and repeats it once STATUS[0] reads 0; with the current
 register file that branch is never taken.
 
 R6, R9 and R10 are covered by synthesis, the clock-tree and routed runs and the
-CI floorplan check, not by the bench. R14 and R15 concern schedules with
-several candidates priced at once, which the first implementation does not
-have.
+CI floorplan check, not by the bench.
+
+``+test=pool`` is a listed miss. With 32x32 DCT_DCT and IDTX candidates and
+``coef_ready`` low, only three of the first four give their ``md_`` result: the
+three waiting packets hold three of the four slots of 1,024 levels, and the
+fourth candidate needs one slot for each of its two types. Its result waits
+until ``coef_ready`` rises. The run is in ``tb/run.sh`` but not among the
+sign-off runs, and its row in the pending list names it.
+
+``+test=sequence``, ``+test=follow`` and ``+test=pool`` also run alone.
+``tb/run.sh`` takes a run whose name is a key in the pending list as a listed
+miss, which it prints as MISS and does not count as failed.
 
 Injected faults
 ===============

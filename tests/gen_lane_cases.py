@@ -18,7 +18,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
 from model import lane  # noqa: E402
-from model.transforms import SIZES  # noqa: E402
+from model.transforms import SIZES, inverse_2d  # noqa: E402
+from model.quant import dequantize  # noqa: E402
 
 COMMAND = "python3 tests/gen_lane_cases.py"
 OUT_DIR = os.path.join(ROOT, "tests", "cases", "lane")
@@ -404,8 +405,9 @@ def errors_case(rng):
         add_candidate(case, head, residual(rng, size_code, "wide"), 2)
         valid(2)
 
-    # group 3: res_last early, on the header, inside the body, one beat short
-    for size_code, cut in ((1, 0), (1, 3), (2, 31), (0, 1)):
+    # group 3: res_last early, on the header, inside the body, one beat short, and on the last
+    # beat of a line pair (a 4x4 cut at 2 is whole, a well-formed candidate by the same path)
+    for size_code, cut in ((1, 0), (1, 3), (2, 31), (0, 1), (1, 2), (2, 4), (3, 8), (5, 2), (0, 2)):
         head = header(rng, size_code, 0xFFFF)
         beats = stream(head, residual(rng, size_code, "natural"))[:cut + 1]
         beats[-1] = (beats[-1][0], True)
@@ -512,6 +514,89 @@ def aborts_case(rng):
     return case
 
 
+def first_tile_cost(head, block, table):
+    """Cost of DCT_DCT after the first 4x2 column tile of its SSE (the lambda term of the full rate
+    and the SSE of columns 0 and 1)."""
+    levels, sse = lane.price_type(head.size_code, 0, head.qindex, block)
+    reconstruction = inverse_2d(head.size_code, 0, dequantize(head.size_code, head.qindex, levels))
+    partial = sum((reconstruction[row][column] - block[row][column]) ** 2
+                  for row in range(len(block)) for column in range(2))
+    return lane.cost_of(partial, lane.rate_of(levels, 0, table), head.lambda_)
+
+
+def sequence_case(rng):
+    """Sequence number reuse: a dense stream of 4x4 DCT_DCT candidates, blocks A (under the
+    threshold) and B (none). Aborting candidates of A cross the threshold only after their first
+    SSE tile, while the next four candidates, all DCT_DCT, are still in the lane. The pattern of
+    eight puts a winner of the same type at n+1 or n+4 behind every abort."""
+    case = Case("sequence", [lane.default_tables()])
+    table = case.tables[0]
+    block_a = 0x60
+    block_b = 0x61
+    limit = 2000
+    pattern = ("abort", "other", "abort", "abort", "win", "other", "other", "abort")
+
+    def draw(role):
+        while True:
+            if role == "other":
+                head = header(rng, 0, 0x0001, qindex=rng.randrange(40, 256), lambda_=rng.randrange(8, 2000),
+                              block=block_b, candidate=rng.randrange(256))
+            else:
+                head = header(rng, 0, 0x0001, qindex=rng.randrange(150, 256), lambda_=rng.randrange(8, 64),
+                              block=block_a, candidate=rng.randrange(256))
+            block = residual(rng, 0, rng.choice(("natural", "uniform")))
+            result = lane.evaluate(head, block, table, (limit, block_a))
+            if role == "other":
+                return head, block
+            if role == "win" and not result.no_winner and result.cost < limit * 4 // 5:
+                return head, block
+            if role == "abort" and result.no_winner and first_tile_cost(head, block, table) < limit:
+                return head, block
+
+    for position in range(48):
+        head, block = draw(pattern[position % len(pattern)])
+        add_candidate(case, head, block, 0, threshold=(limit, block_a))
+    return case
+
+
+def follow_case(rng):
+    """Residual halves shared by candidates n and n + 2. Each pair (first, second) is sent as
+    first, a 4x4 DCT_DCT filler, second, another filler, so that the second takes the first's half
+    as soon as the input reaches it. Only 32x32 after 32x32 may follow the SSE; every other pair
+    must wait for the first's last SSE read."""
+    case = Case("follow", [lane.default_tables()])
+    pairs = [((3, 0x0001), (2, 0x0001)), ((3, 0x0001), (1, 0x0001)), ((3, 0x0001), (0, 0x0001)),
+             ((3, 0x0001), (8, 0x0001)), ((3, 0x0001), (9, 0x0001)), ((3, 0x0001), (12, 0x0001)),
+             ((3, 0x0001), (13, 0x0001)), ((3, 0x0001), (3, 0x0001)), ((3, 0x0201), (3, 0x0201)),
+             ((3, 0x0201), (2, 0x0001)), ((3, 0x0201), (6, 0xFFFF)), ((2, 0x0001), (3, 0x0001)),
+             ((9, 0x0001), (3, 0x0001)), ((12, 0x0201), (3, 0x0001)), ((3, 0x0001), (3, 0x0201))]
+
+    def add(size_code, mask):
+        head = header(rng, size_code, mask, qindex=rng.randrange(20, 200), lambda_=rng.randrange(16, 1500))
+        add_candidate(case, head, residual(rng, size_code, rng.choice(("uniform", "natural"))), 0)
+
+    # group 0: the pairs, each with a 4x4 filler after it
+    for first, second in pairs:
+        for size_code, mask in (first, (0, 0x0001), second, (0, 0x0001)):
+            add(size_code, mask)
+
+    # group 1: both halves held by 32x32 candidates, then smaller blocks and 32x32 again
+    for size_code, mask in ((3, 0x0001), (3, 0x0001), (2, 0x0001), (2, 0x0001), (3, 0x0001), (3, 0x0001),
+                            (3, 0x0001), (9, 0x0001), (3, 0x0001), (8, 0x0001), (3, 0x0201), (0, 0x0001),
+                            (3, 0x0001), (3, 0x0001)):
+        head = header(rng, size_code, mask, qindex=rng.randrange(20, 200), lambda_=rng.randrange(16, 1500))
+        add_candidate(case, head, residual(rng, size_code, "uniform"), 1)
+
+    # groups 2 to 4, each sent while coef_ready is low: five 16x32 and 32x16 candidates with
+    # DCT_DCT and IDTX, five 32x32 with DCT_DCT alone, five 32x32 with DCT_DCT and IDTX
+    for group, sizes, mask in ((2, (8, 9), 0x0201), (3, (3,), 0x0001), (4, (3,), 0x0201)):
+        for position in range(5):
+            size_code = sizes[position % len(sizes)]
+            head = header(rng, size_code, mask, qindex=rng.randrange(20, 200), lambda_=rng.randrange(16, 1500))
+            add_candidate(case, head, residual(rng, size_code, "natural"), group)
+    return case
+
+
 def selftest_case(rng):
     """Well-formed small candidates whose expected outcome is corrupted in three places (an md_ cost,
     a level in a packet and a coef_last flag), so that the bench is seen to fail on it."""
@@ -539,6 +624,8 @@ CASES = {
     "reset": reset_case,
     "errors": errors_case,
     "aborts": aborts_case,
+    "sequence": sequence_case,
+    "follow": follow_case,
     "selftest": selftest_case,
 }
 
