@@ -150,6 +150,14 @@ new beat only behind the reads of its previous pair's last job. A row beat is
 released ``BUFFER_READ_LATENCY`` cycles after its grant, so both kinds of job
 meet the engine input register in grant order.
 
+At ``COLUMNS`` = 4 the engine has one line unit, so every job is sent twice:
+its beats once with ``segment`` = 0 in the line configuration (line 0 of the
+pair) and then again with ``segment`` = 1 (line 1). The feed books the engine
+for twice the job's beats, the input streams a row job twice from its slot,
+and only the second stream frees the slot's positions for the next pair. Every
+beat still carries the whole tile, and every unit behind the engine still sees
+tile beats, because the engine pairs the two lines again at its output.
+
 The column pointer enters a candidate once its last row job has been
 written, and issues its types in ascending order. Each type needs a free type
 table entry (eight), a forward transpose region and a coefficient slot.
@@ -163,7 +171,8 @@ inverse transpose regions). Each cycle the sequencer offers the column pass of
 the oldest entry without one if that entry's row results are written, and
 otherwise the row pass of the oldest entry without one if its forward column
 pass is written and an inverse region is free. Passes follow each other with no
-gap. For 16x16 this gives row k, row k+1, column k, column k+1, and with
+gap. At ``COLUMNS`` = 4 the inverse feed reads each line pair of a pass twice,
+once per segment. For 16x16 this gives row k, row k+1, column k, column k+1, and with
 eight regions a row pass can also run two types ahead when a tail is longer
 than one pass.
 
@@ -196,7 +205,9 @@ requests in that cycle. Every pipeline stage between the feeds and the SSE
 drops beats of the tag in that cycle. The engines need every beat of a line
 they have started, so a feed drops a line whose first beat has not yet reached
 the engine input and lets a started line run to its end without SRAM reads,
-for the engine to drop. The sequencer skips the remaining passes of an aborted
+for the engine to drop. At ``COLUMNS`` = 4 this holds per line, so an abort in
+a pair's first line also keeps its second line from being sent. The sequencer
+skips the remaining passes of an aborted
 entry and releases their regions.
 
 Latencies and tails
@@ -208,8 +219,8 @@ Step                                     Cycles  Note
 buffer read, request to data register    5       request register, wrapper (3),
                                                  output or lane select register
 feed read to engine input register       6
-forward engine, first beat in to out     37      Engine chapter
-inverse engine, first beat in to out     40      Engine chapter
+forward engine, first beat in to out     38      Engine chapter, plus N/4 at COLUMNS = 4
+inverse engine, first beat in to out     40      Engine chapter, plus N/4 at COLUMNS = 4
 quantizer                                6       Quantizer and SSE chapter
 pass written to next pass issued         3       write stage, event, sequencer
 =======================================  ======  =====================================
@@ -240,7 +251,8 @@ type table entry        forward column pass to retire                    8 types
 Intervals
 =========
 
-With ``COLUMNS`` = 8 a pass over W x H samples takes P = W H / 8 cycles. A
+A pass over W x H samples takes P = W H / ``COLUMNS`` cycles. The table gives
+the figures at ``COLUMNS`` = 8. A
 candidate with K row kinds and T types needs (K + T) P cycles of the forward
 engine and 2 T P of the inverse engine. The interval of a size is set by the
 largest of three limits.
@@ -290,6 +302,32 @@ tail by about 16 cycles to about 289. Reaching 270 needs an inverse latency of
 about 20 cycles or a third residual half. The rectangles with a 32-point side
 have the same exposed tail. Small blocks are held by the type table and the
 two residual halves, since their halves are not shared out by block size.
+
+At ``COLUMNS`` = 4 every pass takes twice its cycles and the targets double.
+The workload run gives these intervals (tb/run.sh, test=workload):
+
+=======  ===================  ==========
+Size     Measured, 4 columns  Target
+=======  ===================  ==========
+16x16    2,048                2,200
+32x32    561                  540
+4x4      350
+8x8      507
+4x8      382
+8x4      384
+8x16     1,019
+16x8     1,019
+4x16     507
+16x4     496
+16x32    561
+32x16    561
+8x32     307
+32x8     305
+=======  ===================  ==========
+
+The 16x16 stream again runs at the inverse engine's own work, 2 x 1,024
+cycles. The 32x32 DCT_DCT stream misses its target by 21 cycles, for the same
+exposed inverse row tail as at eight columns.
 
 BIST drain and reinitialisation
 ===============================

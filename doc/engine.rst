@@ -4,7 +4,8 @@ Engine
 
 The forward and the inverse transform engine are the same module,
 ``rdo_engine``, built with ``INVERSE`` = 0 or 1. An engine holds
-``LINE_UNITS`` = ``COLUMNS`` / 4 line units that run in lockstep. Every cycle
+``LINE_UNITS`` = ``COLUMNS`` / 4 line units that run in lockstep (one at
+``COLUMNS`` = 4, the lane's setting, two at 8). Every cycle
 each line unit may take four consecutive samples of its own line, and all line
 units of a beat share one configuration (length, kind, pass, tag). A line unit
 is a fixed pipeline of an input window, seven layer stages and an output
@@ -25,7 +26,7 @@ order they came, without gaps between them that were not at the input.
 =========  ===========  ==========================================
 engine     L (cycles)   first beat in to last beat out, N = 32
 =========  ===========  ==========================================
-forward    37           44
+forward    38           45
 inverse    40           47
 =========  ===========  ==========================================
 
@@ -51,6 +52,23 @@ port                      dir  content
 ``abort_tag``             in   tag to drop
 ========================  ===  ========================================================
 
+One line unit
+-------------
+
+The ports carry whole tiles at any ``COLUMNS``, so that every unit around
+the engines works on tile beats. With one line unit the feed sends each beat
+of a line pair twice, first with ``in_cfg.segment`` = 0 and then, right after
+the pair's last beat, with ``segment`` = 1, and the line unit takes that
+segment of ``in_data``. The two lines of a pair are thus two lines of N/4
+beats each, and the framing and order rules above hold for each. The output
+beats of the first line wait in a buffer of eight beats until the matching
+beat of the second line leaves the line unit, N/4 cycles later, and the
+engine then sends both as one tile, with the second line's ``out_beat`` and
+``out_meta``. A pair that enters in cycle n therefore leaves from cycle
+n + L + N/4, so the latency depends on N, and the result units of the lane
+take beats by ``out_valid`` alone. With two line units ``segment`` is ignored
+and must be 0.
+
 Abort
 -----
 
@@ -63,6 +81,11 @@ rest of that line is dropped as well. Data of a dropped line still runs
 through the datapath, but it never reaches ``out_valid``. Other lines are not
 affected, and a new line with the same tag after the abort is processed
 normally.
+
+With one line unit the held beats carry the tag of their pair. An abort of that
+tag empties the buffer, and a second line whose first line was dropped finds
+no held beat and is dropped at the output. The feeds do not start a pair's
+second line after an abort of its tag, but the engine drops it if it comes.
 
 Structure
 =========
@@ -94,7 +117,7 @@ L5          one pair unit (lanes 2 and 3), lanes 0 and 1 pass    3
 L6          adder per lane                                        1
 L7          two pair units, the ADST4 combination and the        4
             identity scalings
-output      window of 13 (forward) or 15 (inverse) beats,        3
+output      window of 13 (forward) or 15 (inverse) beats,        4 or 3
             natural order, pass shift, scaling and clamp
 ==========  ===================================================  ======
 
@@ -103,7 +126,8 @@ two extra cycles before its window. The inverse output stage performs the last
 Hadamard steps of the DCT (``H(i, 15 - i)`` of the 16-point and
 ``H(i, 31 - i)`` of the 32-point transform), the ADST's output negations, the
 pass shift and the 16-bit clamp. The forward output stage applies the row
-shift, the 2:1 scaling by 5793 and the row-result clamp.
+shift, the 2:1 scaling by 5793 and the row-result clamp, the clamp a cycle
+after the scaling's final add because both do not fit one cycle.
 
 Pair unit
 ---------
@@ -203,8 +227,8 @@ first-layer sums                       2        2
 layer stages                           15       15
 waits for the next slot                3        3
 output window                          6        7
-output pick, shift, scaling, clamp     3        3
-total L                                37       40
+output pick, shift, scaling, clamp     4        3
+total L                                38       40
 =====================================  =======  =======
 
 Only the 32-point DCT needs the deep windows. Without it the same stages would
@@ -213,6 +237,12 @@ order depend on the mix of lines, so a single L is used.
 
 Area and timing
 ===============
+
+A synthesis of the whole lane at ``COLUMNS`` = 4 (``make synth``, slow corner,
+RVT and LVT) gives 136,053 cells with 35,340 registers, against 173,241 cells
+in the first synthesis at eight columns (run synth-c8-1). The pair buffers of the two engines add about 1,100
+registers. The figures below are of the engines alone at eight columns, from
+an earlier run.
 
 A synthesis of ``rdo_engine`` alone at ``COLUMNS`` = 8, with the slow-corner
 RVT and LVT libraries, the lane's cell rules and a 741 ps clock, gives these

@@ -2,6 +2,9 @@
 // of a line each. A line of N samples takes N/4 beats in and, LATENCY cycles after its
 // first beat, N/4 beats out in natural order. The beats of a line come in consecutive
 // cycles; lines may follow each other directly, in any mix of lengths and kinds.
+// With one line unit the two lines of a tile beat come one after the other (segment 0,
+// then segment 1), and the engine holds the first line's output beats until the
+// matching beats of the second leave, so every output beat is a whole tile again.
 module rdo_engine #(
   parameter bit INVERSE = 1'b0,
   parameter int META_W = 8
@@ -41,13 +44,14 @@ module rdo_engine #(
   localparam int GATHER_READ = WINDOW_LATENCY + INPUT_OFFSET;
   localparam int LAST = boundary_time(STAGES);
   localparam int SCATTER_READ = LAST + output_offset(INVERSE);
-  localparam int LATENCY = SCATTER_READ + 3;
+  localparam int LATENCY = SCATTER_READ + scatter_latency(INVERSE);
 
   // A beat's configuration as it travels with its data
   typedef struct packed {
     logic valid;
     logic [3:0] config_index;
     logic [2:0] slot;
+    logic segment;
     pass_t pass;
     logic [2:0] n_log2;
     logic [2:0] other_log2;
@@ -98,6 +102,7 @@ module rdo_engine #(
     token[0].valid = in_valid && !beat_aborted;
     token[0].config_index = 4'(line_config(in_cfg.kind, int'(in_cfg.n_log2)));
     token[0].slot = beat_count;
+    token[0].segment = LINE_UNITS == 1 ? in_cfg.segment : 1'b0;
     token[0].pass = in_cfg.pass;
     token[0].n_log2 = in_cfg.n_log2;
     token[0].other_log2 = in_cfg.other_log2;
@@ -262,14 +267,21 @@ module rdo_engine #(
     out_round <= round_bit(inverse_shift);
   end
 
-  // Line units
+  // Line units; a single unit takes the beat's segment of the tile
+  logic [LINE_UNITS-1:0][3:0][ENGINE_OUT_W-1:0] samples;
+
   for (genvar j = 0; j < LINE_UNITS; j++) begin : g_unit
-    logic [3:0][ENGINE_OUT_W-1:0] samples;
+    logic [3:0][SAMPLE_W-1:0] unit_in;
+    if (LINE_UNITS == 1) begin : g_select
+      assign unit_in = in_cfg.segment ? in_data[4*SAMPLE_W +: 4*SAMPLE_W] : in_data[0 +: 4*SAMPLE_W];
+    end else begin : g_direct
+      assign unit_in = in_data[4*SAMPLE_W*j +: 4*SAMPLE_W];
+    end
     rdo_line_unit #(
       .INVERSE(INVERSE)
     ) u_unit (
       .clk(clk),
-      .in_samples(in_data[4*SAMPLE_W*j +: 4*SAMPLE_W]),
+      .in_samples(unit_in),
       .in_rect(in_rect),
       .row_shift(row_shift),
       .gather_ctrl(gather_ctrl),
@@ -288,14 +300,73 @@ module rdo_engine #(
       .out_shift(out_shift),
       .out_round(out_round),
       .out_row(out_row),
-      .out_samples(samples)
+      .out_samples(samples[j])
     );
-    assign out_data[4*ENGINE_OUT_W*j +: 4*ENGINE_OUT_W] = samples;
   end
 
-  assign out_valid = token[LATENCY].valid && !(abort_valid && abort_tag == token[LATENCY].tag);
-  assign out_beat = out_valid ? token[LATENCY].slot : 3'd0;
-  assign out_meta = out_valid ? token[LATENCY].meta : '0;
+  token_t last;
+  logic last_aborted;
+
+  assign last = token[LATENCY];
+  assign last_aborted = abort_valid && abort_tag == last.tag;
+
+  if (LINE_UNITS == 1) begin : g_pair
+    // First lines of a pair wait here for their second lines, N/4 beats behind.
+    // An entry is freed by its partner or by an abort of its tag, so the next
+    // pair finds the buffer empty. The inverse output is clamped to 16 bits.
+    localparam int HELD_W = INVERSE ? SAMPLE_W : ENGINE_OUT_W;
+
+    logic [7:0][3:0][HELD_W-1:0] held;
+    logic [7:0] held_valid;
+    tag_t held_tag;
+    logic hold_beat;
+    logic pair_beat;
+    logic [3:0][ENGINE_OUT_W-1:0] partner;
+
+    assign hold_beat = last.valid && !last_aborted && !last.segment;
+    assign pair_beat = last.valid && !last_aborted && last.segment && held_valid[last.slot];
+
+    always_ff @(posedge clk) begin
+      if (hold_beat) begin
+        for (int l = 0; l < 4; l++) begin
+          held[last.slot][l] <= samples[0][l][HELD_W-1:0];
+        end
+        held_tag <= last.tag;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        held_valid <= '0;
+      end else begin
+        for (int k = 0; k < 8; k++) begin
+          if (hold_beat && last.slot == 3'(k)) begin
+            held_valid[k] <= 1'b1;
+          end else if ((last.valid && last.segment && last.slot == 3'(k))
+                       || (abort_valid && abort_tag == held_tag)) begin
+            held_valid[k] <= 1'b0;
+          end
+        end
+      end
+    end
+
+    for (genvar l = 0; l < 4; l++) begin : g_partner
+      assign partner[l] = ENGINE_OUT_W'($signed(held[last.slot][l]));
+    end
+
+    assign out_valid = pair_beat;
+    assign out_data = {samples[0], partner};
+
+    // A first line never lands on a beat that is still waiting
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) hold_beat |-> !held_valid[last.slot])
+      else $error("rdo_engine: held beat overwritten");
+  end else begin : g_tile
+    assign out_valid = last.valid && !last_aborted;
+    assign out_data = samples;
+  end
+
+  assign out_beat = out_valid ? last.slot : 3'd0;
+  assign out_meta = out_valid ? last.meta : '0;
 
   // The pipeline times a line by its first beat, so its beats must be consecutive
   assert property (@(posedge clk) disable iff (rst) beat_count != 3'd0 |-> in_valid)

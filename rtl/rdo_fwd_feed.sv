@@ -4,7 +4,9 @@
 // engine input is booked for its length. Column jobs go first, so a column pass
 // is never held back by the next candidate's rows. Row beats are released by
 // the input BUFFER_READ_LATENCY cycles after their grant, so both sources meet
-// the engine input register in the same order as their grants.
+// the engine input register in the same order as their grants. With one line
+// unit every beat of a job goes to the engine twice, once for each line of the
+// pair, and the job books the engine for twice its beats.
 module rdo_fwd_feed
   import rdo_pkg::*;
   import rdo_datapath_pkg::*;
@@ -24,6 +26,7 @@ module rdo_fwd_feed
   output logic job_grant,
   input  logic row_beat_valid,
   input  row_job_t row_beat_job,
+  input  logic row_beat_segment,
   input  logic [127:0] row_beat_data,
 
   // Column passes
@@ -56,27 +59,36 @@ module rdo_fwd_feed
   logic current_killed;
 
   // Engine input booking
-  logic [2:0] hold;
+  localparam logic [2:0] SEGMENT_SHIFT = 3'(LINE_UNITS == 1);
+  localparam logic LAST_SEGMENT = LINE_UNITS == 1;
+  localparam int HOLD_W = 3 + int'(SEGMENT_SHIFT);
+
+  logic [HOLD_W-1:0] hold;
+  logic [HOLD_W-1:0] column_hold;
+  logic [HOLD_W-1:0] row_hold;
   logic grant_column;
   logic grant_row;
 
   assign current_killed = abort_valid && abort_tag == current.tag;
-  assign grant_column = hold == 3'd0 && active && !current_killed;
-  assign grant_row = hold == 3'd0 && !grant_column && job_valid;
+  assign grant_column = hold == '0 && active && !current_killed;
+  assign grant_row = hold == '0 && !grant_column && job_valid;
   assign job_grant = grant_row;
   assign pass_accept = !active;
+  assign row_hold = HOLD_W'((8'd1 << (job.w_log2 - 3'd2 + SEGMENT_SHIFT)) - 8'd1);
 
+  // A column job's length is decoded when its pass is taken, so that an abort
+  // only picks between the two lengths
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
       hold <= '0;
     end else begin
-      if (grant_column) begin
-        hold <= 3'((8'd1 << (current.h_log2 - 3'd2)) - 8'd1);
-      end else if (grant_row) begin
-        hold <= 3'((8'd1 << (job.w_log2 - 3'd2)) - 8'd1);
-      end else if (hold != 3'd0) begin
-        hold <= hold - 3'd1;
+      if (hold != '0) begin
+        hold <= hold - 1'b1;
+      end else if (grant_column) begin
+        hold <= column_hold;
+      end else if (job_valid) begin
+        hold <= row_hold;
       end
       if (pass_valid && pass_accept) begin
         active <= 1'b1;
@@ -86,9 +98,12 @@ module rdo_fwd_feed
     end
   end
 
+  // The offered pass is taken in every idle cycle, so the sequencer's valid
+  // reaches only the active flop
   always_ff @(posedge clk) begin
-    if (pass_valid && pass_accept) begin
+    if (!active) begin
       current <= pass;
+      column_hold <= HOLD_W'((8'd1 << (pass.h_log2 - 3'd2 + SEGMENT_SHIFT)) - 8'd1);
       next_column <= '0;
       last_column <= 4'((8'd1 << (pass.w_log2 - 3'd1)) - 8'd1);
     end else if (grant_column) begin
@@ -98,8 +113,9 @@ module rdo_fwd_feed
 
   // Column job reads, one beat a cycle. The engine must see every beat of a
   // line it has started, and drops the rest itself once the line's tag is
-  // aborted. So an abort stops a job whose first beat has not yet reached the
-  // engine at once, but lets a started one run to its end without reads.
+  // aborted. So an abort stops a line whose first beat has not yet reached the
+  // engine at once, but lets a started one run to its end without reads; the
+  // second line of a pair is then not sent.
   localparam int DELAY = BUFFER_READ_LATENCY;
 
   logic streaming;
@@ -107,15 +123,18 @@ module rdo_fwd_feed
   column_pass_t stream;
   logic [3:0] stream_column;
   logic [2:0] stream_quad;
+  logic stream_segment;
   logic [2:0] stream_end;
   logic stream_last;
   logic stream_hit;
   logic stream_started;
   logic stream_slot;
+  logic stream_line_end;
 
   assign stream_hit = abort_valid && abort_tag == stream.tag;
   assign stream_started = 4'(stream_quad) > 4'(DELAY);
   assign stream_slot = streaming && !(stream_hit && !stream_started);
+  assign stream_line_end = stream_quad == stream_end;
   assign read = streaming && stream_reads && !stream_hit;
 
   always_ff @(posedge clk) begin
@@ -126,7 +145,8 @@ module rdo_fwd_feed
       streaming <= 1'b1;
       stream_reads <= 1'b1;
     end else begin
-      if ((stream_hit && !stream_started) || stream_quad == stream_end) begin
+      if ((stream_hit && !stream_started)
+          || (stream_line_end && (stream_segment == LAST_SEGMENT || stream_hit || !stream_reads))) begin
         streaming <= 1'b0;
       end
       if (stream_hit) begin
@@ -140,8 +160,12 @@ module rdo_fwd_feed
       stream <= current;
       stream_column <= next_column;
       stream_quad <= '0;
+      stream_segment <= 1'b0;
       stream_end <= 3'((8'd1 << (current.h_log2 - 3'd2)) - 8'd1);
       stream_last <= next_column == last_column;
+    end else if (streaming && stream_line_end && stream_segment != LAST_SEGMENT) begin
+      stream_quad <= '0;
+      stream_segment <= 1'b1;
     end else if (streaming) begin
       stream_quad <= stream_quad + 3'd1;
     end
@@ -170,6 +194,7 @@ module rdo_fwd_feed
     read_cfg.pass = PASS_COLUMN;
     read_cfg.other_log2 = stream.w_log2;
     read_cfg.tag = stream.tag;
+    read_cfg.segment = stream_segment;
     read_meta.pass = PASS_COLUMN;
     read_meta.last = stream_last;
     read_meta.seq = stream.tag.seq;
@@ -215,6 +240,7 @@ module rdo_fwd_feed
     row_cfg.other_log2 = row_beat_job.h_log2;
     row_cfg.tag.seq = row_beat_job.seq;
     row_cfg.tag.tx_type = 4'd0;
+    row_cfg.segment = row_beat_segment;
     row_meta.pass = PASS_ROW;
     row_meta.last = row_beat_job.last;
     row_meta.seq = row_beat_job.seq;
@@ -255,10 +281,19 @@ module rdo_fwd_feed
   assign engine_meta = input_meta;
 
   assign clock_enable = active || pass_valid || streaming || (|delay_valid)
-                     || input_valid || job_valid || row_beat_valid || hold != 3'd0;
+                     || input_valid || job_valid || row_beat_valid || hold != '0;
+
+  // The checks start with the first reset, not from a random start state
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_applied <= 1'b1;
+    end
+  end
 
   // The sources never meet at the engine input
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(column_arrives && row_beat_valid))
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !reset_applied) !(column_arrives && row_beat_valid))
     else $error("row and column beats collide at the forward engine input");
 
 endmodule

@@ -3,7 +3,8 @@
 // handed to the sequencer, residual beats are clamped, checked against the
 // framing rules and written to the residual buffer and to a two-slot line-pair
 // buffer, from which every row kind of a pair is replayed to the forward engine
-// before the slot takes a new pair.
+// before the slot takes a new pair. With one line unit in the engine each job
+// is streamed twice, once for each line of the pair.
 module rdo_input
   import rdo_pkg::*;
   import rdo_datapath_pkg::*;
@@ -58,6 +59,7 @@ module rdo_input
   input  logic job_grant,
   output logic row_beat_valid,
   output row_job_t row_beat_job,
+  output logic row_beat_segment,
   output logic [127:0] row_beat_data,
 
   // Sticky status events
@@ -574,12 +576,18 @@ module rdo_input
   logic [LEAD-1:0] delay_slot;
   logic [LEAD-1:0] delay_drain;
 
+  localparam logic LAST_SEGMENT = LINE_UNITS == 1;
+
   logic stream_active;
   row_job_t stream_job;
   logic stream_slot;
   logic stream_drain;
   logic [2:0] stream_index;
   logic [2:0] stream_end;
+  logic stream_segment;
+  logic stream_line_end;
+
+  assign stream_line_end = stream_index == stream_end;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -605,7 +613,7 @@ module rdo_input
       stream_active <= 1'b0;
     end else if (delay_valid[LEAD-1]) begin
       stream_active <= 1'b1;
-    end else if (stream_index == stream_end) begin
+    end else if (stream_line_end && stream_segment == LAST_SEGMENT) begin
       stream_active <= 1'b0;
     end
   end
@@ -616,7 +624,11 @@ module rdo_input
       stream_slot <= delay_slot[LEAD-1];
       stream_drain <= delay_drain[LEAD-1];
       stream_index <= '0;
+      stream_segment <= 1'b0;
       stream_end <= 3'((8'd1 << (delay_job[LEAD-1].w_log2 - 3'd2)) - 8'd1);
+    end else if (stream_active && stream_line_end && stream_segment != LAST_SEGMENT) begin
+      stream_index <= '0;
+      stream_segment <= 1'b1;
     end else if (stream_active) begin
       stream_index <= stream_index + 3'd1;
     end
@@ -633,6 +645,7 @@ module rdo_input
   always_ff @(posedge gated_clk) begin
     if (stream_active) begin
       row_beat_job <= stream_job;
+      row_beat_segment <= stream_segment;
       row_beat_data <= line_data[stream_slot][stream_index];
     end
   end
@@ -656,9 +669,10 @@ module rdo_input
           offer_slot <= ~offer_slot;
         end
       end
-      if (stream_active && stream_drain) begin
+      // A replayed job frees each position with its second read
+      if (stream_active && stream_drain && stream_segment == LAST_SEGMENT) begin
         slot_read_count[stream_slot] <= slot_read_count[stream_slot] + 4'd1;
-        if (stream_index == stream_end) begin
+        if (stream_line_end) begin
           slot_draining[stream_slot] <= 1'b0;
         end
       end

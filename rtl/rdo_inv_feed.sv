@@ -2,7 +2,8 @@
 // beat a cycle and back to back. A row pass reads row tiles from the forward
 // transpose, a column pass column tiles from the inverse transpose. Both
 // buffers have the same read latency, so the beats reach the engine input
-// register in the order of their reads.
+// register in the order of their reads. With one line unit each line pair is
+// read twice, once for each of its lines.
 module rdo_inv_feed
   import rdo_pkg::*;
   import rdo_datapath_pkg::*;
@@ -44,27 +45,31 @@ module rdo_inv_feed
   // So an abort ends the pass at once if the current line's first beat has not
   // yet reached the engine, and otherwise after that line, without reads.
   localparam int DELAY = BUFFER_READ_LATENCY;
+  localparam logic LAST_SEGMENT = LINE_UNITS == 1;
 
   logic active;
   logic reads;
   inverse_pass_t current;
   logic [3:0] line;
   logic [3:0] line_end;
+  logic segment;
   logic [2:0] quad;
   logic [2:0] quad_end;
   logic hit;
   logic started;
   logic stop;
   logic finishing;
+  logic pair_end;
 
   assign hit = abort_valid && abort_tag == current.tag;
   assign started = 4'(quad) > 4'(DELAY);
   assign stop = active && hit && !started;
-  assign finishing = active && !stop && quad == quad_end && (line == line_end || hit || !reads);
+  assign pair_end = quad == quad_end && segment == LAST_SEGMENT;
+  assign finishing = active && !stop && quad == quad_end && ((segment == LAST_SEGMENT && line == line_end) || hit || !reads);
 
   // The next pass is taken at the natural end of this one, and after an abort
   // only once the pass has stopped, which keeps the abort off this path
-  assign pass_accept = !active || (quad == quad_end && line == line_end && reads);
+  assign pass_accept = !active || (pair_end && line == line_end && reads);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -83,22 +88,44 @@ module rdo_inv_feed
     end
   end
 
+  // Last line pair of a pass and last beat of a line, from a side's log2
+  function automatic logic [3:0] last_pair(input logic [2:0] side_log2);
+    case (side_log2)
+      3'd2: return 4'd1;
+      3'd3: return 4'd3;
+      3'd4: return 4'd7;
+      default: return 4'd15;
+    endcase
+  endfunction
+
+  function automatic logic [2:0] last_quad(input logic [2:0] side_log2);
+    case (side_log2)
+      3'd2: return 3'd0;
+      3'd3: return 3'd1;
+      3'd4: return 3'd3;
+      default: return 3'd7;
+    endcase
+  endfunction
+
+  // The offered pass is loaded whenever one could be taken, so the
+  // sequencer's valid reaches only the active and reads flops. A pass that is
+  // still running only loads at its last beat, which leaves it as it ends.
   always_ff @(posedge clk) begin
-    if (pass_valid && pass_accept) begin
+    if (pass_accept) begin
       current <= pass;
       line <= '0;
+      segment <= 1'b0;
       quad <= '0;
-      if (pass.pass == PASS_ROW) begin
-        line_end <= 4'((8'd1 << (pass.h_log2 - 3'd1)) - 8'd1);
-        quad_end <= 3'((8'd1 << (pass.w_log2 - 3'd2)) - 8'd1);
-      end else begin
-        line_end <= 4'((8'd1 << (pass.w_log2 - 3'd1)) - 8'd1);
-        quad_end <= 3'((8'd1 << (pass.h_log2 - 3'd2)) - 8'd1);
-      end
+      line_end <= pass.pass == PASS_ROW ? last_pair(pass.h_log2) : last_pair(pass.w_log2);
+      quad_end <= pass.pass == PASS_ROW ? last_quad(pass.w_log2) : last_quad(pass.h_log2);
     end else if (active) begin
-      if (quad == quad_end) begin
+      if (pair_end) begin
         quad <= '0;
+        segment <= 1'b0;
         line <= line + 4'd1;
+      end else if (quad == quad_end) begin
+        quad <= '0;
+        segment <= 1'b1;
       end else begin
         quad <= quad + 3'd1;
       end
@@ -145,6 +172,7 @@ module rdo_inv_feed
     read_cfg.kind = current.kind;
     read_cfg.pass = current.pass;
     read_cfg.tag = current.tag;
+    read_cfg.segment = segment;
     if (current.pass == PASS_ROW) begin
       read_cfg.n_log2 = current.w_log2;
       read_cfg.other_log2 = current.h_log2;

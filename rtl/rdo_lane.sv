@@ -438,6 +438,7 @@ module rdo_lane
   logic job_grant;
   logic row_beat_valid;
   row_job_t row_beat_job;
+  logic row_beat_segment;
   logic [127:0] row_beat_data;
 
   logic framing_event;
@@ -484,6 +485,7 @@ module rdo_lane
     .job_grant(job_grant),
     .row_beat_valid(row_beat_valid),
     .row_beat_job(row_beat_job),
+    .row_beat_segment(row_beat_segment),
     .row_beat_data(row_beat_data),
     .framing_event(framing_event),
     .empty_event(empty_event),
@@ -719,6 +721,7 @@ module rdo_lane
     .job_grant(job_grant),
     .row_beat_valid(row_beat_valid),
     .row_beat_job(row_beat_job),
+    .row_beat_segment(row_beat_segment),
     .row_beat_data(row_beat_data),
     .pass_valid(fcol_valid),
     .pass(fcol_pass),

@@ -2,7 +2,7 @@
 package rdo_pkg;
 
   // Sizing parameter
-  localparam int COLUMNS = 8;
+  localparam int COLUMNS = 4;
   localparam int LINE_UNITS = COLUMNS / 4;
 
   // A datapath beat is a 2x4 or 4x2 tile, two lines of four samples, whatever COLUMNS is
@@ -34,13 +34,16 @@ package rdo_pkg;
     PASS_COLUMN = 1'b1
   } pass_t;
 
-  // Configuration that travels with every line through an engine
+  // Configuration that travels with every line through an engine. With one
+  // line unit a tile beat is sent twice, and segment names the line of the
+  // pair that the engine takes from it (0 at two line units).
   typedef struct packed {
     logic [2:0] n_log2;
     kind_t kind;
     pass_t pass;
     logic [2:0] other_log2;
     tag_t tag;
+    logic segment;
   } line_cfg_t;
 
   // Header beat fields

@@ -79,6 +79,11 @@ package rdo_txfm_pkg;
     endcase
   endfunction
 
+  // Output stage cycles: the forward one adds its 2:1 scaling and clamps a cycle later
+  function automatic int scatter_latency(bit inverse);
+    return inverse ? 3 : 4;
+  endfunction
+
   // Constants
   localparam int COS128 [65] = '{
     4096, 4095, 4091, 4085, 4076, 4065, 4052, 4036,

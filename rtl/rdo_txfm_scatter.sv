@@ -110,13 +110,18 @@ module rdo_txfm_scatter #(
         rect_q <= post_rect;
       end
 
-      // Clamp to 16 bits after the row pass; a column result is within 18 bits
+      // Clamp to 16 bits after the row pass, a cycle after the add; a column
+      // result is within 18 bits
+      logic signed [OW+1:0] value_q;
+
       always_ff @(posedge clk) begin
         logic [PW-1:0] total;
-        logic signed [OW+1:0] value;
         total = sum_q + carry_q;
-        value = rect_q ? (OW+2)'($signed(total[12 +: DW + 2])) : (OW+2)'(plain_q);
-        out_samples[lane] <= out_row ? clamp16(value) : OW'(value);
+        value_q <= rect_q ? (OW+2)'($signed(total[12 +: DW + 2])) : (OW+2)'(plain_q);
+      end
+
+      always_ff @(posedge clk) begin
+        out_samples[lane] <= out_row ? clamp16(value_q) : OW'(value_q);
       end
     end
   end else begin : g_inverse

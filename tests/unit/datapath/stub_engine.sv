@@ -3,7 +3,9 @@
 // of N points takes N/4 beats in and N/4 beats out, outputs in line order,
 // an abort drops every line of its tag, including the rest of a line that it
 // cuts, which the feed still delivers, a beat leaves LATENCY cycles after it
-// entered, as in the real engine) but its transforms are exact
+// entered, as in the real engine; with one line unit the two lines of a pair
+// come one after the other by in_cfg.segment and leave together, LATENCY
+// cycles after the second) but its transforms are exact
 // permutations and scalings, so that a block survives the round trip through
 // the quantizer at qindex 0 and the bench can predict every level.
 //   kind      forward                     inverse
@@ -58,6 +60,8 @@ module rdo_engine
   logic [META_W-1:0] meta;
   int line0 [32];
   int line1 [32];
+  bit first_held = 1'b0;
+  tag_t first_tag;
 
   assign in_ready = 1'b1;
 
@@ -99,6 +103,9 @@ module rdo_engine
         if (collected > 0 && cfg.tag == abort_tag) begin
           dropping = 1'b1;
         end
+        if (first_held && first_tag == abort_tag) begin
+          first_held = 1'b0;
+        end
       end
       if (in_valid) begin
         if (collected == 0) begin
@@ -108,11 +115,23 @@ module rdo_engine
           dropping = abort_valid && in_cfg.tag == abort_tag;
         end
         for (int k = 0; k < 4; k++) begin
-          line0[4 * collected + k] = int'($signed(in_data[16 * k +: 16]));
-          line1[4 * collected + k] = int'($signed(in_data[16 * (k + 4) +: 16]));
+          if (LINE_UNITS == 2 || !in_cfg.segment) begin
+            line0[4 * collected + k] = int'($signed(in_data[16 * k +: 16]));
+          end
+          if (LINE_UNITS == 2 || in_cfg.segment) begin
+            line1[4 * collected + k] = int'($signed(in_data[16 * (k + 4) +: 16]));
+          end
         end
         collected++;
-        if (collected == (1 << cfg.n_log2) / 4) begin
+        if (collected == (1 << cfg.n_log2) / 4 && LINE_UNITS == 1 && !cfg.segment) begin
+          first_held = !dropping;
+          first_tag = cfg.tag;
+          collected = 0;
+        end else if (collected == (1 << cfg.n_log2) / 4) begin
+          if (LINE_UNITS == 1 && !first_held) begin
+            dropping = 1'b1;
+          end
+          first_held = 1'b0;
           for (int b = 0; b < collected && !dropping; b++) begin
             beat_t entry;
             entry.ready = first_time + longint'(LATENCY) + longint'(b);

@@ -9,6 +9,9 @@ module rdo_engine_tb;
   localparam logic [63:0] EMPTY = '1;
   localparam tag_t ABORT_TAG = 6'h3f;
   localparam tag_t UNUSED_TAG = 6'h3e;
+  localparam tag_t CUT_TAG = 6'h3d;
+  localparam tag_t SECOND_TAG = 6'h3c;
+  localparam tag_t LATE_TAG = 6'h3b;
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -63,11 +66,11 @@ module rdo_engine_tb;
   for (genvar dir = 0; dir < 2; dir++) begin : g_dir
     logic in_valid;
     line_cfg_t in_cfg;
-    logic [COLUMNS*SAMPLE_W-1:0] in_data;
+    logic [TILE_SAMPLES*SAMPLE_W-1:0] in_data;
     logic [META_W-1:0] in_meta;
     logic in_ready;
     logic out_valid;
-    logic [COLUMNS*ENGINE_OUT_W-1:0] out_data;
+    logic [TILE_SAMPLES*ENGINE_OUT_W-1:0] out_data;
     logic [2:0] out_beat;
     logic [META_W-1:0] out_meta;
     logic abort_valid;
@@ -106,6 +109,8 @@ module rdo_engine_tb;
     int first_out = -1;
     bit done = 0;
 
+    // With one line unit every beat goes twice, segment 0 and then segment 1, and
+    // abort_beat counts over both
     task automatic send(input int f, input int la, input int lb, input tag_t tag, input int abort_beat,
                         input tag_t abort_with);
       int id;
@@ -117,11 +122,11 @@ module rdo_engine_tb;
       item_line[id][0] = la;
       item_line[id][1] = lb;
       item_beats[id] = (1 << head[44:42]) / 4;
-      item_dropped[id] = tag == ABORT_TAG;
-      if (tag != ABORT_TAG) begin
+      item_dropped[id] = tag inside {ABORT_TAG, CUT_TAG, SECOND_TAG, LATE_TAG};
+      if (!item_dropped[id]) begin
         expected.push_back(id);
       end
-      for (int b = 0; b < item_beats[id]; b++) begin
+      for (int b = 0; b < item_beats[id] * (3 - LINE_UNITS); b++) begin
         @(negedge clk);
         in_valid = 1'b1;
         in_cfg.n_log2 = head[44:42];
@@ -129,10 +134,11 @@ module rdo_engine_tb;
         in_cfg.pass = pass_t'(head[48]);
         in_cfg.other_log2 = head[47:45];
         in_cfg.tag = tag;
+        in_cfg.segment = LINE_UNITS == 1 && b >= item_beats[id];
         in_meta = META_W'(id);
         for (int k = 0; k < 4; k++) begin
-          in_data[16*k +: 16] = rec(f, la, 4 * b + k)[33:18];
-          in_data[64 + 16*k +: 16] = rec(f, lb, 4 * b + k)[33:18];
+          in_data[16*k +: 16] = rec(f, la, 4 * (b % item_beats[id]) + k)[33:18];
+          in_data[64 + 16*k +: 16] = rec(f, lb, 4 * (b % item_beats[id]) + k)[33:18];
         end
         abort_valid = b == abort_beat;
         abort_tag = abort_with;
@@ -185,12 +191,12 @@ module rdo_engine_tb;
       // Row and column lines alternate, back to back, with a gap now and then
       while (r < line_total[row_file] || c < line_total[column_file]) begin
         if (r < line_total[row_file]) begin
-          send(row_file, r, partner(row_file, r), tag_t'(count % 60), -1, '0);
+          send(row_file, r, partner(row_file, r), tag_t'(count % 56), -1, '0);
           r += 2;
           count++;
         end
         if (c < line_total[column_file]) begin
-          send(column_file, c, partner(column_file, c), tag_t'(count % 60), -1, '0);
+          send(column_file, c, partner(column_file, c), tag_t'(count % 56), -1, '0);
           c += 2;
           count++;
         end
@@ -206,6 +212,25 @@ module rdo_engine_tb;
           send(column_file, 4, 5, tag_t'(2), 0, UNUSED_TAG);
           send(row_file, long_line(row_file), long_line(row_file) + 1, ABORT_TAG, 1, ABORT_TAG);
           send(row_file, 6, 7, tag_t'(3), -1, '0);
+          // At one line unit, each with a tag of its own: an abort in a pair's first
+          // line (the second still comes whole), at the first beat and in the middle of
+          // its second line, and one in the cycle in which the first beat of the
+          // second line leaves, when the whole first line is held
+          gap(50);
+          send(row_file, long_line(row_file), long_line(row_file) + 1, CUT_TAG, 2, CUT_TAG);
+          send(row_file, 8, 9, tag_t'(4), -1, '0);
+          send(column_file, long_line(column_file), long_line(column_file) + 1, SECOND_TAG,
+               LINE_UNITS == 1 ? 8 : 3, SECOND_TAG);
+          send(row_file, 10, 11, tag_t'(5), -1, '0);
+          send(row_file, long_line(row_file), long_line(row_file) + 1, LATE_TAG,
+               LINE_UNITS == 1 ? 13 : 5, LATE_TAG);
+          send(column_file, 6, 7, tag_t'(6), -1, '0);
+          send(row_file, long_line(row_file), long_line(row_file) + 1, ABORT_TAG, -1, '0);
+          gap(u_engine.LATENCY - 8);
+          abort_valid = 1'b1;
+          abort_tag = ABORT_TAG;
+          @(negedge clk);
+          abort_valid = 1'b0;
         end
       end
       repeat (80) @(negedge clk);
