@@ -16,5 +16,8 @@ STAGE_RUN = $(LAYOUT) -exit
 # Pictures come from the viewer without a display
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init
 
+# The GDS merge runs in Python with KLayout's module
+GDS_RUN = python3
+
 # Versions, which go into the stamps so that a new tool redoes its stages
 TOOL_VERSIONS := $(shell $(SYNTHESIS) --version 2>&1 | head -1; $(LAYOUT) -version 2>&1 | head -1)
