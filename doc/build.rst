@@ -28,6 +28,11 @@ Target                 What it does
 ``synth``              synthesis of the lane
 ``floorplan``          outline, macros, pins, power grid and the swap to scan flops
 ``place``              placement, scan stitching, and the placed design's timing reports
+``cts``                clock trees for ``clk`` and ``hclk``, and repair behind the tree
+``route``              global routing with repair, fillers and detailed routing
+``gds``                the final DEF, GDS, netlist and SPEF with their reports, and a
+                       picture of the routed layout
+``flow-times``         the wall time of each stage that has run
 ``checks``             our own checks on the current build (below)
 ``checks-selftest``    each of our checks on its bad input, which it must fail
 ``ci``                 what CI runs (below)
@@ -40,6 +45,73 @@ Target                 What it does
 
 The flow's stages and their settings are in ``Makefile.flow``, ``flow/`` and ``constraints/``.
 A stage runs again only when the content of its inputs changes.
+
+Flow
+----
+
+Each layout stage reads the database of the stage before it and writes its own database and a
+DEF under ``build/flow/``. The settings are in ``flow/settings.tcl`` by stage. Every stage runs
+with four threads (``flow_threads``), so that a rerun gives the same database.
+
+================  ===================  ============================================  =========
+Stage             Script               What it does                                  Wall time
+================  ===================  ============================================  =========
+synth             ``tools/synth.tcl``  synthesis at the slow corner                  40 s
+2_1 to 2_4        ``floorplan.tcl``,   outline, macro rows, taps, pins, power grid,  8 s
+                  ``pins.tcl``,        swap to scan flops
+                  ``pdn.tcl``,
+                  ``scan.tcl``
+3_1 to 3_3        ``place.tcl``,       global placement, 16 chains and the           54 s
+                  ``scan.tcl``         ``scan_en`` tree, repair, legal placement
+4_1_tree          ``cts.tcl``          clock trees, the macros' early branch         58 s
+4_2_repair        ``cts.tcl``          setup and hold repair behind the tree         149 s
+5_1_global_route  ``route.tcl``        global route, repair on its wires, fillers    79 s
+5_2_detail_route  ``route.tcl``        detailed route and the router's check         86 s
+6_final           ``final.tcl``        final DEF, netlist, extraction and SPEF       29 s
+gds               ``gds.py``           GDS from the final DEF and the kit's cells    23 s
+================  ===================  ============================================  =========
+
+The times are those of run route-c4-1 at ``COLUMNS`` = 4 (126,000 cells after synthesis), from an
+empty build folder, about 9 minutes to the GDS. A second run from an empty folder took 11
+minutes with every report and wrote the same DEF at every stage. The reports of each stage take another 30 to 60 s
+each. ``make flow-times`` prints the times of the last run of each stage from
+``build/flow/logs/*.seconds``.
+
+Clock tree. The macros' clock pins are taken off their nets before the tree is built, because
+the tree builder would balance them against the registers. The trees of ``clk`` and ``hclk``
+are built of LVT buffers with a skew bound of 30 ps and a slew bound of 60 ps at the slow corner,
+and clock wires are estimated with M5's resistance. Each macro then gets a BUFx12f of its own
+beside its clock pins, on the tree that clocks its request flops. The buffer starts two levels
+above the flops' leaf buffers and climbs until the macro's clock leads the request flops' mean
+arrival by at least 20 ps at the fast corner, or until it reaches the net that the macro was on
+before the tree (the clock gate of its buffer). The macros need 50 ps of input hold at every
+corner, and that lead pays for most of it. The stage reads the constraints again once the tree
+is marked built, so that the port budgets count from the registers' mean clock arrival.
+
+Repair. The repair stage times setup at the slow corner and hold at the fast corner in one
+session, with ``scan_en`` and the BIST mode select left free. Hold is repaired to a margin of
+10 ps. Repair runs again on the wires of the global route.
+
+Routing. Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the power mesh.
+Global routing keeps 20% of each layer's tracks in hand (10% on M6, which the power straps
+already crowd), and the stage stops when any gcell edge is left over its capacity. Fillers and
+decaps of both threshold voltages go in before detailed routing, so that the router's own check
+covers them. The count of the router's markers is written to
+``build/flow/reports/route/drc_count.txt``, the markers to ``drc.rpt``.
+
+Final views. ``build/flow/final/`` holds ``rdo_lane.def``, ``rdo_lane.gds``, ``rdo_lane.v`` and
+``rdo_lane.spef``. The DEF is written before extraction. The netlist leaves out taps, fillers and
+decaps. The kit has one set of extraction rules, so one SPEF serves every corner. The GDS is
+merged by KLayout from the DEF and the kit's cell GDS. The kit has no layout of the SRAM macros,
+so they are empty cells under their own names, as in the kit's own flow.
+
+Reports. ``build/flow/reports/`` holds the placed design's reports, and ``cts/``, ``route/``
+and ``final/`` those after the repair behind the tree (placement wires), after global routing
+(global route wires) and on the extracted layout. Each has for every mode the setup summary at
+SS and hold at FF (``MODE.summary.txt``), the failing endpoints by pairs of units
+(``MODE.setup_units.txt``) and the clock trees (``MODE.clocks.txt``: latency and skew at each
+corner, and each macro's clock lead over its request flops). ``cts/congestion.txt`` is a trial
+global route of the repaired design, ``route/congestion.rpt`` lists any gcell edge over capacity.
 
 Our own checks
 --------------

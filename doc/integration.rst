@@ -78,6 +78,16 @@ and the chip's clock tree must balance its own flops at the lane's ports
 against it. The lane's port registers lie within about 30 ps of the mean
 arrival.
 
+Each clock has a buffer tree of its own inside the lane, built of LVT buffers
+from the clock pin, with its register skew bounded at 30 ps. In the first
+routed layout (run route-c4-1, a netlist at four columns that is not yet the
+final design) ``clk`` reached its registers after about 360 ps at SS and
+``hclk`` after about 170 ps. These figures will move with the netlist, so the
+chip should take them from the Liberty view of the delivered block. The 36
+macros hang on a branch of their own that leads their request flops by 19 to
+40 ps at FF, so that their 50 ps input hold is met inside the lane. Nothing of
+this branch is visible at the ports.
+
 The two resets are independent and may be asserted and released in any order.
 Each must stay low for at least its minimum length (Interface chapter, section
 Resets), and ``hready`` must be high for at least one ``hclk`` cycle while
@@ -112,6 +122,11 @@ exception for paths inside the lane.
 
 Power and static IR drop
 ========================
+
+The lane's grid has follow-pin rails on M1 and M2, straps on M5 and M6 that
+also cross the macros, where they reach the macros' M4 supply pins, and a mesh
+on M8 and M9 with narrow M7 straps between them. No signal or clock is routed
+above M7. Every free site of the rows holds a filler or a decap cell.
 
 The requirements allow a static drop of 2.5% of the supply per rail, shared
 between the chip and the lane because their drops add. The lane takes 1.5%

@@ -54,14 +54,17 @@ lassign [size_of fakeregfile_128x64] wide_width wide_height
 lassign [size_of fakeregfile_64x64] small_width small_height
 lassign [size_of fakeram7_128x64] single_width single_height
 
-# Residual buffer: a column on the west edge, bank 0 at the top, pins facing east
-set x [expr {$core_left + $west_strip}]
+# Residual buffer: a column on the west edge, bank 0 at the top, pins facing east. At the strip's
+# edge the pins would end 1 nm short of an M3 track, where the router left 1,700 spacing faults
+# on M4 beside the macros' supply pins. One site further east they end midway between two
+# tracks, as the rows' pins do.
+set x [expr {$core_left + $west_strip + 0.054}]
 set y [on_rows [expr {$core_top - $wide_height}] floor]
 for {set bank 0} {$bank < 4} {incr bank} {
     place_bank u_resbuf $bank fakeregfile_128x64 $x $y MY
     set y [on_rows [expr {$y - $wide_height}] floor]
 }
-set rows_left [expr {$x + $wide_width + $collar_channel}]
+set rows_left [expr {$core_left + $west_strip + $wide_width + $collar_channel}]
 
 # An eight-bank row of four mirrored pairs, west to east, banks 2k and 2k+1 in pair k
 proc place_row {buffer master left bottom} {
@@ -70,8 +73,9 @@ proc place_row {buffer master left bottom} {
     for {set pair 0} {$pair < 4} {incr pair} {
         set x [place_bank $buffer [expr {2 * $pair}] $master $x $bottom MY]
         set x [place_bank $buffer [expr {2 * $pair + 1}] $master [expr {$x + $::collar_channel}] $bottom R0]
+        set x [expr {$x + $::macro_gap}]
     }
-    return $x
+    expr {$x - $::macro_gap}
 }
 
 # Forward path along the south half, west to east: the row-result store beside the residual
@@ -79,7 +83,7 @@ proc place_row {buffer master left bottom} {
 set rowstore_bottom [on_rows [expr {$core_bottom + $south_band}] ceil]
 set rowstore_right [place_row u_rowstore fakeregfile_128x64 $rows_left $rowstore_bottom]
 
-set coefficient_left [expr {$core_right - $east_strip - 4 * $single_width - 2 * $collar_channel}]
+set coefficient_left [expr {$core_right - $east_strip - 4 * $single_width - 2 * $collar_channel - $macro_gap}]
 if {$coefficient_left < $rowstore_right + $east_strip} {
     error "the coefficient buffer runs into the row-result store: make the core wider"
 }
@@ -90,15 +94,16 @@ for {set row 0} {$row < 2} {incr row} {
         set bank [expr {4 * $row + 2 * $pair}]
         set x [place_bank u_coefbuf $bank fakeram7_128x64 $x $y MY]
         set x [place_bank u_coefbuf [expr {$bank + 1}] fakeram7_128x64 [expr {$x + $collar_channel}] $y R0]
+        set x [expr {$x + $macro_gap}]
     }
-    set y [on_rows [expr {$y + $single_height}] ceil]
+    set y [on_rows [expr {$y + $single_height + $macro_gap}] ceil]
 }
 set coefficient_top $y
 
 # Inverse path along the north half, east to west: the forward transpose row in the middle against
 # the east edge, the inverse transpose row along the north edge, and the corner at the north-west
 # for the SSE and the mode decision pins
-set row_width [expr {8 * $small_width + 4 * $collar_channel}]
+set row_width [expr {8 * $small_width + 4 * $collar_channel + 3 * $macro_gap}]
 set inverse_bottom [on_rows [expr {$core_top - $small_height}] floor]
 set forward_bottom [on_rows [expr {($coefficient_top + $inverse_bottom - $small_height) / 2}]]
 place_row u_fwd_transpose fakeregfile_64x64 [expr {$core_right - $east_strip - $row_width}] $forward_bottom

@@ -3,7 +3,21 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set mode $::env(FLOW_MODE)
 set reports $::env(FLOW_REPORTS)
-estimate_parasitics -placement
+
+# Wires by the placement, the global routes, or the extracted SPEF of each corner
+set parasitics placement
+if {[info exists ::env(FLOW_PARASITICS)]} {
+    set parasitics $::env(FLOW_PARASITICS)
+}
+switch $parasitics {
+    placement { estimate_parasitics -placement }
+    global_routing { estimate_parasitics -global_routing }
+    default {
+        foreach corner {ss ff} {
+            read_spef -corner $corner $parasitics
+        }
+    }
+}
 
 set summary [format "%s setup at ss: worst %.1f ps, total %.1f ps\n%s hold at ff: worst %.1f ps, total %.1f ps" \
     $mode [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] \
@@ -55,4 +69,24 @@ foreach pair [dict keys $worst] {
     set end [dict get $worst $pair]
     report_checks -from [get_property $end startpoint] -to [$end pin] -path_delay max -scenes ss \
         -fields {fanout capacitance slew} -digits 1 >> $reports/$mode.setup_unit_paths.txt
+}
+
+# Clock trees: latency and skew of each clock, and how far each macro's clock leads its request
+# flops'
+if {[info exists ::clock_tree_built]} {
+    source $flow_dir/clocks.tcl
+    set file [open $reports/$mode.clocks.txt w]
+    foreach corner {ss ff} check {-setup -hold} {
+        with_output_to_variable latency { report_clock_latency -scenes $corner -digits 1 }
+        with_output_to_variable skew { report_clock_skew $check -scenes $corner -digits 1 }
+        puts $file "Latency at $corner\n$latency\nSkew at $corner ($check)\n$skew"
+    }
+    puts $file [format "%-46s %12s %12s %12s %12s" macro "clock ss" "lead ss" "clock ff" "lead ff"]
+    foreach inst [sram_macros] {
+        lassign [macro_clock_lead $inst ss] slow_clock slow_flops slow_lead
+        lassign [macro_clock_lead $inst ff] fast_clock fast_flops fast_lead
+        puts $file [format "%-46s %12.1f %12.1f %12.1f %12.1f" [string map {\\ {}} [$inst getName]] \
+            $slow_clock $slow_lead $fast_clock $fast_lead]
+    }
+    close $file
 }

@@ -21,11 +21,49 @@ set east_strip 10.8
 set south_band 12.96
 set north_corner 32.4
 set macro_halo 1.08
+
+# Macros that stand back to back, or one above the other, keep both halos between them. Abutted,
+# their obstructions and pins on M1 to M4 broke the spacing rules across the join.
+set macro_gap 2.16
 set tap_distance 25
 
 # Placement
 set place_density 0.68
 set place_seed 1
+
+# Clock tree. The buffers are LVT, which keeps the insertion delay and its share of OCV small.
+# The skew bound leaves the port registers within sign-off's 30 ps of their mean arrival, and the
+# slew bound at the slow corner keeps the typical one under sign-off's 60 ps.
+set tree_root_buffer BUFx16f_ASAP7_75t_L
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_max_skew 30
+set tree_max_slew 60
+
+# The macros' clocks lead their request flops' clocks, because the macros need 50 ps of input
+# hold at every corner and a request flop's clock-to-output at the fast corner is a few ps short.
+# Each macro's own buffer drives two clock pins of 25 fF, which a BUFx4 took 15 to 20 ps longer
+# to do than a BUFx12f.
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_lead 20
+
+# Repair behind the tree, in ps
+set repair_setup_margin 0
+set repair_hold_margin 10
+
+# Routing. Global routing keeps a fifth of the signal layers' tracks in hand for detailed routing,
+# and a tenth of M6's, whose power straps take tracks already. A route that leaves any gcell edge
+# over its capacity stops the flow.
+set route_layer_adjustment {M2-M7 0.2 M6 0.1}
+set route_congestion_iterations 50
+set route_end_iteration 64
+
+# Fillers of both flavours, since each Vt needs its own implant beside it
+set fill_cells {}
+foreach vt {R L} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
 
 # Scan. Chains are cut from one order of the flops: the hclk flops first, then the clk flops, each
 # along strips of the core that run up and down in turn. A chain that passes from hclk to clk gets

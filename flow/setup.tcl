@@ -36,17 +36,34 @@ if {[file extension $::env(FLOW_INPUT)] eq ".odb"} {
     link_design $::env(FLOW_TOP)
 }
 
-# Stages time the union of the modes: scan_en and the BIST mode select are left free, so that
-# shift and BIST paths get their repairs too. A report of one mode keeps its straps.
-read_sdc $::env(FLOW_SDC)
-if {![info exists ::env(FLOW_MODE)]} {
-    unset_case_analysis [get_ports scan_en]
-    if {[info exists bist_mode_pin]} {
-        unset_case_analysis $bist_mode_pin
-    }
+# Behind the clock tree the port budgets count from the registers' mean clock arrival, which the
+# SDC finds only once the tree is marked built
+if {[info exists ::env(FLOW_CLOCK_TREE)]} {
+    set ::clock_tree_built 1
 }
 
+# Stages time the union of the modes: scan_en and the BIST mode select are left free, so that
+# shift and BIST paths get their repairs too. A report of one mode keeps its straps. The tree
+# stage reads the constraints again once it has built the tree.
+proc read_constraints {} {
+    read_sdc $::env(FLOW_SDC)
+    if {![info exists ::env(FLOW_MODE)]} {
+        unset_case_analysis [get_ports scan_en]
+        if {[info exists ::bist_mode_pin]} {
+            unset_case_analysis $::bist_mode_pin
+        }
+    }
+    if {[info exists ::clock_tree_built]} {
+        set_propagated_clock [all_clocks]
+    }
+}
+read_constraints
+
 source $platform/setRC.tcl
+
+# The platform estimates clock wires at about 51 ohm/um. The tree runs on M4 to M7, and M5's
+# 19 ohm/um is nearer the mark.
+set_wire_rc -clock -layer M5
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 

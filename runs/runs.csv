@@ -5,3 +5,5 @@ place-c8-0,2026-12-23,0e8370e,8,detailed placement,185433,41535,-213.4,-231745.3
 place-c8-1,2026-12-23,0e8370e+flow edits,8,detailed placement,185201,41535,-248.4,-248053.1,-248.4,-14.6,0 (trial global route),,65509,61.7,"774 rows; scan swapped and stitched, before clock tree; early sign-off fails only on missing port entries"
 early-1,2026-12-23,38b903b,8,early sign-off on placed DEF,185201,41535,,,,,,,65509,61.7,"sdc failed 18 of 30: no driver or budget for clocks, resets and scan ports, none in shift"
 early-2,2026-12-23,7da533e,8,early sign-off on placed DEF,185201,41535,,,,,,,65509,61.7,"lock, placement, exceptions, constrained and sdc pass (30 of 30)"
+route-c4-0,2026-12-23,067463d+flow edits+COLUMNS=4,4,detailed route,,,,,,,0,1884,65509,51,"netlist at 4 columns, not yet functional; 1708 markers at the residual buffer's pin edge, 1 nm short of an M3 track"
+route-c4-1,2026-12-23,067463d+flow edits+COLUMNS=4,4,GDS,143314,32609,6.7,0,6.7,6.3,0,0,65509,51,"netlist at 4 columns, not yet functional; sign-off slack: setup +12.9 ps at SS, hold +1.0 ps at FF; 9769 hold buffers"

@@ -1,0 +1,106 @@
+# Clock trees for clk and hclk with the macros on their own early branch, then repair behind the tree
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/clocks.tcl
+
+set_routing_layers -signal $flow_signal_layers -clock $flow_clock_layers
+set block [ord::get_db_block]
+
+switch $::env(FLOW_STEP) {
+    tree {
+        # The macros' clock pins come off before the tree. The tree builder would balance them
+        # against the registers, and we want them early instead.
+        set macro_nets {}
+        foreach inst [sram_macros] {
+            set net [[lindex [macro_clock_pins $inst] 0] getNet]
+            foreach iterm [macro_clock_pins $inst] {
+                if {[$iterm getNet] ne $net} {
+                    error "[$inst getName] has its clock pins on different nets"
+                }
+                $iterm disconnect
+            }
+            dict set macro_nets [$inst getName] [$net getName]
+        }
+
+        estimate_parasitics -placement
+        clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers \
+            -max_skew $tree_max_skew -max_slew $tree_max_slew
+        set ::clock_tree_built 1
+        read_constraints
+
+        # Each macro gets a buffer of its own, beside its clock pins, on the tree that clocks its
+        # request flops. It starts on the net two levels above their leaves and climbs, through
+        # clock gates too, until it leads those flops by macro_clock_lead at the fast corner or
+        # reaches the net that the macro had before the tree.
+        foreach inst [sram_macros] {
+            set gate_net [$block findNet [dict get $macro_nets [$inst getName]]]
+            set flop [lindex [request_flops $inst] 0]
+            set path {}
+            set net [[$flop findITerm CLK] getNet]
+            while {$net ne $gate_net} {
+                set output [$net getFirstOutput]
+                if {$output eq "NULL"} {
+                    error "the tree above [$flop getName] does not reach the clock net [$gate_net getName]"
+                }
+                lappend path $net
+                set input [[$output getInst] findITerm A]
+                if {$input eq "NULL"} {
+                    set input [[$output getInst] findITerm CLK]
+                }
+                set net [$input getNet]
+            }
+            lappend path $gate_net
+            set level [expr {min(2, [llength $path] - 1)}]
+
+            foreach iterm [macro_clock_pins $inst] {
+                $iterm connect [lindex $path $level]
+            }
+            set pin [[lindex [macro_clock_pins $inst] 0] getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            set name [string map {\\ {} . _ [ _ ] _} [$inst getName]]
+            set buffer [insert_buffer -buffer_cell $macro_clock_buffer \
+                -load_pins [lmap iterm [macro_clock_pins $inst] { sta_pin $iterm }] \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name ${name}_clock -net_name ${name}_clock]
+            set buffer [$block findInst [get_full_name $buffer]]
+            dict set macro_branch [$inst getName] [list $buffer $path $level]
+        }
+        detailed_placement
+
+        estimate_parasitics -placement
+        foreach inst [sram_macros] {
+            lassign [dict get $macro_branch [$inst getName]] buffer path level
+            while {[lindex [macro_clock_lead $inst ff] 2] < $macro_clock_lead && $level < [llength $path] - 1} {
+                incr level
+                set input [$buffer findITerm A]
+                $input disconnect
+                $input connect [lindex $path $level]
+                estimate_parasitics -placement
+            }
+            dict set macro_branch [$inst getName] [list $buffer $path $level]
+            set_dont_touch [list [get_full_name [get_cells [$buffer getName]]]]
+        }
+
+        report_clock_latency -digits 1
+        foreach inst [sram_macros] {
+            lassign [dict get $macro_branch [$inst getName]] buffer path level
+            puts [format "macro branch %-50s level %d of %d, lead at ff %.1f ps" [$inst getName] $level \
+                [expr {[llength $path] - 1}] [lindex [macro_clock_lead $inst ff] 2]]
+        }
+    }
+    repair {
+        estimate_parasitics -placement
+        repair_design
+        repair_timing -setup -setup_margin $repair_setup_margin
+        repair_timing -hold -hold_margin $repair_hold_margin
+        detailed_placement
+        check_placement
+    }
+}
+
+report_design_area
+estimate_parasitics -placement
+puts [format "setup at ss: worst %.1f ps, total %.1f ps" [worst_slack -max -corner ss] [total_negative_slack -max -corner ss]]
+puts [format "hold at ff: worst %.1f ps, total %.1f ps" [worst_slack -min -corner ff] [total_negative_slack -min -corner ff]]
+
+write_stage
