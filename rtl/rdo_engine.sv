@@ -132,9 +132,11 @@ module rdo_engine #(
 
   localparam logic [LINE_CODES-1:0][4:0] STAGE_CODE = code_table();
 
-  function automatic logic [6:0] line_code(input token_t t);
-    return {t.config_index, t.slot};
-  endfunction
+  logic [LATENCY:0][6:0] line_code;
+
+  for (genvar d = 0; d <= LATENCY; d++) begin : g_code
+    assign line_code[d] = {token[d].config_index, token[d].slot};
+  end
 
   // Controls, looked up a cycle before each part reads its data
   localparam gather_table_t GATHER_TABLE = gather_table(INVERSE);
@@ -153,10 +155,10 @@ module rdo_engine #(
 
   // The windows' selects are one-hot, decoded here once for every line unit
   always_ff @(posedge clk) begin
-    gather_ctrl <= GATHER_TABLE[line_code(token[GATHER_READ-1])];
-    gather_sel <= gather_select(GATHER_TABLE[line_code(token[GATHER_READ-1])]);
-    scatter_ctrl <= SCATTER_TABLE[line_code(token[SCATTER_READ-1])];
-    scatter_sel <= scatter_select(SCATTER_TABLE[line_code(token[SCATTER_READ-1])]);
+    gather_ctrl <= GATHER_TABLE[line_code[GATHER_READ-1]];
+    gather_sel <= gather_select(GATHER_TABLE[line_code[GATHER_READ-1]]);
+    scatter_ctrl <= SCATTER_TABLE[line_code[SCATTER_READ-1]];
+    scatter_sel <= scatter_select(SCATTER_TABLE[line_code[SCATTER_READ-1]]);
   end
 
   // Pair units take their sources in the read cycle and their constants a cycle later
@@ -179,7 +181,7 @@ module rdo_engine #(
   for (genvar k = 0; k < STAGES; k++) begin : g_ctrl
     localparam stage_kind_t KIND = stage_kind(INVERSE, k);
     logic [4:0] code;
-    assign code = STAGE_CODE[line_code(token[stage_read(k)-1])];
+    assign code = STAGE_CODE[line_code[stage_read(k)-1]];
     if (KIND == STAGE_ADD) begin : g_add
       localparam add_table_t TABLE = add_table(INVERSE, k);
       always_ff @(posedge clk) begin
@@ -197,7 +199,7 @@ module rdo_engine #(
     if (KIND == STAGE_ROT) begin : g_rot
       localparam rot_table_t TABLE = rot_table(INVERSE, k);
       logic [4:0] next_code;
-      assign next_code = STAGE_CODE[line_code(token[stage_read(k)])];
+      assign next_code = STAGE_CODE[line_code[stage_read(k)]];
       always_ff @(posedge clk) begin
         rot_ctrl[k] <= TABLE[code];
         rot_ctrl[k].pair <= sources_only(TABLE[code].pair);
@@ -210,7 +212,7 @@ module rdo_engine #(
     if (KIND == STAGE_ROT2) begin : g_rot2
       localparam rot2_table_t TABLE = rot2_table(INVERSE, k);
       logic [4:0] next_code;
-      assign next_code = STAGE_CODE[line_code(token[stage_read(k)])];
+      assign next_code = STAGE_CODE[line_code[stage_read(k)]];
       always_ff @(posedge clk) begin
         rot2_ctrl[k] <= TABLE[code];
         rot2_ctrl[k].pair0 <= sources_only(TABLE[code].pair0);
