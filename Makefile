@@ -51,8 +51,12 @@ bench:
 
 # Own checks on the current build
 
-.PHONY: checks check-floorplan check-slvt check-scan check-xcheck
-checks: check-floorplan check-slvt check-scan check-xcheck
+.PHONY: checks check-floorplan check-slvt check-scan check-xcheck check-route
+checks: check-floorplan check-slvt check-scan check-xcheck check-route
+
+# Router DRC and final slack of every mode, each miss passing only where signoff/pending lists it
+check-route:
+	$(PYTHON) scripts/check_route.py --reports $(FLOW_BUILD)/reports
 
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings $(FLOW_SETTINGS) --chains $(SCAN_CHAINS)
@@ -125,18 +129,25 @@ checks-selftest:
 		$(MAKE) --no-print-directory equiv EQUIV_TOP=rdo_activity EQUIV_SOURCES=rtl/rdo_activity.sv \
 		EQUIV_NETLIST=$(BAD)/equiv_gate_changed/rdo_activity.v EQUIV_CLOCKS=clk EQUIV_MACROS= \
 		EQUIV_CONSTANTS= EQUIV_REMOVE_PORTS= EQUIV_HINTS= EQUIV_WORK=$(SELFTEST)/equiv)
-	@echo "7 passed, 0 failed"
+	$(call expect_failure,route,^router drc 3 violations FAIL$$,\
+		$(PYTHON) scripts/check_route.py --reports $(BAD)/route_bad --pending /dev/null)
+	@grep -q '^func setup at ss worst -12.5 ps FAIL$$' $(SELFTEST)/route.log || \
+		{ echo "selftest route: negative slack passed"; exit 1; }
+	$(call expect_failure,route_unparsed,cannot parse .*FAIL$$,\
+		$(PYTHON) scripts/check_route.py --reports $(BAD)/route_unparsed --pending /dev/null)
+	@echo "9 passed, 0 failed"
 
-# CI: sign-off's source checks, the model, the checks' self-test, and the flow as far as it goes.
-# The scan shift simulation stays out: its Verilator build alone takes longer than the rest.
+# CI: sign-off's source checks, the model, the checks' self-test, the flow through detailed
+# routing with its DRC and slack check, the early sign-off on the placed DEF, and the proof of the
+# final netlist. The scan shift simulation stays out: its build alone takes longer than the rest.
 
 EARLY_OUT := $(BUILD)/signoff/rdo_lane.ci_early
 
-.PHONY: ci ci-signoff-sources ci-place ci-early ci-placed-checks
-ci: ci-signoff-sources model-test checks-selftest ci-early ci-placed-checks
+.PHONY: ci ci-signoff-sources ci-place ci-route ci-early ci-placed-checks ci-equiv
+ci: ci-signoff-sources model-test checks-selftest ci-early ci-placed-checks ci-route ci-equiv
 
 ci-signoff-sources:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
 
 ci-place:
 	$(MAKE) place
@@ -148,6 +159,13 @@ ci-early: ci-place
 ci-placed-checks: ci-place
 	$(MAKE) check-floorplan check-slvt check-xcheck
 
+ci-route: ci-place
+	$(MAKE) gds
+	$(MAKE) check-route
+
+ci-equiv: ci-route
+	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST)
+
 # Full rebuild to GDS, sign-off and the own checks
 
 .PHONY: signoff views clean
@@ -158,6 +176,11 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
+
+# The bump feed points of static IR, written into the sign-off configuration from the routed DEF
+.PHONY: power-sources
+power-sources: $(FINAL_DEF)
+	$(PYTHON) scripts/power_sources.py $(FINAL_DEF) --write $(SIGNOFF_CONFIG)
 
 # Hand-off views, as the flow's stages leave them
 HANDOFF := $(BUILD)/handoff

@@ -34,6 +34,10 @@ Target                 What it does
                        picture of the routed layout
 ``flow-times``         the wall time of each stage that has run
 ``checks``             our own checks on the current build (below)
+``check-route``        the router's DRC count and the final slack of every mode
+``equiv``              the proof of a netlist of the flow against the RTL (below)
+``power-sources``      the bump feed points of static IR, written into
+                       ``signoff/rdo_lane.toml`` from the routed DEF
 ``checks-selftest``    each of our checks on its bad input, which it must fail
 ``ci``                 what CI runs (below)
 ``signoff``            a clean rebuild to GDS, then ``signoff run signoff/rdo_lane.toml``
@@ -147,6 +151,11 @@ Check                           Rules
                                 ``coef_last``, ``md_valid``, ``md_no_winner``, ``hreadyout``,
                                 ``hresp`` and ``irq`` may be unknown from then on. The bench is
                                 ``tests/xcheck/rdo_lane_xcheck_tb.sv``.
+``scripts/check_route.py``      On the routed design: no violation left by the router, and no
+                                negative setup (SS) or hold (FF) slack in the final reports of
+                                ``func``, ``mbist`` and ``shift``. A miss passes only where
+                                ``signoff/pending`` lists it as ``flow_drc``,
+                                ``flow_setup_MODE`` or ``flow_hold_MODE``.
 ==============================  ===============================================================
 
 The bad inputs are in ``tests/cases/checks/``. ``make checks-selftest`` runs each check on its
@@ -203,11 +212,13 @@ Continuous integration
 CI runs ``.ci/run`` in a fresh clone. It installs the Debian packages and pytest that the project
 uses, then ``make -k ci``, which runs:
 
-#. ``signoff run signoff/rdo_lane.toml --only lock,design,bench,mutants``
+#. ``signoff run signoff/rdo_lane.toml --only lock,design,bench,coverage,mutants``
 #. the model's tests and the checks' self-test
-#. the flow at full size as far as it reaches (placement for now)
+#. the flow at full size through detailed routing and the final views
 #. ``signoff run signoff/rdo_lane.toml --early`` on the placed DEF, into its own folder
 #. the floorplan, SLVT and reset checks on the placed design
+#. the route check (router DRC and negative slack that ``signoff/pending`` does not list)
+#. the equivalence proof of the final netlist against the RTL
 
 The scan shift simulation runs in ``make checks`` and ``make signoff`` only, because its Verilator
 build of the whole netlist takes longer than the rest of CI together. Any failing step fails the

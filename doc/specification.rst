@@ -317,9 +317,14 @@ W = 226.5 um. The floorplan script counts the core in placement rows of
 0.27 um and makes it 560 rows tall, so the core is 226.8 x 151.2 um and stays
 exactly 3:2. The die adds 1.62 um at the west and east and 1.08 um at the south
 and north, 230.04 x 153.36 um, which is 3:2 as well. At freeze the cell area of
-the placed, scan-swapped design replaces the estimate in the same formula and
-the row count is set from it. The frozen outline and its measured utilization
-are in the run records.
+the placed, scan-swapped design replaced the estimate in the same formula. At
+``COLUMNS`` = 4 the placed cells and taps take 23,090 um2, so
+
+  A = (23,090 + 10,005) / 0.62 = 53,379 um2,
+
+which gives H = 188.6 um. The core is 700 rows tall, 283.5 x 189.0 um, and
+the die is 286.74 x 191.16 um (54,813 um2). The placed design fills 61.8% of
+the core (run route-c4-2).
 
 Pins
 ----
@@ -458,9 +463,10 @@ We assume that the chip feeds the lane through a flip-chip bump array on M9
 with a 50 um pitch per rail. The VDD feed points lie at x = 12.5 + 50i and
 y = 12.5 + 50j um from the die's lower-left corner, and the VSS points 25 um
 further in both directions. Each point sits on the rail's M9 strap nearest to
-its grid position, which is never more than 5.4 um away. On the 230.04 x
-153.36 um die this gives VDD 15 points (five in x, three in y) and VSS 12 (four
-in x, three in y). A grid fed over all its top straps would hide
+its grid position, which is never more than 5.4 um away. On the 286.74 x
+191.16 um die this gives VDD 24 points (six in x, four in y) and VSS 20 (five
+in x, four in y). ``scripts/power_sources.py`` writes them into the sign-off
+configuration from the routed DEF. A grid fed over all its top straps would hide
 most of the drop, which is why the points are modelled.
 
 The power is that of the workload run on the routed netlist, with each macro

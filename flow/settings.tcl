@@ -8,7 +8,7 @@ set flow_clock_layers M4-M7
 
 # Floorplan. The core counts rows of 0.27 um and is 3:2. The die adds margins in the same ratio,
 # so it is 3:2 too.
-set core_rows 774
+set core_rows 700
 set core_margin_y 1.08
 set core_margin_x 1.62
 
@@ -50,10 +50,11 @@ set macro_clock_lead 20
 set repair_setup_margin 0
 set repair_hold_margin 10
 
-# Routing. Global routing keeps a fifth of the signal layers' tracks in hand for detailed routing,
-# and a tenth of M6's, whose power straps take tracks already. A route that leaves any gcell edge
-# over its capacity stops the flow.
-set route_layer_adjustment {M2-M7 0.2 M6 0.1}
+# Routing. Global routing keeps 15% of the signal layers' tracks in hand for detailed routing, but
+# none of M6's, whose power straps block their tracks already. With a fifth held back, single edges
+# beside the south macro row and band went one track over, all with free tracks left, while the
+# layers as a whole were 16% used. A route that leaves any gcell edge over its capacity stops the flow.
+set route_layer_adjustment {M2-M7 0.15 M6 0.0}
 set route_congestion_iterations 50
 set route_end_iteration 64
 
