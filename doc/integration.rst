@@ -17,8 +17,9 @@ Hand-off views
 ``make views`` runs the flow through to the GDS where needed and copies the
 views into build/handoff/. The pin stage writes the pin order file to
 build/flow/rdo_lane.pin_order, and the scan stage writes the chain list to
-build/flow/rdo_lane.scan_chains. The flow reaches placement at present, so the
-routed views have not been built yet.
+build/flow/rdo_lane.scan_chains. The flow writes the final DEF, GDS,
+netlist and SPEF (run route-c4-2). The LEF and the Liberty views of each
+corner are not written yet.
 
 ====================  ==========================================  =====================
 View                  Content                                     Per
@@ -79,10 +80,9 @@ against it. The lane's port registers lie within about 30 ps of the mean
 arrival.
 
 Each clock has a buffer tree of its own inside the lane, built of LVT buffers
-from the clock pin, with its register skew bounded at 30 ps. In the first
-routed layout (run route-c4-1, a netlist at four columns that is not yet the
-final design) ``clk`` reached its registers after about 360 ps at SS and
-``hclk`` after about 170 ps. These figures will move with the netlist, so the
+from the clock pin, with its register skew bounded at 30 ps. In run route-c4-2
+``clk`` reached its registers after 280 to 437 ps at SS and ``hclk`` after 146
+to 181 ps. These figures will move with the netlist, so the
 chip should take them from the Liberty view of the delivered block. The 36
 macros hang on a branch of their own that leads their request flops by 19 to
 40 ps at FF, so that their 50 ps input hold is met inside the lane. Nothing of

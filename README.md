@@ -9,41 +9,45 @@ go north to mode decision and its levels east to the entropy coder. The lane is 
 block with 36 SRAM macros, an AHB-Lite register file, memory BIST and full scan, clocked at
 1.35 GHz (741 ps).
 
-![Placed lane, run place-c8-1](doc/images/rdo_lane_placed.png)
+![Routed lane, run route-c4-2](doc/images/rdo_lane_routed.png)
 
-The picture is the placed design of run place-c8-1 (macro rows of the residual buffer at the
-west, the transpose buffers along the north, row-result store and coefficient buffer along the
-south), drawn by `flow/image.tcl` from `build/flow/3_3_detail.def`.
+The picture is the routed lane of run route-c4-2, drawn by `flow/image.tcl` from
+`build/flow/final/rdo_lane.def`; the M8 and M9 power mesh covers most of it.
+`doc/images/rdo_lane_placed.png` shows the placed design of the same run with its macro rows:
+the residual buffer at the west, the forward transpose along the north, the inverse transpose in
+the middle row at the east, and the row-result store and coefficient buffer along the south.
 
 ## Status
 
-The lane is **not signed off**. The RTL, the reference model, the testbench, the constraints
-for all three modes and the flow through placement exist at full size. No clock tree, routing,
-GDS or whole sign-off run exists yet, and the RTL is not frozen. The checks that CI runs (lock,
-design, bench and the early sign-off on the placed design) pass, except the mutant check, which
-catches 24 of 30 mutants (85% asked) and stands in `signoff/pending`; the misses below are those of
-the layout and the goals, which no sign-off run has judged yet. The layout figures come from
-commit 0e8370e, the bench figures from commit acf5cfa, and the runs named; `runs/` holds the run
-table and records.
+The lane is **not signed off**. It runs at `COLUMNS` = 4 (the requirements accept 4 to 8), and
+the flow takes it from RTL to a routed, filled layout with GDS in about 11 minutes. The lane is
+one flat level, so its timing is flat: there is no partition and no timing view between levels.
+The RTL is not frozen. The misses known so far stand in `signoff/pending`: the mutant check
+(25 of 30 caught, 85% asked) and the bench's coefficient-pool probe (`test=pool`). The layout
+figures come from run route-c4-2 (commit c224597), the bench figures from `tb/run.sh` on the same
+commit; `runs/` holds the run table and records.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV | 741 ps | -213.4 ps worst setup slack at placement | place-c8-1 |
-| hold at FF | no negative slack | -11.8 ps before the clock tree | place-c8-1 |
-| 16x16, all 16 types (x COLUMNS / 8) | 1,100 cycles | 1,024 | bench, test=workload |
-| 32x32 DCT (x COLUMNS / 8) | 270 cycles | 304, missed | bench, test=workload |
+| core clock at SS, 0.63 V, 100 C, OCV | 741 ps | +7.6 ps worst setup slack, extracted | route-c4-2, flow |
+| hold at FF | no negative slack | +7.9 ps, extracted | route-c4-2, flow |
+| 16x16, all 16 types (x COLUMNS / 8) | 1,100 cycles | 2,048 at 4 columns (1,024 scaled) | bench, test=workload |
+| 32x32 DCT (x COLUMNS / 8) | 270 cycles | 561 at 4 columns (280.5 scaled), missed | bench, test=workload |
 | memory BIST, March C- over 36 macros | 6,000 cycles | 1,287 | bench, test=bist |
-| cells | about 80,000 | 173,241 after synthesis at COLUMNS = 8 | synth-c8-1 |
-| SLVT share | at most 28% | 0% | place-c8-1 |
-| scan chains | 16 within 10% of the mean | 16 of 2,595 or 2,596 flops | place-c8-1 |
-| utilization at placement | 62% | 61.7% | place-c8-1 |
-| static IR drop | 2.5% per rail (1.5% for the block) | not run | |
-| routing M1 to M7, power on M8 and M9 | | flow settings only, not routed | |
-| top-level bench | every run passes | 9 of 9 runs pass (after the R4 crossing fix) | bench |
+| cells | about 80,000 | 129,321 after synthesis at COLUMNS = 4 | route-c4-2 |
+| SLVT share | at most 28% | 0% | route-c4-2 |
+| scan chains | 16 within 10% of the mean | 16 of 2,095 or 2,096 flops | route-c4-2 |
+| utilization at placement | 62% | 61.8% (700 rows, die 286.74 x 191.16 um) | route-c4-2 |
+| routing M1 to M7, power on M8 and M9 | | 0 router markers, no overflow | route-c4-2 |
+| equivalence of the final netlist | proved | equivalent, 109 s | `make equiv` on route-c4-2 |
+| top-level bench | every run passes | 9 of 9 sign-off runs pass | bench |
+| coverage of lines and branches | 90% | passes sign-off's coverage check | `signoff --only coverage` |
 
-The cell count is the first thing to settle. The engines alone take about 103,000 cells at eight
-columns, and a trial synthesis at `COLUMNS` = 4 gave 110,383 cells, but the datapath does not
-run at four columns yet (run record `runs/place-c8-1.rst`).
+The cell count is still 1.6 times the planned 80,000, and above the 110,000 synthesized cells
+that the requirements give as what sign-off fits on this machine. The engines hold 14,400 of
+the 33,533 registers, and every register costs a flop and an inverter, because the scan flops
+have only an inverted output. The 32x32 interval misses its goal because the forward column
+pass waits for the whole row pass (design review R19).
 
 ## Layout of the repository
 
@@ -55,7 +59,7 @@ run at four columns yet (run record `runs/place-c8-1.rst`).
 | `tb/` | the self-checking top-level testbench |
 | `tests/` | generated cases, unit benches and the bad inputs of our own checks |
 | `constraints/` | SDC for the modes `func`, `mbist` and `shift` |
-| `flow/` | floorplan, pins, power grid, scan, placement and report scripts |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing, final views and report scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | our own checks |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
@@ -68,6 +72,9 @@ We need the sign-off command `signoff`, which judges the bench, the constraints 
 against `signoff/rdo_lane.toml`, together with the tools listed in `tools/README.rst`, Verilator
 5, OpenROAD, Python 3 with pytest, and the ASAP7 platform in `$FLOW_HOME`. The test command is
 `make ci`, which `.ci/run` calls after installing what it uses. It runs
-`signoff run signoff/rdo_lane.toml --only lock,design,bench,mutants`, the model tests, the flow through
-placement, `signoff run --early` on the placed DEF and our own checks. `doc/build.rst` lists every
+`signoff run signoff/rdo_lane.toml --only lock,design,bench,coverage,mutants`, the model tests,
+the checks' self-tests, the flow through detailed routing and the final views, `signoff run
+--early` on the placed DEF, our own checks on the placed and routed design, and the equivalence
+proof of the final netlist. `make signoff` rebuilds from a clean checkout to GDS and runs the
+whole sign-off and our checks. `doc/build.rst` lists every
 make target and check.
