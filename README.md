@@ -22,8 +22,9 @@ the middle row at the east, and the row-result store and coefficient buffer alon
 The lane is **not signed off**. It runs at `COLUMNS` = 4 (the requirements accept 4 to 8), and
 the flow takes it from RTL to a routed, filled layout with GDS in about 11 minutes. The lane is
 one flat level, so its timing is flat: there is no partition and no timing view between levels.
-The RTL is not frozen. The misses known so far stand in `signoff/pending`: the mutant check
-(25 of 30 caught, 85% asked) and the bench's coefficient-pool probe (`test=pool`). The layout
+The RTL is not frozen. The misses known so far stand in `signoff/pending`: the 32x32 interval
+goal and the bench's coefficient-pool probe (`test=pool`). The mutant check catches 26 of 30
+(86.7%, 85% asked) and passes. The layout
 figures come from run route-c4-2 (commit c224597), the bench figures from `tb/run.sh` on the same
 commit; `runs/` holds the run table and records.
 
@@ -42,6 +43,7 @@ commit; `runs/` holds the run table and records.
 | equivalence of the final netlist | proved | equivalent, 109 s | `make equiv` on route-c4-2 |
 | top-level bench | every run passes | 9 of 9 sign-off runs pass | bench |
 | coverage of lines and branches | 90% | passes sign-off's coverage check | `signoff --only coverage` |
+| mutants | 85% caught | 86.7% (26 of 30), control 80% | `signoff --only mutants` |
 
 The cell count is still 1.6 times the planned 80,000, and above the 110,000 synthesized cells
 that the requirements give as what sign-off fits on this machine. The engines hold 14,400 of
