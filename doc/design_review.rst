@@ -10,7 +10,7 @@ show with a failing case. The plan was then fixed, and the Specification_
 holds the result.
 
 Findings R1 to R13 come from the first review. R14 to R19 come from a second
-review of the fixed plan. Each row gives the failing case, its severity, the
+review of the fixed plan, and R20 from a trial of the implementation. Each row gives the failing case, its severity, the
 fix or the rule that the specification now takes, and the test or run that
 covers it, named as in the Verification_ chapter.
 
@@ -238,6 +238,19 @@ covers it, named as in the Verification_ chapter.
      - not implemented yet, because the first implementation starts the
        forward column pass once every row is written. ``+test=workload``
        measures ``interval_32x32`` against its goal.
+   * - R20
+     - high
+     - An early abort can retire a type-table entry and hand it to the next
+       forward column pass before the inverse feed reports the end of the
+       aborted entry's pass, which comes up to a line later because the feed
+       finishes the line it started. The region is then released with the
+       new entry's size class, so granules of the inverse transpose leak and
+       the sequencer can wait for a free region for ever. It was seen with an
+       inverse engine two cycles longer, in ``+test=bist`` at four columns.
+     - Open. The region should be released with the class recorded when its
+       pass was issued, or an entry reused only after its inverse passes
+       have reported.
+     - no test yet: the bench passes at today's latencies
 
 What was checked and found sound in the first review: the 2x2-patch residual
 words give different banks for row and column tiles in each half under a
