@@ -61,6 +61,7 @@ the grid has not yet been reworked for the bump model. Both items stand in ``sig
 Not reported yet
 ----------------
 
-Timing in the whole run, clocks, gate simulation, bench, coverage and mutants on the netlist,
+The whole run repeated the timing result (slack 63 of 63, electrical 19 of 19, corners, parasitics
+and macros pass). Clocks, gate simulation, bench, coverage and mutants on the netlist,
 DRC, goals and the rest had not reported at the time of this record. CI's own runs of lock,
 design, bench, coverage and mutants pass.
