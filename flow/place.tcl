@@ -16,6 +16,10 @@ switch $::env(FLOW_STEP) {
         buffer_ports
         estimate_parasitics -placement
         repair_design
+
+        # Most late paths at placement were single cells too weak for their loads (an INVx1
+        # behind a flop's QN driving five adders took 139 ps), so sizing fixes them here
+        repair_timing -setup -setup_margin $place_setup_margin -copy_registers off
         global_connect
         detailed_placement
         check_placement

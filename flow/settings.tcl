@@ -30,6 +30,7 @@ set tap_distance 25
 # Placement
 set place_density 0.68
 set place_seed 1
+set place_setup_margin 0
 
 # Clock tree. The buffers are LVT, which keeps the insertion delay and its share of OCV small.
 # The skew bound leaves the port registers within sign-off's 30 ps of their mean arrival, and the
