@@ -184,9 +184,9 @@ power-sources: $(FINAL_DEF)
 
 # Hand-off views, as the flow's stages leave them
 HANDOFF := $(BUILD)/handoff
-HANDOFF_FILES ?= $(FINAL_GDS) $(FINAL_LEF) $(FINAL_LIBS) $(FINAL_NETLIST) $(FINAL_SPEF) $(FINAL_SDCS)
+HANDOFF_FILES ?= $(FINAL_GDS) $(FINAL_LEF) $(FINAL_LIBS) $(FINAL_NETLIST) $(FINAL_SPEF) $(SDC_FILES)
 
-views: gds
+views: gds abstract
 	@test -n "$(strip $(HANDOFF_FILES))" || { echo "views: the flow names no hand-off files"; exit 1; }
 	@mkdir -p $(HANDOFF)
 	cp $(HANDOFF_FILES) $(HANDOFF)/

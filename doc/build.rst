@@ -32,6 +32,8 @@ Target                 What it does
 ``route``              global routing with repair, fillers and detailed routing
 ``gds``                the final DEF, GDS, netlist and SPEF with their reports, and a
                        picture of the routed layout
+``abstract``           the abstract LEF and the Liberty models at SS and FF, from the
+                       routed database and its SPEF
 ``flow-times``         the wall time of each stage that has run
 ``checks``             our own checks on the current build (below)
 ``check-route``        the router's DRC count and the final slack of every mode
@@ -42,8 +44,8 @@ Target                 What it does
 ``ci``                 what CI runs (below)
 ``signoff``            a clean rebuild to GDS, then ``signoff run signoff/rdo_lane.toml``
                        and our own checks
-``views``              the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in
-                       ``build/handoff/``
+``views``              ``gds`` and ``abstract``, then the hand-off views (GDS, LEF,
+                       Liberty, netlist, SPEF, SDC) copied to ``build/handoff/``
 ``clean``              removes the build products
 =====================  =====================================================================
 
@@ -57,28 +59,31 @@ Each layout stage reads the database of the stage before it and writes its own d
 DEF under ``build/flow/``. The settings are in ``flow/settings.tcl`` by stage. Every stage runs
 with four threads (``flow_threads``), so that a rerun gives the same database.
 
-================  ===================  ============================================  =========
-Stage             Script               What it does                                  Wall time
-================  ===================  ============================================  =========
-synth             ``tools/synth.tcl``  synthesis at the slow corner                  40 s
-2_1 to 2_4        ``floorplan.tcl``,   outline, macro rows, taps, pins, power grid,  8 s
-                  ``pins.tcl``,        swap to scan flops
+================  ====================  ============================================  =========
+Stage             Script                What it does                                  Wall time
+================  ====================  ============================================  =========
+synth             ``tools/synth.tcl``   synthesis at the slow corner                  40 s
+2_1 to 2_4        ``floorplan.tcl``,    outline, macro rows, taps, pins, power grid,  8 s
+                  ``pins.tcl``,         swap to scan flops
                   ``pdn.tcl``,
                   ``scan.tcl``
-3_1 to 3_3        ``place.tcl``,       global placement, 16 chains and the           54 s
-                  ``scan.tcl``         ``scan_en`` tree, repair, legal placement
-4_1_tree          ``cts.tcl``          clock trees, the macros' early branch         58 s
-4_2_repair        ``cts.tcl``          setup and hold repair behind the tree         149 s
-5_1_global_route  ``route.tcl``        global route, repair on its wires, fillers    79 s
-5_2_detail_route  ``route.tcl``        detailed route and the router's check         86 s
-6_final           ``final.tcl``        final DEF, netlist, extraction and SPEF       29 s
-gds               ``gds.py``           GDS from the final DEF and the kit's cells    23 s
-================  ===================  ============================================  =========
+3_1 to 3_3        ``place.tcl``,        global placement, 16 chains and the           54 s
+                  ``scan.tcl``          ``scan_en`` tree, repair, legal placement
+4_1_tree          ``cts.tcl``           clock trees, the macros' early branch         58 s
+4_2_repair        ``cts.tcl``           setup and hold repair behind the tree         149 s
+5_1_global_route  ``route.tcl``         global route, repair on its wires, fillers    79 s
+5_2_detail_route  ``route.tcl``         detailed route and the router's check         86 s
+6_final           ``final.tcl``         final DEF, netlist, extraction and SPEF       29 s
+gds               ``gds.py``            GDS from the final DEF and the kit's cells    23 s
+7_abstract        ``abstract.tcl``      abstract LEF of the block                     < 1 s
+7_model_ss,       ``timing_model.tcl``  Liberty model of the ``func`` mode, one       18 s,
+7_model_ff                              corner a session                              23 s
+================  ====================  ============================================  =========
 
 The times are those of run route-c4-1 at ``COLUMNS`` = 4 (126,000 cells after synthesis), from an
 empty build folder, about 9 minutes to the GDS. A second run from an empty folder took 11
 minutes with every report and wrote the same DEF at every stage. The reports of each stage take another 30 to 60 s
-each. ``make flow-times`` prints the times of the last run of each stage from
+each. The views' times were measured on the database of run route-c4-2. ``make flow-times`` prints the times of the last run of each stage from
 ``build/flow/logs/*.seconds``.
 
 Clock tree. The macros' clock pins are taken off their nets before the tree is built, because
@@ -108,6 +113,13 @@ Final views. ``build/flow/final/`` holds ``rdo_lane.def``, ``rdo_lane.gds``, ``r
 decaps. The kit has one set of extraction rules, so one SPEF serves every corner. The GDS is
 merged by KLayout from the DEF and the kit's cell GDS. The kit has no layout of the SRAM macros,
 so they are empty cells under their own names, as in the kit's own flow.
+
+Views for the chip. ``make abstract`` writes ``rdo_lane.lef``, ``rdo_lane_ss.lib`` and
+``rdo_lane_ff.lib`` into ``build/flow/final/`` from ``6_final.odb`` and the SPEF. The LEF obstructs
+every layer over the block and keeps the signal pins and the M9 supply pins. Each Liberty model is
+written in a session that loads only its own corner's libraries, from copies of the constraints in
+``build/flow/views/`` that leave out every ``set_driving_cell`` line, so that no port driver is
+counted into the model's arcs. The Integration chapter describes the views and their arcs.
 
 Reports. ``build/flow/reports/`` holds the placed design's reports, and ``cts/``, ``route/``
 and ``final/`` those after the repair behind the tree (placement wires), after global routing

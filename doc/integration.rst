@@ -14,22 +14,24 @@ Interface_ chapter and the budgets behind them in the Specification_.
 Hand-off views
 ==============
 
-``make views`` runs the flow through to the GDS where needed and copies the
-views into build/handoff/. The pin stage writes the pin order file to
-build/flow/rdo_lane.pin_order, and the scan stage writes the chain list to
-build/flow/rdo_lane.scan_chains. The flow writes the final DEF, GDS,
-netlist and SPEF (run route-c4-2). The LEF and the Liberty views of each
-corner are not written yet.
+``make views`` runs the flow through to the GDS where needed, writes the
+abstract LEF and the timing models, and copies the views into build/handoff/.
+The pin stage writes the pin order file to build/flow/rdo_lane.pin_order, and
+the scan stage writes the chain list to build/flow/rdo_lane.scan_chains. The
+flow writes the final DEF, GDS, netlist and SPEF, and from the final database
+and that SPEF the LEF and the Liberty models.
 
 ====================  ==========================================  =====================
 View                  Content                                     Per
 ====================  ==========================================  =====================
 GDS                   the full layout, with the macros merged     block
-LEF                   abstract with pins, M1 to M7 obstruction    block
-                      and the M9 supply pins
-Liberty               timing model of the block's ports           corner (SS, TT, FF)
+LEF                   abstract with the signal pins on M4 and     block
+                      M5, the VDD and VSS pins on M9, and every
+                      layer obstructed over the block
+Liberty               timing model of the ports in ``func``       corner (SS, FF)
 netlist               the routed netlist with scan and BIST       block
-SPEF                  parasitics of the routed block              corner
+SPEF                  parasitics of the routed block              block (one extraction
+                                                                  serves both corners)
 SDC                   constraints                                 mode (func, mbist,
                                                                   shift)
 pin order             every pin with its edge, index along the    block
@@ -37,21 +39,95 @@ pin order             every pin with its edge, index along the    block
 scan chains           the flops of each chain in shift order      block
 ====================  ==========================================  =====================
 
-The corners are SS (0.63 V, 100 C, maximum RC), TT (0.7 V, 25 C, nominal RC)
-and FF (0.77 V, 0 C, minimum RC). Each Liberty view is written in a session
-with its own corner alone, from constraints without a driving cell on the
-clock ports, so that every arc carries its own corner's delays and no
-clock-port driver is counted twice. The SRAMs have typical views only, so the
-block's Liberty arcs that pass through a macro rest on the macro's typical view
-derated by 10% and are estimates.
+The corners are SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each with the kit's
+libraries of that corner. The kit has one set of extraction rules, so the same
+SPEF serves both. No typical-corner model is written.
+
+Abstract
+--------
+
+The LEF (build/flow/final/rdo_lane.lef) describes the lane as one block of
+286.74 x 191.16 um with its 487 signal pins and the two supply pins. The
+``res_`` and ``coef_`` pins are on M4 at the west and east edges, and the
+``md_``, AHB, scan, clock and reset pins on M5 at the north and south edges.
+VDD has 26 and VSS 27 straps on M9, 1.6 um wide and each rail 10.8 um apart,
+running from y = 1.07 to 190.09 um. Every layer that the lane uses, M1 to M9
+and the threshold-voltage implants, is obstructed over the whole block, pins
+included, so the chip connects to a pin only from outside the block edge (the
+signals) or on the pin's own strap (the supplies).
+
+Timing models
+-------------
+
+Each model (build/flow/final/rdo_lane_ss.lib and rdo_lane_ff.lib) holds the
+lane as one cell, ``rdo_lane``, in a library named ``rdo_lane_ss`` or
+``rdo_lane_ff``. It is written from the routed database with its extracted
+SPEF, propagated clocks and the ``func`` constraints, so ``scan_en`` is low and
+the scan ports carry no arcs. Every input that reaches a register has a setup
+and a hold check against its clock, every registered output a late and an early
+clock-to-output arc (the early one is the timing group with an ``sdf_cond``),
+and each clock pin its insertion delay as a minimum and maximum clock tree
+path, a minimum period and a minimum pulse width. The AHB inputs that the
+register map never reads (``haddr[1:0]``, ``htrans[0]``, ``hsize``,
+``hburst``, ``hprot``, ``hwdata[31:8]``) have no check, and ``hresp``, which
+is held low, has no arc. Times are in ps and loads in fF.
+
+The arcs already carry the lane's on-chip variation (5%, early and late) and
+the 10% on the macros' typical views, so the chip should time the lane's cell
+without a derate of its own. Arcs that pass through a macro rest on that
+typical view and are estimates.
+
+Each corner is written in a session that loads only that corner's libraries.
+With both corners loaded in one session, the FF model took the SS minimum
+period of ``clk`` (726 ps instead of 399 ps), though its arcs did not change.
+The constraints are the ``func`` ones without their
+``set_driving_cell`` lines, because a driver on the clock port would otherwise
+be counted into every arc and the chip's own clock driver comes on top. With
+this layout the models came out identical with and without those lines. Path
+exceptions with ``-to`` or ``-through``, which here are only the bounds of the
+crossings between ``clk`` and ``hclk`` inside the lane, are not carried into the
+model.
+
+The table gives the models' arcs by interface, written on the routed database
+of run route-c4-2 (rebuilt from the same sources, with the same final slack of
++7.6 ps for setup at SS and +7.9 ps for hold at FF). Each figure is the range over the interface's pins at the
+smallest clock slew and load of the tables. Checks and arcs count from the
+lane's clock pin, so the lane's insertion delay is inside them. With propagated
+clocks at the chip they apply as they stand. With ideal clocks the timer moves
+the lane's clock pin earlier by its clock tree path, as if the chip's tree
+balanced the lane's registers with its own (in sta, ``res_data[0]`` then needs
+hold until -157 ps at SS instead of +225 ps).
+
+==================  ========================  =================  =================
+Ports               Arc                       SS (ps)            FF (ps)
+==================  ========================  =================  =================
+``res_`` inputs     setup                     -159 to -54        -112 to -71
+``res_`` inputs     hold                      138 to 238         120 to 158
+``res_ready``       clock-to-output, late     538 to 539         310 to 315
+``coef_`` outputs   clock-to-output, late     450 to 538         261 to 304
+``coef_`` outputs   clock-to-output, early    424 to 499         249 to 288
+``coef_ready``      setup                     23 to 41           -9 to -7
+``md_`` outputs     clock-to-output, late     408 to 447         245 to 266
+``md_threshold*``   setup                     -125 to -103       -101 to -91
+``md_threshold*``   hold                      189 to 203         136 to 150
+AHB inputs          setup                     -55 to 6           -41 to -18
+AHB inputs          hold                      49 to 111          48 to 73
+AHB outputs         clock-to-output, late     409 to 1005        215 to 510
+``clk``             clock tree path           262 to 382         163 to 236
+``hclk``            clock tree path           135 to 163         86 to 99
+``clk``             minimum period            726                399
+==================  ========================  =================  =================
+
+The clock tree rows give the minimum and maximum clock tree path of a rising
+edge. The latest AHB outputs are the ``hrdata`` bits.
 
 Placement at the chip
 =====================
 
-The LEF obstructs M1 to M7 over the whole block, so no chip signal crosses the
-lane. M8 and M9 carry the lane's own power mesh, to which the chip connects,
-and no signals. The lane is placed in R0 or MY, which keep its macros in a
-legal orientation. In MY the ``res_`` pins are on the east edge and the
+The LEF obstructs every layer over the whole block, so no chip signal crosses
+the lane. M8 and M9 carry the lane's own power mesh and no signals, and the
+chip connects to its M9 supply straps. The lane is placed in R0 or MY, which
+keep its macros in a legal orientation. In MY the ``res_`` pins are on the east edge and the
 ``coef_`` pins on the west.
 
 Every budgeted port has its first or last flop within about 15 um of the pin.
@@ -99,6 +175,10 @@ Constraints by mode
 
 The lane's constraints are written by clock and interface for each mode
 (constraints/rdo_lane.func.sdc, rdo_lane.mbist.sdc and rdo_lane.shift.sdc).
+Each mode's file sources the shared files beside it (clocks, ports, crossings
+and modes), so the hand-off copies the whole constraints folder. The port
+budgets use the sign-off command's SDC helper for arrivals at the mean clock
+latency, which ports.sdc sources from that command's installation.
 They time the block itself. At the chip level the lane is timed by its Liberty
 view, and the lane's port budgets become the chip's budget for each path to or
 from a lane pin, as the table gives. The ``mbist`` constraints differ from the
