@@ -210,6 +210,14 @@ a pair's first line also keeps its second line from being sent. The sequencer
 skips the remaining passes of an aborted
 entry and releases their regions.
 
+A column pass aborted in a started line reports its end only after that line.
+By then its entry can have retired and been taken by the next forward column
+pass, which may belong to a candidate of another size. The entry therefore
+keeps the size class of its inverse region beside the region's base, both
+recorded when the row pass takes the region, and the region is released with
+that class. A check in the sequencer fails when a transpose granule is still
+taken while no candidate is in flight.
+
 Latencies and tails
 ===================
 

@@ -247,10 +247,14 @@ covers it, named as in the Verification_ chapter.
        new entry's size class, so granules of the inverse transpose leak and
        the sequencer can wait for a free region for ever. It was seen with an
        inverse engine two cycles longer, in ``+test=bist`` at four columns.
-     - Open. The region should be released with the class recorded when its
-       pass was issued, or an entry reused only after its inverse passes
-       have reported.
-     - no test yet: the bench passes at today's latencies
+     - Each entry keeps the size class of its inverse region beside the
+       region's base, recorded when the row pass takes the region, and the
+       region is released with that class.
+     - ``+test=reset +seed=1``, in which a 32x32 column pass is aborted in a
+       started line and its entry is reused by a one-granule type of a later
+       candidate before the pass ends. The sequencer's check that every
+       transpose granule is free while no candidate is in flight fails there
+       without the fix.
 
 What was checked and found sound in the first review: the 2x2-patch residual
 words give different banks for row and column tiles in each half under a

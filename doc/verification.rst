@@ -129,7 +129,7 @@ Run                        What it checks                                       
                            ``coef_ready`` low (STATUS[4]), stuck bits in three macros (fail map,
                            first failing macro and address), a coupling fault between
                            neighbouring words of a two-port macro, and traffic after each run.
-``+test=reset +seed=1``,   Both resets at their minimum length (15 ns) together and each alone    R4, R11, R18
+``+test=reset +seed=1``,   Both resets at their minimum length (15 ns) together and each alone    R4, R11, R18, R20
 ``+test=reset +seed=2``    in mid-traffic; STATUS, CANDIDATES and ID read while ``rst_n`` is
                            low; ``rst_n`` at its minimum 0 to 24 core cycles into a commit,
                            each followed by a commit in the first cycle after it; ``hresetn``

@@ -194,6 +194,7 @@ module rdo_sequencer
   logic [ENTRIES-1:0][3:0] entry_type;
   logic [ENTRIES-1:0] entry_last;
   logic [ENTRIES-1:0] entry_inv_held;
+  logic [ENTRIES-1:0][1:0] entry_inv_class;
   logic [ENTRIES-1:0] entry_fcol_written;
   logic [ENTRIES-1:0] entry_irow_written;
   logic [ENTRIES-1:0] entry_killed;
@@ -532,16 +533,18 @@ module rdo_sequencer
       end
 
       // Regions: a forward region is released once the inverse row pass has read
-      // it, an inverse region once the column pass has
+      // it, an inverse region once the column pass has. An aborted column pass
+      // can report its end after its entry has retired and been reused, so an
+      // inverse region is released with the class recorded when it was taken.
       fwd_free <= (fwd_free
                    | (r_skip ? region_group(entry_fwd_region[ir], r_class) : 8'h00)
                    | (ipass_done && ipass_done_kind == PASS_ROW
                       ? region_group(entry_fwd_region[ipass_done_entry], entry_class(ipass_done_entry)) : 8'h00))
                   & ~(fcol_issue ? region_group(fcol_region[2:0], fcol_class) : 8'h00);
       inv_free <= (inv_free
-                   | (c_skip && entry_inv_held[ic] ? region_group(entry_inv_region[ic], entry_class(ic)) : 8'h00)
+                   | (c_skip && entry_inv_held[ic] ? region_group(entry_inv_region[ic], entry_inv_class[ic]) : 8'h00)
                    | (ipass_done && ipass_done_kind == PASS_COLUMN
-                      ? region_group(entry_inv_region[ipass_done_entry], entry_class(ipass_done_entry)) : 8'h00))
+                      ? region_group(entry_inv_region[ipass_done_entry], entry_inv_class[ipass_done_entry]) : 8'h00))
                   & ~(r_issue ? region_group(r_region[2:0], r_class) : 8'h00);
 
       // Best type of the candidate being retired
@@ -623,6 +626,7 @@ module rdo_sequencer
     end
     if (r_issue) begin
       entry_inv_region[ir] <= r_region[2:0];
+      entry_inv_class[ir] <= r_class;
     end
     if (done_valid) begin
       entry_cost[rs] <= done_cost;
@@ -812,5 +816,7 @@ module rdo_sequencer
     else $error("two completions in one cycle");
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) rt_select == ENTRIES'(1) << rt)
     else $error("one-hot retire pointer disagrees with its count");
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) cand_valid == '0 |-> fwd_free == '1 && inv_free == '1)
+    else $error("transpose granules still taken with no candidate in flight");
 
 endmodule
