@@ -101,7 +101,8 @@
    "+test=reset +seed=1",
    "+test=reset +seed=2",
    "+test=errors",
-   "+test=aborts"
+   "+test=aborts",
+   "+test=pool"
   ]
  },
  "spec": "doc/specification.rst",

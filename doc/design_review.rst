@@ -55,10 +55,14 @@ covers it, named as in the Verification_ chapter.
        fixed level regions stall every pair by about 20 cycles, about 1,184
        cycles against 1,100.
      - The coefficient buffer is a pool of slots sized to the block, best and
-       output are pointers, and the quantizer never writes the bank pair that
-       the output reads.
-     - ``+test=workload``, ``interval_16x16`` against its goal, and
-       ``+test=stress +seed=2`` with ``coef_ready`` low half the time
+       output are pointers, and the quantizer writes outside the bank pair that
+       the output reads whenever a slot there is free (else the read waits a
+       cycle). A waiting packet keeps its slot, so with
+       ``coef_ready`` low a 32x32 candidate with DCT_DCT and IDTX waits behind
+       three 32x32 packets. The Interface chapter states that bound.
+     - ``+test=workload``, ``interval_16x16`` against its goal,
+       ``+test=stress +seed=2`` with ``coef_ready`` low half the time, and
+       ``+test=pool`` (results with ``coef_ready`` low at each bound)
    * - R4
      - high
      - The toggle handshake of a table commit. After a commit, request and

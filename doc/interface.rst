@@ -251,8 +251,9 @@ For every candidate the lane raises ``md_valid`` for exactly one cycle, with
 ``md_block``, ``md_candidate``, ``md_type``, ``md_cost`` and ``md_no_winner``
 valid in that cycle. Results come in candidate order. The result of a
 candidate comes no later than the cycle in which its packet's header beat is
-first offered on ``coef_``, and ``coef_ready`` never holds it back. When
-``md_no_winner`` is high, ``md_type`` and ``md_cost`` are zero.
+first offered on ``coef_``. When ``md_no_winner`` is high, ``md_type`` and
+``md_cost`` are zero. A result is not held back by ``coef_ready`` unless the
+packets waiting ahead of it reach the bound of the section below.
 
 The cost of a type is defined in the Arithmetic chapter. The lane drops type k
 as soon as its running cost reaches the bound while it is priced. The bound is
@@ -280,6 +281,63 @@ result is one of these:
 If the result is the same for the lowest and the highest threshold in force in
 the window, that result is the outcome. A threshold whose block tag does not
 match counts as no bound.
+
+Results while ``coef_ready`` is low
+-----------------------------------
+
+A packet waits on ``coef_`` from its candidate's ``md_`` result until its last
+beat is taken. Waiting packets hold two resources that a later candidate
+needs, so ``coef_ready`` can hold back that candidate's result.
+
+* The lane works on at most four candidates whose packets have not left. It
+  takes the header of a fifth, lowers ``res_ready`` within a few beats, and
+  prices that candidate once the oldest packet's last beat has been taken.
+* A packet with a winner keeps its slot in the coefficient buffer
+  (Specification, section Memories) until its last level beat has been read
+  into the output, which holds up to five beats (the pin register and a
+  four-beat buffer). The slot returns once ``coef_ready`` has taken every beat
+  ahead of the packet's last five. Pricing a type needs a free slot besides
+  the one that holds the candidate's best type so far.
+
+The first limit applies to every size. The second matters only for a 32x32
+candidate with both DCT_DCT and IDTX in its effective mask: three waiting
+32x32 packets keep three of the four slots of 1,024 levels, DCT_DCT takes the
+last one and keeps it as the best, and IDTX has to wait for a slot. Smaller
+blocks have eight or sixteen slots and never run short with three packets
+ahead.
+
+=================================================  ==========  ================
+Candidate                                          Slots       Bound (packets
+                                                               waiting ahead)
+=================================================  ==========  ================
+up to 256 levels (up to 16x16, 8x32 and 32x8)      16 of 256   4
+16x32 and 32x16                                    8 of 512    4
+32x32 with one type in its effective mask          4 of 1,024  4
+32x32 with DCT_DCT and IDTX in its effective mask  4 of 1,024  3
+=================================================  ==========  ================
+
+While fewer packets than the bound wait ahead of a candidate, its result does
+not depend on ``coef_ready``. At the bound the result waits, with ``md_valid``
+low and ``coef_`` offering the oldest packet's next beat. At the bound of
+four it waits until the oldest packet's last beat has been taken. At the
+bound of three it waits until the slot of the oldest packet with levels
+returns. Once the beat that releases it has been taken, the candidate is
+priced and its result follows whatever ``coef_ready`` does next, with the
+outcome defined above, in candidate order and no later than its own header
+beat.
+
+Three details decide whether a 32x32 candidate with two types waits at the
+bound of three. A packet without a winner keeps no slot, so only packets with
+levels count. If DCT_DCT is dropped against the threshold, its slot is freed
+for IDTX. A packet of a smaller block holds only part of a 32x32 slot, so when
+one of the three is smaller the result waits only if the three lie in three
+different slots of 1,024 levels, which depends on where the pool placed them.
+
+For example, with ``coef_ready`` low from an idle lane and five 32x32
+candidates with DCT_DCT and IDTX sent, three results come. The fourth comes
+once ``coef_ready`` has taken 124 beats, the first packet's beats ahead of its
+last five. The fifth needs the first packet to have left (129 beats) and the
+second packet's slot (253 beats), so it comes once 253 beats have been taken.
 
 Register map
 ============

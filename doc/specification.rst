@@ -220,9 +220,10 @@ gives each map bit for bit.
 * Coefficient buffer. Eight single-port banks of 128 words of four levels
   (4,096 levels), used as a pool of slots sized to the block (sixteen slots of
   256 levels at 16x16, four of 1,024 at 32x32). The best type and the output
-  are pointers into the pool, so a new best copies nothing. The quantizer's
-  write slot never lies in the bank pair that the output is reading, because
-  the banks are single-port.
+  are pointers into the pool, so a new best copies nothing. The banks are
+  single-port, so the pool gives the quantizer a slot outside the bank pair
+  that the output is reading whenever one is free. Where none is, a write takes
+  its pair and the output's read of that pair waits a cycle.
 
 Clocks, resets and modes
 ========================

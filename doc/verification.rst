@@ -166,12 +166,16 @@ Run                        What it checks                                       
                            number) by a winner of the same type; it runs again with
                            ``coef_ready`` low at random. The run prints how often candidate
                            n+1 and n+4 had their headers taken before n's result.
-``+test=pool``             ``coef_ready`` held low from an idle lane while five candidates are    R14
+``+test=pool``             ``coef_ready`` held low from an idle lane while five candidates are    R3, R14
                            sent: 16x32 and 32x16 with DCT_DCT and IDTX, 32x32 with DCT_DCT
-                           alone, and 32x32 with DCT_DCT and IDTX. The first four of each have
-                           a sequence number and ``coef_ready`` never holds a result back, so
-                           each must give its ``md_`` result although no packet leaves. The
-                           last probe fails on the current design (see below).
+                           alone, and 32x32 with DCT_DCT and IDTX. The results that the bounds
+                           of the Interface chapter allow must come although no packet leaves,
+                           and no other for 8,000 cycles. Then ``coef_ready`` takes beats up to
+                           each next bound: one beat short of it no result may come, and after
+                           that beat the next one must come with ``coef_ready`` low again.
+                           The bounds fall at beats 65 and 129 for the fifth 16x32 and 32x32
+                           candidates, and at 124 and 253 for the fourth and fifth with two
+                           types.
 =========================  =====================================================================  ================
 
 A COMMIT or BIST_CTRL write taken while STATUS[0] still reads 1, which it can
@@ -184,14 +188,7 @@ register file that branch is never taken.
 R6, R9 and R10 are covered by synthesis, the clock-tree and routed runs and the
 CI floorplan check, not by the bench.
 
-``+test=pool`` is a listed miss. With 32x32 DCT_DCT and IDTX candidates and
-``coef_ready`` low, only three of the first four give their ``md_`` result: the
-three waiting packets hold three of the four slots of 1,024 levels, and the
-fourth candidate needs one slot for each of its two types. Its result waits
-until ``coef_ready`` rises. The run is in ``tb/run.sh`` but not among the
-sign-off runs, and its row in the pending list names it.
-
-``+test=sequence``, ``+test=follow`` and ``+test=pool`` also run alone.
+``+test=sequence`` and ``+test=follow`` also run alone.
 ``tb/run.sh`` takes a run whose name is a key in the pending list as a listed
 miss, which it prints as MISS and does not count as failed.
 

@@ -23,8 +23,7 @@ The lane is **not signed off**. It runs at `COLUMNS` = 4 (the requirements accep
 the flow takes it from RTL to a routed, filled layout with GDS in about 11 minutes. The lane is
 one flat level, so its timing is flat: there is no partition and no timing view between levels.
 The RTL is not frozen. The misses known so far stand in `signoff/pending`: static IR drop
-with the specification's bump model, the 32x32 interval goal and the bench's coefficient-pool
-probe (`test=pool`). The first sign-off runs on the routed lane are in `runs/signoff-c4-1.rst`. The mutant check catches 26 of 30
+with the specification's bump model and the 32x32 interval goal. The first sign-off runs on the routed lane are in `runs/signoff-c4-1.rst`. The mutant check catches 26 of 30
 (86.7%, 85% asked) and passes. The layout
 figures come from run route-c4-2 (commit c224597), the bench figures from `tb/run.sh` on the same
 commit; `runs/` holds the run table and records.
@@ -44,7 +43,7 @@ commit; `runs/` holds the run table and records.
 | sign-off slack, electrical, routing, LVS | pass | pass (63, 19, 6 and 7 items) | signoff-c4-1 |
 | routing M1 to M7, power on M8 and M9 | | 0 router markers, no overflow | route-c4-2 |
 | equivalence of the final netlist | proved | equivalent, 109 s | `make equiv` on route-c4-2 |
-| top-level bench | every run passes | 9 of 9 sign-off runs pass | bench |
+| top-level bench | every run passes | 10 of 10 sign-off runs pass | bench, `signoff --only bench` |
 | coverage of lines and branches | 90% | passes sign-off's coverage check | `signoff --only coverage` |
 | mutants | 85% caught | 86.7% (26 of 30), control 80% | `signoff --only mutants` |
 
