@@ -13,7 +13,9 @@ set resolution 0.2
 if {[info exists ::env(FLOW_IMAGE_RESOLUTION)]} {
     set resolution $::env(FLOW_IMAGE_RESOLUTION)
 }
-save_image -resolution $resolution $::env(FLOW_IMAGE)
+# The supply mesh on M8 and M9 covers the whole block, so the picture leaves the supply nets out
+save_image -resolution $resolution -display_option {"Nets/Power" false} -display_option {"Nets/Ground" false} \
+    $::env(FLOW_IMAGE)
 if {[info exists ::env(FLOW_CONGESTION_IMAGE)]} {
     save_image -resolution 0.2 -display_option {"Heat Maps/Estimated Congestion (RUDY)" true} $::env(FLOW_CONGESTION_IMAGE)
 }
