@@ -20,20 +20,20 @@ Cases from the reference model
 (``workload``, ``random``, ``tables``, ``bist``, ``reset``, ``errors``,
 ``aborts``, ``sequence`` and ``follow``). A case has four files that the bench reads with ``$readmemh``:
 
-==============  ==========================================================================
-File            Lines
-==============  ==========================================================================
-``.in.hex``     ``res_`` beats: bit 129 marks a candidate's first beat, bit 128 is
-                ``res_last``, bits [127:0] are ``res_data``
-``.exp.hex``    for each candidate, every outcome it may have: an ``md_`` record (bit 131
-                set: cost, type, tags, no-winner bit, packet length, table or outcome
-                number, aborted types), followed by its ``coef_`` packet (bit 128 is
-                ``coef_last``)
-``.idx.hex``    a count line, then one line per candidate: where its beats and outcomes
-                start, its group, the threshold it runs under and the sticky STATUS bits
-                it must set
-``.tables.hex`` the cost tables of the case, table 0 being the reset defaults
-==============  ==========================================================================
+===============  ==========================================================================
+File             Lines
+===============  ==========================================================================
+``.in.hex``      ``res_`` beats: bit 129 marks a candidate's first beat, bit 128 is
+                 ``res_last``, bits [127:0] are ``res_data``
+``.exp.hex``     for each candidate, every outcome it may have: an ``md_`` record (bit 131
+                 set: cost, type, tags, no-winner bit, packet length, table or outcome
+                 number, aborted types), followed by its ``coef_`` packet (bit 128 is
+                 ``coef_last``)
+``.idx.hex``     a count line, then one line per candidate: where its beats and outcomes
+                 start, its group, the threshold it runs under and the sticky STATUS bits
+                 it must set
+``.tables.hex``  the cost tables of the case, table 0 being the reset defaults
+===============  ==========================================================================
 
 Every file starts with a line saying that it is generated, and by which
 command. The generator is deterministic, so running
@@ -101,49 +101,53 @@ Run                        What it checks                                       
                            ``FIGURE columns`` and ``FIGURE cycles``. The residuals look like
                            prediction residuals, so the activity serves for power.
 ``+test=random +seed=1``   64 candidates drawn from a pool of 140 (every size, random masks,      R8, R15
-                           qindex, lambda and residuals, including 0 and 255 for qindex and
-                           0 and 65,535 for lambda, and extreme and all-zero residuals), with
-                           few gaps and stalls. Then the ``follow`` case: pairs of candidates
-                           n and n+2 in one residual half, each pair sent as first, a 4x4
-                           filler, second, filler, so that the second takes the half as soon as
-                           the input reaches it. The pairs put 32x32 before 16x16, 8x8, 4x4,
-                           16x32, 32x16, 8x32 and 32x8, smaller blocks before 32x32, and 32x32
-                           before 32x32 (the only pair whose input may follow the SSE), with one
-                           or two types; a second stream holds both halves with 32x32 and mixes
-                           sizes behind them. Last, the pool probes of ``+test=pool`` for 16x32
-                           and for 32x32 with DCT_DCT alone.
+                           qindex, lambda and residuals, including 0 and 255 for qindex and 0
+                           and 65,535 for lambda, and extreme and all-zero residuals), with few
+                           gaps and stalls. Then the ``follow`` case: pairs of candidates n and
+                           n+2 in one residual half, each pair sent as first, a 4x4 filler,
+                           second, filler, so that the second takes the half as soon as the
+                           input reaches it. The pairs put 32x32 before 16x16, 8x8, 4x4, 16x32,
+                           32x16, 8x32 and 32x8, smaller blocks before 32x32, and 32x32 before
+                           32x32 (the only pair whose input may follow the SSE), with one or two
+                           types; a second stream holds both halves with 32x32 and mixes sizes
+                           behind them. Last, the pool probes of ``+test=pool`` for 16x32, for
+                           three 32x32 and a 16x32 with DCT_DCT alone (the 16x32 winner takes
+                           the last slot of 512 levels), and then for 32x32 with DCT_DCT alone,
+                           which needs every granule back.
 ``+test=stress +seed=2``   40 candidates from the same pool with 30% gaps on ``res_valid``,       R3, R11
                            withdrawn beats, noise on ``res_data`` between beats, ``coef_ready``
                            low half the time with long low bursts, and ``md_threshold`` changing
                            every cycle under a block tag that no candidate carries.
-``+test=tables``           Reset values and access rules of every register (word access, unmapped R4, R7
-                           addresses, read-only registers, IDLE and BUSY transfers, the interrupt
-                           and its clearing). Three commits under sustained 16x16 and 8x8
-                           traffic, one of them with a staged write that must wait until the
+``+test=tables``           Reset values and access rules of every register (word access,          R4, R7
+                           unmapped addresses, read-only registers, IDLE and BUSY transfers, the
+                           interrupt and its clearing). Three commits under sustained 16x16 and
+                           8x8 traffic, one of them with a staged write that must wait until the
                            commit ends, so that the commit copies the value from before the
                            write. Every candidate is checked against the table window of its
-                           header, and probes after idle commits check the table exactly.
+                           header, and probes after idle commits check the table exactly. One
+                           probe has IDTX alone, so its cost shows the IDTX type cost of the
+                           bank that priced it.
 ``+test=bist``             An idle run (``FIGURE mbist_cycles`` from BIST_CYCLES), its            R5, R16, R17
-                           interrupt, a second start while busy, a start inside a 32x32 candidate
-                           in mid-traffic with a commit during the run, a drain held by
-                           ``coef_ready`` low (STATUS[4]), stuck bits in three macros (fail map,
-                           first failing macro and address), a coupling fault between
+                           interrupt, a second start while busy, a start inside a 32x32
+                           candidate in mid-traffic with a commit during the run, a drain held
+                           by ``coef_ready`` low (STATUS[4]), stuck bits in three macros (fail
+                           map, first failing macro and address), a coupling fault between
                            neighbouring words of a two-port macro, and traffic after each run.
 ``+test=reset +seed=1``,   Both resets at their minimum length (15 ns) together and each alone    R4, R11, R18, R20
 ``+test=reset +seed=2``    in mid-traffic; STATUS, CANDIDATES and ID read while ``rst_n`` is
-                           low; ``rst_n`` at its minimum 0 to 24 core cycles into a commit,
-                           each followed by a commit in the first cycle after it; ``hresetn``
-                           during a staged write held by a commit that waits for a 16x16
-                           candidate's bank; ``hresetn`` 0 to 32 core cycles into a commit (the
-                           core finishes or skips the copy, and a commit reported done must have
-                           landed); ``rst_n`` in each cycle of a BIST start's crossing and inside
-                           the run, then BIST in the first cycle after the reset; ``hresetn``
-                           across a BIST start; both resets around the end of a run (the status
-                           return); then eight rounds from random states, each cutting traffic,
-                           commits, BIST or reads with a random reset. The two seeds take
-                           alternate offsets of each sweep, so together they cover every cycle.
-                           An ID read follows every ``hresetn`` in its first cycle, and a header
-                           is offered through every ``rst_n``.
+                           low; ``rst_n`` at its minimum 0 to 24 core cycles into a commit, each
+                           followed by a commit in the first cycle after it; ``hresetn`` during
+                           a staged write held by a commit that waits for a 16x16 candidate's
+                           bank; ``hresetn`` 0 to 32 core cycles into a commit (the core
+                           finishes or skips the copy, and a commit reported done must have
+                           landed); ``rst_n`` in each cycle of a BIST start's crossing and
+                           inside the run, then BIST in the first cycle after the reset;
+                           ``hresetn`` across a BIST start; both resets around the end of a run
+                           (the status return); then eight rounds from random states, each
+                           cutting traffic, commits, BIST or reads with a random reset. The two
+                           seeds take alternate offsets of each sweep, so together they cover
+                           every cycle. An ID read follows every ``hresetn`` in its first cycle,
+                           and a header is offered through every ``rst_n``.
 ``+test=errors``           ``res_last`` early (on the header, inside the body, one beat short),   R8
                            a final beat without ``res_last`` and the discarded beats after it,
                            size codes 14 and 15, empty effective masks, masks outside each
@@ -159,23 +163,24 @@ Run                        What it checks                                       
                            equal to the best cost and one above it; a threshold of another
                            block; ``md_threshold`` rising and falling in mid-type, checked
                            against the outcomes the Interface chapter allows. ABORTS is checked
-                           after every group with a fixed threshold. Then the ``sequence``
-                           case: 48 4x4 DCT_DCT candidates back to back under one threshold, of
-                           two blocks, so that candidates that abort after their first SSE tile
-                           are followed one and four places later (the same 2-bit sequence
-                           number) by a winner of the same type; it runs again with
-                           ``coef_ready`` low at random. The run prints how often candidate
-                           n+1 and n+4 had their headers taken before n's result.
-``+test=pool``             ``coef_ready`` held low from an idle lane while five candidates are    R3, R14
-                           sent: 16x32 and 32x16 with DCT_DCT and IDTX, 32x32 with DCT_DCT
-                           alone, and 32x32 with DCT_DCT and IDTX. The results that the bounds
-                           of the Interface chapter allow must come although no packet leaves,
-                           and no other for 8,000 cycles. Then ``coef_ready`` takes beats up to
-                           each next bound: one beat short of it no result may come, and after
-                           that beat the next one must come with ``coef_ready`` low again.
-                           The bounds fall at beats 65 and 129 for the fifth 16x32 and 32x32
-                           candidates, and at 124 and 253 for the fourth and fifth with two
-                           types.
+                           after every group with a fixed threshold. Then the ``sequence`` case:
+                           48 4x4 DCT_DCT candidates back to back under one threshold, of two
+                           blocks, so that candidates that abort after their first SSE tile are
+                           followed one and four places later (the same 2-bit sequence number)
+                           by a winner of the same type; it runs again with ``coef_ready`` low
+                           at random. The run prints how often candidate n+1 and n+4 had their
+                           headers taken before n's result.
+``+test=pool``             ``coef_ready`` held low from an idle lane while up to five candidates  R3, R14
+                           are sent: 16x32 and 32x16 with DCT_DCT and IDTX, three 32x32 and a
+                           16x32 with DCT_DCT alone (the 16x32 takes the last slot of 512
+                           levels, which its packet must return), 32x32 with DCT_DCT alone, and
+                           32x32 with DCT_DCT and IDTX. The results that the bounds of the
+                           Interface chapter allow must come although no packet leaves, and no
+                           other for 8,000 cycles. Then ``coef_ready`` takes beats up to each
+                           next bound: one beat short of it no result may come, and after that
+                           beat the next one must come with ``coef_ready`` low again. The bounds
+                           fall at beats 65 and 129 for the fifth 16x32 and 32x32 candidates,
+                           and at 124 and 253 for the fourth and fifth with two types.
 =========================  =====================================================================  ================
 
 A COMMIT or BIST_CTRL write taken while STATUS[0] still reads 1, which it can
@@ -202,6 +207,38 @@ traffic resumes. The fail map index of a macro follows the BIST index of the
 Specification (residual buffer 0 to 3, row-result store 4 to 11, forward
 transpose 12 to 19, inverse transpose 20 to 27, coefficient buffer 28 to 35).
 
+Surviving mutants
+=================
+
+The sign-off command's mutant check draws 30 mutants of the RTL and runs the
+sign-off runs on each. Two survivors of an earlier draw got new probes (a
+two-granule slot of the coefficient pool that was never returned, now caught
+by the 16x32 behind three 32x32 packets in ``+test=pool`` and ``+test=random``,
+and a write select of the cost tables, now caught by the IDTX-only probe of
+``+test=tables``). Six survivors of that draw have no test, for these reasons:
+
+=======================================  ===============================================
+Mutant                                   Why no run catches it
+=======================================  ===============================================
+inverse engine line tag bit 3 stuck at   an abort only comes from SSE beats, after every
+1                                        line of the type has entered the engine, so no
+                                         wrong line is dropped; the rest of an aborted
+                                         line only writes the pairing buffer. The RTL's
+                                         own assertion fires in ``+test=aborts``, but
+                                         sign-off runs without assertions
+``quant_valid`` left out of the          the quantizer's activity count has already
+quantizer result's clock enable          opened the same gate, so the enable never
+                                         changes (equivalent)
+``written`` flag reset to 1              read only at issue, which clears it first
+                                         (equivalent at the ports)
+``md_candidate`` loaded on every gated   differs only in the first edge after
+edge                                     ``rst_n`` falls, where the Interface chapter
+                                         defines no ``md_`` field
+follow flag cleared a cycle late         delays a follower's last ``res_`` beat by a
+                                         cycle, which the interface allows
+CANDIDATES bit 23 stuck at 0             needs 2^23 results, hours of simulation
+=======================================  ===============================================
+
 Running the bench
 =================
 
@@ -222,3 +259,4 @@ The sign-off command allows 40 seconds for all runs together in Verilator, so
 the cases are sized to that. Logs are in ``build/bench/logs/``.
 
 .. _Interface: interface.html
+

@@ -332,6 +332,9 @@ def tables_case(rng):
     for size_code, mask in ((0, 0x0001), (0, 0x0201), (1, 0x0001), (5, 0x0003)):
         add_distinct(case, lambda: header(rng, size_code, mask, qindex=rng.randrange(0, 60), lambda_=2000),
                      size_code, "uniform", 2, ids)
+    # IDTX alone, so that the md_ cost carries the type cost of IDTX in every table
+    add_distinct(case, lambda: header(rng, 1, 0x0200, qindex=rng.randrange(0, 60), lambda_=2000), 1, "uniform", 2,
+                 ids)
     return case
 
 
@@ -594,6 +597,13 @@ def follow_case(rng):
             size_code = sizes[position % len(sizes)]
             head = header(rng, size_code, mask, qindex=rng.randrange(20, 200), lambda_=rng.randrange(16, 1500))
             add_candidate(case, head, residual(rng, size_code, "natural"), group)
+
+    # group 5, also sent while coef_ready is low: 32x32 DCT_DCT, 32x32 DCT_DCT, 32x32 DCT_DCT and
+    # 16x32 DCT_DCT, so that the three waiting packets hold granules 0 to 11 and the 16x32 winner
+    # takes the last two-granule slot
+    for size_code in (3, 3, 3, 8):
+        head = header(rng, size_code, 0x0001, qindex=rng.randrange(20, 200), lambda_=rng.randrange(16, 1500))
+        add_candidate(case, head, residual(rng, size_code, "natural"), 5)
     return case
 
 
