@@ -135,7 +135,9 @@ checks-selftest:
 		{ echo "selftest route: negative slack passed"; exit 1; }
 	$(call expect_failure,route_unparsed,cannot parse .*FAIL$$,\
 		$(PYTHON) scripts/check_route.py --reports $(BAD)/route_unparsed --pending /dev/null)
-	@echo "9 passed, 0 failed"
+	$(call expect_failure,power_sources,^power sources: VDD bump at .* has no M9 strap under its 16 um pad FAIL$$,\
+		$(PYTHON) scripts/power_sources.py $(BAD)/power_sources_bad/sparse.def)
+	@echo "10 passed, 0 failed"
 
 # CI: sign-off's source checks, the model, the checks' self-test, the flow through detailed
 # routing with its DRC and slack check, the early sign-off on the placed DEF, and the proof of the

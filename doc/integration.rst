@@ -205,23 +205,24 @@ Power and static IR drop
 
 The lane's grid has follow-pin rails on M1 and M2, straps on M5 and M6 that
 also cross the macros, where they reach the macros' M4 supply pins, and a mesh
-on M8 and M9 with narrow M7 straps between them. No signal or clock is routed
+on M8 and M9 with M7 straps between them. No signal or clock is routed
 above M7. Every free site of the rows holds a filler or a decap cell.
 
 The requirements allow a static drop of 2.5% of the supply per rail, shared
 between the chip and the lane because their drops add. The lane takes 1.5%
 (10.5 mV at the typical corner's 0.7 V) from its M9 supply pins to its cells,
 and leaves 1.0% (7.0 mV) to the chip's bumps and upper grid. The lane's
-analysis feeds each rail at points on its M9 straps with a 50 um pitch per
-rail, VDD at x = 12.5 + 50i and y = 12.5 + 50j um from the die's lower-left
-corner and VSS 25 um further in both directions (Specification, section Power
-grid and static IR drop). The chip must connect each lane's M9 straps at that
-pitch or closer. Where it cannot, the lane's drop must be computed again with
-the chip's own feed points. The macros count as 2.0 mW per two-port and
-1.5 mW per single-port instance, estimates that the kit's views do not
-replace. During the memory BIST every macro is accessed in every cycle, so the
-chip's own analysis of a BIST run should use at least these macro figures for
-all 36.
+analysis feeds each rail through bumps with a 50 um pitch per rail, VDD at
+x = 12.5 + 50i and y = 12.5 + 50j um from the die's lower-left corner and VSS
+25 um further in both directions, each on a 16 um square pad that joins every
+M9 strap of its rail under it (Specification, section Power grid and static IR
+drop). The chip must place its bumps at that pitch or closer, with pads of at
+least that size joined to all the lane's M9 straps beneath them. Where it
+cannot, the lane's drop must be computed again with the chip's own feed points.
+The macros count as 2.0 mW per two-port and 1.5 mW per single-port instance,
+estimates that the kit's views do not replace. During the memory BIST every
+macro is accessed in every cycle, so the chip's own analysis of a BIST run
+should use at least these macro figures for all 36.
 
 Scan
 ====

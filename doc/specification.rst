@@ -434,7 +434,7 @@ Power grid and static IR drop
 
 The grid has follow-pin rails on M1 and M2, straps on M5 and M6 that also run
 over the macros and reach their M4 supply pins, and a mesh on M8 and M9 that
-carries no signals. Narrow M7 straps join M6 to M8, because the vias cannot be
+carries no signals. M7 straps join M6 to M8, because the vias cannot be
 stacked from M6 to M8 directly. Signals route on M2 to M7 and clocks on M4 to
 M7. The M9 straps are the block's supply pins.
 
@@ -443,16 +443,25 @@ Layer  Use               Width (um)  Pitch (um)  Note
 =====  ================  ==========  ==========  ====================
 M1     follow-pin rail   0.018       0.54        with the cell rows
 M2     follow-pin rail   0.018       0.54        with the cell rows
-M5     strap             0.12        5.4         also over the macros
+M5     strap             0.12        2.7         also over the macros
 M6     strap             0.288       5.4
-M7     strap             0.544       10.8        joins M6 to M8
-M8     mesh              1.6         10.8        no signals
-M9     mesh, block pins  1.6         10.8        no signals
+M7     strap             0.544       5.4         joins M6 to M8
+M8     mesh              1.6         5.4         no signals
+M9     mesh, block pins  1.6         5.4         no signals
 =====  ================  ==========  ==========  ====================
 
 The pitch is that of one rail, and each VDD strap has its VSS partner beside
-it. The vias from M6 to M7 and from M8 to M9 use wider cut pitches than the
-defaults, which would break the spacing rules of V6 and V8.
+it (1.1 um apart on M8 and M9, above the 1.0 um that the rules ask between
+wide straps). The vias from M6 to M7 and from M8 to M9 use wider cut pitches
+than the defaults, which would break the spacing rules of V6 and V8.
+
+The grid is sized for the lane's power density. The workload gives about
+290 mW on the 0.055 mm2 die (5.2 W/mm2), and a macro at 2.0 mW on its 234 um2
+reaches 8.5 W/mm2, so each VDD bump carries about 17 mA. Most of the drop
+builds up in the M8 and M9 mesh, where the current spreads out from the bumps,
+and in the M5 straps over the macros, which are the macros' only way to their
+supply pins. Each rail therefore takes close to a third of M8 and M9, and
+three or four M5 straps per rail cross each macro 8.36 um wide.
 
 The requirements allow a static drop of 2.5% of the supply per rail, and the
 block and the chip level share it because their drops add. The block takes
@@ -460,15 +469,26 @@ block and the chip level share it because their drops add. The block takes
 corner, where sign-off computes the drop, the supply is 0.7 V, so the block's
 share is 10.5 mV per rail and the chip's 7.0 mV.
 
-We assume that the chip feeds the lane through a flip-chip bump array on M9
-with a 50 um pitch per rail. The VDD feed points lie at x = 12.5 + 50i and
-y = 12.5 + 50j um from the die's lower-left corner, and the VSS points 25 um
-further in both directions. Each point sits on the rail's M9 strap nearest to
-its grid position, which is never more than 5.4 um away. On the 286.74 x
-191.16 um die this gives VDD 24 points (six in x, four in y) and VSS 20 (five
-in x, four in y). ``scripts/power_sources.py`` writes them into the sign-off
-configuration from the routed DEF. A grid fed over all its top straps would hide
-most of the drop, which is why the points are modelled.
+We assume that the chip feeds the lane through a flip-chip bump array with a
+50 um pitch per rail. The VDD bumps lie at x = 12.5 + 50i and y = 12.5 + 50j um
+from the die's lower-left corner, and the VSS bumps 25 um further in both
+directions. On the 286.74 x 191.16 um die this gives VDD 24 bumps (six in x,
+four in y) and VSS 20 (five in x, four in y).
+
+Each bump lands on a pad that we take as a 16 um square centred on the bump,
+joined through its via array to every M9 strap of its own rail that runs under
+it. The pad is less than half the 35 um between neighbouring bumps of the two
+rails, so it is on the small side for this spacing, and it leaves 9 um in x
+and y to the pads of the other rail. With M9 straps every 5.4 um per rail,
+each pad covers two or three straps of its rail. The analysis feeds each of
+those straps at points 2 um apart over the pad's length, which stands for the
+via array. A single point per bump would put the whole bump current into one
+strap at one spot, which the real pad does not do, and at about 17 mA a bump
+such points read about twice the drop of the pads.
+``scripts/power_sources.py`` writes the points into the sign-off configuration
+from the routed DEF, and fails when a pad covers no strap of its rail. A grid
+fed over all its top straps would hide most of the drop, which is why the
+bumps are modelled.
 
 The power is that of the workload run on the routed netlist, with each macro
 counted as 2.0 mW per two-port and 1.5 mW per single-port instance (56 mW for

@@ -8,17 +8,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
-# Rails and straps. The M5 straps also cross every macro, where they reach its M4 supply pins.
+# Rails and straps. The M5 straps also cross every macro, where they are the only way to its M4
+# supply pins, so they come at half the M6 pitch to give each macro three or four a rail.
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Mesh on M8 and M9, which carries no signals. pdngen can't stack vias from M6 to M8, so narrow M7
-# straps join the two.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+# Mesh on M8 and M9, which carries no signals. pdngen can't stack vias from M6 to M8, so M7 straps
+# at the M6 pitch join the two. Bumps 50 um apart feed the mesh, and at the lane's power density
+# the spread from each bump sets most of the drop, so each rail fills close to a third of M8 and
+# M9, with the VDD and VSS straps 1.1 um apart.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.35
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -29,7 +32,8 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Macros join the M5 straps at their M4 pins
+# Macros join the M5 straps at their M4 pins. Straps of this grid's own would replace the core's
+# over each macro, and the router then left shorts at the pin edges of three row-store macros.
 define_pdn_grid -name sram -macro -cells {fakeregfile_.* fakeram7_.*} -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M5}

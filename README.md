@@ -22,8 +22,7 @@ the middle row at the east, and the row-result store and coefficient buffer alon
 The lane is **not signed off**. It runs at `COLUMNS` = 4 (the requirements accept 4 to 8), and
 the flow takes it from RTL to a routed, filled layout with GDS in about 11 minutes. The lane is
 one flat level, so its timing is flat: there is no partition and no timing view between levels.
-The RTL is not frozen. The misses known so far stand in `signoff/pending`: static IR drop
-with the specification's bump model and the 32x32 interval goal. The first sign-off runs on the routed lane are in `runs/signoff-c4-1.rst`. The mutant check catches 26 of 30
+The RTL is not frozen. The miss known so far stands in `signoff/pending`: the 32x32 interval goal. The first sign-off runs on the routed lane are in `runs/signoff-c4-1.rst`. The mutant check catches 26 of 30
 (86.7%, 85% asked) and passes. The layout
 figures come from run route-c4-2 (commit c224597), the bench figures from `tb/run.sh` on the same
 commit; `runs/` holds the run table and records.
@@ -39,7 +38,7 @@ commit; `runs/` holds the run table and records.
 | SLVT share | at most 28% | 0% | route-c4-2 |
 | scan chains | 16 within 10% of the mean | 16 of 2,095 or 2,096 flops | route-c4-2 |
 | utilization at placement | 62% | 61.8% (700 rows, die 286.74 x 191.16 um) | route-c4-2 |
-| static IR drop with the spec's bumps | 2.5% per rail | 8.8% VDD, 5.9% VSS, missed | signoff-c4-1 |
+| static IR drop with the spec's bumps | 2.5% per rail | 1.58% VDD, 1.75% VSS | ir-c4-1 |
 | sign-off slack, electrical, routing, LVS | pass | pass (63, 19, 6 and 7 items) | signoff-c4-1 |
 | routing M1 to M7, power on M8 and M9 | | 0 router markers, no overflow | route-c4-2 |
 | equivalence of the final netlist | proved | equivalent, 109 s | `make equiv` on route-c4-2 |
