@@ -196,3 +196,9 @@ views: gds abstract
 
 clean:
 	rm -rf $(FLOW_BUILD) $(BUILD)/checks $(BUILD)/signoff $(BUILD)/handoff $(BUILD)/bench
+
+# The README's pictures, scaled down from the flow's own
+.PHONY: doc-images
+doc-images: $(FINAL)/$(FLOW_TOP).png $(FLOW_BUILD)/3_3_detail.png
+	convert $(FINAL)/$(FLOW_TOP).png -resize 900x -colors 128 doc/images/rdo_lane_routed.png
+	convert $(FLOW_BUILD)/3_3_detail.png -resize 900x -colors 64 doc/images/rdo_lane_placed.png

@@ -46,6 +46,7 @@ Target                 What it does
                        and our own checks
 ``views``              ``gds`` and ``abstract``, then the hand-off views (GDS, LEF,
                        Liberty, netlist, SPEF, SDC) copied to ``build/handoff/``
+``doc-images``         the README's pictures, scaled down from the flow's (ImageMagick)
 ``clean``              removes the build products
 =====================  =====================================================================
 

@@ -9,10 +9,10 @@ go north to mode decision and its levels east to the entropy coder. The lane is 
 block with 36 SRAM macros, an AHB-Lite register file, memory BIST and full scan, clocked at
 1.35 GHz (741 ps).
 
-![Routed lane, run route-c4-2](doc/images/rdo_lane_routed.png)
+![Routed lane, run route-c4-3](doc/images/rdo_lane_routed.png)
 
-The picture is the routed lane of run route-c4-2, drawn by `flow/image.tcl` from
-`build/flow/final/rdo_lane.def`; the M8 and M9 power mesh covers most of it.
+The picture is the routed lane of run route-c4-3, drawn by `flow/image.tcl` from
+`build/flow/final/rdo_lane.def` without the supply nets.
 `doc/images/rdo_lane_placed.png` shows the placed design of the same run with its macro rows:
 the residual buffer at the west, the forward transpose along the north, the inverse transpose in
 the middle row at the east, and the row-result store and coefficient buffer along the south.
@@ -20,37 +20,45 @@ the middle row at the east, and the row-result store and coefficient buffer alon
 ## Status
 
 The lane is **not signed off**. It runs at `COLUMNS` = 4 (the requirements accept 4 to 8), and
-the flow takes it from RTL to a routed, filled layout with GDS in about 11 minutes. The lane is
-one flat level, so its timing is flat: there is no partition and no timing view between levels.
-The RTL is not frozen. The miss known so far stands in `signoff/pending`: the 32x32 interval goal. The first sign-off runs on the routed lane are in `runs/signoff-c4-1.rst`. The mutant check catches 26 of 30
-(86.7%, 85% asked) and passes. The layout
-figures come from run route-c4-2 (commit c224597), the bench figures from `tb/run.sh` on the same
-commit; `runs/` holds the run table and records.
+the flow takes it from RTL to a routed, filled layout with GDS in about 5 minutes on 4 threads.
+The lane is one flat level, so its timing is flat: there is no partition and no timing view
+between levels.
+
+**RTL freeze.** The RTL is frozen at the commit that added `runs/rtl-freeze.rst`, with the
+outline 3:2, long edges north and south, core 283.50 x 189.00 um (700 rows) and die
+286.74 x 191.16 um (54,813.2 um2), filled to 61.9% by the placed design with scan flops before
+the clock tree. A later change of `rtl/` is an ECO.
+
+The one miss known so far stands in `signoff/pending`: the 32x32 interval goal (design review
+R19). The layout figures come from run route-c4-3 (commit 71fb847, the frozen RTL), the bench
+figures from `tb/run.sh` on the same RTL; `runs/` holds the run table and records.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV | 741 ps | +7.6 ps worst setup slack, extracted | route-c4-2, flow |
-| hold at FF | no negative slack | +7.9 ps, extracted | route-c4-2, flow |
+| core clock at SS, 0.63 V, 100 C, OCV | 741 ps | +9.5 ps worst setup slack, extracted | route-c4-3, flow |
+| hold at FF | no negative slack | +7.0 ps, extracted | route-c4-3, flow |
+| placed timing before the tree, SS | within 5% of the period (-37 ps) | +12.9 ps in func and mbist | route-c4-3 |
 | 16x16, all 16 types (x COLUMNS / 8) | 1,100 cycles | 2,048 at 4 columns (1,024 scaled) | bench, test=workload |
 | 32x32 DCT (x COLUMNS / 8) | 270 cycles | 561 at 4 columns (280.5 scaled), missed | bench, test=workload |
 | memory BIST, March C- over 36 macros | 6,000 cycles | 1,287 | bench, test=bist |
-| cells | about 80,000 | 129,321 after synthesis at COLUMNS = 4 | route-c4-2 |
-| SLVT share | at most 28% | 0% | route-c4-2 |
-| scan chains | 16 within 10% of the mean | 16 of 2,095 or 2,096 flops | route-c4-2 |
-| utilization at placement | 62% | 61.8% (700 rows, die 286.74 x 191.16 um) | route-c4-2 |
-| static IR drop with the spec's bumps | 2.5% per rail | 1.58% VDD, 1.75% VSS | ir-c4-1 |
-| sign-off slack, electrical, routing, LVS | pass | pass (63, 19, 6 and 7 items) | signoff-c4-1 |
-| routing M1 to M7, power on M8 and M9 | | 0 router markers, no overflow | route-c4-2 |
-| equivalence of the final netlist | proved | equivalent, 109 s | `make equiv` on route-c4-2 |
-| top-level bench | every run passes | 10 of 10 sign-off runs pass | bench, `signoff --only bench` |
-| coverage of lines and branches | 90% | passes sign-off's coverage check | `signoff --only coverage` |
-| mutants | 85% caught | 86.7% (26 of 30), control 80% | `signoff --only mutants` |
+| cells | about 80,000 | 129,457 after synthesis at COLUMNS = 4 | route-c4-3 |
+| SLVT share | at most 28% | 0% | route-c4-3 |
+| scan chains | 16 within 10% of the mean | 16 of 2,096 or 2,097 flops | route-c4-3 |
+| utilization at placement | 62% | 61.9% (700 rows, die 286.74 x 191.16 um) | route-c4-3 |
+| static IR drop with the spec's bumps | 2.5% per rail | 1.58% VDD, 1.75% VSS (estimate: macro power) | ir-c4-1 |
+| routing M1 to M7, power on M8 and M9 | | 0 router markers, no overflow | route-c4-3 |
+| equivalence of the final netlist | proved | equivalent, 46 s | `make equiv` on route-c4-3 |
+| top-level bench | every run passes | 10 of 10 sign-off runs pass (21 of 21 in both simulators) | bench |
+| coverage of lines and branches | 90% | 99.6% of lines, 98.4% of branches | `signoff --only coverage` |
+| mutants | 85% caught | 90% (27 of 30), control 85% | `signoff --only mutants` |
 
-The cell count is still 1.6 times the planned 80,000, and above the 110,000 synthesized cells
-that the requirements give as what sign-off fits on this machine. The engines hold 14,400 of
-the 33,533 registers, and every register costs a flop and an inverter, because the scan flops
-have only an inverted output. The 32x32 interval misses its goal because the forward column
-pass waits for the whole row pass (design review R19).
+The cell count is 1.6 times the planned 80,000, and above the 110,000 synthesized cells that
+the requirements give as what sign-off fits on this machine. The engines hold 14,400 of the
+33,549 registers, every register costs a flop and an inverter because the scan flops have only
+an inverted output, and four columns are the fewest the engines' line units allow. The 32x32
+interval misses its goal because the forward column pass waits for the whole row pass (design
+review R19). The specification gives the lane 1.5% of the 2.5% IR budget and the chip the rest;
+the lane's own drop of 1.58% and 1.75% is over that share although it meets the limit.
 
 ## Layout of the repository
 
