@@ -238,10 +238,10 @@ Clock      Period       Domain
 
 Clock gates are ICG cells behind ``rdo_clock_gate``, one per unit and one per
 buffer, and the collar flops of a buffer share their buffer's gate. The test
-enable of every gate is ``scan_en``. The wrappers own the macro clock pins,
-which take ``clk`` with no gate between, so that the clock tree can hang them
-on a branch of their own about 20 ps early (see SRAM paths under Timing
-budgets).
+enable of every gate is ``scan_en``. The macros of a buffer take that
+buffer's gated clock too, since a macro only works while its buffer's gate is
+open. Behind the gate the clock tree hangs the macro clock pins on a branch of
+their own about 20 ps early (see SRAM paths under Timing budgets).
 
 Configuration written over AHB crosses to the core by a toggle handshake. The
 core holds two banks of the level and type cost tables. A commit fills the
