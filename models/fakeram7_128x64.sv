@@ -45,7 +45,8 @@ module fakeram7_128x64 (
     if (wanted.len() == 0 || start < 0) begin
       return 1'b0;
     end
-    if (start > 0 && name[start - 1] != ".") begin
+    // A flattened netlist may prefix the instance name (u_u_resbuf... for u_resbuf...)
+    if (start > 0 && name[start - 1] != "." && name[start - 1] != "_") begin
       return 1'b0;
     end
     return name.substr(start, name.len() - 1) == wanted;
