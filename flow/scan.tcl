@@ -105,7 +105,7 @@ proc new_cell {master name location} {
     return $inst
 }
 
-# Chains: cut into equal parts, lockup latch at the change of clock, scan_out through a buffer
+# Chains: cut into equal parts, lockup latch at the change of clock, scan_out through a gate on scan_en
 proc stitch_chains {} {
     set flops {}
     foreach inst [$::block getInsts] {
@@ -201,9 +201,14 @@ proc stitch_chains {} {
             $iterm disconnect
             odb::dbInst_destroy $tie
         }
-        set buffer [new_cell $::scan_port_buffer "scan_out_buffer_$chain" [centre [lindex $members end]]]
-        [$buffer findITerm A] connect $previous_net
-        [$buffer findITerm Y] connect $out
+
+        # The output passes the chain only while scan_en is high. In func and mbist it then stays
+        # low, as in the RTL, and the flop that ends the chain does not become a port register,
+        # whose clock arrival would count against the port skew.
+        set gate [new_cell $::scan_out_gate "scan_out_gate_$chain" [centre [lindex $members end]]]
+        [$gate findITerm A] connect $previous_net
+        [$gate findITerm B] connect [net_of_port scan_en]
+        [$gate findITerm Y] connect $out
         puts $list "$chain [incr position] port scan_out\[$chain\] -"
     }
     close $list
