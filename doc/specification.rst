@@ -611,7 +611,10 @@ has flops. The shift constraints give the scan ports 1 ns each way, a fifth of
 the period.
 
 The scan ports exist in the RTL with the outputs tied low until insertion, so
-the RTL, the LEF and the netlist have the same ports. Two project scripts
+the RTL, the LEF and the netlist have the same ports. After insertion each
+``scan_out`` is the AND of its chain's last flop and ``scan_en``, so the
+outputs stay low in ``func`` and ``mbist`` as in the RTL, and the flop that
+ends a chain does not count as a port register there. Two project scripts
 check the result, one simulating a shift through every chain and one holding
 the chain lengths to the 10% rule. The chain count and lengths of the last run
 are in the run records.
