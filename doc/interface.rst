@@ -105,7 +105,8 @@ Port           Dir    Width  Clock         Meaning
 ``scan_en``    in     1      none          shift enable, low in ``func`` and
                                            ``mbist``
 ``scan_in``    in     16     see below     chain inputs, one per chain
-``scan_out``   out    16     clk           chain outputs, tied low in the RTL
+``scan_out``   out    16     clk           chain outputs while ``scan_en`` is high,
+                                           else low (tied low in the RTL)
 =============  =====  =====  ============  ========================================
 
 The scan ports have no budget in ``func`` and ``mbist``. In ``shift`` both
