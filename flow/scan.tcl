@@ -207,7 +207,9 @@ proc stitch_chains {} {
         # whose clock arrival would count against the port skew.
         set gate [new_cell $::scan_out_gate "scan_out_gate_$chain" [centre [lindex $members end]]]
         [$gate findITerm A] connect $previous_net
-        [$gate findITerm B] connect [net_of_port scan_en]
+        set enable [net_of_port scan_en]
+        $enable setDoNotTouch 0
+        [$gate findITerm B] connect $enable
         [$gate findITerm Y] connect $out
         puts $list "$chain [incr position] port scan_out\[$chain\] -"
     }
