@@ -47,8 +47,9 @@ set tree_max_slew 60
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_lead 20
 
-# Repair behind the tree, in ps
-set repair_setup_margin 0
+# Repair behind the tree, in ps. Extraction took 6 to 9 ps off the global routes' slack on the
+# md_threshold pin paths, which then missed by 2.3 ps, so setup repair aims 10 ps over.
+set repair_setup_margin 10
 set repair_hold_margin 10
 
 # Routing. Global routing keeps 15% of the signal layers' tracks in hand for detailed routing, but
