@@ -52,6 +52,9 @@ set macro_clock_lead 20
 set repair_setup_margin 10
 set repair_hold_margin 10
 
+# ECO on the routed database, in ps of setup slack to aim for on extracted wires
+set eco_setup_margin 8
+
 # Routing. Global routing keeps 15% of the signal layers' tracks in hand for detailed routing, but
 # none of M6's, whose power straps block their tracks already. With a fifth held back, single edges
 # beside the south macro row and band went one track over, all with free tracks left, while the
