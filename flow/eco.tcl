@@ -1,5 +1,5 @@
-# ECO on the routed lane: the last setup misses on extracted wires, mended with cells of the same
-# footprint (another threshold voltage or drive that fits the same sites), so no wire moves
+# ECO on the routed lane: the last setup misses on extracted wires, mended by swapping cells to
+# another threshold voltage, whose cells have the same size and pins, so no wire moves
 source [file join [file dirname [info script]] setup.tcl]
 
 set block [ord::get_db_block]
@@ -22,7 +22,7 @@ switch $::env(FLOW_STEP) {
         puts [format "eco: before, setup at ss %.1f ps, hold at ff %.1f ps" \
             [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
 
-        repair_timing -setup -setup_margin $eco_setup_margin -match_cell_footprint -skip_cell_moves \
+        repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -match_cell_footprint \
             -skip_pin_swap -skip_remap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
             -skip_last_gasp -copy_registers off
         puts [format "eco: after, setup at ss %.1f ps, hold at ff %.1f ps" \
