@@ -58,24 +58,28 @@ Flow
 
 Each layout stage reads the database of the stage before it and writes its own database and a
 DEF under ``build/flow/``. The settings are in ``flow/settings.tcl`` by stage. Every stage runs
-with four threads (``flow_threads``), so that a rerun gives the same database.
+with four threads (``flow_threads``), so that a rerun gives the same database. The wall times
+below are those of run route-c4-4.
 
 ================  ====================  ============================================  =========
 Stage             Script                What it does                                  Wall time
 ================  ====================  ============================================  =========
-synth             ``tools/synth.tcl``   synthesis at the slow corner                  40 s
-2_1 to 2_4        ``floorplan.tcl``,    outline, macro rows, taps, pins, power grid,  8 s
+synth             ``tools/synth.tcl``   synthesis at the slow corner                  24 s
+2_1 to 2_4        ``floorplan.tcl``,    outline, macro rows, taps, pins, power grid,  4 s
                   ``pins.tcl``,         swap to scan flops
                   ``pdn.tcl``,
                   ``scan.tcl``
-3_1 to 3_3        ``place.tcl``,        global placement, 16 chains and the           54 s
-                  ``scan.tcl``          ``scan_en`` tree, repair, legal placement
-4_1_tree          ``cts.tcl``           clock trees, the macros' early branch         58 s
-4_2_repair        ``cts.tcl``           setup and hold repair behind the tree         149 s
-5_1_global_route  ``route.tcl``         global route, repair on its wires, fillers    79 s
-5_2_detail_route  ``route.tcl``         detailed route and the router's check         86 s
-6_final           ``final.tcl``         final DEF, netlist, extraction and SPEF       29 s
-gds               ``gds.py``            GDS from the final DEF and the kit's cells    23 s
+3_1 to 3_3        ``place.tcl``,        global placement, 16 chains and the           39 s
+                  ``scan.tcl``          ``scan_en`` tree, setup repair by sizing,
+                                        legal placement
+4_1_tree          ``cts.tcl``           clock trees, the macros' early branch         38 s
+4_2_repair        ``cts.tcl``           setup and hold repair behind the tree         52 s
+5_1_global_route  ``route.tcl``         global route, repair on its wires, fillers    25 s
+5_2_detail_route  ``route.tcl``         detailed route and the router's check         26 s
+5_3_eco           ``eco.tcl``           threshold-voltage swaps for the last setup    32 s
+                                        misses on extracted wires
+6_final           ``final.tcl``         final DEF, netlist, extraction and SPEF       13 s
+gds               ``gds.py``            GDS from the final DEF and the kit's cells    12 s
 7_abstract        ``abstract.tcl``      abstract LEF of the block                     < 1 s
 7_model_ss,       ``timing_model.tcl``  Liberty model of the ``func`` mode, one       18 s,
 7_model_ff                              corner a session                              23 s
