@@ -10,4 +10,6 @@ route-c4-1,2026-12-23,067463d+flow edits+COLUMNS=4,4,GDS,143314,32609,6.7,0,6.7,
 route-c4-2,2026-12-23,c224597,4,GDS,129321,33533,7.6,0,7.6,7.9,0,0,53582,61.8,"four-column lane, 700 rows; flow figures, extracted"
 ir-c4-1,2026-12-24,9429b36+grid edits,4,GDS,,,6.0,0,6.0,4.9,0,0,53582,,"denser M5, M7, M8 and M9, bumps on 16 um pads; static IR 1.58% VDD, 1.75% VSS (sign-off)"
 route-c4-3,2026-12-24,71fb847,4,GDS,129457,33549,9.5,0,9.5,7.0,0,0,53582,61.9,"frozen RTL (R20 fix), sizing at placement (+12.9 ps before the tree), grid of ir-c4-1; flow figures, extracted; final netlist equivalent"
-route-c4-4,2026-12-24,ed86aec,4,GDS,129457,33549,7.9,0,7.9,4.6,0,0,53582,61.9,"scan_out gated by scan_en, repair 10 ps over setup, ECO of 20 threshold-voltage swaps; flow figures, extracted"
+signoff-c4-3,2026-12-24,2defcc0,4,whole sign-off,129421,,6.2,,,6.7,0,0,53582,61.9,"make signoff from clean: gatesim (fault names in the flat netlist) and clocks (port skew at chain ends) fail, record missing; 25 checks pass"
+route-c4-4,2026-12-24,ed86aec,4,GDS,129457,33549,7.9,0,7.9,4.6,0,0,53582,61.8,"scan_out gated by scan_en, repair 10 ps over setup, ECO of 20 threshold-voltage swaps; flow figures, extracted"
+signoff-c4-4,2026-12-24,ed86aec,4,whole sign-off,129421,,2.9,,,5.3,0,0,53582,61.8,"SIGNOFF FAIL: clocks (port skew 38.3 ps at two chain starts, listed); goals open; 26 checks pass; recorded runs/signoff.csv"
