@@ -612,9 +612,10 @@ the period.
 
 The scan ports exist in the RTL with the outputs tied low until insertion, so
 the RTL, the LEF and the netlist have the same ports. After insertion each
-``scan_out`` is the AND of its chain's last flop and ``scan_en``, so the
-outputs stay low in ``func`` and ``mbist`` as in the RTL, and the flop that
-ends a chain does not count as a port register there. Two project scripts
+``scan_out`` is the AND of its chain's last flop and ``scan_en``, and each
+chain's first flop takes the AND of its ``scan_in`` and ``scan_en``. The
+outputs then stay low in ``func`` and ``mbist`` as in the RTL, and the flops
+that start and end a chain do not count as port registers there. Two project scripts
 check the result, one simulating a shift through every chain and one holding
 the chain lengths to the 10% rule. The chain count and lengths of the last run
 are in the run records.

@@ -105,7 +105,8 @@ proc new_cell {master name location} {
     return $inst
 }
 
-# Chains: cut into equal parts, lockup latch at the change of clock, scan_out through a gate on scan_en
+# Chains: cut into equal parts, lockup latch at the change of clock, scan_in and scan_out through
+# gates on scan_en
 proc stitch_chains {} {
     set flops {}
     foreach inst [$::block getInsts] {
@@ -168,7 +169,16 @@ proc stitch_chains {} {
 
         set position 0
         puts $list "$chain $position port scan_in\[$chain\] -"
-        set previous_net [net_of_port "scan_in\[$chain\]"]
+
+        # The input enters the chain only while scan_en is high, so in func and mbist the flop
+        # that starts the chain is no port register of scan_in either
+        set enable [net_of_port scan_en]
+        $enable setDoNotTouch 0
+        set gate [new_cell $::scan_gate "scan_in_gate_$chain" [centre [lindex $members 0]]]
+        set previous_net [new_net "scan_in_gated_$chain"]
+        [$gate findITerm A] connect [net_of_port "scan_in\[$chain\]"]
+        [$gate findITerm B] connect $enable
+        [$gate findITerm Y] connect $previous_net
         set previous_clock ""
         foreach inst $members {
             set clock [clock_port [$inst findITerm CLK]]
@@ -205,7 +215,7 @@ proc stitch_chains {} {
         # The output passes the chain only while scan_en is high. In func and mbist it then stays
         # low, as in the RTL, and the flop that ends the chain does not become a port register,
         # whose clock arrival would count against the port skew.
-        set gate [new_cell $::scan_out_gate "scan_out_gate_$chain" [centre [lindex $members end]]]
+        set gate [new_cell $::scan_gate "scan_out_gate_$chain" [centre [lindex $members end]]]
         [$gate findITerm A] connect $previous_net
         set enable [net_of_port scan_en]
         $enable setDoNotTouch 0

@@ -79,6 +79,6 @@ set scan_chains 16
 set scan_strip 10.8
 set scan_lockup DLLx1_ASAP7_75t_R
 set scan_buffer BUFx4_ASAP7_75t_R
-set scan_out_gate AND2x2_ASAP7_75t_R
+set scan_gate AND2x2_ASAP7_75t_R
 set scan_enable_fanout 32
 set scan_sync_first_stage {_sync\.first(\[\d+\])?\$}
