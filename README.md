@@ -9,9 +9,9 @@ go north to mode decision and its levels east to the entropy coder. The lane is 
 block with 36 SRAM macros, an AHB-Lite register file, memory BIST and full scan, clocked at
 1.35 GHz (741 ps).
 
-![Routed lane, run route-c4-3](doc/images/rdo_lane_routed.png)
+![Routed lane, run route-c4-5](doc/images/rdo_lane_routed.png)
 
-The picture is the routed lane of run route-c4-4, drawn by `flow/image.tcl` from
+The picture is the routed lane of run route-c4-5, drawn by `flow/image.tcl` from
 `build/flow/final/rdo_lane.def` without the supply nets.
 `doc/images/rdo_lane_placed.png` shows the placed design of the same run with its macro rows:
 the residual buffer at the west, the forward transpose along the north, the inverse transpose in
@@ -19,42 +19,44 @@ the middle row at the east, and the row-result store and coefficient buffer alon
 
 ## Status
 
-The lane is **not signed off**. The last whole sign-off run (`runs/signoff-c4-4.rst`, on run
-route-c4-4) passes 26 checks, among them slack in every mode at SS and FF, gate simulation of
-both netlists, DRC, LVS, equivalence, static IR, mutants and coverage, and ends in SIGNOFF FAIL
-on one check, the port skew of two scan-chain starts (38.3 ps against 37.05 ps), with the
-32x32 interval goal open. Both stand in `signoff/pending`. The lane runs at `COLUMNS` = 4 (the
-requirements accept 4 to 8), and the flow takes it from RTL to a routed, filled layout with GDS
-in about 5 minutes on 4 threads. The lane is one flat level, so its timing is flat: there is
-no partition and no timing view between levels.
+The lane is **not signed off**. The last whole sign-off run (`runs/signoff-c4-5.rst`, on run
+route-c4-5) passes every measured item of its 27 checks, among them slack in every mode at SS
+and FF, port skew, gate simulation of both netlists, DRC, LVS, equivalence, static IR,
+mutants and coverage. Its verdict was SIGNOFF FAIL only because two rows of `signoff/pending`
+no longer failed (the port skew of signoff-c4-4); they are removed, and the one open item is the
+32x32 interval goal (design review R19). The whole run was not repeated after the rows went.
+The lane runs at `COLUMNS` = 4 (the requirements accept 4 to 8), and the flow takes it from RTL
+to a routed, filled layout with GDS in about 5 minutes on 4 threads. The lane is one flat
+level, so its timing is flat: there is no partition and no timing view between levels.
 
 **RTL freeze.** The RTL is frozen at the commit that added `runs/rtl-freeze.rst`, with the
 outline 3:2, long edges north and south, core 283.50 x 189.00 um (700 rows) and die
 286.74 x 191.16 um (54,813.2 um2), filled to 62% by the placed design with scan flops before
 the clock tree. A later change of `rtl/` is an ECO. The changes since the freeze are in the
-flow alone (gated scan outputs, repair margin, the routed ECO stage).
+flow alone (scan inputs and outputs gated by `scan_en`, repair margin, the routed ECO stage).
 
-The layout figures come from run route-c4-4 (commit ed86aec) and its sign-off run, the bench
-figures from `tb/run.sh` on the frozen RTL; `runs/` holds the run table and records.
+The layout figures come from run route-c4-5 (commit ee0b233) and its sign-off run, the bench
+figures from `tb/run.sh` on the frozen RTL; `runs/` holds the run table and records, and
+`runs/signoff.csv` the figures that the sign-off run recorded.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV | 741 ps | +2.9 ps worst setup slack (flow: +7.9 ps) | signoff-c4-4 |
-| hold at FF | no negative slack | +5.3 ps (flow: +4.6 ps) | signoff-c4-4 |
-| placed timing before the tree, SS | within 5% of the period (-37 ps) | +8.0 ps in func and mbist | route-c4-4 |
+| core clock at SS, 0.63 V, 100 C, OCV | 741 ps | +12.9 ps worst setup slack (flow: +20.4 ps) | signoff-c4-5 |
+| hold at FF | no negative slack | +9.7 ps (flow: +9.8 ps) | signoff-c4-5 |
+| placed timing before the tree, SS | within 5% of the period (-37 ps) | +13.2 ps in func and mbist | route-c4-5 |
 | 16x16, all 16 types (x COLUMNS / 8) | 1,100 cycles | 2,048 at 4 columns (1,024 scaled) | bench, test=workload |
 | 32x32 DCT (x COLUMNS / 8) | 270 cycles | 561 at 4 columns (280.5 scaled), missed | bench, test=workload |
 | memory BIST, March C- over 36 macros | 6,000 cycles | 1,287 | bench, test=bist |
-| cells | about 80,000 | 129,457 after synthesis at COLUMNS = 4 | route-c4-4 |
-| SLVT share | at most 28% | 0% | route-c4-4 |
-| scan chains | 16 within 10% of the mean | 16 of 2,096 or 2,097 flops; every chain shifts | route-c4-4, signoff-c4-3 |
-| utilization at placement | 62% | 61.8% (700 rows, die 286.74 x 191.16 um) | route-c4-4 |
-| static IR drop with the spec's bumps | 2.5% per rail | 1.58% VDD, 1.77% VSS (estimate: macro power) | signoff-c4-4 |
-| routing M1 to M7, power on M8 and M9 | | 0 router markers, no overflow, DRC passes | signoff-c4-4 |
-| equivalence of the final netlist | proved | equivalent, 59 s | CI on ed86aec |
-| top-level bench | every run passes | 10 of 10 sign-off runs, on RTL and both netlists | signoff-c4-4 |
-| coverage of lines and branches | 90% | 99.6% of lines, 98.4% of branches | signoff-c4-4 |
-| mutants | 85% caught | 90% (27 of 30), control 85% | signoff-c4-4 |
+| cells | about 80,000 | 129,457 after synthesis at COLUMNS = 4 | route-c4-5 |
+| SLVT share | at most 28% | 0% | route-c4-5 |
+| scan chains | 16 within 10% of the mean | 16 of 2,096 or 2,097 flops; every chain shifts | route-c4-4 |
+| utilization at placement | 62% | 62% (700 rows, die 286.74 x 191.16 um) | route-c4-5 |
+| static IR drop with the spec's bumps | 2.5% per rail | 1.58% VDD, 1.75% VSS (estimate: macro power) | signoff-c4-5 |
+| routing M1 to M7, power on M8 and M9 | | 0 router markers, no overflow, DRC passes | signoff-c4-5 |
+| equivalence of the final netlist | proved | equivalent | CI on ee0b233, signoff-c4-5 |
+| top-level bench | every run passes | 10 of 10 sign-off runs, on RTL and both netlists | signoff-c4-5 |
+| coverage of lines and branches | 90% | 99.6% of lines, 98.4% of branches | signoff-c4-5 |
+| mutants | 85% caught | 90% (27 of 30), control 85% | signoff-c4-5 |
 
 The cell count is 1.6 times the planned 80,000, and above the 110,000 synthesized cells that
 the requirements give as what sign-off fits on this machine; on 6 jobs the whole run took
@@ -63,7 +65,7 @@ a flop and an inverter because the scan flops have only an inverted output, and 
 are the fewest the engines' line units allow. The 32x32 interval misses its goal because the
 forward column pass waits for the whole row pass (design review R19). The specification gives
 the lane 1.5% of the 2.5% IR budget and the chip the rest; the lane's own drop of 1.58% and
-1.77% is over that share although it meets the limit.
+1.75% is over that share although it meets the limit.
 
 ## Layout of the repository
 
