@@ -39,3 +39,9 @@ gate simulation                every sign-off run on the synthesized and the fin
 mutants                        90% caught (27 of 30), control 85%
 coverage                       99.6% of lines, 98.4% of branches
 =============================  ============================================================
+
+Our own checks then ran on the same build (``make -k checks``, exit 0): floorplan (61.9%,
+outline, halos, pin sides, orientation, layers, 16 chains of 2,096 or 2,097 flops, every scan
+flop on a chain), SLVT 0%, the scan shift simulation through all 16 chains with the gated
+inputs and outputs (no bit wrong), the four-state reset check on the RTL and on the placed
+netlist (8 of 8 each), and the route check (no router marker, no negative slack).

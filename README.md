@@ -49,8 +49,8 @@ figures from `tb/run.sh` on the frozen RTL; `runs/` holds the run table and reco
 | memory BIST, March C- over 36 macros | 6,000 cycles | 1,287 | bench, test=bist |
 | cells | about 80,000 | 129,457 after synthesis at COLUMNS = 4 | route-c4-5 |
 | SLVT share | at most 28% | 0% | route-c4-5 |
-| scan chains | 16 within 10% of the mean | 16 of 2,096 or 2,097 flops; every chain shifts | route-c4-4 |
-| utilization at placement | 62% | 62% (700 rows, die 286.74 x 191.16 um) | route-c4-5 |
+| scan chains | 16 within 10% of the mean | 16 of 2,096 or 2,097 flops; every chain shifts | route-c4-5, signoff-c4-5 |
+| utilization at placement | 62% | 61.9% (700 rows, die 286.74 x 191.16 um) | route-c4-5 |
 | static IR drop with the spec's bumps | 2.5% per rail | 1.58% VDD, 1.75% VSS (estimate: macro power) | signoff-c4-5 |
 | routing M1 to M7, power on M8 and M9 | | 0 router markers, no overflow, DRC passes | signoff-c4-5 |
 | equivalence of the final netlist | proved | equivalent | CI on ee0b233, signoff-c4-5 |
