@@ -24,7 +24,8 @@ Every measured item passes. ``clocks`` failed only on the two pending rows of si
 whose port skew now passes (8.8 ps at SS against 37.05 ps, no port register over in any mode
 or corner). The rows are removed with this record, so the one miss left is the 32x32 interval
 goal, which stays open. The whole run was not repeated after the rows went; a run of
-``--only clocks`` on the same build was started for that (see the run table).
+``--only clocks`` on the same build had not finished after 20 minutes and was stopped, so the
+verdict without the rows has not been seen.
 
 =============================  ============================================================
 figure                         value
