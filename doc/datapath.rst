@@ -386,7 +386,7 @@ exact permutations and scalings. At qindex 0 every block then survives the
 quantizer, the SSE is zero, and the bench predicts every result and level from
 the default cost tables and the abort rule. It runs every size with random
 masks, gaps and ``coef_ready``, framing errors, thresholds, sustained streams
-and a candidate list from ``tests/cases/datapath/``. With ``--poppy`` it also
+and a candidate list from ``tests/cases/datapath/``. With ``--four-state`` it also
 runs in the four-state simulator. The bad input
 ``tests/cases/datapath/bad_winner.hex`` claims a wrong winner and must fail.
 The lane testbench (Verification chapter) checks the real arithmetic against

@@ -244,7 +244,7 @@ Running the bench
 
 ``tb/run.sh`` builds the bench with Verilator from ``tb/files.f``, runs every
 run of the table and prints each run's verdict, time and figures, then a line
-``N passed, M failed``. ``tb/run.sh --poppy`` also runs each in the four-state
+``N passed, M failed``. ``tb/run.sh --four-state`` also runs each in the four-state
 simulator, and ``tb/run.sh --random-start`` adds a Verilator build whose
 variables start at random values. Runs can be named on the command line, for
 example ``tb/run.sh "+test=reset +seed=3"``.

@@ -1,16 +1,16 @@
 #!/bin/bash
 # Builds the datapath bench (the lane with the stand-in engine) with Verilator
 # and runs each of its tests. Usage, from anywhere in the repository:
-#   tests/unit/datapath/run.sh [--poppy] [TEST ...]
+#   tests/unit/datapath/run.sh [--four-state] [TEST ...]
 set -u
 cd "$(dirname "$0")/../../.."
 
 tests_default=(sizes framing threshold stream "file +cases=tests/cases/datapath/mixed.hex")
-poppy=0
+four_state=0
 tests=()
 for argument in "$@"; do
   case "$argument" in
-    --poppy) poppy=1 ;;
+    --four-state) four_state=1 ;;
     *) tests+=("$argument") ;;
   esac
 done
@@ -42,15 +42,15 @@ for test in "${tests[@]}"; do
     grep -m 3 '^ERROR' "$build/logs/$name.log"
   fi
   grep '^FIGURE' "$build/logs/$name.log"
-  if [ $poppy -eq 1 ]; then
+  if [ $four_state -eq 1 ]; then
     # shellcheck disable=SC2086
-    if timeout 1800 poppy sim -f tests/unit/datapath/datapath.f --top datapath_tb --threads 4 \
-        --cache "$build/poppy" +test=$test > "$build/logs/$name.poppy.log" 2>&1; then
+    if timeout 1800 tools/sim4.sh "$build/four_state" tests/unit/datapath/datapath.f datapath_tb - \
+        +test=$test > "$build/logs/$name.four_state.log" 2>&1; then
       passed=$((passed + 1))
       echo "$name (four-state): pass"
     else
       failed=$((failed + 1))
-      echo "$name (four-state): FAIL ($build/logs/$name.poppy.log)"
+      echo "$name (four-state): FAIL ($build/logs/$name.four_state.log)"
     fi
   fi
 done
