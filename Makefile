@@ -137,7 +137,9 @@ checks-selftest:
 		$(PYTHON) scripts/check_route.py --reports $(BAD)/route_unparsed --pending /dev/null)
 	$(call expect_failure,power_sources,^power sources: VDD bump at .* has no M9 strap under its 16 um pad FAIL$$,\
 		$(PYTHON) scripts/power_sources.py $(BAD)/power_sources_bad/sparse.def)
-	@echo "10 passed, 0 failed"
+	$(call expect_failure,unit_table,^unit table: instance u_mystery.*: no row takes u_mystery FAIL$$,\
+		$(PYTHON) scripts/unit_table.py --netlist $(BAD)/unit_table_bad/rdo_lane.v)
+	@echo "11 passed, 0 failed"
 
 # CI: sign-off's source checks, the model, the checks' self-test, the flow through detailed
 # routing with its DRC and slack check, the early sign-off on the placed DEF, and the proof of the
@@ -167,6 +169,15 @@ ci-route: ci-place
 
 ci-equiv: ci-route
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST)
+
+# Cells, registers and area of each unit in the synthesized netlist, for the specification
+
+UNIT_TABLE := doc/unit_table.txt
+
+.PHONY: unit-table
+unit-table: $(NETLIST)
+	$(PYTHON) scripts/unit_table.py --netlist $(NETLIST) --results $(FLOW_BUILD)/synth/synth_results.txt \
+		--out $(UNIT_TABLE)
 
 # Full rebuild to GDS, sign-off and the own checks
 

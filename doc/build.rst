@@ -35,6 +35,8 @@ Target                 What it does
 ``abstract``           the abstract LEF and the Liberty models at SS and FF, from the
                        routed database and its SPEF
 ``flow-times``         the wall time of each stage that has run
+``unit-table``         the cells, registers and area of each unit in the synthesized
+                       netlist, written to ``doc/unit_table.txt`` for the specification
 ``checks``             our own checks on the current build (below)
 ``check-route``        the router's DRC count and the final slack of every mode
 ``equiv``              the proof of a netlist of the flow against the RTL (below)
@@ -177,6 +179,15 @@ Check                           Rules
 
 The bad inputs are in ``tests/cases/checks/``. ``make checks-selftest`` runs each check on its
 bad input and passes only when the check fails with the expected message.
+
+``scripts/unit_table.py`` is no check, but it must not leave a cell out. A named instance belongs
+to the unit of its first hierarchical name (``u_fwd_engine`` and so on), and the script stops on a
+name that no row of its list takes. Synthesis keeps those names only on registers, clock gates and
+macros, so an unnamed logic cell takes the unit that most of its loads belong to, or where it
+drives ports alone, that of its drivers. Cells left without either go to an explicit row
+``other``, which the table lists with their masters and ports. The totals must equal the cell and
+register counts of the synthesis summary. Its bad input, a register of an unknown unit, is part
+of ``make checks-selftest``.
 
 Equivalence
 -----------
