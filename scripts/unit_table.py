@@ -34,7 +34,7 @@ ROWS = [
     ("clock-domain crossings", ["u_cdc"]),
     ("register file", ["u_regfile"]),
     ("memory BIST controller", ["u_mbist"]),
-    ("md_ port", ["u_md_port", "u_md_gate"]),
+    ("mode-decision port", ["u_md_port", "u_md_gate"]),
     ("abort repeaters", ["u_abort_west", "u_abort_south", "u_abort_north", "u_abort_east"]),
     ("reset synchronisers", ["u_core_reset_sync", "u_fabric_reset_sync", "u_res_reset_sync",
                              "u_coef_reset_sync", "u_md_reset_sync"]),
@@ -370,7 +370,7 @@ def main():
         return "  ".join(cell.ljust(width) if column == 0 else cell.rjust(width)
                          for column, (cell, width) in enumerate(zip(text, widths))).rstrip()
 
-    lines += [rule, line(header), rule] + [line(text) for text in body[:-1]] + [rule, line(body[-1]), rule, ""]
+    lines += [rule, line(header), rule] + [line(text) for text in body] + [rule, ""]
     lines.append(f"Anonymous logic cells take the unit that most of their loads belong to, and {shared:,} of "
                  f"them had loads in more than one unit.")
     if totals[OTHER_ROW]["cells"]:
