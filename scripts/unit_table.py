@@ -9,6 +9,7 @@ import os
 import re
 import subprocess
 import sys
+import textwrap
 
 # Rows of the table, each with the top-level instances it takes. A clock gate or activity counter
 # of a unit counts with its unit.
@@ -380,7 +381,9 @@ def main():
         lines[-1] += (f" The row 'other' holds the {totals[OTHER_ROW]['cells']:,} cells that neither load nor are "
                       f"driven by any unit ({', '.join(f'{count} {master}' for master, count in masters.items())}"
                       f", on {', '.join(driven)}).")
-    output = "\n".join(lines) + "\n"
+    output = "\n".join(line if line.startswith(("=", ".. ", "   ")) or "  " in line.strip() else
+                       textwrap.fill(line, width=78, break_on_hyphens=False, break_long_words=False)
+                       for line in lines) + "\n"
     if arguments.out:
         with open(arguments.out, "w") as stream:
             stream.write(output)
