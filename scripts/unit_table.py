@@ -378,8 +378,8 @@ def main():
         masters = collections.Counter(master for (_, master, _, _), unit in zip(instances, row) if unit == OTHER_ROW)
         driven = bus_ranges(net for (_, _, _, outputs), unit in zip(instances, row) if unit == OTHER_ROW
                             for net in outputs)
-        lines[-1] += (f" The row 'other' holds the {totals[OTHER_ROW]['cells']:,} cells that neither load nor are "
-                      f"driven by any unit ({', '.join(f'{count} {master}' for master, count in masters.items())}"
+        lines[-1] += (f" The row 'other' holds the {totals[OTHER_ROW]['cells']:,} cells whose loads are ports and "
+                      f"whose drivers, if any, lie in no unit ({', '.join(f'{count} {master}' for master, count in masters.items())}"
                       f", on {', '.join(driven)}).")
     output = "\n".join(line if line.startswith(("=", ".. ", "   ")) or "  " in line.strip() else
                        textwrap.fill(line, width=78, break_on_hyphens=False, break_long_words=False)
