@@ -7,7 +7,8 @@ forward engine's coefficients into levels, into level magnitudes for the rate
 and into dequantized values for the inverse engine. ``rdo_sse_rate`` sums the
 rate of each type, compares the inverse engine's reconstruction with the
 residual, forms the cost and decides the early abort and the candidate's
-winner. Both take one beat of ``COLUMNS`` samples a cycle, never stall, and
+winner. Both take one tile beat of eight samples (``TILE_SAMPLES``) a cycle
+whatever ``COLUMNS`` is, never stall, and
 follow the rules of the Arithmetic chapter to the bit. Each multiply takes two
 stages or more, carry-save stages and an add stage, so that both units close
 741 ps at the slow corner in RVT and LVT cells.
@@ -38,25 +39,25 @@ stage  work
 Ports
 -----
 
-================  ===  ===============================  ===========================================
-port              dir  width                            content
-================  ===  ===============================  ===========================================
-in_valid          in   1                                a beat enters
-in_coef           in   ``COLUMNS`` x ``ENGINE_OUT_W``   coefficients, sample k in bits [18k+17:18k]
-in_dc             in   ``COLUMNS``                      sample k is the DC (0, 0) and takes dc_q
-in_qindex         in   8                                qindex of the beat's candidate
-in_dq_shift       in   1                                1 when dqDenom is 2
-in_tag            in   ``tag_t``                        the beat's tag
-in_meta           in   ``META_W``                       returned unchanged with the beat
-abort_valid       in   1                                abort of ``abort_tag``
+================  ===  ===================================  ===========================================
+port              dir  width                                content
+================  ===  ===================================  ===========================================
+in_valid          in   1                                    a beat enters
+in_coef           in   ``TILE_SAMPLES`` x ``ENGINE_OUT_W``  coefficients, sample k in bits [18k+17:18k]
+in_dc             in   ``TILE_SAMPLES``                     sample k is the DC (0, 0) and takes dc_q
+in_qindex         in   8                                    qindex of the beat's candidate
+in_dq_shift       in   1                                    1 when dqDenom is 2
+in_tag            in   ``tag_t``                            the beat's tag
+in_meta           in   ``META_W``                           returned unchanged with the beat
+abort_valid       in   1                                    abort of ``abort_tag``
 abort_tag         in   ``tag_t``
-out_valid         out  1                                a beat leaves
-out_level         out  ``COLUMNS`` x 16                 signed levels
-out_dequant       out  ``COLUMNS`` x 16                 dequantized values, the inverse engine's input
-out_magnitude     out  ``COLUMNS`` x 4                  ``min(|level|, 15)``, the rate table index
-out_tag           out  ``tag_t``                        the beat's tag
-out_meta          out  ``META_W``                       the beat's meta field
-================  ===  ===============================  ===========================================
+out_valid         out  1                                    a beat leaves
+out_level         out  ``TILE_SAMPLES`` x 16                signed levels
+out_dequant       out  ``TILE_SAMPLES`` x 16                dequantized values, the inverse engine's input
+out_magnitude     out  ``TILE_SAMPLES`` x 4                 ``min(|level|, 15)``, the rate table index
+out_tag           out  ``tag_t``                            the beat's tag
+out_meta          out  ``META_W``                           the beat's meta field
+================  ===  ===================================  ===========================================
 
 The tag travels on its own pair of ports rather than inside the meta field, so
 the abort compare does not depend on how the caller lays out its meta bits.
@@ -168,38 +169,38 @@ candidate whose every type is aborted ends with ``best_valid`` low.
 Ports
 -----
 
-=================  ===  ====================  ================================================
-port               dir  width                 content
-=================  ===  ====================  ================================================
-lambda             in   16                    sampled with the type's last rate beat
-level_cost         in   16 x 8                entry k in bits [8k+7:8k], sampled with every
-                                              rate beat
-type_cost          in   16 x 8                sampled with the type's last rate beat
-threshold          in   32                    the registered ``md_threshold``
-threshold_block    in   8                     the registered ``md_threshold_block``
-cand_block         in   4 x 8                 entry s: block tag of the candidate with
-                                              sequence number s
-rate_valid         in   1                     a rate beat enters
+=================  ===  ======================  ================================================
+port               dir  width                   content
+=================  ===  ======================  ================================================
+lambda             in   16                      sampled with the type's last rate beat
+level_cost         in   16 x 8                  entry k in bits [8k+7:8k], sampled with every
+                                                rate beat
+type_cost          in   16 x 8                  sampled with the type's last rate beat
+threshold          in   32                      the registered ``md_threshold``
+threshold_block    in   8                       the registered ``md_threshold_block``
+cand_block         in   4 x 8                   entry s: block tag of the candidate with
+                                                sequence number s
+rate_valid         in   1                       a rate beat enters
 rate_tag           in   ``tag_t``
-rate_magnitude     in   ``COLUMNS`` x 4       ``min(|level|, 15)`` of each sample
-rate_last          in   1                     last rate beat of the type
-sse_valid          in   1                     an SSE beat enters
+rate_magnitude     in   ``TILE_SAMPLES`` x 4    ``min(|level|, 15)`` of each sample
+rate_last          in   1                       last rate beat of the type
+sse_valid          in   1                       an SSE beat enters
 sse_tag            in   ``tag_t``
-cand_start         in   1                     with the first SSE beat of a candidate's first
-                                              type
-sse_recon          in   ``COLUMNS`` x 16      reconstructed residual, signed
-sse_residual       in   ``COLUMNS`` x 16      residual as clamped at the input, signed
-sse_last           in   1                     last SSE beat of the type
-done_valid         out  1                     a type is finished or aborted
+cand_start         in   1                       with the first SSE beat of a candidate's first
+                                                type
+sse_recon          in   ``TILE_SAMPLES`` x 16   reconstructed residual, signed
+sse_residual       in   ``TILE_SAMPLES`` x 16   residual as clamped at the input, signed
+sse_last           in   1                       last SSE beat of the type
+done_valid         out  1                       a type is finished or aborted
 done_tag           out  ``tag_t``
-done_cost          out  32                    the cost, or the running cost at the abort
+done_cost          out  32                      the cost, or the running cost at the abort
 done_aborted       out  1
-abort_valid        out  1                     the abort broadcast, one cycle
+abort_valid        out  1                       the abort broadcast, one cycle
 abort_tag          out  ``tag_t``
-best_valid         out  1                     the candidate has a winner so far
+best_valid         out  1                       the candidate has a winner so far
 best_type          out  4
 best_cost          out  32
-=================  ===  ====================  ================================================
+=================  ===  ======================  ================================================
 
 ``best_*`` change only in the cycle of a done record, so when the done record
 of a candidate's last type is at the outputs, ``best_*`` hold that candidate's
@@ -307,5 +308,7 @@ rdo_sse_rate, 8 rate slots  9,304   1,466  1,310      met (10 ps left), 26% LVT
 Synthesis meets the clock with the smallest cells it can, so the slack left
 says little about margin. At 660 ps (with 4 rate slots) the quantizer still
 meets the clock (2,394 um2) and the SSE and rate unit misses it by 1 ps
-(1,229 um2). The quantizer's 16 multipliers (two per lane) are about a fifth of
-the lane's planned cell count.
+(1,229 um2). The quantizer's 16 multipliers (two per sample of the tile) are
+about a fifth of the lane's planned cell count. In the synthesized lane, with
+the later stages, the quantizer and dequantizer take 14,301 cells and the SSE
+and rate unit 10,110 (Specification, section Area).

@@ -221,23 +221,26 @@ taken while no candidate is in flight.
 Latencies and tails
 ===================
 
-=======================================  ======  =====================================
-Step                                     Cycles  Note
-=======================================  ======  =====================================
-buffer read, request to data register    5       request register, wrapper (3),
-                                                 output or lane select register
+=======================================  ========  =====================================
+Step                                     Cycles    Note
+=======================================  ========  =====================================
+buffer read, request to data register    5         request register, wrapper (3),
+                                                   output or lane select register
 feed read to engine input register       6
-forward engine, first beat in to out     38      Engine chapter, plus N/4 at COLUMNS = 4
-inverse engine, first beat in to out     40      Engine chapter, plus N/4 at COLUMNS = 4
-quantizer                                6       Quantizer and SSE chapter
-pass written to next pass issued         3       write stage, event, sequencer
-=======================================  ======  =====================================
+forward engine, first beat in to out     38 + N/4  Engine chapter, N/4 for the pair
+                                                   buffer of one line unit
+inverse engine, first beat in to out     40 + N/4  as above
+quantizer                                6         Quantizer and SSE chapter
+pass written to next pass issued         3         write stage, event, sequencer
+=======================================  ========  =====================================
 
 A pass's tail runs from its last read to the first read of the pass that
 needs its results. Measured on the inverse engine, the tail of a 32x32 row
 pass is 49 cycles: 5 to the engine, 40 in it, 7 more output beats of the last
-line, the result register and the event. The forward row tail is of the same
-size. A tail costs time only when no other pass is ready.
+line, the result register and the event. The tail is the same at four
+columns, because the pair buffer delays the output by as many cycles as the
+second line of the pair delays the last read. The forward row tail is of the
+same size. A tail costs time only when no other pass is ready.
 
 Buffer lifetimes
 ================
@@ -259,83 +262,63 @@ type table entry        forward column pass to retire                    8 types
 Intervals
 =========
 
-A pass over W x H samples takes P = W H / ``COLUMNS`` cycles. The table gives
-the figures at ``COLUMNS`` = 8. A
-candidate with K row kinds and T types needs (K + T) P cycles of the forward
-engine and 2 T P of the inverse engine. The interval of a size is set by the
-largest of three limits.
+A pass over W x H samples takes P = W H / ``COLUMNS`` cycles, which at
+``COLUMNS`` = 4 is twice the figure of the plan's eight columns. A candidate
+with K row kinds and T types needs (K + T) P cycles of the forward engine and
+2 T P of the inverse engine. The interval of a size is set by the largest of
+three limits.
 
 * The engines: max((K + T) P, 2 T P), plus any tail that nothing covers.
 * The type table: an entry lives about 170 + 2P cycles from its forward column
   pass to its retire (both engine latencies, the read pipelines, the quantizer
   and the SSE), and eight entries are in flight, so T types take about
-  T (170 + 2P) / 8 cycles.
+  T (170 + 2P) / 8 cycles. With one line unit each engine adds N/4 cycles to
+  that, which the figures below leave out.
 * The residual halves: two candidates share the buffer, so a size whose single
   candidate takes long from input to retire runs at about half that time.
+
+The targets are written for eight columns and scale by 8 / ``COLUMNS``, so
+they are 2,200 cycles for 16x16 with every type and 540 for 32x32 DCT_DCT.
 
 =======  ======================  =====================  ==========  =========  ======
 Size     Engine work (fwd, inv)  Type table limit       Derived     Measured   Target
 =======  ======================  =====================  ==========  =========  ======
-4x4      40, 64                  348                    about 348   339
-8x8      160, 256                372                    about 372   382
-16x16    640, 1024               468                    1,024       1,024      1,100
-32x32    256, 256                53                     256 + 49    305        270
-4x8      80, 128                 356                    about 356   349
-8x4      80, 128                 356                    about 356   349
-8x16     320, 512                404                    512         496
-16x8     320, 512                404                    512         518
-4x16     160, 256                372                    about 372   383
-16x4     160, 256                372                    about 372   381
-16x32    256, 256                75                     256 + 49    303
-32x16    256, 256                75                     256 + 49    304
-8x32     128, 128                58                     halves      225
-32x8     128, 128                58                     halves      207
+4x4      80, 128                 356                    about 356   352
+8x8      320, 512                404                    512         507
+16x16    1,280, 2,048            596                    2,048       2,048      2,200
+32x32    512, 512                85                     512 + 49    561        540
+4x8      160, 256                372                    about 372   384
+8x4      160, 256                372                    about 372   386
+8x16     640, 1,024              468                    1,024       1,019
+16x8     640, 1,024              468                    1,024       1,019
+4x16     320, 512                404                    512         507
+16x4     320, 512                404                    512         496
+16x32    512, 512                107                    512 + 49    561
+32x16    512, 512                107                    512 + 49    561
+8x32     256, 256                75                     256 + 49    308
+32x8     256, 256                75                     256 + 49    305
 =======  ======================  =====================  ==========  =========  ======
 
-The measured intervals come from the testbench's workload run with the
-reference model's cases (full masks, so DCT_DCT and IDTX where a side is 32,
-except the 32x32 stream, which is DCT_DCT alone). An aborted type ends its
-column pass early, so a measured interval can fall below the engine work. The
-16x16 stream with every
-type runs at the inverse engine's own work, because eight regions let row
-passes of later types cover every row tail.
+The measured intervals come from the testbench's workload run on the frozen
+RTL (``tb/run.sh +test=workload``, ``FIGURE interval_*``) with the reference
+model's cases (full masks, so DCT_DCT and IDTX where a side is 32, except the
+32x32 stream, which is DCT_DCT alone). An aborted type ends its column pass
+early, so a measured interval can fall below the engine work. The 16x16 stream
+with every type runs at the inverse engine's own work of 2,048 cycles, because
+eight regions let row passes of later types cover every row tail.
 
-The 32x32 DCT_DCT stream misses its target by 35 cycles. A candidate has one
+The 32x32 DCT_DCT stream misses its target by 21 cycles. A candidate has one
 type, so nothing is there to cover the inverse row tail of 49 cycles between
 its row and column pass. The next candidate's rows cannot come earlier,
 because its input follows the SSE reads of the candidate two places before it
 through their shared half, and its column pass follows those rows. Starting
 the column pass by the engine's fixed latency, tile by tile, would shorten the
-tail by about 16 cycles to about 289. Reaching 270 needs an inverse latency of
-about 20 cycles or a third residual half. The rectangles with a 32-point side
-have the same exposed tail. Small blocks are held by the type table and the
-two residual halves, since their halves are not shared out by block size.
-
-At ``COLUMNS`` = 4 every pass takes twice its cycles and the targets double.
-The workload run gives these intervals (tb/run.sh, test=workload):
-
-=======  ===================  ==========
-Size     Measured, 4 columns  Target
-=======  ===================  ==========
-16x16    2,048                2,200
-32x32    561                  540
-4x4      350
-8x8      507
-4x8      382
-8x4      384
-8x16     1,019
-16x8     1,019
-4x16     507
-16x4     496
-16x32    561
-32x16    561
-8x32     307
-32x8     305
-=======  ===================  ==========
-
-The 16x16 stream again runs at the inverse engine's own work, 2 x 1,024
-cycles. The 32x32 DCT_DCT stream misses its target by 21 cycles, for the same
-exposed inverse row tail as at eight columns.
+tail by about 16 cycles to about 545. Reaching 540 needs a shorter inverse
+latency on top of that, or a third residual half. The rectangles with
+a 32-point side have the same exposed tail. The smallest blocks (4x4, 4x8 and
+8x4) are held by the type table, since their halves are not shared out by
+block size, and the other sizes without a 32-point side run at the inverse
+engine's work.
 
 BIST drain and reinitialisation
 ===============================

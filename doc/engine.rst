@@ -239,14 +239,17 @@ Area and timing
 ===============
 
 A synthesis of the whole lane at ``COLUMNS`` = 4 (``make synth``, slow corner,
-RVT and LVT) gives 136,053 cells with 35,340 registers, against 173,241 cells
-in the first synthesis at eight columns (run synth-c8-1). The pair buffers of the two engines add about 1,100
-registers. The figures below are of the engines alone at eight columns, from
-an earlier run.
+RVT and LVT) gives the forward engine 28,482 cells with 6,933 registers and the
+inverse engine 31,584 cells with 7,454 registers, 46% of the lane's standard
+cells between them (Specification, section Area, which has every unit). The
+pair buffers of the two engines add about 1,100 registers. The first
+synthesis at eight columns gave the lane 173,241 cells (run synth-c8-1).
 
-A synthesis of ``rdo_engine`` alone at ``COLUMNS`` = 8, with the slow-corner
-RVT and LVT libraries, the lane's cell rules and a 741 ps clock, gives these
-figures. The slack is the synthesis estimate of the layout.
+The figures below are of the engines alone at eight columns, from an earlier
+run, and show where an engine's cells go. A synthesis of ``rdo_engine`` alone
+at ``COLUMNS`` = 8, with the slow-corner RVT and LVT libraries, the lane's cell
+rules and a 741 ps clock, gives these figures. The slack is the synthesis
+estimate of the layout.
 
 =======  ======  =========  ==========
 engine   cells   registers  slack (ps)
@@ -255,8 +258,8 @@ forward  47,222  10,375     +1
 inverse  55,491  11,809     +10
 =======  ======  =========  ==========
 
-The two engines take about 103,000 cells against a budget of about 40,000. A
-run that keeps the hierarchy (52,057 and 58,855 cells) shows where they go.
+At eight columns the two engines take about 103,000 cells against the plan's
+budget of about 40,000. A run that keeps the hierarchy (52,057 and 58,855 cells) shows where they go.
 
 =====================================  =======  =======
 part (both line units)                 forward  inverse
@@ -274,7 +277,8 @@ inverters make about 40 % of the cells. The input and output windows hold
 1,800 bits (forward) or 2,000 bits (inverse) per line unit, and the token
 pipeline 1,400 or 1,500 bits. The pair units alone exceed the budget of a line
 unit, so a smaller engine needs fewer multipliers, either at half rate for
-N = 4 and 8 (L7 would need one pair unit) or with ``COLUMNS`` = 4.
+N = 4 and 8 (L7 would need one pair unit) or with ``COLUMNS`` = 4, which the
+lane takes.
 
 The worst paths run through a pair unit's carry-save reduction and its final
 add, and through the one-hot selects of the input window into the first-layer

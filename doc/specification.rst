@@ -15,9 +15,14 @@ mode decision and its levels go east to the entropy coder. Software configures
 the lane over AHB-Lite on the fabric clock.
 
 The lane is one flat level in ASAP7 at 1.35 GHz. It holds 36 SRAM macros with
-memory BIST, full scan and about 80,000 cells. The sizing parameter
-``COLUMNS`` (in ``rdo_pkg``) is 8, so each engine moves eight samples a cycle.
-Every figure below is for ``COLUMNS`` = 8 unless it says otherwise.
+memory BIST, full scan and 129,457 synthesized cells, 33,549 of them
+registers. The sizing parameter ``COLUMNS`` (in ``rdo_pkg``) is 4, so each
+engine moves four samples a cycle. The plan put it at 8 with about 80,000
+cells, but the first synthesis at eight columns gave 173,241 cells, and 4 is
+the fewest that the engines' line units of four samples allow (section Area).
+Every figure below is for ``COLUMNS`` = 4 unless it says otherwise. The
+throughput targets are written for eight columns and scale by
+8 / ``COLUMNS``, so they double at four.
 
 This specification is the plan of the lane with its floorplan, clocking and
 budgets. What is seen at the ports and registers is defined in the Interface_
@@ -50,6 +55,9 @@ Changes from the architecture plan
 The implementation takes the plan with the following changes. The review
 findings behind them are listed in the Design review chapter.
 
+* ``COLUMNS`` is 4, not the planned 8, because synthesis at eight columns gave
+  more than twice the planned cells (section Area). Every pass takes twice the
+  cycles, and the throughput targets scale by 8 / ``COLUMNS``.
 * The abort tag is a candidate sequence number and the type. The sequence
   number must be wide enough for every candidate that can be in flight, and a
   number is reused only after its candidate has retired and any abort carrying
@@ -154,11 +162,14 @@ reference model implements it bit for bit.
 
 Both engines are built from ``COLUMNS`` sample lanes grouped in line units of
 four. A line unit takes four consecutive samples of one row or column per
-cycle, so an N-point line takes N/4 cycles. At ``COLUMNS`` = 8 the two line
-units work on two adjacent lines, and a beat is a 2x4 tile in a row pass and a
-4x2 tile in a column pass. A rotation takes two pipeline stages (carry-save
-products, then the carry-propagate add and the rounding shift), because a
-one-stage rotation closes only in SLVT.
+cycle, so an N-point line takes N/4 cycles. Every unit around the engines works
+on tiles of two adjacent lines, a 2x4 tile in a row pass and a 4x2 tile in a
+column pass. At ``COLUMNS`` = 4 an engine has one line unit, so the feed sends
+each line pair twice, once for each line, and the engine joins the two lines
+into tile beats again at its output. At ``COLUMNS`` = 8 two line units would
+take both lines of the tile at once. A rotation takes two pipeline stages
+(carry-save products, then the carry-propagate add and the rounding shift),
+because a one-stage rotation closes only in SLVT.
 
 Early abort
 -----------
@@ -286,6 +297,39 @@ that each mode times its own paths into the collars. In ``shift`` the
 crossings are bounded by half a period, the time that the lockup latches leave.
 The Integration chapter says how the chip applies the constraints.
 
+Area
+====
+
+The plan sized the lane at ``COLUMNS`` = 8 and about 80,000 cells. The first
+synthesis at eight columns gave 173,241 cells with 41,539 registers (run
+synth-c8-1), more than twice the plan and well above the 110,000 cells or so
+that sign-off handles in one level on the build machine. The requirements let
+the sizing parameter go below its range of 4 to 8 in that case, but a line unit
+takes four samples of a line a cycle and an engine needs at least one, so 4 is
+as low as it goes. The lane is built at ``COLUMNS`` = 4, which halves the
+engines' line units and doubles the cycles of every pass. It is still above
+110,000 cells, and the whole sign-off run fits on six jobs in 53 minutes and at
+most 25 GB (run signoff-c4-3).
+
+Synthesis of the frozen RTL (``make synth``, slow corner, RVT and LVT) gives
+129,457 cells, 36 of them macros, and 33,549 registers. The table below shows
+where they go. A unit's row holds its own instance with its clock gate and
+activity counter, and the buffers' rows hold their collars and macros. The cell
+area is that of the slow-corner Liberty files, and the macro area is the
+Liberty area of the macros, which is a little smaller than their LEF outlines
+in the Floorplan section.
+
+.. include:: unit_table.txt
+
+The two engines take 60,066 cells, 46% of the standard cells, and 14,387
+registers. The quantizer, the input and the SSE and rate unit follow with
+about 35,000 cells together, and everything else is small. Registers dominate
+throughout. The library's flip-flops have only an inverted output and
+synthesis keeps the polarity of every register, so most registers come with an
+inverter, and the flops alone take 9,787 um2, about half of the cell area.
+Placement, the scan swap and the taps bring the cells to 23,090 um2 (run
+route-c4-2), which sizes the outline below.
+
 Floorplan
 =========
 
@@ -308,24 +352,21 @@ fakeram7_128x64       16.72 x 21.60       8      2,889.2
 total                                     36     10,005.2
 ====================  ==================  =====  ==============
 
-The first estimate of the cells is 80,000 at about 0.14 um2 each, or
-11,200 um2. The core then needs
-
-  A = (11,200 + 10,005) / 0.62 = 34,202 um2,
-
-and with width W = 1.5 H this gives H = sqrt(A / 1.5) = 151.0 um and
-W = 226.5 um. The floorplan script counts the core in placement rows of
-0.27 um and makes it 560 rows tall, so the core is 226.8 x 151.2 um and stays
-exactly 3:2. The die adds 1.62 um at the west and east and 1.08 um at the south
-and north, 230.04 x 153.36 um, which is 3:2 as well. At freeze the cell area of
-the placed, scan-swapped design replaced the estimate in the same formula. At
-``COLUMNS`` = 4 the placed cells and taps take 23,090 um2, so
+At ``COLUMNS`` = 4 the placed, scan-swapped cells and taps take 23,090 um2
+(run route-c4-2). The core then needs
 
   A = (23,090 + 10,005) / 0.62 = 53,379 um2,
 
-which gives H = 188.6 um. The core is 700 rows tall, 283.5 x 189.0 um, and
-the die is 286.74 x 191.16 um (54,813 um2). The placed design fills 61.8% of
-the core (run route-c4-2).
+and with width W = 1.5 H this gives H = sqrt(A / 1.5) = 188.6 um. The
+floorplan script counts the core in placement rows of 0.27 um and makes it
+700 rows tall, so the core is 283.5 x 189.0 um and stays exactly 3:2. The die
+adds 1.62 um at the west and east and 1.08 um at the south and north,
+286.74 x 191.16 um (54,813 um2), which is 3:2 as well. The placed design fills
+61.8% of the core in run route-c4-2 and 61.9% in run route-c4-5.
+
+The plan's first estimate, 80,000 cells at about 0.14 um2 each (11,200 um2) at
+eight columns, gave a core of 226.8 x 151.2 um (560 rows) by the same formula.
+The outline was sized again at RTL freeze from the placed design, as above.
 
 Pins
 ----
@@ -343,15 +384,15 @@ south  AHB-Lite, scan, clocks, resets       131   register file, BIST, reset
                                                   synchronisers
 =====  ===================================  ====  ===============================
 
-The west and east edges are about 151 um long and hold 131 pins each, so even
-the pitch of about 1 um that the pin script uses leaves room. The north edge
-holds 94 pins on 227 um, and the south edge 94 AHB-Lite pins, 33 scan pins and
-the 4 clock and reset pins. Every budgeted input lands in a flop placed within
-about 15 um of its pin, and every budgeted output comes straight from a flop,
-apart from ``hrdata``, which the register file drives from a multiplexer over
-flops so that reads need no wait state. The ``md_`` ports have a flop at every
-pin, because the north budget leaves too little time for logic (see Timing
-budgets).
+The west and east edges are about 191 um long and hold 131 pins each, so even
+the pitch of under 1 um that the pin script uses on the east edge leaves room.
+The north edge holds 94 pins on 287 um, and the south edge 94 AHB-Lite pins,
+33 scan pins and the 4 clock and reset pins. Every budgeted input lands in a
+flop placed within about 15 um of its pin, and every budgeted output comes
+straight from a flop, apart from ``hrdata``, which the register file drives
+from a multiplexer over flops so that reads need no wait state. The ``md_``
+ports have a flop at every pin, because the north budget leaves too little
+time for logic (see Timing budgets).
 
 The pin script spreads the pins of each edge evenly over a stretch of it, with
 every bus in bit order. It writes the pin order file that goes with the
@@ -360,13 +401,13 @@ hand-off (Integration chapter).
 =====  =====  ================  ==========  ================================================
 Edge   Layer  Stretch (um)      Pitch (um)  Order
 =====  =====  ================  ==========  ================================================
-west   M4     y = 16 to 148     1.02        ``res_ready``, ``res_valid``, ``res_last``, then
+west   M4     y = 19 to 182     1.25        ``res_ready``, ``res_valid``, ``res_last``, then
                                             ``res_data`` from bit 0, south to north
-east   M4     y = 16 to 148     1.02        ``coef_ready``, ``coef_valid``, ``coef_last``, then
+east   M4     y = 19 to 134     0.88        ``coef_ready``, ``coef_valid``, ``coef_last``, then
                                             ``coef_data`` from bit 0, south to north
-north  M5     x = 27 to 71      0.47        ``md_threshold``, ``md_threshold_block``, then the
+north  M5     x = 28 to 70      0.46        ``md_threshold``, ``md_threshold_block``, then the
                                             outputs, west to east, above the SSE
-south  M5     x = 20 to 210     1.46        ``scan_in``, ``scan_en``, resets and clocks, AHB
+south  M5     x = 23 to 264     1.85        ``scan_in``, ``scan_en``, resets and clocks, AHB
                                             inputs, AHB outputs, ``scan_out``, west to east
 =====  =====  ================  ==========  ================================================
 
@@ -455,13 +496,13 @@ it (1.1 um apart on M8 and M9, above the 1.0 um that the rules ask between
 wide straps). The vias from M6 to M7 and from M8 to M9 use wider cut pitches
 than the defaults, which would break the spacing rules of V6 and V8.
 
-The grid is sized for the lane's power density. The workload gives about
-290 mW on the 0.055 mm2 die (5.2 W/mm2), and a macro at 2.0 mW on its 234 um2
-reaches 8.5 W/mm2, so each VDD bump carries about 17 mA. Most of the drop
-builds up in the M8 and M9 mesh, where the current spreads out from the bumps,
-and in the M5 straps over the macros, which are the macros' only way to their
-supply pins. Each rail therefore takes close to a third of M8 and M9, and
-three or four M5 straps per rail cross each macro 8.36 um wide.
+The grid is sized for the lane's power density. The workload at four columns
+gives about 290 mW on the 0.055 mm2 die (5.2 W/mm2), and a macro at 2.0 mW on
+its 234 um2 reaches 8.5 W/mm2, so each VDD bump carries about 17 mA. Most of
+the drop builds up in the M8 and M9 mesh, where the current spreads out from
+the bumps, and in the M5 straps over the macros, which are the macros' only
+way to their supply pins. Each rail therefore takes close to a third of M8 and
+M9, and three or four M5 straps per rail cross each macro 8.36 um wide.
 
 The requirements allow a static drop of 2.5% of the supply per rail, and the
 block and the chip level share it because their drops add. The block takes
@@ -490,11 +531,12 @@ from the routed DEF, and fails when a pad covers no strap of its rail. A grid
 fed over all its top straps would hide most of the drop, which is why the
 bumps are modelled.
 
-The power is that of the workload run on the routed netlist, with each macro
-counted as 2.0 mW per two-port and 1.5 mW per single-port instance (56 mW for
-the 28 two-port macros and 12 mW for the 8 single-port ones). These macro
-figures are estimates, since the kit gives the macros no power model. The
-measured drop per rail is in the run records.
+The power is that of the workload run on the routed netlist (286.4 mW at the
+typical corner in run signoff-c4-5), with each macro counted as 2.0 mW per
+two-port and 1.5 mW per single-port instance (56 mW for the 28 two-port macros
+and 12 mW for the 8 single-port ones). These macro figures are estimates,
+since the kit gives the macros no power model. The measured drop per rail is
+in the run records.
 
 Timing budgets
 ==============
@@ -583,8 +625,9 @@ Early abort reach
 -----------------
 
 The compare sits in the SSE and rate unit at the north-west, and the farthest
-enable it must reach (the coefficient buffer and the inverse engine at the
-east) lies about 250 um away in Manhattan distance. The abort takes four
+enable it must reach (the coefficient buffer's collar channels at the
+south-east) lies about 300 um away in Manhattan distance on the frozen outline,
+by the coordinates of the floorplan script. The abort takes four
 registered steps: the compare's own flop, a repeater per floorplan region
 (west, south, north and east), the unit's abort flop, and the collar's request
 flop at the macro pin. Three of these steps carry wire, the longest about 120
@@ -675,31 +718,39 @@ needs a row pass and a column pass per 2D type. A size with no 32-point side
 allows all 16 types, which use four row kinds (DCT, ADST, flipped ADST and
 identity). A size with a 32-point side allows DCT_DCT and IDTX, which use two.
 
+The table gives the cycles at ``COLUMNS`` = 4. At eight columns every figure
+but the input beats would be half as large.
+
 =======  =================  ====================  ====================  =============
 Size     Pass (cycles)      Forward, full mask    Inverse, full mask    Input beats
 =======  =================  ====================  ====================  =============
-4x4      2                  20 passes, 40         32 passes, 64         3
-8x8      8                  160                   256                   9
-16x16    32                 640                   1,024                 33
-32x32    128                4 passes, 512         4 passes, 512         129
-4x8      4                  80                    128                   5
-8x4      4                  80                    128                   5
-8x16     16                 320                   512                   17
-16x8     16                 320                   512                   17
-16x32    64                 256                   256                   65
-32x16    64                 256                   256                   65
-4x16     8                  160                   256                   9
-16x4     8                  160                   256                   9
-8x32     32                 128                   128                   33
-32x8     32                 128                   128                   33
+4x4      4                  20 passes, 80         32 passes, 128        3
+8x8      16                 320                   512                   9
+16x16    64                 1,280                 2,048                 33
+32x32    256                4 passes, 1,024       4 passes, 1,024       129
+4x8      8                  160                   256                   5
+8x4      8                  160                   256                   5
+8x16     32                 640                   1,024                 17
+16x8     32                 640                   1,024                 17
+16x32    128                512                   512                   65
+32x16    128                512                   512                   65
+4x16     16                 320                   512                   9
+16x4     16                 320                   512                   9
+8x32     64                 256                   256                   33
+32x8     64                 256                   256                   33
 =======  =================  ====================  ====================  =============
 
-A 32x32 candidate with DCT_DCT alone costs 128 + 128 = 256 cycles on each
+A 32x32 candidate with DCT_DCT alone costs 256 + 256 = 512 cycles on each
 engine. For 16x16 with all 16 types the inverse engine needs
-16 x (32 + 32) = 1,024 cycles and the forward engine 4 x 32 + 16 x 32 = 640,
+16 x (64 + 64) = 2,048 cycles and the forward engine 4 x 64 + 16 x 64 = 1,280,
 so the inverse engine sets the pace. The targets are 1,100 cycles for 16x16
-with all types and 270 for 32x32 DCT, scaled by 8 / ``COLUMNS``, which leaves
-76 and 14 cycles per candidate for whatever the schedule cannot hide.
+with all types and 270 for 32x32 DCT at eight columns, and they scale by
+8 / ``COLUMNS``, so at four columns they are 2,200 and 540 cycles. That
+leaves 152 and 28 cycles per candidate for whatever the schedule cannot hide.
+The testbench's workload run (``tb/run.sh +test=workload``) measures 2,048
+cycles per 16x16 candidate with all types, within the target, and 561 per 32x32
+DCT_DCT candidate, 21 over it. The Datapath chapter gives the interval of every
+size.
 
 Tails and lifetimes
 -------------------
@@ -713,7 +764,7 @@ in three ways.
    for the tail of row pass k, the engine runs the lines of the next ready row
    pass, of the next type or of the next candidate, in the other
    inverse-transpose region. For 16x16 the order is row k, row k+1, column k,
-   column k+1, so every 32-cycle row pass covers a tail of up to 32 cycles.
+   column k+1, so every 64-cycle row pass covers a tail of up to 64 cycles.
 2. The forward column pass tracks row results by tile. At 32x32 there is no
    second type whose rows could fill the row tail, and the next candidate's
    rows cannot come yet because its input waits for a residual half. The
@@ -722,13 +773,14 @@ in three ways.
    eighth beat, so most of the tail is covered.
 3. A residual half is reused while the SSE reads it. A 32x32 candidate holds
    its half from its first input beat to its last SSE read, four dependent
-   128-cycle passes and their tails (about 550 to 585 cycles), so two halves
-   alone would cap the interval near 275 to 292 cycles. When both candidates
-   are 32x32 the input of candidate n+2 follows the SSE of candidate n through
-   the same half, because the half's word map alternates between raster and
-   transposed order and the input writes exactly the words the SSE has just
-   read, in the same order. For other sizes the block sizes can differ, so a
-   region is written again only after its last SSE read.
+   256-cycle passes and their tails, so with two halves alone the interval
+   could not drop below half of that, 512 cycles plus half the tails, against
+   a target of 540. When both candidates are 32x32 the input of candidate n+2
+   follows the SSE of candidate n through the same half, because the half's
+   word map alternates between raster and transposed order and the input
+   writes exactly the words the SSE has just read, in the same order. For
+   other sizes the block sizes can differ, so a region is written again only
+   after its last SSE read.
 
 Regions are allocated by block size, so small blocks keep several candidates
 in flight and their short passes do not leave the engines idle. The forward
