@@ -47,7 +47,7 @@ figures from `tb/run.sh` on the frozen RTL; `runs/` holds the run table and reco
 | 16x16, all 16 types (x COLUMNS / 8) | 1,100 cycles | 2,048 at 4 columns (1,024 scaled) | bench, test=workload |
 | 32x32 DCT (x COLUMNS / 8) | 270 cycles | 561 at 4 columns (280.5 scaled), missed | bench, test=workload |
 | memory BIST, March C- over 36 macros | 6,000 cycles | 1,287 | bench, test=bist |
-| cells | about 80,000 | 129,457 after synthesis at COLUMNS = 4 | route-c4-5 |
+| cells | about 80,000, planned at 8 columns | 129,457 after synthesis at 4 columns, the fewest the line units allow (173,241 at 8) | route-c4-5, synth-c8-1 |
 | SLVT share | at most 28% | 0% | route-c4-5 |
 | scan chains | 16 within 10% of the mean | 16 of 2,096 or 2,097 flops; every chain shifts | route-c4-5, signoff-c4-5 |
 | utilization at placement | 62% | 61.9% (700 rows, die 286.74 x 191.16 um) | route-c4-5 |
@@ -60,9 +60,11 @@ figures from `tb/run.sh` on the frozen RTL; `runs/` holds the run table and reco
 
 The cell count is 1.6 times the planned 80,000, and above the 110,000 synthesized cells that
 the requirements give as what sign-off fits on this machine; on 6 jobs the whole run took
-under an hour and 25 GB. The engines hold 14,400 of the 33,549 registers, every register costs
-a flop and an inverter because the scan flops have only an inverted output, and four columns
-are the fewest the engines' line units allow. The 32x32 interval misses its goal because the
+under an hour and 25 GB. The plan's 80,000 cells were for 8 columns, where synthesis gave
+173,241, so the lane was built at 4, the fewest the engines' line units of four samples allow.
+The engines hold 14,387 of the 33,549 registers and 46% of the cells, and every register costs
+a flop and an inverter because the scan flops have only an inverted output. The specification's
+Area section has the cells, registers and area of every unit, from `scripts/unit_table.py`. The 32x32 interval misses its goal because the
 forward column pass waits for the whole row pass (design review R19). The specification gives
 the lane 1.5% of the 2.5% IR budget and the chip the rest; the lane's own drop of 1.58% and
 1.75% is over that share although it meets the limit.
