@@ -14,7 +14,7 @@ block with 36 SRAM macros, an AHB-Lite register file, memory BIST and full scan,
 The picture is the routed lane of run route-c4-5, drawn by `flow/image.tcl` from
 `build/flow/final/rdo_lane.def` without the supply nets.
 `doc/images/rdo_lane_placed.png` shows the placed design of the same run with its macro rows:
-the residual buffer at the west, the forward transpose along the north, the inverse transpose in
+the residual buffer at the west, the inverse transpose along the north, the forward transpose in
 the middle row at the east, and the row-result store and coefficient buffer along the south.
 
 ## Status
