@@ -51,12 +51,29 @@ bench:
 
 # Own checks on the current build
 
-.PHONY: checks check-floorplan check-slvt check-scan check-xcheck check-route
-checks: check-floorplan check-slvt check-scan check-xcheck check-route
+.PHONY: checks check-floorplan check-slvt check-scan check-xcheck check-route check-bist-path
+checks: check-floorplan check-slvt check-scan check-xcheck check-route check-bist-path
 
 # Router DRC and final slack of every mode, each miss passing only where signoff/pending lists it
 check-route:
 	$(PYTHON) scripts/check_route.py --reports $(FLOW_BUILD)/reports
+
+# Read data of every macro into a datapath flop through buffers and inverters only, on the final
+# netlist, with the Liberty of every threshold voltage and of the macros
+MACROS = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))' 2>/dev/null)
+CELL_LIBERTY = $(foreach vt,RVT LVT SLVT,\
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+BIST_PATH = $(PYTHON) scripts/check_bist_path.py --macros $(MACROS) --liberty $(CELL_LIBERTY) --netlist
+
+check-bist-path:
+	@test -n "$(MACROS)" || { echo "bist path: design.json names no macros FAIL"; exit 1; }
+	@echo "scripts/check_bist_path.py --netlist $(FINAL_NETLIST), with $(words $(CELL_LIBERTY)) Liberty files"
+	@$(BIST_PATH) $(FINAL_NETLIST)
 
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings $(FLOW_SETTINGS) --chains $(SCAN_CHAINS)
