@@ -107,9 +107,11 @@ check-xcheck:
 # Equivalence of the last netlist of the flow with the RTL
 include tools/equiv.mk
 
-# Each check on its bad input must fail, and say why
+# Each check on its bad input must fail, and say why. The BIST path check's inputs are copies of
+# the final netlist, so the self-test needs `make gds` first.
 SELFTEST := $(CHECKS)/selftest
 BAD := tests/cases/checks
+BIST_PATH_MACRO := --instance 'u_coefbuf.g_bank[0].u_sram.u_macro' --pin rd_out --bit 5
 
 # $(call expect_failure,NAME,PATTERN,COMMAND)
 define expect_failure
@@ -154,7 +156,18 @@ checks-selftest:
 		$(PYTHON) scripts/check_route.py --reports $(BAD)/route_unparsed --pending /dev/null)
 	$(call expect_failure,power_sources,^power sources: VDD bump at .* has no M9 strap under its 16 um pad FAIL$$,\
 		$(PYTHON) scripts/power_sources.py $(BAD)/power_sources_bad/sparse.def)
-	@echo "10 passed, 0 failed"
+	@mkdir -p $(SELFTEST)/bist_path
+	$(PYTHON) $(BAD)/bist_path_insert.py $(FINAL_NETLIST) $(SELFTEST)/bist_path/mux.v $(BIST_PATH_MACRO) --cell mux
+	$(call expect_failure,bist_path,^read data +u_coefbuf\.g_bank\[0\]\.u_sram\.u_macro rd_out\[5\]: no datapath flop .*AO22x1_ASAP7_75t_R.*FAIL$$,\
+		$(BIST_PATH) $(SELFTEST)/bist_path/mux.v)
+# Two inverters in the same path must pass
+	$(PYTHON) $(BAD)/bist_path_insert.py $(FINAL_NETLIST) $(SELFTEST)/bist_path/inverters.v $(BIST_PATH_MACRO) \
+		--cell inverters
+	@$(BIST_PATH) $(SELFTEST)/bist_path/inverters.v > $(SELFTEST)/bist_path_inverters.log 2>&1 && \
+		grep -q 'at most 2 buffers or inverters on the way)  PASS$$' $(SELFTEST)/bist_path_inverters.log || \
+		{ cat $(SELFTEST)/bist_path_inverters.log; echo "selftest bist_path_inverters: failed on a good input"; exit 1; }
+	@echo "selftest bist_path_inverters: passed as it should"
+	@echo "12 passed, 0 failed"
 
 # CI: sign-off's source checks, the model, the checks' self-test, the flow through detailed
 # routing with its DRC and slack check, the early sign-off on the placed DEF, and the proof of the
