@@ -169,14 +169,16 @@ checks-selftest:
 	@echo "selftest bist_path_inverters: passed as it should"
 	@echo "12 passed, 0 failed"
 
-# CI: sign-off's source checks, the model, the checks' self-test, the flow through detailed
-# routing with its DRC and slack check, the early sign-off on the placed DEF, and the proof of the
-# final netlist. The scan shift simulation stays out: its build alone takes longer than the rest.
+# CI: sign-off's source checks, the model, the flow through detailed routing with its DRC and
+# slack check, the early sign-off on the placed DEF, the BIST path check and the checks' self-test
+# on the final netlist, and the proof of that netlist. The self-test comes after the flow because
+# its BIST path case is a copy of the final netlist. The scan shift simulation stays out: its
+# build alone takes longer than the rest.
 
 EARLY_OUT := $(BUILD)/signoff/rdo_lane.ci_early
 
-.PHONY: ci ci-signoff-sources ci-place ci-route ci-early ci-placed-checks ci-equiv
-ci: ci-signoff-sources model-test checks-selftest ci-early ci-placed-checks ci-route ci-equiv
+.PHONY: ci ci-signoff-sources ci-place ci-gds ci-route ci-bist-path ci-early ci-placed-checks ci-equiv
+ci: ci-signoff-sources model-test ci-early ci-placed-checks ci-route ci-bist-path checks-selftest ci-equiv
 
 ci-signoff-sources:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
@@ -191,9 +193,14 @@ ci-early: ci-place
 ci-placed-checks: ci-place
 	$(MAKE) check-floorplan check-slvt check-xcheck
 
-ci-route: ci-place
+ci-gds: ci-place
 	$(MAKE) gds
+
+ci-route: ci-gds
 	$(MAKE) check-route
+
+ci-bist-path: ci-gds
+	$(MAKE) check-bist-path
 
 ci-equiv: ci-route
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST)
