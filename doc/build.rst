@@ -37,6 +37,8 @@ Target                 What it does
 ``flow-times``         the wall time of each stage that has run
 ``checks``             our own checks on the current build (below)
 ``check-route``        the router's DRC count and the final slack of every mode
+``check-bist-path``    the path from every macro's read-data pins to its capture flops, on
+                       the final netlist
 ``equiv``              the proof of a netlist of the flow against the RTL (below)
 ``power-sources``      the bump feed points of static IR, written into
                        ``signoff/rdo_lane.toml`` from the routed DEF
@@ -137,10 +139,10 @@ global route of the repaired design, ``route/congestion.rpt`` lists any gcell ed
 Our own checks
 --------------
 
-The sign-off command measures most targets. These scripts cover the rest, each on the placed
-design with its scan flops, before the clock tree. Each prints one line a rule with its figure and
-PASS or FAIL, and exits non-zero on any failure, including a missing input or a line it cannot
-parse.
+The sign-off command measures most targets. These scripts cover the rest. Most of them read the
+placed design with its scan flops, before the clock tree, and the route and BIST path checks read
+the routed design. Each prints one line a rule with its figure and PASS or FAIL, and exits
+non-zero on any failure, including a missing input or a line it cannot parse.
 
 ==============================  ===============================================================
 Check                           Rules
@@ -173,10 +175,23 @@ Check                           Rules
                                 ``func``, ``mbist`` and ``shift``. A miss passes only where
                                 ``signoff/pending`` lists it as ``flow_drc``,
                                 ``flow_setup_MODE`` or ``flow_hold_MODE``.
+``scripts/check_bist_path.py``  On the final netlist: there are at least 36 SRAM macros, and
+                                every read-data pin of each reaches a datapath flop's D pin
+                                through buffers and inverters only. Other loads along the way
+                                are allowed. A datapath flop is the capture register ``rdata``
+                                of the macro's own collar, or any flop outside every
+                                ``u_collar`` and outside ``u_mbist``, so the names survive
+                                flattening. Which cells are buffers, inverters and flops comes
+                                from the kit's Liberty files, and a master without one fails.
 ==============================  ===============================================================
 
 The bad inputs are in ``tests/cases/checks/``. ``make checks-selftest`` runs each check on its
-bad input and passes only when the check fails with the expected message.
+bad input and passes only when the check fails with the expected message. The BIST path check's
+bad input is a copy of the final netlist in which ``tests/cases/checks/bist_path_insert.py`` puts
+an AO22x1, wired as a 2:1 multiplexer with a tied select, between read-data bit 5 of the first
+coefficient-buffer macro and its capture flop. The kit has no MUX2 cell, and synthesis builds
+multiplexers from AO22. A second copy with two inverters in that place must pass. These two cases
+need ``make gds`` first, and the self-test runs twelve cases in all.
 
 Equivalence
 -----------
@@ -230,11 +245,13 @@ CI runs ``.ci/run`` in a fresh clone. It installs the Debian packages and pytest
 uses, then ``make -k ci``, which runs:
 
 #. ``signoff run signoff/rdo_lane.toml --only lock,design,bench,coverage,mutants``
-#. the model's tests and the checks' self-test
+#. the model's tests
 #. the flow at full size through detailed routing and the final views
 #. ``signoff run signoff/rdo_lane.toml --early`` on the placed DEF, into its own folder
 #. the floorplan, SLVT and reset checks on the placed design
 #. the route check (router DRC and negative slack that ``signoff/pending`` does not list)
+#. the BIST path check on the final netlist
+#. the checks' self-test, after the flow because its BIST path cases copy the final netlist
 #. the equivalence proof of the final netlist against the RTL
 
 The scan shift simulation runs in ``make checks`` and ``make signoff`` only, because its Verilator

@@ -193,6 +193,12 @@ register file that branch is never taken.
 R6, R9 and R10 are covered by synthesis, the clock-tree and routed runs and the
 CI floorplan check, not by the bench.
 
+The rule that no BIST logic sits between a macro's read-data pins and its first
+functional flop (Specification, section Memories) is a property of the netlist
+that the bench cannot see. Our own BIST path check (Build and test chapter,
+section Our own checks) follows every read-data pin of the 36 macros through
+the final netlist to a functional flop.
+
 ``+test=sequence`` and ``+test=follow`` also run alone.
 ``tb/run.sh`` takes a run whose name is a key in the pending list as a listed
 miss, which it prints as MISS and does not count as failed.

@@ -47,6 +47,7 @@ figures from `tb/run.sh` on the frozen RTL; `runs/` holds the run table and reco
 | 16x16, all 16 types (x COLUMNS / 8) | 1,100 cycles | 2,048 at 4 columns (1,024 scaled) | bench, test=workload |
 | 32x32 DCT (x COLUMNS / 8) | 270 cycles | 561 at 4 columns (280.5 scaled), missed | bench, test=workload |
 | memory BIST, March C- over 36 macros | 6,000 cycles | 1,287 | bench, test=bist |
+| no BIST logic between read-data pins and the first functional flop | every read-data pin of the 36 macros | 2,304 of 2,304 pins of 36 macros go straight into their collar's capture flops | check-bist-path on route-c4-5, rebuilt at 22f460f |
 | cells | about 80,000 | 129,457 after synthesis at COLUMNS = 4 | route-c4-5 |
 | SLVT share | at most 28% | 0% | route-c4-5 |
 | scan chains | 16 within 10% of the mean | 16 of 2,096 or 2,097 flops; every chain shifts | route-c4-5, signoff-c4-5 |
@@ -91,8 +92,8 @@ against `signoff/rdo_lane.toml`, together with the tools listed in `tools/README
 5, OpenROAD, Python 3 with pytest, and the ASAP7 platform in `$FLOW_HOME`. The test command is
 `make ci`, which `.ci/run` calls after installing what it uses. It runs
 `signoff run signoff/rdo_lane.toml --only lock,design,bench,coverage,mutants`, the model tests,
-the checks' self-tests, the flow through detailed routing and the final views, `signoff run
---early` on the placed DEF, our own checks on the placed and routed design, and the equivalence
-proof of the final netlist. `make signoff` rebuilds from a clean checkout to GDS and runs the
-whole sign-off and our checks. `doc/build.rst` lists every
-make target and check.
+the flow through detailed routing and the final views, `signoff run --early` on the placed DEF,
+our own checks on the placed and routed design (the BIST read path among them), the checks'
+self-tests, and the equivalence proof of the final netlist. `make signoff` rebuilds from a clean
+checkout to GDS and runs the whole sign-off and our checks. `doc/build.rst` lists every make
+target and check.
