@@ -51,12 +51,29 @@ bench:
 
 # Own checks on the current build
 
-.PHONY: checks check-floorplan check-slvt check-scan check-xcheck check-route
-checks: check-floorplan check-slvt check-scan check-xcheck check-route
+.PHONY: checks check-floorplan check-slvt check-scan check-xcheck check-route check-bist-path
+checks: check-floorplan check-slvt check-scan check-xcheck check-route check-bist-path
 
 # Router DRC and final slack of every mode, each miss passing only where signoff/pending lists it
 check-route:
 	$(PYTHON) scripts/check_route.py --reports $(FLOW_BUILD)/reports
+
+# Read data of every macro into a datapath flop through buffers and inverters only, on the final
+# netlist, with the Liberty of every threshold voltage and of the macros
+MACROS = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))' 2>/dev/null)
+CELL_LIBERTY = $(foreach vt,RVT LVT SLVT,\
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+BIST_PATH = $(PYTHON) scripts/check_bist_path.py --macros $(MACROS) --liberty $(CELL_LIBERTY) --netlist
+
+check-bist-path:
+	@test -n "$(MACROS)" || { echo "bist path: design.json names no macros FAIL"; exit 1; }
+	@echo "scripts/check_bist_path.py --netlist $(FINAL_NETLIST), with $(words $(CELL_LIBERTY)) Liberty files"
+	@$(BIST_PATH) $(FINAL_NETLIST)
 
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings $(FLOW_SETTINGS) --chains $(SCAN_CHAINS)
@@ -90,9 +107,11 @@ check-xcheck:
 # Equivalence of the last netlist of the flow with the RTL
 include tools/equiv.mk
 
-# Each check on its bad input must fail, and say why
+# Each check on its bad input must fail, and say why. The BIST path check's inputs are copies of
+# the final netlist, so the self-test needs `make gds` first.
 SELFTEST := $(CHECKS)/selftest
 BAD := tests/cases/checks
+BIST_PATH_MACRO := --instance 'u_coefbuf.g_bank[0].u_sram.u_macro' --pin rd_out --bit 5
 
 # $(call expect_failure,NAME,PATTERN,COMMAND)
 define expect_failure
@@ -139,16 +158,29 @@ checks-selftest:
 		$(PYTHON) scripts/power_sources.py $(BAD)/power_sources_bad/sparse.def)
 	$(call expect_failure,unit_table,^unit table: instance u_mystery.*: no row takes u_mystery FAIL$$,\
 		$(PYTHON) scripts/unit_table.py --netlist $(BAD)/unit_table_bad/rdo_lane.v)
-	@echo "11 passed, 0 failed"
+	@mkdir -p $(SELFTEST)/bist_path
+	$(PYTHON) $(BAD)/bist_path_insert.py $(FINAL_NETLIST) $(SELFTEST)/bist_path/mux.v $(BIST_PATH_MACRO) --cell mux
+	$(call expect_failure,bist_path,^read data +u_coefbuf\.g_bank\[0\]\.u_sram\.u_macro rd_out\[5\]: no datapath flop .*AO22x1_ASAP7_75t_R.*FAIL$$,\
+		$(BIST_PATH) $(SELFTEST)/bist_path/mux.v)
+# Two inverters in the same path must pass
+	$(PYTHON) $(BAD)/bist_path_insert.py $(FINAL_NETLIST) $(SELFTEST)/bist_path/inverters.v $(BIST_PATH_MACRO) \
+		--cell inverters
+	@$(BIST_PATH) $(SELFTEST)/bist_path/inverters.v > $(SELFTEST)/bist_path_inverters.log 2>&1 && \
+		grep -q 'at most 2 buffers or inverters on the way)  PASS$$' $(SELFTEST)/bist_path_inverters.log || \
+		{ cat $(SELFTEST)/bist_path_inverters.log; echo "selftest bist_path_inverters: failed on a good input"; exit 1; }
+	@echo "selftest bist_path_inverters: passed as it should"
+	@echo "13 passed, 0 failed"
 
-# CI: sign-off's source checks, the model, the checks' self-test, the flow through detailed
-# routing with its DRC and slack check, the early sign-off on the placed DEF, and the proof of the
-# final netlist. The scan shift simulation stays out: its build alone takes longer than the rest.
+# CI: sign-off's source checks, the model, the flow through detailed routing with its DRC and
+# slack check, the early sign-off on the placed DEF, the BIST path check and the checks' self-test
+# on the final netlist, and the proof of that netlist. The self-test comes after the flow because
+# its BIST path case is a copy of the final netlist. The scan shift simulation stays out: its
+# build alone takes longer than the rest.
 
 EARLY_OUT := $(BUILD)/signoff/rdo_lane.ci_early
 
-.PHONY: ci ci-signoff-sources ci-place ci-route ci-early ci-placed-checks ci-equiv
-ci: ci-signoff-sources model-test checks-selftest ci-early ci-placed-checks ci-route ci-equiv
+.PHONY: ci ci-signoff-sources ci-place ci-gds ci-route ci-bist-path ci-early ci-placed-checks ci-equiv
+ci: ci-signoff-sources model-test ci-early ci-placed-checks ci-route ci-bist-path checks-selftest ci-equiv
 
 ci-signoff-sources:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
@@ -163,11 +195,16 @@ ci-early: ci-place
 ci-placed-checks: ci-place
 	$(MAKE) check-floorplan check-slvt check-xcheck
 
-ci-route: ci-place
+ci-gds: ci-place
 	$(MAKE) gds
+
+ci-route: ci-gds
 	$(MAKE) check-route
 
-ci-equiv: ci-route
+ci-bist-path: ci-gds
+	$(MAKE) check-bist-path
+
+ci-equiv: ci-gds
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST)
 
 # Cells, registers and area of each unit in the synthesized netlist, for the specification
