@@ -452,10 +452,13 @@ collar channel                      13.5     collar logic of a mirrored pair
 inverse transpose offset from the   32.4     SSE and cost compare at the
 west end of the rows                         north-west corner
 macro halo                          1.08     tap rows, pin access, hold buffers
+gap between pairs                   2.16     two halos
 tap distance                        25       within the kit's 30 um rule
 ==================================  =======  ==================================
 
-A row of four pairs is 4 x (2 x 8.36 + 13.5) = 120.9 um long. Macros sit on the
+Pairs stand 2.16 um apart, one halo each, because abutted macros broke the
+spacing rules of M1 to M4 across the join. A row of four pairs is therefore
+4 x (2 x 8.36 + 13.5) + 3 x 2.16 = 127.4 um long. Macros sit on the
 placement site grid in x and on a 2.16 um grid in y, where the rows meet the
 M4 tracks of their pins. The floorplan script stops with an error if the
 coefficient buffer would run into a macro row, which tells us to widen the
