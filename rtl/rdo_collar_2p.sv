@@ -80,6 +80,20 @@ module rdo_collar_2p #(
     assign macro_wmask[16*lane +: 16] = {16{lane_flops[lane]}};
   end
 
+  // The functional traffic never reads a word in the cycle it is written,
+  // since the macro leaves that read undefined
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed || bist_mode)
+                   !(macro_wen && macro_ren && macro_waddr == macro_raddr))
+    else $error("two-port collar: read and write of one word in one cycle");
+
   // Capture flops
   always_ff @(posedge clk) begin
     rdata <= macro_rdata;

@@ -28,12 +28,7 @@ module rdo_engine #(
 
   // Cycle, after a beat enters, at which each part handles it
   function automatic int boundary_time(input int boundary);
-    int t;
-    t = (INVERSE ? 3 : 1) + INPUT_OFFSET + 2;
-    for (int k = 0; k < boundary; k++) begin
-      t = t + stage_offset(INVERSE, k) + stage_latency(INVERSE, k);
-    end
-    return t;
+    return engine_boundary(INVERSE, boundary);
   endfunction
 
   function automatic int stage_read(input int stage);
@@ -44,7 +39,7 @@ module rdo_engine #(
   localparam int GATHER_READ = WINDOW_LATENCY + INPUT_OFFSET;
   localparam int LAST = boundary_time(STAGES);
   localparam int SCATTER_READ = LAST + output_offset(INVERSE);
-  localparam int LATENCY = SCATTER_READ + scatter_latency(INVERSE);
+  localparam int LATENCY = engine_latency(INVERSE);
 
   // A beat's configuration as it travels with its data
   typedef struct packed {
@@ -373,5 +368,22 @@ module rdo_engine #(
   // The pipeline times a line by its first beat, so its beats must be consecutive
   assert property (@(posedge clk) disable iff (rst) beat_count != 3'd0 |-> in_valid)
     else $error("rdo_engine: gap inside a line");
+
+  // Forward row lines carry type 0, which is DCT_DCT's tag too. The sequencer
+  // releases a column pass before its rows have left the engine, so an abort
+  // of that type must still come only after them.
+  if (!INVERSE) begin : g_row_check
+    logic row_hit;
+
+    always_comb begin
+      row_hit = abort_valid && in_valid && in_cfg.pass == PASS_ROW && in_cfg.tag == abort_tag;
+      for (int d = 1; d <= LATENCY; d++) begin
+        row_hit = row_hit || (abort_valid && token[d].valid && token[d].pass == PASS_ROW && token[d].tag == abort_tag);
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) !row_hit)
+      else $error("rdo_engine: an abort matches a forward row line");
+  end
 
 endmodule

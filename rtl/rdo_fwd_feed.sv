@@ -24,6 +24,8 @@ module rdo_fwd_feed
   input  row_job_t job,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic job_grant,
+  output logic rows_granted,
+  output logic [SEQ_W-1:0] rows_granted_seq,
   input  logic row_beat_valid,
   input  row_job_t row_beat_job,
   input  logic row_beat_segment,
@@ -36,6 +38,7 @@ module rdo_fwd_feed
 
   // Row-result store
   output logic read,
+  output logic [SEQ_W-1:0] read_seq,
   output logic read_half,
   output logic [1:0] read_kind_slot,
   output logic [3:0] read_column,
@@ -73,6 +76,19 @@ module rdo_fwd_feed
   assign grant_column = hold == '0 && active && !current_killed;
   assign grant_row = hold == '0 && !grant_column && job_valid;
   assign job_grant = grant_row;
+
+  // The grant of a candidate's last row job times the release of its column passes
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rows_granted <= 1'b0;
+    end else begin
+      rows_granted <= grant_row && job.last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rows_granted_seq <= job.seq;
+  end
   assign pass_accept = !active;
   assign row_hold = HOLD_W'((8'd1 << (job.w_log2 - 3'd2 + SEGMENT_SHIFT)) - 8'd1);
 
@@ -172,6 +188,7 @@ module rdo_fwd_feed
   end
 
   assign read_half = stream.tag.seq[0];
+  assign read_seq = stream.tag.seq;
   assign read_kind_slot = stream.kind_slot;
   assign read_column = stream_column;
   assign read_quad = stream_quad;
@@ -281,7 +298,7 @@ module rdo_fwd_feed
   assign engine_meta = input_meta;
 
   assign clock_enable = active || pass_valid || streaming || (|delay_valid)
-                     || input_valid || job_valid || row_beat_valid || hold != '0;
+                     || input_valid || job_valid || row_beat_valid || hold != '0 || rows_granted;
 
   // The checks start with the first reset, not from a random start state
   logic reset_applied = 1'b0;

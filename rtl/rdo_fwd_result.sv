@@ -26,6 +26,7 @@ module rdo_fwd_result
   // Row-result store
   output logic write,
   output logic write_half,
+  output logic [SEQ_W-1:0] write_seq,
   output logic [1:0] write_kind_slot,
   output logic [3:0] write_pair,
   output logic [2:0] write_quad,
@@ -82,6 +83,7 @@ module rdo_fwd_result
   assign row_end = beat == 3'((8'd1 << (w_log2 - 3'd2)) - 8'd1);
   assign write = valid && meta.pass == PASS_ROW;
   assign write_half = meta.seq[0];
+  assign write_seq = meta.seq;
   assign write_kind_slot = meta.kind_slot;
   assign write_pair = meta.line;
   assign write_quad = beat;

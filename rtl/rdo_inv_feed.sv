@@ -27,6 +27,7 @@ module rdo_inv_feed
   // Inverse transpose, column tiles
   output logic column_read,
   output logic [2:0] read_region,
+  output tag_t read_tag,
   output logic [3:0] read_line,
   output logic [2:0] read_quad,
   output logic [2:0] read_w_log2,
@@ -154,6 +155,7 @@ module rdo_inv_feed
   assign row_read = issue && current.pass == PASS_ROW;
   assign column_read = issue && current.pass == PASS_COLUMN;
   assign read_region = current.region;
+  assign read_tag = current.tag;
   assign read_line = line;
   assign read_quad = quad;
   assign read_w_log2 = current.w_log2;

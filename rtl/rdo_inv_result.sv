@@ -27,6 +27,7 @@ module rdo_inv_result
 
   // Inverse transpose
   output logic transpose_write,
+  output tag_t transpose_tag,
   output logic [2:0] transpose_region,
   output logic [3:0] transpose_pair,
   output logic [2:0] transpose_quad,
@@ -101,6 +102,7 @@ module rdo_inv_result
   // Row tiles
   assign transpose_write = keep && meta.pass == PASS_ROW;
   assign transpose_pair = meta.line;
+  assign transpose_tag = tag;
   assign transpose_quad = beat;
   assign transpose_w_log2 = w_log2;
   assign transpose_data = data;

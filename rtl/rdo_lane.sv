@@ -511,6 +511,8 @@ module rdo_lane
   logic [ENTRIES-1:0][2:0] entry_inv_region;
   logic [ENTRIES-1:0] entry_first;
 
+  logic rows_granted;
+  logic [SEQ_W-1:0] rows_granted_seq;
   logic rows_done;
   logic [SEQ_W-1:0] rows_done_seq;
   logic fcol_valid;
@@ -590,6 +592,8 @@ module rdo_lane
     .entry_first(entry_first),
     .input_banks(input_banks),
     .bank_in_use(bank_in_use),
+    .rows_granted(rows_granted),
+    .rows_granted_seq(rows_granted_seq),
     .rows_done(rows_done),
     .rows_done_seq(rows_done_seq),
     .fcol_valid(fcol_valid),
@@ -694,6 +698,7 @@ module rdo_lane
 
   logic row_read;
   logic row_read_half;
+  logic [SEQ_W-1:0] row_read_seq;
   logic [1:0] row_read_kind_slot;
   logic [3:0] row_read_column;
   logic [2:0] row_read_quad;
@@ -703,6 +708,7 @@ module rdo_lane
 
   logic row_write;
   logic row_write_half;
+  logic [SEQ_W-1:0] row_write_seq;
   logic [1:0] row_write_kind_slot;
   logic [3:0] row_write_pair;
   logic [2:0] row_write_quad;
@@ -719,6 +725,8 @@ module rdo_lane
     .job_valid(job_valid),
     .job(job),
     .job_grant(job_grant),
+    .rows_granted(rows_granted),
+    .rows_granted_seq(rows_granted_seq),
     .row_beat_valid(row_beat_valid),
     .row_beat_job(row_beat_job),
     .row_beat_segment(row_beat_segment),
@@ -727,6 +735,7 @@ module rdo_lane
     .pass(fcol_pass),
     .pass_accept(fcol_accept),
     .read(row_read),
+    .read_seq(row_read_seq),
     .read_half(row_read_half),
     .read_kind_slot(row_read_kind_slot),
     .read_column(row_read_column),
@@ -768,6 +777,29 @@ module rdo_lane
     .abort_tag(abort_south_tag)
   );
 
+  // A row job's first beat reaches the engine input as a column job's would,
+  // a cycle for the grant and the read path after it. The column release
+  // counts on this. The check runs on the ungated clock, since the feed's
+  // clock may stop while the input delays the job.
+  localparam int ROW_JOB_DEPTH = BUFFER_READ_LATENCY + 2;
+
+  logic [ROW_JOB_DEPTH-1:0] row_grants;
+  line_meta_t fwd_in_line;
+
+  assign fwd_in_line = line_meta_t'(fwd_in_meta);
+
+  always_ff @(posedge clk) begin
+    if (datapath_rst) begin
+      row_grants <= '0;
+    end else begin
+      row_grants <= {row_grants[ROW_JOB_DEPTH-2:0], job_grant};
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (datapath_rst !== 1'b0 || !checks_armed)
+                   row_grants[ROW_JOB_DEPTH-1] |-> fwd_in_valid && fwd_in_line.pass == PASS_ROW)
+    else $error("row job's first beat off its time at the forward engine input");
+
   // The feed books whole lines, one beat a cycle, which the engine always takes
   assert property (@(posedge clk) disable iff (datapath_rst !== 1'b0 || !checks_armed) fwd_in_valid |-> fwd_in_ready)
     else $error("forward engine refused a beat");
@@ -795,6 +827,7 @@ module rdo_lane
     .engine_meta(fwd_out_meta),
     .write(row_write),
     .write_half(row_write_half),
+    .write_seq(row_write_seq),
     .write_kind_slot(row_write_kind_slot),
     .write_pair(row_write_pair),
     .write_quad(row_write_quad),
@@ -818,6 +851,7 @@ module rdo_lane
     .clock_enable(rowstore_enable),
     .write(row_write),
     .write_half(row_write_half),
+    .write_seq(row_write_seq),
     .write_kind_slot(row_write_kind_slot),
     .write_pair(row_write_pair),
     .write_quad(row_write_quad),
@@ -825,6 +859,7 @@ module rdo_lane
     .write_h_log2(row_write_h_log2),
     .write_data(row_write_data),
     .read(row_read),
+    .read_seq(row_read_seq),
     .read_half(row_read_half),
     .read_kind_slot(row_read_kind_slot),
     .read_column(row_read_column),
@@ -1001,6 +1036,7 @@ module rdo_lane
   logic fwd_transpose_read;
   logic inv_transpose_read;
   logic [2:0] inv_read_region;
+  tag_t inv_read_tag;
   logic [3:0] inv_read_line;
   logic [2:0] inv_read_quad;
   logic [2:0] inv_read_w_log2;
@@ -1015,12 +1051,14 @@ module rdo_lane
     .clock_enable(fwd_transpose_enable),
     .write(fwd_transpose_write),
     .write_region(fwd_transpose_write_region),
+    .write_tag(rate_tag),
     .write_line(fwd_transpose_write_column),
     .write_quad(fwd_transpose_write_quad),
     .write_w_log2(fwd_transpose_write_w_log2),
     .write_data(fwd_transpose_write_data),
     .read(fwd_transpose_read),
     .read_region(inv_read_region),
+    .read_tag(inv_read_tag),
     .read_line(inv_read_line),
     .read_quad(inv_read_quad),
     .read_w_log2(inv_read_w_log2),
@@ -1055,6 +1093,7 @@ module rdo_lane
     .row_read(fwd_transpose_read),
     .column_read(inv_transpose_read),
     .read_region(inv_read_region),
+    .read_tag(inv_read_tag),
     .read_line(inv_read_line),
     .read_quad(inv_read_quad),
     .read_w_log2(inv_read_w_log2),
@@ -1099,6 +1138,7 @@ module rdo_lane
 
   logic inv_transpose_write;
   logic [2:0] inv_transpose_write_region;
+  tag_t inv_transpose_write_tag;
   logic [3:0] inv_transpose_write_pair;
   logic [2:0] inv_transpose_write_quad;
   logic [2:0] inv_transpose_write_w_log2;
@@ -1127,6 +1167,7 @@ module rdo_lane
     .engine_beat(inv_out_beat),
     .engine_meta(inv_out_meta),
     .transpose_write(inv_transpose_write),
+    .transpose_tag(inv_transpose_write_tag),
     .transpose_region(inv_transpose_write_region),
     .transpose_pair(inv_transpose_write_pair),
     .transpose_quad(inv_transpose_write_quad),
@@ -1158,12 +1199,14 @@ module rdo_lane
     .clock_enable(inv_transpose_enable),
     .write(inv_transpose_write),
     .write_region(inv_transpose_write_region),
+    .write_tag(inv_transpose_write_tag),
     .write_line(inv_transpose_write_pair),
     .write_quad(inv_transpose_write_quad),
     .write_w_log2(inv_transpose_write_w_log2),
     .write_data(inv_transpose_write_data),
     .read(inv_transpose_read),
     .read_region(inv_read_region),
+    .read_tag(inv_read_tag),
     .read_line(inv_read_line),
     .read_quad(inv_read_quad),
     .read_w_log2(inv_read_w_log2),

@@ -14,6 +14,7 @@ module rdo_rowstore
   // Row tile of the forward row pass
   input  logic write,
   input  logic write_half,
+  input  logic [SEQ_W-1:0] write_seq,
   input  logic [1:0] write_kind_slot,
   input  logic [3:0] write_pair,
   input  logic [2:0] write_quad,
@@ -24,6 +25,7 @@ module rdo_rowstore
   // Column tile for the forward column pass, BUFFER_READ_LATENCY cycles later
   input  logic read,
   input  logic read_half,
+  input  logic [SEQ_W-1:0] read_seq,
   input  logic [1:0] read_kind_slot,
   input  logic [3:0] read_column,
   input  logic [2:0] read_quad,
@@ -158,5 +160,45 @@ module rdo_rowstore
   end
 
   assign clock_enable = write || read || (|we) || request_read || (|pending) || bist_mode;
+
+  // Checks. Column passes start before their rows are all written, so every
+  // read must find both row pairs of its tile written by its own candidate,
+  // at least a cycle before. A candidate writes its rows in order of pair,
+  // kind and quad, so the last write of each half stands for all before it.
+  // The flops feed the checks alone, so synthesis removes them.
+  logic checks_armed = 1'b0;
+  logic [1:0] mark_valid;
+  logic [1:0][SEQ_W-1:0] mark_seq;
+  logic [1:0][8:0] mark_tile;
+  logic [8:0] write_tile;
+  logic [8:0] need_tile;
+
+  assign write_tile = {write_pair, write_kind_slot, write_quad};
+  assign need_tile = {read_quad, 1'b1, read_kind_slot, read_column[3:1]};
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mark_valid <= '0;
+      mark_seq <= '0;
+      mark_tile <= '0;
+    end else if (write) begin
+      mark_valid[write_half] <= 1'b1;
+      mark_seq[write_half] <= write_seq;
+      mark_tile[write_half] <= write_tile;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed || bist_mode)
+                   read |-> mark_valid[read_half] && mark_seq[read_half] == read_seq && mark_tile[read_half] >= need_tile)
+    else $error("row-result store: column read of a tile not yet written");
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed || bist_mode)
+                   write && mark_valid[write_half] && mark_seq[write_half] == write_seq && write_tile != '0 |-> write_tile > mark_tile[write_half])
+    else $error("row-result store: row tiles written out of order");
 
 endmodule

@@ -1,14 +1,18 @@
 // Sequencer. Candidates take a sequence number and a residual half when their
 // header is granted. The forward column pointer walks the types of each
-// candidate in ascending order once its rows are written, and every type it
+// candidate in ascending order once its rows are ready, and every type it
 // starts takes an entry of the type table, a forward transpose region and a
 // coefficient slot. The inverse engine runs the entries' row and column passes
-// in entry order, a column pass first whenever its rows are written, so a row
-// pass of a later type fills the row tail. SSE results are kept per entry and
-// retired in order, which decides the winner and completes the candidate.
+// in entry order, a column pass first whenever its rows are ready, so a row
+// pass of a later type fills the row tail. Rows are ready before they are all
+// written: a countdown from the start of the row pass releases the column pass
+// so that each of its reads comes just after the write of its tile. SSE
+// results are kept per entry and retired in order, which decides the winner
+// and completes the candidate.
 module rdo_sequencer
   import rdo_pkg::*;
   import rdo_datapath_pkg::*;
+  import rdo_txfm_pkg::engine_latency;
 (
   input  logic clk,
   input  logic rst,
@@ -50,6 +54,8 @@ module rdo_sequencer
   output logic [1:0] bank_in_use,
 
   // Forward engine
+  input  logic rows_granted,
+  input  logic [SEQ_W-1:0] rows_granted_seq,
   input  logic rows_done,
   input  logic [SEQ_W-1:0] rows_done_seq,
   output logic fcol_valid,
@@ -126,7 +132,7 @@ module rdo_sequencer
   logic [CANDS-1:0][7:0] cand_tag;
   logic [CANDS-1:0][1:0] cand_class;
   logic [CANDS-1:0] cand_input_done;
-  logic [CANDS-1:0] cand_rows_done;
+  logic [CANDS-1:0] cand_rows_ready;
   logic [CANDS-1:0] cand_abandon;
   logic [CANDS-1:0] cand_error;
   logic [CANDS-1:0] cand_complete;
@@ -197,6 +203,7 @@ module rdo_sequencer
   logic [ENTRIES-1:0][1:0] entry_inv_class;
   logic [ENTRIES-1:0] entry_fcol_written;
   logic [ENTRIES-1:0] entry_irow_written;
+  logic [ENTRIES-1:0] entry_irow_early;
   logic [ENTRIES-1:0] entry_killed;
   logic [ENTRIES-1:0] entry_dead;
   logic [ENTRIES-1:0] entry_decided;
@@ -300,7 +307,7 @@ module rdo_sequencer
   assign fcol_row_kind = type_row_kind(fcol_type);
   assign fcol_skip = !fcol_entered && fcol_ptr != alloc_ptr && cand_input_done[fcol_seq] && cand_abandon[fcol_seq];
   assign fcol_enter = !fcol_entered && fcol_ptr != alloc_ptr && cand_input_done[fcol_seq]
-                   && !cand_abandon[fcol_seq] && cand_rows_done[fcol_seq];
+                   && !cand_abandon[fcol_seq] && cand_rows_ready[fcol_seq];
   assign fcol_valid = fcol_entered && !table_full && fcol_region[3] && alloc_valid;
   assign fcol_issue = fcol_valid && fcol_accept;
   assign alloc_class = fcol_class;
@@ -345,7 +352,21 @@ module rdo_sequencer
   assign r_region = region_fit(inv_free, r_class);
   assign r_skip = r_exists && entry_dead[ir];
   assign c_skip = c_exists && entry_dead[ic];
-  assign c_issue = c_exists && !entry_dead[ic] && entry_irow_written[ic] && ipass_accept;
+  // A column pass released early by its countdown lets a ready row pass go
+  // first, as one whose rows are written would, so that the row pass still
+  // covers the column's tail at sizes with several types
+  logic row_waiting;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_waiting <= 1'b0;
+    end else begin
+      row_waiting <= r_exists && !entry_dead[ir] && entry_fcol_written[ir] && r_region[3] && !r_issue;
+    end
+  end
+
+  assign c_issue = c_exists && !entry_dead[ic] && (entry_irow_written[ic] || (entry_irow_early[ic] && !row_waiting))
+                && ipass_accept;
   assign r_issue = r_exists && !entry_dead[ir] && entry_fcol_written[ir] && r_region[3] && ipass_accept && !c_issue;
   assign ipass_valid = c_issue || r_issue;
 
@@ -368,6 +389,125 @@ module rdo_sequencer
       ipass.h_log2 = cand_h_log2[r_seq];
       ipass.region = entry_fwd_region[ir];
       ipass.entry = ir;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Column release
+
+  // A column pass reads the last row pair in beat h/4 - 1 of its first
+  // column, at quad 0, the first tile of that pair to be written. Feeds,
+  // engines and result registers never stall and row work is never dropped, so
+  // that write comes a fixed time after the row pass started, and a countdown
+  // releases the column pass so that this read comes just after it. A buffer
+  // read sees a write of the cycle before.
+  localparam int SEGMENTS = 2 / LINE_UNITS;
+  localparam int FEED_DEPTH = BUFFER_READ_LATENCY + 1;
+
+  function automatic int quads(input logic [2:0] side_log2);
+    return 1 << (int'(side_log2) - 2);
+  endfunction
+
+  // Forward, counted from the grant of the candidate's last row job: its last
+  // segment reaches the engine after the grant cycle and the read path, the
+  // engine's first tile leaves LATENCY cycles later, the result register
+  // writes it, and the read may follow a cycle after. The critical read comes
+  // count + 5 + h/4 cycles after the grant (grant flag, load, ready flag,
+  // entered flag, feed active, column grant, then the column's beats).
+  function automatic logic [5:0] forward_release(input logic [2:0] w_log2, input logic [2:0] h_log2);
+    int critical;
+    critical = 1 + FEED_DEPTH + quads(w_log2) * (SEGMENTS - 1) + engine_latency(1'b0) + 2;
+    return 6'(critical - 5 - quads(h_log2));
+  endfunction
+
+  // Inverse, counted from the row pass's issue. The inverse transpose packs
+  // four tiles into a word under a lane mask (four quads of a row pair, or
+  // at 8 wide two pairs, or at 4 wide four pairs), and a read and a write of
+  // one word in the same cycle are left undefined for the macro. So the first
+  // read of the last word waits for the last write into it. That read is beat
+  // h/4 - 1 of the first column, or at 4 wide the beat of the word's first
+  // pair. It comes count + 4 cycles plus its beat after the issue (load
+  // flag, load, ready flag, column issue).
+  function automatic logic [8:0] inverse_release(input logic [2:0] w_log2, input logic [2:0] h_log2);
+    int last_pair;
+    int lane;
+    int word_rest;
+    int word_beat;
+    int critical;
+    last_pair = quads(h_log2) * 2 - 1;
+    lane = (last_pair * quads(w_log2)) % 4;
+    word_rest = 3 - lane < quads(w_log2) - 1 ? 3 - lane : quads(w_log2) - 1;
+    word_beat = w_log2 == 3'd2 ? (last_pair / 4) * 2 : quads(h_log2) - 1;
+    critical = 1 + last_pair * quads(w_log2) * SEGMENTS + quads(w_log2) * (SEGMENTS - 1) + FEED_DEPTH
+             + engine_latency(1'b1) + 1 + word_rest + 1;
+    return 9'(critical - 4 - word_beat);
+  endfunction
+
+  // Forward: one countdown per row-store half, since a half takes the next
+  // candidate's rows only after the last column read of the one before
+  logic [1:0] rows_wait;
+  logic [1:0][SEQ_W-1:0] rows_wait_seq;
+  logic [1:0][5:0] rows_wait_count;
+  logic [1:0] rows_ready;
+
+  for (genvar h = 0; h < 2; h++) begin : g_rows_wait
+    assign rows_ready[h] = rows_wait[h] && rows_wait_count[h] == '0;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        rows_wait[h] <= 1'b0;
+        rows_wait_seq[h] <= '0;
+        rows_wait_count[h] <= '0;
+      end else if (rows_granted && rows_granted_seq[0] == 1'(h)) begin
+        rows_wait[h] <= 1'b1;
+        rows_wait_seq[h] <= rows_granted_seq;
+        rows_wait_count[h] <= forward_release(cand_w_log2[rows_granted_seq], cand_h_log2[rows_granted_seq]);
+      end else if (rows_ready[h] || (header_grant && alloc_seq == rows_wait_seq[h])) begin
+        rows_wait[h] <= 1'b0;
+      end else if (rows_wait[h]) begin
+        rows_wait_count[h] <= rows_wait_count[h] - 6'd1;
+      end
+    end
+  end
+
+  // Inverse: one countdown, for the row pass issued last. An older entry's
+  // column pass waits for its rows to be written, while the engine runs the
+  // newer row pass. The load is registered off the issue, and reuse of the
+  // entry cancels it.
+  logic release_load;
+  logic [ENTRY_W-1:0] load_entry;
+  logic [ENTRY_W-1:0] release_entry;
+  logic release_wait;
+  logic [8:0] release_count;
+  logic release_ready;
+  logic [SEQ_W-1:0] load_seq;
+
+  assign load_seq = entry_seq[load_entry];
+  assign release_ready = release_wait && release_count == '0;
+
+  // The entry moves to the countdown with its load, so a countdown that ends
+  // in the load cycle still marks its own entry
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_load <= 1'b0;
+      load_entry <= '0;
+      release_entry <= '0;
+      release_wait <= 1'b0;
+      release_count <= '0;
+    end else begin
+      release_load <= r_issue;
+      if (r_issue) begin
+        load_entry <= ir;
+      end
+      if (release_load) begin
+        release_entry <= load_entry;
+        release_wait <= 1'b1;
+        release_count <= inverse_release(cand_w_log2[load_seq], cand_h_log2[load_seq]);
+      end else if (release_ready || (fcol_issue && wr == release_entry)) begin
+        release_wait <= 1'b0;
+      end else if (release_wait) begin
+        release_count <= release_count - 9'd1;
+      end
     end
   end
 
@@ -585,7 +725,7 @@ module rdo_sequencer
     for (int s = 0; s < CANDS; s++) begin
       if (header_grant && alloc_seq == SEQ_W'(s)) begin
         cand_input_done[s] <= 1'b0;
-        cand_rows_done[s] <= 1'b0;
+        cand_rows_ready[s] <= 1'b0;
         cand_abandon[s] <= header_no_work;
         cand_error[s] <= header_no_work;
       end else begin
@@ -594,8 +734,10 @@ module rdo_sequencer
           cand_abandon[s] <= cand_abandon[s] | end_abandon;
           cand_error[s] <= cand_error[s] | end_error;
         end
-        if (rows_done && rows_done_seq == SEQ_W'(s)) begin
-          cand_rows_done[s] <= 1'b1;
+        for (int h = 0; h < 2; h++) begin
+          if (rows_ready[h] && rows_wait_seq[h] == SEQ_W'(s)) begin
+            cand_rows_ready[s] <= 1'b1;
+          end
         end
       end
     end
@@ -638,6 +780,7 @@ module rdo_sequencer
     if (rst) begin
       entry_fcol_written <= '0;
       entry_irow_written <= '0;
+      entry_irow_early <= '0;
       entry_killed <= '0;
       entry_decided <= '0;
       entry_inv_held <= '0;
@@ -646,6 +789,7 @@ module rdo_sequencer
         if (fcol_issue && wr == ENTRY_W'(e)) begin
           entry_fcol_written[e] <= 1'b0;
           entry_irow_written[e] <= 1'b0;
+          entry_irow_early[e] <= 1'b0;
           entry_killed[e] <= 1'b0;
           entry_decided[e] <= 1'b0;
           entry_inv_held[e] <= 1'b0;
@@ -655,6 +799,9 @@ module rdo_sequencer
           end
           if (irow_written && irow_written_entry == ENTRY_W'(e)) begin
             entry_irow_written[e] <= 1'b1;
+          end
+          if (release_ready && release_entry == ENTRY_W'(e)) begin
+            entry_irow_early[e] <= 1'b1;
           end
           if (abort_valid && abort_tag == {entry_seq[e], entry_type[e]}) begin
             entry_killed[e] <= 1'b1;
@@ -793,7 +940,8 @@ module rdo_sequencer
     end
   end
 
-  assign clock_enable = header_valid || end_valid || rows_done || (|cand_valid) || closing
+  assign clock_enable = header_valid || end_valid || rows_granted || (|rows_wait) || release_load || release_wait
+                     || rows_done || (|cand_valid) || closing
                      || fcol_written || irow_written || ipass_done || done_valid || closing_result || result_out
                      || decide_valid || type_aborted || packet_done;
 
@@ -818,5 +966,7 @@ module rdo_sequencer
     else $error("one-hot retire pointer disagrees with its count");
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) cand_valid == '0 |-> fwd_free == '1 && inv_free == '1)
     else $error("transpose granules still taken with no candidate in flight");
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) rows_done |-> cand_rows_ready[rows_done_seq])
+    else $error("rows written before the column release");
 
 endmodule

@@ -17,6 +17,7 @@ module rdo_transpose
 
   input  logic write,
   input  logic [2:0] write_region,
+  input  tag_t write_tag,
   input  logic [3:0] write_line,
   input  logic [2:0] write_quad,
   input  logic [2:0] write_w_log2,
@@ -25,6 +26,7 @@ module rdo_transpose
   // Tile BUFFER_READ_LATENCY cycles after the request
   input  logic read,
   input  logic [2:0] read_region,
+  input  tag_t read_tag,
   input  logic [3:0] read_line,
   input  logic [2:0] read_quad,
   input  logic [2:0] read_w_log2,
@@ -220,5 +222,48 @@ module rdo_transpose
   end
 
   assign clock_enable = write || read || request_write || request_read || (|pending) || bist_mode;
+
+  // Checks. A pass reads tiles that the pass before it wrote in the other
+  // orientation, and the inverse column pass starts before its rows are all
+  // written. Each read must find both lines of its tile written, at least a
+  // cycle before, by the pass of its own tag. A pass writes its lines in
+  // order from tile 0, so the last write into each region stands for all
+  // before it. A tag comes back after four candidates, and its pass then
+  // starts again at tile 0. The flops feed the checks alone, so synthesis
+  // removes them.
+  logic checks_armed = 1'b0;
+  logic [7:0] mark_valid;
+  tag_t [7:0] mark_tag;
+  logic [7:0][6:0] mark_tile;
+  logic [6:0] write_tile;
+  logic [6:0] need_tile;
+
+  assign write_tile = {write_line, write_quad};
+  assign need_tile = {read_quad, 1'b1, read_line[3:1]};
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mark_valid <= '0;
+      mark_tag <= '0;
+      mark_tile <= '0;
+    end else if (write) begin
+      mark_valid[write_region] <= 1'b1;
+      mark_tag[write_region] <= write_tag;
+      mark_tile[write_region] <= write_tile;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed || bist_mode)
+                   read |-> mark_valid[read_region] && mark_tag[read_region] == read_tag && mark_tile[read_region] >= need_tile)
+    else $error("transpose: read of a tile not yet written");
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed || bist_mode)
+                   write && mark_valid[write_region] && mark_tag[write_region] == write_tag && write_tile != '0 |-> write_tile > mark_tile[write_region])
+    else $error("transpose: tiles written out of order");
 
 endmodule

@@ -84,6 +84,22 @@ package rdo_txfm_pkg;
     return inverse ? 3 : 4;
   endfunction
 
+  // Cycle, after a beat enters the engine, at which it reaches stage boundary b
+  function automatic int engine_boundary(bit inverse, int boundary);
+    int t;
+    t = (inverse ? 3 : 1) + INPUT_OFFSET + 2;
+    for (int k = 0; k < boundary; k++) begin
+      t = t + stage_offset(inverse, k) + stage_latency(inverse, k);
+    end
+    return t;
+  endfunction
+
+  // Cycles from a line's first beat in to its first beat out. The sequencer
+  // releases column passes by this figure, so it is the engine's own.
+  function automatic int engine_latency(bit inverse);
+    return engine_boundary(inverse, STAGES) + output_offset(inverse) + scatter_latency(inverse);
+  endfunction
+
   // Constants
   localparam int COS128 [65] = '{
     4096, 4095, 4091, 4085, 4076, 4065, 4052, 4036,

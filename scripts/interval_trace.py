@@ -20,6 +20,12 @@ SIZES = {
     "32x8": 13,
 }
 
+# Width and height of each size code, as log2
+SIZE_SIDES = {
+    0: (2, 2), 1: (3, 3), 2: (4, 4), 3: (5, 5), 4: (2, 3), 5: (3, 2), 6: (3, 4), 7: (4, 3),
+    8: (4, 5), 9: (5, 4), 10: (2, 4), 11: (4, 2), 12: (3, 5), 13: (5, 3),
+}
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # Phases of a candidate, as (label, event, which end)
@@ -77,7 +83,7 @@ SPANS = [
 ]
 
 
-def build_and_run(log):
+def build_and_run(log, plusargs):
     build = os.path.join(ROOT, "build", "trace")
     os.makedirs(build, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-j", "4", "--timescale", "1ns/1ps", "-Wno-fatal",
@@ -87,7 +93,7 @@ def build_and_run(log):
         if subprocess.call(command, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT) != 0:
             sys.exit("trace build failed, see build/trace/verilator.log")
     with open(log, "w") as out:
-        status = subprocess.call([os.path.join(build, "verilator", "rdo_lane_tb"), "+test=workload",
+        status = subprocess.call([os.path.join(build, "verilator", "rdo_lane_tb"), *plusargs.split(),
                                   "+period_ns=0.741", "+trace"], cwd=ROOT, stdout=out,
                                  stderr=subprocess.STDOUT, timeout=900)
     if status != 0:
@@ -95,7 +101,7 @@ def build_and_run(log):
 
 
 def parse(log):
-    line_re = re.compile(r"^TRACE (\d+) (\w+) (\d+)(?: +([a-z]+))?(?: +(\d+))?$")
+    line_re = re.compile(r"^TRACE (\d+) (\w+) (\d+)((?: +\w+)*)$")
     events = []
     passed = False
     with open(log) as handle:
@@ -108,8 +114,8 @@ def parse(log):
             match = line_re.match(text.rstrip())
             if not match:
                 sys.exit(f"unparsed trace line: {text}")
-            cycle, name, seq, word, number = match.groups()
-            events.append((int(cycle), name, int(seq), word, number))
+            cycle, name, seq, rest = match.groups()
+            events.append((int(cycle), name, int(seq), rest.split()))
     if not passed:
         sys.exit(f"{log}: the workload run did not end with BENCH PASS")
     if not events:
@@ -123,9 +129,10 @@ def candidates_of(events):
     cands = []
     column_reader = None
     waits = collections.defaultdict(collections.Counter)
-    for cycle, name, seq, word, number in events:
+    for cycle, name, seq, rest in events:
+        word = rest[0] if rest else None
         if name == "grant":
-            cands.append({"size": int(number), "seq": seq, "first": {}, "last": {}, "count": collections.Counter()})
+            cands.append({"size": int(rest[1]), "seq": seq, "first": {}, "last": {}, "count": collections.Counter()})
             current[seq] = len(cands) - 1
             continue
         if name == "fcol_read":
@@ -153,27 +160,92 @@ def engine_use(events, start, end):
     """Cycles of each engine by pass and idle in [start, end)."""
     use = {"fwd": collections.Counter(), "inv": collections.Counter()}
     busy = {"fwd": set(), "inv": set()}
-    for cycle, name, seq, word, number in events:
+    for cycle, name, seq, rest in events:
         if start <= cycle < end and name in ("fwd_in", "inv_in"):
             engine = name[:3]
-            use[engine][word] += 1
+            use[engine][rest[0]] += 1
             busy[engine].add(cycle)
     for engine in use:
         use[engine]["idle"] = (end - start) - len(busy[engine])
     return use
 
 
+def release_slack(events):
+    """Per size and engine, the slack of every column pass's first read of the last row pair.
+
+    Forward, the critical read is the first column's beat h/4 - 1, which reads
+    quad 0 of the last row pair, and it must come after that tile's write.
+    Inverse, it is the first read of the word that holds that tile, which must
+    come after the last write into the word (a word holds four quads of a pair,
+    or two pairs at 8 wide, or four pairs at 4 wide). Slack 0 means the read
+    came in the first cycle allowed.
+    """
+    name_of = {v: k for k, v in SIZES.items()}
+    fwd_writes = collections.defaultdict(list)
+    inv_writes = collections.defaultdict(list)
+    for cycle, name, seq, rest in events:
+        if name == "fwd_last_pair":
+            fwd_writes[(seq, int(rest[1]))].append(cycle)
+        elif name == "inv_last_pair":
+            inv_writes[(seq, int(rest[1]), int(rest[2]))].append(cycle)
+
+    # A tag comes back after four candidates, so the write of a pass is the one nearest its read
+    def nearest(cycles, read):
+        return min(cycles, key=lambda c: abs(c - read)) if cycles else None
+
+    pending = None
+    result = collections.defaultdict(list)
+    for cycle, name, seq, rest in events:
+        if name == "fcol_issue":
+            pending = (seq, int(rest[1]), int(rest[2]), int(rest[3]))
+        elif name == "fcol_read" and pending is not None:
+            seq, kind, w_log2, h_log2 = pending
+            pending = None
+            read = cycle + (1 << (h_log2 - 2)) - 1
+            write = nearest(fwd_writes[(seq, kind)], read)
+            size = name_of.get(next((c for c, (w, h) in SIZE_SIDES.items() if (w, h) == (w_log2, h_log2)), -1))
+            if write is not None:
+                result[("forward", size)].append(read - write - 1)
+        elif name == "ipass_issue" and rest[0] == "column":
+            tx_type, w_log2, h_log2 = int(rest[1]), int(rest[2]), int(rest[3])
+            quads = 1 << (w_log2 - 2)
+            last_pair = (1 << (h_log2 - 1)) - 1
+            lane = (last_pair * quads) % 4
+            rest_of_word = min(3 - lane, quads - 1)
+            word_beat = (last_pair // 4) * 2 if w_log2 == 2 else (1 << (h_log2 - 2)) - 1
+            read = cycle + 1 + word_beat
+            write = nearest(inv_writes[(seq, tx_type, rest_of_word)], read)
+            size = name_of.get(next((c for c, (w, h) in SIZE_SIDES.items() if (w, h) == (w_log2, h_log2)), -1))
+            if write is not None:
+                result[("inverse", size)].append(read - write - 1)
+    return result
+
+
+def print_slack(events):
+    print("Column release: critical read minus the cycle allowed, over the whole run")
+    slack = release_slack(events)
+    for (engine, size), values in sorted(slack.items(), key=lambda item: (item[0][0], SIZES.get(item[0][1], 99))):
+        print(f"  {engine:<8} {size:<6} passes {len(values):5d}, min {min(values):4d}, at 0: {values.count(0):5d}")
+    if any(min(values) < 0 for values in slack.values()):
+        sys.exit("a column pass read its last row pair before it was written")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--size", default="32x32", choices=sorted(SIZES, key=SIZES.get))
     parser.add_argument("--log", help="parse this log of a +trace run instead of building and running")
+    parser.add_argument("--run", default="+test=workload",
+                        help="plusargs of the bench run to trace; runs other than the workload print the release slack only")
     args = parser.parse_args()
 
-    log = args.log or os.path.join(ROOT, "build", "trace", "workload.log")
+    log = args.log or os.path.join(ROOT, "build", "trace", args.run.replace("+", "").replace(" ", ",") + ".log")
     if not args.log:
-        build_and_run(log)
+        build_and_run(log, args.run)
     events = parse(log)
     cands, waits = candidates_of(events)
+    if "test=workload" not in args.run:
+        print_slack(events)
+        return
 
     size = SIZES[args.size]
     group = [i for i, c in enumerate(cands) if c["size"] == size]
@@ -229,6 +301,8 @@ def main():
     for engine, name in (("fwd", "forward"), ("inv", "inverse")):
         parts = ", ".join(f"{k} {use[engine][k] / count:.1f}" for k in ("row", "column", "idle"))
         print(f"  {name:<8} {parts}")
+    print()
+    print_slack(events)
     # Ordering across candidates on each engine around one steady candidate
     print()
     print("Overlap with neighbours (cycles after the candidate's first input beat)")

@@ -5,6 +5,7 @@ models/fakeregfile_64x64.sv
 models/fakeram7_128x64.sv
 rtl/rdo_pkg.sv
 rtl/rdo_datapath_pkg.sv
+rtl/rdo_txfm_pkg.sv
 rtl/rdo_abort_repeater.sv
 rtl/rdo_activity.sv
 rtl/rdo_cdc_link.sv

@@ -15,16 +15,12 @@
 //   IDTX      2x rotated left by one      rotated right by one, halved
 // The forward column pass multiplies by 4 and the inverse column pass divides
 // by 4, the step of qindex 0.
-`ifndef STUB_LATENCY
-`define STUB_LATENCY 40
-`endif
-
 module rdo_engine
   import rdo_pkg::*;
 #(
   parameter bit INVERSE = 1'b0,
   parameter int META_W = 8,
-  parameter int LATENCY = `STUB_LATENCY
+  parameter int LATENCY = rdo_txfm_pkg::engine_latency(INVERSE)
 ) (
   input  logic clk,
   input  logic rst,
