@@ -158,9 +158,22 @@ and only the second stream frees the slot's positions for the next pair. Every
 beat still carries the whole tile, and every unit behind the engine still sees
 tile beats, because the engine pairs the two lines again at its output.
 
-The column pointer enters a candidate once its last row job has been
-written, and issues its types in ascending order. Each type needs a free type
-table entry (eight), a forward transpose region and a coefficient slot.
+The column pointer enters a candidate once its rows are ready, and issues its
+types in ascending order. Each type needs a free type table entry (eight), a
+forward transpose region and a coefficient slot. The rows are ready before
+they are all written. The feed flags the grant of the candidate's last row job
+(the last kind of the last pair), and a countdown per row-store half then
+releases the candidate so that the first column's beat h/4 - 1, which reads
+quad 0 of the last pair, comes in the cycle after that tile is written. From
+that grant the tile needs 1 + 6 + (W/4)(2 - LINE_UNITS) + 38 + 1 cycles
+(grant, read path, second segment, engine, result register), and the pass
+needs 5 + h/4 plus the count to that read, so the count is 42 at 32x32. This
+holds because the feed, the engine and the result unit never stall and row
+lines are never dropped. The sequencer checks that the last row write never
+comes before the release, the row-result store that every column read finds
+both row pairs of its tile written by its own candidate a cycle before, and
+the lane that a row job's first beat reaches the engine as a column job's
+would.
 
 Inverse engine
 --------------
@@ -170,7 +183,15 @@ entry order, with at most eight row passes ahead of the column passes (the
 inverse transpose regions). Each cycle the sequencer offers the column pass of
 the oldest entry without one if that entry's row results are written, and
 otherwise the row pass of the oldest entry without one if its forward column
-pass is written and an inverse region is free. Passes follow each other with no
+pass is written and an inverse region is free. A column pass can also be
+released by a countdown from the issue of its row pass, the last one issued,
+in the same way as the forward one. Its first read of the word that holds the
+last pair's quad 0 then comes a cycle after the last write into that word,
+because the transpose packs four tiles into a word under a lane mask and a
+read and a write of one word in one cycle are undefined for the macro (289
+cycles after the row issue at 32x32). A column pass released this way waits
+while a row pass is ready, so that the row pass still covers its tail, as for
+a column pass whose rows are written. Passes follow each other with no
 gap. At ``COLUMNS`` = 4 the inverse feed reads each line pair of a pass twice,
 once per segment. For 16x16 this gives row k, row k+1, column k, column k+1, and with
 eight regions a row pass can also run two types ahead when a tail is longer
@@ -210,6 +231,14 @@ a pair's first line also keeps its second line from being sent. The sequencer
 skips the remaining passes of an aborted
 entry and releases their regions.
 
+The engine drops every line whose tag matches an abort, rows included, and a
+forward row line carries type 0, which is also the tag of DCT_DCT. Although the
+column pass of DCT_DCT starts while its candidate's last rows are still in the
+engine, its first possible abort needs its first rate beat, which leaves the
+quantizer at least 40 cycles after the last row line has left the engine, at
+every size. An assertion in the forward engine checks that no abort matches a
+row line.
+
 A column pass aborted in a started line reports its end only after that line.
 By then its entry can have retired and been taken by the next forward column
 pass, which may belong to a candidate of another size. The entry therefore
@@ -233,11 +262,14 @@ quantizer                                6       Quantizer and SSE chapter
 pass written to next pass issued         3       write stage, event, sequencer
 =======================================  ======  =====================================
 
-A pass's tail runs from its last read to the first read of the pass that
-needs its results. Measured on the inverse engine, the tail of a 32x32 row
-pass is 49 cycles: 5 to the engine, 40 in it, 7 more output beats of the last
-line, the result register and the event. The forward row tail is of the same
-size. A tail costs time only when no other pass is ready.
+A pass's tail runs from its last beat at the engine to the first beat of the
+pass that needs its results. Waiting for the whole row pass to be written, the
+tail of a 32x32 row pass is 50 cycles: the engine's latency, 7 more output
+beats of the last line, the result register, the event, the issue and the read
+path. Released by the countdown, the column pass overlaps its first seven
+beats and the last pair's other quads with that tail, which leaves 32 cycles
+forward and 37 inverse, where the read also waits for the rest of its word.
+A tail costs time only when no other pass is ready.
 
 Buffer lifetimes
 ================
@@ -265,7 +297,8 @@ candidate with K row kinds and T types needs (K + T) P cycles of the forward
 engine and 2 T P of the inverse engine. The interval of a size is set by the
 largest of three limits.
 
-* The engines: max((K + T) P, 2 T P), plus any tail that nothing covers.
+* The engines: max((K + T) P, 2 T P), plus any part of a tail that nothing
+  covers.
 * The type table: an entry lives about 170 + 2P cycles from its forward column
   pass to its retire (both engine latencies, the read pipelines, the quantizer
   and the SSE), and eight entries are in flight, so T types take about
@@ -300,42 +333,50 @@ column pass early, so a measured interval can fall below the engine work. The
 type runs at the inverse engine's own work, because eight regions let row
 passes of later types cover every row tail.
 
-The 32x32 DCT_DCT stream misses its target by 35 cycles. A candidate has one
-type, so nothing is there to cover the inverse row tail of 49 cycles between
-its row and column pass. The next candidate's rows cannot come earlier,
-because its input follows the SSE reads of the candidate two places before it
-through their shared half, and its column pass follows those rows. Starting
-the column pass by the engine's fixed latency, tile by tile, would shorten the
-tail by about 16 cycles to about 289. Reaching 270 needs an inverse latency of
-about 20 cycles or a third residual half. The rectangles with a 32-point side
-have the same exposed tail. Small blocks are held by the type table and the
+The figures of this table at eight columns were measured before the column
+release was built. The 32x32 DCT_DCT stream then missed its target by 35
+cycles. A candidate has one type, so nothing is there to cover the row tails
+between a row and a column pass, and each engine spent 512 cycles at four
+columns on its two passes plus one exposed tail. The next candidate's work
+cannot come earlier, because its input follows the SSE reads of the candidate
+two places before it through their shared half. Without contention that loop,
+from a candidate's first input beat to the first input beat of the candidate
+two places later, takes about 995 cycles at four columns, so it is not the
+limit. The column release leaves 32 and 37 cycles of the tails exposed, since
+the last row pair still needs the engine's full latency before any column can
+use it. Reaching the target needs about 9 more cycles off the inverse tail
+and 4 off the forward one, that is a shorter engine latency, a read that takes
+its data from a write in flight, or a third residual half. The rectangles with
+a 32-point side have the same exposed tails. Small blocks are held by the type table and the
 two residual halves, since their halves are not shared out by block size.
 
 At ``COLUMNS`` = 4 every pass takes twice its cycles and the targets double.
-The workload run gives these intervals (tb/run.sh, test=workload):
+The workload run gives these intervals (tb/run.sh, test=workload, run
+interval-32x32-a1, before and after the column release):
 
-=======  ===================  ==========
-Size     Measured, 4 columns  Target
-=======  ===================  ==========
-16x16    2,048                2,200
-32x32    561                  540
-4x4      350
-8x8      507
-4x8      382
-8x4      384
-8x16     1,019
-16x8     1,019
-4x16     507
-16x4     496
-16x32    561
-32x16    561
-8x32     307
-32x8     305
-=======  ===================  ==========
+=======  ======  =====  ======
+Size     Before  After  Target
+=======  ======  =====  ======
+16x16    2,048   2,048  2,200
+32x32    561     548    540
+4x4      352     352
+8x8      507     507
+4x8      384     384
+8x4      386     386
+8x16     1,019   1,019
+16x8     1,019   1,019
+4x16     507     507
+16x4     496     496
+16x32    561     547
+32x16    561     547
+8x32     308     300
+32x8     305     293
+=======  ======  =====  ======
 
 The 16x16 stream again runs at the inverse engine's own work, 2 x 1,024
-cycles. The 32x32 DCT_DCT stream misses its target by 21 cycles, for the same
-exposed inverse row tail as at eight columns.
+cycles. The 32x32 DCT_DCT stream misses its target by 8 cycles, for the 37
+cycles of the inverse row tail that the release leaves exposed.
+``scripts/interval_trace.py`` traces where the cycles of a sustained stream go.
 
 BIST drain and reinitialisation
 ===============================

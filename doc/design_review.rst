@@ -10,9 +10,12 @@ show with a failing case. The plan was then fixed, and the Specification_
 holds the result.
 
 Findings R1 to R13 come from the first review. R14 to R19 come from a second
-review of the fixed plan, and R20 from a trial of the implementation. Each row gives the failing case, its severity, the
-fix or the rule that the specification now takes, and the test or run that
-covers it, named as in the Verification_ chapter.
+review of the fixed plan, and R20 from a trial of the implementation. R21 to
+R27 come from a review of the change that built R19, the release of the column
+passes by countdown, which was reviewed before it was built. Each row gives
+the failing case, its severity, the fix or the rule that the specification now
+takes, and the test or run that covers it, named as in the Verification_
+chapter.
 
 .. list-table::
    :header-rows: 1
@@ -238,10 +241,11 @@ covers it, named as in the Verification_ chapter.
        waits for the whole row pass to be written, the tail adds to every
        candidate and the interval exceeds 270.
      - The column pass tracks row results by tile. It starts before the row
-       tail ends and reads each tile once it is written.
-     - not implemented yet, because the first implementation starts the
-       forward column pass once every row is written. ``+test=workload``
-       measures ``interval_32x32`` against its goal.
+       tail ends and reads each tile once it is written. Built as a countdown
+       from the grant of the candidate's last row job (see R21 to R27).
+     - ``+test=workload``, ``interval_32x32`` against its goal (548 cycles
+       at four columns against 540, still missed), and the tile checks of
+       R24
    * - R20
      - high
      - An early abort can retire a type-table entry and hand it to the next
@@ -259,6 +263,97 @@ covers it, named as in the Verification_ chapter.
        candidate before the pass ends. The sequencer's check that every
        transpose granule is free while no candidate is in flight fails there
        without the fix.
+   * - R21
+     - high
+     - A 32x32 DCT_DCT stream with only the forward column pass started early.
+       Both engines are busy for 512 cycles of every candidate and idle for
+       one row tail each (49 cycles), and neither tail can be filled, since
+       the next candidate's work waits for a residual half. The inverse engine
+       alone then still takes 561 cycles per candidate, so the forward change
+       gains nothing.
+     - The inverse column pass is released the same way, counted from the
+       issue of its row pass. The forward and inverse tails fall to 32 and 37
+       cycles, and the interval to 548. The goal of 540 stays open.
+     - ``+test=workload`` (``interval_32x32``) and the cycle trace of
+       ``scripts/interval_trace.py``
+   * - R22
+     - medium
+     - The inverse transpose packs four tiles into a 64-bit word under a lane
+       mask. Released at the earliest cycle for its tile, the 32x32 column
+       pass reads word 30 of the last row pair in the cycle in which the row
+       pass writes the next quad into the same word. At 4 wide a word holds
+       four row pairs, so even the first beat of the column meets the last
+       write. The macro model returns the old word, but nothing defines that
+       read for the macro.
+     - The inverse release waits for the last write into the word that the
+       column pass reads first: three more cycles at 16 and 32 wide, one at
+       8 wide, and at 4 wide the beat of that word's first pair.
+     - the same-word assertion in ``rdo_collar_2p`` in every bench run, and
+       the variant ``inverse_no_word`` of ``tests/unit/release/run.sh``,
+       which fails it
+   * - R23
+     - medium
+     - The release constants add up the depths of the feeds, the engine, the
+       result registers and the buffers' request registers, spread over six
+       modules, at zero slack. One more register in a result unit or in the
+       row beat path makes every critical read a cycle early, and only wrong
+       results would show it.
+     - Both constants are functions in the sequencer of
+       ``BUFFER_READ_LATENCY`` and of ``engine_latency``, the function from
+       which the engine takes its own latency. The lane checks that a row
+       job's first beat reaches the engine exactly as a column job's would.
+       The tile checks of R24 fail on any read before its write.
+     - the variants ``forward_early`` and ``inverse_early`` of
+       ``tests/unit/release/run.sh`` (each release a cycle early), which fail
+       the tile checks
+   * - R24
+     - medium
+     - A check that only remembers the last tile written into a buffer half
+       or region passes a stale release. If a column pass of candidate s+2 is
+       released before any of its rows is written, the marker still holds
+       candidate s's last tile. Nothing shows that the zero-slack case was
+       reached at all, and a swap of width and height in the forward constant
+       is 12 cycles early at 32x8 but invisible for square blocks.
+     - The row-result store keys its marker by sequence number and the
+       transposes key theirs by tag, and a marker starts again with the first
+       tile of its owner. The trace script reports, per size and engine, the
+       slack of every release.
+     - the tile checks in every bench run, the variant ``forward_swap`` of
+       ``tests/unit/release/run.sh``, and the release slack of the trace of
+       ``+test=random +seed=1``, which reaches zero at every size in the
+       inverse engine and at nine of the fourteen in the forward one
+   * - R25
+     - low
+     - The engine drops every token whose tag matches an abort, whatever its
+       pass, and forward row lines carry type 0, the tag of DCT_DCT. With
+       the column pass released early, the rows of a candidate are still in
+       the engine while its DCT_DCT column pass runs.
+     - No change. The first abort of a type needs its first rate beat, which
+       leaves the quantizer at least 40 cycles after the candidate's last row
+       token has left the engine, at every size.
+     - an assertion in the forward engine that no abort matches a row line,
+       in every bench run (``+test=aborts`` among them)
+   * - R26
+     - low
+     - The inverse column issue is one of the deepest decisions of the
+       sequencer. Comparing a countdown and its entry there, and loading the
+       countdown on the issue from the entry's block size, adds to paths with
+       about 13 ps of slack.
+     - The countdown's end sets a flag per entry, cleared with the entry's
+       other flags when it is reused, and the load is registered off the
+       issue. The entry moves to the countdown with its load, so a countdown
+       that ends in the load cycle still marks its own entry.
+     - the routed run of the change (worst paths in its run record), and
+       ``+test=aborts``, ``+test=stress +seed=2`` and ``+test=reset +seed=1``,
+       which failed the tile checks before the entry moved with the load
+   * - R27
+     - low
+     - At 8x8, 4x16 and 16x4 a column pass released early took the engine
+       ahead of the next type's row pass, and that row pass's tail was then
+       exposed. The intervals rose from 507, 507 and 496 to 516 cycles.
+     - A column pass released early lets a ready row pass go first, as one
+       whose rows are written does.
+     - ``+test=workload``, the interval of every size before and after
 
 What was checked and found sound in the first review: the 2x2-patch residual
 words give different banks for row and column tiles in each half under a

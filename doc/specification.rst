@@ -69,8 +69,10 @@ findings behind them are listed in the Design review chapter.
 * An AHB address phase that falls in the cycles while ``hresetn`` is being
   released is captured, and ``hreadyout`` stays low until the register file
   has left reset. The access is then carried out.
-* The forward column pass tracks row results by tile. It may start before the
-  row pass's tail has ended and reads a tile only once it is written.
+* Both column passes track row results by tile. A column pass may start before
+  its row pass's tail has ended and reads a tile only once it is written. The
+  inverse column pass reads a word of the inverse transpose only after the last
+  write into that word.
 * The effective type mask is the header's mask ANDed with the size rule. When
   either side is 32 the rule allows only DCT_DCT and IDTX, where the plan
   wrote the rule per dimension.
@@ -714,12 +716,14 @@ in three ways.
    pass, of the next type or of the next candidate, in the other
    inverse-transpose region. For 16x16 the order is row k, row k+1, column k,
    column k+1, so every 32-cycle row pass covers a tail of up to 32 cycles.
-2. The forward column pass tracks row results by tile. At 32x32 there is no
-   second type whose rows could fill the row tail, and the next candidate's
-   rows cannot come yet because its input waits for a residual half. The
-   column pass therefore starts before the row tail ends and reads each tile
-   once it is written. Its first column pair needs the last rows only at its
-   eighth beat, so most of the tail is covered.
+2. The column passes track row results by tile. At 32x32 there is no second
+   type whose rows could fill a row tail, and the next candidate's work cannot
+   come yet because its input waits for a residual half. So each column pass
+   starts before its row tail ends and reads each tile once it is written.
+   Its first column needs the last row pair only at its eighth beat, and then
+   only quad 0, the first tile of that pair to be written. This covers 18 of
+   the 50 cycles of the forward tail and 13 of the inverse one, where the read
+   also waits for the last write into its word.
 3. A residual half is reused while the SSE reads it. A 32x32 candidate holds
    its half from its first input beat to its last SSE read, four dependent
    128-cycle passes and their tails (about 550 to 585 cycles), so two halves
@@ -741,9 +745,10 @@ next candidate enter while the current one's last types are still in the
 inverse engine and the SSE. The inverse engine runs a column pass as soon as
 its rows are written and fills the wait with the next row pass. A 32x32 input
 follows the SSE of the 32x32 candidate two places earlier through the same
-half. The forward column pass, however, still starts only once every row of its
-candidate is written, so the tile tracking of item 2 is not in the RTL yet and
-the 32x32 row tail is exposed. The schedule and the interval of every size are
+half. Both column passes are released by a countdown from the start of their
+row pass (item 2), because feeds, engines and result units never stall. The
+rest of each row tail stays exposed at 32x32, so the interval is 548 cycles at
+four columns against 540. The schedule and the interval of every size are
 derived in the Datapath chapter. The testbench measures the steady-state
 interval of each size on a sustained stream, and the measured intervals
 against the targets are in the run records and the README.

@@ -258,5 +258,18 @@ scoreboard does fail on a wrong expectation. It is not a sign-off run.
 The sign-off command allows 40 seconds for all runs together in Verilator, so
 the cases are sized to that. Logs are in ``build/bench/logs/``.
 
+The column passes are released before their rows are all written (Datapath
+chapter), and assertions in the RTL check every read of the row-result store
+and of both transposes against the last tile written by the reader's own
+candidate or type, and every two-port collar for a read and a write of one word
+in one cycle. ``tests/unit/release/run.sh`` builds the bench four times with a
+release changed on purpose (a cycle early in either engine, without the wait
+for the rest of the word, with width and height swapped) and requires the
+workload to fail the matching check. ``scripts/interval_trace.py`` binds
+``tb/rdo_lane_trace.sv`` into the lane, runs the workload with ``+trace`` and
+prints where the cycles of the steady candidates of one size go, with the slack
+of every column release (``--run`` traces another run, ``--size`` another
+size). Neither is a sign-off run.
+
 .. _Interface: interface.html
 

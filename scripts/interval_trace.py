@@ -292,15 +292,16 @@ def main():
         print(f"  {kind:<44} {statistics.mean(values):8.1f}")
     print()
 
-    # Engine use over whole intervals, between the md_ results of the steady candidates
-    start = at(steady[0], "md_ result")
-    end = at(steady[-1], "md_ result")
+    # Engine use over whole intervals, each engine from the first row beat of one steady candidate to that of the last
     count = len(steady) - 1
-    use = engine_use(events, start, end)
-    print(f"Engine input per interval, cycles {start} to {end} over {count} intervals (mean cycles)")
-    for engine, name in (("fwd", "forward"), ("inv", "inverse")):
-        parts = ", ".join(f"{k} {use[engine][k] / count:.1f}" for k in ("row", "column", "idle"))
-        print(f"  {name:<8} {parts}")
+    print(f"Engine input per interval, over {count} intervals (mean cycles)")
+    for engine, name, label in (("fwd", "forward", "forward row pass, first beat in"),
+                                ("inv", "inverse", "inverse row pass, first beat in")):
+        start = at(steady[0], label)
+        end = at(steady[-1], label)
+        use = engine_use(events, start, end)[engine]
+        parts = ", ".join(f"{k} {use[k] / count:.1f}" for k in ("row", "column", "idle"))
+        print(f"  {name:<8} {parts}   (cycles {start} to {end})")
     print()
     print_slack(events)
     # Ordering across candidates on each engine around one steady candidate

@@ -24,7 +24,8 @@ route-c4-5) passes every measured item of its 27 checks, among them slack in eve
 and FF, port skew, gate simulation of both netlists, DRC, LVS, equivalence, static IR,
 mutants and coverage. Its verdict was SIGNOFF FAIL only because two rows of `signoff/pending`
 no longer failed (the port skew of signoff-c4-4); they are removed, and the one open item is the
-32x32 interval goal (design review R19). The whole run was not repeated after the rows went.
+32x32 interval goal (design review R19). The whole run was not repeated after the rows went,
+nor after the column release of `runs/interval-32x32-a1.rst` (548 cycles against 540).
 The lane runs at `COLUMNS` = 4 (the requirements accept 4 to 8), and the flow takes it from RTL
 to a routed, filled layout with GDS in about 5 minutes on 4 threads. The lane is one flat
 level, so its timing is flat: there is no partition and no timing view between levels.
@@ -32,8 +33,11 @@ level, so its timing is flat: there is no partition and no timing view between l
 **RTL freeze.** The RTL is frozen at the commit that added `runs/rtl-freeze.rst`, with the
 outline 3:2, long edges north and south, core 283.50 x 189.00 um (700 rows) and die
 286.74 x 191.16 um (54,813.2 um2), filled to 62% by the placed design with scan flops before
-the clock tree. A later change of `rtl/` is an ECO. The changes since the freeze are in the
-flow alone (scan inputs and outputs gated by `scan_en`, repair margin, the routed ECO stage).
+the clock tree. A later change of `rtl/` is an ECO, except for the 32x32 interval goal, for
+which the RTL may change within the frozen outline. The changes since the freeze are in the
+flow (scan inputs and outputs gated by `scan_en`, repair margin, the routed ECO stage) and
+the column release in `rtl/` (run interval-32x32-a1, which fills the same core to 62.1% and
+meets +10.1 ps setup and +8.9 ps hold in the flow).
 
 The layout figures come from run route-c4-5 (commit ee0b233) and its sign-off run, the bench
 figures from `tb/run.sh` on the frozen RTL; `runs/` holds the run table and records, and
@@ -45,7 +49,7 @@ figures from `tb/run.sh` on the frozen RTL; `runs/` holds the run table and reco
 | hold at FF | no negative slack | +9.7 ps (flow: +9.8 ps) | signoff-c4-5 |
 | placed timing before the tree, SS | within 5% of the period (-37 ps) | +13.2 ps in func and mbist | route-c4-5 |
 | 16x16, all 16 types (x COLUMNS / 8) | 1,100 cycles | 2,048 at 4 columns (1,024 scaled) | bench, test=workload |
-| 32x32 DCT (x COLUMNS / 8) | 270 cycles | 561 at 4 columns (280.5 scaled), missed | bench, test=workload |
+| 32x32 DCT (x COLUMNS / 8) | 270 cycles | 548 at 4 columns (274 scaled), missed | bench, test=workload (interval-32x32-a1) |
 | memory BIST, March C- over 36 macros | 6,000 cycles | 1,287 | bench, test=bist |
 | cells | about 80,000 | 129,457 after synthesis at COLUMNS = 4 | route-c4-5 |
 | SLVT share | at most 28% | 0% | route-c4-5 |
@@ -62,8 +66,9 @@ The cell count is 1.6 times the planned 80,000, and above the 110,000 synthesize
 the requirements give as what sign-off fits on this machine; on 6 jobs the whole run took
 under an hour and 25 GB. The engines hold 14,400 of the 33,549 registers, every register costs
 a flop and an inverter because the scan flops have only an inverted output, and four columns
-are the fewest the engines' line units allow. The 32x32 interval misses its goal because the
-forward column pass waits for the whole row pass (design review R19). The specification gives
+are the fewest the engines' line units allow. The 32x32 interval misses its goal because each
+engine still leaves part of a row tail exposed per candidate after the column passes were
+released by countdown (design review R19 and R21, `runs/interval-32x32-a1.rst`). The specification gives
 the lane 1.5% of the 2.5% IR budget and the chip the rest; the lane's own drop of 1.58% and
 1.75% is over that share although it meets the limit.
 
