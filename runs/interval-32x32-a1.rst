@@ -25,7 +25,7 @@ and is rebuilt by the flow from synthesis, as for this goal the RTL may change.
 ================================================================  ======  =====
 Trace of the steady 32x32 candidates (mean cycles)                Before  After
 ================================================================  ======  =====
-interval between md_ results                                      561     548
+interval between ``md_`` results                                  561     548
 forward row tail, last row beat in to first column beat in        50      32
 inverse row tail, last row beat in to first column beat in        50      37
 inverse engine idle per interval                                  49      36
