@@ -65,6 +65,25 @@ after it that only touch documents:
   the new logic is the inverse countdown's load (``load_entry`` to
   ``release_count``) at +23.1 ps.
 
+* ``signoff run signoff/rdo_lane.toml --only coverage,mutants --out
+  build/so_fn -j 4``: coverage passes (3 of 3 items); mutants pass both bars,
+  27 of 30 caught and 17 of 20 in control logic, as in signoff-c4-5. The six
+  survivors lie outside the changed logic (``line_tag`` of the inverse engine,
+  clock enables of the quantizer result, the candidate counter's carry, the
+  ``md_`` port's result register, ``follow_active`` and the quantizer's
+  written flag) and still want better tests.
+* ``tests/unit/release/run.sh``: every variant fails the workload.
+  ``forward_early`` and ``forward_swap`` fail the row-result store's tile
+  check (the swap, 12 cycles late at 8x32, also fails the sequencer's check
+  that rows are never all written before their release), ``inverse_no_word``
+  fails the collar's same-word check, and ``inverse_early`` fails the same
+  collar check before the transpose's tile check can. The first run of the
+  script had the two early variants a cycle late instead of early, and they
+  passed; the script was corrected and those variants run again. The
+  expected messages of ``inverse_early`` and ``forward_swap`` were widened to
+  the check that fired first, after those runs, and the script was not run
+  again as a whole.
+
 Open or not run:
 
 * The goal is still missed, 548 cycles (274 scaled) against 540, and stays in
@@ -72,9 +91,12 @@ Open or not run:
   the last row pair: 32 and 37 cycles of the tails stay exposed, and 540 needs
   9 more cycles off the inverse tail and 4 off the forward one.
 * The whole sign-off, gate simulation, the equivalence proof, the four-state
-  runs (``--poppy``) and static IR were not run on this build. Mutants,
-  coverage, ``tests/unit/release/run.sh`` and the datapath unit bench are in
-  the record's last section.
+  runs (``--poppy``), static IR and the datapath unit bench
+  (``tests/unit/datapath/run.sh``, whose stand-in engine now takes the real
+  latency) were not run on this build.
+* Only this first attempt was made. A second one, needing a new review,
+  would take its data from a write in flight or shorten the engine's latency
+  for the last row pair.
 * The release reaches zero slack at 32x32 in the workload in both engines; in
   ``+test=random +seed=1`` it reaches zero at every size in the inverse engine
   and at nine of the fourteen in the forward one (not at 4x8, 8x4, 8x16, 16x32

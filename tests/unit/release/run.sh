@@ -9,16 +9,16 @@ cd "$(dirname "$0")/../../.."
 
 # variant: sed expression on rdo_sequencer.sv | message that must appear
 declare -A edits=(
-  [forward_early]='s/return 6.(critical - 5 - quads(h_log2));/return 6'"'"'(critical - 4 - quads(h_log2));/'
-  [inverse_early]='s/return 9.(critical - 4 - word_beat);/return 9'"'"'(critical - 3 - word_beat);/'
+  [forward_early]='s/return 6.(critical - 5 - quads(h_log2));/return 6'"'"'(critical - 6 - quads(h_log2));/'
+  [inverse_early]='s/return 9.(critical - 4 - word_beat);/return 9'"'"'(critical - 5 - word_beat);/'
   [inverse_no_word]='s/+ engine_latency(1.b1) + 1 + word_rest + 1;/+ engine_latency(1'"'"'b1) + 1 + 1;/'
   [forward_swap]='s/critical = 1 + FEED_DEPTH + quads(w_log2) \* (SEGMENTS - 1)/critical = 1 + FEED_DEPTH + quads(h_log2) * (SEGMENTS - 1)/; s/return 6.(critical - 5 - quads(h_log2));/return 6'"'"'(critical - 5 - quads(w_log2));/'
 )
 declare -A expect=(
   [forward_early]='row-result store: column read of a tile not yet written'
-  [inverse_early]='transpose: read of a tile not yet written'
+  [inverse_early]='transpose: read of a tile not yet written\|two-port collar: read and write of one word in one cycle'
   [inverse_no_word]='two-port collar: read and write of one word in one cycle'
-  [forward_swap]='row-result store: column read of a tile not yet written'
+  [forward_swap]='row-result store: column read of a tile not yet written\|rows written before the column release'
 )
 
 variants=("$@")
