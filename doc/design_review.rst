@@ -305,7 +305,7 @@ chapter.
        The tile checks of R24 fail on any read before its write.
      - the variants ``forward_early`` and ``inverse_early`` of
        ``tests/unit/release/run.sh`` (each release a cycle early), which fail
-       the tile checks
+       the row-result store's tile check and the collar's same-word check
    * - R24
      - medium
      - A check that only remembers the last tile written into a buffer half

@@ -33,6 +33,11 @@ forward column pass released after its last row beat in           42      24
 first input beat to ``md_`` result                                1,379   1,353
 ================================================================  ======  =====
 
+The after column of the trace comes from a build of the change before its
+last two fixes (the ready row pass first, R27, and the entry moving with the
+load, R26); the bench on the final commit gives the same 548 cycles, and the
+trace was not repeated on it.
+
 Every other size keeps its interval or gets shorter: 16x16 stays at 2,048
 cycles, 16x32 and 32x16 go from 561 to 547, 8x32 from 308 to 300 and 32x8 from
 305 to 293. A first build raised 8x8, 4x16 and 16x4 from 507, 507 and 496 to
