@@ -158,9 +158,22 @@ and only the second stream frees the slot's positions for the next pair. Every
 beat still carries the whole tile, and every unit behind the engine still sees
 tile beats, because the engine pairs the two lines again at its output.
 
-The column pointer enters a candidate once its last row job has been
-written, and issues its types in ascending order. Each type needs a free type
-table entry (eight), a forward transpose region and a coefficient slot.
+The column pointer enters a candidate once its rows are ready, and issues its
+types in ascending order. Each type needs a free type table entry (eight), a
+forward transpose region and a coefficient slot. The rows are ready before
+they are all written. The feed flags the grant of the candidate's last row job
+(the last kind of the last pair), and a countdown per row-store half then
+releases the candidate so that the first column's beat h/4 - 1, which reads
+quad 0 of the last pair, comes in the cycle after that tile is written. From
+that grant the tile needs 1 + 6 + (W/4)(2 - LINE_UNITS) + 38 + 1 cycles
+(grant, read path, second segment, engine, result register), and the pass
+needs 5 + h/4 plus the count to that read, so the count is 42 at 32x32. This
+holds because the feed, the engine and the result unit never stall and row
+lines are never dropped. The sequencer checks that the last row write never
+comes before the release, the row-result store that every column read finds
+both row pairs of its tile written by its own candidate a cycle before, and
+the lane that a row job's first beat reaches the engine as a column job's
+would.
 
 Inverse engine
 --------------
@@ -170,7 +183,15 @@ entry order, with at most eight row passes ahead of the column passes (the
 inverse transpose regions). Each cycle the sequencer offers the column pass of
 the oldest entry without one if that entry's row results are written, and
 otherwise the row pass of the oldest entry without one if its forward column
-pass is written and an inverse region is free. Passes follow each other with no
+pass is written and an inverse region is free. A column pass can also be
+released by a countdown from the issue of its row pass, the last one issued,
+in the same way as the forward one. Its first read of the word that holds the
+last pair's quad 0 then comes a cycle after the last write into that word,
+because the transpose packs four tiles into a word under a lane mask and a
+read and a write of one word in one cycle are undefined for the macro (289
+cycles after the row issue at 32x32). A column pass released this way waits
+while a row pass is ready, so that the row pass still covers its tail, as for
+a column pass whose rows are written. Passes follow each other with no
 gap. At ``COLUMNS`` = 4 the inverse feed reads each line pair of a pass twice,
 once per segment. For 16x16 this gives row k, row k+1, column k, column k+1, and with
 eight regions a row pass can also run two types ahead when a tail is longer
@@ -210,6 +231,14 @@ a pair's first line also keeps its second line from being sent. The sequencer
 skips the remaining passes of an aborted
 entry and releases their regions.
 
+The engine drops every line whose tag matches an abort, rows included, and a
+forward row line carries type 0, which is also the tag of DCT_DCT. Although the
+column pass of DCT_DCT starts while its candidate's last rows are still in the
+engine, its first possible abort needs its first rate beat, which leaves the
+quantizer at least 40 cycles after the last row line has left the engine, at
+every size. An assertion in the forward engine checks that no abort matches a
+row line.
+
 A column pass aborted in a started line reports its end only after that line.
 By then its entry can have retired and been taken by the next forward column
 pass, which may belong to a candidate of another size. The entry therefore
@@ -234,13 +263,14 @@ quantizer                                6         Quantizer and SSE chapter
 pass written to next pass issued         3         write stage, event, sequencer
 =======================================  ========  =====================================
 
-A pass's tail runs from its last read to the first read of the pass that
-needs its results. Measured on the inverse engine, the tail of a 32x32 row
-pass is 49 cycles: 5 to the engine, 40 in it, 7 more output beats of the last
-line, the result register and the event. The tail is the same at four
-columns, because the pair buffer delays the output by as many cycles as the
-second line of the pair delays the last read. The forward row tail is of the
-same size. A tail costs time only when no other pass is ready.
+A pass's tail runs from its last beat at the engine to the first beat of the
+pass that needs its results. Waiting for the whole row pass to be written, the
+tail of a 32x32 row pass is 50 cycles: the engine's latency, 7 more output
+beats of the last line, the result register, the event, the issue and the read
+path. Released by the countdown, the column pass overlaps its first seven
+beats and the last pair's other quads with that tail, which leaves 32 cycles
+forward and 37 inverse, where the read also waits for the rest of its word.
+A tail costs time only when no other pass is ready.
 
 Buffer lifetimes
 ================
@@ -268,7 +298,8 @@ with K row kinds and T types needs (K + T) P cycles of the forward engine and
 2 T P of the inverse engine. The interval of a size is set by the largest of
 three limits.
 
-* The engines: max((K + T) P, 2 T P), plus any tail that nothing covers.
+* The engines: max((K + T) P, 2 T P), plus any part of a tail that nothing
+  covers.
 * The type table: an entry lives about 170 + 2P cycles from its forward column
   pass to its retire (both engine latencies, the read pipelines, the quantizer
   and the SSE), and eight entries are in flight, so T types take about
@@ -286,39 +317,47 @@ Size     Engine work (fwd, inv)  Type table limit       Derived     Measured   T
 4x4      80, 128                 356                    about 356   352
 8x8      320, 512                404                    512         507
 16x16    1,280, 2,048            596                    2,048       2,048      2,200
-32x32    512, 512                85                     512 + 49    561        540
+32x32    512, 512                85                     512 + 37    548        540
 4x8      160, 256                372                    about 372   384
 8x4      160, 256                372                    about 372   386
 8x16     640, 1,024              468                    1,024       1,019
 16x8     640, 1,024              468                    1,024       1,019
 4x16     320, 512                404                    512         507
 16x4     320, 512                404                    512         496
-16x32    512, 512                107                    512 + 49    561
-32x16    512, 512                107                    512 + 49    561
-8x32     256, 256                75                     256 + 49    308
-32x8     256, 256                75                     256 + 49    305
+16x32    512, 512                107                    512 + 37    547
+32x16    512, 512                107                    512 + 37    547
+8x32     256, 256                75                     256 + 37    300
+32x8     256, 256                75                     256 + 37    293
 =======  ======================  =====================  ==========  =========  ======
 
-The measured intervals come from the testbench's workload run on the frozen
-RTL (``tb/run.sh +test=workload``, ``FIGURE interval_*``) with the reference
+The measured intervals come from the testbench's workload run (``tb/run.sh +test=workload``, ``FIGURE interval_*``) with the reference
 model's cases (full masks, so DCT_DCT and IDTX where a side is 32, except the
 32x32 stream, which is DCT_DCT alone). An aborted type ends its column pass
 early, so a measured interval can fall below the engine work. The 16x16 stream
 with every type runs at the inverse engine's own work of 2,048 cycles, because
 eight regions let row passes of later types cover every row tail.
 
-The 32x32 DCT_DCT stream misses its target by 21 cycles. A candidate has one
-type, so nothing is there to cover the inverse row tail of 49 cycles between
-its row and column pass. The next candidate's rows cannot come earlier,
-because its input follows the SSE reads of the candidate two places before it
-through their shared half, and its column pass follows those rows. Starting
-the column pass by the engine's fixed latency, tile by tile, would shorten the
-tail by about 16 cycles to about 545. Reaching 540 needs a shorter inverse
-latency on top of that, or a third residual half. The rectangles with
-a 32-point side have the same exposed tail. The smallest blocks (4x4, 4x8 and
-8x4) are held by the type table, since their halves are not shared out by
-block size, and the other sizes without a 32-point side run at the inverse
-engine's work.
+The 32x32 DCT_DCT stream misses its target by 8 cycles. A candidate has one
+type, so nothing covers the row tails between a row and a column pass. The
+next candidate's work cannot come earlier, because its input follows the SSE
+reads of the candidate two places before it through their shared half.
+Without contention that loop, from a candidate's first input beat to the
+first input beat of the candidate two places later, takes about 995 cycles,
+so it is not the limit. The column release leaves 32 cycles of the forward
+and 37 of the inverse row tail exposed, since the last row pair still needs
+the engine's full latency before any column can use it. Reaching the target
+needs about 9 more cycles off the inverse tail and 4 off the forward one, that
+is a shorter engine latency, a read that takes its data from a write in
+flight, or a third residual half. The rectangles with a 32-point side have
+the same exposed tails. The smallest blocks (4x4, 4x8 and 8x4) are held by
+the type table, since their halves are not shared out by block size, and the
+other sizes without a 32-point side run at the inverse engine's work.
+
+The measured column gives the intervals with the column release (run
+interval-32x32-a1). Before it, 32x32, 16x32 and 32x16 ran at 561 cycles, 8x32
+at 308 and 32x8 at 305, and every other size as now.
+``scripts/interval_trace.py`` traces where the cycles of a sustained stream
+go.
 
 BIST drain and reinitialisation
 ===============================
