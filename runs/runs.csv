@@ -16,3 +16,4 @@ signoff-c4-4,2026-12-24,ed86aec,4,whole sign-off,129421,,2.9,,,5.3,0,0,53582,61.
 route-c4-5,2026-12-24,ee0b233,4,GDS,129457,33549,20.4,0,20.4,9.8,0,0,53582,61.9,"scan_in gated by scan_en too; the ECO swapped nothing; flow figures, extracted"
 signoff-c4-5,2026-12-24,ee0b233,4,whole sign-off,129421,,12.9,,,9.7,0,0,53582,61.9,"every measured item passes; clocks failed only on two stale pending rows (removed after); goals open; recorded runs/signoff.csv"
 interval-32x32-a1,2026-12-24,f0daf31,4,GDS,131689,33594,10.1,0,10.1,8.9,0,0,53582,62.1,"column release by countdown in both engines; 32x32 interval 561 -> 548 cycles against 540, missed; flow figures, extracted"
+signoff-c4-6,2026-12-24,5cfa769,4,whole sign-off,129421,,12.9,,,9.7,0,0,53582,61.9,"make signoff from a clean clone; SIGNOFF OPEN, only the 32x32 interval goal open; own checks incl. BIST read path pass"
