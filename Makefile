@@ -216,14 +216,14 @@ unit-table: $(NETLIST)
 	$(PYTHON) scripts/unit_table.py --netlist $(NETLIST) --results $(FLOW_BUILD)/synth/synth_results.txt \
 		--out $(UNIT_TABLE)
 
-# Full rebuild to GDS, sign-off and the own checks
+# Full rebuild to GDS, sign-off and the own checks (SIGNOFF_ARGS=--record renews runs/signoff.csv)
 
 .PHONY: signoff views clean
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
