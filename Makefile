@@ -184,18 +184,14 @@ signoff:
 power-sources: $(FINAL_DEF)
 	$(PYTHON) scripts/power_sources.py $(FINAL_DEF) --write $(SIGNOFF_CONFIG)
 
-# Hand-off views, as the flow's stages leave them
-HANDOFF := $(BUILD)/handoff
-HANDOFF_FILES ?= $(FINAL_GDS) $(FINAL_LEF) $(FINAL_LIBS) $(FINAL_NETLIST) $(FINAL_SPEF) $(SDC_FILES)
-
-views: gds abstract
-	@test -n "$(strip $(HANDOFF_FILES))" || { echo "views: the flow names no hand-off files"; exit 1; }
-	@mkdir -p $(HANDOFF)
-	cp $(HANDOFF_FILES) $(HANDOFF)/
+# Hand-off views for the chip in build/handoff/ (Makefile.flow), each read back once
+views: gds
+	$(MAKE) handoff
+	$(MAKE) readback check-pin-table
 	@ls -l $(HANDOFF)
 
 clean:
-	rm -rf $(FLOW_BUILD) $(BUILD)/checks $(BUILD)/signoff $(BUILD)/handoff $(BUILD)/bench
+	rm -rf $(FLOW_BUILD) $(BUILD)/checks $(BUILD)/signoff $(HANDOFF) $(BUILD)/bench
 
 # The README's pictures, scaled down from the flow's own
 .PHONY: doc-images

@@ -44,8 +44,10 @@ Target                 What it does
 ``ci``                 what CI runs (below)
 ``signoff``            a clean rebuild to GDS, then ``signoff run signoff/rdo_lane.toml``
                        and our own checks
-``views``              ``gds`` and ``abstract``, then the hand-off views (GDS, LEF,
-                       Liberty, netlist, SPEF, SDC) copied to ``build/handoff/``
+``views``              ``gds``, then the hand-off views in ``build/handoff/`` (``handoff``),
+                       each read back once (``readback``), and the pin table of the
+                       Integration chapter held to the final DEF (``check-pin-table``)
+``doc-pin-order``      writes the pin table of the Integration chapter from the final DEF
 ``doc-images``         the README's pictures, scaled down from the flow's (ImageMagick)
 ``clean``              removes the build products
 =====================  =====================================================================
@@ -119,12 +121,18 @@ decaps. The kit has one set of extraction rules, so one SPEF serves every corner
 merged by KLayout from the DEF and the kit's cell GDS. The kit has no layout of the SRAM macros,
 so they are empty cells under their own names, as in the kit's own flow.
 
-Views for the chip. ``make abstract`` writes ``rdo_lane.lef``, ``rdo_lane_ss.lib`` and
-``rdo_lane_ff.lib`` into ``build/flow/final/`` from ``6_final.odb`` and the SPEF. The LEF obstructs
-every layer over the block and keeps the signal pins and the M9 supply pins. Each Liberty model is
-written in a session that loads only its own corner's libraries, from copies of the constraints in
-``build/flow/views/`` that leave out every ``set_driving_cell`` line, so that no port driver is
-counted into the model's arcs. The Integration chapter describes the views and their arcs.
+Views for the chip. ``make handoff`` writes every hand-off view into ``build/handoff/`` from
+``6_final.odb``, the final DEF and the SPEF. ``flow/views.tcl`` writes the two netlists and
+``flow/abstract.tcl`` the abstract, whose obstructions ``scripts/abstract_lef.py`` cuts back
+around the pins. ``flow/clock_arrivals.tcl`` measures, for each mode and corner in a session of its
+own, the clock arrivals that sign-off's helper gives the port budgets, and ``flow/handoff_sdc.tcl``
+writes them into stand-alone constraints of each mode. ``flow/timing_model.tcl`` writes a Liberty
+model for each mode and corner, again one session each, from those constraints without their
+``set_driving_cell`` lines, so that no port driver is counted into the model's arcs.
+``scripts/pin_order.py`` writes the pin order from the final DEF and ``scripts/scan_description.py``
+traces the scan chains through the final netlist. ``make readback`` opens every view once
+(``flow/readback.tcl`` in OpenROAD, ``scripts/check_views.py``) and compares the models and the
+stand-alone constraints with the netlist's own timing. The Integration chapter describes the views.
 
 Reports. ``build/flow/reports/`` holds the placed design's reports, and ``cts/``, ``route/``
 and ``final/`` those after the repair behind the tree (placement wires), after global routing
