@@ -7,262 +7,422 @@ hard block with its own outline, pins and power mesh. The two lanes of a core
 face the core's mode-decision compare tree with their north edges, take their
 candidates from the west and send levels to the entropy coder at the east.
 Software reaches each lane over AHB-Lite at the south edge, where the clocks,
-resets and scan ports also enter. These notes give what the chip needs to
-place, connect, time and test the lane. The ports themselves are defined in the
+resets and scan ports also enter. This chapter gives what the chip team needs
+to place, connect, time and test the lane. The ports are defined in the
 Interface_ chapter and the budgets behind them in the Specification_.
 
-Hand-off views
-==============
+Figures named views-1 come from the run record of that name, which wrote the
+hand-off set from the routed layout of run route-c4-5 (rebuilt at commit
+22f460f with the same final slack, +20.4 ps setup at SS and +9.8 ps hold at
+FF). The lane is not signed off yet, and the last section lists what is open.
 
-``make views`` runs the flow through to the GDS where needed, writes the
-abstract LEF and the timing models, and copies the views into build/handoff/.
-The pin stage writes the pin order file to build/flow/rdo_lane.pin_order, and
-the scan stage writes the chain list to build/flow/rdo_lane.scan_chains. The
-flow writes the final DEF, GDS, netlist and SPEF, and from the final database
-and that SPEF the LEF and the Liberty models.
+Hand-off set
+============
 
-====================  ==========================================  =====================
-View                  Content                                     Per
-====================  ==========================================  =====================
-GDS                   the full layout, with the macros merged     block
-LEF                   abstract with the signal pins on M4 and     block
-                      M5, the VDD and VSS pins on M9, and every
-                      layer obstructed over the block
-Liberty               timing model of the ports in ``func``       corner (SS, FF)
-netlist               the routed netlist with scan and BIST       block
-SPEF                  parasitics of the routed block              block (one extraction
-                                                                  serves both corners)
-SDC                   constraints                                 mode (func, mbist,
-                                                                  shift)
-pin order             every pin with its edge, index along the    block
-                      edge, layer and centre in um
-scan chains           the flops of each chain in shift order      block
-====================  ==========================================  =====================
+``make views`` brings the flow up to date, writes every view from the routed
+database (``build/flow/6_final.odb``), its DEF and its SPEF into
+``build/handoff/``, and reads each view back once (``build/flow/views/readback.txt``).
+Nothing in that folder is committed. On 4 threads the whole target took 5 min
+17 s from a routed build (views-1).
 
-The corners are SS (0.63 V, 100 C) and FF (0.77 V, 0 C), each with the kit's
-libraries of that corner. The kit has one set of extraction rules, so the same
-SPEF serves both. No typical-corner model is written.
+==================================  ==========================================================
+File                                Content
+==================================  ==========================================================
+``rdo_lane.gds``                    the layout, standard cells merged from the kit's GDS; the
+                                    36 macros are empty cells under their master names
+``rdo_lane.lef``                    abstract: size, signal and supply pins, obstructions
+``rdo_lane_MODE_CORNER.lib``        Liberty model for ``func``, ``mbist`` and ``shift`` at
+                                    ``ss`` and ``ff`` (six files)
+``rdo_lane.v``                      final netlist with scan chains, clock gates, BIST, taps,
+                                    fillers, decaps and supply pins (for LVS and power)
+``rdo_lane.sim.v``                  the same without taps, fillers, decaps and supply pins
+                                    (for simulation and timing)
+``rdo_lane_ss.spef``,               parasitics of the routed lane; the kit has one set of
+``rdo_lane_ff.spef``                extraction rules, so both files hold the same extraction
+``rdo_lane.MODE.sdc``               stand-alone constraints of each mode (below)
+``rdo_lane.pin_order``              every signal port with its edge, order, layer and centre
+``rdo_lane.scan``                   scan description for test generation
+==================================  ==========================================================
 
-Abstract
---------
+The kit has no layout of the three SRAM masters (``fakeregfile_128x64``,
+``fakeregfile_64x64`` and ``fakeram7_128x64``), so the GDS cannot carry
+them. Their cells are empty and keep their names, so the chip's merge can
+replace them with the memory layouts by name. Sign-off's DRC and LVS read the
+same GDS with the macros as black boxes.
 
-The LEF (build/flow/final/rdo_lane.lef) describes the lane as one block of
-286.74 x 191.16 um with its 487 signal pins and the two supply pins. The
-``res_`` and ``coef_`` pins are on M4 at the west and east edges, and the
-``md_``, AHB, scan, clock and reset pins on M5 at the north and south edges.
-VDD has 26 and VSS 27 straps on M9, 1.6 um wide and each rail 10.8 um apart,
-running from y = 1.07 to 190.09 um. Every layer that the lane uses, M1 to M9
-and the threshold-voltage implants, is obstructed over the whole block, pins
-included, so the chip connects to a pin only from outside the block edge (the
-signals) or on the pin's own strap (the supplies).
+The Liberty models and the SDC files are in ps, fF and kohm. Each model is
+written in a session that loads only its own corner and mode, because a
+session with both corners gave the fast model the slow corner's
+clock-to-output and minimum period. The cell is ``rdo_lane`` in the library
+``rdo_lane_MODE_CORNER``. Its ``area`` attribute is the standard-cell area
+that the writer sums (33,598 um2); the footprint is the LEF's.
 
-Timing models
--------------
+Stand-alone constraints
+-----------------------
 
-Each model (build/flow/final/rdo_lane_ss.lib and rdo_lane_ff.lib) holds the
-lane as one cell, ``rdo_lane``, in a library named ``rdo_lane_ss`` or
-``rdo_lane_ff``. It is written from the routed database with its extracted
-SPEF, propagated clocks and the ``func`` constraints, so ``scan_en`` is low and
-the scan ports carry no arcs. Every input that reaches a register has a setup
-and a hold check against its clock, every registered output a late and an early
-clock-to-output arc (the early one is the timing group with an ``sdf_cond``),
-and each clock pin its insertion delay as a minimum and maximum clock tree
-path, a minimum period and a minimum pulse width. The AHB inputs that the
-register map never reads (``haddr[1:0]``, ``htrans[0]``, ``hsize``,
-``hburst``, ``hprot``, ``hwdata[31:8]``) have no check, and ``hresp``, which
-is held low, has no arc. Times are in ps and loads in fF.
+The project's constraints (``constraints/``) count every port budget from the
+mean clock arrival at the lane's registers, through a helper of the sign-off
+command that finds the register nearest that mean and passes it as
+``-reference_pin``. The chip has no sign-off installation, so
+``flow/handoff_sdc.tcl`` writes each mode's constraints as one file that
+needs nothing else. It measures the helper's register and its early and late
+arrival in a session per mode and corner, with the parasitics read before the
+constraints as sign-off does, writes them into the file's header and adds them
+to the budgets. The early arrival goes with input hold and output setup, the
+late one with input setup and output hold, as the timer does with a reference
+pin. Set ``rdo_lane_corner`` to ``ss`` or ``ff`` before reading a file. It
+defaults to ``ss``.
 
-The arcs already carry the lane's on-chip variation (5%, early and late) and
-the 10% on the macros' typical views, so the chip should time the lane's cell
-without a derate of its own. Arcs that pass through a macro rest on that
-typical view and are estimates.
+On the netlist with its SPEF, the stand-alone files give every sampled input
+the slack that the helper gives, within 0.1 ps. Outputs come out up to 31 ps
+tighter (views-1), because with a reference register the timer credits the
+clock path that the launching register shares with it, and a number cannot
+carry that credit. So the files are safe for outputs, and the sign-off
+figures remain those of the project's own constraints.
 
-Each corner is written in a session that loads only that corner's libraries.
-With both corners loaded in one session, the FF model took the SS minimum
-period of ``clk`` (726 ps instead of 399 ps), though its arcs did not change.
-The constraints are the ``func`` ones without their
-``set_driving_cell`` lines, because a driver on the clock port would otherwise
-be counted into every arc and the chip's own clock driver comes on top. With
-this layout the models came out identical with and without those lines. Path
-exceptions with ``-to`` or ``-through``, which here are only the bounds of the
-crossings between ``clk`` and ``hclk`` inside the lane, are not carried into the
-model.
+Timing at the chip
+==================
 
-The table gives the models' arcs by interface, written on the routed database
-of run route-c4-2 (rebuilt from the same sources, with the same final slack of
-+7.6 ps for setup at SS and +7.9 ps for hold at FF). Each figure is the range over the interface's pins at the
-smallest clock slew and load of the tables. Checks and arcs count from the
-lane's clock pin, so the lane's insertion delay is inside them. With propagated
-clocks at the chip they apply as they stand. With ideal clocks the timer moves
-the lane's clock pin earlier by its clock tree path, as if the chip's tree
-balanced the lane's registers with its own (in sta, ``res_data[0]`` then needs
-hold until -157 ps at SS instead of +225 ps).
+At the chip the lane is one cell of its Liberty model. Each model holds, for
+every input that reaches a register, setup and hold checks against its clock
+pin, for every registered output a clock-to-output arc, and for each clock
+pin its clock tree path (minimum and maximum), minimum period and pulse
+width. Arcs count from the lane's clock pin, so the lane's insertion delay is
+inside them. The setup and hold checks already carry the lane's on-chip
+variation (5%) and the 10% on the macros' typical views. The clock-to-output
+arcs do not, and take the chip's own cell derate. With the chip timing the
+lane's cell at 5% early and late, as the lane does, the models gave within
+0.1 ps of the lane's netlist at every sampled port, or were pessimistic by up
+to 7.5 ps (views-1, the table in that record). Exceptions with ``-through``
+or ``-to``, which here are only the bounds of the crossings inside the lane,
+are left out of the models. In ``shift`` the scan ports carry arcs, and in
+``func`` and ``mbist`` they carry none, because ``scan_en`` is low.
 
-==================  ========================  =================  =================
-Ports               Arc                       SS (ps)            FF (ps)
-==================  ========================  =================  =================
-``res_`` inputs     setup                     -159 to -54        -112 to -71
-``res_`` inputs     hold                      138 to 238         120 to 158
-``res_ready``       clock-to-output, late     538 to 539         310 to 315
-``coef_`` outputs   clock-to-output, late     450 to 538         261 to 304
-``coef_`` outputs   clock-to-output, early    424 to 499         249 to 288
-``coef_ready``      setup                     23 to 41           -9 to -7
-``md_`` outputs     clock-to-output, late     408 to 447         245 to 266
-``md_threshold*``   setup                     -125 to -103       -101 to -91
-``md_threshold*``   hold                      189 to 203         136 to 150
-AHB inputs          setup                     -55 to 6           -41 to -18
-AHB inputs          hold                      49 to 111          48 to 73
-AHB outputs         clock-to-output, late     409 to 1005        215 to 510
-``clk``             clock tree path           262 to 382         163 to 236
-``hclk``            clock tree path           135 to 163         86 to 99
-``clk``             minimum period            726                399
-==================  ========================  =================  =================
+Placement and abstract
+======================
 
-The clock tree rows give the minimum and maximum clock tree path of a rising
-edge. The latest AHB outputs are the ``hrdata`` bits.
-
-Placement at the chip
-=====================
-
-The LEF obstructs every layer over the whole block, so no chip signal crosses
-the lane. M8 and M9 carry the lane's own power mesh and no signals, and the
-chip connects to its M9 supply straps. The lane is placed in R0 or MY, which
-keep its macros in a legal orientation. In MY the ``res_`` pins are on the east edge and the
+The LEF describes the lane as one block of 286.74 x 191.16 um with 487 signal
+pins and two supply pins. The ``res_`` and ``coef_`` pins are on M4 at the
+west and east edges, and the ``md_``, AHB, scan, clock and reset pins on M5 at
+the north and south edges, each 0.024 um wide and reaching 0.084 um into the
+block from its edge. The lane is placed in R0 or MY, which keep its macros in
+a legal orientation. In MY the ``res_`` pins are on the east edge and the
 ``coef_`` pins on the west.
+
+The obstructions follow what the lane uses on each layer.
+
+* M1 to M7 carry the lane's cells and signal routing over the whole block, so
+  each is obstructed over the whole block, less a cut-out of one routing pitch
+  around every signal pin on M4 and M5. The chip reaches a pin from outside
+  the edge.
+* M8 carries the lane's power mesh over the whole block and no pin, so it is
+  obstructed over the whole block. The chip routes nothing on M8 over the
+  lane.
+* M9 holds only the lane's supply straps, which are its supply pins. The
+  obstruction covers the rest of M9, less one pitch around every strap, so the
+  chip lands its bump pads on the straps through V9 and routes no signal on
+  M9 over the lane. An earlier abstract obstructed M9 over the straps too,
+  which left the chip no way onto the supply pins.
+* The threshold-voltage implant layers are obstructed over the whole block.
 
 Every budgeted port has its first or last flop within about 15 um of the pin.
 The budgets assume a BUFx2_ASAP7_75t_R driver and a 5 fF load at each port, so
 the chip must place its own flop or buffer close enough to the lane that its
 wire stays within that load.
 
-Clocks and resets at the boundary
-=================================
+Clocks and latencies
+====================
 
-=============  ============  ============================================================
-Port           Source        At the boundary
-=============  ============  ============================================================
-``clk``        core clock    741 ps in ``func`` and ``mbist``, 5 ns in ``shift``
-``hclk``       fabric clock  2.5 ns in ``func`` and ``mbist``, 5 ns in ``shift``,
-                             asynchronous to ``clk``
-``rst_n``      chip reset    asynchronous, active low, synchronised inside
-``hresetn``    fabric reset  asynchronous, active low, synchronised inside
-=============  ============  ============================================================
+=============  ============================  ================================================
+Port           Period                        Source
+=============  ============================  ================================================
+``clk``        741 ps in ``func``, ``mbist``  core clock
+               5 ns in ``shift``
+``hclk``       2.5 ns in ``func``, ``mbist``  fabric clock, asynchronous to ``clk``
+               5 ns in ``shift``
+=============  ============================  ================================================
 
 Neither clock is divided or generated inside the lane, and the lane forwards
-no clock. Port delays count from the mean arrival of each clock at the lane's
-port registers. The Liberty view gives that insertion delay for each clock pin,
-and the chip's clock tree must balance its own flops at the lane's ports
-against it. The lane's port registers lie within about 30 ps of the mean
-arrival.
+no clock. Each has a buffer tree of its own from its pin, of LVT buffers, with
+the register skew bounded at 30 ps. The 36 macros hang on a branch of their
+own that leads their request flops, so that their 50 ps input hold is met
+inside the lane. The table gives the arrivals of views-1, in ps from the
+clock pin. The mean is over the registers, and the range is the model's
+minimum and maximum clock tree path (the earliest is a macro clock pin).
 
-Each clock has a buffer tree of its own inside the lane, built of LVT buffers
-from the clock pin, with its register skew bounded at 30 ps. In run route-c4-2
-``clk`` reached its registers after 280 to 437 ps at SS and ``hclk`` after 146
-to 181 ps. These figures will move with the netlist, so the
-chip should take them from the Liberty view of the delivered block. The 36
-macros hang on a branch of their own that leads their request flops by 19 to
-40 ps at FF, so that their 50 ps input hold is met inside the lane. Nothing of
-this branch is visible at the ports.
+=======  ======  ===========  ==============  ==============
+Clock    Corner  Mean         Tree path       Helper's register,
+                 arrival      min to max      early to late
+=======  ======  ===========  ==============  ==============
+``clk``  SS      352.7        252.1 to 404.7  325.9 to 379.5
+``clk``  FF      213.3        159.0 to 245.4  198.3 to 228.4
+``hclk`` SS      171.3        134.3 to 168.0  157.4 to 185.1
+``hclk`` FF      107.3        87.6 to 108.1   99.3 to 115.3
+=======  ======  ===========  ==============  ==============
 
-The two resets are independent and may be asserted and released in any order.
-Each must stay low for at least its minimum length (Interface chapter, section
-Resets), and ``hready`` must be high for at least one ``hclk`` cycle while
-``hresetn`` is low. The reset synchronisers are not on the scan chains, so both
-resets must be high during scan test.
-
-Constraints by mode
-===================
-
-The lane's constraints are written by clock and interface for each mode
-(constraints/rdo_lane.func.sdc, rdo_lane.mbist.sdc and rdo_lane.shift.sdc).
-Each mode's file sources the shared files beside it (clocks, ports, crossings
-and modes), so the hand-off copies the whole constraints folder. The port
-budgets use the sign-off command's SDC helper for arrivals at the mean clock
-latency, which ports.sdc sources from that command's installation.
-They time the block itself. At the chip level the lane is timed by its Liberty
-view, and the lane's port budgets become the chip's budget for each path to or
-from a lane pin, as the table gives. The ``mbist`` constraints differ from the
-``func`` ones only inside the lane, where the BIST controller owns the collars,
-so the chip sees the same budgets in both.
-
-=========  ===============================================================================
-Mode       What the chip provides
-=========  ===============================================================================
-func       ``res_`` inputs at most 333 ps after the mean ``clk`` arrival and ``res_ready``
-           taken within 333 ps, ``coef_`` within 300 ps, ``md_`` within 480 ps each way,
-           AHB within 1.25 ns of ``hclk`` each way, ``scan_en`` held low
-mbist      the same clocks and budgets as ``func``, while software runs the memory BIST
-shift      both clocks at 5 ns from their own pins, ``scan_en`` high, each scan port within
-           1 ns of its clock's mean arrival
-=========  ===============================================================================
+The port budgets count from the mean arrival, so the chip must clock its own
+flops at the lane's ports about that much after the lane's clock pin, or
+count the difference against the budget. These figures move with every
+layout, so the chip should take them from the files of the delivered block:
+the header of each SDC file, and the clock pins of the models.
 
 The crossings between ``clk`` and ``hclk`` are bounded inside the lane, each
-with its reason written above it in the constraints. The chip adds no
-exception for paths inside the lane.
+with its reason in the constraints. The chip adds no exception for paths
+inside the lane.
 
-Power and static IR drop
-========================
+Resets
+======
+
+Both resets are asynchronous, active low and independent, and may be
+asserted and released in any order. Each is synchronised inside the lane by
+two DFFASRHQNx1 flops that assert at once and release on the second edge of
+their clock. ``rst_n`` has four such synchronisers on ``clk`` (the core and
+one beside each handshake output's pin), ``hresetn`` one on ``hclk``.
+
+Each reset must be held low for at least 15 ns (6 ``hclk`` cycles, about 21
+``clk`` cycles) while both clocks run, alone or together, and ``hready`` must
+be high for at least one ``hclk`` cycle while ``hresetn`` is low. The
+Interface chapter (section Resets) defines this length and the exact
+behaviour, and the Infrastructure chapter derives the length.
+
+================================  ===========================================  ===========================================
+What                              ``rst_n`` alone                              ``hresetn`` alone
+================================  ===========================================  ===========================================
+``res_ready``, ``coef_valid``,    low from the assertion until after the       unchanged, the core keeps running
+``md_valid``                      release
+candidates in flight              lost, with no ``md_`` result; a packet in    unchanged
+                                  progress ends without ``coef_last``
+core cost tables                  defaults, STATUS[1] set                      kept
+BIST run                          stopped, no result                           runs on, result read after the release
+AHB                               answers; STATUS[0] reads 1 while the core    ``hreadyout`` high, no transfer completes
+                                  is in reset
+================================  ===========================================  ===========================================
+
+A reset of one domain never makes the other repeat or lose a request across
+the crossing. After ``rst_n`` the first ``res_`` beat is a header. Both resets
+must be high during scan test, because the synchronisers are off the chains.
+
+Ports and budgets
+=================
+
+Port delays are the time outside the lane, counted from the clock's mean
+arrival at the lane's registers (section Clocks and latencies), with a
+BUFx2_ASAP7_75t_R driver and a 5 fF load on every port.
+
+=====  ===========================================  =====  =============  =============
+Edge   Ports                                        Clock  Input budget   Output budget
+=====  ===========================================  =====  =============  =============
+west   ``res_valid``, ``res_last``, ``res_data``,   clk    333 ps         333 ps
+       ``res_ready`` (out)
+east   ``coef_valid``, ``coef_last``,               clk    300 ps         300 ps
+       ``coef_data``, ``coef_ready`` (in)
+north  ``md_threshold``, ``md_threshold_block``     clk    480 ps         480 ps
+       (in), ``md_valid``, ``md_no_winner``,
+       ``md_block``, ``md_candidate``,
+       ``md_type``, ``md_cost`` (out)
+south  AHB-Lite: ``hsel``, ``haddr``, ``htrans``,   hclk   1,250 ps       1,250 ps
+       ``hwrite``, ``hsize``, ``hburst``,
+       ``hprot``, ``hwdata``, ``hready`` (in),
+       ``hrdata``, ``hreadyout``, ``hresp``,
+       ``irq`` (out)
+south  ``scan_in[0]`` (hclk), ``scan_in[15:1]``,    see    a tenth of the period: 74 ps in
+       ``scan_out`` (clk)                           left   ``func`` and ``mbist``, 500 ps in
+                                                           ``shift``
+south  ``clk``, ``hclk``, ``rst_n``, ``hresetn``,   none   asynchronous or held by mode
+       ``scan_en``
+=====  ===========================================  =====  =============  =============
+
+The scan ports carry nothing in ``func`` and ``mbist``, where ``scan_out`` is
+low. The hold budgets are zero, so every input may change from the clock edge
+on. The reset inputs are bounded by one period of their own clock and have no
+hold check.
+
+The table below is the pin order of the final DEF of run route-c4-5. The
+order counts south to north on the west and east edges and west to east on
+the north and south edges, and the positions are the pin centres along the
+edge in um from the die's lower-left corner. Each bus runs in rising bit
+order. The file ``rdo_lane.pin_order`` gives every port's centre, and
+``make views`` fails when this table no longer matches the final DEF (``make
+doc-pin-order`` writes it again).
+
+.. Pin order table: generated by scripts/pin_order.py from the final DEF, do not edit
+.. (from the final DEF of run route-c4-5)
+
+=====  =======  ===========================  ===  =====  ==========  =========  ===============
+Edge   Order    Port                         Dir  Layer  First (um)  Last (um)  Mean pitch (um)
+=====  =======  ===========================  ===  =====  ==========  =========  ===============
+west   0        ``res_ready``                out  M4     19.116      19.116
+west   1        ``res_valid``                in   M4     20.364      20.364
+west   2        ``res_last``                 in   M4     21.612      21.612
+west   3-130    ``res_data[0:127]``          in   M4     22.860      181.596    1.250
+north  0-31     ``md_threshold[0:31]``       in   M5     27.804      41.964     0.457
+north  32-39    ``md_threshold_block[0:7]``  in   M5     42.396      45.612     0.459
+north  40       ``md_valid``                 out  M5     46.044      46.044
+north  41       ``md_no_winner``             out  M5     46.524      46.524
+north  42-49    ``md_block[0:7]``            out  M5     46.956      50.172     0.459
+north  50-57    ``md_candidate[0:7]``        out  M5     50.604      53.820     0.459
+north  58-61    ``md_type[0:3]``             out  M5     54.252      55.644     0.464
+north  62-93    ``md_cost[0:31]``            out  M5     56.076      70.236     0.457
+east   0        ``coef_ready``               in   M4     19.116      19.116
+east   1        ``coef_valid``               out  M4     19.980      19.980
+east   2        ``coef_last``                out  M4     20.892      20.892
+east   3-130    ``coef_data[0:127]``         out  M4     21.756      133.836    0.883
+south  0-15     ``scan_in[0:15]``            in   M5     22.956      50.748     1.853
+south  16       ``scan_en``                  in   M5     52.572      52.572
+south  17       ``rst_n``                    in   M5     54.444      54.444
+south  18       ``clk``                      in   M5     56.268      56.268
+south  19       ``hresetn``                  in   M5     58.140      58.140
+south  20       ``hclk``                     in   M5     60.012      60.012
+south  21       ``hsel``                     in   M5     61.836      61.836
+south  22-33    ``haddr[0:11]``              in   M5     63.708      84.060     1.850
+south  34-35    ``htrans[0:1]``              in   M5     85.932      87.804     1.872
+south  36       ``hwrite``                   in   M5     89.628      89.628
+south  37-39    ``hsize[0:2]``               in   M5     91.500      95.196     1.848
+south  40-42    ``hburst[0:2]``              in   M5     97.068      100.764    1.848
+south  43-46    ``hprot[0:3]``               in   M5     102.588     108.156    1.856
+south  47-78    ``hwdata[0:31]``             in   M5     110.028     167.436    1.852
+south  79       ``hready``                   in   M5     169.308     169.308
+south  80-111   ``hrdata[0:31]``             out  M5     171.180     228.588    1.852
+south  112      ``hreadyout``                out  M5     230.460     230.460
+south  113      ``hresp``                    out  M5     232.284     232.284
+south  114      ``irq``                      out  M5     234.156     234.156
+south  115-130  ``scan_out[0:15]``           out  M5     236.028     263.820    1.853
+=====  =======  ===========================  ===  =====  ==========  =========  ===============
+
+.. End of the pin order table
+
+Power
+=====
 
 The lane's grid has follow-pin rails on M1 and M2, straps on M5 and M6 that
-also cross the macros, where they reach the macros' M4 supply pins, and a mesh
-on M8 and M9 with M7 straps between them. No signal or clock is routed
-above M7. Every free site of the rows holds a filler or a decap cell.
+also cross the macros and reach their M4 supply pins, M7 straps between M6 and
+M8, and a mesh on M8 and M9. No signal or clock is routed above M7. Every
+free site of the rows holds a filler or a decap cell.
 
-The requirements allow a static drop of 2.5% of the supply per rail, shared
-between the chip and the lane because their drops add. The lane takes 1.5%
-(10.5 mV at the typical corner's 0.7 V) from its M9 supply pins to its cells,
-and leaves 1.0% (7.0 mV) to the chip's bumps and upper grid. The lane's
-analysis feeds each rail through bumps with a 50 um pitch per rail, VDD at
-x = 12.5 + 50i and y = 12.5 + 50j um from the die's lower-left corner and VSS
-25 um further in both directions, each on a 16 um square pad that joins every
-M9 strap of its rail under it (Specification, section Power grid and static IR
-drop). The chip must place its bumps at that pitch or closer, with pads of at
-least that size joined to all the lane's M9 straps beneath them. Where it
-cannot, the lane's drop must be computed again with the chip's own feed points.
-The macros count as 2.0 mW per two-port and 1.5 mW per single-port instance,
-estimates that the kit's views do not replace. During the memory BIST every
-macro is accessed in every cycle, so the chip's own analysis of a BIST run
-should use at least these macro figures for all 36.
+The supply pins are the M9 straps, 1.6 um wide and 188.0 um long (y = 1.071
+to 190.089 um), 52 for VDD and 53 for VSS, each rail at a 5.4 um pitch with
+its VDD and VSS straps 1.1 um apart (the first VSS strap starts at x = 2.17
+um, the first VDD strap at 4.87 um).
 
-Scan
-====
-
-=============  ==================================================================
-Item           Value
-=============  ==================================================================
-chains         16, ``scan_in[i]`` to ``scan_out[i]``, chain 0 starting on
-               ``hclk`` flops, every chain ending on ``clk`` flops
-lengths        within 10% of the mean (measured figures in the run records)
-shift          200 MHz on both clocks, ``scan_en`` high, 1 ns outside the
-               lane on every scan port, each way
-scan enable    drives every scan flop and every clock gate's test enable
-lockup         DLLx1 latch where a chain passes from ``hclk`` to ``clk`` flops
-off-chain      the four flops of the two reset synchronisers (DFFASRHQNx1)
-=============  ==================================================================
-
-The chip connects the 16 chains to its test controller or concatenates them. A
-scan output comes from the last flop of its chain through the port buffer, so
-the chip's capture flop sees it as an ordinary port path on the chain's clock.
-Every scan flop passes its data on from its inverted output, so a chain with an
-odd number of flops inverts what it shifts. The chain list gives the membership
-and order of every chain.
+The requirements allow a static drop of 2.5% per rail, shared between the
+chip and the lane because their drops add. The lane's share is 1.5% (10.5 mV
+at the typical corner's 0.7 V) from its M9 pins to its cells, which leaves
+1.0% (7.0 mV) to the chip's bumps and upper grid. The lane's figures assume
+that the chip feeds each rail through flip-chip bumps at a 50 um pitch per
+rail: VDD at x = 12.5 + 50i and y = 12.5 + 50j um from the die's lower-left
+corner and VSS 25 um further in both directions, 24 VDD and 20 VSS bumps.
+Each bump lands on a 16 um square pad centred on it, joined through its via
+array to every M9 strap of its rail beneath it (Specification, section Power
+grid and static IR drop). The chip must place its bumps at that pitch or
+closer, with pads at least that size on all the lane's M9 straps beneath
+them. Where it cannot, the lane's drop must be computed again with the chip's
+own feed points. The workload drew 286.4 mW at TT (signoff-c4-5), with the
+macros counted as 2.0 mW per two-port and 1.5 mW per single-port instance.
+During memory BIST every macro is accessed in every cycle, so the chip's
+analysis of a BIST run should use at least these macro figures for all 36.
 
 Memory BIST
 ===========
 
-The BIST has no pins of its own. The chip's software or test controller starts
-it through the register file and reads the result there.
+The BIST has no pins of its own. Software starts it through the register file
+and reads the result there.
 
-1. Set CTRL[0] if an interrupt is wanted, then write 1 to BIST_CTRL.
-2. Keep ``coef_ready`` high, or the lane waits to drain (STATUS[4]).
-3. Wait for ``irq`` or for STATUS[5].
-4. Read STATUS[6] for pass or fail, BIST_RESULT for the first failing macro and
-   address, BIST_FAILMAP0 and BIST_FAILMAP1 for every failing macro, and
-   BIST_CYCLES for the length of the run.
+#. Set CTRL[0] (0x004) if an interrupt is wanted, then write 1 to BIST_CTRL
+   (0x010).
+#. Keep ``coef_ready`` high. The lane closes its input at the next candidate
+   boundary and drains every candidate it has taken through ``md_`` and
+   ``coef_`` first, and STATUS[4] reads 1 while that lasts.
+#. Wait for ``irq`` (IRQ_STATUS[0]) or poll STATUS (0x008) until bit 5 (done)
+   is set. Bit 3 reads 1 from the start until done.
+#. Read STATUS[6], which is 1 if any macro failed. BIST_RESULT (0x014) holds
+   the first failing macro in [5:0] and its address in [22:16], with [31]
+   set when the field is valid. BIST_FAILMAP0 (0x018) and BIST_FAILMAP1
+   (0x01C) have a bit for every failing macro, and BIST_CYCLES (0x0C0) the
+   length of the run. Write 1 to IRQ_STATUS[0] (0x028) to clear the interrupt.
 
-The lane closes its own input during the run, so the chip need not stop the
-``res_`` source. The run takes 1,287 core cycles after the drain
-(Specification, section Memory BIST), and all twenty lanes can run at once.
+=============  ============================
+Macro index    Buffer
+=============  ============================
+0 to 3         residual buffer, banks 0 to 3
+4 to 11        row-result store, banks 0 to 7
+12 to 19       forward transpose, banks 0 to 7
+20 to 27       inverse transpose, banks 0 to 7
+28 to 35       coefficient buffer, banks 0 to 7
+=============  ============================
+
+A run takes 1,287 core cycles after the drain (the bench's figure in
+signoff-c4-5, against the limit of 6,000), about 1.74 us at 741 ps. Afterwards
+the buffers and sequencer start again as after a core reset, the cost tables
+are kept, and ``res_ready`` rises again. All twenty lanes can run at once.
+
+Scan test
+=========
+
+The lane has full scan apart from its reset synchronisers, in 16 chains with
+their own ports. For shift the tester holds ``scan_en`` high, ``rst_n`` and
+``hresetn`` high, and runs ``clk`` and ``hclk`` at 5 ns (200 MHz) from their
+own pins. The ``shift`` constraints give each scan port 500 ps outside the
+lane, a tenth of the period. For capture ``scan_en`` goes low. There is no
+other test strap: ``scan_en`` selects the scan input of every scan flop and
+the test enable of every one of the 13 clock gates, so every gated clock runs
+while it is high.
+
+``rdo_lane.scan`` (from ``scripts/scan_description.py``) traces each chain
+through the final netlist from its ``scan_in`` to its ``scan_out`` pin and
+lists every element in shift order with its clock. It checks that the order
+equals the one that the scan stage wrote, and that every scan flop is on a
+chain.
+
+===============  ====================================================================
+Item             Value (views-1)
+===============  ====================================================================
+chains           16, ``scan_in[i]`` to ``scan_out[i]``
+lengths          2,096 or 2,097 flops (chains 5, 10 and 15 have 2,097), 33,539 in all
+clocks           chain 0 starts on the 464 ``hclk`` flops (311 of the register file, 153
+                 of the crossings' fabric side), passes a DLLx1 lockup latch (``scan_lockup_0``, clocked by
+                 ``hclk``, open while it is low) and goes on with ``clk`` flops; every
+                 other chain is on ``clk`` alone, and every chain ends on ``clk``
+``scan_en``      active high; 1 shifts, 0 captures
+chain ends       ``scan_in`` enters through an AND2 with ``scan_en`` and ``scan_out`` is
+                 the AND2 of the last flop and ``scan_en``, so with ``scan_en`` low
+                 every chain sees 0 and every ``scan_out`` is 0
+inversion        every scan flop (SDFH) passes on its inverted output, so a chain with an
+                 odd number of flops inverts (chains 5, 10 and 15)
+off the chains   the ten DFFASRHQNx1 flops of the five reset synchronisers
+===============  ====================================================================
+
+The chip connects the 16 chains to its test controller or concatenates them.
+One load takes 2,097 shift cycles, 10.5 us at 200 MHz. ``scan_out`` is an
+ordinary port path on ``clk`` for the chip's capture flop.
+
+Macros with typical views only
+==============================
+
+The kit's SRAM macros come with a typical Liberty view only and no power or
+layout. The lane's timing derates their delays and checks by 10% each way at
+both corners, and their power counts as 2.0 mW per two-port and 1.5 mW per
+single-port instance. These rest on those views and are estimates: the SRAM
+read and write paths inside the lane and their slack, the macros' clock lead
+and hold margin, the lane's static IR drop and power, and the BIST's power.
+No port arc of the models passes through a macro. The macros' GDS cells are
+empty (section Hand-off set).
+
+Open items
+==========
+
+These figures may change with later runs.
+
+* The 32x32 DCT interval is open at 561 cycles at 4 columns against 540
+  (270 x 8 / 4), signoff-c4-5. The 16x16 interval and the BIST meet their
+  targets.
+* Static IR drop is 1.58% on VDD and 1.75% on VSS (signoff-c4-5), within the
+  2.5% per rail of the requirements but over the lane's 1.5% share, which
+  leaves the chip 0.92% and 0.75% instead of 1.0%. The macro power behind it
+  is an estimate.
+* The Interface and Specification chapters give the scan ports 1 ns in
+  ``shift``. The constraints, and so the views, give them 500 ps.
+* The GDS holds the macros as empty cells, because the kit has no layout of
+  them.
 
 .. _Interface: interface.html
 .. _Specification: specification.html
