@@ -36,3 +36,9 @@ foreach clock {clk hclk} {
     puts "clock arrivals: $line"
 }
 close $out
+
+# The same session's slack at the sample ports, which the read-back compares with the views
+if {[info exists ::env(FLOW_PORT_SLACKS)]} {
+    source [file join [file dirname [info script]] port_slacks.tcl]
+    write_port_slacks $::env(FLOW_MODE) $::env(FLOW_PORT_SLACKS)
+}

@@ -38,10 +38,9 @@ foreach clock $clocks {
     }
 }
 
-# A delay against a clock's mean arrival takes the reference register's arrival as an offset: the
-# late one where the outside launches late (input -max) or captures late (output -min), the early
-# one otherwise, as OpenSTA does with a reference pin. The SDC files share their variables, so the
-# names of the arrivals hold across files.
+# A delay against a clock's mean arrival takes the reference register's arrival as an offset, the
+# late one for -max and the early one for -min, inputs and outputs alike, as OpenSTA does with a
+# reference pin. The SDC files share their variables, so the names of the arrivals hold across files.
 set edges {}
 proc inline {path} {
     global edges
@@ -67,7 +66,7 @@ proc inline {path} {
             }
             set clock [dict get $edges $edge]
             regexp {^\[expr \{(.*)\}\]$} $value -> value
-            set late [expr {($command eq "set_input_delay") == ($side eq "max")}]
+            set late [expr {$side eq "max"}]
             set sign [expr {$command eq "set_input_delay" ? "+" : "-"}]
             set offset "\$${clock}_[expr {$late ? "late" : "early"}]"
             lappend lines "$indent$command -clock $clock -$side \[expr {$value $sign $offset}\] $rest"
@@ -99,11 +98,10 @@ puts $out "# (commit $commit); do not edit."
 puts $out "#"
 puts $out "# The port budgets count from each clock's mean arrival at the lane's registers, and sign-off"
 puts $out "# times them from the register nearest that mean. That register's arrival, in ps from the clock"
-puts $out "# pin through the lane's own clock tree, measured on $netlist with the parasitics"
-puts $out "# of $spef (CORNER stands for the corner), with this mode's constraints and one"
-puts $out "# corner loaded, is added to each budget below: the early arrival"
-puts $out "# for input hold and output setup, the late one for input setup and output hold. Set"
-puts $out "# rdo_lane_corner to ss or ff before reading this file; it defaults to ss."
+puts $out "# pin through the lane's own clock tree, measured on $netlist"
+puts $out "# with the parasitics of $spef (CORNER stands for the corner), with this mode's constraints and one"
+puts $out "# corner loaded, is added to each budget below: the late arrival to -max delays and the early"
+puts $out "# one to -min delays. Set rdo_lane_corner to ss or ff before reading this file; it defaults to ss."
 puts $out "#"
 puts $out [format "#   %-6s %-6s %8s %8s %8s  %s" clock corner mean early late "reference register"]
 foreach clock $clocks {

@@ -1,6 +1,6 @@
 # Read-back of the hand-off views in a fresh session, and the slack at the sample ports: the abstract
 # LEF and the Liberty model of one mode and corner inside a wrapper, or the lane's netlist with its
-# SPEF, each with the mode's stand-alone constraints; or that netlist with the project's constraints
+# SPEF, each with the mode's stand-alone constraints
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $flow_threads
 source [file join [file dirname [info script]] port_slacks.tcl]
@@ -49,15 +49,9 @@ switch $::env(FLOW_VIEW) {
         read_sdc $::env(FLOW_SDC)
         set_propagated_clock [all_clocks]
     }
-    netlist -
-    helper {
+    netlist {
         source [file join [file dirname [info script]] netlist_corner.tcl]
-
-        # The helper view reads the project's own constraints with sign-off's helper, as sign-off does
         set rdo_lane_corner $corner
-        if {$::env(FLOW_VIEW) eq "helper"} {
-            set ::clock_tree_built 1
-        }
         read_sdc $::env(FLOW_SDC)
         set_propagated_clock [all_clocks]
     }

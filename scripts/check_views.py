@@ -12,6 +12,8 @@ MODES = ("func", "mbist", "shift")
 CORNERS = ("ss", "ff")
 # The model may be pessimistic; optimistic by more than this against the netlist fails
 MODEL_TOLERANCE_PS = 1.0
+# The stand-alone constraints against the project's with sign-off's helper, either way
+SDC_TOLERANCE_PS = 0.5
 OUTPUTS = {"res_ready", "coef_valid", "coef_data[0]", "md_valid", "md_cost[0]", "hrdata[0]", "hreadyout",
            "scan_out[0]", "scan_out[1]"}
 
@@ -212,15 +214,13 @@ def compare(report, views, top):
                 if values[0] is None:
                     continue
                 if key[0] in OUTPUTS:
-                    outputs = max(outputs, values[0] - values[1])
-                    if values[1] > values[0] + 0.5:
-                        missing.append(f"{key[0]} {side} optimistic")
+                    outputs = max(outputs, abs(values[1] - values[0]))
                 else:
                     inputs = max(inputs, abs(values[1] - values[0]))
                 optimistic = max(optimistic, values[3] - values[2])
                 pessimistic = max(pessimistic, values[2] - values[3])
             report.line(f"sdc {name}", f"stand-alone against the helper: inputs within {inputs:.1f} ps, "
-                        f"outputs up to {outputs:.1f} ps tighter", inputs <= 0.5 and not missing)
+                        f"outputs within {outputs:.1f} ps", max(inputs, outputs) <= SDC_TOLERANCE_PS and not missing)
             if untimed:
                 print(f"{'not compared':<22} {name}: {', '.join(untimed)}, which the model times and the netlist "
                       f"leaves untimed: OpenSTA passes no edge through a clock gate whose test enable is held at 1")
