@@ -191,7 +191,7 @@ def compare(report, views, top):
                 model = read_slacks(os.path.join(views, "readback", f"{name}.model_slacks"))
                 errors = log_errors(os.path.join(views, "readback", f"{name}.model.log")) + \
                     log_errors(os.path.join(views, "readback", f"{name}.netlist.log")) + \
-                    log_errors(os.path.join(views, "readback", f"{name}.helper.log"))
+                    log_errors(os.path.join(views, f"{name}.arrivals.log"))
             except (OSError, ValueError) as error:
                 report.line(f"read-back {name}", f"cannot read: {error}", False)
                 continue
