@@ -22,8 +22,9 @@ Hand-off set
 ``make views`` brings the flow up to date, writes every view from the routed
 database (``build/flow/6_final.odb``), its DEF and its SPEF into
 ``build/handoff/``, and reads each view back once (``build/flow/views/readback.txt``).
-Nothing in that folder is committed. On 4 threads the whole target took 5 min
-17 s from a routed build (views-1).
+Nothing in that folder is committed. On 4 threads the whole target took 24
+minutes from a routed build, most of it in the twelve timing sessions of
+OpenROAD (views-1).
 
 ==================================  ==========================================================
 File                                Content
@@ -66,19 +67,16 @@ command that finds the register nearest that mean and passes it as
 ``-reference_pin``. The chip has no sign-off installation, so
 ``flow/handoff_sdc.tcl`` writes each mode's constraints as one file that
 needs nothing else. It measures the helper's register and its early and late
-arrival in a session per mode and corner, with the parasitics read before the
-constraints as sign-off does, writes them into the file's header and adds them
-to the budgets. The early arrival goes with input hold and output setup, the
-late one with input setup and output hold, as the timer does with a reference
-pin. Set ``rdo_lane_corner`` to ``ss`` or ``ff`` before reading a file. It
-defaults to ``ss``.
+arrival in an OpenROAD session per mode and corner, on the hand-off netlist
+with the parasitics read before the constraints as sign-off does, writes them
+into the file's header and adds them to the budgets: the late arrival to every
+``-max`` delay and the early one to every ``-min`` delay, as the timer does
+with a reference pin. Set ``rdo_lane_corner`` to ``ss`` or ``ff`` before
+reading a file. It defaults to ``ss``.
 
-On the netlist with its SPEF, the stand-alone files give every sampled input
-the slack that the helper gives, within 0.1 ps. Outputs come out up to 31 ps
-tighter (views-1), because with a reference register the timer credits the
-clock path that the launching register shares with it, and a number cannot
-carry that credit. So the files are safe for outputs, and the sign-off
-figures remain those of the project's own constraints.
+On the netlist with its SPEF, the stand-alone files gave every sampled port,
+inputs and outputs, in every mode and at both corners, the slack that the
+project's constraints with the helper give, within 0.05 ps (views-1).
 
 Timing at the chip
 ==================
@@ -92,8 +90,11 @@ inside them. The setup and hold checks already carry the lane's on-chip
 variation (5%) and the 10% on the macros' typical views. The clock-to-output
 arcs do not, and take the chip's own cell derate. With the chip timing the
 lane's cell at 5% early and late, as the lane does, the models gave within
-0.1 ps of the lane's netlist at every sampled port, or were pessimistic by up
-to 7.5 ps (views-1, the table in that record). Exceptions with ``-through``
+0.5 ps of the lane's netlist at every sampled port, or were pessimistic by up
+to 7.5 ps (views-1, the table in that record). The models hold no port
+driver, so the chip's own drivers of the clock and data pins come on top,
+and with the budgets' BUFx2_ASAP7_75t_R the ``func`` model at SS was at most
+1.5 ps optimistic (``hsel`` hold) against the netlist with the same drivers. Exceptions with ``-through``
 or ``-to``, which here are only the bounds of the crossings inside the lane,
 are left out of the models. In ``shift`` the scan ports carry arcs, and in
 ``func`` and ``mbist`` they carry none, because ``scan_en`` is low.
@@ -133,32 +134,34 @@ wire stays within that load.
 Clocks and latencies
 ====================
 
-=============  ============================  ================================================
-Port           Period                        Source
-=============  ============================  ================================================
-``clk``        741 ps in ``func``, ``mbist``  core clock
-               5 ns in ``shift``
-``hclk``       2.5 ns in ``func``, ``mbist``  fabric clock, asynchronous to ``clk``
-               5 ns in ``shift``
-=============  ============================  ================================================
+=============  ==============================  ==========================================
+Port           Period                          Source
+=============  ==============================  ==========================================
+``clk``        741 ps in ``func`` and          core clock
+               ``mbist``, 5 ns in ``shift``
+``hclk``       2.5 ns in ``func`` and          fabric clock, asynchronous to ``clk``
+               ``mbist``, 5 ns in ``shift``
+=============  ==============================  ==========================================
 
 Neither clock is divided or generated inside the lane, and the lane forwards
 no clock. Each has a buffer tree of its own from its pin, of LVT buffers, with
 the register skew bounded at 30 ps. The 36 macros hang on a branch of their
 own that leads their request flops, so that their 50 ps input hold is met
-inside the lane. The table gives the arrivals of views-1, in ps from the
-clock pin. The mean is over the registers, and the range is the model's
-minimum and maximum clock tree path (the earliest is a macro clock pin).
+inside the lane. The table gives the arrivals of views-1 in ``func``, in ps
+from the clock pin. The mean is over the registers, and the range is the
+model's minimum and maximum clock tree path (the earliest is a macro clock
+pin). In ``mbist`` and ``shift`` the mean of ``clk`` is 344.5 and 344.7 ps at SS,
+209.5 and 209.2 ps at FF (the header of each SDC file has its own figures).
 
-=======  ======  ===========  ==============  ==============
-Clock    Corner  Mean         Tree path       Helper's register,
-                 arrival      min to max      early to late
-=======  ======  ===========  ==============  ==============
-``clk``  SS      352.7        252.1 to 404.7  325.9 to 379.5
-``clk``  FF      213.3        159.0 to 245.4  198.3 to 228.4
-``hclk`` SS      171.3        134.3 to 168.0  157.4 to 185.1
-``hclk`` FF      107.3        87.6 to 108.1   99.3 to 115.3
-=======  ======  ===========  ==============  ==============
+=========  ======  ========  ==============  ==================
+Clock      Corner  Mean      Tree path       Helper's register
+                   arrival   min to max      early to late
+=========  ======  ========  ==============  ==================
+``clk``    SS      352.7     252.1 to 404.7  326.0 to 379.4
+``clk``    FF      213.3     159.0 to 245.4  198.3 to 228.4
+``hclk``   SS      171.3     134.3 to 168.0  157.4 to 185.1
+``hclk``   FF      107.3     87.6 to 108.1   99.4 to 115.2
+=========  ======  ========  ==============  ==================
 
 The port budgets count from the mean arrival, so the chip must clock its own
 flops at the lane's ports about that much after the lane's clock pin, or
@@ -225,15 +228,16 @@ south  AHB-Lite: ``hsel``, ``haddr``, ``htrans``,   hclk   1,250 ps       1,250 
        ``hprot``, ``hwdata``, ``hready`` (in),
        ``hrdata``, ``hreadyout``, ``hresp``,
        ``irq`` (out)
-south  ``scan_in[0]`` (hclk), ``scan_in[15:1]``,    see    a tenth of the period: 74 ps in
-       ``scan_out`` (clk)                           left   ``func`` and ``mbist``, 500 ps in
-                                                           ``shift``
-south  ``clk``, ``hclk``, ``rst_n``, ``hresetn``,   none   asynchronous or held by mode
+south  ``scan_in[0]``                               hclk   74 ps, 500 ps  (none)
+                                                           in ``shift``
+south  ``scan_in[15:1]``, ``scan_out`` (out)        clk    74 ps, 500 ps  74 ps, 500 ps
+                                                           in ``shift``   in ``shift``
+south  ``clk``, ``hclk``, ``rst_n``, ``hresetn``,   none   (none)         (none)
        ``scan_en``
 =====  ===========================================  =====  =============  =============
 
-The scan ports carry nothing in ``func`` and ``mbist``, where ``scan_out`` is
-low. The hold budgets are zero, so every input may change from the clock edge
+The scan budgets are a tenth of the period. The scan ports carry nothing in
+``func`` and ``mbist``, where ``scan_out`` is low. The hold budgets are zero, so every input may change from the clock edge
 on. The reset inputs are bounded by one period of their own clock and have no
 hold check.
 
