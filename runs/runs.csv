@@ -15,3 +15,4 @@ route-c4-4,2026-12-24,ed86aec,4,GDS,129457,33549,7.9,0,7.9,4.6,0,0,53582,61.8,"s
 signoff-c4-4,2026-12-24,ed86aec,4,whole sign-off,129421,,2.9,,,5.3,0,0,53582,61.8,"SIGNOFF FAIL: clocks (port skew 38.3 ps at two chain starts, listed); goals open; 26 checks pass; recorded runs/signoff.csv"
 route-c4-5,2026-12-24,ee0b233,4,GDS,129457,33549,20.4,0,20.4,9.8,0,0,53582,61.9,"scan_in gated by scan_en too; the ECO swapped nothing; flow figures, extracted"
 signoff-c4-5,2026-12-24,ee0b233,4,whole sign-off,129421,,12.9,,,9.7,0,0,53582,61.9,"every measured item passes; clocks failed only on two stale pending rows (removed after); goals open; recorded runs/signoff.csv"
+views-1,2026-12-24,bdf6a15,4,hand-off views,,,20.4,0,20.4,9.8,0,0,53582,61.9,"make views from the routed build of route-c4-5 (rebuilt at 22f460f) in 24 min; stand-alone SDC equal to the helper within 0.05 ps, models within 0.5 ps optimistic of the netlist; every view read back"
