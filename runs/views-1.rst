@@ -16,11 +16,11 @@ obstruction when the read-back script is given that abstract, which it fails). T
 found on the way.
 
 * The stand-alone constraints first took the reference register's early arrival for output setup,
-  as laypnr's own report of a reference pin suggested, and came out up to 53 ps tighter than the
+  as the layout tool's own report of a reference pin suggested, and came out up to 53 ps tighter than the
   helper at SS on every output. OpenSTA, which sign-off runs, takes the late arrival for every
   ``-max`` delay and the early one for every ``-min`` delay, outputs included. With that rule the
   stand-alone files equal the helper within 0.05 ps at every sampled port.
-* The helper finds another reference register in laypnr than in OpenROAD (in ``mbist`` at SS the
+* The helper finds another reference register in the layout tool than in OpenROAD (in ``mbist`` at SS the
   late arrival differed by 8.9 ps), so the arrivals are now measured in OpenROAD on the hand-off
   netlist, one mode and corner a session, with the parasitics read before the constraints.
 * The models' setup and hold checks carry the lane's 5% derate, but their clock-to-output arcs do
