@@ -444,24 +444,29 @@ Layer  Use               Width (um)  Pitch (um)  Note
 M1     follow-pin rail   0.018       0.54        with the cell rows
 M2     follow-pin rail   0.018       0.54        with the cell rows
 M5     strap             0.12        2.7         also over the macros
-M6     strap             0.288       5.4
+M6     strap             0.288       5.4         2.7 over the macros
 M7     strap             0.544       5.4         joins M6 to M8
-M8     mesh              1.6         5.4         no signals
-M9     mesh, block pins  1.6         5.4         no signals
+M8     mesh              2.0         6.0         no signals
+M9     mesh, block pins  2.0         6.0         no signals
 =====  ================  ==========  ==========  ====================
 
 The pitch is that of one rail, and each VDD strap has its VSS partner beside
-it (1.1 um apart on M8 and M9, above the 1.0 um that the rules ask between
-wide straps). The vias from M6 to M7 and from M8 to M9 use wider cut pitches
-than the defaults, which would break the spacing rules of V6 and V8.
+it (1.0 um apart on M8 and M9, the spacing that the rules ask between long
+straps, whose widest allowed width there is 2.0 um). The vias from M6 to M7
+and from M8 to M9 use wider cut pitches than the defaults, which would break
+the spacing rules of V6 and V8.
 
 The grid is sized for the lane's power density. The workload gives about
 290 mW on the 0.055 mm2 die (5.2 W/mm2), and a macro at 2.0 mW on its 234 um2
 reaches 8.5 W/mm2, so each VDD bump carries about 17 mA. Most of the drop
 builds up in the M8 and M9 mesh, where the current spreads out from the bumps,
-and in the M5 straps over the macros, which are the macros' only way to their
-supply pins. Each rail therefore takes close to a third of M8 and M9, and
-three or four M5 straps per rail cross each macro 8.36 um wide.
+and in the path from each macro's M4 pins up to M6. The macros keep the
+core's M5 straps (three or four a rail across each macro 8.36 um wide), and
+their current reaches M6 only where those straps cross an M6 strap, through
+two V5 cuts each. Each rail therefore takes a third of M8 and M9, and the M6
+straps over the macros come twice as often as over the cells. The M5 straps
+beside the macros' pin edges are the core's own, because other straps there
+left the router with shorts at the pins.
 
 The requirements allow a static drop of 2.5% of the supply per rail, and the
 block and the chip level share it because their drops add. The block takes
@@ -473,13 +478,15 @@ We assume that the chip feeds the lane through a flip-chip bump array with a
 50 um pitch per rail. The VDD bumps lie at x = 12.5 + 50i and y = 12.5 + 50j um
 from the die's lower-left corner, and the VSS bumps 25 um further in both
 directions. On the 286.74 x 191.16 um die this gives VDD 24 bumps (six in x,
-four in y) and VSS 20 (five in x, four in y).
+four in y) and VSS 20 (five in x, four in y). VSS therefore has fewer bumps,
+and its nearest bump column lies 49 um from the east edge, where the
+forward-transpose row ends, so VSS reads the higher drop of the two rails.
 
 Each bump lands on a pad that we take as a 16 um square centred on the bump,
 joined through its via array to every M9 strap of its own rail that runs under
 it. The pad is less than half the 35 um between neighbouring bumps of the two
 rails, so it is on the small side for this spacing, and it leaves 9 um in x
-and y to the pads of the other rail. With M9 straps every 5.4 um per rail,
+and y to the pads of the other rail. With M9 straps every 6.0 um per rail,
 each pad covers two or three straps of its rail. The analysis feeds each of
 those straps at points 2 um apart over the pad's length, which stands for the
 via array. A single point per bump would put the whole bump current into one
@@ -493,8 +500,10 @@ bumps are modelled.
 The power is that of the workload run on the routed netlist, with each macro
 counted as 2.0 mW per two-port and 1.5 mW per single-port instance (56 mW for
 the 28 two-port macros and 12 mW for the 8 single-port ones). These macro
-figures are estimates, since the kit gives the macros no power model. The
-measured drop per rail is in the run records.
+figures are estimates. Sign-off adds them to the internal power of the
+macros' Liberty views, which the workload puts at 3.5 to 4.3 mW an instance,
+so the analysis counts each macro at 5.3 to 6.3 mW, which errs on the safe
+side. The measured drop per rail is in the run records.
 
 Timing budgets
 ==============
