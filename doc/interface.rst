@@ -110,7 +110,8 @@ Port           Dir    Width  Clock         Meaning
 =============  =====  =====  ============  ========================================
 
 The scan ports have no budget in ``func`` and ``mbist``. In ``shift`` both
-clocks run at 5 ns and each scan port has 1 ns outside the lane, each way.
+clocks run at 5 ns and each scan port has 500 ps outside the lane (a tenth of
+the period), each way.
 ``scan_in[0]`` feeds chain 0, which starts on ``hclk`` flops, and the other
 scan inputs start on ``clk`` flops. Every chain ends on a ``clk`` flop. The
 Integration_ chapter describes the hookup.

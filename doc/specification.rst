@@ -664,7 +664,7 @@ lockup latch, which hands the data over at the falling edge, and no chain ends
 on the first stage of a synchroniser. ``scan_en`` drives every scan flop and
 every clock gate's test enable through a buffer tree. Shift runs at 200 MHz (5
 ns on both clocks), so one load takes as many 5 ns cycles as the longest chain
-has flops. The shift constraints give the scan ports 1 ns each way, a fifth of
+has flops. The shift constraints give the scan ports 500 ps each way, a tenth of
 the period.
 
 The scan ports exist in the RTL with the outputs tied low until insertion, so
