@@ -423,8 +423,6 @@ These figures may change with later runs.
   2.5% per rail of the requirements but over the lane's 1.5% share, which
   leaves the chip 0.92% and 0.75% instead of 1.0%. The macro power behind it
   is an estimate.
-* The Interface and Specification chapters give the scan ports 1 ns in
-  ``shift``. The constraints, and so the views, give them 500 ps.
 * The GDS holds the macros as empty cells, because the kit has no layout of
   them.
 
