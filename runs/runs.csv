@@ -19,3 +19,4 @@ interval-32x32-a1,2026-12-24,f0daf31,4,GDS,131689,33594,10.1,0,10.1,8.9,0,0,5358
 signoff-c4-6,2026-12-24,5cfa769,4,whole sign-off,129421,,12.9,,,9.7,0,0,53582,61.9,"make signoff from a clean clone; SIGNOFF OPEN, only the 32x32 interval goal open; own checks incl. BIST read path pass"
 views-1,2026-12-24,bdf6a15,4,hand-off views,,,20.4,0,20.4,9.8,0,0,53582,61.9,"make views from the routed build of route-c4-5 (rebuilt at 22f460f) in 24 min; stand-alone SDC equal to the helper within 0.05 ps, models within 0.5 ps optimistic of the netlist; every view read back"
 ir-c4-2,2026-12-24,6aa72ab,4,GDS,129457,33549,21.4,0,21.4,9.2,0,0,53582,61.9,"M8/M9 straps 2.0 um every 6.0 um, macro M6 at 2.7 um; static IR 1.29% VDD, 1.43% VSS (was 1.58%, 1.75%); DRC passes; flow figures"
+signoff-c4-7,2026-12-24,fee4bb9,4,whole sign-off,131650,,7.1,,,9.7,0,0,53582,62.1,"make signoff from a clean clone with --record; SIGNOFF OPEN, only the 32x32 goal open (548 cycles); IR 1.29%/1.44%; own checks and make views pass"
