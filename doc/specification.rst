@@ -324,7 +324,7 @@ in the Floorplan section.
 
 .. include:: unit_table.txt
 
-The two engines take 60,066 cells, 46% of the standard cells, and 14,387
+The two engines take 60,824 cells, 46% of the standard cells, and 14,387
 registers. The quantizer, the input and the SSE and rate unit follow with
 about 35,000 cells together, and everything else is small. Registers dominate
 throughout. The library's flip-flops have only an inverted output and

@@ -11,70 +11,73 @@ block with 36 SRAM macros, an AHB-Lite register file, memory BIST and full scan,
 
 ![Routed lane, run route-c4-5](doc/images/rdo_lane_routed.png)
 
-The picture is the routed lane of run route-c4-5, drawn by `flow/image.tcl` from
-`build/flow/final/rdo_lane.def` without the supply nets.
+The picture is the routed lane of run signoff-c4-7 (commit fee4bb9), drawn by `flow/image.tcl`
+from `build/flow/final/rdo_lane.def` without the supply nets.
 `doc/images/rdo_lane_placed.png` shows the placed design of the same run with its macro rows:
 the residual buffer at the west, the inverse transpose along the north, the forward transpose in
 the middle row at the east, and the row-result store and coefficient buffer along the south.
 
 ## Status
 
-The lane is **not signed off**. The last whole sign-off run (`runs/signoff-c4-5.rst`, on run
-route-c4-5) passes every measured item of its 27 checks, among them slack in every mode at SS
-and FF, port skew, gate simulation of both netlists, DRC, LVS, equivalence, static IR,
-mutants and coverage. Its verdict was SIGNOFF FAIL only because two rows of `signoff/pending`
-no longer failed (the port skew of signoff-c4-4); they are removed, and the one open item is the
-32x32 interval goal (design review R19). The whole run was not repeated after the rows went,
-nor after the column release of `runs/interval-32x32-a1.rst` (548 cycles against 540).
+The lane is **not signed off**. The last whole sign-off (`runs/signoff-c4-7.rst`), `make signoff`
+from a clean clone of commit fee4bb9, gives SIGNOFF OPEN: every measured item of its 27 checks
+passes, among them slack in every mode at SS and FF, port skew, gate simulation of both
+netlists, DRC, LVS, equivalence, static IR, mutants and coverage, and our own checks on the same
+build pass. The one open item is the 32x32 DCT interval goal, 548 cycles at four columns
+against 540 (`signoff/pending`). One attempt has been built for it, the column release by
+countdown in both engines (`runs/interval-32x32-a1.rst`, 561 to 548 cycles), and the exposed
+part of the row tails that is left is derived in the specification's Datapath chapter.
+`make views` builds the hand-off set from the same database, and `doc/integration.rst` is
+written for the chip team. No release has been made.
+
 The lane runs at `COLUMNS` = 4 (the requirements accept 4 to 8), and the flow takes it from RTL
 to a routed, filled layout with GDS in about 5 minutes on 4 threads. The lane is one flat
 level, so its timing is flat: there is no partition and no timing view between levels.
 
-**RTL freeze.** The RTL is frozen at the commit that added `runs/rtl-freeze.rst`, with the
+**RTL freeze.** The RTL was frozen at the commit that added `runs/rtl-freeze.rst`, with the
 outline 3:2, long edges north and south, core 283.50 x 189.00 um (700 rows) and die
 286.74 x 191.16 um (54,813.2 um2), filled to 62% by the placed design with scan flops before
 the clock tree. A later change of `rtl/` is an ECO, except for the 32x32 interval goal, for
-which the RTL may change within the frozen outline. The changes since the freeze are in the
-flow (scan inputs and outputs gated by `scan_en`, repair margin, the routed ECO stage) and
-the column release in `rtl/` (run interval-32x32-a1, which fills the same core to 62.1% and
-meets +10.1 ps setup and +8.9 ps hold in the flow).
+which the RTL may change within the frozen outline. Since the freeze the flow gated the scan
+inputs and outputs by `scan_en`, raised the repair margin, gained the routed ECO stage and a
+denser power grid (run ir-c4-2), and `rtl/` gained the column release (run
+interval-32x32-a1), which fills the same core to 62.1%.
 
-The layout figures come from run route-c4-5 (commit ee0b233) and its sign-off run, the bench
-figures from `tb/run.sh` on the frozen RTL; `runs/` holds the run table and records, and
-`runs/signoff.csv` the figures that the sign-off run recorded.
+The layout and sign-off figures come from run signoff-c4-7 (commit fee4bb9), the bench figures
+from its bench check and `tb/run.sh` on the same RTL; `runs/` holds the run table and records,
+and `runs/signoff.csv` the figures that signoff-c4-7 recorded.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV | 741 ps | +12.9 ps worst setup slack (flow: +20.4 ps) | signoff-c4-5 |
-| hold at FF | no negative slack | +9.7 ps (flow: +9.8 ps) | signoff-c4-5 |
-| placed timing before the tree, SS | within 5% of the period (-37 ps) | +13.2 ps in func and mbist | route-c4-5 |
-| 16x16, all 16 types (x COLUMNS / 8) | 1,100 cycles | 2,048 at 4 columns (1,024 scaled) | bench, test=workload |
-| 32x32 DCT (x COLUMNS / 8) | 270 cycles | 548 at 4 columns (274 scaled), missed | bench, test=workload (interval-32x32-a1) |
-| memory BIST, March C- over 36 macros | 6,000 cycles | 1,287 | bench, test=bist |
-| no BIST logic between read-data pins and the first functional flop | every read-data pin of the 36 macros | 2,304 of 2,304 pins of 36 macros go straight into their collar's capture flops | check-bist-path on route-c4-5, rebuilt at 22f460f |
-| cells | about 80,000, planned at 8 columns | 129,457 after synthesis at 4 columns, the fewest the line units allow (173,241 at 8) | route-c4-5, synth-c8-1 |
-| SLVT share | at most 28% | 0% | route-c4-5 |
-| scan chains | 16 within 10% of the mean | 16 of 2,096 or 2,097 flops; every chain shifts | route-c4-5, signoff-c4-5 |
-| utilization at placement | 62% | 61.9% (700 rows, die 286.74 x 191.16 um) | route-c4-5 |
-| static IR drop with the spec's bumps | 2.5% per rail | 1.58% VDD, 1.75% VSS (estimate: macro power) | signoff-c4-5 |
-| routing M1 to M7, power on M8 and M9 | | 0 router markers, no overflow, DRC passes | signoff-c4-5 |
-| equivalence of the final netlist | proved | equivalent | CI on ee0b233, signoff-c4-5 |
-| top-level bench | every run passes | 10 of 10 sign-off runs, on RTL and both netlists | signoff-c4-5 |
-| coverage of lines and branches | 90% | 99.6% of lines, 98.4% of branches | signoff-c4-5 |
-| mutants | 85% caught | 90% (27 of 30), control 85% | signoff-c4-5 |
+| core clock at SS, 0.63 V, 100 C, OCV | 741 ps | +7.1 ps worst setup slack (flow: +10.1 ps) | signoff-c4-7 |
+| hold at FF | no negative slack | +9.7 ps (flow: +10.2 ps) | signoff-c4-7 |
+| placed timing before the tree, SS | within 5% of the period (-37 ps) | +14.6 ps in func and mbist | interval-32x32-a1 |
+| 16x16, all 16 types (x COLUMNS / 8) | 1,100 cycles | 2,048 at 4 columns (1,024 scaled) | signoff-c4-7, bench |
+| 32x32 DCT (x COLUMNS / 8) | 270 cycles | 548 at 4 columns (274 scaled), missed | signoff-c4-7, bench |
+| memory BIST, March C- over 36 macros | 6,000 cycles | 1,287 | signoff-c4-7, bench |
+| no BIST logic between read-data pins and the first functional flop | every read-data pin of the 36 macros | 2,304 of 2,304 pins of 36 macros go straight into their collar's capture flops | signoff-c4-7, check-bist-path |
+| cells | about 80,000, planned at 8 columns | 131,689 after synthesis at 4 columns, the fewest the line units allow (173,241 at 8) | signoff-c4-7, synth-c8-1 |
+| SLVT share | at most 28% | 0% | signoff-c4-7 |
+| scan chains | 16 within 10% of the mean | 16 of 2,099 flops; every chain shifts | signoff-c4-7 |
+| utilization at placement | 62% | 62.1% (700 rows, die 286.74 x 191.16 um) | signoff-c4-7 |
+| static IR drop with the spec's bumps | 2.5% per rail, 1.5% the lane's share | 1.29% VDD, 1.44% VSS (estimate: macro power) | signoff-c4-7 |
+| routing M1 to M7, power on M8 and M9 | | 0 router markers, no overflow, DRC passes | signoff-c4-7 |
+| equivalence of the final netlist | proved | equivalent | signoff-c4-7, CI on fee4bb9 |
+| top-level bench | every run passes | 10 of 10 sign-off runs, on RTL and both netlists | signoff-c4-7 |
+| coverage of lines and branches | 90% | 99.7% of lines, 98.4% of branches | signoff-c4-7 |
+| mutants | 85% caught | 90% (27 of 30), control 85% | signoff-c4-7 |
 
 The cell count is 1.6 times the planned 80,000, and above the 110,000 synthesized cells that
 the requirements give as what sign-off fits on this machine; on 6 jobs the whole run took
-under an hour and 25 GB. The plan's 80,000 cells were for 8 columns, where synthesis gave
+about an hour and under 30 GB. The plan's 80,000 cells were for 8 columns, where synthesis gave
 173,241, so the lane was built at 4, the fewest the engines' line units of four samples allow.
-The engines hold 14,387 of the 33,549 registers and 46% of the cells, and every register costs
+The engines hold 14,387 of the 33,594 registers and 46% of the cells, and every register costs
 a flop and an inverter because the scan flops have only an inverted output. The specification's
 Area section has the cells, registers and area of every unit, from `scripts/unit_table.py`. The
 32x32 interval misses its goal because each engine still leaves part of a row tail exposed per
 candidate after the column passes were released by countdown (design review R19 and R21,
-`runs/interval-32x32-a1.rst`). The specification gives
-the lane 1.5% of the 2.5% IR budget and the chip the rest; the lane's own drop of 1.58% and
-1.75% is over that share although it meets the limit.
+`runs/interval-32x32-a1.rst`). Static IR is within the 1.5% of the 2.5% budget that the
+specification gives the lane, with the grid of run ir-c4-2.
 
 ## Layout of the repository
 
