@@ -14,7 +14,9 @@ Interface_ chapter and the budgets behind them in the Specification_.
 Figures named views-1 come from the run record of that name, which wrote the
 hand-off set from the routed layout of run route-c4-5 (rebuilt at commit
 22f460f with the same final slack, +20.4 ps setup at SS and +9.8 ps hold at
-FF). The lane is not signed off yet, and the last section lists what is open.
+FF). ``make views`` ran again in run signoff-c4-7 (commit fee4bb9, with the
+column release and the power grid of run ir-c4-2) on the database that its
+sign-off judged, and read every view back without a failure. The lane is not signed off yet, and the last section lists what is open.
 
 Hand-off set
 ============
@@ -303,10 +305,10 @@ also cross the macros and reach their M4 supply pins, M7 straps between M6 and
 M8, and a mesh on M8 and M9. No signal or clock is routed above M7. Every
 free site of the rows holds a filler or a decap cell.
 
-The supply pins are the M9 straps, 1.6 um wide and 188.0 um long (y = 1.071
-to 190.089 um), 52 for VDD and 53 for VSS, each rail at a 5.4 um pitch with
-its VDD and VSS straps 1.1 um apart (the first VSS strap starts at x = 2.17
-um, the first VDD strap at 4.87 um).
+The supply pins are the M9 straps, 2.0 um wide and 189.0 um long (y = 1.071
+to 190.089 um), 47 for VDD and 48 for VSS, each rail at a 6.0 um pitch with
+its VDD and VSS straps 1.0 um apart (the first VSS strap starts at x = 1.97
+um, the first VDD strap at 4.97 um).
 
 The requirements allow a static drop of 2.5% per rail, shared between the
 chip and the lane because their drops add. The lane's share is 1.5% (10.5 mV
@@ -320,7 +322,7 @@ array to every M9 strap of its rail beneath it (Specification, section Power
 grid and static IR drop). The chip must place its bumps at that pitch or
 closer, with pads at least that size on all the lane's M9 straps beneath
 them. Where it cannot, the lane's drop must be computed again with the chip's
-own feed points. The workload drew 286.4 mW at TT (signoff-c4-5), with the
+own feed points. The workload drew 286.8 mW at TT (signoff-c4-7), with the
 macros counted as 2.0 mW per two-port and 1.5 mW per single-port instance.
 During memory BIST every macro is accessed in every cycle, so the chip's
 analysis of a BIST run should use at least these macro figures for all 36.
@@ -416,13 +418,12 @@ Open items
 
 These figures may change with later runs.
 
-* The 32x32 DCT interval is open at 561 cycles at 4 columns against 540
-  (270 x 8 / 4), signoff-c4-5. The 16x16 interval and the BIST meet their
+* The 32x32 DCT interval is open at 548 cycles at 4 columns against 540
+  (270 x 8 / 4), signoff-c4-7. The 16x16 interval and the BIST meet their
   targets.
-* Static IR drop is 1.58% on VDD and 1.75% on VSS (signoff-c4-5), within the
-  2.5% per rail of the requirements but over the lane's 1.5% share, which
-  leaves the chip 0.92% and 0.75% instead of 1.0%. The macro power behind it
-  is an estimate.
+* Static IR drop is 1.29% on VDD and 1.44% on VSS (signoff-c4-7), within the
+  lane's 1.5% share of the 2.5% per rail. The macro power behind it is an
+  estimate.
 * The GDS holds the macros as empty cells, because the kit has no layout of
   them.
 
