@@ -92,6 +92,37 @@ package rdo_datapath_pkg;
   // register, the wrapper's three cycles and the buffer's output register
   localparam int BUFFER_READ_LATENCY = SRAM_READ_LATENCY + 2;
 
+  // Last-tile bypass. A result unit holds columns 0 and 1 of the first tile
+  // of a row pass's last pair, loaded with its own data register, and the
+  // feed puts them into the engine input register in place of the buffer's
+  // data, so a beat can take that tile BYPASS_DELAY cycles after it leaves
+  // the engine. Only 32x32 blocks use it, the one size whose column release
+  // waits for the last pair in both engines.
+  localparam int BYPASS_DELAY = 2;
+
+  function automatic logic tile_bypass(input logic [2:0] w_log2, input logic [2:0] h_log2);
+    return w_log2 == 3'd5 && h_log2 == 3'd5;
+  endfunction
+
+  // Samples of a held tile: columns 0 and 1 of both rows (row tile k = 4r + c)
+  function automatic logic [4*SAMPLE_W-1:0] held_samples(input logic [8*SAMPLE_W-1:0] tile);
+    return {tile[5*SAMPLE_W +: SAMPLE_W], tile[4*SAMPLE_W +: SAMPLE_W],
+            tile[1*SAMPLE_W +: SAMPLE_W], tile[0 +: SAMPLE_W]};
+  endfunction
+
+  // A column tile of column pair 0 (k = 4c + r) with rows 2 and 3 taken from
+  // a held tile of the pair below
+  function automatic logic [8*SAMPLE_W-1:0] patch_column(input logic [8*SAMPLE_W-1:0] tile,
+                                                          input logic [4*SAMPLE_W-1:0] held);
+    logic [8*SAMPLE_W-1:0] patched;
+    patched = tile;
+    patched[2*SAMPLE_W +: SAMPLE_W] = held[0 +: SAMPLE_W];
+    patched[3*SAMPLE_W +: SAMPLE_W] = held[2*SAMPLE_W +: SAMPLE_W];
+    patched[6*SAMPLE_W +: SAMPLE_W] = held[1*SAMPLE_W +: SAMPLE_W];
+    patched[7*SAMPLE_W +: SAMPLE_W] = held[3*SAMPLE_W +: SAMPLE_W];
+    return patched;
+  endfunction
+
   // Granules of 256 samples that a block takes in a transpose buffer or the
   // coefficient buffer: 0 for one, 1 for two, 2 for four
   function automatic logic [1:0] granule_class(input logic [2:0] w_log2, input logic [2:0] h_log2);

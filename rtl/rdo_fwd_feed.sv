@@ -45,7 +45,15 @@ module rdo_fwd_feed
   output logic [2:0] read_quad,
   output logic [2:0] read_w_log2,
   output logic [2:0] read_h_log2,
+  output logic read_bypass,
   input  logic [127:0] read_data,
+
+  // Last-tile bypass from the forward result unit, per row-store half
+  input  logic [1:0][4*SAMPLE_W-1:0] held,
+  input  logic [1:0] held_loaded,
+  input  logic [1:0] held_fresh,
+  input  logic [1:0][SEQ_W-1:0] held_seq,
+  input  logic [1:0][1:0] held_kind_slot,
 
   // Engine
   output logic engine_valid,
@@ -88,6 +96,27 @@ module rdo_fwd_feed
 
   always_ff @(posedge clk) begin
     rows_granted_seq <= job.seq;
+  end
+
+  // Last row job granted in each row-store half. A 32x32 column pass of that
+  // candidate and kind takes rows 2 and 3 of its first column's last beat from
+  // the result unit's held tile, since at its release that tile is not yet in
+  // the store. A half takes the next candidate's rows only after the last
+  // column read of this one, so the held tile stays until then.
+  logic [1:0] last_job_valid;
+  logic [1:0][SEQ_W-1:0] last_job_seq;
+  logic [1:0][1:0] last_job_kind_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_job_valid <= '0;
+      last_job_seq <= '0;
+      last_job_kind_slot <= '0;
+    end else if (grant_row && job.last) begin
+      last_job_valid[job.seq[0]] <= 1'b1;
+      last_job_seq[job.seq[0]] <= job.seq;
+      last_job_kind_slot[job.seq[0]] <= job.kind_slot;
+    end
   end
   assign pass_accept = !active;
   assign row_hold = HOLD_W'((8'd1 << (job.w_log2 - 3'd2 + SEGMENT_SHIFT)) - 8'd1);
@@ -146,6 +175,14 @@ module rdo_fwd_feed
   logic stream_started;
   logic stream_slot;
   logic stream_line_end;
+  logic stream_bypass;
+  logic current_bypass;
+  logic current_half;
+
+  assign current_half = current.tag.seq[0];
+  assign current_bypass = tile_bypass(current.w_log2, current.h_log2) && last_job_valid[current_half]
+                       && last_job_seq[current_half] == current.tag.seq
+                       && last_job_kind_slot[current_half] == current.kind_slot;
 
   assign stream_hit = abort_valid && abort_tag == stream.tag;
   assign stream_started = 4'(stream_quad) > 4'(DELAY);
@@ -172,6 +209,14 @@ module rdo_fwd_feed
   end
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      stream_bypass <= 1'b0;
+    end else if (grant_column) begin
+      stream_bypass <= current_bypass && next_column == '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (grant_column) begin
       stream <= current;
       stream_column <= next_column;
@@ -194,11 +239,13 @@ module rdo_fwd_feed
   assign read_quad = stream_quad;
   assign read_w_log2 = stream.w_log2;
   assign read_h_log2 = stream.h_log2;
+  assign read_bypass = read && stream_bypass && stream_line_end;
 
   // Configuration and metadata of the beats in flight. A beat at stage d whose
   // line's first beat is still in the delay line is dropped with its line.
   logic [DELAY-1:0] delay_valid;
   logic [DELAY-1:0] delay_drop;
+  logic [DELAY-1:0] delay_bypass;
   logic [2:0] delay_quad [DELAY];
   line_cfg_t delay_cfg [DELAY];
   line_meta_t delay_meta [DELAY];
@@ -232,6 +279,14 @@ module rdo_fwd_feed
       for (int d = 1; d < DELAY; d++) begin
         delay_valid[d] <= delay_valid[d-1] && !delay_drop[d-1];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      delay_bypass <= '0;
+    end else begin
+      delay_bypass <= {delay_bypass[DELAY-2:0], read_bypass};
     end
   end
 
@@ -286,7 +341,7 @@ module rdo_fwd_feed
     if (delay_valid[DELAY-1]) begin
       engine_cfg <= delay_cfg[DELAY-1];
       input_meta <= delay_meta[DELAY-1];
-      engine_data <= read_data;
+      engine_data <= delay_bypass[DELAY-1] ? patch_column(read_data, held[delay_meta[DELAY-1].seq[0]]) : read_data;
     end else if (row_beat_valid) begin
       engine_cfg <= row_cfg;
       input_meta <= row_meta;
@@ -296,6 +351,20 @@ module rdo_fwd_feed
 
   assign engine_valid = input_valid;
   assign engine_meta = input_meta;
+
+  // A beat that takes the held tile finds there the tile of its own candidate
+  // and kind, loaded after the grant of that candidate's last row job
+  line_meta_t bypass_meta;
+  logic bypass_half;
+
+  assign bypass_meta = delay_meta[DELAY-1];
+  assign bypass_half = bypass_meta.seq[0];
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                   delay_valid[DELAY-1] && delay_bypass[DELAY-1]
+                   |-> (held_fresh[bypass_half] || held_loaded[bypass_half]) && held_seq[bypass_half] == bypass_meta.seq
+                       && held_kind_slot[bypass_half] == bypass_meta.kind_slot)
+    else $error("forward feed: bypassed beat without its held tile");
 
   assign clock_enable = active || pass_valid || streaming || (|delay_valid)
                      || input_valid || job_valid || row_beat_valid || hold != '0 || rows_granted;

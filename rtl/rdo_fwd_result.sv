@@ -36,6 +36,12 @@ module rdo_fwd_result
   output logic rows_done,
   output logic [SEQ_W-1:0] rows_done_seq,
 
+  // Last-tile bypass to the forward feed, one tile per row-store half
+  output logic [1:0][4*SAMPLE_W-1:0] held,
+  output logic [1:0] held_loaded,
+  output logic [1:0][SEQ_W-1:0] held_seq,
+  output logic [1:0][1:0] held_kind_slot,
+
   // Quantizer
   output logic quant_valid,
   output logic [TILE_SAMPLES*ENGINE_OUT_W-1:0] quant_coef,
@@ -104,6 +110,38 @@ module rdo_fwd_result
 
   always_ff @(posedge clk) begin
     rows_done_seq <= meta.seq;
+  end
+
+  // Columns 0 and 1 of the first tile of a candidate's last row job, loaded
+  // with the data register for the forward feed. The owner flops feed the
+  // feed's check alone.
+  logic hold;
+  logic [TILE_SAMPLES*SAMPLE_W-1:0] engine_samples;
+
+  assign hold = engine_valid && meta_in.pass == PASS_ROW && meta_in.last && engine_beat == 3'd0;
+
+  for (genvar k = 0; k < TILE_SAMPLES; k++) begin : g_engine_sample
+    assign engine_samples[SAMPLE_W*k +: SAMPLE_W] = engine_data[ENGINE_OUT_W*k +: SAMPLE_W];
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      held[meta_in.seq[0]] <= held_samples(engine_samples);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_loaded <= '0;
+      held_seq <= '0;
+      held_kind_slot <= '0;
+    end else begin
+      held_loaded <= hold ? 2'(1 << meta_in.seq[0]) : 2'b00;
+      if (hold) begin
+        held_seq[meta_in.seq[0]] <= meta_in.seq;
+        held_kind_slot[meta_in.seq[0]] <= meta_in.kind_slot;
+      end
+    end
   end
 
   // Column tiles

@@ -31,8 +31,15 @@ module rdo_inv_feed
   output logic [3:0] read_line,
   output logic [2:0] read_quad,
   output logic [2:0] read_w_log2,
+  output logic column_bypass,
   input  logic [127:0] row_data,
   input  logic [127:0] column_data,
+
+  // Last-tile bypass from the inverse result unit
+  input  logic [4*SAMPLE_W-1:0] held,
+  input  logic held_valid,
+  input  tag_t held_tag,
+  input  logic [ENTRY_W-1:0] held_entry,
 
   // Engine
   output logic engine_valid,
@@ -146,6 +153,31 @@ module rdo_inv_feed
     pass_done_entry <= current.entry;
   end
 
+  // Row pass run last. A 32x32 column pass that follows its own row pass with
+  // no other row pass between takes rows 2 and 3 of its first column's last
+  // beat from the result unit's held tile, since at its release that tile is
+  // not yet in the buffer; the banks holding them are then not read. Any
+  // other column pass finds its rows written a whole row pass earlier.
+  logic last_row_valid;
+  tag_t last_row_tag;
+  logic [ENTRY_W-1:0] last_row_entry;
+  logic bypass_pass;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_row_valid <= 1'b0;
+      last_row_tag <= '0;
+      last_row_entry <= '0;
+    end else if (active && current.pass == PASS_ROW) begin
+      last_row_valid <= 1'b1;
+      last_row_tag <= current.tag;
+      last_row_entry <= current.entry;
+    end
+  end
+
+  assign bypass_pass = current.pass == PASS_COLUMN && tile_bypass(current.w_log2, current.h_log2)
+                    && last_row_valid && last_row_tag == current.tag && last_row_entry == current.entry;
+
   // Reads
   logic slot;
   logic issue;
@@ -154,6 +186,7 @@ module rdo_inv_feed
   assign issue = slot && reads && !hit;
   assign row_read = issue && current.pass == PASS_ROW;
   assign column_read = issue && current.pass == PASS_COLUMN;
+  assign column_bypass = column_read && bypass_pass && line == 4'd0 && quad == quad_end;
   assign read_region = current.region;
   assign read_tag = current.tag;
   assign read_line = line;
@@ -164,6 +197,7 @@ module rdo_inv_feed
   // line's first beat is still in the delay line is dropped with its line.
   logic [DELAY-1:0] delay_valid;
   logic [DELAY-1:0] delay_drop;
+  logic [DELAY-1:0] delay_bypass;
   logic [2:0] delay_quad [DELAY];
   line_cfg_t delay_cfg [DELAY];
   line_meta_t delay_meta [DELAY];
@@ -216,6 +250,14 @@ module rdo_inv_feed
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      delay_bypass <= '0;
+    end else begin
+      delay_bypass <= {delay_bypass[DELAY-2:0], column_bypass};
+    end
+  end
+
   // Engine input register
   logic arrives;
   logic input_valid;
@@ -235,9 +277,21 @@ module rdo_inv_feed
     if (delay_valid[DELAY-1]) begin
       engine_cfg <= delay_cfg[DELAY-1];
       input_meta <= delay_meta[DELAY-1];
-      engine_data <= delay_cfg[DELAY-1].pass == PASS_ROW ? row_data : column_data;
+      if (delay_cfg[DELAY-1].pass == PASS_ROW) begin
+        engine_data <= row_data;
+      end else if (delay_bypass[DELAY-1]) begin
+        engine_data <= patch_column(column_data, held);
+      end else begin
+        engine_data <= column_data;
+      end
     end
   end
+
+  // A beat that takes the held tile finds there the tile of its own pass
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                   delay_valid[DELAY-1] && delay_bypass[DELAY-1]
+                   |-> held_valid && held_tag == delay_cfg[DELAY-1].tag && held_entry == delay_meta[DELAY-1].entry)
+    else $error("inverse feed: bypassed beat without its held tile");
 
   assign engine_valid = input_valid;
   assign engine_meta = input_meta;

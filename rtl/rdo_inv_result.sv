@@ -36,6 +36,12 @@ module rdo_inv_result
   output logic written,
   output logic [ENTRY_W-1:0] written_entry,
 
+  // Last-tile bypass to the inverse feed
+  output logic [4*SAMPLE_W-1:0] held,
+  output logic held_valid,
+  output tag_t held_tag,
+  output logic [ENTRY_W-1:0] held_entry,
+
   // Residual buffer
   output logic res_read,
   output logic [SEQ_W-1:0] res_read_seq,
@@ -68,7 +74,13 @@ module rdo_inv_result
   tag_t tag;
   logic sse_start_next;
 
+  logic [TILE_SAMPLES*SAMPLE_W-1:0] engine_data_samples;
+
   assign meta_in = line_meta_t'(engine_meta);
+
+  for (genvar k = 0; k < TILE_SAMPLES; k++) begin : g_sample
+    assign engine_data_samples[SAMPLE_W*k +: SAMPLE_W] = engine_data[ENGINE_OUT_W*k +: SAMPLE_W];
+  end
   assign tag = {meta.seq, meta.tx_type};
 
   always_ff @(posedge clk) begin
@@ -89,15 +101,37 @@ module rdo_inv_result
       transpose_region <= entry_region[meta_in.entry];
       res_read_map <= cand_map[meta_in.seq];
       sse_start_next <= entry_first[meta_in.entry] && meta_in.line == 4'd0 && engine_beat == 3'd0;
-      for (int k = 0; k < TILE_SAMPLES; k++) begin
-        data[SAMPLE_W*k +: SAMPLE_W] <= engine_data[ENGINE_OUT_W*k +: SAMPLE_W];
-      end
+      data <= engine_data_samples;
     end
   end
 
   logic keep;
 
   assign keep = valid && !(abort_valid && abort_tag == tag);
+
+  // Columns 0 and 1 of the last row pair's first tile, loaded with the data
+  // register for the inverse feed. The owner flops feed the feed's check alone.
+  logic hold;
+
+  assign hold = engine_valid && meta_in.pass == PASS_ROW && meta_in.last && engine_beat == 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      held <= held_samples(engine_data_samples);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid <= 1'b0;
+      held_tag <= '0;
+      held_entry <= '0;
+    end else if (hold) begin
+      held_valid <= 1'b1;
+      held_tag <= {meta_in.seq, meta_in.tx_type};
+      held_entry <= meta_in.entry;
+    end
+  end
 
   // Row tiles
   assign transpose_write = keep && meta.pass == PASS_ROW;

@@ -705,6 +705,12 @@ module rdo_lane
   logic [2:0] row_read_w_log2;
   logic [2:0] row_read_h_log2;
   logic [127:0] row_read_data;
+  logic row_read_bypass;
+  logic [1:0][4*SAMPLE_W-1:0] fwd_held;
+  logic [1:0] fwd_held_loaded;
+  logic [1:0] fwd_held_fresh;
+  logic [1:0][SEQ_W-1:0] fwd_held_seq;
+  logic [1:0][1:0] fwd_held_kind_slot;
 
   logic row_write;
   logic row_write_half;
@@ -742,7 +748,13 @@ module rdo_lane
     .read_quad(row_read_quad),
     .read_w_log2(row_read_w_log2),
     .read_h_log2(row_read_h_log2),
+    .read_bypass(row_read_bypass),
     .read_data(row_read_data),
+    .held(fwd_held),
+    .held_loaded(fwd_held_loaded),
+    .held_fresh(fwd_held_fresh),
+    .held_seq(fwd_held_seq),
+    .held_kind_slot(fwd_held_kind_slot),
     .engine_valid(fwd_in_valid),
     .engine_cfg(fwd_in_cfg),
     .engine_data(fwd_in_data),
@@ -800,6 +812,23 @@ module rdo_lane
                    row_grants[ROW_JOB_DEPTH-1] |-> fwd_in_valid && fwd_in_line.pass == PASS_ROW)
     else $error("row job's first beat off its time at the forward engine input");
 
+  // Held tiles loaded since the grant of their half's last row job, for the
+  // feed's bypass check. On the ungated clock, since the feed's clock may stop
+  // between the grant and the load. The flags feed the check alone.
+  always_ff @(posedge clk) begin
+    if (datapath_rst) begin
+      fwd_held_fresh <= '0;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        if (job_grant && job.last && job.seq[0] == 1'(h)) begin
+          fwd_held_fresh[h] <= 1'b0;
+        end else if (fwd_held_loaded[h]) begin
+          fwd_held_fresh[h] <= 1'b1;
+        end
+      end
+    end
+  end
+
   // The feed books whole lines, one beat a cycle, which the engine always takes
   assert property (@(posedge clk) disable iff (datapath_rst !== 1'b0 || !checks_armed) fwd_in_valid |-> fwd_in_ready)
     else $error("forward engine refused a beat");
@@ -836,6 +865,10 @@ module rdo_lane
     .write_data(row_write_data),
     .rows_done(rows_done),
     .rows_done_seq(rows_done_seq),
+    .held(fwd_held),
+    .held_loaded(fwd_held_loaded),
+    .held_seq(fwd_held_seq),
+    .held_kind_slot(fwd_held_kind_slot),
     .quant_valid(quant_in_valid),
     .quant_coef(quant_in_coef),
     .quant_dc(quant_in_dc),
@@ -866,6 +899,7 @@ module rdo_lane
     .read_quad(row_read_quad),
     .read_w_log2(row_read_w_log2),
     .read_h_log2(row_read_h_log2),
+    .read_bypass(row_read_bypass),
     .read_data(row_read_data),
     .bist_mode(bist_mode),
     .bist_op(bist_op[1]),
@@ -1042,6 +1076,11 @@ module rdo_lane
   logic [2:0] inv_read_w_log2;
   logic [127:0] fwd_transpose_read_data;
   logic [127:0] inv_transpose_read_data;
+  logic inv_read_bypass;
+  logic [4*SAMPLE_W-1:0] inv_held;
+  logic inv_held_valid;
+  tag_t inv_held_tag;
+  logic [ENTRY_W-1:0] inv_held_entry;
 
   rdo_transpose #(
     .WRITE_COLUMNS(1'b1)
@@ -1062,6 +1101,7 @@ module rdo_lane
     .read_line(inv_read_line),
     .read_quad(inv_read_quad),
     .read_w_log2(inv_read_w_log2),
+    .read_bypass(1'b0),
     .read_data(fwd_transpose_read_data),
     .bist_mode(bist_mode),
     .bist_op(bist_op[2]),
@@ -1097,8 +1137,13 @@ module rdo_lane
     .read_line(inv_read_line),
     .read_quad(inv_read_quad),
     .read_w_log2(inv_read_w_log2),
+    .column_bypass(inv_read_bypass),
     .row_data(fwd_transpose_read_data),
     .column_data(inv_transpose_read_data),
+    .held(inv_held),
+    .held_valid(inv_held_valid),
+    .held_tag(inv_held_tag),
+    .held_entry(inv_held_entry),
     .engine_valid(inv_in_valid),
     .engine_cfg(inv_in_cfg),
     .engine_data(inv_in_data),
@@ -1175,6 +1220,10 @@ module rdo_lane
     .transpose_data(inv_transpose_write_data),
     .written(irow_written),
     .written_entry(irow_written_entry),
+    .held(inv_held),
+    .held_valid(inv_held_valid),
+    .held_tag(inv_held_tag),
+    .held_entry(inv_held_entry),
     .res_read(res_read),
     .res_read_seq(res_read_seq),
     .res_read_entry(sse_read_entry),
@@ -1210,6 +1259,7 @@ module rdo_lane
     .read_line(inv_read_line),
     .read_quad(inv_read_quad),
     .read_w_log2(inv_read_w_log2),
+    .read_bypass(inv_read_bypass),
     .read_data(inv_transpose_read_data),
     .bist_mode(bist_mode),
     .bist_op(bist_op[3]),

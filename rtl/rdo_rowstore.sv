@@ -31,6 +31,7 @@ module rdo_rowstore
   input  logic [2:0] read_quad,
   input  logic [2:0] read_w_log2,
   input  logic [2:0] read_h_log2,
+  input  logic read_bypass,
   output logic [127:0] read_data,
 
   input  logic bist_mode,
@@ -55,7 +56,9 @@ module rdo_rowstore
 
   // Request registers: the enables of every bank are decoded a cycle ahead of
   // the collars. Each bank picks its patch and read address from the two
-  // registered ones by the bank numbers held here.
+  // registered ones by the bank numbers held here. A bypassed read takes its
+  // lower patch from the feed's held tile and does not read its bank, since
+  // that patch may not be written yet.
   logic [7:0] we;
   logic request_write_parity;
   logic [6:0] request_write_addr;
@@ -83,7 +86,7 @@ module rdo_rowstore
         we[b] <= write && (3'(b) == {write_half, write_pair[0], write_addr[7]}
                            || 3'(b) == {write_half, !write_pair[0], write_addr[7]});
         re[b] <= read && (3'(b) == {read_half, read_column[0], read_addr0[7]}
-                          || 3'(b) == {read_half, !read_column[0], read_addr1[7]});
+                          || (3'(b) == {read_half, !read_column[0], read_addr1[7]} && !read_bypass));
       end
     end
   end
@@ -174,7 +177,7 @@ module rdo_rowstore
   logic [8:0] need_tile;
 
   assign write_tile = {write_pair, write_kind_slot, write_quad};
-  assign need_tile = {read_quad, 1'b1, read_kind_slot, read_column[3:1]};
+  assign need_tile = {read_quad, !read_bypass, read_kind_slot, read_column[3:1]};
 
   always @(posedge clk) begin
     if (rst) begin

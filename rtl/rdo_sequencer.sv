@@ -409,14 +409,17 @@ module rdo_sequencer
   endfunction
 
   // Forward, counted from the grant of the candidate's last row job: its last
-  // segment reaches the engine after the grant cycle and the read path, the
-  // engine's first tile leaves LATENCY cycles later, the result register
-  // writes it, and the read may follow a cycle after. The critical read comes
+  // segment reaches the engine after the grant cycle and the read path, and
+  // the engine's first tile leaves LATENCY cycles later. The result register
+  // writes it, and the read may follow a cycle after. With the last-tile
+  // bypass the read may come so early that the beat enters the engine
+  // BYPASS_DELAY cycles after the tile left it. The critical read comes
   // count + 5 + h/4 cycles after the grant (grant flag, load, ready flag,
   // entered flag, feed active, column grant, then the column's beats).
   function automatic logic [5:0] forward_release(input logic [2:0] w_log2, input logic [2:0] h_log2);
     int critical;
-    critical = 1 + FEED_DEPTH + quads(w_log2) * (SEGMENTS - 1) + engine_latency(1'b0) + 2;
+    critical = 1 + FEED_DEPTH + quads(w_log2) * (SEGMENTS - 1) + engine_latency(1'b0);
+    critical += tile_bypass(w_log2, h_log2) ? BYPASS_DELAY - FEED_DEPTH : 2;
     return 6'(critical - 5 - quads(h_log2));
   endfunction
 
@@ -426,8 +429,10 @@ module rdo_sequencer
   // one word in the same cycle are left undefined for the macro. So the first
   // read of the last word waits for the last write into it. That read is beat
   // h/4 - 1 of the first column, or at 4 wide the beat of the word's first
-  // pair. It comes count + 4 cycles plus its beat after the issue (load
-  // flag, load, ready flag, column issue).
+  // pair. With the last-tile bypass that read does not read the word and may
+  // come so early that the beat enters the engine BYPASS_DELAY cycles after
+  // the tile left it. It comes count + 4 cycles plus its beat after the
+  // issue (load flag, load, ready flag, column issue).
   function automatic logic [8:0] inverse_release(input logic [2:0] w_log2, input logic [2:0] h_log2);
     int last_pair;
     int lane;
@@ -439,7 +444,8 @@ module rdo_sequencer
     word_rest = 3 - lane < quads(w_log2) - 1 ? 3 - lane : quads(w_log2) - 1;
     word_beat = w_log2 == 3'd2 ? (last_pair / 4) * 2 : quads(h_log2) - 1;
     critical = 1 + last_pair * quads(w_log2) * SEGMENTS + quads(w_log2) * (SEGMENTS - 1) + FEED_DEPTH
-             + engine_latency(1'b1) + 1 + word_rest + 1;
+             + engine_latency(1'b1);
+    critical += tile_bypass(w_log2, h_log2) ? BYPASS_DELAY - FEED_DEPTH : 1 + word_rest + 1;
     return 9'(critical - 4 - word_beat);
   endfunction
 

@@ -30,6 +30,7 @@ module rdo_transpose
   input  logic [3:0] read_line,
   input  logic [2:0] read_quad,
   input  logic [2:0] read_w_log2,
+  input  logic read_bypass,
   output logic [127:0] read_data,
 
   input  logic bist_mode,
@@ -79,6 +80,7 @@ module rdo_transpose
   logic [1:0][6:0] request_write_index;
   logic [7:0][15:0] request_write_sample;
   logic request_read;
+  logic request_read_upper;
   logic [2:0] request_read_region;
   logic request_read_parity;
   logic [1:0][6:0] request_read_index;
@@ -92,6 +94,18 @@ module rdo_transpose
     end else begin
       request_write <= write;
       request_read <= read;
+    end
+  end
+
+  // A bypassed column read takes rows 2 and 3 of its tile from the feed's
+  // held tile, so the banks of the upper index are not read. At release that
+  // row pair is still being written, and a read and a write of one word in
+  // one cycle are undefined for the macro.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_read_upper <= 1'b1;
+    end else begin
+      request_read_upper <= !read_bypass;
     end
   end
 
@@ -139,7 +153,7 @@ module rdo_transpose
       wdata[b] = request_write_sample[b];
       wmask[b] = lane_mask(index[1:0]);
       index = request_read_index[(b / 2) % 2];
-      re[b] = request_read;
+      re[b] = request_read && (request_read_upper || 1'((b / 2) % 2) == request_read_parity);
       raddr[b] = word_of(request_read_region, index[6:2]);
     end
   end
@@ -239,7 +253,7 @@ module rdo_transpose
   logic [6:0] need_tile;
 
   assign write_tile = {write_line, write_quad};
-  assign need_tile = {read_quad, 1'b1, read_line[3:1]};
+  assign need_tile = {read_quad, !read_bypass, read_line[3:1]};
 
   always @(posedge clk) begin
     if (rst) begin

@@ -26,6 +26,12 @@ SIZE_SIDES = {
     8: (4, 5), 9: (5, 4), 10: (2, 4), 11: (4, 2), 12: (3, 5), 13: (5, 3),
 }
 
+# Cycles from the write of a held tile to the first read that may take it:
+# the tile leaves the engine a cycle before its write, and the beat that takes
+# it enters the engine BYPASS_DELAY (2) cycles after that, FEED_DEPTH (6)
+# cycles after its read
+BYPASS_EARLY = -1 + 2 - 6
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # Phases of a candidate, as (label, event, which end)
@@ -135,7 +141,7 @@ def candidates_of(events):
             cands.append({"size": int(rest[1]), "seq": seq, "first": {}, "last": {}, "count": collections.Counter()})
             current[seq] = len(cands) - 1
             continue
-        if name == "fcol_read":
+        if name in ("fcol_read", "fcol_bypass"):
             index = column_reader
         else:
             index = current.get(seq)
@@ -177,8 +183,10 @@ def release_slack(events):
     quad 0 of the last row pair, and it must come after that tile's write.
     Inverse, it is the first read of the word that holds that tile, which must
     come after the last write into the word (a word holds four quads of a pair,
-    or two pairs at 8 wide, or four pairs at 4 wide). Slack 0 means the read
-    came in the first cycle allowed.
+    or two pairs at 8 wide, or four pairs at 4 wide). At 32x32 both feeds take
+    that tile from the result unit's held copy, so the read may come
+    FEED_DEPTH - BYPASS_DELAY cycles before the tile leaves the engine, a cycle
+    before its write. Slack 0 means the read came in the first cycle allowed.
     """
     name_of = {v: k for k, v in SIZES.items()}
     fwd_writes = collections.defaultdict(list)
@@ -204,8 +212,9 @@ def release_slack(events):
             read = cycle + (1 << (h_log2 - 2)) - 1
             write = nearest(fwd_writes[(seq, kind)], read)
             size = name_of.get(next((c for c, (w, h) in SIZE_SIDES.items() if (w, h) == (w_log2, h_log2)), -1))
+            allowed = 1 if (w_log2, h_log2) != (5, 5) else BYPASS_EARLY
             if write is not None:
-                result[("forward", size)].append(read - write - 1)
+                result[("forward", size)].append(read - write - allowed)
         elif name == "ipass_issue" and rest[0] == "column":
             tx_type, w_log2, h_log2 = int(rest[1]), int(rest[2]), int(rest[3])
             quads = 1 << (w_log2 - 2)
@@ -214,10 +223,15 @@ def release_slack(events):
             rest_of_word = min(3 - lane, quads - 1)
             word_beat = (last_pair // 4) * 2 if w_log2 == 2 else (1 << (h_log2 - 2)) - 1
             read = cycle + 1 + word_beat
-            write = nearest(inv_writes[(seq, tx_type, rest_of_word)], read)
             size = name_of.get(next((c for c, (w, h) in SIZE_SIDES.items() if (w, h) == (w_log2, h_log2)), -1))
+            if (w_log2, h_log2) == (5, 5):
+                write = nearest(inv_writes[(seq, tx_type, 0)], read)
+                allowed = BYPASS_EARLY
+            else:
+                write = nearest(inv_writes[(seq, tx_type, rest_of_word)], read)
+                allowed = 1
             if write is not None:
-                result[("inverse", size)].append(read - write - 1)
+                result[("inverse", size)].append(read - write - allowed)
     return result
 
 
@@ -226,6 +240,8 @@ def print_slack(events):
     slack = release_slack(events)
     for (engine, size), values in sorted(slack.items(), key=lambda item: (item[0][0], SIZES.get(item[0][1], 99))):
         print(f"  {engine:<8} {size:<6} passes {len(values):5d}, min {min(values):4d}, at 0: {values.count(0):5d}")
+    bypassed = collections.Counter(name for _, name, _, _ in events if name in ("fcol_bypass", "icol_bypass"))
+    print(f"  reads taking a held tile: forward {bypassed['fcol_bypass']}, inverse {bypassed['icol_bypass']}")
     if any(min(values) < 0 for values in slack.values()):
         sys.exit("a column pass read its last row pair before it was written")
 

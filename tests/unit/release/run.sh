@@ -1,29 +1,46 @@
 #!/bin/bash
-# Bad inputs for the column release checks. Each variant builds the lane
-# testbench with a copy of rdo_sequencer.sv whose release is changed, and runs
-# the workload, which must fail with the named check. Usage, from anywhere in
-# the repository:
+# Bad inputs for the column release and last-tile bypass checks. Each variant
+# builds the lane testbench with a copy of one RTL file that is changed, and
+# runs the workload, which must fail with the named check. Usage, from
+# anywhere in the repository:
 #   tests/unit/release/run.sh [VARIANT ...]
 set -u
 cd "$(dirname "$0")/../../.."
 
-# variant: sed expression on rdo_sequencer.sv | message that must appear
+# variant: RTL file that is changed
+declare -A file=(
+  [forward_early]=rtl/rdo_sequencer.sv
+  [inverse_early]=rtl/rdo_sequencer.sv
+  [inverse_no_word]=rtl/rdo_sequencer.sv
+  [forward_swap]=rtl/rdo_sequencer.sv
+  [forward_no_bypass]=rtl/rdo_fwd_feed.sv
+  [inverse_no_bypass]=rtl/rdo_inv_feed.sv
+  [inverse_held_read]=rtl/rdo_transpose.sv
+)
+# variant: sed expression on that file | message that must appear
 declare -A edits=(
   [forward_early]='s/return 6.(critical - 5 - quads(h_log2));/return 6'"'"'(critical - 6 - quads(h_log2));/'
   [inverse_early]='s/return 9.(critical - 4 - word_beat);/return 9'"'"'(critical - 5 - word_beat);/'
-  [inverse_no_word]='s/+ engine_latency(1.b1) + 1 + word_rest + 1;/+ engine_latency(1'"'"'b1) + 1 + 1;/'
+  [inverse_no_word]='s/: 1 + word_rest + 1;/: 1 + 1;/'
   [forward_swap]='s/critical = 1 + FEED_DEPTH + quads(w_log2) \* (SEGMENTS - 1)/critical = 1 + FEED_DEPTH + quads(h_log2) * (SEGMENTS - 1)/; s/return 6.(critical - 5 - quads(h_log2));/return 6'"'"'(critical - 5 - quads(w_log2));/'
+  [forward_no_bypass]='s/assign read_bypass = read \&\& stream_bypass \&\& stream_line_end;/assign read_bypass = 1'"'"'b0;/'
+  [inverse_no_bypass]='s/assign column_bypass = column_read \&\& bypass_pass/assign column_bypass = 1'"'"'b0 \&\& bypass_pass/'
+  [inverse_held_read]='s/request_read_upper <= !read_bypass;/request_read_upper <= 1'"'"'b1;/'
 )
 declare -A expect=(
-  [forward_early]='row-result store: column read of a tile not yet written'
-  [inverse_early]='transpose: read of a tile not yet written\|two-port collar: read and write of one word in one cycle'
+  [forward_early]='forward feed: bypassed beat without its held tile'
+  [inverse_early]='inverse feed: bypassed beat without its held tile'
   [inverse_no_word]='two-port collar: read and write of one word in one cycle'
   [forward_swap]='row-result store: column read of a tile not yet written\|rows written before the column release'
+  [forward_no_bypass]='row-result store: column read of a tile not yet written'
+  [inverse_no_bypass]='transpose: read of a tile not yet written\|two-port collar: read and write of one word in one cycle'
+  [inverse_held_read]='two-port collar: read and write of one word in one cycle'
 )
 
 variants=("$@")
 if [ ${#variants[@]} -eq 0 ]; then
-  variants=(forward_early inverse_early inverse_no_word forward_swap)
+  variants=(forward_early inverse_early inverse_no_word forward_swap forward_no_bypass inverse_no_bypass
+            inverse_held_read)
 fi
 
 build=build/release
@@ -33,13 +50,15 @@ failed=0
 for variant in "${variants[@]}"; do
   dir=$build/$variant
   mkdir -p "$dir"
-  sed "${edits[$variant]}" rtl/rdo_sequencer.sv > "$dir/rdo_sequencer.sv"
-  if cmp -s rtl/rdo_sequencer.sv "$dir/rdo_sequencer.sv"; then
+  source=${file[$variant]}
+  copy=$dir/$(basename "$source")
+  sed "${edits[$variant]}" "$source" > "$copy"
+  if cmp -s "$source" "$copy"; then
     echo "$variant: FAIL (the edit matched nothing)"
     failed=$((failed + 1))
     continue
   fi
-  sed "s|^rtl/rdo_sequencer.sv$|$dir/rdo_sequencer.sv|" tb/files.f > "$dir/files.f"
+  sed "s|^$source\$|$copy|" tb/files.f > "$dir/files.f"
   if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
       --top-module rdo_lane_tb -f "$dir/files.f" --Mdir "$dir/obj" -o rdo_lane_tb > "$dir/build.log" 2>&1; then
     echo "$variant: FAIL (build, see $dir/build.log)"
