@@ -97,11 +97,12 @@ package rdo_datapath_pkg;
   // feed puts them into the engine input register in place of the buffer's
   // data, so a beat can take that tile BYPASS_DELAY cycles after it leaves
   // the engine. Only 32x32 blocks use it, the one size whose column release
-  // waits for the last pair in both engines.
+  // waits for the last pair in both engines, and only with one line unit,
+  // for which the beats that need the held tile are derived.
   localparam int BYPASS_DELAY = 2;
 
   function automatic logic tile_bypass(input logic [2:0] w_log2, input logic [2:0] h_log2);
-    return w_log2 == 3'd5 && h_log2 == 3'd5;
+    return LINE_UNITS == 1 && w_log2 == 3'd5 && h_log2 == 3'd5;
   endfunction
 
   // Samples of a held tile: columns 0 and 1 of both rows (row tile k = 4r + c)

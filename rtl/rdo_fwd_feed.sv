@@ -245,7 +245,7 @@ module rdo_fwd_feed
   // line's first beat is still in the delay line is dropped with its line.
   logic [DELAY-1:0] delay_valid;
   logic [DELAY-1:0] delay_drop;
-  logic [DELAY-1:0] delay_bypass;
+  logic [DELAY-1:0][1:0] delay_bypass;
   logic [2:0] delay_quad [DELAY];
   line_cfg_t delay_cfg [DELAY];
   line_meta_t delay_meta [DELAY];
@@ -286,7 +286,7 @@ module rdo_fwd_feed
     if (rst) begin
       delay_bypass <= '0;
     end else begin
-      delay_bypass <= {delay_bypass[DELAY-2:0], read_bypass};
+      delay_bypass <= {delay_bypass[DELAY-2:0], read_bypass && read_half, read_bypass && !read_half};
     end
   end
 
@@ -322,6 +322,22 @@ module rdo_fwd_feed
     row_meta.entry = '0;
   end
 
+  // Rows 2 and 3 of columns 0 and 1: the held tile of either half, or the
+  // buffer's where the beat takes none. The selects are one-hot delay-line flops, so the patched samples
+  // pass a single AND-OR on their way from the read-data register.
+  logic [4*SAMPLE_W-1:0] held_select;
+  logic patched;
+
+  assign patched = |delay_bypass[DELAY-1];
+
+  always_comb begin
+    held_select = {read_data[7*SAMPLE_W +: SAMPLE_W], read_data[3*SAMPLE_W +: SAMPLE_W],
+                   read_data[6*SAMPLE_W +: SAMPLE_W], read_data[2*SAMPLE_W +: SAMPLE_W]}
+                & {4*SAMPLE_W{!patched}}
+                | held[0] & {4*SAMPLE_W{delay_bypass[DELAY-1][0]}}
+                | held[1] & {4*SAMPLE_W{delay_bypass[DELAY-1][1]}};
+  end
+
   // Engine input register
   logic column_arrives;
   logic input_valid;
@@ -341,7 +357,7 @@ module rdo_fwd_feed
     if (delay_valid[DELAY-1]) begin
       engine_cfg <= delay_cfg[DELAY-1];
       input_meta <= delay_meta[DELAY-1];
-      engine_data <= delay_bypass[DELAY-1] ? patch_column(read_data, held[delay_meta[DELAY-1].seq[0]]) : read_data;
+      engine_data <= patch_column(read_data, held_select);
     end else if (row_beat_valid) begin
       engine_cfg <= row_cfg;
       input_meta <= row_meta;
@@ -361,8 +377,8 @@ module rdo_fwd_feed
   assign bypass_half = bypass_meta.seq[0];
 
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                   delay_valid[DELAY-1] && delay_bypass[DELAY-1]
-                   |-> (held_fresh[bypass_half] || held_loaded[bypass_half]) && held_seq[bypass_half] == bypass_meta.seq
+                   delay_valid[DELAY-1] && patched
+                   |-> delay_bypass[DELAY-1][bypass_half] && (held_fresh[bypass_half] || held_loaded[bypass_half]) && held_seq[bypass_half] == bypass_meta.seq
                        && held_kind_slot[bypass_half] == bypass_meta.kind_slot)
     else $error("forward feed: bypassed beat without its held tile");
 

@@ -258,6 +258,27 @@ module rdo_inv_feed
     end
   end
 
+  // Rows 2 and 3 of columns 0 and 1 of a column tile, or the same samples of
+  // a row tile, come from one of three sources. The selects are delay-line
+  // flops, so those samples pass a single AND-OR on their way from the
+  // read-data registers.
+  logic row_beat;
+  logic patched;
+  logic [4*SAMPLE_W-1:0] held_select;
+
+  assign row_beat = delay_cfg[DELAY-1].pass == PASS_ROW;
+  assign patched = delay_bypass[DELAY-1];
+
+  always_comb begin
+    held_select = {row_data[7*SAMPLE_W +: SAMPLE_W], row_data[3*SAMPLE_W +: SAMPLE_W],
+                   row_data[6*SAMPLE_W +: SAMPLE_W], row_data[2*SAMPLE_W +: SAMPLE_W]}
+                & {4*SAMPLE_W{row_beat}}
+                | {column_data[7*SAMPLE_W +: SAMPLE_W], column_data[3*SAMPLE_W +: SAMPLE_W],
+                   column_data[6*SAMPLE_W +: SAMPLE_W], column_data[2*SAMPLE_W +: SAMPLE_W]}
+                & {4*SAMPLE_W{!row_beat && !patched}}
+                | held & {4*SAMPLE_W{patched}};
+  end
+
   // Engine input register
   logic arrives;
   logic input_valid;
@@ -277,19 +298,13 @@ module rdo_inv_feed
     if (delay_valid[DELAY-1]) begin
       engine_cfg <= delay_cfg[DELAY-1];
       input_meta <= delay_meta[DELAY-1];
-      if (delay_cfg[DELAY-1].pass == PASS_ROW) begin
-        engine_data <= row_data;
-      end else if (delay_bypass[DELAY-1]) begin
-        engine_data <= patch_column(column_data, held);
-      end else begin
-        engine_data <= column_data;
-      end
+      engine_data <= patch_column(row_beat ? row_data : column_data, held_select);
     end
   end
 
   // A beat that takes the held tile finds there the tile of its own pass
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                   delay_valid[DELAY-1] && delay_bypass[DELAY-1]
+                   delay_valid[DELAY-1] && patched
                    |-> held_valid && held_tag == delay_cfg[DELAY-1].tag && held_entry == delay_meta[DELAY-1].entry)
     else $error("inverse feed: bypassed beat without its held tile");
 

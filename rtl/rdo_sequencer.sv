@@ -204,6 +204,7 @@ module rdo_sequencer
   logic [ENTRIES-1:0] entry_fcol_written;
   logic [ENTRIES-1:0] entry_irow_written;
   logic [ENTRIES-1:0] entry_irow_early;
+  logic [ENTRIES-1:0] entry_irow_bypass;
   logic [ENTRIES-1:0] entry_killed;
   logic [ENTRIES-1:0] entry_dead;
   logic [ENTRIES-1:0] entry_decided;
@@ -486,6 +487,7 @@ module rdo_sequencer
   logic release_wait;
   logic [8:0] release_count;
   logic release_ready;
+  logic release_bypass;
   logic [SEQ_W-1:0] load_seq;
 
   assign load_seq = entry_seq[load_entry];
@@ -500,6 +502,7 @@ module rdo_sequencer
       release_entry <= '0;
       release_wait <= 1'b0;
       release_count <= '0;
+      release_bypass <= 1'b0;
     end else begin
       release_load <= r_issue;
       if (r_issue) begin
@@ -509,6 +512,7 @@ module rdo_sequencer
         release_entry <= load_entry;
         release_wait <= 1'b1;
         release_count <= inverse_release(cand_w_log2[load_seq], cand_h_log2[load_seq]);
+        release_bypass <= tile_bypass(cand_w_log2[load_seq], cand_h_log2[load_seq]);
       end else if (release_ready || (fcol_issue && wr == release_entry)) begin
         release_wait <= 1'b0;
       end else if (release_wait) begin
@@ -787,6 +791,7 @@ module rdo_sequencer
       entry_fcol_written <= '0;
       entry_irow_written <= '0;
       entry_irow_early <= '0;
+      entry_irow_bypass <= '0;
       entry_killed <= '0;
       entry_decided <= '0;
       entry_inv_held <= '0;
@@ -796,6 +801,7 @@ module rdo_sequencer
           entry_fcol_written[e] <= 1'b0;
           entry_irow_written[e] <= 1'b0;
           entry_irow_early[e] <= 1'b0;
+          entry_irow_bypass[e] <= 1'b0;
           entry_killed[e] <= 1'b0;
           entry_decided[e] <= 1'b0;
           entry_inv_held[e] <= 1'b0;
@@ -806,8 +812,18 @@ module rdo_sequencer
           if (irow_written && irow_written_entry == ENTRY_W'(e)) begin
             entry_irow_written[e] <= 1'b1;
           end
-          if (release_ready && release_entry == ENTRY_W'(e)) begin
+          // A release shortened for the last-tile bypass holds only while no
+          // other row pass has been issued since its own: the feed serves
+          // the bypass only to a column pass that follows its own row pass.
+          // A row pass issued in the cycle the countdown ends, or one before,
+          // would otherwise let the column pass follow it unserved. The
+          // load comes a cycle after the issue, while the feed is still busy
+          // with that row pass, so the column pass cannot slip in between.
+          if (release_load && load_entry != ENTRY_W'(e) && entry_irow_bypass[e]) begin
+            entry_irow_early[e] <= 1'b0;
+          end else if (release_ready && release_entry == ENTRY_W'(e)) begin
             entry_irow_early[e] <= 1'b1;
+            entry_irow_bypass[e] <= release_bypass;
           end
           if (abort_valid && abort_tag == {entry_seq[e], entry_type[e]}) begin
             entry_killed[e] <= 1'b1;
@@ -974,5 +990,13 @@ module rdo_sequencer
     else $error("transpose granules still taken with no candidate in flight");
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) rows_done |-> cand_rows_ready[rows_done_seq])
     else $error("rows written before the column release");
+
+  // A 32x32 column pass issued before its rows are written follows its own
+  // row pass with no other row pass between, which is what the inverse feed
+  // needs to serve it the held tile
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
+                   c_issue && !entry_irow_written[ic] && tile_bypass(cand_w_log2[c_seq], cand_h_log2[c_seq])
+                   |-> load_entry == ic)
+    else $error("early 32x32 column pass not behind its own row pass");
 
 endmodule

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Bad inputs for the column release and last-tile bypass checks. Each variant
 # builds the lane testbench with a copy of one RTL file that is changed, and
-# runs the workload, which must fail with the named check. Usage, from
+# runs a bench run, which must fail with the named check. Usage, from
 # anywhere in the repository:
 #   tests/unit/release/run.sh [VARIANT ...]
 set -u
@@ -16,6 +16,8 @@ declare -A file=(
   [forward_no_bypass]=rtl/rdo_fwd_feed.sv
   [inverse_no_bypass]=rtl/rdo_inv_feed.sv
   [inverse_held_read]=rtl/rdo_transpose.sv
+  [held_swap]=rtl/rdo_datapath_pkg.sv
+  [inverse_no_clear]=rtl/rdo_sequencer.sv
 )
 # variant: sed expression on that file | message that must appear
 declare -A edits=(
@@ -26,6 +28,8 @@ declare -A edits=(
   [forward_no_bypass]='s/assign read_bypass = read \&\& stream_bypass \&\& stream_line_end;/assign read_bypass = 1'"'"'b0;/'
   [inverse_no_bypass]='s/assign column_bypass = column_read \&\& bypass_pass/assign column_bypass = 1'"'"'b0 \&\& bypass_pass/'
   [inverse_held_read]='s/request_read_upper <= !read_bypass;/request_read_upper <= 1'"'"'b1;/'
+  [held_swap]='s/tile\[4\*SAMPLE_W/SWAP/; s/tile\[1\*SAMPLE_W/tile[4*SAMPLE_W/; s/SWAP/tile[1*SAMPLE_W/'
+  [inverse_no_clear]='s/if (release_load \&\& load_entry != ENTRY_W.(e) \&\& entry_irow_bypass\[e\])/if (1'"'"'b0)/'
 )
 declare -A expect=(
   [forward_early]='forward feed: bypassed beat without its held tile'
@@ -35,12 +39,21 @@ declare -A expect=(
   [forward_no_bypass]='row-result store: column read of a tile not yet written'
   [inverse_no_bypass]='transpose: read of a tile not yet written\|two-port collar: read and write of one word in one cycle'
   [inverse_held_read]='two-port collar: read and write of one word in one cycle'
+  [held_swap]='md_ gave block\|packet beat'
+  [inverse_no_clear]='early 32x32 column pass not behind its own row pass'
+)
+
+# variant: bench run, the workload unless named here. At 32x32 the bypass
+# replaces the read that waits for its word, and the workload's other sizes
+# are released with some slack, so the word rule is seen in the random run.
+declare -A run=(
+  [inverse_no_word]='+test=random +seed=1'
 )
 
 variants=("$@")
 if [ ${#variants[@]} -eq 0 ]; then
   variants=(forward_early inverse_early inverse_no_word forward_swap forward_no_bypass inverse_no_bypass
-            inverse_held_read)
+            inverse_held_read held_swap inverse_no_clear)
 fi
 
 build=build/release
@@ -65,12 +78,13 @@ for variant in "${variants[@]}"; do
     failed=$((failed + 1))
     continue
   fi
-  timeout 600 "$dir/obj/rdo_lane_tb" +test=workload +period_ns=0.741 > "$dir/workload.log" 2>&1
-  if grep -q "${expect[$variant]}" "$dir/workload.log"; then
-    echo "$variant: failed as it should ($(grep -c "${expect[$variant]}" "$dir/workload.log") x '${expect[$variant]}')"
+  plusargs=${run[$variant]:-+test=workload}
+  timeout 600 "$dir/obj/rdo_lane_tb" $plusargs +period_ns=0.741 > "$dir/bench.log" 2>&1
+  if grep -q "${expect[$variant]}" "$dir/bench.log"; then
+    echo "$variant: failed as it should in $plusargs ($(grep -c "${expect[$variant]}" "$dir/bench.log") x '${expect[$variant]}')"
     passed=$((passed + 1))
   else
-    echo "$variant: FAIL (no '${expect[$variant]}' in $dir/workload.log)"
+    echo "$variant: FAIL (no '${expect[$variant]}' in $dir/bench.log)"
     failed=$((failed + 1))
   fi
 done
