@@ -167,9 +167,11 @@ releases the candidate so that the first column's beat h/4 - 1, which reads
 quad 0 of the last pair, comes in the cycle after that tile is written. From
 that grant the tile needs 1 + 6 + (W/4)(2 - LINE_UNITS) + 38 + 1 cycles
 (grant, read path, second segment, engine, result register), and the pass
-needs 5 + h/4 plus the count to that read, so the count is 42 at 32x32. This
-holds because the feed, the engine and the result unit never stall and row
-lines are never dropped. The sequencer checks that the last row write never
+needs 5 + h/4 plus the count to that read, so the count would be 42 at 32x32.
+At 32x32 that beat takes the tile from the result unit's held copy instead
+(see Last-tile bypass below), so its read comes six cycles earlier and the
+count is 36. This holds because the feed, the engine and the result unit
+never stall and row lines are never dropped. The sequencer checks that the last row write never
 comes before the release, the row-result store that every column read finds
 both row pairs of its tile written by its own candidate a cycle before, and
 the lane that a row job's first beat reaches the engine as a column job's
@@ -188,14 +190,59 @@ released by a countdown from the issue of its row pass, the last one issued,
 in the same way as the forward one. Its first read of the word that holds the
 last pair's quad 0 then comes a cycle after the last write into that word,
 because the transpose packs four tiles into a word under a lane mask and a
-read and a write of one word in one cycle are undefined for the macro (289
-cycles after the row issue at 32x32). A column pass released this way waits
+read and a write of one word in one cycle are undefined for the macro. At
+32x32 the last-tile bypass replaces that read, which then comes nine cycles
+earlier (a count of 280 cycles from the row issue instead of 289). A column pass released this way waits
 while a row pass is ready, so that the row pass still covers its tail, as for
 a column pass whose rows are written. Passes follow each other with no
 gap. At ``COLUMNS`` = 4 the inverse feed reads each line pair of a pass twice,
 once per segment. For 16x16 this gives row k, row k+1, column k, column k+1, and with
 eight regions a row pass can also run two types ahead when a tail is longer
 than one pass.
+
+Last-tile bypass
+----------------
+
+At 32x32 the first column of a column pass needs the last row pair in its
+eighth beat, and only rows 2 and 3 of that beat come from the pair's first
+tile (quad 0), which is still in the result register when the release would
+like the column to start. Every other beat of the pass finds its rows in the
+buffer with at least seven cycles to spare. So each result unit keeps a copy of columns 0
+and 1 of that tile (four samples), loaded in the same edge as its own data
+register, and the feed puts them into the engine input register in place of
+rows 2 and 3 of the buffer's data. A beat can then take the tile two cycles
+after it leaves the engine, against eight (forward) and eleven (inverse,
+with the rest of the word) through the buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * -
+     - Forward
+     - Inverse
+   * - held copy
+     - one per row-store half, of the candidate's last row job
+     - one, of the last pair of every row pass
+   * - beats that take it
+     - column 0, last beat, both segments, of a 32x32 pass
+     - the same
+   * - pass served
+     - the half's candidate, kind of its last row job
+     - a column pass with no other row pass issued since its own
+   * - banks not read
+     - the bank of the lower patch
+     - the banks of the upper index
+
+A beat that takes the held copy does not read the banks holding those rows,
+since at zero slack their words are being written in that cycle (inverse)
+or not yet written. A column pass that the held copy does not serve has its
+rows written a whole pass earlier: in the inverse engine another row pass
+has run in between, and in the forward engine the DCT_DCT pass of a
+candidate with two row kinds reads kind 0, whose last tile left the engine
+16 cycles before the held one. Each feed checks that a beat taking the held
+copy finds there the tile of its own pass, and the buffers' tile checks then
+ask only for the upper row pair of that beat.
 
 Retiring
 --------
@@ -236,7 +283,8 @@ forward row line carries type 0, which is also the tag of DCT_DCT. Although the
 column pass of DCT_DCT starts while its candidate's last rows are still in the
 engine, its first possible abort needs its first rate beat, which leaves the
 quantizer at least 40 cycles after the last row line has left the engine, at
-every size. An assertion in the forward engine checks that no abort matches a
+every size but 32x32, and 34 there, where the last-tile bypass releases the
+column pass six cycles earlier. An assertion in the forward engine checks that no abort matches a
 row line.
 
 A column pass aborted in a started line reports its end only after that line.
@@ -270,7 +318,11 @@ beats of the last line, the result register, the event, the issue and the read
 path. Released by the countdown, the column pass overlaps its first seven
 beats and the last pair's other quads with that tail, which leaves 32 cycles
 forward and 37 inverse, where the read also waits for the rest of its word.
-A tail costs time only when no other pass is ready.
+At 32x32 the last-tile bypass takes the write, the buffer and the read path
+out of it, which leaves 26 cycles forward and 28 inverse (the engine's
+latency, two cycles to the engine input register, less the first seven beats
+and the last row line's other seven beats). A tail costs time only when no
+other pass is ready.
 
 Buffer lifetimes
 ================
@@ -317,7 +369,7 @@ Size     Engine work (fwd, inv)  Type table limit       Derived     Measured   T
 4x4      80, 128                 356                    about 356   352
 8x8      320, 512                404                    512         507
 16x16    1,280, 2,048            596                    2,048       2,048      2,200
-32x32    512, 512                85                     512 + 37    548        540
+32x32    512, 512                85                     512 + 28    539        540
 4x8      160, 256                372                    about 372   384
 8x4      160, 256                372                    about 372   386
 8x16     640, 1,024              468                    1,024       1,019
@@ -337,25 +389,26 @@ early, so a measured interval can fall below the engine work. The 16x16 stream
 with every type runs at the inverse engine's own work of 2,048 cycles, because
 eight regions let row passes of later types cover every row tail.
 
-The 32x32 DCT_DCT stream misses its target by 8 cycles. A candidate has one
+The 32x32 DCT_DCT stream meets its target by one cycle. A candidate has one
 type, so nothing covers the row tails between a row and a column pass. The
 next candidate's work cannot come earlier, because its input follows the SSE
 reads of the candidate two places before it through their shared half.
 Without contention that loop, from a candidate's first input beat to the
 first input beat of the candidate two places later, takes about 995 cycles,
-so it is not the limit. The column release leaves 32 cycles of the forward
-and 37 of the inverse row tail exposed, since the last row pair still needs
-the engine's full latency before any column can use it. Reaching the target
-needs about 9 more cycles off the inverse tail and 4 off the forward one, that
-is a shorter engine latency, a read that takes its data from a write in
-flight, or a third residual half. The rectangles with a 32-point side have
-the same exposed tails. The smallest blocks (4x4, 4x8 and 8x4) are held by
+so it is not the limit. The column release and the last-tile bypass leave 26
+cycles of the forward and 28 of the inverse row tail exposed, since the last
+row pair still needs the engine's full latency before any column can use it,
+so the inverse engine runs 512 + 27 cycles per candidate. The rectangles with
+a 32-point side do not take the bypass. Their column releases are not at zero
+slack in the workload (4 to 88 cycles to spare in the trace), so what is
+exposed there is another wait, which the bypass would not shorten. The smallest blocks (4x4, 4x8 and 8x4) are held by
 the type table, since their halves are not shared out by block size, and the
 other sizes without a 32-point side run at the inverse engine's work.
 
-The measured column gives the intervals with the column release (run
-interval-32x32-a1). Before it, 32x32, 16x32 and 32x16 ran at 561 cycles, 8x32
-at 308 and 32x8 at 305, and every other size as now.
+The measured column gives the intervals with the column release and the
+last-tile bypass (run interval-32x32-a2). Before the bypass 32x32 ran at 548
+cycles, and before the release (run interval-32x32-a1) 32x32, 16x32 and 32x16
+ran at 561 cycles, 8x32 at 308 and 32x8 at 305, and every other size as now.
 ``scripts/interval_trace.py`` traces where the cycles of a sustained stream
 go.
 

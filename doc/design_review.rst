@@ -12,7 +12,9 @@ holds the result.
 Findings R1 to R13 come from the first review. R14 to R19 come from a second
 review of the fixed plan, and R20 from a trial of the implementation. R21 to
 R27 come from a review of the change that built R19, the release of the column
-passes by countdown, which was reviewed before it was built. Each row gives
+passes by countdown, which was reviewed before it was built. R28 to R33 come
+from a review of the last-tile bypass, which takes the first tile of the last
+row pair from a copy beside the result register at 32x32, before it was built. Each row gives
 the failing case, its severity, the fix or the rule that the specification now
 takes, and the test or run that covers it, named as in the Verification_
 chapter.
@@ -243,9 +245,9 @@ chapter.
      - The column pass tracks row results by tile. It starts before the row
        tail ends and reads each tile once it is written. Built as a countdown
        from the grant of the candidate's last row job (see R21 to R27).
-     - ``+test=workload``, ``interval_32x32`` against its goal (548 cycles
-       at four columns against 540, still missed), and the tile checks of
-       R24
+     - ``+test=workload``, ``interval_32x32`` against its goal (539 cycles
+       at four columns against 540 with the last-tile bypass of R28 to R33,
+       548 with the release alone), and the tile checks of R24
    * - R20
      - high
      - An early abort can retire a type-table entry and hand it to the next
@@ -354,6 +356,80 @@ chapter.
      - A column pass released early lets a ready row pass go first, as one
        whose rows are written does.
      - ``+test=workload``, the interval of every size before and after
+   * - R28
+     - high
+     - The inverse release at 32x32 is shortened for the last-tile bypass,
+       but the feed serves the held tile only to a column pass that follows
+       its own row pass. A short row pass of another candidate (a 4x4 pass of
+       4 cycles, or one stopped by an abort at its first beat) issued in the
+       cycle in which the countdown ends, or the cycle before, left the early
+       flag set. The column pass then followed that row pass unserved, read
+       rows 30 and 31 of its first column from the region's previous owner
+       about three cycles too early, and priced DCT_DCT on wrong data with no
+       error flag.
+     - An early flag set by a shortened release is cleared when another row
+       pass is issued after it, with priority over the set, and the column
+       pass then waits for its rows to be written. The clear comes a cycle
+       after the issue, while the feed is still busy with that row pass.
+     - an assertion in the sequencer, in every bench run, that a 32x32
+       column pass issued before its rows are written follows its own row
+       pass. The variant ``inverse_no_clear`` of
+       ``tests/unit/release/run.sh`` removes the clear, but no bench run
+       reaches the window (75 seeds of ``random``, ``stress`` and ``reset``
+       and the other cases were tried), so the check has not been seen to
+       fire. A directed run that sweeps the gap before a small candidate is
+       still missing.
+   * - R29
+     - medium
+     - The held tile adds a source to both engine input registers, the
+       forward one behind a choice of row-store half, on paths from read-data
+       registers a macro row away, with about 13 ps of sign-off setup slack.
+     - The patched samples pass a single AND-OR whose selects are one-hot
+       delay-line flops, the forward half choice among them. The read-data
+       registers and the lane-select stage are unchanged.
+     - the routed run of the change, with the worst paths into the feeds'
+       engine input registers in its run record
+   * - R30
+     - medium
+     - The feeds' checks see only beats that take the held tile, so an early
+       pass that is not served is caught only by the buffers' tile checks. A
+       check of the held tile's owner by sequence number passes a tile of
+       the same number from four candidates before. A swap of two patched
+       positions shows only in 32x32 data.
+     - The sequencer's check of R28 ties every early 32x32 pass to the bypass.
+       The forward check also asks that the held tile was loaded after the
+       grant of its candidate's last row job, on the ungated clock. The trace
+       counts the beats that take a held tile and the release slack.
+     - the variants ``forward_no_bypass``, ``inverse_no_bypass``,
+       ``inverse_held_read`` and ``held_swap`` of
+       ``tests/unit/release/run.sh``, and the trace of ``+test=workload``
+   * - R31
+     - low
+     - The bypass delay of two cycles (result register, engine input
+       register) is typed in, and the beats that need the held tile are
+       derived for one line unit only, while the package still allows eight
+       columns.
+     - The bypass applies only with one line unit. A release one cycle
+       earlier than the bypass allows fails the feeds' checks.
+     - the variants ``forward_early`` and ``inverse_early`` of
+       ``tests/unit/release/run.sh``
+   * - R32
+     - low
+     - The interval reaches the target by one cycle (539 against 540), and
+       the forward engine runs 512 + 25, so a fix costing a cycle or a
+       margin on the release meets the target exactly.
+     - No change. The trace shows the inverse engine setting the interval.
+     - ``+test=workload`` (``interval_32x32``), with the interval of every
+       other size unchanged
+   * - R33
+     - low
+     - R22's word rule no longer applies at 32x32, since the served read does
+       not read the word, so a variant without the rule no longer fails the
+       workload. R25's margin drops by the six cycles of the forward gain.
+     - The word rule is kept for every other size. The Early abort section
+       gives 34 cycles at 32x32.
+     - the variant ``inverse_no_word`` of ``tests/unit/release/run.sh``, run
+       on ``+test=random +seed=1``
 
 What was checked and found sound in the first review: the 2x2-patch residual
 words give different banks for row and column tiles in each half under a

@@ -416,9 +416,10 @@ Open items
 
 These figures may change with later runs.
 
-* The 32x32 DCT interval is open at 561 cycles at 4 columns against 540
-  (270 x 8 / 4), signoff-c4-5. The 16x16 interval and the BIST meet their
-  targets.
+* The 32x32 DCT interval is 539 cycles at 4 columns against 540
+  (270 x 8 / 4) in the bench (interval-32x32-a2), after 561 in signoff-c4-5;
+  no whole sign-off run has measured it yet. The 16x16 interval and the BIST
+  meet their targets.
 * Static IR drop is 1.58% on VDD and 1.75% on VSS (signoff-c4-5), within the
   2.5% per rail of the requirements but over the lane's 1.5% share, which
   leaves the chip 0.92% and 0.75% instead of 1.0%. The macro power behind it

@@ -762,9 +762,9 @@ with all types and 270 for 32x32 DCT at eight columns, and they scale by
 8 / ``COLUMNS``, so at four columns they are 2,200 and 540 cycles. That
 leaves 152 and 28 cycles per candidate for whatever the schedule cannot hide.
 The testbench's workload run (``tb/run.sh +test=workload``) measures 2,048
-cycles per 16x16 candidate with all types, within the target, and 561 per 32x32
-DCT_DCT candidate, 21 over it. The Datapath chapter gives the interval of every
-size.
+cycles per 16x16 candidate with all types and 539 per 32x32 DCT_DCT candidate,
+both within the target (run interval-32x32-a2). The Datapath chapter gives the
+interval of every size.
 
 Tails and lifetimes
 -------------------
@@ -784,9 +784,12 @@ in three ways.
    come yet because its input waits for a residual half. So each column pass
    starts before its row tail ends and reads each tile once it is written.
    Its first column needs the last row pair only at its eighth beat, and then
-   only quad 0, the first tile of that pair to be written. This covers 18 of
-   the 50 cycles of the forward tail and 13 of the inverse one, where the read
-   also waits for the last write into its word.
+   only quad 0, the first tile of that pair to be written. Those rows of that
+   beat come from a copy of the tile that the result unit holds beside its
+   data register, so the beat can enter the engine two cycles after the tile
+   leaves it, without waiting for the write, the buffer and its read path.
+   This covers 24 of the 50 cycles of the forward tail and 22 of the inverse
+   one.
 3. A residual half is reused while the SSE reads it. A 32x32 candidate holds
    its half from its first input beat to its last SSE read, four dependent
    256-cycle passes and their tails, so with two halves alone the interval
@@ -811,7 +814,7 @@ its rows are written and fills the wait with the next row pass. A 32x32 input
 follows the SSE of the 32x32 candidate two places earlier through the same
 half. Both column passes are released by a countdown from the start of their
 row pass (item 2), because feeds, engines and result units never stall. The
-rest of each row tail stays exposed at 32x32, so the interval is 548 cycles at
+rest of each row tail stays exposed at 32x32, so the interval is 539 cycles at
 four columns against 540. The schedule and the interval of every size are
 derived in the Datapath chapter. The testbench measures the steady-state
 interval of each size on a sustained stream, and the measured intervals

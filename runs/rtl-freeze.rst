@@ -40,3 +40,7 @@ extraction, and no router marker. ``COLUMNS`` stays at 4, the smallest the engin
 line unit of four columns). The synthesized count is above the 110,000 cells that the
 requirements give as what sign-off fits on this machine, so the whole sign-off run is made on 2
 jobs with a patience of 3, and its memory is watched.
+
+Changes of ``rtl/`` after the freeze, made for the 32x32 interval goal only and within the
+frozen outline: the column release by countdown (commit f0daf31, run interval-32x32-a1) and the
+last-tile bypass (branch r19b, run interval-32x32-a2).

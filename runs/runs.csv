@@ -18,3 +18,4 @@ signoff-c4-5,2026-12-24,ee0b233,4,whole sign-off,129421,,12.9,,,9.7,0,0,53582,61
 interval-32x32-a1,2026-12-24,f0daf31,4,GDS,131689,33594,10.1,0,10.1,8.9,0,0,53582,62.1,"column release by countdown in both engines; 32x32 interval 561 -> 548 cycles against 540, missed; flow figures, extracted"
 signoff-c4-6,2026-12-24,5cfa769,4,whole sign-off,129421,,12.9,,,9.7,0,0,53582,61.9,"make signoff from a clean clone; SIGNOFF OPEN, only the 32x32 interval goal open; own checks incl. BIST read path pass"
 views-1,2026-12-24,bdf6a15,4,hand-off views,,,20.4,0,20.4,9.8,0,0,53582,61.9,"make views from the routed build of route-c4-5 (rebuilt at 22f460f) in 24 min; stand-alone SDC equal to the helper within 0.05 ps, models within 0.5 ps optimistic of the netlist; every view read back"
+interval-32x32-a2,2026-12-24,62c2320,4,GDS,132312,33833,8.4,0,8.4,8.0,0,0,53582,62.4,"last-tile bypass at 32x32 in both feeds; 32x32 interval 548 -> 539 cycles against 540, met in the bench; flow figures, extracted"

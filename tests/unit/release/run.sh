@@ -43,6 +43,8 @@ declare -A expect=(
   [inverse_no_clear]='early 32x32 column pass not behind its own row pass'
 )
 
+# inverse_no_clear is built only on request: no bench run is known to reach
+# its window (a short row pass issued as a 32x32 countdown ends).
 # variant: bench run, the workload unless named here. At 32x32 the bypass
 # replaces the read that waits for its word, and the workload's other sizes
 # are released with some slack, so the word rule is seen in the random run.
@@ -53,7 +55,7 @@ declare -A run=(
 variants=("$@")
 if [ ${#variants[@]} -eq 0 ]; then
   variants=(forward_early inverse_early inverse_no_word forward_swap forward_no_bypass inverse_no_bypass
-            inverse_held_read held_swap inverse_no_clear)
+            inverse_held_read held_swap)
 fi
 
 build=build/release

@@ -25,7 +25,8 @@ and FF, port skew, gate simulation of both netlists, DRC, LVS, equivalence, stat
 mutants and coverage. Its verdict was SIGNOFF FAIL only because two rows of `signoff/pending`
 no longer failed (the port skew of signoff-c4-4); they are removed, and the one open item is the
 32x32 interval goal (design review R19). The whole run was not repeated after the rows went,
-nor after the column release of `runs/interval-32x32-a1.rst` (548 cycles against 540).
+nor after the column release of `runs/interval-32x32-a1.rst` (548 cycles against 540) and the
+last-tile bypass of `runs/interval-32x32-a2.rst` (539 cycles, which meets the goal in the bench).
 The lane runs at `COLUMNS` = 4 (the requirements accept 4 to 8), and the flow takes it from RTL
 to a routed, filled layout with GDS in about 5 minutes on 4 threads. The lane is one flat
 level, so its timing is flat: there is no partition and no timing view between levels.
@@ -36,8 +37,9 @@ outline 3:2, long edges north and south, core 283.50 x 189.00 um (700 rows) and 
 the clock tree. A later change of `rtl/` is an ECO, except for the 32x32 interval goal, for
 which the RTL may change within the frozen outline. The changes since the freeze are in the
 flow (scan inputs and outputs gated by `scan_en`, repair margin, the routed ECO stage) and
-the column release in `rtl/` (run interval-32x32-a1, which fills the same core to 62.1% and
-meets +10.1 ps setup and +8.9 ps hold in the flow).
+the column release and the last-tile bypass in `rtl/` (runs interval-32x32-a1 and
+interval-32x32-a2; the latter fills the same core to 62.4% and meets +8.4 ps setup and +8.0 ps
+hold in the flow).
 
 The layout figures come from run route-c4-5 (commit ee0b233) and its sign-off run, the bench
 figures from `tb/run.sh` on the frozen RTL; `runs/` holds the run table and records, and
@@ -49,7 +51,7 @@ figures from `tb/run.sh` on the frozen RTL; `runs/` holds the run table and reco
 | hold at FF | no negative slack | +9.7 ps (flow: +9.8 ps) | signoff-c4-5 |
 | placed timing before the tree, SS | within 5% of the period (-37 ps) | +13.2 ps in func and mbist | route-c4-5 |
 | 16x16, all 16 types (x COLUMNS / 8) | 1,100 cycles | 2,048 at 4 columns (1,024 scaled) | bench, test=workload |
-| 32x32 DCT (x COLUMNS / 8) | 270 cycles | 548 at 4 columns (274 scaled), missed | bench, test=workload (interval-32x32-a1) |
+| 32x32 DCT (x COLUMNS / 8) | 270 cycles | 539 at 4 columns (269.5 scaled) | bench, test=workload (interval-32x32-a2) |
 | memory BIST, March C- over 36 macros | 6,000 cycles | 1,287 | bench, test=bist |
 | no BIST logic between read-data pins and the first functional flop | every read-data pin of the 36 macros | 2,304 of 2,304 pins of 36 macros go straight into their collar's capture flops | check-bist-path on route-c4-5, rebuilt at 22f460f |
 | cells | about 80,000, planned at 8 columns | 129,457 after synthesis at 4 columns, the fewest the line units allow (173,241 at 8) | route-c4-5, synth-c8-1 |
