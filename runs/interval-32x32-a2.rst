@@ -38,12 +38,11 @@ inverse engine idle per interval                            36      27
 first input beat to ``md_`` result                          1,353   1,335
 ==========================================================  ======  =====
 
-The before column is main at be70f98, the after column commit 172ae83 (the
-bypass before the review's fixes). The fixes of commit 62c2320 changed no
-interval of the workload (every ``FIGURE`` the same); the trace was not
-repeated on them. In both, the release reaches zero slack at 32x32 in both
-engines (7 of 8 forward passes, 8 of 8 inverse), and the trace counts 16
-beats per engine that take the held copy, two per candidate. Every other size
+The before column is main at be70f98, the after column commit 62c2320 (the
+bypass with the review's fixes; commit 172ae83, before them, gave the same
+figures). The release reaches zero slack at 32x32 in both engines (7 of 8
+forward passes, 8 of 8 inverse), and the trace counts 16 beats per engine
+that take the held copy, two per candidate. Every other size
 keeps its interval: 16x16 2,048, 16x32 and 32x16 547, 8x32 300, 32x8 293, and
 the small sizes as before.
 
@@ -81,6 +80,17 @@ What was run on commit 62c2320:
   (inverse) and +96.9 ps (forward), the sequencer's early flags +106.1 ps and
   the row store's read enables +105.7 ps.
 
+* ``signoff run signoff/rdo_lane.toml --only coverage,mutants --out
+  build/so_fn -j 4``: coverage passes (3 of 3 items), mutants pass both
+  bars (2 of 2 items). Seven mutants survive. Six are those of
+  interval-32x32-a1 (``line_tag`` of the inverse engine, the quantizer
+  result's clock enable and written flag, the candidate counter's carry, the
+  ``md_`` port's result register, ``follow_active``). The new one lies in the
+  new logic: bit 2 of the height compare in ``tile_bypass`` inverted where
+  the sequencer loads the inverse countdown, which gives 32x32 the slower
+  constant without the bypass's gain. The results stay right, so only a
+  check of ``interval_32x32`` against its 540 cycles in the bench would catch
+  it. That better test is not written yet.
 * ``tests/unit/datapath/run.sh``: 0 of 5 pass. Its stand-in engine still
   fails on main at be70f98 in the same way (the collar's same-word check in
   the inverse transpose in every test, and the row store's tile check in
@@ -98,7 +108,8 @@ Open or not run:
   a small candidate after a 32x32 one is missing.
 * The goal is met by one cycle (539 against 540). The interval figure of the
   workload is the only check that a slower bypass (a cycle later, still
-  correct) would fail.
+  correct) would fail, and the bench does not compare it with the goal (see
+  the surviving mutant above). Only a whole sign-off run checks the goal.
 * The inverse owner check compares tag and entry only; no load flag as on the
   forward side.
 * The whole sign-off, gate simulation, the equivalence proof, the scan shift
