@@ -418,9 +418,10 @@ Open items
 
 These figures may change with later runs.
 
-* The 32x32 DCT interval is open at 548 cycles at 4 columns against 540
-  (270 x 8 / 4), signoff-c4-7. The 16x16 interval and the BIST meet their
-  targets.
+* The 32x32 DCT interval was open at 548 cycles at 4 columns against 540
+  (270 x 8 / 4) in signoff-c4-7. The last-tile bypass that came after it
+  gives 539 cycles in the bench (interval-32x32-a2), and no whole sign-off run
+  has measured it yet. The 16x16 interval and the BIST meet their targets.
 * Static IR drop is 1.29% on VDD and 1.44% on VSS (signoff-c4-7), within the
   lane's 1.5% share of the 2.5% per rail. The macro power behind it is an
   estimate.

@@ -204,6 +204,7 @@ module rdo_sequencer
   logic [ENTRIES-1:0] entry_fcol_written;
   logic [ENTRIES-1:0] entry_irow_written;
   logic [ENTRIES-1:0] entry_irow_early;
+  logic [ENTRIES-1:0] entry_irow_bypass;
   logic [ENTRIES-1:0] entry_killed;
   logic [ENTRIES-1:0] entry_dead;
   logic [ENTRIES-1:0] entry_decided;
@@ -409,14 +410,17 @@ module rdo_sequencer
   endfunction
 
   // Forward, counted from the grant of the candidate's last row job: its last
-  // segment reaches the engine after the grant cycle and the read path, the
-  // engine's first tile leaves LATENCY cycles later, the result register
-  // writes it, and the read may follow a cycle after. The critical read comes
+  // segment reaches the engine after the grant cycle and the read path, and
+  // the engine's first tile leaves LATENCY cycles later. The result register
+  // writes it, and the read may follow a cycle after. With the last-tile
+  // bypass the read may come so early that the beat enters the engine
+  // BYPASS_DELAY cycles after the tile left it. The critical read comes
   // count + 5 + h/4 cycles after the grant (grant flag, load, ready flag,
   // entered flag, feed active, column grant, then the column's beats).
   function automatic logic [5:0] forward_release(input logic [2:0] w_log2, input logic [2:0] h_log2);
     int critical;
-    critical = 1 + FEED_DEPTH + quads(w_log2) * (SEGMENTS - 1) + engine_latency(1'b0) + 2;
+    critical = 1 + FEED_DEPTH + quads(w_log2) * (SEGMENTS - 1) + engine_latency(1'b0);
+    critical += tile_bypass(w_log2, h_log2) ? BYPASS_DELAY - FEED_DEPTH : 2;
     return 6'(critical - 5 - quads(h_log2));
   endfunction
 
@@ -426,8 +430,10 @@ module rdo_sequencer
   // one word in the same cycle are left undefined for the macro. So the first
   // read of the last word waits for the last write into it. That read is beat
   // h/4 - 1 of the first column, or at 4 wide the beat of the word's first
-  // pair. It comes count + 4 cycles plus its beat after the issue (load
-  // flag, load, ready flag, column issue).
+  // pair. With the last-tile bypass that read does not read the word and may
+  // come so early that the beat enters the engine BYPASS_DELAY cycles after
+  // the tile left it. It comes count + 4 cycles plus its beat after the
+  // issue (load flag, load, ready flag, column issue).
   function automatic logic [8:0] inverse_release(input logic [2:0] w_log2, input logic [2:0] h_log2);
     int last_pair;
     int lane;
@@ -439,7 +445,8 @@ module rdo_sequencer
     word_rest = 3 - lane < quads(w_log2) - 1 ? 3 - lane : quads(w_log2) - 1;
     word_beat = w_log2 == 3'd2 ? (last_pair / 4) * 2 : quads(h_log2) - 1;
     critical = 1 + last_pair * quads(w_log2) * SEGMENTS + quads(w_log2) * (SEGMENTS - 1) + FEED_DEPTH
-             + engine_latency(1'b1) + 1 + word_rest + 1;
+             + engine_latency(1'b1);
+    critical += tile_bypass(w_log2, h_log2) ? BYPASS_DELAY - FEED_DEPTH : 1 + word_rest + 1;
     return 9'(critical - 4 - word_beat);
   endfunction
 
@@ -480,6 +487,7 @@ module rdo_sequencer
   logic release_wait;
   logic [8:0] release_count;
   logic release_ready;
+  logic release_bypass;
   logic [SEQ_W-1:0] load_seq;
 
   assign load_seq = entry_seq[load_entry];
@@ -494,6 +502,7 @@ module rdo_sequencer
       release_entry <= '0;
       release_wait <= 1'b0;
       release_count <= '0;
+      release_bypass <= 1'b0;
     end else begin
       release_load <= r_issue;
       if (r_issue) begin
@@ -503,6 +512,7 @@ module rdo_sequencer
         release_entry <= load_entry;
         release_wait <= 1'b1;
         release_count <= inverse_release(cand_w_log2[load_seq], cand_h_log2[load_seq]);
+        release_bypass <= tile_bypass(cand_w_log2[load_seq], cand_h_log2[load_seq]);
       end else if (release_ready || (fcol_issue && wr == release_entry)) begin
         release_wait <= 1'b0;
       end else if (release_wait) begin
@@ -781,6 +791,7 @@ module rdo_sequencer
       entry_fcol_written <= '0;
       entry_irow_written <= '0;
       entry_irow_early <= '0;
+      entry_irow_bypass <= '0;
       entry_killed <= '0;
       entry_decided <= '0;
       entry_inv_held <= '0;
@@ -790,6 +801,7 @@ module rdo_sequencer
           entry_fcol_written[e] <= 1'b0;
           entry_irow_written[e] <= 1'b0;
           entry_irow_early[e] <= 1'b0;
+          entry_irow_bypass[e] <= 1'b0;
           entry_killed[e] <= 1'b0;
           entry_decided[e] <= 1'b0;
           entry_inv_held[e] <= 1'b0;
@@ -800,8 +812,18 @@ module rdo_sequencer
           if (irow_written && irow_written_entry == ENTRY_W'(e)) begin
             entry_irow_written[e] <= 1'b1;
           end
-          if (release_ready && release_entry == ENTRY_W'(e)) begin
+          // A release shortened for the last-tile bypass holds only while no
+          // other row pass has been issued since its own: the feed serves
+          // the bypass only to a column pass that follows its own row pass.
+          // A row pass issued in the cycle the countdown ends, or one before,
+          // would otherwise let the column pass follow it unserved. The
+          // load comes a cycle after the issue, while the feed is still busy
+          // with that row pass, so the column pass cannot slip in between.
+          if (release_load && load_entry != ENTRY_W'(e) && entry_irow_bypass[e]) begin
+            entry_irow_early[e] <= 1'b0;
+          end else if (release_ready && release_entry == ENTRY_W'(e)) begin
             entry_irow_early[e] <= 1'b1;
+            entry_irow_bypass[e] <= release_bypass;
           end
           if (abort_valid && abort_tag == {entry_seq[e], entry_type[e]}) begin
             entry_killed[e] <= 1'b1;
@@ -968,5 +990,13 @@ module rdo_sequencer
     else $error("transpose granules still taken with no candidate in flight");
   assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed) rows_done |-> cand_rows_ready[rows_done_seq])
     else $error("rows written before the column release");
+
+  // A 32x32 column pass issued before its rows are written follows its own
+  // row pass with no other row pass between, which is what the inverse feed
+  // needs to serve it the held tile
+  assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_armed)
+                   c_issue && !entry_irow_written[ic] && tile_bypass(cand_w_log2[c_seq], cand_h_log2[c_seq])
+                   |-> load_entry == ic)
+    else $error("early 32x32 column pass not behind its own row pass");
 
 endmodule

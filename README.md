@@ -23,10 +23,13 @@ The lane is **not signed off**. The last whole sign-off (`runs/signoff-c4-7.rst`
 from a clean clone of commit fee4bb9, gives SIGNOFF OPEN: every measured item of its 27 checks
 passes, among them slack in every mode at SS and FF, port skew, gate simulation of both
 netlists, DRC, LVS, equivalence, static IR, mutants and coverage, and our own checks on the same
-build pass. The one open item is the 32x32 DCT interval goal, 548 cycles at four columns
-against 540 (`signoff/pending`). One attempt has been built for it, the column release by
-countdown in both engines (`runs/interval-32x32-a1.rst`, 561 to 548 cycles), and the exposed
-part of the row tails that is left is derived in the specification's Datapath chapter.
+build pass. Its one open item was the 32x32 DCT interval goal, 548 cycles at four columns
+against 540, after the column release by countdown in both engines
+(`runs/interval-32x32-a1.rst`, 561 to 548 cycles). A second attempt came after that run, the
+last-tile bypass (`runs/interval-32x32-a2.rst`), which gives 539 cycles in the bench, meets
+timing in the flow (+8.4 ps setup, +8.0 ps hold) and passes the bench, mutants and coverage.
+Its row in `signoff/pending` is therefore gone, but no whole sign-off has run on it yet, so the
+figures below are those of signoff-c4-7 unless a row names run interval-32x32-a2.
 `make views` builds the hand-off set from the same database, and `doc/integration.rst` is
 written for the chip team. No release has been made.
 
@@ -41,7 +44,8 @@ the clock tree. A later change of `rtl/` is an ECO, except for the 32x32 interva
 which the RTL may change within the frozen outline. Since the freeze the flow gated the scan
 inputs and outputs by `scan_en`, raised the repair margin, gained the routed ECO stage and a
 denser power grid (run ir-c4-2), and `rtl/` gained the column release (run
-interval-32x32-a1), which fills the same core to 62.1%.
+interval-32x32-a1), which fills the same core to 62.1%, and the last-tile bypass (run
+interval-32x32-a2, 62.4%).
 
 The layout and sign-off figures come from run signoff-c4-7 (commit fee4bb9), the bench figures
 from its bench check and `tb/run.sh` on the same RTL; `runs/` holds the run table and records,
@@ -53,7 +57,7 @@ and `runs/signoff.csv` the figures that signoff-c4-7 recorded.
 | hold at FF | no negative slack | +9.7 ps (flow: +10.2 ps) | signoff-c4-7 |
 | placed timing before the tree, SS | within 5% of the period (-37 ps) | +14.6 ps in func and mbist | interval-32x32-a1 |
 | 16x16, all 16 types (x COLUMNS / 8) | 1,100 cycles | 2,048 at 4 columns (1,024 scaled) | signoff-c4-7, bench |
-| 32x32 DCT (x COLUMNS / 8) | 270 cycles | 548 at 4 columns (274 scaled), missed | signoff-c4-7, bench |
+| 32x32 DCT (x COLUMNS / 8) | 270 cycles | 539 at 4 columns (269.5 scaled); 548 in signoff-c4-7 | interval-32x32-a2, bench |
 | memory BIST, March C- over 36 macros | 6,000 cycles | 1,287 | signoff-c4-7, bench |
 | no BIST logic between read-data pins and the first functional flop | every read-data pin of the 36 macros | 2,304 of 2,304 pins of 36 macros go straight into their collar's capture flops | signoff-c4-7, check-bist-path |
 | cells | about 80,000, planned at 8 columns | 131,689 after synthesis at 4 columns, the fewest the line units allow (173,241 at 8) | signoff-c4-7, synth-c8-1 |
@@ -74,9 +78,9 @@ about an hour and under 30 GB. The plan's 80,000 cells were for 8 columns, where
 The engines hold 14,387 of the 33,594 registers and 46% of the cells, and every register costs
 a flop and an inverter because the scan flops have only an inverted output. The specification's
 Area section has the cells, registers and area of every unit, from `scripts/unit_table.py`. The
-32x32 interval misses its goal because each engine still leaves part of a row tail exposed per
-candidate after the column passes were released by countdown (design review R19 and R21,
-`runs/interval-32x32-a1.rst`). Static IR is within the 1.5% of the 2.5% budget that the
+32x32 interval reaches its goal in the bench with one cycle to spare, once the column passes
+are released by countdown and take the last row pair's first tile from a copy beside the
+result register (design review R19, R21 and R28, `runs/interval-32x32-a2.rst`). Static IR is within the 1.5% of the 2.5% budget that the
 specification gives the lane, with the grid of run ir-c4-2.
 
 ## Layout of the repository
