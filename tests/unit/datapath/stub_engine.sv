@@ -130,7 +130,8 @@ module rdo_engine
           first_held = 1'b0;
           for (int b = 0; b < collected && !dropping; b++) begin
             beat_t entry;
-            entry.ready = first_time + longint'(LATENCY) + longint'(b);
+            // One less than LATENCY, because the output below is registered
+            entry.ready = first_time + longint'(LATENCY) - 1 + longint'(b);
             entry.tag = cfg.tag;
             entry.beat = 3'(b);
             entry.meta = meta;
