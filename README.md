@@ -31,10 +31,7 @@ timing in the flow (+8.4 ps setup, +8.0 ps hold) and passes the bench, mutants a
 Its row in `signoff/pending` is therefore gone, but no whole sign-off has run on it yet, so the
 figures below are those of signoff-c4-7 unless a row names run interval-32x32-a2.
 `make views` builds the hand-off set from the same database, and `doc/integration.rst` is
-written for the chip team. No release has been made. The datapath unit bench
-(`tests/unit/datapath/run.sh`) fails all 5 of its tests since the column release, where the
-two-port collar's same-word check fires in the inverse transpose; its cause is open and the
-miss is listed in `signoff/pending`.
+written for the chip team. No release has been made.
 
 The lane runs at `COLUMNS` = 4 (the requirements accept 4 to 8), and the flow takes it from RTL
 to a routed, filled layout with GDS in about 5 minutes on 4 threads. The lane is one flat
