@@ -91,8 +91,8 @@ What was run on commit 62c2320:
   constant without the bypass's gain. The results stay right, so only a
   check of ``interval_32x32`` against its 540 cycles in the bench would catch
   it. That better test is not written yet.
-* ``tests/unit/datapath/run.sh``: 0 of 5 pass. Its stand-in engine still
-  fails on main at be70f98 in the same way (the collar's same-word check in
+* ``tests/unit/datapath/run.sh``: 0 of 5 passed on this build. Its stand-in engine
+  failed on main at be70f98 in the same way (the collar's same-word check in
   the inverse transpose in every test, and the row store's tile check in
   ``sizes``, where this build fails the forward feed's held-tile check
   instead), so the stand-in does not keep the real engine's output timing
@@ -112,5 +112,15 @@ Open or not run:
   the surviving mutant above). Only a whole sign-off run checks the goal.
 * The inverse owner check compares tag and entry only; no load flag as on the
   forward side.
-* The whole sign-off, gate simulation, the equivalence proof, the scan shift
-  simulation and the four-state runs were not run on this build.
+* The whole sign-off and the scan shift simulation were not run on this build.
+
+After the merge
+---------------
+
+On the same build, ``signoff run signoff/rdo_lane.toml --only gatesim,equiv -j 6`` passed both
+(``gatesim 20 of 20``, ``equiv 6 of 6``). On main after the merge, ``tb/run.sh --four-state``
+passed 21 of 21 (``FIGURE interval_32x32 539``), ``tests/unit/release/run.sh`` 8 of 8, and CI on
+a clean clone of commit e65dec8 passed in 26 minutes (flow through detailed routing, early
+sign-off, equivalence of the final netlist, bench, coverage and mutants). The datapath bench's
+stand-in engine put its beats out one cycle after the real engine's latency, because its output
+is registered; with that cycle taken off it passes 5 of 5 and also gives 539 cycles at 32x32.
