@@ -27,7 +27,8 @@ build pass. Its one open item was the 32x32 DCT interval goal, 548 cycles at fou
 against 540, after the column release by countdown in both engines
 (`runs/interval-32x32-a1.rst`, 561 to 548 cycles). A second attempt came after that run, the
 last-tile bypass (`runs/interval-32x32-a2.rst`), which gives 539 cycles in the bench, meets
-timing in the flow (+8.4 ps setup, +8.0 ps hold) and passes the bench, mutants and coverage.
+timing in the flow (+8.4 ps setup, +8.0 ps hold) and passes the bench, mutants, coverage, gate
+simulation and equivalence.
 Its row in `signoff/pending` is therefore gone, but no whole sign-off has run on it yet, so the
 figures below are those of signoff-c4-7 unless a row names run interval-32x32-a2.
 `make views` builds the hand-off set from the same database, and `doc/integration.rst` is
