@@ -110,6 +110,7 @@ include tools/equiv.mk
 # Each check on its bad input must fail, and say why. The BIST path check's inputs are copies of
 # the final netlist, so the self-test needs `make gds` first.
 SELFTEST := $(CHECKS)/selftest
+COMMA := ,
 BAD := tests/cases/checks
 BIST_PATH_MACRO := --instance 'u_coefbuf.g_bank[0].u_sram.u_macro' --pin rd_out --bit 5
 
@@ -121,6 +122,13 @@ define expect_failure
 		{ cat $(SELFTEST)/$(1).log; echo "selftest $(1): failed without '$(2)'"; exit 1; }
 	@grep -E '$(2)' $(SELFTEST)/$(1).log | sed 's/^/    /'
 	@echo "selftest $(1): failed as it should"
+endef
+
+# $(call expect_pass,NAME,PATTERN,COMMAND): the good counterpart of a case
+define expect_pass
+	@$(3) > $(SELFTEST)/$(1).log 2>&1 && grep -E -q '$(2)' $(SELFTEST)/$(1).log || \
+		{ cat $(SELFTEST)/$(1).log; echo "selftest $(1): failed on a good input"; exit 1; }
+	@echo "selftest $(1): passed as it should"
 endef
 
 .PHONY: checks-selftest
@@ -158,6 +166,29 @@ checks-selftest:
 		$(PYTHON) scripts/power_sources.py $(BAD)/power_sources_bad/sparse.def)
 	$(call expect_failure,unit_table,^unit table: instance u_mystery.*: no row takes u_mystery FAIL$$,\
 		$(PYTHON) scripts/unit_table.py --netlist $(BAD)/unit_table_bad/rdo_lane.v)
+	@mkdir -p $(SELFTEST)/handoff_sdc $(SELFTEST)/scan_description
+	$(call expect_failure,handoff_sdc_arrivals,^handoff sdc: no arrival of hclk at ff$$,\
+		tclsh flow/handoff_sdc.tcl constraints/rdo_lane.func.sdc $(BAD)/handoff_sdc/arrivals_ss.txt \
+		$(BAD)/handoff_sdc/arrivals_ff_no_hclk.txt rdo_lane.sim.v rdo_lane_CORNER.spef selftest \
+		$(SELFTEST)/handoff_sdc/arrivals.sdc)
+	$(call expect_failure,handoff_sdc_budget,^handoff sdc: .*budget_unparsed.sdc: a line that needs sign-off.s helper: set_input_delay .* 0 ,\
+		tclsh flow/handoff_sdc.tcl $(BAD)/handoff_sdc/budget_unparsed.sdc $(BAD)/handoff_sdc/arrivals_ss.txt \
+		$(BAD)/handoff_sdc/arrivals_ff.txt rdo_lane.sim.v rdo_lane_CORNER.spef selftest $(SELFTEST)/handoff_sdc/budget.sdc)
+	$(call expect_pass,handoff_sdc_good,^handoff sdc: wrote ,\
+		tclsh flow/handoff_sdc.tcl constraints/rdo_lane.func.sdc $(BAD)/handoff_sdc/arrivals_ss.txt \
+		$(BAD)/handoff_sdc/arrivals_ff.txt rdo_lane.sim.v rdo_lane_CORNER.spef selftest $(SELFTEST)/handoff_sdc/good.sdc)
+	$(call expect_failure,scan_description_broken,^scan description: chain 1: after g1$(COMMA) 0 scan loads,\
+		$(PYTHON) scripts/scan_description.py --netlist $(BAD)/scan_description/broken.v \
+		--chains $(BAD)/scan_description/chains.txt --out $(SELFTEST)/scan_description/broken.scan)
+	$(call expect_failure,scan_description_order,^scan description: chain 1 differs from .*chains_missing.txt at element 1$$,\
+		$(PYTHON) scripts/scan_description.py --netlist $(BAD)/scan_description/rdo_lane.v \
+		--chains $(BAD)/scan_description/chains_missing.txt --out $(SELFTEST)/scan_description/order.scan)
+	$(call expect_pass,scan_description_good,^scan description: 2 chains of 3 to 3 flops$(COMMA) 1 lockup latches,\
+		$(PYTHON) scripts/scan_description.py --netlist $(BAD)/scan_description/rdo_lane.v \
+		--chains $(BAD)/scan_description/chains.txt --out $(SELFTEST)/scan_description/good.scan)
+	@test ! -e $(SELFTEST)/handoff_sdc/arrivals.sdc -a ! -e $(SELFTEST)/handoff_sdc/budget.sdc \
+		-a ! -e $(SELFTEST)/scan_description/broken.scan -a ! -e $(SELFTEST)/scan_description/order.scan || \
+		{ echo "selftest: a generator wrote its file from a bad input"; exit 1; }
 	@mkdir -p $(SELFTEST)/bist_path
 	$(PYTHON) $(BAD)/bist_path_insert.py $(FINAL_NETLIST) $(SELFTEST)/bist_path/mux.v $(BIST_PATH_MACRO) --cell mux
 	$(call expect_failure,bist_path,^read data +u_coefbuf\.g_bank\[0\]\.u_sram\.u_macro rd_out\[5\]: no datapath flop .*AO22x1_ASAP7_75t_R.*FAIL$$,\
@@ -169,7 +200,7 @@ checks-selftest:
 		grep -q 'at most 2 buffers or inverters on the way)  PASS$$' $(SELFTEST)/bist_path_inverters.log || \
 		{ cat $(SELFTEST)/bist_path_inverters.log; echo "selftest bist_path_inverters: failed on a good input"; exit 1; }
 	@echo "selftest bist_path_inverters: passed as it should"
-	@echo "13 passed, 0 failed"
+	@echo "19 passed, 0 failed"
 
 # CI: sign-off's source checks, the model, the flow through detailed routing with its DRC and
 # slack check, the early sign-off on the placed DEF, the BIST path check and the checks' self-test
