@@ -23,9 +23,11 @@ def read_def(path):
     if not units or not die or not section:
         raise InputError(f"{path}: no UNITS, DIEAREA or PINS section")
     scale = float(units.group(1))
-    box = [int(value) / scale for value in die.groups()]
+    die_units = [int(value) for value in die.groups()]
+    box = [value / scale for value in die_units]
 
     pins = []
+    shapes = []
     supplies = 0
     entries = re.split(r"^\s*- ", section.group(2), flags=re.M)[1:]
     for entry in entries:
@@ -45,8 +47,19 @@ def read_def(path):
         x = (px + (x0 + x1) / 2) / scale
         y = (py + (y0 + y1) / 2) / scale
         pins.append((name.replace("\\", ""), direction.group(1).lower(), shape.group(1), x, y))
+        shapes.append((name, shape.group(1), px + x0, py + y0, px + x1, py + y1))
     if len(entries) != int(section.group(1)):
         raise InputError(f"{path}: PINS says {section.group(1)} pins, found {len(entries)}")
+
+    # Edge and spacing
+    left, bottom, right, top = die_units
+    for name, layer, a, b, c, d in shapes:
+        if a > left and b > bottom and c < right and d < top:
+            raise InputError(f"{path}: pin {name} touches no edge of the die")
+    for number, (name, layer, a, b, c, d) in enumerate(shapes):
+        for other, other_layer, e, f, g, h in shapes[number + 1:]:
+            if layer == other_layer and a <= g and e <= c and b <= h and f <= d:
+                raise InputError(f"{path}: pins {name} and {other} touch or overlap on {layer}")
     return box, pins, supplies
 
 
