@@ -186,8 +186,15 @@ checks-selftest:
 	$(call expect_pass,scan_description_good,^scan description: 2 chains of 3 to 3 flops$(COMMA) 1 lockup latches,\
 		$(PYTHON) scripts/scan_description.py --netlist $(BAD)/scan_description/rdo_lane.v \
 		--chains $(BAD)/scan_description/chains.txt --out $(SELFTEST)/scan_description/good.scan)
+	$(call expect_failure,pin_order_edge,^pin order: .*off_edge.def: pin hsel touches no edge of the die$$,\
+		$(PYTHON) scripts/pin_order.py $(BAD)/pin_order/off_edge.def --out $(SELFTEST)/pin_order_edge.txt)
+	$(call expect_failure,pin_order_overlap,^pin order: .*same_position.def: pins clk and hsel touch or overlap on M5$$,\
+		$(PYTHON) scripts/pin_order.py $(BAD)/pin_order/same_position.def --out $(SELFTEST)/pin_order_overlap.txt)
+	$(call expect_pass,pin_order_good,^pin order: 2 west$(COMMA) 1 north$(COMMA) 1 east$(COMMA) 2 south,\
+		$(PYTHON) scripts/pin_order.py $(BAD)/pin_order/pins.def --out $(SELFTEST)/pin_order_good.txt)
 	@test ! -e $(SELFTEST)/handoff_sdc/arrivals.sdc -a ! -e $(SELFTEST)/handoff_sdc/budget.sdc \
-		-a ! -e $(SELFTEST)/scan_description/broken.scan -a ! -e $(SELFTEST)/scan_description/order.scan || \
+		-a ! -e $(SELFTEST)/scan_description/broken.scan -a ! -e $(SELFTEST)/scan_description/order.scan \
+		-a ! -e $(SELFTEST)/pin_order_edge.txt -a ! -e $(SELFTEST)/pin_order_overlap.txt || \
 		{ echo "selftest: a generator wrote its file from a bad input"; exit 1; }
 	@mkdir -p $(SELFTEST)/bist_path
 	$(PYTHON) $(BAD)/bist_path_insert.py $(FINAL_NETLIST) $(SELFTEST)/bist_path/mux.v $(BIST_PATH_MACRO) --cell mux
@@ -200,7 +207,7 @@ checks-selftest:
 		grep -q 'at most 2 buffers or inverters on the way)  PASS$$' $(SELFTEST)/bist_path_inverters.log || \
 		{ cat $(SELFTEST)/bist_path_inverters.log; echo "selftest bist_path_inverters: failed on a good input"; exit 1; }
 	@echo "selftest bist_path_inverters: passed as it should"
-	@echo "19 passed, 0 failed"
+	@echo "22 passed, 0 failed"
 
 # CI: sign-off's source checks, the model, the flow through detailed routing with its DRC and
 # slack check, the early sign-off on the placed DEF, the BIST path check and the checks' self-test
