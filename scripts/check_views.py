@@ -249,7 +249,7 @@ def main():
         check_sdc(report, args.handoff, top)
         check_scan(report, os.path.join(args.handoff, f"{top}.scan"))
         compare(report, args.views, top)
-    except (OSError, ValueError, AttributeError) as error:
+    except (OSError, ValueError, AttributeError, RuntimeError) as error:
         report.line("views", f"cannot read: {error}", False)
     print(f"views: {report.failed} items failed")
     sys.exit(1 if report.failed else 0)
