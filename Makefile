@@ -114,6 +114,9 @@ COMMA := ,
 BAD := tests/cases/checks
 BIST_PATH_MACRO := --instance 'u_coefbuf.g_bank[0].u_sram.u_macro' --pin rd_out --bit 5
 
+# The read-back's cases are a small hand-off folder and its read-back results, and copies with one fault each
+check_views = $(PYTHON) scripts/check_views.py --handoff $(1)/handoff --views $(1)/views --top rdo_lane --chains /dev/null
+
 # $(call expect_failure,NAME,PATTERN,COMMAND)
 define expect_failure
 	@if $(3) > $(SELFTEST)/$(1).log 2>&1; then \
@@ -192,6 +195,24 @@ checks-selftest:
 		$(PYTHON) scripts/pin_order.py $(BAD)/pin_order/same_position.def --out $(SELFTEST)/pin_order_overlap.txt)
 	$(call expect_pass,pin_order_good,^pin order: 2 west$(COMMA) 1 north$(COMMA) 1 east$(COMMA) 2 south,\
 		$(PYTHON) scripts/pin_order.py $(BAD)/pin_order/pins.def --out $(SELFTEST)/pin_order_good.txt)
+	@$(PYTHON) $(BAD)/handoff_views.py $(SELFTEST)/views/good
+	$(call expect_pass,views_good,^views: 0 items failed$$,$(call check_views,$(SELFTEST)/views/good))
+	@cp -r $(SELFTEST)/views/good $(SELFTEST)/views/missing
+	@rm $(SELFTEST)/views/missing/handoff/rdo_lane.shift.sdc
+	$(call expect_failure,views_missing,^views +cannot read: .*rdo_lane\.shift\.sdc.* FAIL$$,\
+		$(call check_views,$(SELFTEST)/views/missing))
+	@cp -r $(SELFTEST)/views/good $(SELFTEST)/views/no_gds
+	@rm $(SELFTEST)/views/no_gds/handoff/rdo_lane.gds
+	$(call expect_failure,views_no_gds,^views +cannot read: Unable to open file: .*rdo_lane\.gds.* FAIL$$,\
+		$(call check_views,$(SELFTEST)/views/no_gds))
+	@cp -r $(SELFTEST)/views/good $(SELFTEST)/views/optimistic
+	@sed -i 's/^res_valid max 21.50$$/res_valid max 26.00/' $(SELFTEST)/views/optimistic/views/readback/func_ss.model_slacks
+	$(call expect_failure,views_optimistic,^model func_ss +against the netlist: at most 5.0 ps optimistic.* FAIL$$,\
+		$(call check_views,$(SELFTEST)/views/optimistic))
+	@cp -r $(SELFTEST)/views/good $(SELFTEST)/views/unbalanced
+	@sed -i 's/^chain 3 \(\S* \S*\) 103 /chain 3 \1 116 /' $(SELFTEST)/views/unbalanced/handoff/rdo_lane.scan
+	$(call expect_failure,views_unbalanced,^scan +16 chains of 100 to 116 flops \(12.96% from the mean\).* FAIL$$,\
+		$(call check_views,$(SELFTEST)/views/unbalanced))
 	@test ! -e $(SELFTEST)/handoff_sdc/arrivals.sdc -a ! -e $(SELFTEST)/handoff_sdc/budget.sdc \
 		-a ! -e $(SELFTEST)/scan_description/broken.scan -a ! -e $(SELFTEST)/scan_description/order.scan \
 		-a ! -e $(SELFTEST)/pin_order_edge.txt -a ! -e $(SELFTEST)/pin_order_overlap.txt || \
@@ -207,7 +228,7 @@ checks-selftest:
 		grep -q 'at most 2 buffers or inverters on the way)  PASS$$' $(SELFTEST)/bist_path_inverters.log || \
 		{ cat $(SELFTEST)/bist_path_inverters.log; echo "selftest bist_path_inverters: failed on a good input"; exit 1; }
 	@echo "selftest bist_path_inverters: passed as it should"
-	@echo "22 passed, 0 failed"
+	@echo "27 passed, 0 failed"
 
 # CI: sign-off's source checks, the model, the flow through detailed routing with its DRC and
 # slack check, the early sign-off on the placed DEF, the BIST path check and the checks' self-test
