@@ -133,8 +133,9 @@ own, the clock arrivals that sign-off's helper gives the port budgets, and ``flo
 writes them into stand-alone constraints of each mode. ``flow/timing_model.tcl`` writes a Liberty
 model for each mode and corner, again one session each, from those constraints without their
 ``set_driving_cell`` lines, so that no port driver is counted into the model's arcs.
-``scripts/pin_order.py`` writes the pin order from the final DEF and ``scripts/scan_description.py``
-traces the scan chains through the final netlist. ``make readback`` opens every view once
+``scripts/pin_order.py`` writes the pin order from the final DEF. It stops on a pin that touches no
+edge of the die or touches another pin on its layer. ``scripts/scan_description.py`` traces the
+scan chains through the final netlist. ``make readback`` opens every view once
 (``flow/readback.tcl`` in OpenROAD, ``scripts/check_views.py``) and compares the models and the
 stand-alone constraints with the netlist's own timing. The Integration chapter describes the views.
 
@@ -201,7 +202,7 @@ bad input is a copy of the final netlist in which ``tests/cases/checks/bist_path
 an AO22x1, wired as a 2:1 multiplexer with a tied select, between read-data bit 5 of the first
 coefficient-buffer macro and its capture flop. The kit has no MUX2 cell, and synthesis builds
 multiplexers from AO22. A second copy with two inverters in that place must pass. These two cases
-need ``make gds`` first, and the self-test runs twelve cases in all.
+need ``make gds`` first.
 
 ``scripts/unit_table.py`` is no check, but it must not leave a cell out. A named instance belongs
 to the unit of its first hierarchical name (``u_fwd_engine`` and so on), and the script stops on a
@@ -211,6 +212,37 @@ drives ports alone, that of its drivers. Cells left without either go to an expl
 ``other``, which the table lists with their masters and ports. The totals must equal the cell and
 register counts of the synthesis summary. Its bad input, a register of an unknown unit, is part
 of ``make checks-selftest``.
+
+The scripts that write the hand-off set and read it back have cases of their own. Their inputs are
+small and hand-written, and each script also runs on a good input, which must pass. A generator
+that fails must leave no file behind. The read-back's cases are a small hand-off folder with its
+read-back results, which ``tests/cases/checks/handoff_views.py`` writes, and copies of it with one
+fault each.
+
+===================================  ==========================================  ===========================
+Script                               Bad inputs and the failure they must give   Good input
+===================================  ==========================================  ===========================
+``flow/handoff_sdc.tcl``             arrivals of the fast corner without         the ``func`` constraints
+                                     ``hclk`` (no arrival of ``hclk`` at FF),    with arrivals of both
+                                     a port budget with neither ``-max`` nor     clocks at both corners
+                                     ``-min`` (a line that needs sign-off's
+                                     helper)
+``scripts/scan_description.py``      a chain left open between two flops (no     two chains with a lockup
+                                     scan load after the first), a chain order   latch and a gated clock
+                                     that leaves out a flop (the order differs
+                                     at that flop)
+``scripts/pin_order.py``             a pin 3 um inside the die (touches no       six pins, one or two on
+                                     edge), two pins at one position (they       each edge
+                                     overlap on M5)
+``scripts/check_views.py``           no shift SDC and no GDS (cannot read),      the small hand-off folder
+                                     a model 5 ps optimistic at one port, a
+                                     scan chain 13% off the mean
+===================================  ==========================================  ===========================
+
+The read-back does not open the six Liberty models itself. The model sessions of ``make readback``
+read them, and the script checks those sessions' logs and slacks, so a hand-off folder without the
+models passes the script alone (the good folder has none). ``make checks-selftest`` runs 27 cases
+in all, 22 bad inputs and 5 good ones.
 
 Equivalence
 -----------
