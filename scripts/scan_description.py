@@ -12,7 +12,8 @@ import sys
 from collections import defaultdict
 
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN"}
-PASS = re.compile(r"^(BUF|HB\d|INV)\w*_ASAP7_75t_\w+$")
+PASS = re.compile(r"^(BUF|HB\d|INV|CKINV)\w*_ASAP7_75t_\w+$")
+INVERTER = re.compile(r"^(CK)?INV")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d_ASAP7_75t_\w+$")
 LATCH = re.compile(r"^DLLx\d_ASAP7_75t_\w+$")
 GATE = re.compile(r"^AND2x\d_ASAP7_75t_\w+$")
@@ -77,7 +78,7 @@ class Netlist:
         while todo:
             for name, pin in self.loads.get(todo.pop(), []):
                 master = self.master(name)
-                if PASS.match(master) and not master.startswith("INV") and pin == "A":
+                if PASS.match(master) and not INVERTER.match(master) and pin == "A":
                     found.add(self.net(name, "Y"))
                     todo.append(self.net(name, "Y"))
         return found
@@ -105,7 +106,7 @@ class Netlist:
             for name, pin in self.loads.get(net, []):
                 master = self.master(name)
                 if PASS.match(master) and pin == "A":
-                    todo.append((self.net(name, "Y"), inversions + master.startswith("INV"), depth + 1))
+                    todo.append((self.net(name, "Y"), inversions + bool(INVERTER.match(master)), depth + 1))
                 elif (SCAN_FLOP.match(master) and pin == "SI") or (LATCH.match(master) and pin == "D") \
                         or self.is_enable_gate(name, pin):
                     found.append((name, pin, inversions))
@@ -143,7 +144,7 @@ class Netlist:
                 return net, inversions
             for name, pin in self.loads.get(net, []):
                 if PASS.match(self.master(name)) and pin == "A":
-                    todo.append((self.net(name, "Y"), inversions + self.master(name).startswith("INV")))
+                    todo.append((self.net(name, "Y"), inversions + bool(INVERTER.match(self.master(name)))))
         return None, 0
 
 
