@@ -228,8 +228,8 @@ Script                               Bad inputs and the failure they must give  
                                      ``-min`` (a line that needs sign-off's
                                      helper)
 ``scripts/scan_description.py``      a chain left open between two flops (no     two chains with a lockup
-                                     scan load after the first), a chain order   latch and a gated clock
-                                     that leaves out a flop (the order differs
+                                     scan load after the first), a chain order   latch, a gated clock and
+                                     that leaves out a flop (the order differs   a CKINVDCx20 of the repair
                                      at that flop)
 ``scripts/pin_order.py``             a pin 3 um inside the die (touches no       six pins, one or two on
                                      edge), two pins at one position (they       each edge
