@@ -102,7 +102,8 @@
    "+test=reset +seed=2",
    "+test=errors",
    "+test=aborts",
-   "+test=pool"
+   "+test=pool",
+   "+test=gap"
   ]
  },
  "spec": "doc/specification.rst",

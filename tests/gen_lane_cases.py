@@ -607,6 +607,25 @@ def follow_case(rng):
     return case
 
 
+def gap_case(rng):
+    """Two 32x32 DCT_DCT candidates (group 0), which the bench alternates so that a read of a
+    region's previous owner gives other data, and the short candidates that it sends after them at
+    every gap: 4x4, 4x8 and 8x4 DCT_DCT (group 1), and a 4x4 with every type under a threshold of 0
+    on its own block, so that each of its types aborts (group 2)."""
+    case = Case("gap", [lane.default_tables()])
+    for _ in range(2):
+        head = header(rng, 3, 0x0001, qindex=rng.randrange(40, 200), lambda_=rng.randrange(100, 3000),
+                      block=0x70)
+        add_candidate(case, head, residual(rng, 3, "natural"), 0)
+    for size_code in (0, 4, 5):
+        head = header(rng, size_code, 0x0001, qindex=rng.randrange(40, 200), lambda_=rng.randrange(100, 3000),
+                      block=0x71)
+        add_candidate(case, head, residual(rng, size_code, "natural"), 1)
+    head = header(rng, 0, 0xFFFF, block=0x72)
+    add_candidate(case, head, residual(rng, 0, "natural"), 2, threshold=(0, 0x72))
+    return case
+
+
 def selftest_case(rng):
     """Well-formed small candidates whose expected outcome is corrupted in three places (an md_ cost,
     a level in a packet and a coef_last flag), so that the bench is seen to fail on it."""
@@ -636,6 +655,7 @@ CASES = {
     "aborts": aborts_case,
     "sequence": sequence_case,
     "follow": follow_case,
+    "gap": gap_case,
     "selftest": selftest_case,
 }
 

@@ -43,13 +43,15 @@ declare -A expect=(
   [inverse_no_clear]='early 32x32 column pass not behind its own row pass'
 )
 
-# inverse_no_clear is built only on request: no bench run is known to reach
-# its window (a short row pass issued as a 32x32 countdown ends).
+# inverse_no_clear is built only on request: the gap run reaches its window
+# (a short row pass issued as a 32x32 countdown ends), but that run fails the
+# same check on the unchanged RTL too (signoff/pending).
 # variant: bench run, the workload unless named here. At 32x32 the bypass
 # replaces the read that waits for its word, and the workload's other sizes
 # are released with some slack, so the word rule is seen in the random run.
 declare -A run=(
   [inverse_no_word]='+test=random +seed=1'
+  [inverse_no_clear]='+test=gap'
 )
 
 variants=("$@")
