@@ -373,12 +373,16 @@ chapter.
        after the issue, while the feed is still busy with that row pass.
      - an assertion in the sequencer, in every bench run, that a 32x32
        column pass issued before its rows are written follows its own row
-       pass. The variant ``inverse_no_clear`` of
-       ``tests/unit/release/run.sh`` removes the clear, but no bench run
-       reaches the window (75 seeds of ``random``, ``stress`` and ``reset``
-       and the other cases were tried), so the check has not been seen to
-       fire. A directed run that sweeps the gap before a small candidate is
-       still missing.
+       pass, and ``+test=gap``, which sweeps the gap before a 4x4, 4x8, 8x4
+       and an aborting 4x4 candidate across the countdown's end. The run
+       reaches the window, and the check fires with the unchanged RTL as
+       well as with the variant ``inverse_no_clear`` of
+       ``tests/unit/release/run.sh``: a row pass issued in the cycle before
+       the countdown ends loads its own countdown in the cycle in which the
+       early flag is set, and the clear, which needs the flag's bypass bit
+       set already, misses it. The inverse transpose's tile check and the
+       collar's same-word check fire with it, while the ``md_`` results and
+       packets stay right. The run is a listed miss (run tb-gap-1).
    * - R29
      - medium
      - The held tile adds a source to both engine input registers, the

@@ -98,8 +98,11 @@ Run                        What it checks                                       
                            all types, 32x32 DCT_DCT alone, and each other size with the full
                            mask. Prints ``FIGURE interval_WxH`` for every size (the mean
                            interval between ``md_`` results once the stream has settled),
-                           ``FIGURE columns`` and ``FIGURE cycles``. The residuals look like
-                           prediction residuals, so the activity serves for power.
+                           ``FIGURE columns`` and ``FIGURE cycles``. The run fails when
+                           ``interval_16x16`` exceeds 1,100 or ``interval_32x32`` 270 cycles,
+                           each scaled by 8 / ``COLUMNS`` (2,200 and 540 at four columns). The
+                           residuals look like prediction residuals, so the activity serves for
+                           power.
 ``+test=random +seed=1``   64 candidates drawn from a pool of 140 (every size, random masks,      R8, R15
                            qindex, lambda and residuals, including 0 and 255 for qindex and 0
                            and 65,535 for lambda, and extreme and all-zero residuals), with few
@@ -181,6 +184,14 @@ Run                        What it checks                                       
                            beat the next one must come with ``coef_ready`` low again. The bounds
                            fall at beats 65 and 129 for the fifth 16x32 and 32x32 candidates,
                            and at 124 and 253 for the fourth and fifth with two types.
+``+test=gap``              A 32x32 DCT_DCT candidate, then a short one after a gap of 505 to     R28
+                           540 cycles from the last 32x32 beat, from an idle lane each time,
+                           for 4x4, 4x8 and 8x4 DCT_DCT and for a 4x4 with every type under a
+                           threshold of 0, whose types all abort. Two 32x32 candidates
+                           alternate, so that a read of a region's previous owner gives other
+                           data. One gap of each places the short inverse row pass in the cycle
+                           before the 32x32 release countdown ends, and the next gap in the
+                           cycle it ends.
 =========================  =====================================================================  ================
 
 A COMMIT or BIST_CTRL write taken while STATUS[0] still reads 1, which it can
@@ -199,7 +210,15 @@ that the bench cannot see. Our own BIST path check (Build and test chapter,
 section Our own checks) follows every read-data pin of the 36 macros through
 the final netlist to a functional flop.
 
-``+test=sequence`` and ``+test=follow`` also run alone.
+``+test=sequence`` and ``+test=follow`` also run alone. ``+test=gap`` takes
+``+gap_first=N`` and ``+gap_last=N`` for another range of gaps. Which gaps
+reach the window of R28 depends on the RTL's schedule, not on the
+specification, so the range was found with ``tb/rdo_release_probe.sv``, which
+is bound into the bench when it is built with that file added and prints every
+short row pass issued in the cycle before or the cycle in which a 32x32
+countdown ends. On the RTL of run tb-gap-1 these are gaps 529 and 530 (4x4),
+517 and 518 (4x8), 521 and 522 (8x4) and 517 and 518 (the aborting 4x4), so
+the range leaves at least 12 gaps on each side.
 ``tb/run.sh`` takes a run whose name is a key in the pending list as a listed
 miss, which it prints as MISS and does not count as failed.
 
@@ -217,11 +236,14 @@ Surviving mutants
 =================
 
 The sign-off command's mutant check draws 30 mutants of the RTL and runs the
-sign-off runs on each. Two survivors of an earlier draw got new probes (a
+sign-off runs on each. Three survivors of earlier draws got new checks (a
 two-granule slot of the coefficient pool that was never returned, now caught
 by the 16x32 behind three 32x32 packets in ``+test=pool`` and ``+test=random``,
-and a write select of the cost tables, now caught by the IDTX-only probe of
-``+test=tables``). Six survivors of that draw have no test, for these reasons:
+a write select of the cost tables, now caught by the IDTX-only probe of
+``+test=tables``, and bit 2 of the height compare in ``tile_bypass`` inverted
+where the sequencer loads the inverse countdown, which gives 32x32 the slower
+constant, keeps every result right and is now caught by the workload's
+interval check at 548 cycles against 540). Six survivors of that draw have no test, for these reasons:
 
 =======================================  ===============================================
 Mutant                                   Why no run catches it
