@@ -371,18 +371,20 @@ chapter.
        pass is issued after it, with priority over the set, and the column
        pass then waits for its rows to be written. The clear comes a cycle
        after the issue, while the feed is still busy with that row pass.
+       A row pass issued the cycle before the countdown ends loads its own
+       countdown in the cycle that would set the flag, so the flag is then
+       not set at all. The first build cleared only a flag already set and
+       missed this case (run tb-gap-1).
      - an assertion in the sequencer, in every bench run, that a 32x32
        column pass issued before its rows are written follows its own row
        pass, and ``+test=gap``, which sweeps the gap before a 4x4, 4x8, 8x4
-       and an aborting 4x4 candidate across the countdown's end. The run
-       reaches the window, and the check fires with the unchanged RTL as
-       well as with the variant ``inverse_no_clear`` of
-       ``tests/unit/release/run.sh``: a row pass issued in the cycle before
-       the countdown ends loads its own countdown in the cycle in which the
-       early flag is set, and the clear, which needs the flag's bypass bit
-       set already, misses it. The inverse transpose's tile check and the
-       collar's same-word check fire with it, while the ``md_`` results and
-       packets stay right. The run is a listed miss (run tb-gap-1).
+       and an aborting 4x4 candidate across the countdown's end. On the
+       first build the run reached the window and the check fired, with the
+       inverse transpose's tile check and the collar's same-word check, while
+       the ``md_`` results and packets stayed right. It passes since the
+       clear also covers the cycle before. The variants ``inverse_no_clear``
+       (no clear) and ``inverse_late_clear`` (the first build's clear) of
+       ``tests/unit/release/run.sh`` fail it.
    * - R29
      - medium
      - The held tile adds a source to both engine input registers, the

@@ -819,7 +819,10 @@ module rdo_sequencer
           // would otherwise let the column pass follow it unserved. The
           // load comes a cycle after the issue, while the feed is still busy
           // with that row pass, so the column pass cannot slip in between.
-          if (release_load && load_entry != ENTRY_W'(e) && entry_irow_bypass[e]) begin
+          // For an issue the cycle before, the load meets the countdown's
+          // end, so the flag is then not set at all.
+          if (release_load && load_entry != ENTRY_W'(e)
+              && (entry_irow_bypass[e] || (release_ready && release_entry == ENTRY_W'(e) && release_bypass))) begin
             entry_irow_early[e] <= 1'b0;
           end else if (release_ready && release_entry == ENTRY_W'(e)) begin
             entry_irow_early[e] <= 1'b1;
