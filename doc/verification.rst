@@ -218,7 +218,8 @@ is bound into the bench when it is built with that file added and prints every
 short row pass issued in the cycle before or the cycle in which a 32x32
 countdown ends. On the RTL of run tb-gap-1 these are gaps 529 and 530 (4x4),
 517 and 518 (4x8), 521 and 522 (8x4) and 517 and 518 (the aborting 4x4), so
-the range leaves at least 12 gaps on each side.
+the range leaves at least 12 gaps on each side. With the sequencer's fix of
+run r28-clear-1 the probe still reports all eight.
 ``tb/run.sh`` takes a run whose name is a key in the pending list as a listed
 miss, which it prints as MISS and does not count as failed.
 

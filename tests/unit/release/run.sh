@@ -18,6 +18,7 @@ declare -A file=(
   [inverse_held_read]=rtl/rdo_transpose.sv
   [held_swap]=rtl/rdo_datapath_pkg.sv
   [inverse_no_clear]=rtl/rdo_sequencer.sv
+  [inverse_late_clear]=rtl/rdo_sequencer.sv
 )
 # variant: sed expression on that file | message that must appear
 declare -A edits=(
@@ -29,7 +30,8 @@ declare -A edits=(
   [inverse_no_bypass]='s/assign column_bypass = column_read \&\& bypass_pass/assign column_bypass = 1'"'"'b0 \&\& bypass_pass/'
   [inverse_held_read]='s/request_read_upper <= !read_bypass;/request_read_upper <= 1'"'"'b1;/'
   [held_swap]='s/tile\[4\*SAMPLE_W/SWAP/; s/tile\[1\*SAMPLE_W/tile[4*SAMPLE_W/; s/SWAP/tile[1*SAMPLE_W/'
-  [inverse_no_clear]='s/if (release_load \&\& load_entry != ENTRY_W.(e) \&\& entry_irow_bypass\[e\])/if (1'"'"'b0)/'
+  [inverse_no_clear]='s/if (release_load \&\& load_entry != ENTRY_W.(e)$/if (1'"'"'b0 \&\& release_load/'
+  [inverse_late_clear]='s/(entry_irow_bypass\[e\] || (release_ready \&\& release_entry == ENTRY_W.(e) \&\& release_bypass))/entry_irow_bypass[e]/'
 )
 declare -A expect=(
   [forward_early]='forward feed: bypassed beat without its held tile'
@@ -41,23 +43,25 @@ declare -A expect=(
   [inverse_held_read]='two-port collar: read and write of one word in one cycle'
   [held_swap]='md_ gave block\|packet beat'
   [inverse_no_clear]='early 32x32 column pass not behind its own row pass'
+  [inverse_late_clear]='early 32x32 column pass not behind its own row pass'
 )
 
-# inverse_no_clear is built only on request: the gap run reaches its window
-# (a short row pass issued as a 32x32 countdown ends), but that run fails the
-# same check on the unchanged RTL too (signoff/pending).
+# The gap run reaches the window of the clear (a short row pass issued as a
+# 32x32 countdown ends). inverse_late_clear keeps only the clear of an early
+# flag already set, which misses a row pass issued the cycle before the end.
 # variant: bench run, the workload unless named here. At 32x32 the bypass
 # replaces the read that waits for its word, and the workload's other sizes
 # are released with some slack, so the word rule is seen in the random run.
 declare -A run=(
   [inverse_no_word]='+test=random +seed=1'
   [inverse_no_clear]='+test=gap'
+  [inverse_late_clear]='+test=gap'
 )
 
 variants=("$@")
 if [ ${#variants[@]} -eq 0 ]; then
   variants=(forward_early inverse_early inverse_no_word forward_swap forward_no_bypass inverse_no_bypass
-            inverse_held_read held_swap)
+            inverse_held_read held_swap inverse_no_clear inverse_late_clear)
 fi
 
 build=build/release
