@@ -15,7 +15,7 @@ mode decision and its levels go east to the entropy coder. Software configures
 the lane over AHB-Lite on the fabric clock.
 
 The lane is one flat level in ASAP7 at 1.35 GHz. It holds 36 SRAM macros with
-memory BIST, full scan and 132,312 synthesized cells, 33,833 of them
+memory BIST, full scan and 132,188 synthesized cells, 33,833 of them
 registers. The sizing parameter ``COLUMNS`` (in ``rdo_pkg``) is 4, so each
 engine moves four samples a cycle. The plan put it at 8 with about 80,000
 cells, but the first synthesis at eight columns gave 173,241 cells, and 4 is
@@ -314,7 +314,7 @@ engines' line units and doubles the cycles of every pass. It is still above
 most 25 GB (run signoff-c4-3).
 
 Synthesis of the RTL with the column release and the last-tile bypass (``make synth``,
-slow corner, RVT and LVT) gives 132,312 cells, 36 of them macros, and 33,833 registers,
+slow corner, RVT and LVT) gives 132,188 cells, 36 of them macros, and 33,833 registers,
 where the frozen RTL gave 129,457 and 33,549. The table below shows
 where they go. A unit's row holds its own instance with its clock gate and
 activity counter, and the buffers' rows hold their collars and macros. The cell
