@@ -22,3 +22,4 @@ ir-c4-2,2026-12-24,6aa72ab,4,GDS,129457,33549,21.4,0,21.4,9.2,0,0,53582,61.9,"M8
 signoff-c4-7,2026-12-24,fee4bb9,4,whole sign-off,131650,,7.1,,,9.7,0,0,53582,62.1,"make signoff from a clean clone with --record; SIGNOFF OPEN, only the 32x32 goal open (548 cycles); IR 1.29%/1.44%; own checks and make views pass"
 interval-32x32-a2,2026-12-24,62c2320,4,GDS,132312,33833,8.4,0,8.4,8.0,0,0,53582,62.4,"last-tile bypass at 32x32 in both feeds; 32x32 interval 548 -> 539 cycles against 540, met in the bench; flow figures, extracted"
 tb-gap-1,2026-12-24,b86419f,4,bench,,,,,,,,,,,"workload fails above 540 (32x32) and 2,200 (16x16) cycles, tile_bypass mutant caught at 548; +test=gap reaches the R28 window and the sequencer check fires on the unchanged RTL (listed miss)"
+r28-clear-1,2026-12-24,4f992cb,4,GDS,132188,33833,5.9,0,5.9,7.7,0,0,53582,62.6,"sequencer clears the early flag also for a row pass issued the cycle before a 32x32 countdown ends; +test=gap passes; sign-off --only slack +19.1 ps setup, +8.0 ps hold"
