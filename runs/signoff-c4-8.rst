@@ -31,8 +31,8 @@ setup at SS                    +7.1 ps             +1.7 ps
 hold at FF                     +9.7 ps             +6.6 ps
 power, workload at TT          286.8 mW            287.6 mW
 32x32 DCT interval             548 cycles          539 cycles
-mutant survivors               3 and 3             4 (all) and 3 (control),
-                                                   both bars pass
+mutants                        90%, 85% caught     4 survivors (all) and 3
+                                                   (control), both bars pass
 =============================  ==================  ==================
 
 Setup passed by 1.7 ps only. The five worst paths are ``md_threshold`` inputs into their pin
