@@ -233,6 +233,19 @@ traffic resumes. The fail map index of a macro follows the BIST index of the
 Specification (residual buffer 0 to 3, row-result store 4 to 11, forward
 transpose 12 to 19, inverse transpose 20 to 27, coefficient buffer 28 to 35).
 
+The bench binds a monitor into every instance of the two-port models, which
+counts each read of a word in the cycle in which the word is written. The
+macro leaves such a read undefined, while the model returns the old word, so a
+hazard of this kind would otherwise leave the results right in simulation. The
+bench fails a run whose count is not zero when it ends, and names the first
+macro, word and time. The RTL's own collar checks see the same hazard, but
+only where assertions are built in, which the sign-off bench does without.
+The monitor binds to the models' module names, so it also watches the
+netlists in gate simulation. Built without assertions and with the sequencer's
+clear of the early flag inverted as a whole, ``+test=gap`` fails on it with 16
+such reads, the first in an inverse-transpose macro at word 30, while every
+result stays right (run mutant-clear-1).
+
 Surviving mutants
 =================
 
@@ -244,7 +257,7 @@ a write select of the cost tables, now caught by the IDTX-only probe of
 ``+test=tables``, and bit 2 of the height compare in ``tile_bypass`` inverted
 where the sequencer loads the inverse countdown, which gives 32x32 the slower
 constant, keeps every result right and is now caught by the workload's
-interval check at 548 cycles against 540). Six survivors of that draw have no test, for these reasons:
+interval check at 548 cycles against 540). Seven survivors have no test, for these reasons:
 
 =======================================  ===============================================
 Mutant                                   Why no run catches it
@@ -266,6 +279,13 @@ edge                                     ``rst_n`` falls, where the Interface ch
 follow flag cleared a cycle late         delays a follower's last ``res_`` beat by a
                                          cycle, which the interface allows
 CANDIDATES bit 23 stuck at 0             needs 2^23 results, hours of simulation
+the early flag's clear condition         only the bypass flag's update sees it, in the
+inverted in the logic of                 cycle before a countdown's end in which another
+``entry_irow_bypass``                    row pass loads: the flag is then set while the
+                                         early flag stays clear, and it is read only by
+                                         the clear of a set early flag, which that
+                                         countdown can no longer set (equivalent at the
+                                         ports, undecided by the proof)
 =======================================  ===============================================
 
 Running the bench
@@ -291,7 +311,7 @@ The column passes are released before their rows are all written (Datapath
 chapter), and assertions in the RTL check every read of the row-result store
 and of both transposes against the last tile written by the reader's own
 candidate or type, and every two-port collar for a read and a write of one word
-in one cycle. ``tests/unit/release/run.sh`` builds the bench four times with a
+in one cycle. ``tests/unit/release/run.sh`` builds the bench with a
 release changed on purpose (a cycle early in either engine, without the wait
 for the rest of the word, with width and height swapped) and requires the
 workload to fail the matching check. ``scripts/interval_trace.py`` binds
@@ -299,6 +319,12 @@ workload to fail the matching check. ``scripts/interval_trace.py`` binds
 prints where the cycles of the steady candidates of one size go, with the slack
 of every column release (``--run`` traces another run, ``--size`` another
 size). Neither is a sign-off run.
+
+The unit benches under ``tests/unit/`` (arithmetic, engine, datapath,
+infrastructure, release) are run by hand, not in CI. A unit test that fails
+stands in ``signoff/pending`` under a key of its own, with its reason. The infrastructure bench's ``sram``
+test is one: it reads a word in the cycle it is written and expects the old
+word, which the collars' same-word check now stops.
 
 .. _Interface: interface.html
 

@@ -5,6 +5,7 @@ set -u
 cd "$(dirname "$0")/../../.."
 
 build=build/infra/verilator
+mkdir -p build/infra
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
   tests=(sram ahb counters commit reset_core reset_fabric reset_fabric_wait reset_requests reset_overlap reset_release
