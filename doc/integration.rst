@@ -14,9 +14,12 @@ Interface_ chapter and the budgets behind them in the Specification_.
 Figures named views-1 come from the run record of that name, which wrote the
 hand-off set from the routed layout of run route-c4-5 (rebuilt at commit
 22f460f with the same final slack, +20.4 ps setup at SS and +9.8 ps hold at
-FF). ``make views`` ran again in run signoff-c4-7 (commit fee4bb9, with the
-column release and the power grid of run ir-c4-2) on the database that its
-sign-off judged, and read every view back without a failure. The lane is not signed off yet, and the last section lists what is open.
+FF). The hand-off set of release 1.0 was built by ``make views`` in the clean
+clone of commit 9619ace, on the database that run signoff-c4-9 judged with
+SIGNOFF PASS, and every view was read back without a failure (record
+release-1.0). The arrival and slack tables below are those of views-1 unless
+they name another run. The lane is signed off, and the last section lists
+what rests on estimates.
 
 Hand-off set
 ============
@@ -322,7 +325,7 @@ array to every M9 strap of its rail beneath it (Specification, section Power
 grid and static IR drop). The chip must place its bumps at that pitch or
 closer, with pads at least that size on all the lane's M9 straps beneath
 them. Where it cannot, the lane's drop must be computed again with the chip's
-own feed points. The workload drew 286.8 mW at TT (signoff-c4-7), with the
+own feed points. The workload drew 288.7 mW at TT (signoff-c4-9), with the
 macros counted as 2.0 mW per two-port and 1.5 mW per single-port instance.
 During memory BIST every macro is accessed in every cycle, so the chip's
 analysis of a BIST run should use at least these macro figures for all 36.
@@ -416,15 +419,18 @@ empty (section Hand-off set).
 Open items
 ==========
 
-These figures may change with later runs.
+Nothing of the specification's targets is open at release 1.0 (signoff-c4-9).
 
-* The 32x32 DCT interval was open at 548 cycles at 4 columns against 540
-  (270 x 8 / 4) in signoff-c4-7. The last-tile bypass that came after it
-  gives 539 cycles in the bench (interval-32x32-a2), and no whole sign-off run
-  has measured it yet. The 16x16 interval and the BIST meet their targets.
-* Static IR drop is 1.29% on VDD and 1.44% on VSS (signoff-c4-7), within the
+* The 32x32 DCT interval is 539 cycles at 4 columns against 540
+  (270 x 8 / 4), one cycle to spare. The 16x16 interval (2,048 against
+  2,200) and the BIST (1,287 cycles against 6,000) meet their targets.
+* Static IR drop is 1.30% on VDD and 1.48% on VSS (signoff-c4-9), within the
   lane's 1.5% share of the 2.5% per rail. The macro power behind it is an
   estimate.
+* Setup slack is +19.1 ps at SS and hold slack +8.0 ps at FF inside the lane
+  (signoff-c4-9). Hold at the chip's level may read a few ps worse than the
+  lane alone, so the chip's flat timing should be checked against that
+  margin.
 * The GDS holds the macros as empty cells, because the kit has no layout of
   them.
 

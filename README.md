@@ -9,33 +9,37 @@ go north to mode decision and its levels east to the entropy coder. The lane is 
 block with 36 SRAM macros, an AHB-Lite register file, memory BIST and full scan, clocked at
 1.35 GHz (741 ps).
 
-![Routed lane, run route-c4-5](doc/images/rdo_lane_routed.png)
+![Routed lane, run signoff-c4-9](doc/images/rdo_lane_routed.png)
 
-The picture is the routed lane of run signoff-c4-7 (commit fee4bb9), drawn by `flow/image.tcl`
-from `build/flow/final/rdo_lane.def` without the supply nets.
+The picture is the routed lane of run signoff-c4-9 (commit 9619ace, release 1.0), drawn by
+`flow/image.tcl` from `build/flow/final/rdo_lane.def` without the supply nets.
 `doc/images/rdo_lane_placed.png` shows the placed design of the same run with its macro rows:
 the residual buffer at the west, the inverse transpose along the north, the forward transpose in
 the middle row at the east, and the row-result store and coefficient buffer along the south.
 
 ## Status
 
-The lane is **not signed off**. The last whole sign-off (`runs/signoff-c4-7.rst`), `make signoff`
-from a clean clone of commit fee4bb9, gives SIGNOFF OPEN: every measured item of its 27 checks
-passes, among them slack in every mode at SS and FF, port skew, gate simulation of both
-netlists, DRC, LVS, equivalence, static IR, mutants and coverage, and our own checks on the same
-build pass. Its one open item was the 32x32 DCT interval goal, 548 cycles at four columns
-against 540, after the column release by countdown in both engines
-(`runs/interval-32x32-a1.rst`, 561 to 548 cycles). A second attempt came after that run, the
-last-tile bypass (`runs/interval-32x32-a2.rst`), which gives 539 cycles in the bench, meets
-timing in the flow (+8.4 ps setup, +8.0 ps hold) and passes the bench, mutants, coverage, gate
-simulation and equivalence.
-Its row in `signoff/pending` is therefore gone, but no whole sign-off has run on it yet, so the
-figures below are those of signoff-c4-7 unless a row names run interval-32x32-a2.
-`make views` builds the hand-off set from the same database, and `doc/integration.rst` is
-written for the chip team. No release has been made.
+**Release 1.0: commit 9619ace, tagged `v1.0`, run on 2026-12-24 (`runs/release-1.0.rst`).**
+The lane is **signed off**. `make signoff` from a clean clone of 9619ace (run signoff-c4-9)
+gives SIGNOFF PASS with all 28 checks passing, among them slack in every mode at SS and FF,
+port skew, gate simulation of both netlists, DRC, LVS, equivalence, static IR, mutants,
+coverage and every goal, the 32x32 DCT interval included (539 cycles at four columns against
+540). Our own checks on the same build pass. `make views` in the same clone built the hand-off
+set and read every view back (`views: 0 items failed`), and
+`signoff run signoff/rdo_lane.toml --release` gave SIGNOFF PASS with 29 checks passing, its record
+check included (run release-1.0).
+`doc/integration.rst` is written for the chip team.
+
+Nothing of the specification's targets is open. The release run's mutant check left one new
+survivor, the sequencer's early-flag clear inverted where it feeds the bypass flag, which cannot
+change a port (reasoned in the Verification chapter). After the release the bench gained a
+monitor of same-cycle reads at the two-port macros, which fails the gap run on the clear
+inverted as a whole without the RTL's assertions (`runs/mutant-clear-1.rst`); it changes no
+design file and is not in `v1.0`. The infrastructure unit bench's `sram` test is a listed miss
+in `signoff/pending` under a key of our own.
 
 The lane runs at `COLUMNS` = 4 (the requirements accept 4 to 8), and the flow takes it from RTL
-to a routed, filled layout with GDS in about 5 minutes on 4 threads. The lane is one flat
+to a routed, filled layout with GDS in about 10 minutes on 4 threads. The lane is one flat
 level, so its timing is flat: there is no partition and no timing view between levels.
 
 **RTL freeze.** The RTL was frozen at the commit that added `runs/rtl-freeze.rst`, with the
@@ -45,44 +49,47 @@ the clock tree. A later change of `rtl/` is an ECO, except for the 32x32 interva
 which the RTL may change within the frozen outline. Since the freeze the flow gated the scan
 inputs and outputs by `scan_en`, raised the repair margin, gained the routed ECO stage and a
 denser power grid (run ir-c4-2), and `rtl/` gained the column release (run
-interval-32x32-a1), which fills the same core to 62.1%, and the last-tile bypass (run
-interval-32x32-a2, 62.4%).
+interval-32x32-a1), the last-tile bypass (run interval-32x32-a2) and the fix of its early
+flag's clear (run r28-clear-1), which fill the same core to 62.6%.
 
-The layout and sign-off figures come from run signoff-c4-7 (commit fee4bb9), the bench figures
+The layout and sign-off figures come from run signoff-c4-9 (commit 9619ace), the bench figures
 from its bench check and `tb/run.sh` on the same RTL; `runs/` holds the run table and records,
-and `runs/signoff.csv` the figures that signoff-c4-7 recorded.
+and `runs/signoff.csv` the figures that signoff-c4-9 recorded.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV | 741 ps | +7.1 ps worst setup slack (flow: +10.1 ps) | signoff-c4-7 |
-| hold at FF | no negative slack | +9.7 ps (flow: +10.2 ps) | signoff-c4-7 |
-| placed timing before the tree, SS | within 5% of the period (-37 ps) | +14.6 ps in func and mbist | interval-32x32-a1 |
-| 16x16, all 16 types (x COLUMNS / 8) | 1,100 cycles | 2,048 at 4 columns (1,024 scaled) | signoff-c4-7, bench |
-| 32x32 DCT (x COLUMNS / 8) | 270 cycles | 539 at 4 columns (269.5 scaled); 548 in signoff-c4-7 | interval-32x32-a2, bench |
-| memory BIST, March C- over 36 macros | 6,000 cycles | 1,287 | signoff-c4-7, bench |
-| no BIST logic between read-data pins and the first functional flop | every read-data pin of the 36 macros | 2,304 of 2,304 pins of 36 macros go straight into their collar's capture flops | signoff-c4-7, check-bist-path |
-| cells | about 80,000, planned at 8 columns | 131,689 after synthesis at 4 columns, the fewest the line units allow (173,241 at 8) | signoff-c4-7, synth-c8-1 |
-| SLVT share | at most 28% | 0% | signoff-c4-7 |
-| scan chains | 16 within 10% of the mean | 16 of 2,099 flops; every chain shifts | signoff-c4-7 |
-| utilization at placement | 62% | 62.1% (700 rows, die 286.74 x 191.16 um) | signoff-c4-7 |
-| static IR drop with the spec's bumps | 2.5% per rail, 1.5% the lane's share | 1.29% VDD, 1.44% VSS (estimate: macro power) | signoff-c4-7 |
-| routing M1 to M7, power on M8 and M9 | | 0 router markers, no overflow, DRC passes | signoff-c4-7 |
-| equivalence of the final netlist | proved | equivalent | signoff-c4-7, CI on fee4bb9 |
-| top-level bench | every run passes | 10 of 10 sign-off runs, on RTL and both netlists | signoff-c4-7 |
-| coverage of lines and branches | 90% | 99.7% of lines, 98.4% of branches | signoff-c4-7 |
-| mutants | 85% caught | 90% (27 of 30), control 85% | signoff-c4-7 |
+| core clock at SS, 0.63 V, 100 C, OCV | 741 ps | +19.1 ps worst setup slack (flow: +5.9 ps) | signoff-c4-9 |
+| hold at FF | no negative slack | +8.0 ps (flow: +7.7 ps) | signoff-c4-9 |
+| port skew at the port registers, `clk` | at most 37.05 ps | 13.2 ps at SS, 0 of 364 registers over | signoff-c4-9 |
+| placed timing before the tree, SS | within 5% of the period (-37 ps) | -18.3 ps in func and mbist | signoff-c4-9 |
+| 16x16, all 16 types (x COLUMNS / 8) | 1,100 cycles | 2,048 at 4 columns (1,024 scaled) | signoff-c4-9, bench |
+| 32x32 DCT (x COLUMNS / 8) | 270 cycles | 539 at 4 columns (269.5 scaled) | signoff-c4-9, bench |
+| memory BIST, March C- over 36 macros | 6,000 cycles | 1,287 | signoff-c4-9, bench |
+| no BIST logic between read-data pins and the first functional flop | every read-data pin of the 36 macros | 2,304 of 2,304 pins of 36 macros go straight into their collar's capture flops | signoff-c4-9, check-bist-path |
+| cells | about 80,000, planned at 8 columns | 132,188 after synthesis at 4 columns (sign-off counts 132,152), the fewest the line units allow (173,241 at 8) | r28-clear-1, signoff-c4-9, synth-c8-1 |
+| SLVT share | at most 28% | 0% | signoff-c4-9 |
+| scan chains | 16 within 10% of the mean | 16 of 2,113 to 2,114 flops; every chain shifts | signoff-c4-9 |
+| utilization at placement | 62% | 62.6% (700 rows, die 286.74 x 191.16 um) | signoff-c4-9 |
+| static IR drop with the spec's bumps | 2.5% per rail, 1.5% the lane's share | 1.30% VDD, 1.48% VSS (estimate: macro power) | signoff-c4-9 |
+| power, workload at TT | | 288.7 mW (estimate: macro power) | signoff-c4-9 |
+| routing M1 to M7, power on M8 and M9 | | 0 router markers, no overflow, DRC passes | signoff-c4-9 |
+| equivalence of the final netlist | proved | equivalent | signoff-c4-9 |
+| top-level bench | every run passes | 11 of 11 sign-off runs, on RTL and both netlists | signoff-c4-9 |
+| coverage of lines and branches | 90% | 99.7% of lines, 98.5% of branches | signoff-c4-9 |
+| mutants | 85% caught | 86.7% (26 of 30), control 85% (17 of 20) | signoff-c4-9, mutant-clear-1 |
 
-The cell count is 1.6 times the planned 80,000, and above the 110,000 synthesized cells that
-the requirements give as what sign-off fits on this machine; on 6 jobs the whole run took
-about an hour and under 30 GB. The plan's 80,000 cells were for 8 columns, where synthesis gave
+The cell count is 1.7 times the planned 80,000, and above the 110,000 synthesized cells that
+the requirements give as what sign-off fits on this machine; on 8 jobs the whole run took
+under an hour and about 30 GB. The plan's 80,000 cells were for 8 columns, where synthesis gave
 173,241, so the lane was built at 4, the fewest the engines' line units of four samples allow.
-The engines hold 14,387 of the 33,594 registers and 46% of the cells, and every register costs
+The engines hold 14,387 of the 33,833 registers and 46% of the cells, and every register costs
 a flop and an inverter because the scan flops have only an inverted output. The specification's
 Area section has the cells, registers and area of every unit, from `scripts/unit_table.py`. The
-32x32 interval reaches its goal in the bench with one cycle to spare, once the column passes
-are released by countdown and take the last row pair's first tile from a copy beside the
-result register (design review R19, R21 and R28, `runs/interval-32x32-a2.rst`). Static IR is within the 1.5% of the 2.5% budget that the
-specification gives the lane, with the grid of run ir-c4-2.
+32x32 interval reaches its goal with one cycle to spare, once the column passes are released by
+countdown and take the last row pair's first tile from a copy beside the result register
+(design review R19, R21 and R28, `runs/interval-32x32-a2.rst`, `runs/r28-clear-1.rst`). Static
+IR is within the 1.5% of the 2.5% budget that the specification gives the lane, with the grid
+of run ir-c4-2.
 
 ## Layout of the repository
 
