@@ -233,18 +233,19 @@ traffic resumes. The fail map index of a macro follows the BIST index of the
 Specification (residual buffer 0 to 3, row-result store 4 to 11, forward
 transpose 12 to 19, inverse transpose 20 to 27, coefficient buffer 28 to 35).
 
-The bench binds a monitor into every instance of the two-port models, which
-counts each read of a word in the cycle in which the word is written. The
-macro leaves such a read undefined, while the model returns the old word, so a
-hazard of this kind would otherwise leave the results right in simulation. The
-bench fails a run whose count is not zero when it ends, and names the first
-macro, word and time. The RTL's own collar checks see the same hazard, but
-only where assertions are built in, which the sign-off bench does without.
-The monitor binds to the models' module names, so it also watches the
-netlists in gate simulation. Built without assertions and with the sequencer's
-clear of the early flag inverted as a whole, ``+test=gap`` fails on it with 16
-such reads, the first in an inverse-transpose macro at word 30, while every
-result stays right (run mutant-clear-1).
+The two-port models also count every read of a word in the cycle in which the
+word is written, in ``rdo_sram_fault_pkg``. The macro leaves such a read
+undefined, while the model returns the old word, so a hazard of this kind
+would otherwise leave the results right in simulation. The bench fails a run
+whose count is not zero when it ends, and names the first macro, word and
+time. The RTL's own collar checks see the same hazard, but only where
+assertions are built in, which the sign-off bench does without. The count
+lives in the models, so it also watches the netlists in gate simulation, and
+the bench reaches no further into the design than the package. Built without
+assertions and with the sequencer's clear of the early flag inverted as a
+whole, ``+test=gap`` fails on it with 16 such reads, the first in an
+inverse-transpose macro at word 30, while every result stays right (run
+mutant-clear-1).
 
 Surviving mutants
 =================

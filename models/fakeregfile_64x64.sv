@@ -1,7 +1,8 @@
 // Behavioural model of the kit's fakeregfile_64x64 (two-port, 64 words of 64 bits).
 // Writes on wclk under a per-bit mask, reads on rclk into a register that holds
 // between reads. A read of the word written at the same edge returns the old
-// word. A testbench injects faults through rdo_sram_fault_pkg.
+// word and is counted, since the macro leaves it undefined. A testbench injects
+// faults through rdo_sram_fault_pkg.
 module fakeregfile_64x64 (
   output logic [63:0] rdata_out,
   input  logic [5:0] raddr_in,
@@ -118,6 +119,12 @@ module fakeregfile_64x64 (
       rdata_out <= 'x;
     end else if (ren_in) begin
       rdata_out <= with_stuck(mem[raddr_in], int'(raddr_in));
+      if (wen_in === 1'b1 && waddr_in === raddr_in && wmask_in != '0) begin
+        rdo_sram_fault_pkg::collisions++;
+        if (rdo_sram_fault_pkg::first_collision == "") begin
+          rdo_sram_fault_pkg::first_collision = $sformatf("%m, word %0d at %0t", raddr_in, $time);
+        end
+      end
     end
   end
 

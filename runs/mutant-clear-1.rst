@@ -6,8 +6,11 @@ early flag's clear condition of design review R28 inverted in the logic of
 ``entry_irow_bypass``. Only the RTL's assertions had seen the effect of a wrong
 clear in ``+test=gap``, and the sign-off bench runs without them, while the
 models answer a read of a word written in the same cycle with the old word.
-The bench now binds a monitor into every instance of the two-port models that
-counts such reads, and a run whose count is not zero fails.
+The two-port models now count such reads in ``rdo_sram_fault_pkg``, and a bench
+run whose count is not zero fails. A first version bound a monitor into the
+models from the bench, which sign-off's design check refuses (``bench/inside:
+2 places where the bench reaches inside the design``, in the CI run of
+95a164a), so the count moved into the models.
 
 What was run, after commit 9619ace:
 
@@ -17,11 +20,14 @@ What was run, after commit 9619ace:
   bench built with ``--no-assert`` and run on ``+test=gap``:
   ``ERROR cycle 207225 (153553.876 ns): 16 reads of a two-port macro word in
   the cycle it was written, the first in
-  rdo_lane_tb.dut.u_inv_transpose.g_bank[2].u_sram.u_macro.u_collisions, word
-  30 at 50498000``, then ``BENCH FAIL``.
+  rdo_lane_tb.dut.u_inv_transpose.g_bank[7].u_sram.u_macro, word 30 at
+  50498000``, then ``BENCH FAIL``.
+* ``signoff run signoff/rdo_lane.toml --only design,bench --out build/so_db -j 4``
+  with the count in the models: design 14 of 14, bench 15 of 15.
 * ``signoff run signoff/rdo_lane.toml --only bench,mutants --out
-  build/so_mut2 -j 4``: bench 15 of 15, mutants 2 of 2. Survivor 9 is still
-  alive. The draw inverts the condition only where it feeds the bypass flag,
+  build/so_mut2 -j 4``, with the bound monitor: bench 15 of 15, mutants 2
+  of 2. Survivor 9 is still alive, as it was in a first run with the count in
+  the models. The draw inverts the condition only where it feeds the bypass flag,
   which differs from the RTL only in the cycle before a countdown's end in
   which another row pass loads. The bypass flag is then set while the early
   flag stays clear, and nothing reads it before the entry is reused, so the

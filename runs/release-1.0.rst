@@ -66,7 +66,8 @@ The flow reads setup 13 ps lower than sign-off here, and its ECO stage, whose ow
 
 Not run or left open: the mutant check of the release run left one new survivor, the early
 flag's clear inverted where it feeds the bypass flag. Reasoning shows that it cannot change a
-port (run mutant-clear-1, which also adds a bench monitor that catches the clear inverted as a
-whole); that bench change came after the release and is not in ``v1.0``. DRC and LVS were not
+port (run mutant-clear-1, which also adds a count of same-cycle reads in the two-port models
+that catches the clear inverted as a whole); that change came after the release and is not in
+``v1.0``. DRC and LVS were not
 run on the hand-off folder, whose GDS is the flow's GDS that sign-off checked. The macros' GDS
 cells are empty, since the kit has no layout of them.

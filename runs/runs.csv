@@ -24,7 +24,7 @@ interval-32x32-a2,2026-12-24,62c2320,4,GDS,132312,33833,8.4,0,8.4,8.0,0,0,53582,
 tb-gap-1,2026-12-24,b86419f,4,bench,,,,,,,,,,,"workload fails above 540 (32x32) and 2,200 (16x16) cycles, tile_bypass mutant caught at 548; +test=gap reaches the R28 window and the sequencer check fires on the unchanged RTL (listed miss)"
 r28-clear-1,2026-12-24,4f992cb,4,GDS,132188,33833,5.9,0,5.9,7.7,0,0,53582,62.6,"sequencer clears the early flag also for a row pass issued the cycle before a 32x32 countdown ends; +test=gap passes; sign-off --only slack +19.1 ps setup, +8.0 ps hold"
 signoff-c4-8,2026-12-24,14bcfed,4,whole sign-off,132280,,1.7,,,6.6,0,0,53582,62.4,"make signoff from a clean clone with --record; SIGNOFF PASS (28 checks), 32x32 at 539 cycles; own checks pass; setup margin 1.7 ps on md_threshold pin paths"
-mutant-clear-1,2026-12-24,308aea6,4,bench,,,,,,,,,,,"monitor of same-cycle reads at the two-port macros; the inverted clear fails +test=gap without assertions; sign-off survivor 9 stays (equivalent at the ports, reasoned)"
+mutant-clear-1,2026-12-24,308aea6,4,bench,,,,,,,,,,,"count of same-cycle reads in the two-port models, checked by the bench; the inverted clear fails +test=gap without assertions; sign-off survivor 9 stays (equivalent at the ports, reasoned)"
 signoff-c4-9,2026-12-24,9619ace,4,whole sign-off,132152,33833,19.1,,,8.0,0,0,53582,62.6,"make signoff from a clean clone with --record; SIGNOFF PASS (28 checks); own checks pass; IR 1.30%/1.48%; 288.7 mW"
 views-2,2026-12-24,9619ace,4,views,,,,,,,,,,,"make views on the signoff-c4-9 database; views: 0 items failed; models at most 0.4 ps optimistic"
 release-1.0,2026-12-24,9619ace,4,release,132152,,19.1,,,8.0,0,0,53582,62.6,"signoff run --release: SIGNOFF PASS (29 checks, record 34 of 34); tagged v1.0"

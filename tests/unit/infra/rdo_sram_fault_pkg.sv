@@ -20,4 +20,9 @@ package rdo_sram_fault_pkg;
   bit coupling_rise = 1'b1;
   bit coupling_value = 1'b1;
 
+  // Reads of a word in the cycle of a write into it, which the two-port
+  // macros leave undefined; the models count them for the bench
+  int unsigned collisions = 0;
+  string first_collision = "";
+
 endpackage

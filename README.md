@@ -32,8 +32,8 @@ check included (run release-1.0).
 
 Nothing of the specification's targets is open. The release run's mutant check left one new
 survivor, the sequencer's early-flag clear inverted where it feeds the bypass flag, which cannot
-change a port (reasoned in the Verification chapter). After the release the bench gained a
-monitor of same-cycle reads at the two-port macros, which fails the gap run on the clear
+change a port (reasoned in the Verification chapter). After the release the two-port models
+gained a count of same-cycle reads that the bench checks, which fails the gap run on the clear
 inverted as a whole without the RTL's assertions (`runs/mutant-clear-1.rst`); it changes no
 design file and is not in `v1.0`. The infrastructure unit bench's `sram` test is a listed miss
 in `signoff/pending` under a key of our own.
