@@ -17,11 +17,14 @@ all: checks
 # tool fragment tools/flow.mk itself.
 include Makefile.flow
 
-# What the checks read from the flow: the placed design with its scan chains, before the clock tree
+# What the checks read from the flow. The floorplan and utilization are judged on the placed design
+# before the clock tree, where the specification sets them. Scan shift, the four-state reset check
+# and the SLVT share read the final design, with its clock tree, hold buffers and routed ECO.
 FLOW_SETTINGS ?= flow/settings.tcl
 PLACED_DEF ?= $(FLOW_BUILD)/3_3_detail.def
 SCAN_CHAINS ?= $(FLOW_BUILD)/$(FLOW_TOP).scan_chains
-SLVT_DESIGN ?= $(PLACED_DEF)
+SLVT_DESIGN ?= $(FINAL_DEF)
+CHECK_NETLIST ?= $(CHECKS)/final/$(FLOW_TOP).v
 
 # Sources in compile order, from design.json
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -81,28 +84,35 @@ check-floorplan:
 check-slvt:
 	$(PYTHON) scripts/check_slvt.py $(SLVT_DESIGN)
 
-# The scan netlist is the placed design's, with its chains and lockup latches
+# The placed netlist, which the proof takes by default
 $(CHECKS)/scan_shift/placed.v: $(PLACED_DEF) scripts/scan_shift/def_to_verilog.tcl
 	@mkdir -p $(@D)
 	DEF_IN=$< VERILOG_OUT=$@ openroad -exit -no_init -no_splash -threads $(THREADS) \
 		scripts/scan_shift/def_to_verilog.tcl > $(@D)/def_to_verilog.log 2>&1 || \
 		{ tail -20 $(@D)/def_to_verilog.log; exit 1; }
 
-check-scan: $(CHECKS)/scan_shift/placed.v
+# The final netlist without taps, fillers and decaps, with its chains, lockup latches, clock tree and
+# hold buffers
+$(CHECKS)/final/%.v: $(FINAL)/%.def scripts/scan_shift/def_to_verilog.tcl
+	@mkdir -p $(@D)
+	DEF_IN=$< VERILOG_OUT=$@ openroad -exit -no_init -no_splash -threads $(THREADS) \
+		scripts/scan_shift/def_to_verilog.tcl > $(@D)/def_to_verilog.log 2>&1 || \
+		{ tail -20 $(@D)/def_to_verilog.log; exit 1; }
+
+check-scan: $(CHECK_NETLIST)
 	$(PYTHON) scripts/scan_shift/scan_shift.py --netlist $< --chains $(SCAN_CHAINS) \
 		--models $(MACRO_MODELS) --out $(CHECKS)/scan_shift --threads $(THREADS)
 
-# Four-state reset check on the RTL, and on the placed netlist once the flow has placed the lane
-check-xcheck:
+# Four-state reset check on the RTL, and on the final netlist once the flow has written it
+.PHONY: check-xcheck-rtl check-xcheck-netlist
+check-xcheck: check-xcheck-rtl check-xcheck-netlist
+
+check-xcheck-rtl:
 	@test -n "$(RTL_FILES)" || { echo "xcheck: no RTL files, design.json is missing or unreadable"; exit 1; }
 	tools/reset_xcheck.sh $(CHECKS)/xcheck/rtl $(RTL_FILES) $(MACRO_MODELS)
-	@if [ -f $(PLACED_DEF) ]; then \
-		$(MAKE) --no-print-directory $(CHECKS)/scan_shift/placed.v && \
-		tools/reset_xcheck.sh $(CHECKS)/xcheck/netlist rtl/rdo_pkg.sv $(CHECKS)/scan_shift/placed.v \
-			$(MACRO_MODELS); \
-	else \
-		echo "xcheck: no placed netlist yet, the netlist was not simulated"; \
-	fi
+
+check-xcheck-netlist: $(CHECK_NETLIST)
+	tools/reset_xcheck.sh $(CHECKS)/xcheck/netlist rtl/rdo_pkg.sv $< $(MACRO_MODELS)
 
 # Equivalence of the last netlist of the flow with the RTL
 include tools/equiv.mk
@@ -116,6 +126,10 @@ BIST_PATH_MACRO := --instance 'u_coefbuf.g_bank[0].u_sram.u_macro' --pin rd_out 
 
 # The read-back's cases are a small hand-off folder and its read-back results, and copies with one fault each
 check_views = $(PYTHON) scripts/check_views.py --handoff $(1)/handoff --views $(1)/views --top rdo_lane --chains /dev/null
+
+# The chapter tables' cases read the same small folder: $(call integration_tables,RST[,FOLDER])
+integration_tables = $(PYTHON) scripts/integration_tables.py --handoff $(SELFTEST)/views/$(or $(2),good)/handoff \
+	--views $(SELFTEST)/views/$(or $(2),good)/views --run selftest --rst $(1)
 
 # $(call expect_failure,NAME,PATTERN,COMMAND)
 define expect_failure
@@ -197,6 +211,20 @@ checks-selftest:
 		$(PYTHON) scripts/pin_order.py $(BAD)/pin_order/pins.def --out $(SELFTEST)/pin_order_good.txt)
 	@$(PYTHON) $(BAD)/handoff_views.py $(SELFTEST)/views/good
 	$(call expect_pass,views_good,^views: 0 items failed$$,$(call check_views,$(SELFTEST)/views/good))
+	@cp $(SELFTEST)/views_good.log $(SELFTEST)/views/good/views/readback.txt
+	@cp $(BAD)/integration/integration.rst $(SELFTEST)/integration.rst
+	@$(call integration_tables,$(SELFTEST)/integration.rst) > $(SELFTEST)/integration_write.log
+	$(call expect_pass,integration_good,^integration tables: 3 tables of .* match the hand-off set PASS$$,\
+		$(call integration_tables,$(SELFTEST)/integration.rst) --check)
+	@sed 's/123.5 um2/123.4 um2/' $(SELFTEST)/integration.rst > $(SELFTEST)/integration_changed.rst
+	$(call expect_failure,integration_changed,^integration tables: .*integration_changed.rst differs from the hand-off set FAIL$$,\
+		$(call integration_tables,$(SELFTEST)/integration_changed.rst) --check)
+	@grep -q '^  chapter: Liberty area *123.4 um2' $(SELFTEST)/integration_changed.log || \
+		{ echo "selftest integration_changed: the changed line was not shown"; exit 1; }
+	@cp -r $(SELFTEST)/views/good $(SELFTEST)/views/no_readback
+	@rm $(SELFTEST)/views/no_readback/views/readback.txt
+	$(call expect_failure,integration_no_readback,^integration tables: missing input .*readback.txt FAIL$$,\
+		$(call integration_tables,$(SELFTEST)/integration.rst,no_readback) --check)
 	@cp -r $(SELFTEST)/views/good $(SELFTEST)/views/missing
 	@rm $(SELFTEST)/views/missing/handoff/rdo_lane.shift.sdc
 	$(call expect_failure,views_missing,^views +cannot read: .*rdo_lane\.shift\.sdc.* FAIL$$,\
@@ -228,18 +256,44 @@ checks-selftest:
 		grep -q 'at most 2 buffers or inverters on the way)  PASS$$' $(SELFTEST)/bist_path_inverters.log || \
 		{ cat $(SELFTEST)/bist_path_inverters.log; echo "selftest bist_path_inverters: failed on a good input"; exit 1; }
 	@echo "selftest bist_path_inverters: passed as it should"
-	@echo "27 passed, 0 failed"
+	@echo "30 passed, 0 failed"
+
+# The checks that read the final netlist, each on a copy of it with one fault: a scan flop behind a
+# hold buffer takes its scan input from a constant, a control output loses its driver, and a third
+# of the cells become SLVT. It needs the flow's final DEF, and the scan case builds a second
+# simulation (about ten minutes), so it stays out of CI.
+BREAK_FINAL = $(PYTHON) $(BAD)/final_netlist_break.py $(CHECK_NETLIST)
+
+.PHONY: checks-final-selftest
+checks-final-selftest: SELFTEST = $(CHECKS)/final_selftest
+checks-final-selftest: $(CHECK_NETLIST)
+	@rm -rf $(SELFTEST)
+	@mkdir -p $(SELFTEST)
+	$(BREAK_FINAL) $(SELFTEST)/slvt.v --fault slvt
+	$(call expect_failure,final_slvt,^slvt share +3[0-9]\.[0-9]% .*FAIL$$,\
+		$(PYTHON) scripts/check_slvt.py $(SELFTEST)/slvt.v)
+	$(BREAK_FINAL) $(SELFTEST)/reset.v --fault reset --port coef_valid
+	$(call expect_failure,final_xcheck,coef_valid unknown,\
+		tools/reset_xcheck.sh $(SELFTEST)/xcheck rtl/rdo_pkg.sv $(SELFTEST)/reset.v $(MACRO_MODELS))
+	$(BREAK_FINAL) $(SELFTEST)/scan.v --fault scan
+	$(call expect_failure,final_scan_shift,^chain [0-9]+: [0-9]+ flops.* [1-9][0-9]* wrong$$,\
+		$(PYTHON) scripts/scan_shift/scan_shift.py --netlist $(SELFTEST)/scan.v --chains $(SCAN_CHAINS) \
+		--models $(MACRO_MODELS) --out $(SELFTEST)/scan_shift --threads $(THREADS))
+	@test "$$(grep -c ' [1-9][0-9]* wrong$$' $(SELFTEST)/final_scan_shift.log)" -eq 1 || \
+		{ echo "selftest final_scan_shift: not exactly one chain failed"; exit 1; }
+	@echo "3 passed, 0 failed"
 
 # CI: sign-off's source checks, the model, the flow through detailed routing with its DRC and
-# slack check, the early sign-off on the placed DEF, the BIST path check and the checks' self-test
-# on the final netlist, and the proof of that netlist. The self-test comes after the flow because
+# slack check, the early sign-off on the placed DEF, the SLVT share, four-state reset check, BIST
+# path check and the checks' self-test on the final netlist, and the proof of that netlist. The self-test comes after the flow because
 # its BIST path case is a copy of the final netlist. The scan shift simulation stays out: its
 # build alone takes longer than the rest.
 
 EARLY_OUT := $(BUILD)/signoff/rdo_lane.ci_early
 
-.PHONY: ci ci-signoff-sources ci-place ci-gds ci-route ci-bist-path ci-early ci-placed-checks ci-equiv
-ci: ci-signoff-sources model-test ci-early ci-placed-checks ci-route ci-bist-path checks-selftest ci-equiv
+.PHONY: ci ci-signoff-sources ci-place ci-gds ci-route ci-bist-path ci-early ci-placed-checks ci-final-checks ci-equiv
+ci: ci-signoff-sources model-test ci-early ci-placed-checks ci-route ci-final-checks ci-bist-path checks-selftest \
+	ci-equiv
 
 ci-signoff-sources:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)
@@ -252,7 +306,10 @@ ci-early: ci-place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(EARLY_OUT) -j $(THREADS)
 
 ci-placed-checks: ci-place
-	$(MAKE) check-floorplan check-slvt check-xcheck
+	$(MAKE) check-floorplan check-xcheck-rtl
+
+ci-final-checks: ci-gds
+	$(MAKE) check-slvt check-xcheck-netlist
 
 ci-gds: ci-place
 	$(MAKE) gds
@@ -294,7 +351,7 @@ power-sources: $(FINAL_DEF)
 # Hand-off views for the chip in build/handoff/ (Makefile.flow), each read back once
 views: gds
 	$(MAKE) handoff
-	$(MAKE) readback check-pin-table
+	$(MAKE) readback check-pin-table check-integration-tables
 	@ls -l $(HANDOFF)
 
 clean:

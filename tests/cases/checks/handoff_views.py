@@ -96,8 +96,25 @@ def main():
     # Sixteen chains of 100 to 104 flops
     chains = "".join(f"chain {chain} scan_in[{chain}] scan_out[{chain}] {100 + chain % 5} {int(chain == 0)} "
                      f"{'hclk,clk' if chain == 0 else 'clk'} {chain % 2}\n" for chain in range(16))
-    write(os.path.join(handoff, f"{TOP}.scan"), "# chain scan_in scan_out flops latches clocks scan_out_inverted\n"
-          + chains)
+    write(os.path.join(handoff, f"{TOP}.scan"), "# Clock gates: 2 ICG cells, each with its test enable SE on scan_en\n"
+          "# Off the chains: 10 flops without a scan twin\n"
+          "# chain scan_in scan_out flops latches clocks scan_out_inverted\n" + chains)
+
+    # Liberty models with an area and the clock pins' tree paths, and the arrivals behind each SDC
+    for mode in ("func", "mbist", "shift"):
+        for corner, scale in (("ss", 1.0), ("ff", 0.6)):
+            pins = "".join(
+                f'    pin("{clock}") {{\n      direction : input;\n      clock : true;\n'
+                + "".join(f"      timing() {{\n        timing_type : {kind}_clock_tree_path;\n"
+                          f"        cell_rise(template_1) {{\n values(\"{delay * scale:.2f},{delay * scale + 5:.2f}\");\n"
+                          "        }\n      }\n" for kind, delay in (("min", base), ("max", base + 50.0)))
+                + "    }\n" for clock, base in (("clk", 250.0), ("hclk", 130.0)))
+            write(os.path.join(handoff, f"{TOP}_{mode}_{corner}.lib"),
+                  f"library ({TOP}_{mode}_{corner}) {{\n  cell (\"{TOP}\") {{\n    area : 123.456;\n{pins}  }}\n}}\n")
+            write(os.path.join(views, f"{mode}_{corner}.arrivals"),
+                  "# clock corner mean early late reference\n"
+                  f"clk {corner} {352.7 * scale:.3f} {326.0 * scale:.3f} {379.4 * scale:.3f} u_core_reference/CLK\n"
+                  f"hclk {corner} {171.3 * scale:.3f} {157.4 * scale:.3f} {185.1 * scale:.3f} u_fabric_reference/CLK\n")
 
     # Read-back: the model 0.5 ps optimistic at most, the stand-alone constraints within 0.2 ps
     slacks = {"helper": (20.0, 15.0, 30.0, 8.0), "driven": (20.1, 15.0, 30.2, 8.0),
