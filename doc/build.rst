@@ -19,42 +19,47 @@ Every build product goes under ``build/``. Nothing there is committed.
 Make targets
 ------------
 
-=====================  =====================================================================
-Target                 What it does
-=====================  =====================================================================
-``model-test``         the reference model's tests (``pytest -q model``)
-``lint``               Verilator lint of the RTL, with the macros' and cells' models
-``bench``              the top-level testbench in Verilator, every run (``tb/run.sh``)
-``synth``              synthesis of the lane
-``floorplan``          outline, macros, pins, power grid and the swap to scan flops
-``place``              placement, scan stitching, and the placed design's timing reports
-``cts``                clock trees for ``clk`` and ``hclk``, and repair behind the tree
-``route``              global routing with repair, fillers and detailed routing
-``gds``                the final DEF, GDS, netlist and SPEF with their reports, and a
-                       picture of the routed layout
-``abstract``           the abstract LEF and the Liberty models at SS and FF, from the
-                       routed database and its SPEF
-``flow-times``         the wall time of each stage that has run
-``unit-table``         the cells, registers and area of each unit in the synthesized
-                       netlist, written to ``doc/unit_table.txt`` for the specification
-``checks``             our own checks on the current build (below)
-``check-route``        the router's DRC count and the final slack of every mode
-``check-bist-path``    the path from every macro's read-data pins to its capture flops, on
-                       the final netlist
-``equiv``              the proof of a netlist of the flow against the RTL (below)
-``power-sources``      the bump feed points of static IR, written into
-                       ``signoff/rdo_lane.toml`` from the routed DEF
-``checks-selftest``    each of our checks on its bad input, which it must fail
-``ci``                 what CI runs (below)
-``signoff``            a clean rebuild to GDS, then ``signoff run signoff/rdo_lane.toml``
-                       and our own checks
-``views``              ``gds``, then the hand-off views in ``build/handoff/`` (``handoff``),
-                       each read back once (``readback``), and the pin table of the
-                       Integration chapter held to the final DEF (``check-pin-table``)
-``doc-pin-order``      writes the pin table of the Integration chapter from the final DEF
-``doc-images``         the README's pictures, scaled down from the flow's (ImageMagick)
-``clean``              removes the build products
-=====================  =====================================================================
+=========================  =====================================================================
+Target                     What it does
+=========================  =====================================================================
+``model-test``             the reference model's tests (``pytest -q model``)
+``lint``                   Verilator lint of the RTL, with the macros' and cells' models
+``bench``                  the top-level testbench in Verilator, every run (``tb/run.sh``)
+``synth``                  synthesis of the lane
+``floorplan``              outline, macros, pins, power grid and the swap to scan flops
+``place``                  placement, scan stitching, and the placed design's timing reports
+``cts``                    clock trees for ``clk`` and ``hclk``, and repair behind the tree
+``route``                  global routing with repair, fillers and detailed routing
+``gds``                    the final DEF, GDS, netlist and SPEF with their reports, and a
+                           picture of the routed layout
+``abstract``               the abstract LEF and the Liberty models at SS and FF, from the
+                           routed database and its SPEF
+``flow-times``             the wall time of each stage that has run
+``unit-table``             the cells, registers and area of each unit in the synthesized
+                           netlist, written to ``doc/unit_table.txt`` for the specification
+``checks``                 our own checks on the current build (below)
+``check-route``            the router's DRC count and the final slack of every mode
+``check-bist-path``        the path from every macro's read-data pins to its capture flops, on
+                           the final netlist
+``equiv``                  the proof of a netlist of the flow against the RTL (below)
+``power-sources``          the bump feed points of static IR, written into
+                           ``signoff/rdo_lane.toml`` from the routed DEF
+``checks-selftest``        each of our checks on its bad input, which it must fail
+``ci``                     what CI runs (below)
+``signoff``                a clean rebuild to GDS, then ``signoff run signoff/rdo_lane.toml``
+                           and our own checks
+``views``                  ``gds``, then the hand-off views in ``build/handoff/`` (``handoff``),
+                           each read back once (``readback``), and the pin table and the
+                           tables of the Integration chapter held to the final DEF and the
+                           built views (``check-pin-table``, ``check-integration-tables``)
+``doc-pin-order``          writes the pin table of the Integration chapter from the final DEF
+``doc-integration``        writes the pin table and the tables of hand-off figures, clock
+                           arrivals and scan of the Integration chapter from the built views
+``checks-final-selftest``  the checks that read the final netlist, each on a copy of it with
+                           one fault, which they must fail
+``doc-images``             the README's pictures, scaled down from the flow's (ImageMagick)
+``clean``                  removes the build products
+=========================  =====================================================================
 
 The flow's stages and their settings are in ``Makefile.flow``, ``flow/`` and ``constraints/``.
 A stage runs again only when the content of its inputs changes.
@@ -150,9 +155,13 @@ global route of the repaired design, ``route/congestion.rpt`` lists any gcell ed
 Our own checks
 --------------
 
-The sign-off command measures most targets. These scripts cover the rest. Most of them read the
-placed design with its scan flops, before the clock tree, and the route and BIST path checks read
-the routed design. Each prints one line a rule with its figure and PASS or FAIL, and exits
+The sign-off command measures most targets. These scripts cover the rest. The floorplan check
+reads the placed design with its scan flops, before the clock tree, because the specification
+sets utilization there. The SLVT share, the scan shift simulation and the four-state reset check
+read the final design (``build/flow/final/rdo_lane.def``, or the netlist that
+``scripts/scan_shift/def_to_verilog.tcl`` writes from it without taps, fillers and decaps), with
+its clock tree, hold buffers and routed ECO. The route and BIST path checks read the routed
+design too. Each prints one line a rule with its figure and PASS or FAIL, and exits
 non-zero on any failure, including a missing input or a line it cannot parse.
 
 ==============================  ===============================================================
@@ -169,14 +178,14 @@ Check                           Rules
 ``scripts/check_slvt.py``       SLVT cells (masters ending in ``_SL``) are at most 28% of the
                                 standard cells of a netlist or DEF. Taps, fillers and decaps
                                 are not counted.
-``scripts/scan_shift/``         A Verilator simulation of the placed netlist shifts a random
+``scripts/scan_shift/``         A Verilator simulation of the final netlist shifts a random
                                 pattern through all 16 chains with ``scan_en`` high, and checks
                                 every scan output once the chain's length has passed. Cell
                                 models come from Liberty, with our own model of the clock gate.
                                 A chain with an odd number of flops inverts, because every
                                 scan flop passes on its QN.
-``tools/reset_xcheck.sh``       A four-state simulation of the RTL, and of the placed netlist
-                                once it exists, holds both resets for their minimum length
+``tools/reset_xcheck.sh``       A four-state simulation of the RTL, and of the final netlist,
+                                holds both resets for their minimum length
                                 from an unknown start. None of ``res_ready``, ``coef_valid``,
                                 ``coef_last``, ``md_valid``, ``md_no_winner``, ``hreadyout``,
                                 ``hresp`` and ``irq`` may be unknown from then on. The bench is
@@ -241,8 +250,21 @@ Script                               Bad inputs and the failure they must give  
 
 The read-back does not open the six Liberty models itself. The model sessions of ``make readback``
 read them, and the script checks those sessions' logs and slacks, so a hand-off folder without the
-models passes the script alone (the good folder has none). ``make checks-selftest`` runs 27 cases
-in all, 22 bad inputs and 5 good ones.
+models passes the script alone (the good folder has none).
+
+``scripts/integration_tables.py`` writes the Integration chapter's tables of hand-off figures,
+clock arrivals and scan from the built set and its read-back, and with ``--check`` fails when the
+chapter differs. Its cases read the same small folder, with arrivals, Liberty models and a scan
+header added: a chapter written from it must pass, a copy with one figure changed must fail and
+show the line, and a folder without ``readback.txt`` must fail. ``make checks-selftest`` runs 30
+cases in all, 24 bad inputs and 6 good ones.
+
+``make checks-final-selftest`` runs the three checks that read the final netlist on copies of
+it that ``tests/cases/checks/final_netlist_break.py`` writes with one fault each: a scan flop
+behind a hold buffer takes its scan input from a constant (one chain must fail the scan shift), the
+driver of ``coef_valid`` is cut (the four-state check must find it unknown), and a third of the
+standard cells become SLVT (the SLVT share must fail). It needs ``make gds`` first, and the scan
+case builds a second simulation of about ten minutes, so it runs outside CI.
 
 Equivalence
 -----------
@@ -289,6 +311,33 @@ the whole lane with one NAND2 replaced by an AND2 in the output path also failed
 1,480 s and with no answer rather than a difference: the checker found the changed registers and
 the gate but no run from power-up that shows the change at a port.
 
+Release
+-------
+
+A release is the commit that holds its own record, so that a clean clone of it signs off as it
+stands. ``runs/signoff.csv`` is that record: the figures that sign-off compares on every later run
+without ``--record`` (wire length, slack, power, cell count, bench intervals and others, each
+within its tolerance). We make a release in this order.
+
+#. In a clean clone of the candidate, ``make signoff THREADS=8 SIGNOFF_ARGS=--record``. It must
+   give SIGNOFF PASS (the record check is then not applicable) and our own checks must pass.
+#. Commit ``runs/signoff.csv`` from that clone, with the README's figures of that run. This
+   commit is the release. Nothing of ``rtl/``, ``constraints/``, ``flow/`` or ``tb/`` may change
+   between the candidate and it.
+#. In a fresh clean clone of the release commit, ``make signoff THREADS=8`` without ``--record``.
+   This is the release's sign-off, and it must give SIGNOFF PASS with the record compared. Then,
+   on the same build, ``make checks-final-selftest``, ``make views THREADS=8`` (which fails when
+   a table of the Integration chapter differs from the views it built) and
+   ``signoff run signoff/rdo_lane.toml --release -j 8 --out build/so_release``.
+#. Write ``runs/release-VERSION.rst`` with the verdict lines of those runs, and add the release to
+   the README's release table with its commit, date and runs. This commit names the release
+   commit and changes no recorded figure.
+
+A release that changes no recorded figure, such as one of documents and scripts only, keeps the
+record it has and starts at step 3. If a later commit moves a recorded figure, the record is
+renewed the same way, from step 1. A release is named by its commit in the README's table. A
+tag is not used, because a clone of the repository does not carry it.
+
 Continuous integration
 ----------------------
 
@@ -299,8 +348,9 @@ uses, then ``make -k ci``, which runs:
 #. the model's tests
 #. the flow at full size through detailed routing and the final views
 #. ``signoff run signoff/rdo_lane.toml --early`` on the placed DEF, into its own folder
-#. the floorplan, SLVT and reset checks on the placed design
+#. the floorplan check on the placed design and the four-state reset check of the RTL
 #. the route check (router DRC and negative slack that ``signoff/pending`` does not list)
+#. the SLVT share and the four-state reset check of the final netlist
 #. the BIST path check on the final netlist
 #. the checks' self-test, after the flow because its BIST path cases copy the final netlist
 #. the equivalence proof of the final netlist against the RTL

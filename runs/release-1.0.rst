@@ -1,7 +1,7 @@
 Release 1.0 (signoff-c4-9, views-2, release-1.0)
 ================================================
 
-Release 1.0 is commit 9619ace, tagged ``v1.0``. It holds the last-tile bypass, the sequencer's
+Release 1.0 is commit 9619ace. It holds the last-tile bypass, the sequencer's
 clear of run r28-clear-1, the bench's interval checks and gap sweep of run tb-gap-1 and the
 self-tests of the hand-off scripts. Three runs were made on 2026-12-24 in one clean clone of
 that commit, one after another, with 8 jobs (the flow's own stages on 4 threads).
@@ -68,6 +68,24 @@ Not run or left open: the mutant check of the release run left one new survivor,
 flag's clear inverted where it feeds the bypass flag. Reasoning shows that it cannot change a
 port (run mutant-clear-1, which also adds a count of same-cycle reads in the two-port models
 that catches the clear inverted as a whole); that change came after the release and is not in
-``v1.0``. DRC and LVS were not
+9619ace. DRC and LVS were not
 run on the hand-off folder, whose GDS is the flow's GDS that sign-off checked. The macros' GDS
 cells are empty, since the kit has no layout of them.
+
+A later check of the release from a clean clone
+-----------------------------------------------
+
+The record that ``--record`` wrote was committed only after these runs, in 95a164a, so commit
+9619ace still holds the record of signoff-c4-8. The release run above compared against the
+uncommitted file in the same clone. ``make signoff THREADS=8`` in a new clean clone of 9619ace,
+on another machine, gave every figure of signoff-c4-9 and then::
+
+  FAIL  record       33 of 34 items passed
+        fail wire_length_um: 8.5913e+05, recorded as 8.2921e+05 (within 1.66e+04)
+  SIGNOFF FAIL rdo_lane (not signed off): 28 passed; failed: record
+
+So 9619ace does not sign off from its own checkout. The design is unchanged, and release 1.0.1
+is the first commit that holds its own record (``runs/release-1.0.1.rst``). The release procedure
+in the Build chapter now orders the steps so that the record is committed before the clean-clone
+runs. The tag ``v1.0`` named here before stood only in the working clone and is not part of the
+repository, so no release is named by a tag.

@@ -27,4 +27,5 @@ signoff-c4-8,2026-12-24,14bcfed,4,whole sign-off,132280,,1.7,,,6.6,0,0,53582,62.
 mutant-clear-1,2026-12-24,308aea6,4,bench,,,,,,,,,,,"count of same-cycle reads in the two-port models, checked by the bench; the inverted clear fails +test=gap without assertions; sign-off survivor 9 stays (equivalent at the ports, reasoned)"
 signoff-c4-9,2026-12-24,9619ace,4,whole sign-off,132152,33833,19.1,,,8.0,0,0,53582,62.6,"make signoff from a clean clone with --record; SIGNOFF PASS (28 checks); own checks pass; IR 1.30%/1.48%; 288.7 mW"
 views-2,2026-12-24,9619ace,4,views,,,,,,,,,,,"make views on the signoff-c4-9 database; views: 0 items failed; models at most 0.4 ps optimistic"
-release-1.0,2026-12-24,9619ace,4,release,132152,,19.1,,,8.0,0,0,53582,62.6,"signoff run --release: SIGNOFF PASS (29 checks, record 34 of 34); tagged v1.0"
+release-1.0,2026-12-24,9619ace,4,release,132152,,19.1,,,8.0,0,0,53582,62.6,"signoff run --release: SIGNOFF PASS (29 checks, record 34 of 34); its commit holds the record of signoff-c4-8"
+checks-final-1,2026-12-24,9619ace,4,own checks,,,,,,,,,,,"scan shift, four-state reset and SLVT share on the final netlist of signoff-c4-9: 16 of 16 chains, 8 of 8 outputs known, 0 of 148748 SLVT; checks-final-selftest 3 of 3 fail as they should"

@@ -19,23 +19,33 @@ the middle row at the east, and the row-result store and coefficient buffer alon
 
 ## Status
 
-**Release 1.0: commit 9619ace, tagged `v1.0`, run on 2026-12-24 (`runs/release-1.0.rst`).**
+**Release 1.0: commit 9619ace, run on 2026-12-24 (`runs/release-1.0.rst`).**
 The lane is **signed off**. `make signoff` from a clean clone of 9619ace (run signoff-c4-9)
-gives SIGNOFF PASS with all 28 checks passing, among them slack in every mode at SS and FF,
+gave SIGNOFF PASS with all 28 checks passing, among them slack in every mode at SS and FF,
 port skew, gate simulation of both netlists, DRC, LVS, equivalence, static IR, mutants,
 coverage and every goal, the 32x32 DCT interval included (539 cycles at four columns against
 540). Our own checks on the same build pass. `make views` in the same clone built the hand-off
 set and read every view back (`views: 0 items failed`), and
 `signoff run signoff/rdo_lane.toml --release` gave SIGNOFF PASS with 29 checks passing, its record
-check included (run release-1.0).
-`doc/integration.rst` is written for the chip team.
+check included (run release-1.0). That check compared against the record that signoff-c4-9 had
+just written into the clone, which was committed only afterwards (95a164a). Commit 9619ace itself
+holds the record of signoff-c4-8, so a clean clone of it fails the record check on the wire
+length; the design and its other figures are the same. Release 1.0.1 holds its own record and
+changes no design file. `doc/build.rst` gives the release procedure, and `doc/integration.rst`
+is written for the chip team.
+
+Releases are named by their commit:
+
+| release | commit | date | runs | what changed |
+|---|---|---|---|---|
+| 1.0 | 9619ace | 2026-12-24 | signoff-c4-9, views-2, release-1.0 | the first sign-off; the commit holds the record of signoff-c4-8, so its own clean clone fails the record check |
 
 Nothing of the specification's targets is open. The release run's mutant check left one new
 survivor, the sequencer's early-flag clear inverted where it feeds the bypass flag, which cannot
 change a port (reasoned in the Verification chapter). After the release the two-port models
 gained a count of same-cycle reads that the bench checks, which fails the gap run on the clear
 inverted as a whole without the RTL's assertions (`runs/mutant-clear-1.rst`); it changes no
-design file and is not in `v1.0`. The infrastructure unit bench's `sram` test is a listed miss
+design file and is not in 9619ace. The infrastructure unit bench's `sram` test is a listed miss
 in `signoff/pending` under a key of our own.
 
 The lane runs at `COLUMNS` = 4 (the requirements accept 4 to 8), and the flow takes it from RTL
@@ -66,9 +76,9 @@ and `runs/signoff.csv` the figures that signoff-c4-9 recorded.
 | 32x32 DCT (x COLUMNS / 8) | 270 cycles | 539 at 4 columns (269.5 scaled) | signoff-c4-9, bench |
 | memory BIST, March C- over 36 macros | 6,000 cycles | 1,287 | signoff-c4-9, bench |
 | no BIST logic between read-data pins and the first functional flop | every read-data pin of the 36 macros | 2,304 of 2,304 pins of 36 macros go straight into their collar's capture flops | signoff-c4-9, check-bist-path |
-| cells | about 80,000, planned at 8 columns | 132,188 after synthesis at 4 columns (sign-off counts 132,152), the fewest the line units allow (173,241 at 8) | r28-clear-1, signoff-c4-9, synth-c8-1 |
-| SLVT share | at most 28% | 0% | signoff-c4-9 |
-| scan chains | 16 within 10% of the mean | 16 of 2,113 to 2,114 flops; every chain shifts | signoff-c4-9 |
+| cells | about 80,000, planned at 8 columns | 132,188 after synthesis at 4 columns (sign-off counts 132,152), 148,748 standard cells routed (8,838 of them hold buffers), the fewest the line units allow (173,241 at 8) | r28-clear-1, signoff-c4-9, views-2, synth-c8-1 |
+| SLVT share | at most 28% | 0% (0 of 148,748 standard cells of the final netlist) | checks-final-1 |
+| scan chains | 16 within 10% of the mean | 16 of 2,113 to 2,114 flops; every chain shifts in the final netlist | checks-final-1 |
 | utilization at placement | 62% | 62.6% (700 rows, die 286.74 x 191.16 um) | signoff-c4-9 |
 | static IR drop with the spec's bumps | 2.5% per rail, 1.5% the lane's share | 1.30% VDD, 1.48% VSS (estimate: macro power) | signoff-c4-9 |
 | power, workload at TT | | 288.7 mW (estimate: macro power) | signoff-c4-9 |
