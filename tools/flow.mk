@@ -10,8 +10,11 @@ SYNTH_THREADS := 4
 SYNTH_EFFORT := medium
 SYNTH_VT := RVT LVT
 
-# A layout stage runs one script of flow/ and exits
+# A layout stage runs one script of flow/ and exits. flow/setup.tcl sources the layout tool's own
+# timing settings from FLOW_TOOL_SETTINGS.
 STAGE_RUN = $(LAYOUT) -exit
+FLOW_TOOL_SETTINGS := tools/layout_settings.tcl
+export FLOW_TOOL_SETTINGS
 
 # Pictures come from the viewer without a display
 IMAGE_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_init
