@@ -3,22 +3,21 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set block [ord::get_db_block]
-set swaps $::env(FLOW_ECO_SWAPS)
 
 switch $::env(FLOW_STEP) {
+    extract {
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $::env(FLOW_OUTPUT).spef
+    }
     find {
         set before [dict create]
         foreach inst [$block getInsts] {
             dict set before [$inst getName] [[$inst getMaster] getName]
         }
 
-        # Extraction drops the router's patches, so this session only finds the swaps and a second
-        # one makes them on the routed database
-        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-        write_spef $::env(FLOW_OUTPUT).spef
-        foreach corner {ss ff} {
-            read_spef -corner $corner $::env(FLOW_OUTPUT).spef
-        }
+        # Extraction drops the router's patches, so one session extracts, this one reads the SPEF
+        # before the constraints (setup.tcl) and finds the swaps, and a third makes them on the
+        # routed database
         puts [format "eco: before, setup at ss %.1f ps, hold at ff %.1f ps" \
             [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
 
@@ -28,7 +27,7 @@ switch $::env(FLOW_STEP) {
         puts [format "eco: after, setup at ss %.1f ps, hold at ff %.1f ps" \
             [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
 
-        set file [open $swaps w]
+        set file [open $::env(FLOW_ECO_SWAPS) w]
         set count 0
         foreach inst [$block getInsts] {
             set name [$inst getName]
@@ -49,7 +48,7 @@ switch $::env(FLOW_STEP) {
     }
     apply {
         set db [ord::get_db]
-        set file [open $swaps]
+        set file [open $::env(FLOW_ECO_SWAPS)]
         set count 0
         while {[gets $file line] >= 0} {
             lassign $line name master_name

@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] setup.tcl]
 set mode $::env(FLOW_MODE)
 set reports $::env(FLOW_REPORTS)
 
-# Wires by the placement, the global routes, or the extracted SPEF of each corner
+# Wires by the placement, the global routes, or the extracted SPEF of each corner, which
+# setup.tcl reads around the constraints
 set parasitics placement
 if {[info exists ::env(FLOW_PARASITICS)]} {
     set parasitics $::env(FLOW_PARASITICS)
@@ -12,11 +13,8 @@ if {[info exists ::env(FLOW_PARASITICS)]} {
 switch $parasitics {
     placement { estimate_parasitics -placement }
     global_routing { estimate_parasitics -global_routing }
-    default {
-        foreach corner {ss ff} {
-            read_spef -corner $corner $parasitics
-        }
-    }
+    extracted {}
+    default { error "report: unknown parasitics $parasitics" }
 }
 
 set summary [format "%s setup at ss: worst %.1f ps, total %.1f ps\n%s hold at ff: worst %.1f ps, total %.1f ps" \

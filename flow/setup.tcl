@@ -57,7 +57,28 @@ proc read_constraints {} {
         set_propagated_clock [all_clocks]
     }
 }
+# A session on extracted wires reads the SPEF before the constraints, as sign-off does, because
+# the port budgets count from the register nearest the mean clock arrival at the moment the
+# constraints are read: read after them, the flow's reference register sat 9 ps from the extracted
+# mean. The SPEF is read again afterwards, so that the loads that the constraints put on the ports
+# are annotated too.
+proc read_extracted {} {
+    foreach corner {ss ff} {
+        read_spef -corner $corner $::env(FLOW_SPEF)
+    }
+}
+if {[info exists ::env(FLOW_SPEF)]} {
+    read_extracted
+}
 read_constraints
+if {[info exists ::env(FLOW_SPEF)]} {
+    read_extracted
+}
+
+# Timing settings of the layout tool's own, which live with the tools
+if {[info exists ::env(FLOW_TOOL_SETTINGS)]} {
+    source $::env(FLOW_TOOL_SETTINGS)
+}
 
 source $platform/setRC.tcl
 
