@@ -22,7 +22,8 @@ include Makefile.flow
 # and the SLVT share read the final design, with its clock tree, hold buffers and routed ECO.
 FLOW_SETTINGS ?= flow/settings.tcl
 PLACED_DEF ?= $(FLOW_BUILD)/3_3_detail.def
-SCAN_CHAINS ?= $(FLOW_BUILD)/$(FLOW_TOP).scan_chains
+PLACED_CHAINS ?= $(FLOW_BUILD)/$(FLOW_TOP).scan_chains
+SCAN_CHAINS ?= $(TREE_CHAINS)
 SLVT_DESIGN ?= $(FINAL_DEF)
 CHECK_NETLIST ?= $(CHECKS)/final/$(FLOW_TOP).v
 
@@ -79,7 +80,7 @@ check-bist-path:
 	@$(BIST_PATH) $(FINAL_NETLIST)
 
 check-floorplan:
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings $(FLOW_SETTINGS) --chains $(SCAN_CHAINS)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --settings $(FLOW_SETTINGS) --chains $(PLACED_CHAINS)
 
 check-slvt:
 	$(PYTHON) scripts/check_slvt.py $(SLVT_DESIGN)
@@ -126,6 +127,14 @@ BIST_PATH_MACRO := --instance 'u_coefbuf.g_bank[0].u_sram.u_macro' --pin rd_out 
 
 # The read-back's cases are a small hand-off folder and its read-back results, and copies with one fault each
 check_views = $(PYTHON) scripts/check_views.py --handoff $(1)/handoff --views $(1)/views --top rdo_lane --chains /dev/null
+
+# The correlation's cases: three ends of each side, the flow's slacks of them, one left untimed, and
+# a sign-off slack that is no number
+correlate = $(PYTHON) scripts/correlate.py --signoff $(BAD)/correlation/$(1) --count 3 --run selftest
+
+# The port margins' cases: a port of each direction, and a port of no group
+port_margins = $(PYTHON) scripts/port_margins.py --signoff $(BAD)/port_margins/$(1) --modes func --run selftest \
+	--rst $(SELFTEST)/ports.rst
 
 # The chapter tables' cases read the same small folder: $(call integration_tables,RST[,FOLDER])
 integration_tables = $(PYTHON) scripts/integration_tables.py --handoff $(SELFTEST)/views/$(or $(2),good)/handoff \
@@ -256,7 +265,19 @@ checks-selftest:
 		grep -q 'at most 2 buffers or inverters on the way)  PASS$$' $(SELFTEST)/bist_path_inverters.log || \
 		{ cat $(SELFTEST)/bist_path_inverters.log; echo "selftest bist_path_inverters: failed on a good input"; exit 1; }
 	@echo "selftest bist_path_inverters: passed as it should"
-	@echo "30 passed, 0 failed"
+	$(call expect_pass,correlation_good,^setup margin that the correlation asks for: 1.0 ps$$,\
+		$(call correlate,timing) --flow $(BAD)/correlation/flow_good.txt)
+	$(call expect_failure,correlation_untimed,^correlation: .*flow_untimed.txt:6: the flow finds u_d.q_reg/D untimed FAIL$$,\
+		$(call correlate,timing) --flow $(BAD)/correlation/flow_untimed.txt)
+	$(call expect_failure,correlation_unparsed,^correlation: .*sta.tsv:3: slack '0.02x' is no number FAIL$$,\
+		$(call correlate,timing_bad) --flow $(BAD)/correlation/flow_good.txt)
+	@cp $(BAD)/port_margins/ports.rst $(SELFTEST)/ports.rst
+	@$(call port_margins,timing) > $(SELFTEST)/port_margins_write.log
+	$(call expect_pass,port_margins_good,^port margins: the table of .* matches sign-off.s timing PASS$$,\
+		$(call port_margins,timing) --check)
+	$(call expect_failure,port_margins_unknown,^port margins: port mystery_port belongs to no group FAIL$$,\
+		$(call port_margins,timing_unknown) --check)
+	@echo "35 passed, 0 failed"
 
 # The checks that read the final netlist, each on a copy of it with one fault: a scan flop behind a
 # hold buffer takes its scan input from a constant, a control output loses its driver, and a third
@@ -323,6 +344,23 @@ ci-bist-path: ci-gds
 ci-equiv: ci-gds
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_NETLIST)
 
+# Flow-to-sign-off timing correlation: sign-off's 200 worst setup ends at SS and hold ends at FF in
+# func, timed again in the flow's own session on the final database and SPEF. It reads the timing of
+# the last sign-off run, so it follows make signoff.
+CORRELATION := $(REPORTS)/final/correlation
+CORRELATION_RUN ?= this build
+
+.PHONY: correlation
+correlation: $(FLOW_BUILD)/6_final.odb
+	@mkdir -p $(REPORTS)/final
+	$(PYTHON) scripts/correlate.py --signoff $(BUILD)/signoff/rdo_lane/timing --mode func \
+		--write-endpoints $(CORRELATION).ends
+	FLOW_TOP=$(FLOW_TOP) FLOW_SDC=constraints/rdo_lane.func.sdc FLOW_MODE=func $(TREE_ENV) \
+	FLOW_INPUT=$(FLOW_BUILD)/6_final.odb FLOW_SPEF=$(FINAL_SPEF) FLOW_ENDPOINTS=$(CORRELATION).ends \
+	FLOW_SLACKS=$(CORRELATION).flow $(STAGE_RUN) flow/endpoint_slacks.tcl > $(CORRELATION).log 2>&1
+	$(PYTHON) scripts/correlate.py --signoff $(BUILD)/signoff/rdo_lane/timing --mode func \
+		--flow $(CORRELATION).flow --run "$(CORRELATION_RUN)" --out $(CORRELATION).txt
+
 # Cells, registers and area of each unit in the synthesized netlist, for the specification
 
 UNIT_TABLE := doc/unit_table.txt
@@ -351,7 +389,7 @@ power-sources: $(FINAL_DEF)
 # Hand-off views for the chip in build/handoff/ (Makefile.flow), each read back once
 views: gds
 	$(MAKE) handoff
-	$(MAKE) readback check-pin-table check-integration-tables
+	$(MAKE) readback check-pin-table check-integration-tables check-port-margins
 	@ls -l $(HANDOFF)
 
 clean:

@@ -1,6 +1,7 @@
 # Clock trees for clk and hclk with the macros on their own early branch, then repair behind the tree
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/clocks.tcl
+source $flow_dir/restitch.tcl
 
 set_routing_layers -signal $flow_signal_layers -clock $flow_clock_layers
 set block [ord::get_db_block]
@@ -26,6 +27,9 @@ switch $::env(FLOW_STEP) {
             -max_skew $tree_max_skew -max_slew $tree_max_slew
         set ::clock_tree_built 1
         read_constraints
+
+        # The chains follow the leaves of the new tree
+        restitch_chains $::env(FLOW_SCAN_CHAINS) $::env(FLOW_TREE_CHAINS)
 
         # Each macro gets a buffer of its own, beside its clock pins, on the tree that clocks its
         # request flops. It starts on the net two levels above their leaves and climbs, through

@@ -48,9 +48,12 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_lead 20
 
 # Repair behind the tree, in ps. Extraction took 6 to 9 ps off the global routes' slack on the
-# md_threshold pin paths, which then missed by 2.3 ps, so setup repair aims 10 ps over.
+# md_threshold pin paths, which then missed by 2.3 ps, so setup repair aims 10 ps over. Hold is
+# repaired to 6 ps over the hold uncertainty: the worst hold slack fell by 2.3 ps from the global
+# routes to extraction, and sign-off read at most 2.9 ps less hold than the flow's final report on
+# its 200 worst hold ends (correlation of run signoff-c4-9).
 set repair_setup_margin 10
-set repair_hold_margin 10
+set repair_hold_margin 6
 
 # ECO on the routed database, in ps of setup slack to aim for on extracted wires
 set eco_setup_margin 8
