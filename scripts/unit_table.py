@@ -119,8 +119,9 @@ def net_names(expression):
     return names
 
 
-def read_netlist(path, library):
-    """Instances of the one module of a flat netlist, with the nets on their input and output pins."""
+def read_netlist(path, library, pins=None):
+    """Instances of the one module of a flat netlist, with the nets on their input and output pins.
+    A dict given as pins also gets each instance's nets by pin name."""
     if not os.path.exists(path):
         raise InputError(f"missing netlist {path}")
     text = re.sub(r"/\*.*?\*/", " ", open(path).read(), flags=re.S)
@@ -161,7 +162,10 @@ def read_netlist(path, library):
             direction = library[master]["pins"].get(pin)
             if direction is None:
                 raise InputError(f"{path}: {master} has no pin {pin} (instance {name})")
-            (outputs if direction == "output" else inputs).extend(net_names(expression))
+            nets = net_names(expression)
+            (outputs if direction == "output" else inputs).extend(nets)
+            if pins is not None:
+                pins.setdefault(name, {})[pin] = nets
         instances.append((name, master, inputs, outputs))
     return instances, ports
 
