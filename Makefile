@@ -362,3 +362,31 @@ clean:
 doc-images: $(FINAL)/$(FLOW_TOP).png $(FLOW_BUILD)/3_3_detail.png
 	convert $(FINAL)/$(FLOW_TOP).png -resize 900x -colors 128 doc/images/rdo_lane_routed.png
 	convert $(FLOW_BUILD)/3_3_detail.png -resize 900x -colors 64 doc/images/rdo_lane_placed.png
+
+# The overhead table on a small hand-written design: a power row that does not add up, a missing
+# column, a line it cannot parse and a missing input must fail, and the good case must pass
+OVERHEAD_CASES := tests/cases/checks/overhead_good
+overhead_table = $(PYTHON) scripts/overhead_table.py --netlist $(OVERHEAD_CASES)/rdo_lane.v \
+	--chains $(OVERHEAD_CASES)/rdo_lane.scan_chains --out $(SELFTEST)/overhead_$(1).txt --power
+
+.PHONY: overhead-selftest
+overhead-selftest: SELFTEST = $(CHECKS)/overhead_selftest
+overhead-selftest:
+	@rm -rf $(SELFTEST)
+	@mkdir -p $(SELFTEST)
+	$(call expect_failure,overhead_sum,^overhead table: .*instances.tsv:7: .* add up to 0.420001 mW against its total 0.470001 mW FAIL$$,\
+		$(call overhead_table,sum) tests/cases/checks/overhead_bad/instances.tsv)
+	@sed '1s/leakage_w/leakage/' $(OVERHEAD_CASES)/instances.tsv > $(SELFTEST)/no_column.tsv
+	$(call expect_failure,overhead_column,^overhead table: .*no_column.tsv: missing column leakage_w FAIL$$,\
+		$(call overhead_table,column) $(SELFTEST)/no_column.tsv)
+	@{ cat $(OVERHEAD_CASES)/instances.tsv; echo "hold9 BUFx2_ASAP7_75t_R"; } > $(SELFTEST)/unparsed.tsv
+	$(call expect_failure,overhead_unparsed,^overhead table: .*unparsed.tsv:21: cannot parse$(COMMA) 1 fields against 6 FAIL$$,\
+		$(call overhead_table,unparsed) $(SELFTEST)/unparsed.tsv)
+	$(call expect_failure,overhead_missing,^overhead table: missing input .*no_such.tsv \(power\) FAIL$$,\
+		$(call overhead_table,missing) $(SELFTEST)/no_such.tsv)
+	$(call expect_pass,overhead_good,^overhead table: 4 hold buffers \(macro input 1$(COMMA) scan 1$(COMMA) port 1$(COMMA) other 1\).* PASS$$,\
+		$(call overhead_table,good) $(OVERHEAD_CASES)/instances.tsv)
+	@test ! -e $(SELFTEST)/overhead_sum.txt -a ! -e $(SELFTEST)/overhead_column.txt -a ! -e $(SELFTEST)/overhead_missing.txt \
+		-a ! -e $(SELFTEST)/overhead_unparsed.txt || \
+		{ echo "selftest: the overhead table was written from a bad input"; exit 1; }
+	@echo "5 passed, 0 failed"
