@@ -363,6 +363,28 @@ doc-images: $(FINAL)/$(FLOW_TOP).png $(FLOW_BUILD)/3_3_detail.png
 	convert $(FINAL)/$(FLOW_TOP).png -resize 900x -colors 128 doc/images/rdo_lane_routed.png
 	convert $(FLOW_BUILD)/3_3_detail.png -resize 900x -colors 64 doc/images/rdo_lane_placed.png
 
+# Where the routed design spends cells and power beyond synthesis: hold buffers by cause, cells by
+# origin and power by group and unit, and the clock trees of func at SS and FF. OVERHEAD_FLOW and
+# OVERHEAD_SIGNOFF may name another build's flow and sign-off folders, which are only read.
+OVERHEAD_FLOW ?= $(FLOW_BUILD)
+OVERHEAD_SIGNOFF ?= $(BUILD)/signoff/rdo_lane
+OVERHEAD_RUN ?=
+OVERHEAD_REPORTS := $(REPORTS)/final
+
+.PHONY: overhead
+overhead:
+	@mkdir -p $(OVERHEAD_REPORTS)
+	$(PYTHON) scripts/overhead_table.py --netlist $(OVERHEAD_FLOW)/final/$(FLOW_TOP).v \
+		--power $(OVERHEAD_SIGNOFF)/power/instances.tsv --chains $(OVERHEAD_FLOW)/$(FLOW_TOP).scan_chains \
+		--report $(OVERHEAD_SIGNOFF)/report.json --limits signoff/rdo_lane.limits.toml \
+		--run "$(OVERHEAD_RUN)" --out $(OVERHEAD_REPORTS)/overhead.txt
+	@test -f $(OVERHEAD_FLOW)/6_final.odb || { echo "clock structure: missing input $(OVERHEAD_FLOW)/6_final.odb FAIL"; exit 1; }
+	$(STAGE_ENV) FLOW_MODE=func $(TREE_ENV) FLOW_INPUT=$(OVERHEAD_FLOW)/6_final.odb \
+		FLOW_PARASITICS=$(OVERHEAD_FLOW)/final/$(FLOW_TOP).spef FLOW_REPORTS=$(OVERHEAD_REPORTS) \
+		FLOW_RUN="$(OVERHEAD_RUN)" $(STAGE_RUN) flow/clock_structure.tcl > $(OVERHEAD_REPORTS)/clock_structure.log 2>&1 || \
+		{ grep -v WARNING $(OVERHEAD_REPORTS)/clock_structure.log | tail -5; echo "clock structure: FAIL"; exit 1; }
+	@grep '^clock structure: wrote' $(OVERHEAD_REPORTS)/clock_structure.log
+
 # The overhead table on a small hand-written design: a power row that does not add up, a missing
 # column, a line it cannot parse and a missing input must fail, and the good case must pass
 OVERHEAD_CASES := tests/cases/checks/overhead_good
