@@ -57,6 +57,13 @@ Target                     What it does
                            arrivals and scan of the Integration chapter from the built views
 ``checks-final-selftest``  the checks that read the final netlist, each on a copy of it with
                            one fault, which they must fail
+``overhead``               the hold buffers by cause, the cells by origin and the power by group
+                           and unit (``scripts/overhead_table.py``), and the clock trees of
+                           ``func`` at SS and FF (``flow/clock_structure.tcl``), into
+                           ``build/flow/reports/final``; ``OVERHEAD_FLOW`` and
+                           ``OVERHEAD_SIGNOFF`` can name another build's folders
+``overhead-selftest``      the overhead table on its bad inputs, which it must fail, and on a
+                           small good design
 ``doc-images``             the README's pictures, scaled down from the flow's (ImageMagick)
 ``clean``                  removes the build products
 =========================  =====================================================================
@@ -221,6 +228,14 @@ drives ports alone, that of its drivers. Cells left without either go to an expl
 ``other``, which the table lists with their masters and ports. The totals must equal the cell and
 register counts of the synthesis summary. Its bad input, a register of an unknown unit, is part
 of ``make checks-selftest``.
+
+``scripts/overhead_table.py`` reads the final netlist, the scan chains and sign-off's power of each
+instance. It takes the unit of a flow-inserted cell (a hold buffer, clock buffer or repair buffer,
+which has no hierarchical name) by the unit table's vote, and stops on a missing input or column,
+a line it cannot parse, and power that does not add up, per instance, over its groups and units,
+or against sign-off's report. ``make overhead-selftest`` runs it on a small hand-written design in
+``tests/cases/checks/overhead_good/`` and on a power file with one row that does not add up in
+``overhead_bad/``.
 
 The scripts that write the hand-off set and read it back have cases of their own. Their inputs are
 small and hand-written, and each script also runs on a good input, which must pass. A generator
