@@ -269,7 +269,7 @@ checks-selftest:
 		$(call correlate,timing) --flow $(BAD)/correlation/flow_good.txt)
 	$(call expect_failure,correlation_untimed,^correlation: .*flow_untimed.txt:6: the flow finds u_d.q_reg/D untimed FAIL$$,\
 		$(call correlate,timing) --flow $(BAD)/correlation/flow_untimed.txt)
-	$(call expect_failure,correlation_unparsed,^correlation: .*sta.tsv:3: slack '0.02x' is no number FAIL$$,\
+	$(call expect_failure,correlation_unparsed,^correlation: .*sta.tsv:3: slack .0.02x. is no number FAIL$$,\
 		$(call correlate,timing_bad) --flow $(BAD)/correlation/flow_good.txt)
 	@cp $(BAD)/port_margins/ports.rst $(SELFTEST)/ports.rst
 	@$(call port_margins,timing) > $(SELFTEST)/port_margins_write.log
@@ -405,6 +405,8 @@ doc-images: $(FINAL)/$(FLOW_TOP).png $(FLOW_BUILD)/3_3_detail.png
 # origin and power by group and unit, and the clock trees of func at SS and FF. OVERHEAD_FLOW and
 # OVERHEAD_SIGNOFF may name another build's flow and sign-off folders, which are only read.
 OVERHEAD_FLOW ?= $(FLOW_BUILD)
+# The chains in shift order: restitched by the tree stage, or a build's own file of the placed design
+OVERHEAD_CHAINS ?= $(OVERHEAD_FLOW)/$(FLOW_TOP).tree_chains
 OVERHEAD_SIGNOFF ?= $(BUILD)/signoff/rdo_lane
 OVERHEAD_RUN ?=
 OVERHEAD_REPORTS := $(REPORTS)/final
@@ -413,7 +415,7 @@ OVERHEAD_REPORTS := $(REPORTS)/final
 overhead:
 	@mkdir -p $(OVERHEAD_REPORTS)
 	$(PYTHON) scripts/overhead_table.py --netlist $(OVERHEAD_FLOW)/final/$(FLOW_TOP).v \
-		--power $(OVERHEAD_SIGNOFF)/power/instances.tsv --chains $(OVERHEAD_FLOW)/$(FLOW_TOP).scan_chains \
+		--power $(OVERHEAD_SIGNOFF)/power/instances.tsv --chains $(OVERHEAD_CHAINS) \
 		--report $(OVERHEAD_SIGNOFF)/report.json --limits signoff/rdo_lane.limits.toml \
 		--run "$(OVERHEAD_RUN)" --out $(OVERHEAD_REPORTS)/overhead.txt
 	@test -f $(OVERHEAD_FLOW)/6_final.odb || { echo "clock structure: missing input $(OVERHEAD_FLOW)/6_final.odb FAIL"; exit 1; }

@@ -57,6 +57,11 @@ Target                     What it does
                            arrivals and scan of the Integration chapter from the built views
 ``checks-final-selftest``  the checks that read the final netlist, each on a copy of it with
                            one fault, which they must fail
+``correlation``            the flow's slack at sign-off's 200 worst setup and hold ends of
+                           ``func``, against sign-off's, by path class (after ``signoff``)
+``doc-port-margins``       writes the Integration chapter's port margins from the timing of
+                           the last sign-off run (``SIGNOFF_RUN`` names it); ``views`` checks
+                           them (``check-port-margins``)
 ``overhead``               the hold buffers by cause, the cells by origin and the power by group
                            and unit (``scripts/overhead_table.py``), and the clock trees of
                            ``func`` at SS and FF (``flow/clock_structure.tcl``), into
@@ -90,12 +95,13 @@ synth             ``tools/synth.tcl``   synthesis at the slow corner            
 3_1 to 3_3        ``place.tcl``,        global placement, 16 chains and the           39 s
                   ``scan.tcl``          ``scan_en`` tree, setup repair by sizing,
                                         legal placement
-4_1_tree          ``cts.tcl``           clock trees, the macros' early branch         38 s
+4_1_tree          ``cts.tcl``,          clock trees, the macros' early branch, the    38 s
+                  ``restitch.tcl``      chains restitched by leaf
 4_2_repair        ``cts.tcl``           setup and hold repair behind the tree         52 s
 5_1_global_route  ``route.tcl``         global route, repair on its wires, fillers    25 s
 5_2_detail_route  ``route.tcl``         detailed route and the router's check         26 s
-5_3_eco           ``eco.tcl``           threshold-voltage swaps for the last setup    32 s
-                                        misses on extracted wires
+5_3_eco           ``eco.tcl``           extraction, then threshold-voltage swaps for  32 s
+                                        the last setup misses on extracted wires
 6_final           ``final.tcl``         final DEF, netlist, extraction and SPEF       13 s
 gds               ``gds.py``            GDS from the final DEF and the kit's cells    12 s
 7_abstract        ``abstract.tcl``      abstract LEF of the block                     < 1 s
@@ -120,9 +126,28 @@ before the tree (the clock gate of its buffer). The macros need 50 ps of input h
 corner, and that lead pays for most of it. The stage reads the constraints again once the tree
 is marked built, so that the port budgets count from the registers' mean clock arrival.
 
+Then the stage restitches the scan chains (``flow/restitch.tcl``). Each chain keeps the flops,
+ends and lockup latch that the stitch after placement gave it, and only their order changes:
+flops on one leaf net of the tree follow each other, and the leaves follow each other along the
+same strips. The stitch after placement follows the strips alone and changed leaf every few flops,
+and the shift paths between two branches of the tree took three quarters of all hold buffers
+(run overhead-1). The new order goes to ``build/flow/rdo_lane.tree_chains``, which the scan
+shift simulation and the scan description read. The floorplan check reads the chains of the
+placed design, which have the same members.
+
 Repair. The repair stage times setup at the slow corner and hold at the fast corner in one
 session, with ``scan_en`` and the BIST mode select left free. Hold is repaired to a margin of
-10 ps. Repair runs again on the wires of the global route.
+6 ps over the hold uncertainty, which the correlation with sign-off justifies (run
+correlation-1). Repair runs again on the wires of the global route.
+
+Timing sessions. Every session times a gate's inputs one by one, as sign-off's timer does
+(``tools/layout_settings.tcl``). A session on extracted wires reads the SPEF before the
+constraints and again after them, as sign-off does, because the port budgets count from the
+register nearest the mean clock arrival when the constraints are read. The ECO stage therefore
+extracts in a session of its own, and the session that finds the swaps reads that SPEF first.
+``make correlation`` times sign-off's 200 worst setup ends at SS and hold ends at FF of ``func``
+again on the final database and compares them by path class (``flow/endpoint_slacks.tcl``,
+``scripts/correlate.py``). It reads the timing files of the last sign-off run.
 
 Routing. Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the power mesh.
 Global routing keeps 20% of each layer's tracks in hand (10% on M6, which the power straps
@@ -271,8 +296,11 @@ models passes the script alone (the good folder has none).
 clock arrivals and scan from the built set and its read-back, and with ``--check`` fails when the
 chapter differs. Its cases read the same small folder, with arrivals, Liberty models and a scan
 header added: a chapter written from it must pass, a copy with one figure changed must fail and
-show the line, and a folder without ``readback.txt`` must fail. ``make checks-selftest`` runs 30
-cases in all, 24 bad inputs and 6 good ones.
+show the line, and a folder without ``readback.txt`` must fail. ``scripts/correlate.py`` runs on
+three ends of each side with sign-off's and the flow's slacks, which must pass with the margins
+they give, and fails on an end that the flow leaves untimed and on a sign-off slack that is no
+number. ``scripts/port_margins.py`` must pass on a port of each direction and fail on a port of no
+group. ``make checks-selftest`` runs 35 cases in all, 27 bad inputs and 8 good ones.
 
 ``make checks-final-selftest`` runs the three checks that read the final netlist on copies of
 it that ``tests/cases/checks/final_netlist_break.py`` writes with one fault each: a scan flop
