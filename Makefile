@@ -402,7 +402,8 @@ doc-images: $(FINAL)/$(FLOW_TOP).png $(FLOW_BUILD)/3_3_detail.png
 	convert $(FLOW_BUILD)/3_3_detail.png -resize 900x -colors 64 doc/images/rdo_lane_placed.png
 
 # Where the routed design spends cells and power beyond synthesis: hold buffers by cause, cells by
-# origin and power by group and unit, and the clock trees of func at SS and FF. OVERHEAD_FLOW and
+# origin, power by group and unit, the registers that hold their value in the workload, and the
+# clock trees of func at SS and FF. OVERHEAD_FLOW and
 # OVERHEAD_SIGNOFF may name another build's flow and sign-off folders, which are only read.
 OVERHEAD_FLOW ?= $(FLOW_BUILD)
 OVERHEAD_SIGNOFF ?= $(BUILD)/signoff/rdo_lane
@@ -415,6 +416,7 @@ overhead:
 	$(PYTHON) scripts/overhead_table.py --netlist $(OVERHEAD_FLOW)/final/$(FLOW_TOP).v \
 		--power $(OVERHEAD_SIGNOFF)/power/instances.tsv --chains $(OVERHEAD_FLOW)/$(FLOW_TOP).scan_chains \
 		--report $(OVERHEAD_SIGNOFF)/report.json --limits signoff/rdo_lane.limits.toml \
+		--activity $(OVERHEAD_SIGNOFF)/activity/activity.tcl \
 		--run "$(OVERHEAD_RUN)" --out $(OVERHEAD_REPORTS)/overhead.txt
 	@test -f $(OVERHEAD_FLOW)/6_final.odb || { echo "clock structure: missing input $(OVERHEAD_FLOW)/6_final.odb FAIL"; exit 1; }
 	$(STAGE_ENV) FLOW_MODE=func $(TREE_ENV) FLOW_INPUT=$(OVERHEAD_FLOW)/6_final.odb \
@@ -424,10 +426,13 @@ overhead:
 	@grep '^clock structure: wrote' $(OVERHEAD_REPORTS)/clock_structure.log
 
 # The overhead table on a small hand-written design: a power row that does not add up, a missing
-# column, a line it cannot parse and a missing input must fail, and the good case must pass
+# column, a line it cannot parse and a missing input must fail, and the good case must pass. So
+# must an activity file that is missing, has a line it cannot parse, or lacks a flop's CLK or QN.
 OVERHEAD_CASES := tests/cases/checks/overhead_good
 overhead_table = $(PYTHON) scripts/overhead_table.py --netlist $(OVERHEAD_CASES)/rdo_lane.v \
 	--chains $(OVERHEAD_CASES)/rdo_lane.scan_chains --out $(SELFTEST)/overhead_$(1).txt --power
+overhead_activity = $(call overhead_table,$(1)) $(OVERHEAD_CASES)/instances.tsv --activity $(2)
+OVERHEAD_ACTIVITY := $(OVERHEAD_CASES)/activity.tcl
 
 .PHONY: overhead-selftest
 overhead-selftest: SELFTEST = $(CHECKS)/overhead_selftest
@@ -446,7 +451,22 @@ overhead-selftest:
 		$(call overhead_table,missing) $(SELFTEST)/no_such.tsv)
 	$(call expect_pass,overhead_good,^overhead table: 4 hold buffers \(macro input 1$(COMMA) scan 1$(COMMA) port 1$(COMMA) other 1\).* PASS$$,\
 		$(call overhead_table,good) $(OVERHEAD_CASES)/instances.tsv)
+	$(call expect_failure,overhead_activity_missing,^overhead table: missing input .*no_such.tcl \(activity\) FAIL$$,\
+		$(call overhead_activity,activity_missing,$(SELFTEST)/no_such.tcl))
+	@sed '8s/ {.*//' $(OVERHEAD_ACTIVITY) > $(SELFTEST)/activity_unparsed.tcl
+	$(call expect_failure,overhead_activity_unparsed,^overhead table: .*activity_unparsed.tcl:8: cannot parse .* FAIL$$,\
+		$(call overhead_activity,activity_unparsed,$(SELFTEST)/activity_unparsed.tcl))
+	@grep -v 'sel_q.*\.CLK' $(OVERHEAD_ACTIVITY) > $(SELFTEST)/activity_no_clock.tcl
+	$(call expect_failure,overhead_activity_no_clock,^overhead table: .*activity_no_clock.tcl: no CLK activity for u_regfile.sel_q.* FAIL$$,\
+		$(call overhead_activity,activity_no_clock,$(SELFTEST)/activity_no_clock.tcl))
+	@grep -v 'request.*\.QN' $(OVERHEAD_ACTIVITY) > $(SELFTEST)/activity_no_data.tcl
+	$(call expect_failure,overhead_activity_no_data,^overhead table: .*activity_no_data.tcl: no QN activity for u_coefbuf.*request.* FAIL$$,\
+		$(call overhead_activity,activity_no_data,$(SELFTEST)/activity_no_data.tcl))
+	$(call expect_pass,overhead_activity_good,^overhead table: .* 2 flops hold their value \(0.80 mW internal$(COMMA) gating saves at most 0.30 mW\).* PASS$$,\
+		$(call overhead_activity,activity_good,$(OVERHEAD_ACTIVITY)))
 	@test ! -e $(SELFTEST)/overhead_sum.txt -a ! -e $(SELFTEST)/overhead_column.txt -a ! -e $(SELFTEST)/overhead_missing.txt \
-		-a ! -e $(SELFTEST)/overhead_unparsed.txt || \
+		-a ! -e $(SELFTEST)/overhead_unparsed.txt -a ! -e $(SELFTEST)/overhead_activity_missing.txt \
+		-a ! -e $(SELFTEST)/overhead_activity_unparsed.txt -a ! -e $(SELFTEST)/overhead_activity_no_clock.txt \
+		-a ! -e $(SELFTEST)/overhead_activity_no_data.txt || \
 		{ echo "selftest: the overhead table was written from a bad input"; exit 1; }
-	@echo "5 passed, 0 failed"
+	@echo "10 passed, 0 failed"

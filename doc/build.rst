@@ -57,8 +57,9 @@ Target                     What it does
                            arrivals and scan of the Integration chapter from the built views
 ``checks-final-selftest``  the checks that read the final netlist, each on a copy of it with
                            one fault, which they must fail
-``overhead``               the hold buffers by cause, the cells by origin and the power by group
-                           and unit (``scripts/overhead_table.py``), and the clock trees of
+``overhead``               the hold buffers by cause, the cells by origin, the power by group
+                           and unit and the registers that hold their value in the workload
+                           (``scripts/overhead_table.py``), and the clock trees of
                            ``func`` at SS and FF (``flow/clock_structure.tcl``), into
                            ``build/flow/reports/final``; ``OVERHEAD_FLOW`` and
                            ``OVERHEAD_SIGNOFF`` can name another build's folders
@@ -236,6 +237,21 @@ a line it cannot parse, and power that does not add up, per instance, over its g
 or against sign-off's report. ``make overhead-selftest`` runs it on a small hand-written design in
 ``tests/cases/checks/overhead_good/`` and on a power file with one row that does not add up in
 ``overhead_bad/``.
+
+With ``--activity`` the table also reads sign-off's toggle rate of every pin in the workload
+(``activity/activity.tcl``) and adds the registers that hold their value. A flop's clocked share is
+its CLK pin's toggles against those of its clock port (``clk`` or ``hclk``, measured in the same
+file), and its data share is its QN toggles against that port's cycles. Flops are banded by clocked
+share (50% or more, or less) and data share (under 2%, 2 to 10%, 10% or more), and the flops
+clocked in at least half the cycles with data under 10% are split by unit and by kind. An enable flop
+is one that synthesis named ``$_DFFE_``, ``$_SDFFE_`` or ``$_SDFFCE_``, a plain one ``$_DFF_`` or
+``$_SDFF_``. A last table names the registers that hold the most power, with the bits and array
+entries of one name taken together. The gating estimate takes the internal power of those enable flops, less one new clock
+gate for every ``--gate-group`` flops (16 by default) of a unit, each priced at the median internal
+and leakage power of the design's own clock gates. The script stops on a missing activity file, a
+line before the closing ``foreach`` that it cannot parse, a missing clock port, and a flop without
+CLK or QN activity. Its cases derive these faults from ``overhead_good/activity.tcl``, and the
+good case must report two holding flops and the saving that the small design gives.
 
 The scripts that write the hand-off set and read it back have cases of their own. Their inputs are
 small and hand-written, and each script also runs on a good input, which must pass. A generator

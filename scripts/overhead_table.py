@@ -35,6 +35,13 @@ FLOW_KINDS = [
     ("repair buffers and resized logic", r"(rebuffer|remap|load_slew|split|wire)\d*"),
 ]
 TOLERANCE_W = 1e-9
+ACTIVITY_LINE = re.compile(r'set "::so::activity\((.+)\)" \{(\S+) (\S+)\}')
+SYNTHESIS_TYPE = re.compile(r"\$_(\w+?)_[PN01]+_$")
+ENABLE_TYPES = {"DFFE", "SDFFE", "SDFFCE"}
+PLAIN_TYPES = {"DFF", "SDFF"}
+CLOCKED_BAND = 0.5
+LARGEST_REGISTERS = 15
+DATA_BANDS = [("under 2%", 0.02), ("2 to 10%", 0.10), ("10% or more", float("inf"))]
 
 
 class Check:
@@ -156,6 +163,176 @@ class Netlist:
                 else:
                     sinks[name] = (branch, net)
         return cells, sinks
+
+
+def read_activity(path):
+    """Toggles per second and share of time high of every pin and port, from sign-off's activity script.
+    Every line before the script's closing foreach must set one entry."""
+    activity = {}
+    for number, line in enumerate(open(path), 1):
+        if line.startswith("foreach"):
+            break
+        match = ACTIVITY_LINE.fullmatch(line.rstrip("\n"))
+        try:
+            if not match:
+                raise ValueError
+            toggles, high = float(match.group(2)), float(match.group(3))
+        except ValueError:
+            raise InputError(f"{path}:{number}: cannot parse '{line.strip()[:60]}'")
+        activity[re.sub(r"\\(.)", r"\1", match.group(1))] = (toggles, high)
+    if not activity:
+        raise InputError(f"{path}: no activity")
+    return activity
+
+
+def register_kind(name):
+    match = SYNTHESIS_TYPE.search(name)
+    if match and match.group(1) in ENABLE_TYPES:
+        return "enable", f"$_{match.group(1)}_"
+    if match and match.group(1) in PLAIN_TYPES:
+        return "plain", f"$_{match.group(1)}_"
+    return "other", "no synthesis type"
+
+
+Flop = collections.namedtuple("Flop", "name unit clocked band kind type internal leaf")
+
+
+def holding_registers(netlist, power, activity, path, sink_roots, clock_cells, rows):
+    """Every flop with its band of clocked and data share against its clock port, its kind and unit, its
+    internal power, and its share of the clock cell that drives its CLK net."""
+    flops, missing = [], collections.defaultdict(list)
+    for (name, master, _, _), unit in zip(netlist.instances, rows):
+        if not netlist.library[master]["ff"]:
+            continue
+        root = sink_roots.get(name)
+        if root is None:
+            raise InputError(f"flop {name} hangs on no clock port")
+        if root not in activity:
+            raise InputError(f"{path}: no activity for clock port {root}")
+        if activity[root][0] <= 0:
+            raise InputError(f"{path}: clock port {root} never toggles")
+        toggles = {}
+        for pin in ("CLK", "QN"):
+            if f"{name}.{pin}" in activity:
+                toggles[pin] = activity[f"{name}.{pin}"][0]
+            else:
+                missing[pin].append(name)
+        if len(toggles) < 2:
+            continue
+        clocked = toggles["CLK"] / activity[root][0]
+        data = toggles["QN"] / (activity[root][0] / 2)
+        band = next(title for title, limit in DATA_BANDS if data < limit)
+
+        clock_net = netlist.pins[name]["CLK"][0]
+        driver = netlist.driver.get(clock_net, (None,))[0]
+        leaf = power[driver][4] / len(netlist.loads[clock_net]) if driver in clock_cells else 0.0
+        flops.append(Flop(name, unit, clocked >= CLOCKED_BAND, band, *register_kind(name), power[name][1], leaf))
+    for pin, names in missing.items():
+        raise InputError(f"{path}: no {pin} activity for {names[0]}"
+                         + (f" and {len(names) - 1:,} more flops" if len(names) > 1 else ""))
+    if not flops:
+        raise InputError("no flops in the netlist")
+    return flops
+
+
+def holding_section(flops, gates, activity, roots, gate_group, register_internal):
+    """Tables of the registers that hold their value, and what gating their clock could save."""
+    holding_bands = [title for title, _ in DATA_BANDS[:2]]
+    holding = [flop for flop in flops if flop.clocked and flop.band in holding_bands]
+    lines = ["Registers that hold their value", ""]
+    lines.append("A flop's clocked share is its CLK pin's toggles against those of its clock port ("
+                 + ", ".join(f"{root} {activity[root][0]:.5g}/s" for root in roots)
+                 + "), its data share its QN toggles against the port's cycles. Leaf clock is the power of the "
+                 "clock cell that drives the flop's CLK net, shared equally among that net's loads.")
+    lines.append("")
+
+    # Flops by band
+    bands = collections.OrderedDict(((clocked, band), [0, 0.0, 0.0]) for clocked in (True, False)
+                                    for band, _ in DATA_BANDS)
+    for flop in flops:
+        counter = bands[(flop.clocked, flop.band)]
+        counter[0] += 1
+        counter[1] += flop.internal
+        counter[2] += flop.leaf
+    summed = [sum(counter[position] for counter in bands.values()) for position in range(3)]
+
+    def band_row(clocked, band, counter):
+        return (clocked, band, f"{counter[0]:,}", share(counter[0], summed[0]), f"{mw(counter[1]):.2f}",
+                share(counter[1], register_internal), f"{mw(counter[2]):.2f}")
+
+    lines += table(("clocked", "data", "flops", "share", "internal mW", "of register internal", "leaf clock mW"),
+                   [band_row("50% or more" if clocked else "under 50%", band, counter)
+                    for (clocked, band), counter in bands.items()],
+                   band_row("total", "", summed))
+    lines.append("")
+
+    # Holding flops by synthesis type
+    order = ("$_DFFE_", "$_SDFFE_", "$_SDFFCE_", "$_DFF_", "$_SDFF_", "no synthesis type")
+    types = collections.OrderedDict()
+    for flop in sorted(holding, key=lambda flop: order.index(flop.type)):
+        counter = types.setdefault((flop.kind, flop.type), {title: [0, 0.0] for title in holding_bands})
+        counter[flop.band][0] += 1
+        counter[flop.band][1] += flop.internal
+
+    def type_cells(counter):
+        return [text for title in holding_bands for text in (f"{counter[title][0]:,}", f"{mw(counter[title][1]):.2f}")]
+
+    type_total = {title: [sum(counter[title][position] for counter in types.values()) for position in range(2)]
+                  for title in holding_bands}
+    lines += table(("clocked 50% or more, by kind", "data under 2%", "internal mW", "2 to 10%", "internal mW"),
+                   [(f"{kind} ({name})", *type_cells(counter)) for (kind, name), counter in types.items()],
+                   ("total", *type_cells(type_total)))
+    lines.append("")
+
+    # Holding flops by unit and kind
+    kinds = ("enable", "plain", "other")
+    units = collections.defaultdict(lambda: {kind: [0, 0.0] for kind in kinds + ("low",)})
+    for flop in holding:
+        for key in (flop.kind,) + (("low",) if flop.band == holding_bands[0] else ()):
+            units[flop.unit][key][0] += 1
+            units[flop.unit][key][1] += flop.internal
+    everything = {key: [sum(units[unit][key][position] for unit in units) for position in range(2)]
+                  for key in kinds + ("low",)}
+
+    def unit_cells(counter):
+        return (f"{sum(counter[kind][0] for kind in kinds):,}", f"{counter['enable'][0]:,}",
+                f"{mw(counter['enable'][1]):.2f}", f"{counter['plain'][0]:,}", f"{mw(counter['plain'][1]):.2f}",
+                f"{mw(sum(counter[kind][1] for kind in kinds)):.2f}", f"{mw(counter['low'][1]):.2f}")
+
+    titles = {title: names[0] for title, names in ROWS}
+    lines += table(("clocked 50% or more, data under 10%, by unit", "flops", "enable", "mW", "plain", "mW",
+                    "internal mW", "data under 2% mW"),
+                   [(f"{unit} ({titles[unit]})" if unit in titles else unit, *unit_cells(units[unit]))
+                    for unit in sorted(units, key=lambda unit: -sum(units[unit][kind][1] for kind in kinds))],
+                   ("total", *unit_cells(everything)))
+    lines.append("")
+
+    # Largest holding registers, bits and array entries taken together
+    registers = collections.defaultdict(lambda: [0, 0.0])
+    for flop in holding:
+        register = registers[(re.sub(r"\[\d+\]", "[]", SYNTHESIS_TYPE.sub("", flop.name)), flop.kind)]
+        register[0] += 1
+        register[1] += flop.internal
+    largest = sorted(registers.items(), key=lambda item: -item[1][1])[:LARGEST_REGISTERS]
+    lines += table(("largest holding registers", "kind", "flops", "internal mW"),
+                   [(name, kind, f"{count:,}", f"{mw(internal):.2f}") for (name, kind), (count, internal) in largest])
+    lines.append("")
+
+    # Gating the enable flops, one new clock gate per group of flops within a unit
+    gate_power = sorted(internal + leakage for _, internal, _, leakage, _ in gates)
+    gate_each = gate_power[len(gate_power) // 2]
+    new_gates = sum(-(-units[unit]["enable"][0] // gate_group) for unit in units)
+    enable, plain = everything["enable"], everything["plain"]
+    saving = enable[1] - new_gates * gate_each
+    enable_leaf = sum(flop.leaf for flop in holding if flop.kind == "enable")
+    lines.append(f"Clock gating of the enable flops alone could save at most {mw(saving):.2f} mW: their "
+                 f"{mw(enable[1]):.2f} mW of internal power in the two holding bands ({enable[0]:,} flops), less "
+                 f"{new_gates:,} new clock gates of up to {gate_group} flops of one unit at {gate_each * 1e6:.2f} uW each "
+                 f"(median internal and leakage power of the {len(gates)} clock gates in the power file). Their "
+                 f"{mw(enable_leaf):.2f} mW of leaf clock is not counted.")
+    lines.append(f"The plain flops of the holding bands take {mw(plain[1]):.2f} mW of internal power ({plain[0]:,} flops), "
+                 f"which only new enables in the RTL can reach.")
+    return lines, holding, saving
 
 
 def mw(watts):
@@ -331,6 +508,8 @@ def main():
     parser.add_argument("--report", help="sign-off's report.json, whose power figures must agree")
     parser.add_argument("--limits", help="limits file whose [power] macro_mw the report's total includes")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR"), help="ASAP7 platform folder")
+    parser.add_argument("--activity", help="sign-off's per-pin activity (activity.tcl), for the registers that hold their value")
+    parser.add_argument("--gate-group", type=int, default=16, help="flops a new clock gate takes")
     parser.add_argument("--run", default="", help="run that built the inputs")
     parser.add_argument("--out", required=True, help="file for the table")
     arguments = parser.parse_args()
@@ -353,7 +532,7 @@ def main():
         netlist = Netlist(netlist_path, library)
 
         # Clock network of each clock port
-        clock_cells, clock_sinks = {}, {}
+        clock_cells, clock_sinks, sink_roots = {}, {}, {}
         clock_counts = collections.Counter()
         for root in ("clk", "hclk"):
             if root not in netlist.ports["input"]:
@@ -361,6 +540,7 @@ def main():
             cells, sinks = netlist.clock_network(root)
             clock_cells.update(cells)
             clock_sinks.update(sinks)
+            sink_roots.update((name, root) for name in sinks)
             for name in cells:
                 clock_counts[(root, "clock gates" if library[netlist.master[name]]["gate"] else "buffers")] += 1
 
@@ -458,6 +638,19 @@ def main():
 
         (hold_total, causes, banks, behind_inverters, port_groups, other_past, scan_pairs, scan_chains,
          pair_classes, all_classes, crossing) = hold_causes(netlist, sizes, chains, clock_sinks)
+
+        holding_lines = []
+        if arguments.activity:
+            if arguments.gate_group < 1:
+                raise InputError(f"--gate-group {arguments.gate_group}: a clock gate takes at least one flop")
+            activity_path = check.path(arguments.activity, "activity")
+            activity = read_activity(activity_path)
+            flops = holding_registers(netlist, power, activity, activity_path, sink_roots, clock_cells, rows)
+            gates = [power[name] for name, master, _, _ in netlist.instances if library[master]["gate"]]
+            if not gates:
+                raise InputError(f"{netlist_path}: no clock gate to price a new one by")
+            holding_lines, holding, saving = holding_section(flops, gates, activity, ("clk", "hclk"),
+                                                             arguments.gate_group, groups["registers"][1])
     except (InputError, OSError, ValueError, json.JSONDecodeError, tomllib.TOMLDecodeError) as error:
         print(f"overhead table: {error} FAIL", file=sys.stderr)
         return 1
@@ -545,11 +738,16 @@ def main():
                               (f"{mw(units[unit][5]):.2f}" if units[unit][5] else "",)) for unit in order])
     lines.append("")
     lines.append(f"{shared:,} unnamed cells had loads in more than one unit.")
+    if holding_lines:
+        lines += [""] + holding_lines
 
     with open(arguments.out, "w") as stream:
         stream.write("\n".join(lines) + "\n")
     print(f"overhead table: {hold_total:,} hold buffers ({', '.join(f'{cause} {count:,}' for cause, (count, _) in causes.items())}), "
-          f"{mw(total[3]):.1f} mW in {len(groups)} groups and {len(units)} units, wrote {arguments.out} PASS")
+          f"{mw(total[3]):.1f} mW in {len(groups)} groups and {len(units)} units"
+          + (f", {len(holding):,} flops hold their value ({mw(sum(flop.internal for flop in holding)):.2f} mW internal, "
+             f"gating saves at most {mw(saving):.2f} mW)" if holding_lines else "")
+          + f", wrote {arguments.out} PASS")
     return 0
 
 

@@ -38,7 +38,7 @@ module rdo_lane (clk, hclk, scan_en, res_data, scan_in, scan_out);
     .SE(scan_en),
     .SI(scan_in[0]),
     .QN(first_qn));
- SDFHx1_ASAP7_75t_R \u_fwd_engine.second$_DFF_P_  (.CLK(clknet_0),
+ SDFHx1_ASAP7_75t_R \u_fwd_engine.second$_DFFE_PP_  (.CLK(clknet_0),
     .D(next_d),
     .SE(scan_en),
     .SI(hold2_y),
