@@ -5,7 +5,8 @@ Synthesis gave 132,152 cells, and the routed lane of release 1.0 has 148,748 sta
 of them hold buffers. Before we try to win back hold buffers and clock power we measured where the
 routed design spends them. The build is the release build of commit 9619ace (run signoff-c4-9):
 its final netlist, database, SPEF and scan chains, and sign-off's per-instance power at TT on the
-workload (``power/instances.tsv``). ``make overhead`` ran on it with ``OVERHEAD_FLOW`` and
+workload (``power/instances.tsv``) and toggle rate of every pin in the same workload
+(``activity/activity.tcl``). ``make overhead`` ran on it with ``OVERHEAD_FLOW`` and
 ``OVERHEAD_SIGNOFF`` pointing at that build's folders, which it only reads. It wrote
 ``overhead.txt`` (``scripts/overhead_table.py``) and ``clock_structure_ss.txt`` and
 ``clock_structure_ff.txt`` (``flow/clock_structure.tcl``, mode ``func``), which are committed
@@ -130,6 +131,58 @@ The port registers hang on the trunk (``res_`` inputs, ``md_`` inputs), on ``u_o
 against its minimum input delay of 0. The ``res_`` and ``md_`` inputs carry 443 of the 451 port
 hold buffers.
 
+Registers that hold their value
+-------------------------------
+
+The registers take 45.48 mW of internal power, and half of it sits in flops that are clocked in at
+least half the cycles while their data changes in fewer than one cycle in ten. The table takes each
+flop's clocked share from its CLK pin's toggles against its clock port's (``clk`` 2.699e9 a second
+in this workload, ``hclk`` 8e8), and its data share from its QN toggles against the port's cycles.
+Leaf clock is the power of the clock cell that drives the flop's CLK net, shared equally among the
+net's loads.
+
+===========  ===========  ======  ===========  =============
+clocked      data          flops  internal mW  leaf clock mW
+===========  ===========  ======  ===========  =============
+50% or more  under 2%     12,890        16.32           6.17
+50% or more  2 to 10%      4,686         6.25           2.07
+50% or more  10% or more  11,452        20.22           5.10
+under 50%    any           4,805         2.69           0.95
+total                     33,833        45.48          14.30
+===========  ===========  ======  ===========  =============
+
+The first two rows hold 17,576 flops with 22.57 mW of internal power and 8.24 mW of leaf clock,
+so about 30.8 mW of the 67.15 mW of registers and clock network serve flops that mostly hold. Of those, 6,924 are enable flops (``$_DFFE_`` 6,082 and ``$_SDFFE_`` 842, 8.86 mW) and 10,642 are
+plain (``$_DFF_`` 10,069 and ``$_SDFF_`` 573, 13.69 mW). A first count had 12,430 flops and
+16.1 mW in the lowest band. Nearly all of the difference is flops on ``hclk`` (register file and
+crossings), which that count measured against the core clock's rate, so that they fell below 50%.
+
+=====================  =====  ===========  =========  ========
+unit (first two rows)  flops  internal mW  enable mW  plain mW
+=====================  =====  ===========  =========  ========
+inverse engine         2,663         3.91       0.76      3.16
+forward engine         2,678         3.59       0.78      2.82
+input and header       3,231         3.56       3.07      0.48
+coefficient buffer     1,358         2.19       0.31      1.88
+SSE and rate           1,505         1.87       0.47      1.40
+sequencer              1,110         1.73       1.63      0.10
+forward transpose      1,071         0.97       0.00      0.97
+row-result store         984         0.92       0.00      0.92
+cost tables              515         0.85       0.84      0.00
+inverse result           352         0.52       0.18      0.34
+=====================  =====  ===========  =========  ========
+
+Clock gating of the enable flops alone could save at most 7.96 mW. That is their 8.86 mW of
+internal power less 440 new clock gates, one for every 16 enable flops of a unit (one 16-bit
+sample), each at 2.04 uW, the median internal and leakage power of the lane's 13 clock gates. Their
+share of leaf clock (3.36 mW) would come on top, so the existing enables reach 11.3 mW at best. A
+gate saves only in the cycles in which its enable is low, and the activity gives the flops' data
+toggles, not the enables' duty, so both figures are upper bounds. Recovering 5% of the workload power
+(14.4 mW) therefore needs new enables in the RTL as well. The plain holders take 13.69 mW of
+internal power, and the largest are the engines' ``token`` registers (2,612 flops, 3.48 mW) and the
+write-data and capture registers of the SRAM collars (``macro_wdata`` and ``rdata``, 2,028 flops,
+2.56 mW). The largest enable holder is the input's ``line_data`` (2,048 flops, 2.20 mW).
+
 What we can change in the flow
 ------------------------------
 
@@ -151,4 +204,7 @@ explanation by derates across branches is our reading of the scan-pair counts, n
 report of those pairs. Power is sign-off's at TT on the functional workload only, so scan shift,
 in which the scan hold buffers do toggle, is not priced. Internal power of the registers is not
 split into the clock pin's share and the data's, because ``instances.tsv`` gives one figure an
-instance. The clock structure is of ``func``; ``mbist`` and ``shift`` use the same tree.
+instance. The gating estimate assumes that a flop's whole internal power goes when its clock
+stops, and that 16 enable flops of a unit can share one gate. No gate was inserted, so their
+timing, placement and area are untried. Leaf clock power is shared by count of loads, not by pin
+capacitance, and the buffers above the leaves are given to no flop. The clock structure is of ``func``; ``mbist`` and ``shift`` use the same tree.
