@@ -113,13 +113,21 @@ module fakeregfile_64x64 (
     end
   end
 
+  // Until both ports have been idle at one read edge, the enables hold the power-up state of the
+  // collar's request flops, which the reset clears. A netlist started from all ones reads and
+  // writes the top word at that edge, so same-word reads are counted only from the first idle edge.
+  logic started = 1'b0;
+
   // Read port
   always @(posedge rclk) begin
+    if (ren_in === 1'b0 && wen_in === 1'b0) begin
+      started <= 1'b1;
+    end
     if (ren_in === 1'bx || (ren_in === 1'b1 && $isunknown(raddr_in))) begin
       rdata_out <= 'x;
     end else if (ren_in) begin
       rdata_out <= with_stuck(mem[raddr_in], int'(raddr_in));
-      if (wen_in === 1'b1 && waddr_in === raddr_in && wmask_in != '0) begin
+      if (started && wen_in === 1'b1 && waddr_in === raddr_in && wmask_in != '0) begin
         rdo_sram_fault_pkg::collisions++;
         if (rdo_sram_fault_pkg::first_collision == "") begin
           rdo_sram_fault_pkg::first_collision = $sformatf("%m, word %0d at %0t", raddr_in, $time);
