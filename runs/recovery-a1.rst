@@ -1,0 +1,55 @@
+Hold-buffer recovery, attempt 1 (recovery-a1)
+=============================================
+
+Run overhead-1 measured the release build: 8,838 hold buffers in 148,748 routed standard cells,
+6,941 of them on scan paths. Those sat where a chain passed from one branch of the clock tree to
+another (3,463 of 4,796 such pairs buffered, against 5 of 21,537 pairs under one leaf buffer),
+because the chains were stitched after placement along strips of the core and changed leaf every
+few flops. A shift path is a flop's QN straight into the next SI, so any later clock at the
+second flop is a hold miss. The rest were about 590 buffers in front of the macros, 450 at ports
+and 785 at flop inputs.
+
+The attempt changes three things in the flow and nothing in ``rtl/``, ``constraints/`` or
+``tb/``:
+
+* The tree stage restitches each chain once the tree stands (``flow/restitch.tcl``). A chain keeps
+  its flops, ends and lockup latch, and its flops are ordered by the leaf net of their clock, the
+  leaves along the same strips as before. The stage reported ``restitch: 16 chains over 1332 leaf
+  groups, 1316 shift paths from one clock net to another``.
+* Hold is repaired to 6 ps over the hold uncertainty in place of 10 ps, the margin that run
+  correlation-1 justifies.
+* Every timing session reads gates as sign-off does and the port budgets from sign-off's
+  reference register (run correlation-1), so repair and the ECO see sign-off's worst paths.
+
+The flow ran from an empty build folder in 6 min 50 s on 4 threads, with no router marker and no
+overflow. Our own checks on the result passed: floorplan (62.4%), route 7 of 7, the scan shift
+through all 16 restitched chains of the final netlist (16 of 16, 0 bits wrong), the four-state
+reset check of the RTL and the final netlist, SLVT 0% and the BIST read path (2,304 of 2,304).
+``signoff run --only slack,electrical,clocks`` on the same build (folder ``so_a1``) gave slack 63
+of 63 and electrical 19 of 19, with setup +18.1 ps at SS and hold +9.0 ps at FF in ``func``.
+
+=================================  ============================  ====================
+figure                             release build (signoff-c4-9)  attempt 1
+=================================  ============================  ====================
+hold buffers in the final netlist  8,838                         2,763
+inserted behind the tree           6,016                         1,710
+inserted on the global routes      2,843                         1,049
+routed standard cells              148,748                       141,935
+placed standard cells              139,045                       138,165
+utilization at placement           62.6%                         62.4%
+flow setup at SS, final report     +5.9 ps (ECO read +22.6)      +16.1 ps (ECO +16.1)
+flow hold at FF, final report      +7.7 ps                       +10.2 ps
+sign-off setup at SS, ``func``     +19.1 ps                      +18.1 ps
+sign-off hold at FF, ``func``      +8.0 ps                       +9.0 ps
+=================================  ============================  ====================
+
+The hold buffers fell by 69%, below the goal of half the release's count (4,419). The placed
+design changed a little too (880 fewer cells), because the placement stage's repair now times
+gates as sign-off does. Power is not recovered by this: overhead-1 put the hold buffers at 0.2% of
+the workload's power. The power goal of 5% below 288.7 mW needs clock gating of registers that
+hold their value, which overhead-1 prices at up to 8 mW for the enable flops alone and 13.7 mW
+more in plain registers that need new enables in the RTL. That is left for a later attempt.
+
+No reviewer was asked before this attempt, because it changes neither the clock structure nor
+the RTL: the chains keep their members, ends and lockup latch, and the scan shift simulation
+of the final netlist covers the new order.
