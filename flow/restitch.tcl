@@ -125,9 +125,12 @@ proc restitch_chains {old_list new_list} {
                 if {$latch eq "NULL" || $latched eq "NULL"} {
                     error "restitch: chain $chain changes clock but has no lockup latch"
                 }
+                # The latch joins the leaf net of the last hclk flop, so it goes beside that
+                # flop: placed beside the first clk flop, its clock wire ran across the core and
+                # its clock pin's slew reached 138 ps against the 60 ps limit
                 [$latch findITerm D] connect $previous_net
                 [$latch findITerm CLK] connect $previous_clock_net
-                $latch setLocation {*}[inst_centre $inst]
+                $latch setLocation {*}[inst_centre $previous_inst]
                 $latch setPlacementStatus PLACED
                 set previous_net $latched
                 puts $list "$chain [incr position] latch scan_lockup_$chain hclk"
@@ -141,6 +144,7 @@ proc restitch_chains {old_list new_list} {
             set previous_net [[$inst findITerm QN] getNet]
             set previous_clock $clock
             set previous_clock_net [[$inst findITerm CLK] getNet]
+            set previous_inst $inst
             set previous_leaf $leaf
         }
         [$out_gate findITerm A] connect $previous_net
