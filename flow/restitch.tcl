@@ -125,13 +125,9 @@ proc restitch_chains {old_list new_list} {
                 if {$latch eq "NULL" || $latched eq "NULL"} {
                     error "restitch: chain $chain changes clock but has no lockup latch"
                 }
-                # The latch joins the leaf net of the last hclk flop, so it goes beside that
-                # flop: placed beside the first clk flop, its clock wire ran across the core and
-                # its clock pin's slew reached 138 ps against the 60 ps limit
+                # The latch keeps its place and the leaf that the tree built for it. Moved
+                # away from that leaf, its clock pin's slew reached 138 ps against 60.
                 [$latch findITerm D] connect $previous_net
-                [$latch findITerm CLK] connect $previous_clock_net
-                $latch setLocation {*}[inst_centre $previous_inst]
-                $latch setPlacementStatus PLACED
                 set previous_net $latched
                 puts $list "$chain [incr position] latch scan_lockup_$chain hclk"
             }
@@ -143,8 +139,6 @@ proc restitch_chains {old_list new_list} {
             puts $list "$chain [incr position] flop $name $clock"
             set previous_net [[$inst findITerm QN] getNet]
             set previous_clock $clock
-            set previous_clock_net [[$inst findITerm CLK] getNet]
-            set previous_inst $inst
             set previous_leaf $leaf
         }
         [$out_gate findITerm A] connect $previous_net
@@ -154,4 +148,22 @@ proc restitch_chains {old_list new_list} {
     }
     close $list
     puts "restitch: [dict size $members] chains over $leaves leaf groups, $crossings shift paths from one clock net to another"
+
+    # Buffers that placement put on the old shift wires now drive nothing
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL" || [llength [$output getBTerms]] > 0} continue
+            if {[llength [$output getITerms]] > 1} continue
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr removed
+            set found 1
+        }
+    }
+    puts "restitch: $removed buffers left driving nothing removed"
 }
