@@ -43,6 +43,23 @@ sign-off setup at SS, ``func``     +19.1 ps                      +18.1 ps
 sign-off hold at FF, ``func``      +8.0 ps                       +9.0 ps
 =================================  ============================  ====================
 
+The first whole sign-off of the attempt (run signoff-c4-10, ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` in a clean clone of 5571810) passed 27 checks and failed one::
+
+  FAIL  clocks       21 of 24 items passed, 2425 s
+        fail slew/func/TT: 138.12 ps (at most 60), scan_lockup_0/CLK; 1 of 33834 pins over
+  SIGNOFF FAIL rdo_lane (not signed off): 27 passed; failed: clocks
+
+The restitch had moved chain 0's lockup latch beside the first ``clk`` flop and joined its clock
+pin to the leaf of the last ``hclk`` flop, across the core. Joined to that leaf but placed beside
+the last ``hclk`` flop, the latch left its own leaf buffer driving nothing. The latch now keeps the
+place and leaf that the tree gave it, and only its data pins follow the new order; the buffers
+that placement had put on old shift wires and that the new order leaves without a load (5) are
+removed. The layout then read +15.3 ps setup and +4.5 ps hold in the flow (the worst hold end is
+``hready`` into its register), with the latch's clock slew at 25 ps at SS, and no cell without a
+load. The table above is of the first layout, signoff-c4-10's; the whole sign-off of the mended
+layout is run signoff-c4-11.
+
 The hold buffers fell by 69%, below the goal of half the release's count (4,419). The placed
 design changed a little too (880 fewer cells), because the placement stage's repair now times
 gates as sign-off does. Power is not recovered by this: overhead-1 put the hold buffers at 0.2% of

@@ -32,3 +32,5 @@ checks-final-1,2026-12-24,9619ace,4,own checks,,,,,,,,,,,"scan shift, four-state
 overhead-1,2026-12-24,9619ace,4,measurement,148748,,,,,,,,,,"make overhead on the release build of signoff-c4-9: 8838 hold buffers (scan 6941, other 1412, port 451, macro input 34; 743.5 um2), 3463 of 4796 scan pairs across clock branches buffered; 220.7 mW in instances.tsv (macros 63.6%, registers 22.3%, clock network 8.1%) plus 68.0 mW macro estimate; macro leads 19.5 to 47.5 ps at FF; with the workload's pin activity, 17576 flops clocked in half the cycles or more with data under 10% take 22.57 mW internal (enable 8.86, plain 13.69), gating the enable flops saves at most 7.96 mW"
 correlation-1,2026-12-24,9619ace,4,timing correlation,,,,,,,,,,,"flow sessions against signoff-c4-9 on the release database: joint-input timing off and SPEF before the constraints; ECO and final report both +14.0 ps; ports within 1.1 ps (p90), registers 3 to 10 ps pessimistic, hold within 2.9 ps; hold margin 6 ps"
 recovery-a1,2026-12-24,150c1d4,4,gds,132152,33833,16.1,0.0,16.1,10.2,0,0,53582,62.4,"chains restitched by leaf after the tree, hold margin 6 ps: 2,763 hold buffers (8,838 before), 141,935 routed cells; own checks pass; signoff --only slack,electrical: setup +18.1 ps, hold +9.0 ps"
+signoff-c4-10,2026-12-25,5571810,4,whole sign-off,132152,33833,18.1,,,9.0,0,0,53582,62.4,"make signoff --record, recovery attempt 1: SIGNOFF FAIL, 27 passed, clocks 21 of 24 (scan_lockup_0/CLK slew 138 ps at TT against 60, the restitch moved the latch); power 287.9 mW"
+release-1.0.1,2026-12-25,c2ab601,4,release,132152,,19.1,,,8.0,0,0,53582,62.6,"clean clone: make signoff SIGNOFF PASS (29 checks, record 34 of 34); own checks pass on the final netlist; checks-final-selftest 3 of 3; views-3: 0 items failed, tables match; signoff run --release SIGNOFF PASS (29 checks)"

@@ -19,34 +19,45 @@ the middle row at the east, and the row-result store and coefficient buffer alon
 
 ## Status
 
-**Release 1.0: commit 9619ace, run on 2026-12-24 (`runs/release-1.0.rst`).**
-The lane is **signed off**. `make signoff` from a clean clone of 9619ace (run signoff-c4-9)
-gave SIGNOFF PASS with all 28 checks passing, among them slack in every mode at SS and FF,
-port skew, gate simulation of both netlists, DRC, LVS, equivalence, static IR, mutants,
-coverage and every goal, the 32x32 DCT interval included (539 cycles at four columns against
-540). Our own checks on the same build pass. `make views` in the same clone built the hand-off
-set and read every view back (`views: 0 items failed`), and
-`signoff run signoff/rdo_lane.toml --release` gave SIGNOFF PASS with 29 checks passing, its record
-check included (run release-1.0). That check compared against the record that signoff-c4-9 had
-just written into the clone, which was committed only afterwards (95a164a). Commit 9619ace itself
-holds the record of signoff-c4-8, so a clean clone of it fails the record check on the wire
-length; the design and its other figures are the same. Release 1.0.1 holds its own record and
-changes no design file. `doc/build.rst` gives the release procedure, and `doc/integration.rst`
-is written for the chip team.
+**Release 1.0.1: commit c2ab601, run on 2026-12-25 (`runs/release-1.0.1.rst`).** The lane is
+**signed off**. `make signoff` from a clean clone of c2ab601, without `--record`, gave SIGNOFF
+PASS with all 29 checks passing, the record check included (34 of 34 figures against those that
+signoff-c4-9 recorded), among them slack in every mode at SS and FF, port skew, gate simulation
+of both netlists, DRC, LVS, equivalence, static IR, mutants, coverage and every goal, the 32x32
+DCT interval included (539 cycles at four columns against 540). Our own checks on the same build
+pass, now on the final netlist. `make views` in the same clone read every view back and found the
+Integration chapter's tables equal to the views it built, and
+`signoff run signoff/rdo_lane.toml --release` gave SIGNOFF PASS with 29 checks passing (run release-1.0.1). The design and its figures are
+those of release 1.0. `doc/build.rst` gives the release procedure, and `doc/integration.rst` is
+written for the chip team.
 
 Releases are named by their commit:
 
 | release | commit | date | runs | what changed |
 |---|---|---|---|---|
 | 1.0 | 9619ace | 2026-12-24 | signoff-c4-9, views-2, release-1.0 | the first sign-off; the commit holds the record of signoff-c4-8, so its own clean clone fails the record check |
+| 1.0.1 | c2ab601 | 2026-12-25 | release-1.0.1, views-3 | no design change: the commit holds its own record, our own checks read the final netlist, the Integration chapter's tables are generated from the views, and the two-port models count same-word reads from their first idle edge (a netlist started from all ones failed every gate simulation of a first candidate, 4ce3f2b) |
 
-Nothing of the specification's targets is open. The release run's mutant check left one new
-survivor, the sequencer's early-flag clear inverted where it feeds the bypass flag, which cannot
-change a port (reasoned in the Verification chapter). After the release the two-port models
-gained a count of same-cycle reads that the bench checks, which fails the gap run on the clear
-inverted as a whole without the RTL's assertions (`runs/mutant-clear-1.rst`); it changes no
-design file and is not in 9619ace. The infrastructure unit bench's `sram` test is a listed miss
-in `signoff/pending` under a key of our own.
+**After release 1.0.1**, main holds the first attempt of a hold-buffer and power recovery and a
+flow whose timing agrees with sign-off (runs correlation-1, overhead-1 and recovery-a1). It changes
+the flow and no file of `rtl/`, `constraints/` or `tb/`, and it is not a release. Its first whole
+sign-off, signoff-c4-10, failed one clock-slew item at the restitched chain's lockup latch, which
+has since been mended.
+
+| figure | goal | release 1.0.1 | main |
+|---|---|---|---|
+| hold buffers | at most 4,419 | 8,838 (views-2) | 2,795 (flow, recovery-a1) |
+| routed standard cells | | 148,748 (views-2) | 141,965 (flow, recovery-a1) |
+| power, workload at TT | at most 274 mW | 288.7 mW (signoff-c4-9) | 287.9 mW (signoff-c4-10) |
+| flow setup, final report against the ECO session | within 1 ps | +5.9 against +22.6 ps | +15.3 against +15.3 ps (recovery-a1) |
+
+Nothing of the specification's targets is open. The mutant check leaves one survivor that
+came with release 1.0, the sequencer's early-flag clear inverted where it feeds the bypass flag,
+which cannot change a port (reasoned in the Verification chapter). The two-port models count
+same-cycle reads, which the bench checks; that fails the gap run on the clear inverted as a whole
+without the RTL's assertions (`runs/mutant-clear-1.rst`, `runs/release-1.0.1.rst`). The
+infrastructure unit bench's `sram` test is a listed miss in `signoff/pending` under a key of our
+own.
 
 The lane runs at `COLUMNS` = 4 (the requirements accept 4 to 8), and the flow takes it from RTL
 to a routed, filled layout with GDS in about 10 minutes on 4 threads. The lane is one flat
@@ -62,7 +73,8 @@ denser power grid (run ir-c4-2), and `rtl/` gained the column release (run
 interval-32x32-a1), the last-tile bypass (run interval-32x32-a2) and the fix of its early
 flag's clear (run r28-clear-1), which fill the same core to 62.6%.
 
-The layout and sign-off figures come from run signoff-c4-9 (commit 9619ace), the bench figures
+The table below is release 1.0.1's. Its layout and sign-off figures come from run signoff-c4-9
+(commit 9619ace), which release 1.0.1's clean-clone run repeated exactly, the bench figures
 from its bench check and `tb/run.sh` on the same RTL; `runs/` holds the run table and records,
 and `runs/signoff.csv` the figures that signoff-c4-9 recorded.
 
