@@ -113,15 +113,22 @@ module fakeregfile_128x64 (
     end
   end
 
-  // Until both ports have been idle at one read edge, the enables hold the power-up state of the
-  // collar's request flops, which the reset clears. A netlist started from all ones reads and
-  // writes the top word at that edge, so same-word reads are counted only from the first idle edge.
+  // Until the reset has cleared the collar's request flops, the enables hold their power-up
+  // state, and a netlist started from all ones or at random reads and writes one word in the
+  // first few edges. Same-word reads are counted only once both ports have been idle at eight
+  // read edges in a row, which the reset's minimum length gives and a random start does not.
   logic started = 1'b0;
+  int unsigned idle_edges = 0;
 
   // Read port
   always @(posedge rclk) begin
     if (ren_in === 1'b0 && wen_in === 1'b0) begin
-      started <= 1'b1;
+      if (idle_edges >= 7) begin
+        started <= 1'b1;
+      end
+      idle_edges <= idle_edges + 1;
+    end else begin
+      idle_edges <= 0;
     end
     if (ren_in === 1'bx || (ren_in === 1'b1 && $isunknown(raddr_in))) begin
       rdata_out <= 'x;
