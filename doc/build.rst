@@ -380,8 +380,12 @@ within its tolerance). We make a release in this order.
 
 #. In a clean clone of the candidate, ``make signoff THREADS=8 SIGNOFF_ARGS=--record``. It must
    give SIGNOFF PASS (the record check is then not applicable) and our own checks must pass.
-#. Commit ``runs/signoff.csv`` from that clone, with the README's figures of that run. This
-   commit is the release. Nothing of ``rtl/``, ``constraints/``, ``flow/`` or ``tb/`` may change
+#. In the same clone, ``make views THREADS=8``, then ``make doc-integration VIEWS_RUN=NAME`` and
+   ``make doc-port-margins SIGNOFF_RUN=NAME`` with the names of the two runs, which write the
+   Integration chapter's tables from that build; the same names become the defaults of
+   ``VIEWS_RUN`` and ``SIGNOFF_RUN`` in ``Makefile.flow``.
+#. Commit ``runs/signoff.csv`` and the chapter from that clone, with the README's figures of that
+   run. This commit is the release. Nothing of ``rtl/``, ``constraints/``, ``flow/`` or ``tb/`` may change
    between the candidate and it.
 #. In a fresh clean clone of the release commit, ``make signoff THREADS=8`` without ``--record``.
    This is the release's sign-off, and it must give SIGNOFF PASS with the record compared. Then,

@@ -60,6 +60,23 @@ removed. The layout then read +15.3 ps setup and +4.5 ps hold in the flow (the w
 load. The table above is of the first layout, signoff-c4-10's; the whole sign-off of the mended
 layout is run signoff-c4-11.
 
+The whole sign-off of the mended layout (run signoff-c4-11, ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` in a clean clone of 9d5f79f) passed 27 checks, among them slack 63 of 63
+(setup +15.9 ps at SS, hold +3.3 ps at FF), clocks 24 of 24 and our own checks, and failed one::
+
+  FAIL  gatesim      11 of 22 items passed, 2418 s
+        fail final/test=workload: fails from seed3: BENCH FAIL, after: ERROR cycle 54486
+        (40373.876 ns): 4 reads of a two-port macro word in the cycle it was written, the first in
+        rdo_lane_tb.dut.u_u_resbuf.g_bank[1].u_sram.u_macro, word 121 at 2000
+  SIGNOFF FAIL rdo_lane (not signed off): 27 passed; failed: gatesim
+
+The design is not at fault: the final netlist started from random values (seed 3) read and wrote
+one word of a macro 2 ns in, before the reset had cleared the collar's request flops, after one
+idle edge had already armed the models' count. The models now arm it after eight idle read edges
+in a row (a25d787), which a reset of the specified length gives. The record that signoff-c4-11
+wrote is not committed, since that run did not pass, and the clean-clone sign-off of this
+attempt is still to be made. Its power was 288.1 mW on the workload at TT.
+
 The hold buffers fell by 69%, below the goal of half the release's count (4,419). The placed
 design changed a little too (880 fewer cells), because the placement stage's repair now times
 gates as sign-off does. Power is not recovered by this: overhead-1 put the hold buffers at 0.2% of

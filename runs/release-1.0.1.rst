@@ -68,5 +68,11 @@ flops, SLVT 0 of 148,748 standard cells, the scan shift through all 16 chains (1
 four-state reset check of the RTL and of the final netlist (8 of 8 each), route 7 of 7 and the
 BIST read path 2,304 of 2,304.
 
+Left open: release 1.0.1's models arm their count at the first idle read edge. Its own gate
+simulations passed, but a later netlist started at random met a same-word read within the reset's
+first cycles after such an edge (run signoff-c4-11, ``runs/recovery-a1.rst``), so main's models
+arm after eight idle edges in a row. The change concerns the bench's count only, and release
+1.0.1 is left as it was.
+
 Not run: DRC and LVS of the hand-off folder, whose GDS is the one that sign-off checked. The
 macros' GDS cells are empty, since the kit has no layout of them.

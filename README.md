@@ -41,14 +41,22 @@ Releases are named by their commit:
 **After release 1.0.1**, main holds the first attempt of a hold-buffer and power recovery and a
 flow whose timing agrees with sign-off (runs correlation-1, overhead-1 and recovery-a1). It changes
 the flow and no file of `rtl/`, `constraints/` or `tb/`, and it is not a release. Its first whole
-sign-off, signoff-c4-10, failed one clock-slew item at the restitched chain's lockup latch, which
-has since been mended.
+sign-off (signoff-c4-10) failed a clock-slew item at the restitched chain's lockup latch, and the
+second (signoff-c4-11), on the mended layout, passed every check but the gate simulation, which
+the models' count of same-word reads failed in the reset's first cycles of a random start. Both
+were mended in the flow and in the models, and the clean-clone sign-off of this attempt is still
+to be made. The Integration chapter's tables are still release 1.0.1's, so `make views` on main
+reports them as differing until the next record commit writes them from its own views. The power goal is not reached: the registers that hold their value draw 22.6 mW, of
+which clock gating of the existing enable flops could take at most 8 mW, so 5% needs new enables
+in the RTL (run overhead-1).
 
 | figure | goal | release 1.0.1 | main |
 |---|---|---|---|
-| hold buffers | at most 4,419 | 8,838 (views-2) | 2,795 (flow, recovery-a1) |
-| routed standard cells | | 148,748 (views-2) | 141,965 (flow, recovery-a1) |
-| power, workload at TT | at most 274 mW | 288.7 mW (signoff-c4-9) | 287.9 mW (signoff-c4-10) |
+| hold buffers | at most 4,419 | 8,838 (views-2) | 2,795 (flow of 9d5f79f, recovery-a1) |
+| routed standard cells | | 148,748 (views-2) | 141,965 (flow of 9d5f79f) |
+| power, workload at TT | at most 274 mW | 288.7 mW (signoff-c4-9) | 288.1 mW (signoff-c4-11) |
+| setup at SS, sign-off | no negative slack | +19.1 ps (signoff-c4-9) | +15.9 ps (signoff-c4-11) |
+| hold at FF, sign-off | no negative slack | +8.0 ps (signoff-c4-9) | +3.3 ps (signoff-c4-11) |
 | flow setup, final report against the ECO session | within 1 ps | +5.9 against +22.6 ps | +15.3 against +15.3 ps (recovery-a1) |
 
 Nothing of the specification's targets is open. The mutant check leaves one survivor that
