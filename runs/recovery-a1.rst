@@ -73,7 +73,10 @@ SIGNOFF_ARGS=--record`` in a clean clone of 9d5f79f) passed 27 checks, among the
 The design is not at fault: the final netlist started from random values (seed 3) read and wrote
 one word of a macro 2 ns in, before the reset had cleared the collar's request flops, after one
 idle edge had already armed the models' count. The models now arm it after eight idle read edges
-in a row (a25d787), which a reset of the specified length gives. The record that signoff-c4-11
+in a row (a25d787), which a reset of the specified length gives. With them, ``signoff run --only
+gatesim`` on the same layout (rebuilt from 9d5f79f, folder ``so_gs2``) passed 22 of 22, and the
+inverted early-flag clear, built without assertions, still fails ``+test=gap`` with the same 16
+reads (the first at 50,498,000 ps) and ``BENCH FAIL``. The record that signoff-c4-11
 wrote is not committed, since that run did not pass, and the clean-clone sign-off of this
 attempt is still to be made. Its power was 288.1 mW on the workload at TT.
 
