@@ -183,15 +183,27 @@ module rdo_lane
   logic output_enable;
   logic md_enable;
 
+  logic resbuf_open;
+  logic rowstore_open;
+  logic coefbuf_open;
+  logic fwd_transpose_open;
+  logic inv_transpose_open;
+
+  assign resbuf_open = resbuf_enable | open_gates;
+  assign rowstore_open = rowstore_enable | open_gates;
+  assign coefbuf_open = coefbuf_enable | open_gates;
+  assign fwd_transpose_open = fwd_transpose_enable | open_gates;
+  assign inv_transpose_open = inv_transpose_enable | open_gates;
+
   rdo_clock_gate u_input_gate (.clk(clk), .enable(input_enable | open_gates), .test_enable(scan_en), .gated_clk(input_clk));
-  rdo_clock_gate u_resbuf_gate (.clk(clk), .enable(resbuf_enable | open_gates), .test_enable(scan_en), .gated_clk(resbuf_clk));
+  rdo_clock_gate u_resbuf_gate (.clk(clk), .enable(resbuf_open), .test_enable(scan_en), .gated_clk(resbuf_clk));
   rdo_clock_gate u_fwd_gate (.clk(clk), .enable(fwd_feed_enable | fwd_engine_enable | fwd_result_enable | open_gates), .test_enable(scan_en), .gated_clk(fwd_clk));
-  rdo_clock_gate u_rowstore_gate (.clk(clk), .enable(rowstore_enable | open_gates), .test_enable(scan_en), .gated_clk(rowstore_clk));
+  rdo_clock_gate u_rowstore_gate (.clk(clk), .enable(rowstore_open), .test_enable(scan_en), .gated_clk(rowstore_clk));
   rdo_clock_gate u_quant_gate (.clk(clk), .enable(quant_enable | quant_result_enable | open_gates), .test_enable(scan_en), .gated_clk(quant_clk));
-  rdo_clock_gate u_coefbuf_gate (.clk(clk), .enable(coefbuf_enable | open_gates), .test_enable(scan_en), .gated_clk(coefbuf_clk));
-  rdo_clock_gate u_fwd_transpose_gate (.clk(clk), .enable(fwd_transpose_enable | open_gates), .test_enable(scan_en), .gated_clk(fwd_transpose_clk));
+  rdo_clock_gate u_coefbuf_gate (.clk(clk), .enable(coefbuf_open), .test_enable(scan_en), .gated_clk(coefbuf_clk));
+  rdo_clock_gate u_fwd_transpose_gate (.clk(clk), .enable(fwd_transpose_open), .test_enable(scan_en), .gated_clk(fwd_transpose_clk));
   rdo_clock_gate u_inv_gate (.clk(clk), .enable(inv_feed_enable | inv_engine_enable | inv_result_enable | open_gates), .test_enable(scan_en), .gated_clk(inv_clk));
-  rdo_clock_gate u_inv_transpose_gate (.clk(clk), .enable(inv_transpose_enable | open_gates), .test_enable(scan_en), .gated_clk(inv_transpose_clk));
+  rdo_clock_gate u_inv_transpose_gate (.clk(clk), .enable(inv_transpose_open), .test_enable(scan_en), .gated_clk(inv_transpose_clk));
   rdo_clock_gate u_sse_gate (.clk(clk), .enable(sse_enable | open_gates), .test_enable(scan_en), .gated_clk(sse_clk));
   rdo_clock_gate u_sequencer_gate (.clk(clk), .enable(sequencer_enable | open_gates), .test_enable(scan_en), .gated_clk(sequencer_clk));
   rdo_clock_gate u_output_gate (.clk(clk), .enable(output_enable | open_gates), .test_enable(scan_en), .gated_clk(output_clk));
@@ -680,7 +692,10 @@ module rdo_lane
     .read_data(res_read_data),
     .bist_mode(bist_mode),
     .bist_op(bist_op[0]),
-    .bist_fail(bist_fail[3:0])
+    .bist_fail(bist_fail[3:0]),
+    .lane_clk(clk),
+    .clock_open(resbuf_open),
+    .test_enable(scan_en)
   );
 
   // ---------------------------------------------------------------------------
@@ -903,7 +918,10 @@ module rdo_lane
     .read_data(row_read_data),
     .bist_mode(bist_mode),
     .bist_op(bist_op[1]),
-    .bist_fail(bist_fail[11:4])
+    .bist_fail(bist_fail[11:4]),
+    .lane_clk(clk),
+    .clock_open(rowstore_open),
+    .test_enable(scan_en)
   );
 
   // ---------------------------------------------------------------------------
@@ -1061,7 +1079,10 @@ module rdo_lane
     .pool_active(pool_active),
     .bist_mode(bist_mode),
     .bist_op(bist_op[4]),
-    .bist_fail(bist_fail[35:28])
+    .bist_fail(bist_fail[35:28]),
+    .lane_clk(clk),
+    .clock_open(coefbuf_open),
+    .test_enable(scan_en)
   );
 
   // ---------------------------------------------------------------------------
@@ -1105,7 +1126,10 @@ module rdo_lane
     .read_data(fwd_transpose_read_data),
     .bist_mode(bist_mode),
     .bist_op(bist_op[2]),
-    .bist_fail(bist_fail[19:12])
+    .bist_fail(bist_fail[19:12]),
+    .lane_clk(clk),
+    .clock_open(fwd_transpose_open),
+    .test_enable(scan_en)
   );
 
   logic inv_in_valid;
@@ -1263,7 +1287,10 @@ module rdo_lane
     .read_data(inv_transpose_read_data),
     .bist_mode(bist_mode),
     .bist_op(bist_op[3]),
-    .bist_fail(bist_fail[27:20])
+    .bist_fail(bist_fail[27:20]),
+    .lane_clk(clk),
+    .clock_open(inv_transpose_open),
+    .test_enable(scan_en)
   );
 
   // ---------------------------------------------------------------------------

@@ -32,7 +32,10 @@ module rdo_resbuf
 
   input  logic bist_mode,
   input  bist_op_t bist_op,
-  output logic [3:0] bist_fail
+  output logic [3:0] bist_fail,
+  input  logic lane_clk,
+  input  logic clock_open,
+  input  logic test_enable
 );
 
   // Write: patch 0 (left pair of columns) lies in the bank of the row pair's parity
@@ -121,7 +124,10 @@ module rdo_resbuf
       .rdata(rdata[i]),
       .bist_mode(bist_mode),
       .bist_op(bist_op),
-      .bist_fail(bist_fail[i])
+      .bist_fail(bist_fail[i]),
+      .lane_clk(lane_clk),
+      .clock_open(clock_open),
+      .test_enable(test_enable)
     );
   end
 

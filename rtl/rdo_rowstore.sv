@@ -36,7 +36,10 @@ module rdo_rowstore
 
   input  logic bist_mode,
   input  bist_op_t bist_op,
-  output logic [7:0] bist_fail
+  output logic [7:0] bist_fail,
+  input  logic lane_clk,
+  input  logic clock_open,
+  input  logic test_enable
 );
 
   // Write: both patches at one group address, patch 0 in the row pair's parity
@@ -123,7 +126,10 @@ module rdo_rowstore
       .rdata(rdata[i]),
       .bist_mode(bist_mode),
       .bist_op(bist_op),
-      .bist_fail(bist_fail[i])
+      .bist_fail(bist_fail[i]),
+      .lane_clk(lane_clk),
+      .clock_open(clock_open),
+      .test_enable(test_enable)
     );
   end
 

@@ -35,7 +35,10 @@ module rdo_transpose
 
   input  logic bist_mode,
   input  bist_op_t bist_op,
-  output logic [7:0] bist_fail
+  output logic [7:0] bist_fail,
+  input  logic lane_clk,
+  input  logic clock_open,
+  input  logic test_enable
 );
 
   // Index of a sample from its row pair and column quad
@@ -171,7 +174,10 @@ module rdo_transpose
       .rdata(rdata[i]),
       .bist_mode(bist_mode),
       .bist_op(bist_op),
-      .bist_fail(bist_fail[i])
+      .bist_fail(bist_fail[i]),
+      .lane_clk(lane_clk),
+      .clock_open(clock_open),
+      .test_enable(test_enable)
     );
   end
 
