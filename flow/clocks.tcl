@@ -12,6 +12,22 @@ proc macro_clock_pins {inst} {
     return $pins
 }
 
+# Where the tree's clock enters a macro: the CLK pin of the clock gate that drives a clock pin
+# alone, else the clock pin itself
+proc macro_clock_entries {inst} {
+    set entries {}
+    foreach iterm [macro_clock_pins $inst] {
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [[$driver getMTerm] getName] eq "GCLK" && [llength [$net getITerms]] == 2} {
+            lappend entries [[$driver getInst] findITerm CLK]
+        } else {
+            lappend entries $iterm
+        }
+    }
+    return $entries
+}
+
 proc sram_macros {} {
     set macros {}
     foreach inst [[ord::get_db_block] getInsts] {

@@ -8,14 +8,16 @@ set block [ord::get_db_block]
 
 switch $::env(FLOW_STEP) {
     tree {
-        # The macros' clock pins come off before the tree. The tree builder would balance them
-        # against the registers, and we want them early instead.
+        # The macros' clock entries (each port's own clock gate) come off before the tree. The
+        # tree builder would balance them against the registers, and we want them early instead.
         set macro_nets {}
         foreach inst [sram_macros] {
-            set net [[lindex [macro_clock_pins $inst] 0] getNet]
-            foreach iterm [macro_clock_pins $inst] {
+            set entries [macro_clock_entries $inst]
+            dict set macro_entries [$inst getName] $entries
+            set net [[lindex $entries 0] getNet]
+            foreach iterm $entries {
                 if {[$iterm getNet] ne $net} {
-                    error "[$inst getName] has its clock pins on different nets"
+                    error "[$inst getName] has its clock entries on different nets"
                 }
                 $iterm disconnect
             }
@@ -31,7 +33,7 @@ switch $::env(FLOW_STEP) {
         # The chains follow the leaves of the new tree
         restitch_chains $::env(FLOW_SCAN_CHAINS) $::env(FLOW_TREE_CHAINS)
 
-        # Each macro gets a buffer of its own, beside its clock pins, on the tree that clocks its
+        # Each macro gets a buffer of its own, beside its clock gates, on the tree that clocks its
         # request flops. It starts on the net two levels above their leaves and climbs, through
         # clock gates too, until it leads those flops by macro_clock_lead at the fast corner or
         # reaches the net that the macro had before the tree.
@@ -55,18 +57,23 @@ switch $::env(FLOW_STEP) {
             lappend path $gate_net
             set level [expr {min(2, [llength $path] - 1)}]
 
-            foreach iterm [macro_clock_pins $inst] {
+            set entries [dict get $macro_entries [$inst getName]]
+            foreach iterm $entries {
                 $iterm connect [lindex $path $level]
             }
-            set pin [[lindex [macro_clock_pins $inst] 0] getBBox]
-            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-            set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            set x [expr {int([mean [lmap iterm $entries { expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2} }]])}]
+            set y [expr {int([mean [lmap iterm $entries { expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2} }]])}]
             set name [string map {\\ {} . _ [ _ ] _} [$inst getName]]
             set buffer [insert_buffer -buffer_cell $macro_clock_buffer \
-                -load_pins [lmap iterm [macro_clock_pins $inst] { sta_pin $iterm }] \
+                -load_pins [lmap iterm $entries { sta_pin $iterm }] \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
                 -buffer_name ${name}_clock -net_name ${name}_clock]
             set buffer [$block findInst [get_full_name $buffer]]
+            foreach iterm $entries {
+                if {[[$iterm getMTerm] getName] eq "CLK"} {
+                    replace_cell [get_cells [string map {\\ {}} [[$iterm getInst] getName]]] $macro_clock_gate
+                }
+            }
             dict set macro_branch [$inst getName] [list $buffer $path $level]
         }
         detailed_placement

@@ -47,6 +47,11 @@ set tree_max_slew 60
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_lead 20
 
+# Each macro clock pin has its own clock gate. As synthesized (ICGx1, RVT) it took 78 ps at FF to
+# drive the pin, with 290 ps of slew, so that no branch left the macro early. ICGx8DC in LVT took
+# 18 ps and 35 ps of slew; ICGx5 still gave 54 ps of slew against the limit of 60.
+set macro_clock_gate ICGx8DC_ASAP7_75t_L
+
 # Repair behind the tree, in ps. Extraction took 6 to 9 ps off the global routes' slack on the
 # md_threshold pin paths, which then missed by 2.3 ps, so setup repair aims 10 ps over. Hold is
 # repaired to 6 ps over the hold uncertainty: the worst hold slack fell by 2.3 ps from the global
