@@ -116,14 +116,17 @@ minutes with every report and wrote the same DEF at every stage. The reports of 
 each. The views' times were measured on the database of run route-c4-2. ``make flow-times`` prints the times of the last run of each stage from
 ``build/flow/logs/*.seconds``.
 
-Clock tree. The macros' clock pins are taken off their nets before the tree is built, because
-the tree builder would balance them against the registers. The trees of ``clk`` and ``hclk``
+Clock tree. Each macro clock pin is driven by its own clock gate, and the CLK pins of those gates
+are taken off their nets before the tree is built, because the tree builder would balance them
+against the registers. The trees of ``clk`` and ``hclk``
 are built of LVT buffers with a skew bound of 30 ps and a slew bound of 60 ps at the slow corner,
 and clock wires are estimated with M5's resistance. Each macro then gets a BUFx12f of its own
-beside its clock pins, on the tree that clocks its request flops. The buffer starts two levels
+beside its clock gates, on the tree that clocks its request flops, and the gates become
+ICGx8DC in LVT. As synthesized (ICGx1 in RVT) a gate took 78 ps at the fast corner to drive the
+macro's 25 fF clock pin, with 290 ps of slew, so that no branch could leave the macro early. The buffer starts two levels
 above the flops' leaf buffers and climbs until the macro's clock leads the request flops' mean
-arrival by at least 20 ps at the fast corner, or until it reaches the net that the macro was on
-before the tree (the clock gate of its buffer). The macros need 50 ps of input hold at every
+arrival by at least 20 ps at the fast corner, or until it reaches the net that the macro's gates were on
+before the tree (the lane clock, through the clock gate of its buffer). The macros need 50 ps of input hold at every
 corner, and that lead pays for most of it. The stage reads the constraints again once the tree
 is marked built, so that the port budgets count from the registers' mean clock arrival.
 

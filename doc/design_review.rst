@@ -14,7 +14,9 @@ review of the fixed plan, and R20 from a trial of the implementation. R21 to
 R27 come from a review of the change that built R19, the release of the column
 passes by countdown, which was reviewed before it was built. R28 to R33 come
 from a review of the last-tile bypass, which takes the first tile of the last
-row pair from a copy beside the result register at 32x32, before it was built. Each row gives
+row pair from a copy beside the result register at 32x32, before it was built. R34 to R37
+come from a review of the macro clock gates (a gate in front of every macro clock pin), made on
+the first version of that change before its layout was judged. Each row gives
 the failing case, its severity, the fix or the rule that the specification now
 takes, and the test or run that covers it, named as in the Verification_
 chapter.
@@ -436,6 +438,53 @@ chapter.
        gives 34 cycles at 32x32.
      - the variant ``inverse_no_word`` of ``tests/unit/release/run.sh``, run
        on ``+test=random +seed=1``
+   * - R34
+     - high
+     - An ICGx1 driving a macro clock pin (25 fF) adds 76 ps at the fast
+       corner and leaves 357 to 399 ps of slew on its output at the slow one,
+       against the cell's own limit of 320 ps. Every macro would clock 25 to
+       55 ps after its request flops, and the electrical check would fail on
+       all 64 gates.
+     - The tree stage makes every macro clock gate ICGx8DC in LVT (18 ps at
+       the fast corner, about 35 ps of slew at the slow one), as the layout
+       already resizes the unit gates. ``rdo_clock_gate`` keeps its ICGx1.
+     - the tree log's macro branch lines and the electrical and clocks checks
+       of the whole sign-off (run recovery-a2)
+   * - R35
+     - medium
+     - Behind its buffer's gate the macro gate's delay comes straight off the
+       macro's lead, since the tree stage hangs a macro no higher than the net
+       it had before the tree. The first layout with ICGx8DC had leads of 5 to
+       33 ps at the fast corner (24 of 36 under 20 ps) and 4,466 hold buffers,
+       about 1,600 of them in front of macro pins.
+     - Each macro gate takes the lane clock, and the enable of the buffer's
+       gate is ANDed into its own. An edge passes only when both would have
+       passed it, so the macro sees the same edges, and its branch can climb
+       above the buffer's gate.
+     - ``tests/unit/sram_gate/run.sh``, which runs each wrapper against the
+       ungated one of release 1.0.1 cycle by cycle behind a unit gate with its
+       own random enable, through resets, BIST and ``scan_en`` (it fails with a
+       read gate opened by the write enable), and run recovery-a2
+   * - R36
+     - low
+     - The documents still describe one gate per buffer and 13 gates in all.
+     - The Specification (Clocks, resets and modes), the Infrastructure
+       chapter (wrappers, module ports), the Build chapter (clock tree) and
+       the Integration chapter (scan) describe the 77 gates.
+     - ``make views``, which compares the Integration chapter's scan table,
+       with its clock-gate count, to the built views
+   * - R37
+     - low
+     - The two-port models arm their same-word count only on idle read edges,
+       which the gated clocks now give only while ``rst`` or ``scan_en`` holds
+       the gates open. A change that dropped ``rst`` from the gates' enables
+       would pass every bench and leave the count unarmed.
+     - No change to the design. The count's arming is tested on its own.
+     - the collision probe of ``tests/unit/sram_gate/run.sh``, which runs
+       first with ``scan_en`` low: a reset of the specified length must arm
+       the gated models' count (it fails with ``rst`` taken out of the
+       two-port gates' enables), and a same-word read and write in BIST mode
+       must then be counted
 
 What was checked and found sound in the first review: the 2x2-patch residual
 words give different banks for row and column tiles in each half under a

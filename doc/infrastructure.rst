@@ -19,8 +19,12 @@ a flop. The BIST multiplexer sits in front of those flops, on the D side, so a
 functional path reaches a macro pin through one multiplexer and one flop and
 nothing after the flop. The macro's read data goes straight into the capture
 flops, which are functional, and the BIST comparator reads the capture flops'
-outputs. The macro instance is ``u_macro`` and both its clock pins take the
-wrapper's ``clk`` with no gate between.
+outputs. The macro instance is ``u_macro``. Each of its clock pins has a clock gate of
+its own (``u_macro_gate`` on a single-port macro, ``u_read_gate`` and
+``u_write_gate`` on a two-port one), which takes ``lane_clk`` and opens when
+``clock_open`` is high together with the port's request flop or ``rst``. The
+gates thereby pass exactly the edges of ``clk`` at which the port is enabled,
+and they are open whenever ``test_enable`` is high.
 
 ==================  ====================  ============================================
 Wrapper             Macro                 Functional ports
@@ -35,8 +39,11 @@ rdo_sram_1p_128x64  fakeram7_128x64       ``ce``, ``we``, ``addr[6:0]``,
                                           ``wdata[63:0]``, ``rdata[63:0]``
 ==================  ====================  ============================================
 
-Every wrapper also has ``clk``, ``rst`` (the synchronous core reset),
-``bist_mode``, ``bist_op`` (``rdo_pkg::bist_op_t``) and ``bist_fail``. The
+Every wrapper also has ``clk`` (its buffer's gated clock), ``rst`` (the
+synchronous core reset), ``bist_mode``, ``bist_op`` (``rdo_pkg::bist_op_t``),
+``bist_fail``, ``lane_clk`` (the lane's clock ahead of the buffer's gate),
+``clock_open`` (the enable of the buffer's gate) and ``test_enable``
+(``scan_en``). The
 two-port write mask has one bit per 16-bit lane (bit l enables data bits
 16l+15 to 16l), because every user writes whole samples. The collar holds it
 in four flops, each driving the 16 mask pins of its lane. The residual buffer
@@ -494,7 +501,8 @@ Module ports
 flops. ``rdo_reset_sync`` has ``clk``, ``reset_n`` and ``reset``.
 ``rdo_clock_gate`` has ``clk``, ``enable``, ``test_enable`` and
 ``gated_clk`` around ICGx1, and its ``enable`` must be forced high by the
-unit's reset. The other modules are wired as follows (all core-side signals on
+unit's reset. The layout makes the macro clock gates ICGx8DC, because an ICGx1
+is too weak for a macro's clock pin. The other modules are wired as follows (all core-side signals on
 ``clk``, all fabric-side ones on ``hclk``).
 
 =================  ============================================================

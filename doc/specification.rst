@@ -251,10 +251,22 @@ Clock      Period       Domain
 
 Clock gates are ICG cells behind ``rdo_clock_gate``, one per unit and one per
 buffer, and the collar flops of a buffer share their buffer's gate. The test
-enable of every gate is ``scan_en``. The macros of a buffer take that
-buffer's gated clock too, since a macro only works while its buffer's gate is
-open. Behind the gate the clock tree hangs the macro clock pins on a branch of
-their own about 20 ps early (see SRAM paths under Timing budgets).
+enable of every gate is ``scan_en``.
+
+Each macro clock pin has a gate of its own in the SRAM wrapper, 64 in all. A
+single-port macro's clock opens with the request flop of its chip enable, and
+a two-port macro's read and write clocks open with the request flops of their
+own port. Each of these enables is ANDed with the enable of the buffer's gate,
+and each gate also opens while the buffer's reset is high. A macro clock pin
+therefore sees an edge exactly when the macro sampled an enable of 1 before,
+and stays still in the cycles in which the macro did nothing. The macros'
+Liberty charges every clock edge the same energy whether the macro is enabled
+or not, and their clock pins took about 130 mW of the lane's 288 mW at TT on
+the sign-off workload (run overhead-1). The macro gates take the lane clock
+and the buffer gate's enable rather than the buffer's gated clock. The result
+is the same clock, but one gate level higher in the tree, so that the clock
+tree can still hang each macro on a branch of its own about 20 ps early (see
+SRAM paths under Timing budgets).
 
 Configuration written over AHB crosses to the core by a toggle handshake. The
 core holds two banks of the level and type cost tables. A commit fills the
