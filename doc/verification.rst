@@ -322,7 +322,13 @@ of every column release (``--run`` traces another run, ``--size`` another
 size). Neither is a sign-off run.
 
 The unit benches under ``tests/unit/`` (arithmetic, engine, datapath,
-infrastructure, release) are run by hand, not in CI. A unit test that fails
+infrastructure, release, SRAM gate) are run by hand, not in CI. The SRAM gate
+bench (``tests/unit/sram_gate/run.sh``) runs each SRAM wrapper with its macro
+clock gates beside the ungated wrapper of release 1.0.1 (commit c2ab601, read
+from the repository's history), both behind a unit gate with its own random
+enable, and compares read data, BIST fails and the memories through random
+traffic, resets, BIST and ``scan_en``. It first checks that a reset of the
+specified length arms the two-port models' same-word count. A unit test that fails
 stands in ``signoff/pending`` under a key of its own, with its reason. The infrastructure bench's ``sram``
 test is one: it reads a word in the cycle it is written and expects the old
 word, which the collars' same-word check now stops.
