@@ -36,11 +36,14 @@ switch $::env(FLOW_STEP) {
         # Each macro gets a buffer of its own, beside its clock gates, on the tree that clocks its
         # request flops. It starts on the net two levels above their leaves and climbs, through
         # clock gates too, until it leads those flops by macro_clock_lead at the fast corner or
-        # reaches the net that the macro had before the tree.
+        # reaches the net that the macro had before the tree. It never hangs below a clock gate of
+        # the tree: the macro's own gates take the lane clock in the netlist, with the enable of
+        # the buffer's gate, and equivalence wants each gate on the clock that synthesis gave it.
         foreach inst [sram_macros] {
             set gate_net [$block findNet [dict get $macro_nets [$inst getName]]]
             set flop [lindex [request_flops $inst] 0]
             set path {}
+            set floor 0
             set net [[$flop findITerm CLK] getNet]
             while {$net ne $gate_net} {
                 set output [$net getFirstOutput]
@@ -51,11 +54,12 @@ switch $::env(FLOW_STEP) {
                 set input [[$output getInst] findITerm A]
                 if {$input eq "NULL"} {
                     set input [[$output getInst] findITerm CLK]
+                    set floor [llength $path]
                 }
                 set net [$input getNet]
             }
             lappend path $gate_net
-            set level [expr {min(2, [llength $path] - 1)}]
+            set level [expr {max($floor, min(2, [llength $path] - 1))}]
 
             set entries [dict get $macro_entries [$inst getName]]
             foreach iterm $entries {
@@ -74,13 +78,13 @@ switch $::env(FLOW_STEP) {
                     replace_cell [get_cells [string map {\\ {}} [[$iterm getInst] getName]]] $macro_clock_gate
                 }
             }
-            dict set macro_branch [$inst getName] [list $buffer $path $level]
+            dict set macro_branch [$inst getName] [list $buffer $path $level $floor]
         }
         detailed_placement
 
         estimate_parasitics -placement
         foreach inst [sram_macros] {
-            lassign [dict get $macro_branch [$inst getName]] buffer path level
+            lassign [dict get $macro_branch [$inst getName]] buffer path level floor
             while {[lindex [macro_clock_lead $inst ff] 2] < $macro_clock_lead && $level < [llength $path] - 1} {
                 incr level
                 set input [$buffer findITerm A]
@@ -88,15 +92,15 @@ switch $::env(FLOW_STEP) {
                 $input connect [lindex $path $level]
                 estimate_parasitics -placement
             }
-            dict set macro_branch [$inst getName] [list $buffer $path $level]
+            dict set macro_branch [$inst getName] [list $buffer $path $level $floor]
             set_dont_touch [list [get_full_name [get_cells [$buffer getName]]]]
         }
 
         report_clock_latency -digits 1
         foreach inst [sram_macros] {
-            lassign [dict get $macro_branch [$inst getName]] buffer path level
-            puts [format "macro branch %-50s level %d of %d, lead at ff %.1f ps" [$inst getName] $level \
-                [expr {[llength $path] - 1}] [lindex [macro_clock_lead $inst ff] 2]]
+            lassign [dict get $macro_branch [$inst getName]] buffer path level floor
+            puts [format "macro branch %-50s level %d of %d (lowest %d), lead at ff %.1f ps" [$inst getName] \
+                $level [expr {[llength $path] - 1}] $floor [lindex [macro_clock_lead $inst ff] 2]]
         }
     }
     repair {
