@@ -124,10 +124,12 @@ and clock wires are estimated with M5's resistance. Each macro then gets a BUFx1
 beside its clock gates, on the tree that clocks its request flops, and the gates become
 ICGx8DC in LVT. As synthesized (ICGx1 in RVT) a gate took 78 ps at the fast corner to drive the
 macro's 25 fF clock pin, with 290 ps of slew, so that no branch could leave the macro early. The buffer starts two levels
-above the flops' leaf buffers and climbs until the macro's clock leads the request flops' mean
-arrival by at least 20 ps at the fast corner, or until it reaches the net that the macro's gates were on
-before the tree (the lane clock, through the clock gate of its buffer). The macros need 50 ps of input hold at every
-corner, and that lead pays for most of it. The stage reads the constraints again once the tree
+above the flops' leaf buffers, but never below the clock gate of the macro's buffer, and climbs
+until the macro's clock leads the request flops' mean arrival by at least 20 ps at the fast
+corner, or until it reaches the lane clock's port net. The macro gates take the lane clock in the
+netlist, and the equivalence check asks each of them to keep the clock that synthesis gave it, so
+a branch below the buffer's gate, though it passes the same edges, fails it (run signoff-c4-13).
+The macros need 50 ps of input hold at every corner, and that lead pays for most of it. The stage reads the constraints again once the tree
 is marked built, so that the port budgets count from the registers' mean clock arrival.
 
 Then the stage restitches the scan chains (``flow/restitch.tcl``). Each chain keeps the flops,

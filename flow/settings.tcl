@@ -66,8 +66,11 @@ set eco_setup_margin 8
 # Routing. Global routing keeps 15% of the signal layers' tracks in hand for detailed routing, but
 # none of M6's, whose power straps block their tracks already. With a fifth held back, single edges
 # beside the south macro row and band went one track over, all with free tracks left, while the
-# layers as a whole were 16% used. A route that leaves any gcell edge over its capacity stops the flow.
-set route_layer_adjustment {M2-M7 0.15 M6 0.0}
+# layers as a whole were 16% used. With the macro clock gates, one edge in the rows under the
+# row-result store's south row (its read-data flops, which feed the engine to the west) went one
+# track over a 15% reserve in the same way, with free tracks left, so 12% is kept. A route that
+# leaves any gcell edge over its capacity stops the flow.
+set route_layer_adjustment {M2-M7 0.12 M6 0.0}
 set route_congestion_iterations 50
 set route_end_iteration 64
 
