@@ -108,3 +108,12 @@ The flow's final report against sign-off on its 200 worst ends of each side: set
 paths 5.0 ps pessimistic (median), ports 1.1 ps pessimistic, hold within 0.7 ps (p90) on
 register paths and up to 3.6 ps better than sign-off on macro writes (87 of the 200 hold ends),
 so the 6 ps hold margin holds, with sign-off's worst hold end at +3.3 ps.
+
+The clean-clone sign-off of this attempt (run signoff-c4-12, ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` in a clean clone of fe695b2) passed::
+
+  SIGNOFF PASS rdo_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +15.9 ps at SS, hold +3.3 ps at FF, 288.09 mW, clocks 24 of 24, gate simulation 22
+of 22 and our own checks passing. Its record is not committed, because attempt 2
+(run recovery-a2) followed before a release.

@@ -35,3 +35,5 @@ recovery-a1,2026-12-24,150c1d4,4,gds,132152,33833,16.1,0.0,16.1,10.2,0,0,53582,6
 signoff-c4-10,2026-12-25,5571810,4,whole sign-off,132152,33833,18.1,,,9.0,0,0,53582,62.4,"make signoff --record, recovery attempt 1: SIGNOFF FAIL, 27 passed, clocks 21 of 24 (scan_lockup_0/CLK slew 138 ps at TT against 60, the restitch moved the latch); power 287.9 mW"
 release-1.0.1,2026-12-25,c2ab601,4,release,132152,,19.1,,,8.0,0,0,53582,62.6,"clean clone: make signoff SIGNOFF PASS (29 checks, record 34 of 34); own checks pass on the final netlist; checks-final-selftest 3 of 3; views-3: 0 items failed, tables match; signoff run --release SIGNOFF PASS (29 checks)"
 signoff-c4-11,2026-12-25,9d5f79f,4,whole sign-off,132152,33833,15.9,,,3.3,0,0,53582,62.4,"make signoff --record, recovery attempt 1 mended: SIGNOFF FAIL, 27 passed, gatesim 11 of 22 (same-word read count armed too early in a random start; models mended in a25d787); clocks 24 of 24; power 288.1 mW; record not committed"
+signoff-c4-12,2026-12-25,fe695b2,4,whole sign-off,132152,33833,15.9,,,3.3,0,0,53582,62.4,"make signoff --record in a clean clone, recovery attempt 1 with the mended models: SIGNOFF PASS (28 checks, record written, not committed); power 288.09 mW"
+signoff-c4-13,2026-12-25,e5d9447,4,whole sign-off,,,,,,,,,53582,,"make signoff --record in a clean clone, recovery attempt 2 (macro clock gates): equiv FAIL (48 of 64 macro gates hung below their buffer's gate in the tree, clock differs from synthesis); stopped after it, slack 63 of 63"
