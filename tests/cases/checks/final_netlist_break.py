@@ -10,17 +10,26 @@ def break_scan(text, chain_flop):
     """Tie the scan input of a flop behind a hold buffer low, so that its chain shifts zeros from there."""
     drivers = {net: name for name, net in re.findall(r"^\s*BUF\w+\s+(hold\d+)\s*\(\s*\.A\([^)]*\)\s*,\s*\.Y\(([^)]+)\)\)",
                                                        text, re.M)}
+    candidates = []
     for match in re.finditer(r"^\s*SDFH\w+\s+(\S+)\s*\((.*?)\);", text, re.M | re.S):
         scan_input = re.search(r"\.SI\(([^)]+)\)", match.group(2))
         if scan_input and scan_input.group(1).strip() in drivers:
-            chain_flop -= 1
-            if chain_flop < 0:
-                start = match.start(2) + scan_input.start(1)
-                end = match.start(2) + scan_input.end(1)
-                print(f"scan: {match.group(1)} takes SI from 1'b0 in place of "
-                      f"{drivers[scan_input.group(1).strip()]}")
-                return text[:start] + "1'b0" + text[end:]
-    raise SystemExit("final_netlist_break: no scan flop behind a hold buffer")
+            candidates.append((match, scan_input))
+    if not candidates:
+        raise SystemExit("final_netlist_break: no scan flop behind a hold buffer")
+
+    # The middle one by default, so that the fault lies inside a chain however many there are
+    if chain_flop is None:
+        chain_flop = len(candidates) // 2
+    if chain_flop >= len(candidates):
+        raise SystemExit(f"final_netlist_break: {len(candidates)} scan flops behind hold buffers, "
+                         f"none left after passing over {chain_flop}")
+    match, scan_input = candidates[chain_flop]
+    start = match.start(2) + scan_input.start(1)
+    end = match.start(2) + scan_input.end(1)
+    print(f"scan: {match.group(1)} takes SI from 1'b0 in place of {drivers[scan_input.group(1).strip()]} "
+          f"({chain_flop + 1} of {len(candidates)} scan flops behind hold buffers)")
+    return text[:start] + "1'b0" + text[end:]
 
 
 def break_reset(text, port):
@@ -58,8 +67,8 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--fault", choices=("scan", "reset", "slvt"), required=True)
     parser.add_argument("--port", default="coef_valid", help="the control output that the reset fault cuts")
-    parser.add_argument("--chain-flop", type=int, default=1000,
-                        help="how many scan flops behind hold buffers to pass over first")
+    parser.add_argument("--chain-flop", type=int, default=None,
+                        help="how many scan flops behind hold buffers to pass over first (default: half)")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
