@@ -40,3 +40,5 @@ signoff-c4-13,2026-12-25,e5d9447,4,whole sign-off,,,,,,,,,53582,,"make signoff -
 recovery-a2,2026-12-25,179c9f1,4,measurement,142283,33833,9.5,,,8.7,0,0,53582,62.8,"make overhead on the build of signoff-c4-14, macro clock gates: macros 140.45 to 48.10 mW in instances.tsv (internal 135.75 to 43.40), 2,627 hold buffers (scan 622, port 813, macro input 23, other 1,169), macro leads 31.1 to 68.6 ps at FF"
 signoff-c4-14,2026-12-25,179c9f1,4,whole sign-off,132223,33833,9.5,,,8.7,0,0,53582,62.8,"make signoff --record in a clean clone, recovery attempt 2 (macro clock gates, gates no lower than the buffer's gate, 12% global-route reserve): SIGNOFF PASS (28 checks, record written); power 195.72 mW; own checks pass; the record of release 1.1"
 views-4,2026-12-25,179c9f1,4,hand-off views,142283,,,,,,,,53582,,"make views THREADS=8 in the clone of signoff-c4-14: views 0 items failed, pin order table matches; integration tables differed from release 1.0.1's as expected and were written by make doc-integration VIEWS_RUN=views-4, port margins by make doc-port-margins SIGNOFF_RUN=signoff-c4-14"
+release-1.1,2026-12-25,8f00bfb,4,release,132223,,9.5,,,8.7,0,0,53582,62.8,"fresh clean clone: make signoff SIGNOFF PASS (29 checks, record 34 of 34); own checks pass on the final netlist; checks-final-selftest failed (its generator passed over 1,000 scan flops behind hold buffers, 335 exist), 3 of 3 with the mended generator on the same build; views-5: 0 items failed, tables and port margins match; signoff run --release SIGNOFF PASS (29 checks)"
+views-5,2026-12-25,8f00bfb,4,hand-off views,142283,,,,,,,,53582,,"make views THREADS=4 in the release clone of 8f00bfb: views 0 items failed; pin order, 3 integration tables and port margins match"
