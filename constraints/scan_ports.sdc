@@ -7,9 +7,9 @@ set scan_in_core [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in
                             scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set scan_in_fabric [get_ports {scan_in[0]}]
 
-set_input_delay {*}$core_edge -max [expr {0.1 * $core_period}] $scan_in_core
-set_input_delay {*}$core_edge -min 0 $scan_in_core
-set_input_delay {*}$fabric_edge -max [expr {0.1 * $fabric_period}] $scan_in_fabric
-set_input_delay {*}$fabric_edge -min 0 $scan_in_fabric
-set_output_delay {*}$core_edge -max [expr {0.1 * $core_period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$core_edge -max [expr {0.1 * $core_period + $port_tolerance}] $scan_in_core
+set_input_delay {*}$core_edge -min [expr {-$port_tolerance}] $scan_in_core
+set_input_delay {*}$fabric_edge -max [expr {0.1 * $fabric_period + $port_tolerance}] $scan_in_fabric
+set_input_delay {*}$fabric_edge -min [expr {-$port_tolerance}] $scan_in_fabric
+set_output_delay {*}$core_edge -max [expr {0.1 * $core_period + $port_tolerance}] [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -min [expr {-$port_tolerance}] [get_ports {scan_out[*]}]

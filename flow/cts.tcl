@@ -104,6 +104,12 @@ switch $::env(FLOW_STEP) {
         }
     }
     repair {
+        source $flow_dir/port_delays.tcl
+        resize_pin_flops [lmap port [get_ports $port_flop_inputs] { get_full_name $port }] $port_flop_cell
+        detailed_placement
+        place_port_delays [lmap port [get_ports $port_delay_inputs] { get_full_name $port }]
+        detailed_placement
+
         estimate_parasitics -placement
         repair_design
         repair_timing -setup -setup_margin $repair_setup_margin

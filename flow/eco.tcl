@@ -27,6 +27,12 @@ switch $::env(FLOW_STEP) {
         puts [format "eco: after, setup at ss %.1f ps, hold at ff %.1f ps" \
             [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
 
+        # The port hold chains balanced on extracted wires
+        source $flow_dir/port_delays.tcl
+        tune_port_delays [lmap port [get_ports $port_delay_inputs] { get_full_name $port }]
+        puts [format "eco: with the chains balanced, setup at ss %.1f ps, hold at ff %.1f ps" \
+            [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
+
         set file [open $::env(FLOW_ECO_SWAPS) w]
         set count 0
         foreach inst [$block getInsts] {
@@ -61,7 +67,10 @@ switch $::env(FLOW_STEP) {
             if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
                 error "eco: $master_name does not fit the sites of $name ([$old getName])"
             }
+            set held [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
             $inst swapMaster $master
+            $inst setDoNotTouch $held
             incr count
         }
         close $file

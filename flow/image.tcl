@@ -1,7 +1,7 @@
 # Pictures of a stage's DEF: the layout, and the estimated routing congestion over it
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L} {
+foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram7_128x64} {

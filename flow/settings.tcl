@@ -2,7 +2,7 @@
 
 # Every stage
 set flow_threads 4
-set flow_vt {RVT LVT}
+set flow_vt {RVT LVT SLVT}
 set flow_signal_layers M2-M7
 set flow_clock_layers M4-M7
 
@@ -60,6 +60,30 @@ set macro_clock_gate ICGx8DC_ASAP7_75t_L
 set repair_setup_margin 10
 set repair_hold_margin 6
 
+# Hold delays beside the budgeted input pins, ahead of repair (flow/port_delays.tcl). Each chain
+# cell is given with its gain in hold at FF and its cost in setup at SS, in ps, as placed on the
+# md_ pins (SLVT BUFx4 12.7 and 25.0 ps). On the routed and extracted lane the md_ pins' setup read
+# 2 to 7 ps lower than the placement's estimate and their hold 1 to 3 ps higher (medians of the
+# 40 pins in two layouts, runs tolerance-a1 and tolerance-a2). The chains start all SLVT, whose
+# delay costs the least setup, and the ECO balances the two sides by turning chain cells into LVT
+# (port_delay_swap_gain: setup lost and hold gained by each). That only trades setup for hold, so
+# the chains aim setup 12 ps over hold. They stop where hold at FF reaches 24 ps over the port tolerance of the repair stages,
+# since the AHB inputs' hold fell by up to 24 ps from that estimate where repair moved their input
+# buffers. coef_ready is left to repair, because it fans out to 136 flops and a chain at its pin
+# would delay every branch.
+set port_delay_inputs {res_valid res_last res_data[*] md_threshold[*] md_threshold_block[*] hsel haddr[*] htrans[*]
+                       hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready}
+set port_delay_main {BUFx4_ASAP7_75t_SL 12.7 25.0}
+set port_delay_fine {BUFx2_ASAP7_75t_SL 9.3 18.3}
+set port_delay_setup_bias 12
+set port_delay_hold_cap 24
+set port_delay_swap_gain {BUFx4 {4.5 1.1} BUFx2 {3.6 1.0}}
+
+# The md_ pin flops are SLVT SDFHx2, whose setup at SS plus twice its hold at FF is 7 ps less than
+# the LVT SDFHx1's that synthesis chose (on the routed layout of run tolerance-a1)
+set port_flop_inputs {md_threshold[*] md_threshold_block[*]}
+set port_flop_cell SDFHx2_ASAP7_75t_SL
+
 # ECO on the routed database, in ps of setup slack to aim for on extracted wires
 set eco_setup_margin 8
 
@@ -68,15 +92,18 @@ set eco_setup_margin 8
 # beside the south macro row and band went one track over, all with free tracks left, while the
 # layers as a whole were 16% used. With the macro clock gates, one edge in the rows under the
 # row-result store's south row (its read-data flops, which feed the engine to the west) went one
-# track over a 15% reserve in the same way, with free tracks left, so 12% is kept. A route that
-# leaves any gcell edge over its capacity stops the flow.
-set route_layer_adjustment {M2-M7 0.12 M6 0.0}
+# track over a 15% reserve in the same way, with free tracks left, so 12% was kept. With the port
+# hold delays, one edge in the south band (x = 104.3, y = 10.3 um, the register file's logic and
+# one clock leaf, no port delay within 4 um) reached its 12% capacity in two of three layouts while
+# the layers were 20% used, so 10% is kept. A route that leaves any gcell edge over its capacity
+# stops the flow.
+set route_layer_adjustment {M2-M7 0.10 M6 0.0}
 set route_congestion_iterations 50
 set route_end_iteration 64
 
-# Fillers of both flavours, since each Vt needs its own implant beside it
+# Fillers of every flavour, since each Vt needs its own implant beside it
 set fill_cells {}
-foreach vt {R L} {
+foreach vt {R L SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend fill_cells ${cell}_ASAP7_75t_$vt
     }

@@ -90,6 +90,9 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 
+# SLVT only where a stage places it on purpose (the port hold delays)
+set_dont_use {*_ASAP7_75t_SL}
+
 # Stage output: the database and a DEF of it
 proc write_stage {} {
     write_db $::env(FLOW_OUTPUT).odb

@@ -14,11 +14,13 @@ import tomllib
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from unit_table import LIBERTY, OTHER_ROW, ROWS, TOP_ROW, InputError, attribute, read_liberty, read_netlist  # noqa: E402
 
-CELL_LEFS = ["lef/asap7sc7p5t_28_R_1x_220121a.lef", "lef/asap7sc7p5t_28_L_1x_220121a.lef"]
+CELL_LEFS = ["lef/asap7sc7p5t_28_R_1x_220121a.lef", "lef/asap7sc7p5t_28_L_1x_220121a.lef",
+             "lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
 POWER_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 PHYSICAL_CELLS = re.compile(r"(TAPCELL|FILLER|DECAP)")
 BUFFER_OR_INVERTER = re.compile(r"(BUF|INV|CKINV)")
 HOLD_BUFFER = re.compile(r"hold\d+")
+PORT_DELAY = re.compile(r"port_delay_")
 SCAN_FLOP = re.compile(r"SDFH")
 BANK_GROUPS = [("residual buffer", ("u_resbuf",)), ("row-result store", ("u_rowstore",)),
                ("forward and inverse transpose", ("u_fwd_transpose", "u_inv_transpose")),
@@ -28,6 +30,7 @@ PORT_GROUPS = [("res_ (west)", r"res_"), ("coef_ (east)", r"coef_"), ("md_ (nort
 # Names the flow gives to the cells it adds, in the order they are tried
 FLOW_KINDS = [
     ("hold buffers", r"hold\d+"),
+    ("port hold delays", r"port_delay_"),
     ("clock tree buffers", r"clkbuf_|u_\w+_clock\d*$"),
     ("scan_en buffer tree", r"scan_en_buffer_"),
     ("scan port gates and lockup latch", r"scan_(in|out)_gate_|scan_lockup_"),
@@ -553,7 +556,7 @@ def main():
                 return "clock network"
             if cell["ff"] or cell["latch"]:
                 return "registers"
-            if HOLD_BUFFER.fullmatch(name):
+            if HOLD_BUFFER.fullmatch(name) or PORT_DELAY.match(name):
                 return "hold buffers"
             return "other logic"
 
