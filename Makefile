@@ -279,10 +279,25 @@ checks-selftest:
 		$(call port_margins,timing_unknown) --check)
 	@echo "35 passed, 0 failed"
 
+# Scan shift power at TT on the final netlist and its SPEF, all 16 chains carrying random data at
+# the shift period with every clock gate open
+SHIFT_POWER_NETLIST ?= $(FINAL_NETLIST)
+SHIFT_POWER_SPEF ?= $(FINAL_SPEF)
+SHIFT_POWER = FLOW_TOP=$(FLOW_TOP) $(VIEWER) -exit -no_init -no_splash flow/shift_power.tcl
+
+.PHONY: shift-power
+shift-power: $(CHECKS)/shift_power.txt
+$(CHECKS)/shift_power.txt: $(SHIFT_POWER_NETLIST) $(SHIFT_POWER_SPEF) flow/shift_power.tcl flow/settings.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	FLOW_NETLIST=$(SHIFT_POWER_NETLIST) FLOW_SPEF=$(SHIFT_POWER_SPEF) FLOW_SHIFT_POWER=$@ $(SHIFT_POWER) \
+		> $(@D)/shift_power.log 2>&1 || { grep -E '^(Error|shift power)' $(@D)/shift_power.log; exit 1; }
+	@grep '^shift power' $(@D)/shift_power.log
+	@cat $@
+
 # The checks that read the final netlist, each on a copy of it with one fault: a scan flop behind a
-# hold buffer takes its scan input from a constant, a control output loses its driver, and a third
-# of the cells become SLVT. It needs the flow's final DEF, and the scan case builds a second
-# simulation (about ten minutes), so it stays out of CI.
+# hold buffer takes its scan input from a constant, a control output loses its driver, a third
+# of the cells become SLVT, and the shift power reads a SPEF without its nets. It needs the flow's
+# final DEF, and the scan case builds a second simulation (about ten minutes), so it stays out of CI.
 BREAK_FINAL = $(PYTHON) $(BAD)/final_netlist_break.py $(CHECK_NETLIST)
 
 .PHONY: checks-final-selftest
@@ -302,7 +317,11 @@ checks-final-selftest: $(CHECK_NETLIST)
 		--models $(MACRO_MODELS) --out $(SELFTEST)/scan_shift --threads $(THREADS))
 	@test "$$(grep -c ' [1-9][0-9]* wrong$$' $(SELFTEST)/final_scan_shift.log)" -eq 1 || \
 		{ echo "selftest final_scan_shift: not exactly one chain failed"; exit 1; }
-	@echo "3 passed, 0 failed"
+	sed '/^\*D_NET/,$$d' $(FINAL_SPEF) > $(SELFTEST)/bare.spef
+	$(call expect_failure,final_shift_power,^Error: .*shift power: [0-9]+ of [0-9]+ drivers have no parasitics,\
+		FLOW_NETLIST=$(FINAL_NETLIST) FLOW_SPEF=$(SELFTEST)/bare.spef FLOW_SHIFT_POWER=$(SELFTEST)/shift_power.txt \
+		$(SHIFT_POWER))
+	@echo "4 passed, 0 failed"
 
 # CI: sign-off's source checks, the model, the flow through detailed routing with its DRC and
 # slack check, the early sign-off on the placed DEF, the SLVT share, four-state reset check, BIST
