@@ -57,6 +57,17 @@ foreach {group spec} $groups {
         set slacks [lsort -real [lmap end $ends { get_property $end slack }]]
         puts $out [format "group %s %s: %d paths, worst %.2f, median %.2f" $group $side [llength $slacks] \
             [lindex $slacks 0] [lindex $slacks [expr {[llength $slacks] / 2}]]]
+
+        # Each port's worst slack on one line
+        set worst_of {}
+        foreach end $ends {
+            set port [get_full_name [expr {$direction eq "in" ? [get_property $end startpoint] : [$end pin]}]]
+            set value [get_property $end slack]
+            if {![dict exists $worst_of $port] || $value < [dict get $worst_of $port]} {
+                dict set worst_of $port $value
+            }
+        }
+        puts $out "ports $group $side: [join [lmap {port value} $worst_of { format %s=%.1f $port $value }]]"
         # The register at the other end of each of the worst paths, and its clock arrival. The
         # path ends are read out first, because a later search frees them.
         set ranked [lsort -real -index 0 [lmap end $ends { list [get_property $end slack] $end }]]

@@ -88,11 +88,13 @@ def table(folder, modes, run):
             raise InputError(f"{mode}: no port slack found")
 
     fmt = lambda value: "-" if value is None else f"{value:.1f}"
-    first = [(mode, f"``{name}``" if " " not in name else re.sub(r"^(\w+_) ", r"``\1`` ", name), direction, clock, fmt(worst_setup), fmt(worst_hold))
+    window = lambda setup, hold: None if setup is None or hold is None else setup + hold
+    first = [(mode, f"``{name}``" if " " not in name else re.sub(r"^(\w+_) ", r"``\1`` ", name), direction, clock,
+              fmt(worst_setup), fmt(worst_hold), fmt(window(worst_setup, worst_hold)))
              for mode, name, direction, clock, worst_setup, worst_hold in rows]
     second = [(mode, f"``{clock}``", f"{fmt(late)} ps", f"{fmt(early)} ps")
               for (mode, clock), (late, early) in sorted(limits.items())]
-    return (rst_table(("Mode", "Ports", "Dir", "Clock", "Setup at SS", "Hold at FF"), first) + [""]
+    return (rst_table(("Mode", "Ports", "Dir", "Clock", "Setup at SS", "Hold at FF", "Window"), first) + [""]
             + rst_table(("Mode", "Clock", "May arrive later by", "May arrive earlier by"), second))
 
 
@@ -116,7 +118,7 @@ def replace_block(text, lines, run):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--signoff", required=True, help="sign-off's timing folder (build/signoff/NAME/timing)")
-    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--modes", nargs="+", default=["func", "mbist", "shift"])
     parser.add_argument("--run", required=True, help="the sign-off run that wrote the timing")
     parser.add_argument("--rst", required=True, help="the chapter whose table is written or checked")
     parser.add_argument("--check", action="store_true")
