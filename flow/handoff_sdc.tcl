@@ -55,6 +55,11 @@ proc inline {path} {
             lappend lines "" "# From constraints/$name" {*}[inline [file join [file dirname $path] $name]]
             continue
         }
+        # The layout flow's port tolerance stays with the flow: the chip reads the budgets as they are
+        if {[regexp {^(\s*)set port_tolerance } $line -> indent]} {
+            lappend lines "${indent}set port_tolerance 0"
+            continue
+        }
         if {[regexp {^\s*set (\w+) \[at_mean_arrival (\w+)\]$} $line -> name clock]} {
             dict set edges $name $clock
             continue
@@ -72,7 +77,7 @@ proc inline {path} {
             lappend lines "$indent$command -clock $clock -$side \[expr {$value $sign $offset}\] $rest"
             continue
         }
-        if {[regexp {at_mean_arrival|mean_clock_arrival|\{\*\}\$|/opt/signoff} $line]} {
+        if {[regexp {at_mean_arrival|mean_clock_arrival|\{\*\}\$|/opt/signoff|::env} $line]} {
             error "$path: a line that needs sign-off's helper: $line"
         }
         lappend lines $line
