@@ -277,27 +277,34 @@ checks-selftest:
 		$(call port_margins,timing) --check)
 	$(call expect_failure,port_margins_unknown,^port margins: port mystery_port belongs to no group FAIL$$,\
 		$(call port_margins,timing_unknown) --check)
-	@echo "35 passed, 0 failed"
+	$(call expect_failure,port_tolerance,^port margins: func res_ inputs hold at FF 10.8 ps is under the tolerance of 25 ps FAIL$$,\
+		$(call port_margins,timing) --tolerance 25)
+	$(call expect_pass,port_tolerance_good,^port margins: every group keeps 10 ps of setup and hold in func PASS$$,\
+		$(call port_margins,timing) --tolerance 10)
+	@echo "37 passed, 0 failed"
 
-# Scan shift power at TT on the final netlist and its SPEF, all 16 chains carrying random data at
-# the shift period with every clock gate open
+# Scan shift power at TT on the final netlist and its SPEF with every clock gate open: random data
+# in all 16 chains (activity 0.5) and a pattern that changes every flop in every cycle (1.0)
 SHIFT_POWER_NETLIST ?= $(FINAL_NETLIST)
 SHIFT_POWER_SPEF ?= $(FINAL_SPEF)
 SHIFT_POWER = FLOW_TOP=$(FLOW_TOP) $(VIEWER) -exit -no_init -no_splash flow/shift_power.tcl
 
 .PHONY: shift-power
-shift-power: $(CHECKS)/shift_power.txt
-$(CHECKS)/shift_power.txt: $(SHIFT_POWER_NETLIST) $(SHIFT_POWER_SPEF) flow/shift_power.tcl flow/settings.tcl $(SDC_FILES)
+shift-power: $(CHECKS)/shift_power_0.5.txt $(CHECKS)/shift_power_1.0.txt
+	@grep -h '^Total' $^
+$(CHECKS)/shift_power_%.txt: $(SHIFT_POWER_NETLIST) $(SHIFT_POWER_SPEF) flow/shift_power.tcl flow/settings.tcl \
+		$(SDC_FILES)
 	@mkdir -p $(@D)
-	FLOW_NETLIST=$(SHIFT_POWER_NETLIST) FLOW_SPEF=$(SHIFT_POWER_SPEF) FLOW_SHIFT_POWER=$@ $(SHIFT_POWER) \
-		> $(@D)/shift_power.log 2>&1 || { grep -E '^(Error|shift power)' $(@D)/shift_power.log; exit 1; }
-	@grep '^shift power' $(@D)/shift_power.log
+	FLOW_NETLIST=$(SHIFT_POWER_NETLIST) FLOW_SPEF=$(SHIFT_POWER_SPEF) FLOW_SHIFT_ACTIVITY=$* FLOW_SHIFT_POWER=$@ \
+		$(SHIFT_POWER) > $(@D)/shift_power_$*.log 2>&1 || { grep -E '^(Error|shift power)' $(@D)/shift_power_$*.log; exit 1; }
+	@grep '^shift power' $(@D)/shift_power_$*.log
 	@cat $@
 
 # The checks that read the final netlist, each on a copy of it with one fault: a scan flop behind a
 # hold buffer takes its scan input from a constant, a control output loses its driver, a third
-# of the cells become SLVT, and the shift power reads a SPEF without its nets. It needs the flow's
-# final DEF, and the scan case builds a second simulation (about ten minutes), so it stays out of CI.
+# of the cells become SLVT, and the shift power reads a SPEF cut after its first net. It needs the
+# flow's final DEF, and the scan case builds a second simulation (about ten minutes), so it stays
+# out of CI.
 BREAK_FINAL = $(PYTHON) $(BAD)/final_netlist_break.py $(CHECK_NETLIST)
 
 .PHONY: checks-final-selftest
@@ -317,7 +324,7 @@ checks-final-selftest: $(CHECK_NETLIST)
 		--models $(MACRO_MODELS) --out $(SELFTEST)/scan_shift --threads $(THREADS))
 	@test "$$(grep -c ' [1-9][0-9]* wrong$$' $(SELFTEST)/final_scan_shift.log)" -eq 1 || \
 		{ echo "selftest final_scan_shift: not exactly one chain failed"; exit 1; }
-	sed '/^\*D_NET/,$$d' $(FINAL_SPEF) > $(SELFTEST)/bare.spef
+	awk '/^\*D_NET/ { nets++ } nets < 2' $(FINAL_SPEF) > $(SELFTEST)/bare.spef
 	$(call expect_failure,final_shift_power,^Error: .*shift power: [0-9]+ of [0-9]+ drivers have no parasitics,\
 		FLOW_NETLIST=$(FINAL_NETLIST) FLOW_SPEF=$(SELFTEST)/bare.spef FLOW_SHIFT_POWER=$(SELFTEST)/shift_power.txt \
 		$(SHIFT_POWER))
@@ -398,6 +405,7 @@ signoff:
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) check-port-tolerance || status=1; \
 	exit $$status
 
 # The bump feed points of static IR, written into the sign-off configuration from the routed DEF

@@ -48,14 +48,16 @@ if {$bare > 0.01 * $nets} {
     error "shift power: $bare of $nets drivers have no parasitics in $::env(FLOW_SPEF)"
 }
 
-# Activity: random data in every chain, inputs still except the scan inputs
+# Activity: random data in every chain (0.5 a cycle), or a pattern that changes every flop in
+# every cycle (1.0, FLOW_SHIFT_ACTIVITY), inputs still except the scan inputs
+set activity [expr {[info exists ::env(FLOW_SHIFT_ACTIVITY)] ? $::env(FLOW_SHIFT_ACTIVITY) : 0.5}]
 set_power_activity -input -activity 0
-set_power_activity -input_ports [get_ports scan_in*] -activity 0.5 -duty 0.5
+set_power_activity -input_ports [get_ports scan_in*] -activity $activity -duty 0.5
 set flops 0
 foreach clock {clk hclk} {
     set outputs [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "direction == output"]
     set flops [expr {$flops + [llength [all_registers -clock $clock -edge_triggered]]}]
-    set_power_activity -pins $outputs -activity 0.5 -duty 0.5 -clock $clock
+    set_power_activity -pins $outputs -activity $activity -duty 0.5 -clock $clock
 }
 if {$flops < 30000} {
     error "shift power: only $flops registers found on clk and hclk"
@@ -75,7 +77,7 @@ foreach group {Sequential Combinational Clock Macro Pad Total} {
 }
 
 set out [open $report w]
-puts $out "# Scan shift power at TT, [get_name [get_clocks clk]] and hclk at the shift period, activity 0.5 on the outputs of $flops registers"
+puts $out "# Scan shift power at TT, clk and hclk at the shift period, activity $activity on the outputs of $flops registers"
 puts $out "# netlist $::env(FLOW_NETLIST), parasitics $::env(FLOW_SPEF)"
 puts $out [format "%-14s %10s %10s %10s %10s" group "internal" "switching" "leakage" "total mW"]
 dict for {group values} $groups {

@@ -94,8 +94,19 @@ def table(folder, modes, run):
              for mode, name, direction, clock, worst_setup, worst_hold in rows]
     second = [(mode, f"``{clock}``", f"{fmt(late)} ps", f"{fmt(early)} ps")
               for (mode, clock), (late, early) in sorted(limits.items())]
-    return (rst_table(("Mode", "Ports", "Dir", "Clock", "Setup at SS", "Hold at FF", "Window"), first) + [""]
-            + rst_table(("Mode", "Clock", "May arrive later by", "May arrive earlier by"), second))
+    lines = (rst_table(("Mode", "Ports", "Dir", "Clock", "Setup at SS", "Hold at FF", "Window"), first) + [""]
+             + rst_table(("Mode", "Clock", "May arrive later by", "May arrive earlier by"), second))
+    return lines, rows
+
+
+def short_of(rows, tolerance):
+    """Each group's side whose slack falls under the clock tolerance."""
+    misses = []
+    for mode, name, direction, clock, worst_setup, worst_hold in rows:
+        for side, value in (("setup at SS", worst_setup), ("hold at FF", worst_hold)):
+            if value is not None and value < tolerance:
+                misses.append(f"{mode} {name} {side} {value:.1f} ps is under the tolerance of {tolerance:g} ps")
+    return misses
 
 
 def rst_table(header, rows):
@@ -122,16 +133,28 @@ def main():
     parser.add_argument("--run", required=True, help="the sign-off run that wrote the timing")
     parser.add_argument("--rst", required=True, help="the chapter whose table is written or checked")
     parser.add_argument("--check", action="store_true")
+    parser.add_argument("--tolerance", type=float,
+                        help="ps of setup and hold that every group must keep, so that the clock may move that far")
     args = parser.parse_args()
 
     try:
         text = open(args.rst).read() if os.path.isfile(args.rst) else None
         if text is None:
             raise InputError(f"missing input {args.rst}")
-        updated = replace_block(text, table(args.signoff, args.modes, args.run), args.run)
+        lines, rows = table(args.signoff, args.modes, args.run)
+        updated = replace_block(text, lines, args.run)
     except InputError as error:
         print(f"port margins: {error} FAIL")
         return 1
+    if args.tolerance is not None:
+        misses = short_of(rows, args.tolerance)
+        for miss in misses:
+            print(f"port margins: {miss} FAIL")
+        if misses:
+            return 1
+        print(f"port margins: every group keeps {args.tolerance:g} ps of setup and hold in "
+              f"{', '.join(args.modes)} PASS")
+        return 0
     if args.check:
         if updated != text:
             print(f"port margins: the table of {args.rst} differs from sign-off's timing FAIL")
