@@ -57,6 +57,10 @@ Target                     What it does
                            arrivals and scan of the Integration chapter from the built views
 ``checks-final-selftest``  the checks that read the final netlist, each on a copy of it with
                            one fault, which they must fail
+``port-paths``             the worst paths of every port group in full, per mode and corner,
+                           with the clock arrivals of the reference and port registers
+``shift-power``            scan shift power at TT on the final netlist and SPEF
+                           (``flow/shift_power.tcl``)
 ``correlation``            the flow's slack at sign-off's 200 worst setup and hold ends of
                            ``func``, against sign-off's, by path class (after ``signoff``)
 ``doc-port-margins``       writes the Integration chapter's port margins from the timing of
@@ -146,6 +150,32 @@ session, with ``scan_en`` and the BIST mode select left free. Hold is repaired t
 6 ps over the hold uncertainty, which the correlation with sign-off justifies (run
 correlation-1). Repair runs again on the wires of the global route.
 
+Port tolerance. The chip may deliver each clock 25 ps earlier or later than the arrival that the
+lane was closed with (Specification, Clocks, resets and modes), so the repair stages and the
+ECO's search read the constraints with ``FLOW_PORT_TOLERANCE=25``. Every port budget then grows
+by 25 ps at ``-max`` and falls by 25 ps at ``-min`` (``constraints/ports.sdc``), and repair
+closes each port path with that much in hand on both sides. Sign-off, the flow's reports and the
+hand-off views read the budgets as they are.
+
+Port hold delays. An input's hold at FF is met by delay between its pin and its flop, and each
+ps of it costs about two of setup at SS in SLVT buffers and 2.4 in the RVT buffers that hold
+repair picks. Before repair, ``flow/port_delays.tcl`` makes the input buffer of every budgeted
+input SLVT and gives each input whose hold falls short a chain of SLVT BUFx4 and BUFx2 behind
+it, halfway to its loads, until its setup at SS stands 12 ps over its hold at FF at the
+placement's estimate or its hold reaches 24 ps over the tolerance. The chains, their input
+buffers and nets are don't-touch, so that repair neither removes them nor strings its own hold
+buffers into them. Extraction moves the two sides of a pin by up to 10 ps from that estimate, so
+the ECO's search turns chain cells into LVT, one at a time, as long as that raises the smaller of
+setup and hold on the extracted layout. Each such swap gives about 1 ps of hold for 4 ps of
+setup, and the cell keeps its size and pins. Where setup is plentiful, as on the ``res_`` and AHB
+inputs, every chain cell ends in LVT. The ``md_`` pin flops become SLVT SDFHx2, whose setup plus
+twice its hold is 7 ps less than the SDFHx1 that synthesis chose. ``coef_ready`` fans out to 136
+flops and is left to repair. SLVT cells are loaded in every stage and barred from the
+optimizers. ``make port-paths`` writes the worst paths of every port group in full for each mode
+and corner, with the clock arrivals of the budgets' reference register and of the port registers
+(``flow/port_paths.tcl``, one session each, on the hand-off netlist). Runs port-paths-1,
+tolerance-a1 and tolerance-a2 give the figures.
+
 Timing sessions. Every session times a gate's inputs one by one, as sign-off's timer does
 (``tools/layout_settings.tcl``). A session on extracted wires reads the SPEF before the
 constraints and again after them, as sign-off does, because the port budgets count from the
@@ -156,9 +186,9 @@ again on the final database and compares them by path class (``flow/endpoint_sla
 ``scripts/correlate.py``). It reads the timing files of the last sign-off run.
 
 Routing. Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the power mesh.
-Global routing keeps 20% of each layer's tracks in hand (10% on M6, which the power straps
-already crowd), and the stage stops when any gcell edge is left over its capacity. Fillers and
-decaps of both threshold voltages go in before detailed routing, so that the router's own check
+Global routing keeps 10% of the tracks of M2 to M7 in hand and none of M6's, whose power straps
+already block theirs, and the stage stops when any gcell edge is left over its capacity. Fillers
+and decaps of every threshold voltage go in before detailed routing, so that the router's own check
 covers them. The count of the router's markers is written to
 ``build/flow/reports/route/drc_count.txt``, the markers to ``drc.rpt``.
 
@@ -390,8 +420,9 @@ within its tolerance). We make a release in this order.
    Integration chapter's tables from that build; the same names become the defaults of
    ``VIEWS_RUN`` and ``SIGNOFF_RUN`` in ``Makefile.flow``.
 #. Commit ``runs/signoff.csv`` and the chapter from that clone, with the README's figures of that
-   run. This commit is the release. Nothing of ``rtl/``, ``constraints/``, ``flow/`` or ``tb/`` may change
-   between the candidate and it.
+   run. This commit is the release. Nothing of ``rtl/``, ``constraints/`` or ``tb/``, and no
+   stage script or setting of ``flow/``, may change between the candidate and it. Scripts that
+   only read the built layout (the hand-off views, the port paths, the shift power) may.
 #. In a fresh clean clone of the release commit, ``make signoff THREADS=8`` without ``--record``.
    This is the release's sign-off, and it must give SIGNOFF PASS with the record compared. Then,
    on the same build, ``make checks-final-selftest``, ``make views THREADS=8`` (which fails when

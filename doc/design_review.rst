@@ -16,7 +16,9 @@ passes by countdown, which was reviewed before it was built. R28 to R33 come
 from a review of the last-tile bypass, which takes the first tile of the last
 row pair from a copy beside the result register at 32x32, before it was built. R34 to R37
 come from a review of the macro clock gates (a gate in front of every macro clock pin), made on
-the first version of that change before its layout was judged. Each row gives
+the first version of that change before its layout was judged. R38 to R41 come from a review of
+the port tolerance (hold chains behind the inputs, repair with the tolerance in hand, chain cells
+balanced by the ECO), made on the candidate of release 1.2 before its record. Each row gives
 the failing case, its severity, the fix or the rule that the specification now
 takes, and the test or run that covers it, named as in the Verification_
 chapter.
@@ -485,6 +487,51 @@ chapter.
        the gated models' count (it fails with ``rst`` taken out of the
        two-port gates' enables), and a same-word read and write in BIST mode
        must then be counted
+   * - R38
+     - high
+     - The Specification asks every port group to keep 25 ps of setup and of
+       hold, but sign-off reads the budgets unchanged and the Port margins
+       table only printed the slacks. A layout with the ``md_`` hold at
+       20.1 ps (run tolerance-a1), or release 1.1 at 15.4 ps, passed every
+       check.
+     - ``scripts/port_margins.py --tolerance 25`` fails when any group in any
+       mode falls under 25 ps on either side, and ``make signoff`` runs it
+       (``check-port-tolerance``).
+     - ``make checks-selftest`` (``port_tolerance``: a ``res_`` hold of
+       10.8 ps must fail) and ``make signoff``
+   * - R39
+     - high
+     - The hand-off SDC inlined the line of ``constraints/ports.sdc`` that
+       reads the flow's tolerance from the environment, so a chip session
+       with ``FLOW_PORT_TOLERANCE`` set would move every budget of the lane
+       without a warning.
+     - ``flow/handoff_sdc.tcl`` writes ``set port_tolerance 0`` in its place
+       and refuses any other line that reads the environment.
+     - ``make views`` (``scripts/check_views.py`` counts a line that reads
+       ``::env`` as one that needs another file, and failed on a hand-off
+       SDC with the old line)
+   * - R40
+     - medium
+     - The Specification still said that no SLVT cell is used. The final
+       netlist has about 420 (input buffers, chain cells and the ``md_`` pin
+       flops) and 900 SLVT fillers and decaps.
+     - The Timing budgets section names them.
+     - ``make check-slvt`` (the share) and the README's SLVT row
+   * - R41
+     - medium
+     - The shift power figure (activity 0.5) is the average of random
+       patterns, not a bound. A pattern that changes every flop in every
+       cycle (the chains invert, so an alternating ``scan_in`` does) doubles
+       the data activity. The statistical model has no glitch power.
+     - ``make shift-power`` prices both activities, and the Integration
+       chapter gives both figures.
+     - run shift-power-1. A gate simulation of a real shift with its own
+       activity file was not run.
+
+The same review found the Port margins table of the chapter not yet written from a run of the
+candidate (it is written with the record) and the ``shift`` port paths of ``make port-paths``
+partial, since sessions of one mode do not time paths behind a clock gate whose test enable is
+held. Sign-off's tables give the ``shift`` slacks.
 
 What was checked and found sound in the first review: the 2x2-patch residual
 words give different banks for row and column tiles in each half under a

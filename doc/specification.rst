@@ -268,6 +268,21 @@ is the same clock, but one gate level higher in the tree, so that the clock
 tree can still hang each macro on a branch of its own about 20 ps early (see
 SRAM paths under Timing budgets).
 
+The chip clocks twenty lanes and the shared compare tree from one tree, so it
+cannot hold every lane's ``clk`` pin to one arrival. Each port path of the lane
+must therefore still meet its budget when ``clk`` or ``hclk`` arrives at the
+lane's pin up to 25 ps earlier or later than the arrival that the lane was
+closed with, in ``func``, ``mbist`` and ``shift``. That arrival is the one at
+which the budgets hold as written, which is the case when the chip's own flop
+at the other end of a port sees its clock edge at the same time as the lane's
+registers see theirs on average, counted through the lane's own tree from its
+clock pin (the mean arrival that the Integration chapter gives for each mode
+and corner). A later clock at the lane's pin takes from the hold of its inputs
+and the setup of its outputs, an earlier one from the setup of its inputs and
+the hold of its outputs, so every input and output needs 25 ps of slack on
+both sides at sign-off. The Integration chapter's Port margins table gives the
+slack of every port group in each mode and how far each clock may move.
+
 Configuration written over AHB crosses to the core by a toggle handshake. The
 core holds two banks of the level and type cost tables. A commit fills the
 bank that is neither active nor used by a candidate in flight and then makes
@@ -589,8 +604,10 @@ logic and wire                              569
 
 About 570 ps is 12 to 15 simple gate levels, or one 16-bit adder and a
 multiplexer. A 16 by 13 bit rotation does not fit (about 760 ps in RVT and
-600 ps in LVT), so rotations take two stages. The flow maps to RVT and LVT
-only, so no SLVT cell is used against the 28% allowed.
+600 ps in LVT), so rotations take two stages. Synthesis and repair map to RVT
+and LVT only. SLVT serves only the input ports' hold delays, their input
+buffers and the north pin flops (under Port budgets), about 400 cells against
+the 28% allowed.
 
 Port budgets
 ------------
@@ -622,6 +639,20 @@ flop at the pin with a short wire fits in the remaining 104 ps. The handshake
 outputs (``res_ready``, ``coef_valid``, ``md_valid``) pass one AND gate with
 the reset gate after their flop, which the 251 to 284 ps covers. Every
 budgeted port has a BUFx2_ASAP7_75t_R driver and a 5 fF load.
+
+Inputs need hold as well. Their hold budget is zero, so the path from the pin
+to the flop must be slower at FF than the clock spread between the register
+that the budgets count from and the pin flop, plus the 8 ps of hold
+uncertainty, the flop's hold time and the 25 ps of clock tolerance. The timer
+gives the port paths no reconvergence credit between the two registers, so
+the spread is the whole early-to-late difference of both arrivals, about
+75 ps of the north input's 261 ps at SS and FF together (run port-paths-1).
+Every ps of hold delay costs about two ps of setup at SS in SLVT buffers, 2.1
+in LVT and 2.4 in RVT, so on the north inputs the setup at SS plus twice the
+hold at FF is nearly fixed by the layout, and the best split gives a third of
+it to each side. The layout places that delay as a chain of buffers behind
+each input buffer (Build chapter, Port hold delays) and makes the north pin
+flops SLVT SDFHx2, whose setup plus twice its hold is the smallest.
 
 SRAM paths
 ----------
