@@ -9,9 +9,9 @@ go north to mode decision and its levels east to the entropy coder. The lane is 
 block with 36 SRAM macros, an AHB-Lite register file, memory BIST and full scan, clocked at
 1.35 GHz (741 ps).
 
-![Routed lane, run signoff-c4-14](doc/images/rdo_lane_routed.png)
+![Routed lane, run signoff-c4-15](doc/images/rdo_lane_routed.png)
 
-The picture is the routed lane of run signoff-c4-14 (release 1.1), drawn by `flow/image.tcl`
+The picture is the routed lane of run signoff-c4-15 (release 1.2), drawn by `flow/image.tcl`
 from `build/flow/final/rdo_lane.def` without the supply nets. `doc/images/rdo_lane_placed.png`
 shows the placed design of the same run with its macro rows: the residual buffer at the west,
 the inverse transpose along the north, the forward transpose in the middle row at the east, and
@@ -19,29 +19,25 @@ the row-result store and coefficient buffer along the south.
 
 ## Status
 
-**Release 1.1: commit 8f00bfb, run on 2026-12-25 (`runs/release-1.1.rst`).** The lane is
-**signed off**. `make signoff` from a fresh clean clone of 8f00bfb, without `--record`, gave
-SIGNOFF PASS with all 29 checks passing, the record check included (34 of 34 figures against
-those that signoff-c4-14 recorded), among them slack in every mode at SS and FF, port skew, gate
-simulation of both netlists, DRC, LVS, equivalence, static IR, mutants, coverage and every goal.
-Our own checks on the same build pass on the final netlist. `make views` in the same clone read
-every view back and found the Integration chapter's tables and port margins equal to the views
-it built (run views-5), and `signoff run signoff/rdo_lane.toml --release` gave SIGNOFF PASS
-with 29 checks passing (run release-1.1).
-`make checks-final-selftest` failed in that clone before judging the scan check, because its
-generator of a broken netlist looked for more scan flops behind hold buffers than 1.1 has; the
-generator is mended in the commit after the release, and with it the self-test passed 3 of 3 on
-the release build. `doc/build.rst` gives the release procedure, and `doc/integration.rst` is
-written for the chip team.
+**Release 1.2: the record of run signoff-c4-15.** `make signoff` with `--record` from a clean
+clone of 783898e gave SIGNOFF PASS with all 28 checks that apply passing, among them slack in
+every mode at SS and FF, port skew, gate simulation of both netlists, DRC, LVS, equivalence,
+static IR, mutants, coverage and every goal, and our own checks on the final netlist pass. The
+release's own clean-clone runs are in the release table below once made. `doc/build.rst` gives
+the release procedure, and `doc/integration.rst` is written for the chip team; its tables come
+from the views of run views-6.
 
-Release 1.1 recovers hold buffers and power in the frozen outline and makes the flow's timing
-agree with sign-off's. The flow times gates as sign-off does and reads its parasitics before
-the constraints, so that the ECO session and the final report agree exactly and lie within about
-5 ps of sign-off (run correlation-1); the hold repair margin is 6 ps. The Integration chapter
-gives each port group's worst slack and how far the chip's clock may move. The scan chains are
-restitched by clock leaf after the tree (run recovery-a1). Every SRAM macro clock pin has a clock
-gate of its own, opened only in the cycles in which that port reads or writes (run
-recovery-a2), which takes 93 mW off the macros' clock pins.
+Release 1.2 lets the chip's clock arrive 25 ps earlier or later at the lane's `clk` and `hclk`
+pins than the arrival the lane was closed with, in `func`, `mbist` and `shift`, which the
+Specification now requires. Release 1.1 allowed 9.5 ps earlier at `clk` and 8.7 ps later at
+`hclk`. Every port group keeps at least 28.0 ps of setup and of hold at sign-off, and
+`make check-port-tolerance` holds the Port margins table of the Integration chapter to 25 ps.
+The repair stages close the port paths with the tolerance in hand, each input whose hold falls
+short gets a chain of SLVT buffers behind its input buffer that the ECO balances on the
+extracted layout by swapping chain cells to LVT, and the `md_` pin flops are SLVT SDFHx2
+(runs port-paths-1, tolerance-a1 and tolerance-a2). `make shift-power` prices scan shift at
+80.1 mW for random patterns and 118.5 mW for a pattern that changes every flop in every cycle
+(run shift-power-1).
 
 Releases are named by their commit:
 
@@ -51,22 +47,19 @@ Releases are named by their commit:
 | 1.0.1 | c2ab601 | 2026-12-25 | release-1.0.1, views-3 | no design change: the commit holds its own record, our own checks read the final netlist, the Integration chapter's tables are generated from the views, and the two-port models count same-word reads from their first idle edge (a netlist started from all ones failed every gate simulation of a first candidate, 4ce3f2b) |
 | 1.1 | 8f00bfb | 2026-12-25 | signoff-c4-14, views-4, release-1.1, views-5 | hold-buffer and power recovery in the same outline: scan chains restitched by clock leaf, hold margin 6 ps, a clock gate at every macro clock pin (195.7 mW against 288.7, 2,627 hold buffers against 8,838); the flow's timing agrees with sign-off; port margins in the Integration chapter |
 
-The recovery against release 1.0.1, each figure from a whole sign-off or its build:
+The figures that release 1.2 changed against release 1.1, each from a whole sign-off or its build:
 
-| figure | goal | release 1.0.1 | release 1.1 |
+| figure | goal | release 1.1 | release 1.2 |
 |---|---|---|---|
-| hold buffers | at most 4,419 | 8,838 (signoff-c4-9) | 2,627 (signoff-c4-14) |
-| routed standard cells | | 148,748 (signoff-c4-9) | 142,283 (signoff-c4-14) |
-| power, workload at TT | at most 274 mW | 288.7 mW (signoff-c4-9) | 195.7 mW (signoff-c4-14) |
-| setup at SS, sign-off | no negative slack | +19.1 ps (signoff-c4-9) | +9.5 ps (signoff-c4-14) |
-| hold at FF, sign-off | no negative slack | +8.0 ps (signoff-c4-9) | +8.7 ps (signoff-c4-14) |
-| flow setup, final report against the ECO session | within 1 ps | +5.9 against +22.6 ps | equal (correlation-1, recovery-a1) |
-
-Attempt 1 (restitched chains, hold margin 6 ps) took the hold buffers to 2,795 and left power at
-288.09 mW (signoff-c4-12). Attempt 2 added the macro clock gates. The power saving rests on the
-macros' Liberty, which charges every clock edge whether the macro is enabled or not; sign-off
-adds a fixed 68.0 mW for the macros on top, which no design change moves. Setup slack fell to
-+9.5 ps, with the same worst path as before (an `md_threshold` input through four hold buffers).
+| `clk` may arrive later / earlier, `func` and `mbist` | at least 25 / 25 ps | 15.4 / 9.5 ps | 28.0 / 30.5 ps |
+| `hclk` may arrive later / earlier | at least 25 / 25 ps | 8.7 / 99.2 ps | 40.7 / 97.6 ps |
+| `md_` inputs, setup at SS / hold at FF | | 9.5 / 15.4 ps | 30.5 / 28.0 ps |
+| `coef_ready`, setup at SS / hold at FF | | 16.5 / 41.9 ps | 43.4 / 40.4 ps |
+| setup at SS / hold at FF inside the lane | no negative slack | +9.5 / +8.7 ps | +23.1 / +7.1 ps |
+| hold buffers and hold chain cells | at most 4,419 | 2,627 | 2,735 (1,609 and 1,126) |
+| power, workload at TT | at most 274 mW | 195.7 mW | 195.5 mW |
+| shift power at TT, random / alternating | | 80.5 / 119.3 mW | 80.1 / 118.5 mW |
+| SLVT cells | at most 28% | 0 | 421 (0.3%) |
 
 Nothing of the specification's targets is open. The mutant check leaves one survivor that
 came with release 1.0, the sequencer's early-flag clear inverted where it feeds the bypass flag,
@@ -88,35 +81,38 @@ which the RTL may change within the frozen outline. Since the freeze the flow ga
 inputs and outputs by `scan_en`, raised the repair margin, gained the routed ECO stage and a
 denser power grid (run ir-c4-2), and `rtl/` gained the column release (run
 interval-32x32-a1), the last-tile bypass (run interval-32x32-a2) and the fix of its early
-flag's clear (run r28-clear-1), and the macro clock gates (run recovery-a2), which fill the
-same core to 62.8%.
+flag's clear (run r28-clear-1), and the macro clock gates (run recovery-a2). Release 1.2
+changed the flow and the constraints only (the port tolerance in repair, the hold chains and the
+SLVT `md_` pin flops), and its placed design fills the same core to 62.4%.
 
-The table below is release 1.1's. Its layout and sign-off figures come from run signoff-c4-14
-(commit 179c9f1), the bench figures from its bench check and `tb/run.sh` on the same RTL, and
+The table below is release 1.2's. Its layout and sign-off figures come from run signoff-c4-15
+(commit 783898e), the bench figures from its bench check and `tb/run.sh` on the same RTL, and
 our own checks from the same build; `runs/` holds the run table and records, and
-`runs/signoff.csv` the figures that signoff-c4-14 recorded.
+`runs/signoff.csv` the figures that signoff-c4-15 recorded.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV | 741 ps | +9.5 ps worst setup slack (flow: +8.7 ps) | signoff-c4-14 |
-| hold at FF | no negative slack | +8.7 ps (flow: +8.4 ps) | signoff-c4-14 |
-| port skew at the port registers, `clk` | at most 37.05 ps | 21.2 ps at SS, 0 of 364 registers over | signoff-c4-14 |
-| placed timing before the tree, SS | within 5% of the period (-37 ps) | +10.9 ps in func (flow, detailed placement) | signoff-c4-14 |
-| 16x16, all 16 types (x COLUMNS / 8) | 1,100 cycles | 2,048 at 4 columns (1,024 scaled) | signoff-c4-14, bench |
-| 32x32 DCT (x COLUMNS / 8) | 270 cycles | 539 at 4 columns (269.5 scaled) | signoff-c4-14, bench |
-| memory BIST, March C- over 36 macros | 6,000 cycles | 1,287 | signoff-c4-14, bench |
-| no BIST logic between read-data pins and the first functional flop | every read-data pin of the 36 macros | 2,304 of 2,304 pins of 36 macros go straight into their collar's capture flops | signoff-c4-14, check-bist-path |
-| cells | about 80,000, planned at 8 columns | 132,259 after synthesis at 4 columns (sign-off counts 132,223), 142,283 standard cells routed (2,627 of them hold buffers), the fewest the line units allow (173,241 at 8) | signoff-c4-14, synth-c8-1 |
-| SLVT share | at most 28% | 0% (0 of 142,283 standard cells of the final netlist) | signoff-c4-14, own checks |
-| scan chains | 16 within 10% of the mean | 16 of 2,113 to 2,114 flops; every chain shifts in the final netlist | signoff-c4-14, own checks |
-| utilization at placement | 62% | 62.8% (700 rows, die 286.74 x 191.16 um) | signoff-c4-14, own checks |
-| static IR drop with the spec's bumps | 2.5% per rail, 1.5% the lane's share | 0.90% VDD, 1.10% VSS (estimate: macro power) | signoff-c4-14 |
-| power, workload at TT | at most 274 mW (5% below release 1.0.1) | 195.7 mW (estimate: macro power) | signoff-c4-14 |
-| routing M1 to M7, power on M8 and M9 | | 0 router markers, no overflow, DRC passes | signoff-c4-14 |
-| equivalence of the final netlist | proved | equivalent | signoff-c4-14 |
-| top-level bench | every run passes | 11 of 11 sign-off runs, on RTL and both netlists | signoff-c4-14 |
-| coverage of lines and branches | 90% | 99.7% of lines, 98.5% of branches | signoff-c4-14 |
-| mutants | 85% caught | 86.7% (26 of 30), control 85% (17 of 20) | signoff-c4-14, mutant-clear-1 |
+| core clock at SS, 0.63 V, 100 C, OCV | 741 ps | +23.1 ps worst setup slack (flow: +17.4 ps) | signoff-c4-15 |
+| hold at FF | no negative slack | +7.1 ps (flow: +7.1 ps) | signoff-c4-15 |
+| port skew at the port registers, `clk` | at most 37.05 ps | 19.9 ps at SS, 0 of 364 registers over | signoff-c4-15 |
+| clock tolerance at the pins, every mode | `clk` and `hclk` 25 ps later and earlier | `clk` 28.0 ps later, 30.5 ps earlier; `hclk` 40.7 and 97.6 ps | signoff-c4-15, check-port-tolerance |
+| placed timing before the tree, SS | within 5% of the period (-37 ps) | +14.0 ps in func (flow, detailed placement) | signoff-c4-15 |
+| 16x16, all 16 types (x COLUMNS / 8) | 1,100 cycles | 2,048 at 4 columns (1,024 scaled) | signoff-c4-15, bench |
+| 32x32 DCT (x COLUMNS / 8) | 270 cycles | 539 at 4 columns (269.5 scaled) | signoff-c4-15, bench |
+| memory BIST, March C- over 36 macros | 6,000 cycles | 1,287 | signoff-c4-15, bench |
+| no BIST logic between read-data pins and the first functional flop | every read-data pin of the 36 macros | 2,304 of 2,304 pins of 36 macros go straight into their collar's capture flops | signoff-c4-15, check-bist-path |
+| cells | about 80,000, planned at 8 columns | 132,259 after synthesis at 4 columns (sign-off counts 132,223), 141,991 standard cells routed (1,609 of them hold buffers and 1,126 port hold chain cells), the fewest the line units allow (173,241 at 8) | signoff-c4-15, synth-c8-1 |
+| SLVT share | at most 28% | 0.3% (421 of 141,991 standard cells of the final netlist) | signoff-c4-15, own checks |
+| scan chains | 16 within 10% of the mean | 16 of 2,113 to 2,114 flops; every chain shifts in the final netlist | signoff-c4-15, own checks |
+| utilization at placement | 62% | 62.4% (700 rows, die 286.74 x 191.16 um) | signoff-c4-15, own checks |
+| static IR drop with the spec's bumps | 2.5% per rail, 1.5% the lane's share | 0.90% VDD, 1.09% VSS (estimate: macro power) | signoff-c4-15 |
+| power, workload at TT | at most 274 mW (5% below release 1.0.1) | 195.5 mW (estimate: macro power) | signoff-c4-15 |
+| scan shift power at TT | | 80.1 mW random, 118.5 mW alternating (estimate) | shift-power-1 |
+| routing M1 to M7, power on M8 and M9 | | 0 router markers, no overflow, DRC passes | signoff-c4-15 |
+| equivalence of the final netlist | proved | equivalent | signoff-c4-15 |
+| top-level bench | every run passes | 11 of 11 sign-off runs, on RTL and both netlists | signoff-c4-15 |
+| coverage of lines and branches | 90% | 99.7% of lines, 98.5% of branches | signoff-c4-15 |
+| mutants | 85% caught | 86.7% (26 of 30), control 85% (17 of 20) | signoff-c4-15, mutant-clear-1 |
 
 The cell count is 1.7 times the planned 80,000, and above the 110,000 synthesized cells that
 the requirements give as what sign-off fits on this machine; on 8 jobs the whole run took
