@@ -263,6 +263,13 @@ Check                           Rules
                                 ``func``, ``mbist`` and ``shift``. A miss passes only where
                                 ``signoff/pending`` lists it as ``flow_drc``,
                                 ``flow_setup_MODE`` or ``flow_hold_MODE``.
+``scripts/port_margins.py``     With ``--tolerance 25`` (``make check-port-tolerance``, which
+                                ``make signoff`` runs): on sign-off's timing, every port group
+                                keeps at least 25 ps of setup at SS and of hold at FF in
+                                ``func``, ``mbist`` and ``shift``, so that each clock may arrive
+                                25 ps earlier or later at the lane's pin.
+``flow/shift_power.tcl``        Scan shift power at TT (``make shift-power``). It stops when
+                                more than 1% of the drivers have no parasitics in the SPEF.
 ``scripts/check_bist_path.py``  On the final netlist: there are at least 36 SRAM macros, and
                                 every read-data pin of each reaches a datapath flop's D pin
                                 through buffers and inverters only. Other loads along the way
@@ -351,14 +358,16 @@ show the line, and a folder without ``readback.txt`` must fail. ``scripts/correl
 three ends of each side with sign-off's and the flow's slacks, which must pass with the margins
 they give, and fails on an end that the flow leaves untimed and on a sign-off slack that is no
 number. ``scripts/port_margins.py`` must pass on a port of each direction and fail on a port of no
-group. ``make checks-selftest`` runs 35 cases in all, 27 bad inputs and 8 good ones.
+group, and with ``--tolerance 25`` fail on a ``res_`` hold of 10.8 ps and pass at 10 ps.
+``make checks-selftest`` runs 37 cases in all, 28 bad inputs and 9 good ones.
 
-``make checks-final-selftest`` runs the three checks that read the final netlist on copies of
-it that ``tests/cases/checks/final_netlist_break.py`` writes with one fault each: a scan flop
-behind a hold buffer takes its scan input from a constant (one chain must fail the scan shift), the
-driver of ``coef_valid`` is cut (the four-state check must find it unknown), and a third of the
-standard cells become SLVT (the SLVT share must fail). It needs ``make gds`` first, and the scan
-case builds a second simulation of about ten minutes, so it runs outside CI.
+``make checks-final-selftest`` runs the four checks that read the final netlist or its SPEF on
+copies of it that ``tests/cases/checks/final_netlist_break.py`` writes with one fault each: a scan
+flop behind a hold buffer takes its scan input from a constant (one chain must fail the scan
+shift), the driver of ``coef_valid`` is cut (the four-state check must find it unknown), and a
+third of the standard cells become SLVT (the SLVT share must fail). The shift power reads the final
+SPEF cut after its first net and must stop on the drivers it leaves bare. It needs ``make gds``
+first, and the scan case builds a second simulation of about ten minutes, so it runs outside CI.
 
 Equivalence
 -----------

@@ -28,8 +28,8 @@ macros          34.89              39.32              34.89              39.32
 total           80.50              119.28             80.08              118.45
 ==============  =================  =================  =================  =================
 
-Release 1.1 is the build of signoff-c4-14, release 1.2 the build of tolerance-a2, whose design
-signoff-c4-15 signed off. The macros take 43% of the random figure and 33% of the alternating
+Release 1.1 is the build of signoff-c4-14, release 1.2 the build of tolerance-a2. The build of
+signoff-c4-15, from a clean clone, gave the same figures to the hundredth of a mW. The macros take 43% of the random figure and 33% of the alternating
 one: 30.2 to 34.7 mW of internal power that their typical-only Liberty charges at every clock
 edge and access, and 4.6 mW of leakage. No group holds a majority, so the wrappers stay as they
 are in this release. Keeping the macro clocks shut while ``scan_en`` is high would save most of

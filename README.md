@@ -19,13 +19,17 @@ the row-result store and coefficient buffer along the south.
 
 ## Status
 
-**Release 1.2: the record of run signoff-c4-15.** `make signoff` with `--record` from a clean
-clone of 783898e gave SIGNOFF PASS with all 28 checks that apply passing, among them slack in
-every mode at SS and FF, port skew, gate simulation of both netlists, DRC, LVS, equivalence,
-static IR, mutants, coverage and every goal, and our own checks on the final netlist pass. The
-release's own clean-clone runs are in the release table below once made. `doc/build.rst` gives
-the release procedure, and `doc/integration.rst` is written for the chip team; its tables come
-from the views of run views-6.
+**Release 1.2: commit f05f559, run on 2026-12-25 (`runs/release-1.2.rst`).** The lane is
+**signed off**. `make signoff` from a fresh clean clone of f05f559, without `--record`, gave
+SIGNOFF PASS with all 29 checks passing, the record check included (34 of 34 figures against
+those that signoff-c4-15 recorded), among them slack in every mode at SS and FF, port skew, gate
+simulation of both netlists, DRC, LVS, equivalence, static IR, mutants, coverage and every goal.
+Our own checks on the same build pass on the final netlist, the clock tolerance among them, and
+`make checks-final-selftest` passed 4 of 4. `make views` in the same clone found the Integration
+chapter's tables and port margins equal to the views it built (run views-7), and `signoff run
+signoff/rdo_lane.toml --release` gave SIGNOFF PASS with 29 checks passing (run release-1.2).
+`doc/build.rst` gives the release procedure, and `doc/integration.rst` is written for the chip
+team.
 
 Release 1.2 lets the chip's clock arrive 25 ps earlier or later at the lane's `clk` and `hclk`
 pins than the arrival the lane was closed with, in `func`, `mbist` and `shift`, which the
@@ -46,6 +50,7 @@ Releases are named by their commit:
 | 1.0 | 9619ace | 2026-12-24 | signoff-c4-9, views-2, release-1.0 | the first sign-off; the commit holds the record of signoff-c4-8, so its own clean clone fails the record check |
 | 1.0.1 | c2ab601 | 2026-12-25 | release-1.0.1, views-3 | no design change: the commit holds its own record, our own checks read the final netlist, the Integration chapter's tables are generated from the views, and the two-port models count same-word reads from their first idle edge (a netlist started from all ones failed every gate simulation of a first candidate, 4ce3f2b) |
 | 1.1 | 8f00bfb | 2026-12-25 | signoff-c4-14, views-4, release-1.1, views-5 | hold-buffer and power recovery in the same outline: scan chains restitched by clock leaf, hold margin 6 ps, a clock gate at every macro clock pin (195.7 mW against 288.7, 2,627 hold buffers against 8,838); the flow's timing agrees with sign-off; port margins in the Integration chapter |
+| 1.2 | f05f559 | 2026-12-25 | signoff-c4-15, views-6, release-1.2, views-7 | the chip's clock may arrive 25 ps earlier or later at `clk` and `hclk` (at least 28.0 ps of setup and hold in every port group, against 9.5 and 8.7 ps): repair with the tolerance in hand, SLVT hold chains behind the inputs balanced in the ECO, SLVT `md_` pin flops; `make check-port-tolerance`; shift power priced (80.1 / 118.5 mW) |
 
 The figures that release 1.2 changed against release 1.1, each from a whole sign-off or its build:
 
