@@ -368,7 +368,8 @@ value being written. The exceptions are these:
 =============  ==============  ======  =============  ========================================
 Address        Name            Access  Reset          Content
 =============  ==============  ======  =============  ========================================
-0x000          ID              RO      0x5244_4F01    identifies the lane
+0x000          ID              RO      0x5244_4F01    [31:8] identifies the lane, [7:0]
+                                                      metal revision
 0x004          CTRL            RW      0x0000_0000    [0] interrupt on BIST done,
                                                       [1] interrupt on commit done
 0x008          STATUS          RO      0x0000_0002    see below
@@ -388,6 +389,14 @@ Address        Name            Access  Reset          Content
                                                       t = 0 to 15
 0x0C0          BIST_CYCLES     RO      0x0000_0000    [15:0] core cycles of the last BIST run
 =============  ==============  ======  =============  ========================================
+
+ID[7:0] is the metal revision. Each of its bits comes from a pair of tie cells
+placed side by side beside the read multiplexer, one tied high and one tied
+low, of which only one is wired. A fix made in metal alone raises the revision
+by rewiring these pairs, so software can tell a fixed lane from the first one.
+The base layers read 0x01, and ID[31:8] never changes.
+
+STATUS holds these bits.
 
 =====  ====================================================================
 Bit    Meaning

@@ -69,6 +69,7 @@ module rdo_regfile (
   localparam logic [5:0] PAGE_LEVEL_COST = 6'h01;
   localparam logic [5:0] PAGE_TYPE_COST = 6'h02;
   localparam logic [31:0] ID_VALUE = 32'h5244_4F01;
+  localparam logic [7:0] REVISION = ID_VALUE[7:0];
 
   logic sel_q;
   logic trans_q;
@@ -245,11 +246,24 @@ module rdo_regfile (
     end
   end
 
+  // Metal revision. Each bit has a TIEHI and a TIELO cell side by side and only one of them is
+  // wired, so a metal change can flip the bit. Both cells are instantiated here, and synthesis and
+  // the layout keep them, so that the structure survives constant propagation.
+  logic [7:0] revision_high;
+  logic [7:0] revision_low;
+  logic [7:0] revision;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_revision
+    TIEHIx1_ASAP7_75t_R u_high (.H(revision_high[bit_index]));
+    TIELOx1_ASAP7_75t_R u_low (.L(revision_low[bit_index]));
+    assign revision[bit_index] = REVISION[bit_index] ? revision_high[bit_index] : revision_low[bit_index];
+  end
+
   // Read data
   always_comb begin
     read_data = '0;
     case (cur_addr)
-      ADDR_ID: read_data = ID_VALUE;
+      ADDR_ID: read_data = {ID_VALUE[31:8], revision};
       ADDR_CTRL: read_data[1:0] = ctrl_next;
       ADDR_STATUS: begin
         read_data[0] = core_in_reset;

@@ -1,4 +1,4 @@
-// Behavioural models of the two ASAP7 cells that the RTL instantiates, for
+// Behavioural models of the ASAP7 cells that the RTL instantiates, for
 // the unit benches, written from the cells' Liberty functions
 
 // DFFASRHQNx1: QN = !D on CLK; SETN low forces QN low, RESETN low forces it high
@@ -39,5 +39,22 @@ module ICGx1_ASAP7_75t_R (
   end
 
   assign GCLK = CLK & open_state;
+
+endmodule
+
+// TIEHIx1 and TIELOx1: constant outputs
+module TIEHIx1_ASAP7_75t_R (
+  output logic H
+);
+
+  assign H = 1'b1;
+
+endmodule
+
+module TIELOx1_ASAP7_75t_R (
+  output logic L
+);
+
+  assign L = 1'b0;
 
 endmodule
