@@ -42,6 +42,13 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# The metal revision's tie cells stay, wired or not, so that a metal change can flip each bit
+set revision [get_cells -hierarchical -filter "ref_name =~ TIE*"]
+if {[llength $revision] != 16} {
+    error "expected the 16 tie cells of the metal revision, found [llength $revision]"
+}
+set_dont_touch $revision
+
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 report_results > $out/synth_results.txt
 report_estimate -path_count 4 > $out/synth_estimate.txt
