@@ -46,7 +46,7 @@ port-paths-1,2026-12-25,2b264e7,4,measurement,142283,,7.0,,,16.4,,,53582,,"make 
 tolerance-a1,2026-12-25,0336921+uncommitted,4,timing sign-off,,,21.5,0,,9.9,0,0,53582,,"attempt 1: SLVT hold chains balanced at placement, repair with 25 ps port tolerance; signoff --only timing: md_ inputs 27.0 / 20.1 ps (hold short), AHB hold 26.1, res_ hold 30.3, coef_ready setup 46.8; 934 chain cells, 1,645 hold buffers"
 tolerance-a2,2026-12-25,0336921+uncommitted,4,hand-off views,141991,,17.4,0,,7.1,0,0,53582,,"attempt 2: md_ pin flops SLVT SDFHx2, SLVT input buffers, chains with setup in hand balanced by SLVT-to-LVT swaps in the ECO; hand-off netlist md_ 29.5 / 28.7 ps, res_ 72.6 / 41.5, coef_ready 38.3 / 41.0, AHB 992.9 / 41.1; 1,126 chain cells, 1,609 hold buffers, 421 SLVT cells"
 shift-power-1,2026-12-25,bc0971d,4,measurement,141991,33869,,,,,,,,,"make shift-power at TT on the final netlist and SPEF: release 1.1 (signoff-c4-14 build) 80.50 mW random / 119.28 mW alternating, release 1.2 (tolerance-a2 build) 80.08 / 118.45 mW; macros 34.89 / 39.32 mW; fails on a SPEF cut after its first net"
-signoff-c4-15,2026-12-25,783898e,4,whole sign-off,132039,33869,23.1,,,7.1,0,0,53582,63.4,"make signoff SIGNOFF_ARGS=--record in a clean clone, port tolerance attempt 2: SIGNOFF PASS (28 checks, record written); power 195.46 mW; port groups at least 28.0 ps of setup and hold in every mode (md_ 30.5 / 28.0, AHB hold 40.7); port skew 22.8 ps; IR 0.90 / 1.09%; the record of release 1.2"
+signoff-c4-15,2026-12-25,783898e,4,whole sign-off,132039,33869,23.1,,,7.1,0,0,53582,63.4,"make signoff SIGNOFF_ARGS=--record in a clean clone, port tolerance attempt 2: SIGNOFF PASS (28 checks, record written); power 195.46 mW; port groups at least 28.0 ps of setup and hold in every mode (md_ 30.5 / 28.0, AHB hold 40.7); port skew 22.8 ps as sign-off's figure (clk in shift at SS), 19.9 ps in func and mbist at SS; IR 0.90 / 1.09%; the record of release 1.2"
 views-6,2026-12-25,0ca1a41,4,hand-off views,141991,,,,,,,,53582,,"make views THREADS=8 in the clone of signoff-c4-15: views 0 items failed, pin order table matches; integration tables differed from release 1.1's as expected and were written by make doc-integration VIEWS_RUN=views-6, port margins by make doc-port-margins SIGNOFF_RUN=signoff-c4-15; check-port-tolerance PASS; hclk's mean arrival 161.5 ps at SS (203.5 in release 1.1)"
 release-1.2,2026-12-25,f05f559,4,release,132039,33869,23.1,,,7.1,0,0,53582,63.4,"fresh clean clone: make signoff SIGNOFF PASS (29 checks, record 34 of 34); own checks pass on the final netlist, check-port-tolerance PASS; checks-final-selftest 4 of 4; views-7: 0 items failed, tables and port margins match; signoff run --release SIGNOFF PASS (29 checks, record 34 of 34)"
 views-7,2026-12-25,f05f559,4,hand-off views,141991,,,,,,,,53582,,"make views THREADS=6 in the release clone of f05f559 beside its sign-off: views 0 items failed; pin order, 3 integration tables and port margins match"

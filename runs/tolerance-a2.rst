@@ -82,7 +82,9 @@ AHB outputs        339.0 / 99.2           365.2 / 97.6
 ``mbist`` reads the same as ``func``, and ``shift`` the same hold. ``clk`` may arrive 28.0 ps
 later and 30.5 ps earlier in ``func`` and ``mbist`` (56.8 ps earlier in ``shift``), ``hclk``
 40.7 ps later and 97.6 ps earlier in every mode, so the tolerance of 25 ps holds on both sides.
-Inside the lane setup is +23.1 ps and hold +7.1 ps, port skew 22.8 ps, power 195.46 mW at TT,
-static IR 1.09%. The routed lane has 141,991 standard cells.
+Inside the lane setup is +23.1 ps and hold +7.1 ps, power 195.46 mW at TT and static IR 1.09%.
+The routed lane has 141,991 standard cells. Sign-off's port skew figure is 22.8 ps, which is the
+``clk`` port registers' skew in ``shift`` at SS (394 registers, at most 250 ps). In ``func`` and
+``mbist`` the same measure reads 19.9 ps at SS over 364 registers, against 37.05 ps.
 
 A third attempt was not needed.

@@ -99,7 +99,7 @@ our own checks from the same build; `runs/` holds the run table and records, and
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, OCV | 741 ps | +23.1 ps worst setup slack (flow: +17.4 ps) | signoff-c4-15 |
 | hold at FF | no negative slack | +7.1 ps (flow: +7.1 ps) | signoff-c4-15 |
-| port skew at the port registers, `clk` | at most 37.05 ps | 19.9 ps at SS, 0 of 364 registers over | signoff-c4-15 |
+| port skew at the port registers, `clk` at SS | at most 37.05 ps in `func` and `mbist`, 250 ps in `shift` (5% of the period) | 19.9 ps in `func` and `mbist` with 0 of 364 registers over, 22.8 ps in `shift` with 0 of 394 over (sign-off's clocks items, whose largest is its port skew figure, 22.8 ps) | signoff-c4-15 |
 | clock tolerance at the pins, every mode | `clk` and `hclk` 25 ps later and earlier | `clk` 28.0 ps later, 30.5 ps earlier; `hclk` 40.7 and 97.6 ps | signoff-c4-15, check-port-tolerance |
 | placed timing before the tree, SS | within 5% of the period (-37 ps) | +14.0 ps in func (flow, detailed placement) | signoff-c4-15 |
 | 16x16, all 16 types (x COLUMNS / 8) | 1,100 cycles | 2,048 at 4 columns (1,024 scaled) | signoff-c4-15, bench |
