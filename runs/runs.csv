@@ -50,3 +50,4 @@ signoff-c4-15,2026-12-25,783898e,4,whole sign-off,132039,33869,23.1,,,7.1,0,0,53
 views-6,2026-12-25,0ca1a41,4,hand-off views,141991,,,,,,,,53582,,"make views THREADS=8 in the clone of signoff-c4-15: views 0 items failed, pin order table matches; integration tables differed from release 1.1's as expected and were written by make doc-integration VIEWS_RUN=views-6, port margins by make doc-port-margins SIGNOFF_RUN=signoff-c4-15; check-port-tolerance PASS; hclk's mean arrival 161.5 ps at SS (203.5 in release 1.1)"
 release-1.2,2026-12-25,f05f559,4,release,132039,33869,23.1,,,7.1,0,0,53582,63.4,"fresh clean clone: make signoff SIGNOFF PASS (29 checks, record 34 of 34); own checks pass on the final netlist, check-port-tolerance PASS; checks-final-selftest 4 of 4; views-7: 0 items failed, tables and port margins match; signoff run --release SIGNOFF PASS (29 checks, record 34 of 34)"
 views-7,2026-12-25,f05f559,4,hand-off views,141991,,,,,,,,53582,,"make views THREADS=6 in the release clone of f05f559 beside its sign-off: views 0 items failed; pin order, 3 integration tables and port margins match"
+hclk-tree-1,2026-12-25,f05f559,4,clock tree,,,,,,,,,,,"hclk tree of release 1.1 (8f00bfb, signoff-c4-14 build) against release 1.2 (signoff-c4-15 build): mean arrival at SS 203.5 to 161.5 ps; BUFx8 at levels 2 and 3 and 19 leaves became BUFx12f with 16 leaves (34.4 ps) and the root moved to the pin (9.1 ps), after global placement changed with the SLVT cells in the database and the Liberty set; tree stage rerun at 4 threads byte-identical for both releases, swapped scripts give the tree of the placed database; global placement rerun identical; placement seeds 2 and 3 gave 4-level trees at 162.6-164.3 and 153.4-156.5 ps by the tree stage's estimate (174.7-176.5 for release 1.2), not routed"
