@@ -55,8 +55,8 @@ bench:
 
 # Own checks on the current build
 
-.PHONY: checks check-floorplan check-slvt check-scan check-xcheck check-route check-bist-path
-checks: check-floorplan check-slvt check-scan check-xcheck check-route check-bist-path
+.PHONY: checks check-floorplan check-slvt check-scan check-xcheck check-route check-bist-path check-spares
+checks: check-floorplan check-slvt check-scan check-xcheck check-route check-bist-path check-spares
 
 # Router DRC and final slack of every mode, each miss passing only where signoff/pending lists it
 check-route:
@@ -84,6 +84,15 @@ check-floorplan:
 
 check-slvt:
 	$(PYTHON) scripts/check_slvt.py $(SLVT_DESIGN)
+
+# Spare clusters and the metal revision on the final layout, and the utilization at placement
+SPARE_CHECK = $(PYTHON) scripts/check_spares.py --lef $(TECH_LEF) $(SPARE_LEFS) --settings $(FLOW_SETTINGS)
+REVISION ?= 0x01
+
+check-spares:
+	@mkdir -p $(CHECKS)/spares
+	$(SPARE_CHECK) --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) --placed $(PLACED_DEF) --revision $(REVISION) \
+		--image $(CHECKS)/spares/spares.png | tee $(CHECKS)/spares/spares.txt
 
 # The placed netlist, which the proof takes by default
 $(CHECKS)/scan_shift/placed.v: $(PLACED_DEF) scripts/scan_shift/def_to_verilog.tcl
@@ -281,7 +290,22 @@ checks-selftest:
 		$(call port_margins,timing) --tolerance 25)
 	$(call expect_pass,port_tolerance_good,^port margins: every group keeps 10 ps of setup and hold in func PASS$$,\
 		$(call port_margins,timing) --tolerance 10)
-	@echo "37 passed, 0 failed"
+	@mkdir -p $(SELFTEST)/handoff/good $(SELFTEST)/handoff/moved
+	@printf '\000\006\000\002\002\130' > $(SELFTEST)/handoff/rdo_lane.gds
+	@for case in good moved; do cp $(SELFTEST)/handoff/rdo_lane.gds $(BAD)/handoff/rdo_lane.sim.v $(SELFTEST)/handoff/$$case/; done
+	@cp $(BAD)/handoff/rdo_lane.v $(SELFTEST)/handoff/good/
+	@sed '/ _101_ /s/\.A(_000001_)/.A(net1)/' $(BAD)/handoff/rdo_lane.v > $(SELFTEST)/handoff/moved/rdo_lane.v
+	$(call expect_pass,handoff_good,^handoff: 3 of 3 files match .* PASS$$,\
+		$(PYTHON) scripts/check_handoff.py --handoff $(SELFTEST)/handoff/good --top rdo_lane \
+		--gds $(SELFTEST)/handoff/rdo_lane.gds --def $(BAD)/handoff/rdo_lane.def)
+	$(call expect_failure,handoff_moved,^netlist +.*moved/rdo_lane\.v: 1 difference from .* first: pin _101_/A is on net net1 in the hand-off netlist and on net _000001_ in files\.def FAIL$$,\
+		$(PYTHON) scripts/check_handoff.py --handoff $(SELFTEST)/handoff/moved --top rdo_lane \
+		--gds $(SELFTEST)/handoff/rdo_lane.gds --def $(BAD)/handoff/rdo_lane.def)
+	$(call expect_pass,worst_paths_good,^worst setup: func SS$(COMMA) slack \+23\.1 ps$$,\
+		$(PYTHON) scripts/worst_paths.py $(BAD)/worst_paths/good)
+	$(call expect_failure,worst_paths_cut,^worst paths: .*cut/timing/func/SS/setup\.rpt:40: the path ends before its .data required time. FAIL$$,\
+		$(PYTHON) scripts/worst_paths.py $(BAD)/worst_paths/cut)
+	@echo "41 passed, 0 failed"
 
 # Scan shift power at TT on the final netlist and its SPEF with every clock gate open: random data
 # in all 16 chains (activity 0.5) and a pattern that changes every flop in every cycle (1.0)
@@ -328,7 +352,10 @@ checks-final-selftest: $(CHECK_NETLIST)
 	$(call expect_failure,final_shift_power,^Error: .*shift power: [0-9]+ of [0-9]+ drivers have no parasitics,\
 		FLOW_NETLIST=$(FINAL_NETLIST) FLOW_SPEF=$(SELFTEST)/bare.spef FLOW_SHIFT_POWER=$(SELFTEST)/shift_power.txt \
 		$(SHIFT_POWER))
-	@echo "4 passed, 0 failed"
+	sed '/^ INVx2_ASAP7_75t_R spare_0_6_invx2 /s/spare_0_low/spare_1_low/' $(FINAL_NETLIST) > $(SELFTEST)/spares.v
+	$(call expect_failure,final_spares,^ties +every spare input on a tie cell of its own cluster$(COMMA) 1 not \(spare_0_6_invx2/A\) +FAIL$$,\
+		$(SPARE_CHECK) --def $(FINAL_DEF) --netlist $(SELFTEST)/spares.v --revision $(REVISION))
+	@echo "5 passed, 0 failed"
 
 # CI: sign-off's source checks, the model, the flow through detailed routing with its DRC and
 # slack check, the early sign-off on the placed DEF, the SLVT share, four-state reset check, BIST
@@ -396,6 +423,51 @@ unit-table: $(NETLIST)
 	$(PYTHON) scripts/unit_table.py --netlist $(NETLIST) --results $(FLOW_BUILD)/synth/synth_results.txt \
 		--out $(UNIT_TABLE)
 
+# Worst setup and hold path over every mode and corner of the last sign-off run, for the release record
+WORST_PATHS_SIGNOFF ?= $(BUILD)/signoff/rdo_lane
+
+.PHONY: worst-paths
+worst-paths:
+	$(PYTHON) scripts/worst_paths.py $(WORST_PATHS_SIGNOFF)
+
+# Metal trial, not released: the trial's RTL synthesized as the equivalence reference, its patch
+# written for the base layout of this build, the metal ECO, an ID read on both final netlists, and
+# sign-off of the trial with the frozen check against the base
+TRIAL := trial/metal-1
+TRIAL_ECO := build/eco/metal-trial
+ID_READ_FILES = $(CELL_MODELS) $(MACRO_MODELS) rtl/rdo_pkg.sv tb/rdo_tb_pkg.sv $(TRIAL)/id_read_tb.sv
+
+.PHONY: trial trial-synth trial-patch trial-eco trial-id trial-signoff
+trial: trial-synth trial-eco trial-id trial-signoff
+
+trial-synth:
+	$(MAKE) --no-print-directory synth FLOW_BUILD=$(BUILD)/trial/metal-1 DESIGN_JSON=$(TRIAL)/design.json
+
+trial-patch: $(FINAL_NETLIST) $(FINAL_DEF)
+	$(PYTHON) $(TRIAL)/make_patch.py --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --lef $(SPARE_LEFS) \
+		--out $(TRIAL)/patch.txt
+
+trial-eco:
+	$(MAKE) --no-print-directory eco-metal ECO_NAME=metal-trial ECO_PATCH=$(TRIAL)/patch.txt
+
+trial-id: $(CELL_MODELS)
+	@mkdir -p $(TRIAL_ECO)/id
+	for run in base:$(FINAL_NETLIST):52444F01 trial:$(TRIAL_ECO)/final/$(FLOW_TOP).v:52444F02; do \
+		IFS=: read name netlist expected <<< "$$run"; \
+		{ echo "-v $(CELL_MODELS)"; printf '%s\n' $(filter-out $(CELL_MODELS),$(ID_READ_FILES)) $$netlist; } \
+			> $(TRIAL_ECO)/id/$$name.f; \
+		tools/sim4.sh $(TRIAL_ECO)/id/$$name.cache $(TRIAL_ECO)/id/$$name.f id_read_tb - +expect_id=$$expected \
+			> $(TRIAL_ECO)/id/$$name.log 2>&1 || true; \
+		grep -E '^ID ' $(TRIAL_ECO)/id/$$name.log | sed "s/^/$$name: /"; \
+		grep -q '^ID READ PASS' $(TRIAL_ECO)/id/$$name.log || { echo "$$name: ID READ FAIL"; exit 1; }; \
+	done
+
+trial-signoff:
+	$(PYTHON) $(TRIAL)/make_config.py $(SIGNOFF_CONFIG) $(TRIAL_ECO)/rdo_lane_trial.toml
+	@cmp -s $(TRIAL_ECO)/rdo_lane_trial.toml $(TRIAL)/rdo_lane_trial.toml || \
+		{ echo "trial: $(TRIAL)/rdo_lane_trial.toml is older than $(SIGNOFF_CONFIG)"; exit 1; }
+	signoff run $(TRIAL)/rdo_lane_trial.toml -j $(THREADS) $(SIGNOFF_ARGS)
+
 # Full rebuild to GDS, sign-off and the own checks (SIGNOFF_ARGS=--record renews runs/signoff.csv)
 
 .PHONY: signoff views clean
@@ -416,8 +488,15 @@ power-sources: $(FINAL_DEF)
 # Hand-off views for the chip in build/handoff/ (Makefile.flow), each read back once
 views: gds
 	$(MAKE) handoff
-	$(MAKE) readback check-pin-table check-integration-tables check-port-margins
+	$(MAKE) readback check-handoff check-pin-table check-integration-tables check-port-margins
 	@ls -l $(HANDOFF)
+
+# The hand-off GDS and netlists against the GDS and DEF that sign-off's DRC and LVS read
+.PHONY: check-handoff
+check-handoff:
+	@mkdir -p $(VIEWS)
+	$(PYTHON) scripts/check_handoff.py --config $(SIGNOFF_CONFIG) --handoff $(HANDOFF) --top $(FLOW_TOP) \
+		| tee $(VIEWS)/handoff.txt
 
 clean:
 	rm -rf $(FLOW_BUILD) $(BUILD)/checks $(BUILD)/signoff $(HANDOFF) $(BUILD)/bench

@@ -6,8 +6,8 @@ set_load 5 [all_outputs]
 # Budgets count from the mean clock arrival at the port registers.
 source /opt/signoff/sdc.tcl
 
-# The layout flow closes the port paths with its tolerance in hand on both sides (FLOW_PORT_TOLERANCE,
-# in ps), so that the chip's clock may arrive that much earlier or later at the lane's pins. Every
-# budget below grows by it at -max and falls by it at -min. Read without it, as sign-off and the
-# hand-off views read them, the budgets are the specification's.
-set port_tolerance [expr {[info exists ::env(FLOW_PORT_TOLERANCE)] ? $::env(FLOW_PORT_TOLERANCE) : 0}]
+# The layout flow's repair stages close the port paths with a tolerance in hand on both sides (in
+# ps), so that the chip's clock may arrive that much earlier or later at the lane's pins. Only those
+# stages define ::flow_port_tolerance. Every other reader, sign-off and the hand-off views among
+# them, gets the specification's budgets whatever its shell holds.
+set port_tolerance [expr {[info exists ::flow_port_tolerance] ? $::flow_port_tolerance : 0}]

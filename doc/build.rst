@@ -152,10 +152,13 @@ correlation-1). Repair runs again on the wires of the global route.
 
 Port tolerance. The chip may deliver each clock 25 ps earlier or later than the arrival that the
 lane was closed with (Specification, Clocks, resets and modes), so the repair stages and the
-ECO's search read the constraints with ``FLOW_PORT_TOLERANCE=25``. Every port budget then grows
-by 25 ps at ``-max`` and falls by 25 ps at ``-min`` (``constraints/ports.sdc``), and repair
-closes each port path with that much in hand on both sides. Sign-off, the flow's reports and the
-hand-off views read the budgets as they are.
+ECO's search close each port path with ``repair_port_tolerance`` (25 ps) in hand on both sides.
+Make marks those stages with ``FLOW_PORT_TOLERANCE``, and ``flow/setup.tcl`` then sets the Tcl
+variable ``::flow_port_tolerance`` before it reads the constraints. ``constraints/ports.sdc``
+grows every port budget by that variable at ``-max`` and shrinks it at ``-min``, and takes 0 where
+it is not set. No other reader sets it, so sign-off, the flow's reports and the hand-off views read
+the specification's budgets whatever their shell holds. The constraints read with and without
+``FLOW_PORT_TOLERANCE=25`` in the environment write the same SDC (run spares-a1).
 
 Port hold delays. An input's hold at FF is met by delay between its pin and its flop, and each
 ps of it costs about two of setup at SS in SLVT buffers and 2.4 in the RVT buffers that hold
@@ -175,6 +178,79 @@ optimizers. ``make port-paths`` writes the worst paths of every port group in fu
 and corner, with the clock arrivals of the budgets' reference register and of the port registers
 (``flow/port_paths.tcl``, one session each, on the hand-off netlist). Runs port-paths-1,
 tolerance-a1 and tolerance-a2 give the figures.
+
+Spare cells. A fix found after tape-out should cost metal masks only, so the lane carries
+clusters of spare cells over its standard-cell area. Each cluster is two rows of 5.8 um. The lower
+row holds three SDFHx1, the flop that the lane's registers use (none has a reset of its own, and a
+synchronous reset goes in front of D as in the RTL), one DFFASRHQNx1, the flop of the reset
+synchronisers, and the cluster's TIELO and TIEHI. The upper row holds three INVx2 and an INVx1
+(every SDFH has only QN, so a spare flop usually needs an inverter), two BUFx2, two NAND2x1, two
+NOR2x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1, AO22x1 and XOR2x1. The kit has no MUX2, and an AO22
+with one of the inverters on its select makes one. A register-file or control fix of a few bits,
+such as a new status bit, an extra enable term or a decode, fits in one or two clusters. A cluster
+takes 3.1 um2.
+
+``scripts/spare_plan.py`` places the clusters on the DEF of global placement, after the scan
+stitch (stage ``3_2_spares``). Their points form a diamond lattice of 16 um, so that every point of
+the core lies within 16 um (Manhattan) of one, and each cluster goes to the spot within 5 um of its
+point where global placement left the least cell area, which keeps the data path's dense areas
+intact. The west and east strips of port flops and a 2 um band around each macro stay clear, and
+so do the core's last 3 um. A site that is still more than 28 um from a spare flop gets a cluster
+at the nearest free spot, in the strips too. ``flow/spares.tcl`` creates the cells at those
+places as FIRM, so that legalisation and every later stage leave them where they are, ties every
+input low except SETN of the DFFASRHQNx1, which is tied high, and leaves every output open. That
+flop sits in reset, so its output is known in simulation. The gates, the tie cells and the tie
+nets are don't-touch. The flops are not, because the tree builder stops at a don't-touch flop, but
+with their clock tied low and their outputs open no optimizer has a path through them. The
+spares go in after the chains are stitched and take SI and SE low, so no chain passes through them,
+and the tree builder never sees their CLK pins, which are on a tie net.
+
+A spare flop is put to use in metal by taking its CLK off the tie net and onto the nearest leaf
+net of its clock's tree, and its RESETN, for the DFFASRHQNx1, onto the synchronised reset of its
+domain. The leaf gains one clock pin of about 0.6 fF and a few um of wire, which delays its other
+flops by a ps or two, and the ECO's sign-off times it. A spare flop used in an ECO is not on a
+scan chain.
+
+Metal revision. ID[7:0] comes from eight pairs of tie cells that the RTL instantiates in the
+register file (Interface chapter, register map). Synthesis keeps all sixteen, and the spares stage
+moves each pair side by side in one row, where global placement put its wired cell, beside the
+read multiplexer. The pairs are FIRM and don't-touch. A metal change flips a bit by moving its net
+from one cell's output to the other's.
+
+``scripts/check_spares.py`` (``make check-spares``) measures the spare figures on the final DEF
+and netlist: the mix of every cluster, every input on a tie cell of its own cluster, every output
+open, the spares' share of the standard-cell area (1 to 3%), the Manhattan distance from the centre
+of every site of every row to the centre of the nearest spare flop (at most 30 um), and the
+revision that the wiring of the pairs gives. It also gives the utilization at placement with and
+without the spares.
+
+Metal-only ECO. ``make eco-metal ECO_NAME=NAME ECO_PATCH=FILE`` applies a patch to
+``build/flow/6_final.odb`` and writes the result into ``build/eco/NAME/``, with a final DEF,
+GDS, netlist, SPEF, the router's markers and antenna report, and the timing summary of every mode
+(``flow/metal_eco.tcl``, then ``flow/final.tcl`` and the GDS merge). A patch is a text file of
+these lines, with ``#`` for comments:
+
+=============================  ===========================================================
+Line                           Effect
+=============================  ===========================================================
+``revision BIT high|low``      wires the tie cell of that level of ID bit BIT, and leaves
+                               the other driving a net of its own
+``net NAME``                   creates a net
+``connect INSTANCE PIN NET``   moves the pin onto NET, off its tie net or its old net
+=============================  ===========================================================
+
+Only a spare may have an output moved. An input of any other cell may be moved, which is how
+the loads of a fixed signal go to a spare's output. The stage releases the don't-touch of the
+spares and tie nets for the edit and sets it again, destroys the wires of every net it touched,
+routes them again by incremental global routing and detailed routing, and stops if any cell was
+added, removed, moved, resized or turned. The base must be the released layout. Rebuild it with
+``make gds`` in a clean clone of the release commit, and compare the SHA-256 of
+``build/flow/final/rdo_lane.def`` and ``rdo_lane.gds`` with those in the release record. The stage
+writes them into ``build/eco/NAME/base.sha256``. Sign-off of the ECO needs a configuration of its
+own, with the new RTL in its design description, the resynthesised RTL as ``files.synth`` for
+the equivalence check, the ECO's DEF and GDS as ``files.def`` and ``files.gds``, and a
+``[frozen]`` section against the base's final DEF that keeps ``base_layers``, ``pins`` and
+``outline``. The trial in ``trial/metal-1/`` is an example (run metal-trial-1).
 
 Timing sessions. Every session times a gate's inputs one by one, as sign-off's timer does
 (``tools/layout_settings.tcl``). A session on extracted wires reads the SPEF before the
@@ -211,6 +287,14 @@ edge of the die or touches another pin on its layer. ``scripts/scan_description.
 scan chains through the final netlist. ``make readback`` opens every view once
 (``flow/readback.tcl`` in OpenROAD, ``scripts/check_views.py``) and compares the models and the
 stand-alone constraints with the netlist's own timing. The Integration chapter describes the views.
+
+``make views`` also runs ``scripts/check_handoff.py`` (``make check-handoff``), which writes
+``build/flow/views/handoff.txt``. It requires the hand-off GDS to equal ``files.gds`` of
+``signoff/rdo_lane.toml`` byte for byte, and both hand-off netlists to give every instance the same
+cell and every pin and port the same net as ``files.def``, with taps, fillers, decaps and supplies
+left out for ``rdo_lane.sim.v``. Sign-off's DRC reads ``files.gds``, and its LVS traces that GDS
+against the connections of ``files.def`` and reads no Verilog netlist, so a hand-off set that passes
+holds the layout and connections that DRC and LVS judged.
 
 Reports. ``build/flow/reports/`` holds the placed design's reports, and ``cts/``, ``route/``
 and ``final/`` those after the repair behind the tree (placement wires), after global routing

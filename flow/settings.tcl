@@ -32,6 +32,27 @@ set place_density 0.68
 set place_seed 1
 set place_setup_margin 0
 
+# Spare cells. Clusters stand on a diamond lattice, so that every point of the core lies within
+# spare_pitch (Manhattan) of a lattice point, and each goes to the emptiest spot that global
+# placement left within spare_window of its point. Sites still further than spare_reach from a
+# spare flop get a cluster of their own. A cluster is two rows: its flops and tie cells below, its
+# gates above (Build chapter, Spare cells). The strips of port flops at the west and east edges and
+# the macros' channels stay clear of them.
+set spare_flops {SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_R}
+set spare_low TIELOx1_ASAP7_75t_R
+set spare_high TIEHIx1_ASAP7_75t_R
+set spare_gates {INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R
+                 BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+                 AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R AO22x1_ASAP7_75t_R
+                 XOR2x1_ASAP7_75t_R}
+set spare_pitch 16
+set spare_window 5
+set spare_reach 28
+set spare_edge_west 18
+set spare_edge_east 12.5
+set spare_edge_other 3
+set spare_macro_clearance 2
+
 # Clock tree. The buffers are LVT, which keeps the insertion delay and its share of OCV small.
 # The skew bound leaves the port registers within sign-off's 30 ps of their mean arrival, and the
 # slew bound at the slow corner keeps the typical one under sign-off's 60 ps.
@@ -59,6 +80,11 @@ set macro_clock_gate ICGx8DC_ASAP7_75t_L
 # its 200 worst hold ends (correlation of run signoff-c4-9).
 set repair_setup_margin 10
 set repair_hold_margin 6
+
+# Repair, the global route's repair and the ECO's search close every port path with this many ps
+# in hand on both sides, so that the chip's clock may arrive that much earlier or later than the
+# lane was closed with (Specification, section Port budgets)
+set repair_port_tolerance 25
 
 # Hold delays beside the budgeted input pins, ahead of repair (flow/port_delays.tcl). Each chain
 # cell is given with its gain in hold at FF and its cost in setup at SS, in ps, as placed on the

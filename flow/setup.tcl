@@ -46,6 +46,9 @@ if {[info exists ::env(FLOW_CLOCK_TREE)]} {
 # shift and BIST paths get their repairs too. A report of one mode keeps its straps. The tree
 # stage reads the constraints again once it has built the tree.
 proc read_constraints {} {
+    if {[info exists ::env(FLOW_PORT_TOLERANCE)]} {
+        set ::flow_port_tolerance $::repair_port_tolerance
+    }
     read_sdc $::env(FLOW_SDC)
     if {![info exists ::env(FLOW_MODE)]} {
         unset_case_analysis [get_ports scan_en]

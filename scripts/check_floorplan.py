@@ -120,7 +120,7 @@ def read_def(path):
 
 def placement(words, what):
     for index, word in enumerate(words):
-        if word in ("PLACED", "FIXED", "COVER"):
+        if word in ("PLACED", "FIXED", "FIRM", "COVER"):
             try:
                 assert words[index + 1] == "(" and words[index + 4] == ")"
                 return int(words[index + 2]), int(words[index + 3]), words[index + 5]
