@@ -246,6 +246,7 @@ proc place_port_delays {ports} {
 # hold for setup, LVT to SLVT the other way round.
 proc tune_port_delays {ports} {
     upvar #0 port_delay_swap_gain gains
+    lassign $::port_delay_signoff_offset setup_offset hold_offset
     set db [ord::get_db]
     set block [ord::get_db_block]
     set chains {}
@@ -272,12 +273,12 @@ proc tune_port_delays {ports} {
         set count 0
         while {[llength $cells]} {
             set best ""
-            set best_value [expr {min($setup, $hold) + 0.3}]
+            set best_value [expr {min($setup + $setup_offset, $hold + $hold_offset) + 0.3}]
             foreach item $cells {
                 lassign $item inst size vt
                 lassign [dict get $gains $size] setup_gain hold_loss
                 set sign [expr {$vt eq "L" ? 1 : -1}]
-                set value [expr {min($setup + $sign * $setup_gain, $hold - $sign * $hold_loss)}]
+                set value [expr {min($setup + $setup_offset + $sign * $setup_gain, $hold + $hold_offset - $sign * $hold_loss)}]
                 if {$value > $best_value} {
                     set best $item
                     set best_value $value

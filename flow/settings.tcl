@@ -105,6 +105,11 @@ set port_delay_setup_bias 12
 set port_delay_hold_cap 24
 set port_delay_swap_gain {BUFx4 {4.5 1.1} BUFx2 {3.6 1.0}}
 
+# Sign-off reads an md_ pin's setup 2.1 to 2.8 ps above the ECO session's and its hold 1.4 to 1.9
+# ps below it (the 12 pins the ECO balanced, run spares-a1), so the balance counts those offsets
+# in, at their least favourable ends
+set port_delay_signoff_offset {2.1 -1.9}
+
 # The md_ pin flops are SLVT SDFHx2, whose setup at SS plus twice its hold at FF is 7 ps less than
 # the LVT SDFHx1's that synthesis chose (on the routed layout of run tolerance-a1)
 set port_flop_inputs {md_threshold[*] md_threshold_block[*]}
