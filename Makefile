@@ -355,7 +355,13 @@ checks-final-selftest: $(CHECK_NETLIST)
 	sed '/^ INVx2_ASAP7_75t_R spare_0_6_invx2 /s/spare_0_low/spare_1_low/' $(FINAL_NETLIST) > $(SELFTEST)/spares.v
 	$(call expect_failure,final_spares,^ties +every spare input on a tie cell of its own cluster$(COMMA) 1 not \(spare_0_6_invx2/A\) +FAIL$$,\
 		$(SPARE_CHECK) --def $(FINAL_DEF) --netlist $(SELFTEST)/spares.v --revision $(REVISION))
-	@echo "5 passed, 0 failed"
+	$(PYTHON) $(BAD)/final_netlist_break.py $(FINAL_NETLIST) $(SELFTEST)/spare_reset.v --fault spare_reset
+	$(call expect_failure,final_spare_reset,^ties .* 1 not \(spare_[0-9]+_3_dffasrhqnx1/RESETN\) +FAIL$$,\
+		$(SPARE_CHECK) --def $(FINAL_DEF) --netlist $(SELFTEST)/spare_reset.v --revision $(REVISION))
+	$(PYTHON) $(BAD)/final_netlist_break.py $(FINAL_NETLIST) $(SELFTEST)/revision.v --fault revision
+	$(call expect_failure,final_revision,^revision .*bit 0's wired tie cell reaches hrdata\[1\] +FAIL$$,\
+		$(SPARE_CHECK) --def $(FINAL_DEF) --netlist $(SELFTEST)/revision.v --revision $(REVISION))
+	@echo "7 passed, 0 failed"
 
 # CI: sign-off's source checks, the model, the flow through detailed routing with its DRC and
 # slack check, the early sign-off on the placed DEF, the SLVT share, four-state reset check, BIST
@@ -383,7 +389,7 @@ ci-placed-checks: ci-place
 	$(MAKE) check-floorplan check-xcheck-rtl
 
 ci-final-checks: ci-gds
-	$(MAKE) check-slvt check-xcheck-netlist
+	$(MAKE) check-slvt check-xcheck-netlist check-spares
 
 ci-gds: ci-place
 	$(MAKE) gds
@@ -437,8 +443,8 @@ TRIAL := trial/metal-1
 TRIAL_ECO := build/eco/metal-trial
 ID_READ_FILES = $(CELL_MODELS) $(MACRO_MODELS) rtl/rdo_pkg.sv tb/rdo_tb_pkg.sv $(TRIAL)/id_read_tb.sv
 
-.PHONY: trial trial-synth trial-patch trial-eco trial-id trial-signoff
-trial: trial-synth trial-eco trial-id trial-signoff
+.PHONY: trial trial-synth trial-patch trial-eco trial-id trial-revision trial-signoff
+trial: trial-synth trial-eco trial-id trial-revision trial-signoff
 
 trial-synth:
 	$(MAKE) --no-print-directory synth FLOW_BUILD=$(BUILD)/trial/metal-1 DESIGN_JSON=$(TRIAL)/design.json
@@ -450,17 +456,24 @@ trial-patch: $(FINAL_NETLIST) $(FINAL_DEF)
 trial-eco:
 	$(MAKE) --no-print-directory eco-metal ECO_NAME=metal-trial ECO_PATCH=$(TRIAL)/patch.txt
 
-trial-id: $(CELL_MODELS)
+# $(call id_read,NAME,NETLIST,EXPECTED_ID): the ID read bench on a netlist, its log in $(TRIAL_ECO)/id
+define id_read
 	@mkdir -p $(TRIAL_ECO)/id
-	for run in base:$(FINAL_NETLIST):52444F01 trial:$(TRIAL_ECO)/final/$(FLOW_TOP).v:52444F02; do \
-		IFS=: read name netlist expected <<< "$$run"; \
-		{ echo "-v $(CELL_MODELS)"; printf '%s\n' $(filter-out $(CELL_MODELS),$(ID_READ_FILES)) $$netlist; } \
-			> $(TRIAL_ECO)/id/$$name.f; \
-		tools/sim4.sh $(TRIAL_ECO)/id/$$name.cache $(TRIAL_ECO)/id/$$name.f id_read_tb - +expect_id=$$expected \
-			> $(TRIAL_ECO)/id/$$name.log 2>&1 || true; \
-		grep -E '^ID ' $(TRIAL_ECO)/id/$$name.log | sed "s/^/$$name: /"; \
-		grep -q '^ID READ PASS' $(TRIAL_ECO)/id/$$name.log || { echo "$$name: ID READ FAIL"; exit 1; }; \
-	done
+	{ echo "-v $(CELL_MODELS)"; printf '%s\n' $(filter-out $(CELL_MODELS),$(ID_READ_FILES)) $(2); } > $(TRIAL_ECO)/id/$(1).f
+	tools/sim4.sh $(TRIAL_ECO)/id/$(1).cache $(TRIAL_ECO)/id/$(1).f id_read_tb - +expect_id=$(3) \
+		> $(TRIAL_ECO)/id/$(1).log 2>&1 || true
+	@grep -E '^ID 0x' $(TRIAL_ECO)/id/$(1).log | sed 's/^/$(1): /'
+	@grep -q '^ID READ PASS' $(TRIAL_ECO)/id/$(1).log || { echo "$(1): ID READ FAIL"; exit 1; }
+endef
+
+trial-id: $(CELL_MODELS)
+	$(call id_read,base,$(FINAL_NETLIST),52444F01)
+	$(call id_read,trial,$(TRIAL_ECO)/final/$(FLOW_TOP).v,52444F02)
+
+# Every revision bit flipped by a metal ECO of its own, and ID read from its netlist
+trial-revision: $(CELL_MODELS)
+	$(MAKE) --no-print-directory eco-metal ECO_NAME=metal-revision ECO_PATCH=$(TRIAL)/revision_fe.txt
+	$(call id_read,revision,build/eco/metal-revision/final/$(FLOW_TOP).v,52444FFE)
 
 trial-signoff:
 	$(PYTHON) $(TRIAL)/make_config.py $(SIGNOFF_CONFIG) $(TRIAL_ECO)/rdo_lane_trial.toml

@@ -108,6 +108,15 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
+# Each touched net keeps exactly one driver, an output pin or an input port
+foreach net $touched {
+    set drivers [llength [lsearch -all -inline [lmap iterm [$net getITerms] { $iterm getIoType }] OUTPUT]]
+    incr drivers [llength [lsearch -all -inline [lmap bterm [$net getBTerms] { $bterm getIoType }] INPUT]]
+    if {$drivers != 1} {
+        error "metal eco: [$net getName] has $drivers drivers"
+    }
+}
+
 # Every touched net is routed again from nothing
 foreach net $touched {
     set wire [$net getWire]
@@ -124,6 +133,9 @@ if {[file exists $reports/drc.rpt]} {
     close $drc
 }
 puts "router DRC markers: $markers"
+if {$markers > 0} {
+    error "metal eco: the router left $markers DRC markers, see $reports/drc.rpt"
+}
 check_antennas -report_file $reports/antenna.rpt
 
 # The base layers stay: the same cells, masters, places and orientations

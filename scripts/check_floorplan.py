@@ -348,13 +348,18 @@ def main():
              f"{len(chains)} chains (want {CHAIN_COUNT}) of {min(lengths, default=0)} to {max(lengths, default=0)}"
              f" flops around a mean of {mean:.1f}, {100 * spread:.1f}% off (at most {100 * CHAIN_SPREAD:.0f}%),"
              f" {latches} lockup latches")
-        placed = {words[0].replace("\\", "") for words in sections["COMPONENTS"] if words[1].startswith("SDF")}
+        # Spare flops stay off the chains with their scan inputs tied (Build chapter, Spare cells)
+        spares = {words[0] for words in sections["COMPONENTS"]
+                  if words[1].startswith("SDF") and re.match(r"^spare_\d+_\d+_\w+$", words[0])}
+        placed = {words[0].replace("\\", "") for words in sections["COMPONENTS"]
+                  if words[1].startswith("SDF") and words[0] not in spares}
         listed = [name.replace("\\", "") for names in flops.values() for name in names]
         repeated = len(listed) - len(set(listed))
         missing = placed - set(listed)
         unknown = set(listed) - placed
         text = (f"{len(placed)} scan flops placed, {len(listed)} on chains: {len(missing)} off the chains,"
-                f" {repeated} listed twice, {len(unknown)} listed but not placed as scan flops")
+                f" {repeated} listed twice, {len(unknown)} listed but not placed as scan flops,"
+                f" {len(spares)} spare flops left out")
         if missing or unknown:
             text += f", such as {sorted(missing or unknown)[0]}"
         rule("chain cover", bool(placed) and not (missing or repeated or unknown), text)

@@ -184,14 +184,15 @@ def main():
                 for mterm in [pin for (macro, pin) in directions if macro == cell]:
                     direction = directions[(cell, mterm)]
                     net = pins.get(mterm)
-                    if direction == "INPUT" and ties.get(net) is None:
+                    level = settings["spare_high"] if mterm == "SETN" else settings["spare_low"]
+                    if direction == "INPUT" and (ties.get(net) is None or instances[ties[net]][0] not in level):
                         untied.append(f"{name}/{mterm}")
                     elif direction == "OUTPUT" and net and cell not in settings["spare_low"] + settings["spare_high"] \
                             and loads.get(net):
                         driven.append(f"{name}/{mterm}")
         rule("netlist", not missing, f"every spare of the DEF is in the netlist"
              + (f", {len(missing)} missing ({missing[0]})" if missing else ""))
-        rule("ties", not untied, "every spare input on a tie cell of its own cluster"
+        rule("ties", not untied, "every spare input on a tie cell of its own cluster, SETN high, the rest low"
              + (f", {len(untied)} not ({untied[0]})" if untied else ""))
         rule("outputs", not driven, "every spare output open"
              + (f", {len(driven)} drive a load ({driven[0]})" if driven else ""))
@@ -238,7 +239,31 @@ def main():
             rule("reach", True, f"{sites_count} sites within {REACH:.0f} um of a spare flop "
                  f"({len(flops)} flops; sampled farthest {farthest / units:.1f} um)")
 
-        # Revision: both tie cells of a bit in one row and abutted, exactly one wired
+        # Revision: both tie cells of a bit in one row and abutted, exactly one wired, and that one
+        # reaching hrdata of its own bit alone through gates
+        drivers_of = {}
+        for name, (cell, pins) in instances.items():
+            for pin, net in pins.items():
+                if net and directions.get((cell, pin)) == "OUTPUT":
+                    drivers_of.setdefault(name, []).append(net)
+
+        def read_ports(net, depth=24):
+            found = set()
+            frontier = [net]
+            seen = set()
+            for _ in range(depth):
+                following = []
+                for current in frontier:
+                    if re.match(r"^hrdata\[\d+\]$", current):
+                        found.add(int(current[7:-1]))
+                    for load, pin in [item.split("/", 1) for item in loads.get(current, [])]:
+                        if load in seen or re.match(r"^(SDF|DFF|DHL|DLL|ICG)", instances[load][0]):
+                            continue
+                        seen.add(load)
+                        following.extend(drivers_of.get(load, []))
+                frontier = following
+            return found
+
         revision = 0
         faults = []
         for bit in range(8):
@@ -254,6 +279,10 @@ def main():
             if len(wired) != 1:
                 faults.append(f"bit {bit} has {len(wired)} wired tie cells")
                 continue
+            net = next(iter(instances[high if wired[0] == "high" else low][1].values()))
+            ports = read_ports(net)
+            if ports != {bit}:
+                faults.append(f"bit {bit}'s wired tie cell reaches hrdata{sorted(ports)}")
             revision |= (wired[0] == "high") << bit
         expected = int(args.revision, 0)
         rule("revision", not faults and revision == expected,

@@ -18,6 +18,8 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d_ASAP7_75t_\w+$")
 LATCH = re.compile(r"^DLLx\d_ASAP7_75t_\w+$")
 GATE = re.compile(r"^AND2x\d_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICGx\d\w*_ASAP7_75t_\w+$")
+# Spare cells stand outside the chains with every input tied (Build chapter, Spare cells)
+SPARE = re.compile(r"^spare_\d+_\d+_\w+$")
 
 
 class InputError(Exception):
@@ -220,12 +222,14 @@ def main():
                                if pair[0] != pair[1])
                 raise InputError(f"chain {chain} differs from {args.chains} at element {differs}")
             chains[chain] = (elements, out)
-        scan_flops = sum(1 for master, _ in instances.values() if SCAN_FLOP.match(master))
+        scan_flops = sum(1 for name, (master, _) in instances.items() if SCAN_FLOP.match(master) and not SPARE.match(name))
+        spares = sum(1 for name, (master, _) in instances.items()
+                     if SPARE.match(name) and (SCAN_FLOP.match(master) or master.startswith("DFF")))
         on_chains = sum(1 for elements, _ in chains.values() for kind, *_ in elements if kind == "flop")
         if scan_flops != on_chains:
             raise InputError(f"{scan_flops} scan flops in the netlist, {on_chains} on the chains")
         gates = sorted(name for name, (master, _) in instances.items() if CLOCK_GATE.match(master))
-        off = sorted(name for name, (master, _) in instances.items() if master.startswith("DFF"))
+        off = sorted(name for name, (master, _) in instances.items() if master.startswith("DFF") and not SPARE.match(name))
         free = [name for name in gates if netlist.net(name, "SE") not in netlist.enable]
         if free:
             raise InputError(f"clock gates whose test enable is not scan_en: {free[:4]}")
@@ -246,7 +250,8 @@ def main():
         out.write("# so with scan_en low the chain sees 0 at its input and every scan_out is 0.\n")
         out.write(f"# Clock gates: {len(gates)} ICG cells, each with its test enable SE on scan_en's buffer tree,\n")
         out.write("# so every gated clock runs in shift.\n")
-        out.write(f"# Off the chains: {len(off)} flops without a scan twin, {', '.join(off)}.\n")
+        out.write(f"# Off the chains: {len(off)} flops without a scan twin, {', '.join(off)}, and {spares} spare flops\n")
+        out.write("# (spare_*) with every input tied low, SETN of the reset ones high.\n")
         out.write("#\n")
         out.write(f"# {len(chains)} chains, {sum(lengths)} flops, {min(lengths)} to {max(lengths)} a chain "
                   f"(mean {mean:.1f}, {100 * (max(lengths) - mean) / mean:.2f}% above, "

@@ -61,11 +61,42 @@ def break_slvt(text, share):
     return text
 
 
+def break_spare_reset(text):
+    """Take the first spare reset flop out of reset: RESETN on its cluster's high tie."""
+    match = re.search(r"^\s*DFFASRHQN\w+\s+(spare_(\d+)_\d+_\w+)\s*\((.*?)\);", text, re.M | re.S)
+    if not match:
+        raise SystemExit("final_netlist_break: no spare reset flop")
+    pin = re.search(r"\.RESETN\((spare_\d+_low)\)", match.group(3))
+    if not pin:
+        raise SystemExit(f"final_netlist_break: {match.group(1)}/RESETN is not on its low tie")
+    start = match.start(3) + pin.start(1)
+    print(f"spare_reset: {match.group(1)}/RESETN on spare_{match.group(2)}_high")
+    return text[:start] + f"spare_{match.group(2)}_high" + text[match.start(3) + pin.end(1):]
+
+
+def break_revision(text):
+    """Cross the wired tie cells of revision bits 0 and 1, which then read the wrong bits."""
+    nets = []
+    for bit in (0, 1):
+        for side, pin in (("high", "H"), ("low", "L")):
+            match = re.search(r"\\u_regfile\.g_revision\[%d\]\.u_%s\s*\(\s*\.%s\(([^)]+)\)" % (bit, side, pin), text)
+            if not match:
+                raise SystemExit(f"final_netlist_break: no tie cell u_high or u_low of revision bit {bit}")
+            load = re.search(r"\.\w+\(%s\)" % re.escape(match.group(1).strip()), text[:match.start()] + text[match.end():])
+            if load:
+                nets.append((match.start(1), match.end(1), match.group(1).strip()))
+    if len(nets) != 2:
+        raise SystemExit(f"final_netlist_break: {len(nets)} wired tie cells on bits 0 and 1")
+    (start0, end0, net0), (start1, end1, net1) = sorted(nets)
+    print(f"revision: the wired tie cells of bits 0 and 1 drive {net1} and {net0}")
+    return text[:start0] + net1 + text[end0:start1] + net0 + text[end1:]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("out")
-    parser.add_argument("--fault", choices=("scan", "reset", "slvt"), required=True)
+    parser.add_argument("--fault", choices=("scan", "reset", "slvt", "spare_reset", "revision"), required=True)
     parser.add_argument("--port", default="coef_valid", help="the control output that the reset fault cuts")
     parser.add_argument("--chain-flop", type=int, default=None,
                         help="how many scan flops behind hold buffers to pass over first (default: half)")
@@ -76,6 +107,10 @@ def main():
         text = break_scan(text, args.chain_flop)
     elif args.fault == "reset":
         text = break_reset(text, args.port)
+    elif args.fault == "spare_reset":
+        text = break_spare_reset(text)
+    elif args.fault == "revision":
+        text = break_revision(text)
     else:
         text = break_slvt(text, 0.3)
     with open(args.out, "w") as handle:
