@@ -205,11 +205,13 @@ with their clock tied low and their outputs open no optimizer has a path through
 spares go in after the chains are stitched and take SI and SE low, so no chain passes through them,
 and the tree builder never sees their CLK pins, which are on a tie net.
 
-A spare flop is put to use in metal by taking its CLK off the tie net and onto the nearest leaf
-net of its clock's tree, and its RESETN, for the DFFASRHQNx1, onto the synchronised reset of its
-domain. The leaf gains one clock pin of about 0.6 fF and a few um of wire, which delays its other
-flops by a ps or two, and the ECO's sign-off times it. A spare flop used in an ECO is not on a
-scan chain.
+A spare flop is put to use in metal by taking its CLK off the tie net and onto a leaf net of its
+clock's tree, and its RESETN, for the DFFASRHQNx1, onto the synchronised reset of its domain. The
+leaf must be one behind the same clock gate as the registers that the fix works with, because
+most ``clk`` leaves lie behind a unit's clock gate. Any ``hclk`` leaf will do, since ``hclk`` has
+no gate. The leaf gains one clock pin of about 0.6 fF and the router lays the whole leaf net
+again, so every flop on it may see its clock move by a few ps, and the ECO's sign-off times
+them. A spare flop used in an ECO is not on a scan chain.
 
 Metal revision. ID[7:0] comes from eight pairs of tie cells that the RTL instantiates in the
 register file (Interface chapter, register map). Synthesis keeps all sixteen, and the spares stage
@@ -242,8 +244,11 @@ Line                           Effect
 Only a spare may have an output moved. An input of any other cell may be moved, which is how
 the loads of a fixed signal go to a spare's output. The stage releases the don't-touch of the
 spares and tie nets for the edit and sets it again, destroys the wires of every net it touched,
-routes them again by incremental global routing and detailed routing, and stops if any cell was
-added, removed, moved, resized or turned. The base must be the released layout. Rebuild it with
+routes them again by incremental global routing and detailed routing, and stops if a touched net
+is left without exactly one driver, if the router leaves a marker, or if any cell was added,
+removed, moved, resized or turned. The kit's technology LEF has no antenna rules, so the antenna
+report of the stage, like the flow's, judges nothing. After an ECO the spare check fails by design
+on the spares it used. The base must be the released layout. Rebuild it with
 ``make gds`` in a clean clone of the release commit, and compare the SHA-256 of
 ``build/flow/final/rdo_lane.def`` and ``rdo_lane.gds`` with those in the release record. The stage
 writes them into ``build/eco/NAME/base.sha256``. Sign-off of the ECO needs a configuration of its

@@ -18,7 +18,9 @@ row pair from a copy beside the result register at 32x32, before it was built. R
 come from a review of the macro clock gates (a gate in front of every macro clock pin), made on
 the first version of that change before its layout was judged. R38 to R41 come from a review of
 the port tolerance (hold chains behind the inputs, repair with the tolerance in hand, chain cells
-balanced by the ECO), made on the candidate of release 1.2 before its record. Each row gives
+balanced by the ECO), made on the candidate of release 1.2 before its record. R42 onwards come
+from a review of the spare cells and the metal revision, made before their first layout was
+judged. Each row gives
 the failing case, its severity, the fix or the rule that the specification now
 takes, and the test or run that covers it, named as in the Verification_
 chapter.
@@ -527,6 +529,169 @@ chapter.
        chapter gives both figures.
      - run shift-power-1. A gate simulation of a real shift with its own
        activity file was not run.
+   * - R42
+     - high
+     - The spare SDFHx1 are scan flops on no chain. On the placed design of
+       the layout with spares the floorplan check, which CI runs, fails its
+       chain cover rule (34,189 scan flops placed, 33,823 on chains, 366 off),
+       and the scan description of ``make views`` stops on the final netlist
+       with the same count. The 122 spare DFFASRHQNx1 would also join the
+       reset synchronisers in the Integration chapter's count of flops off
+       the chains.
+     - Both scripts take instances named ``spare_*`` as spares. A spare must
+       be on no chain, the spares are counted on a line of their own, and
+       any other scan flop off the chains still fails. The Integration
+       chapter's scan table lists the spares in a row of their own.
+     - the floorplan check on the placed design of run spares-a1 (33,823
+       scan flops on chains, 366 spare flops left out) and the scan
+       description of the same layout's final netlist. A self-test case with
+       a spare stitched into a chain was not written.
+   * - R43
+     - high
+     - The first layout with spares left the CLK pins of the spare flops
+       unconnected and still reached the final DEF and GDS, because
+       ``make check-spares`` runs only in ``make checks`` and has no case in
+       ``make checks-selftest``. A floating clock pin is a floating gate in
+       silicon, and the simulator shows nothing wrong since every spare
+       output is open. The check itself catches it: on a copy of the final
+       netlist without one CLK connection its ties rule fails at
+       ``spare_0_0_sdfhx1/CLK``.
+     - CI runs the spare check on the final DEF and netlist, and the
+       self-test runs it on that copy.
+     - ``make checks-final-selftest`` (a spare input moved to another
+       cluster's tie net must fail), ``ci-final-checks`` runs the spare
+       check, and the first layout's open clocks were found by the check
+       itself (run spares-a1)
+   * - R44
+     - medium
+     - The spare check passes two bad copies of the final netlist. In one the
+       RESETN of a spare DFFASRHQNx1 is on the cluster's TIEHI, so that flop
+       leaves reset and its output is unknown, since the ties rule asks only
+       for a tie cell of its own cluster, not for its level. In the other the
+       pairs of revision bits 0 and 1 drive each other's read multiplexer
+       input. The check reads 0x02 from which cell of each pair is wired,
+       while ID reads 0x01. With three clusters taken out, the reach rule
+       fails but prints the first uncovered site of a row (30.1 um) where the
+       farthest is 32.1 um away.
+     - The ties rule checks the level of each pin (SETN high, every other
+       input low). The revision rule follows each wired tie net to the read
+       path of its own ID bit. The reach rule prints the farthest site.
+     - ``make checks-final-selftest`` cases ``final_spare_reset`` and
+       ``final_revision``, which make both copies from the final netlist and
+       fail as they must. The reach rule still prints the first site out of
+       reach in a row, not the farthest.
+   * - R45
+     - high
+     - Sites that the lattice leaves out of reach get a cluster "in the
+       strips too", and 18 of the 122 clusters stand where the port registers
+       and their hold chains do: seven in a column at x = 4.9 um in the west
+       strip, two in the east strip and nine in the top rows, 3.2 um below
+       the north edge and its ``md_`` pins. Chain cells of ``res_data[11]``,
+       ``[24]``, ``[40]``, ``[62]`` and ``[120]`` stand within 3 um of the
+       west clusters, and 175 hold buffers, port buffers and chain cells
+       within 3 um of the cluster at (42.8, 186.3) um. That one sits beside
+       the output buffer and both hold buffers of ``md_valid``, whose path
+       from ``u_md_reset_sync.u_second`` is the layout's worst setup at SS
+       (+3.7 ps). Without those 18 the rest of the core is still within 25.7
+       um of a spare flop, while the strips' farthest site is then 51.8 um
+       away.
+     - No cluster goes into the west and east strips or within 15 um of the
+       north edge, where the ``md_`` pin flops stand, and the reach rule
+       leaves those bands out. The Build chapter states that a fix there
+       takes its spares from up to about 52 um away.
+     - open: a layout with the rule, held to ``check-port-tolerance`` (25 ps
+       on every port group) and compared with this layout's 1,181 chain cells
+   * - R46
+     - medium
+     - 23 clusters stand in the collar channels, the 13.5 um between the pin
+       edges of two macros, 2.0 to 3.2 um from a macro. Their spots were
+       picked as the emptiest of the global placement, which has none of the
+       hold buffers in front of the macro inputs yet (about 1,600, R35), so
+       the channels look emptier than they end up. The layout with spares has
+       2,379 hold buffers against 1,609 in release 1.2.
+     - Clusters keep out of the collar channels and stand at their ends
+       instead. Taking the 23 out alone leaves a site in a coefficient buffer
+       channel 37.1 um from a spare flop, so the reach rule gives the
+       channels a limit of their own, which the Build chapter states.
+     - open: a layout with the rule, compared for hold buffers and for the
+       trial global route of the tree stage (``cts/congestion.txt``)
+   * - R47
+     - medium
+     - The cost of the spares is not known. The layout with spares closes at
+       +3.7 ps setup at SS and +9.9 ps hold at FF with 2,379 hold buffers,
+       and the ECO's search starts there from -38.2 ps. Release 1.2 closed at
+       +17.4 ps and +7.1 ps with 1,609, from +0.5 ps. The first spare layout,
+       whose spare clocks were still open, gave +8.4 ps. The same tree also
+       changed how repair reads the port tolerance, so these figures do not
+       separate the changes. The spares add 378.9 um2 (1.56% of the cell
+       area, leakage only) and take utilization at placement from 62.5 to
+       63.2%, 0.8% under the floorplan check's limit.
+     - The Build chapter gives the cost from two layouts of one tree, with
+       the spares stage and without it: setup, hold, hold buffers, power and
+       utilization.
+     - open: those two layouts and their run record
+   * - R48
+     - medium
+     - A used spare flop goes onto "the nearest leaf net of its clock's
+       tree". Of the 1,029 leaves of ``clk``, 951 lie behind one of the unit
+       clock gates. A spare flop of a sequencer fix that stands beside the
+       forward engine would take the nearest leaf of ``u_fwd_gate`` and see
+       edges only while the forward engine's gate is open.
+     - The patch names the leaf, and it must be a leaf behind the same gate
+       as the registers that the fix joins. Any leaf of ``hclk`` will do,
+       since ``hclk`` has no gate. The ECO's equivalence compares each
+       register's clock and proves gates as enables, so a wrong leaf fails
+       there.
+     - the equivalence of the ECO's own sign-off configuration (open until
+       the first metal ECO)
+   * - R49
+     - medium
+     - Equivalence and every bench see the revision's tie cells as
+       constants, so they prove the revision that is wired and no other.
+       Synthesis did keep each wired tie net on a read multiplexer input (bit
+       7's on two inputs of one gate), but nothing reads ID from a netlist in
+       which the other cell of a pair is wired. A read path that synthesis
+       had simplified with the constant would pass the proof and read the
+       old bit after a metal change.
+     - A metal ECO that flips all eight bits (ID[7:0] = 0xFE) is built on a
+       copy of the final database, and the netlist bench reads ID from it
+       with the expected value patched.
+     - open: that ECO and its netlist bench
+   * - R50
+     - medium
+     - The metal ECO stage takes a patch that breaks a net and still writes
+       the views. A ``connect`` of a spare output onto a net that already has
+       a driver is accepted, and so is an input moved onto a new net that
+       nothing drives. The stage counts the router's markers and runs the
+       antenna check but fails on neither. The kit's technology LEF has no
+       antenna rules, so that check, like the one after detailed routing,
+       finds no violation on any wire.
+     - After the edits the stage requires exactly one driver on every
+       touched net and at least one load on every net it created, and it
+       stops on any router marker. The Build chapter says that the kit gives
+       no antenna rules, so no antenna check judges the ECO's new wires.
+     - the stage now stops on a touched net without exactly one driver and
+       on any router marker. The trial ECO ran with 0 markers (run
+       metal-trial-1). Copies of its patch with a second driver or an
+       undriven input were not run.
+   * - R51
+     - medium
+     - Every net that the ECO touches is routed again from nothing, and a
+       used spare flop touches a whole clock leaf and the tie net of its
+       cluster, which reaches 49 inputs. For a register-file fix an ``hclk``
+       leaf of the register file (``clknet_leaf_9_hclk``) has 35.8 um of wire
+       to 37 flops of the register file and the crossings, so each of them
+       gets a new clock route, not just the ps or two of one more pin that
+       the Build chapter expects. After the ECO the spare check fails by
+       design, since the used spare has inputs off its tie cells and a loaded
+       output, and it still counts that flop for reach.
+     - The ECO's record gives the clock arrival at SS and FF of every flop on
+       a touched leaf before and after, and sign-off's clock checks run on the
+       ECO's layout. The spare check reads the patch, leaves used spares out
+       of its ties, outputs and reach rules, and checks the revision against
+       the patch.
+     - open: the trial ECO's clock reports against the base, and the spare
+       check on its result
 
 The same review found the Port margins table of the chapter not yet written from a run of the
 candidate (it is written with the record) and the ``shift`` port paths of ``make port-paths``
