@@ -55,8 +55,8 @@ bench:
 
 # Own checks on the current build
 
-.PHONY: checks check-floorplan check-slvt check-scan check-xcheck check-route check-bist-path check-spares
-checks: check-floorplan check-slvt check-scan check-xcheck check-route check-bist-path check-spares
+.PHONY: checks check-floorplan check-slvt check-scan check-xcheck check-route check-bist-path check-spares check-sdc-environment
+checks: check-floorplan check-slvt check-scan check-xcheck check-route check-bist-path check-spares check-sdc-environment
 
 # Router DRC and final slack of every mode, each miss passing only where signoff/pending lists it
 check-route:
@@ -93,6 +93,27 @@ check-spares:
 	@mkdir -p $(CHECKS)/spares
 	$(SPARE_CHECK) --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) --placed $(PLACED_DEF) --revision $(REVISION) \
 		--image $(CHECKS)/spares/spares.png | tee $(CHECKS)/spares/spares.txt
+
+# The constraints of every mode give the same budgets whatever the shell holds, FLOW_PORT_TOLERANCE
+# set or not: only the flow's repair stages widen them. The timer writes some commands in no fixed
+# order, so the two files are compared as sorted lines.
+SDC_ENVIRONMENT = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_NETLIST=$(FINAL_NETLIST) FLOW_TOP=$(FLOW_TOP)
+# $(call sdc_environment,SDC,OUT_STEM)
+define sdc_environment
+	env -u FLOW_PORT_TOLERANCE $(SDC_ENVIRONMENT) FLOW_SDC=$(1) FLOW_SDC_OUT=$(2).plain.sdc \
+		sta -no_init -exit flow/sdc_environment.tcl > $(2).plain.log 2>&1
+	env FLOW_PORT_TOLERANCE=25 $(SDC_ENVIRONMENT) FLOW_SDC=$(1) FLOW_SDC_OUT=$(2).shell.sdc \
+		sta -no_init -exit flow/sdc_environment.tcl > $(2).shell.log 2>&1
+	@cmp -s <(sort $(2).plain.sdc) <(sort $(2).shell.sdc) && echo "sdc environment: $(1) reads the same with FLOW_PORT_TOLERANCE=25 PASS" || \
+		{ echo "sdc environment: $(1) differs with FLOW_PORT_TOLERANCE=25 in the shell FAIL"; exit 1; }
+endef
+
+.PHONY: check-sdc-environment
+check-sdc-environment: $(FINAL_NETLIST)
+	@mkdir -p $(CHECKS)/sdc_environment
+	$(call sdc_environment,constraints/rdo_lane.func.sdc,$(CHECKS)/sdc_environment/func)
+	$(call sdc_environment,constraints/rdo_lane.mbist.sdc,$(CHECKS)/sdc_environment/mbist)
+	$(call sdc_environment,constraints/rdo_lane.shift.sdc,$(CHECKS)/sdc_environment/shift)
 
 # The placed netlist, which the proof takes by default
 $(CHECKS)/scan_shift/placed.v: $(PLACED_DEF) scripts/scan_shift/def_to_verilog.tcl
@@ -361,7 +382,14 @@ checks-final-selftest: $(CHECK_NETLIST)
 	$(PYTHON) $(BAD)/final_netlist_break.py $(FINAL_NETLIST) $(SELFTEST)/revision.v --fault revision
 	$(call expect_failure,final_revision,^revision .*bit 0's wired tie cell reaches hrdata\[1\] +FAIL$$,\
 		$(SPARE_CHECK) --def $(FINAL_DEF) --netlist $(SELFTEST)/revision.v --revision $(REVISION))
-	@echo "7 passed, 0 failed"
+	$(call expect_failure,final_sdc_environment,^sdc environment: .* differs with FLOW_PORT_TOLERANCE=25 in the shell FAIL$$,\
+		$(MAKE) --no-print-directory -s sdc-environment-case)
+	@echo "8 passed, 0 failed"
+
+.PHONY: sdc-environment-case
+sdc-environment-case:
+	@mkdir -p $(CHECKS)/final_selftest
+	$(call sdc_environment,$(BAD)/sdc_environment/rdo_lane.func.sdc,$(CHECKS)/final_selftest/sdc_environment)
 
 # CI: sign-off's source checks, the model, the flow through detailed routing with its DRC and
 # slack check, the early sign-off on the placed DEF, the SLVT share, four-state reset check, BIST
