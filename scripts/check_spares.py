@@ -230,14 +230,19 @@ def main():
             rule("reach", False, f"site at ({worst[1][0] / units:.2f}, {worst[1][1] / units:.2f}) um is "
                  f"{worst[0] / units:.1f} um from the nearest spare flop (at most {REACH:.0f} um)")
         else:
+            # Every site's distance, to give the farthest
+            import numpy
+            flop_x = numpy.array([fx for fx, fy in flops])
+            flop_y = numpy.array([fy for fx, fy in flops])
             farthest = 0.0
-            for y, x, step, count, height in rows[::7]:
+            for y, x, step, count, height in rows:
                 centre_y = y + height / 2
-                for column in range(0, count, 37):
-                    centre_x = x + step * (column + 0.5)
-                    farthest = max(farthest, min(abs(centre_x - fx) + abs(centre_y - fy) for fx, fy in flops))
+                near = numpy.abs(flop_y - centre_y) <= reach
+                centres = x + step * (numpy.arange(count) + 0.5)
+                distance = numpy.abs(centres[:, None] - flop_x[near][None, :]) + numpy.abs(flop_y[near] - centre_y)[None, :]
+                farthest = max(farthest, float(distance.min(axis=1).max()))
             rule("reach", True, f"{sites_count} sites within {REACH:.0f} um of a spare flop "
-                 f"({len(flops)} flops; sampled farthest {farthest / units:.1f} um)")
+                 f"({len(flops)} flops; farthest {farthest / units:.1f} um)")
 
         # Revision: both tie cells of a bit in one row and abutted, exactly one wired, and that one
         # reaching hrdata of its own bit alone through gates

@@ -1,0 +1,66 @@
+Metal-only ECO trial (metal-trial-1)
+====================================
+
+This trial is not released. It shows that the lane can take a logic fix in metal alone, on the
+candidate layout of release 1.3 (``45be318``, whose final DEF and GDS equal those of the record
+clone byte for byte: DEF ``4e877b02...``, GDS ``74db5cb7...``). Its RTL, patch and sign-off
+configuration live in ``trial/metal-1/`` and are not part of the release build.
+
+The fix
+-------
+
+``trial/metal-1/rdo_regfile.sv`` differs from the lane's register file in two places. ID reads
+0x5244_4F02, and STATUS[6] (BIST failed) is read through one more ``hclk`` register
+(``bist_failed_copy``). ``trial/metal-1/make_patch.py`` writes the patch from the base's final
+netlist and DEF. It finds the status flop ``u_cdc.u_status.status[134]``, the inverter behind its
+QN and the one load of that true net whose cone reaches ``hrdata[6]`` (``_144358_/B1``), and it
+takes the nearest spare cluster (42, 13.6 um away) and the status flop's own ``hclk`` leaf::
+
+    revision 0 low
+    revision 1 high
+    net trial_failed_n
+    net trial_failed
+    connect spare_42_0_sdfhx1 D _036573_
+    connect spare_42_0_sdfhx1 CLK clknet_leaf_12_hclk
+    connect spare_42_0_sdfhx1 QN trial_failed_n
+    connect spare_42_6_invx2 A trial_failed_n
+    connect spare_42_6_invx2 Y trial_failed
+    connect _144358_ B1 trial_failed
+
+Commands, from the working checkout on the candidate's build: ``make trial-synth``
+(the trial RTL synthesized, 20 s, the equivalence reference), ``make trial-eco``,
+``make trial-id``, ``make trial-revision`` and ``make trial-signoff``.
+
+ECO
+---
+
+``make eco-metal`` took 46 s from the final database to the new GDS (4 threads): 10 edits, 9 nets
+routed again, 0 router markers, and the same 301,614 instances in the same places. The final
+report of the ECO's layout reads the same setup and hold as the base (+3.7 ps and +9.9 ps in
+``func``, the flow's own reading). The ``hclk`` leaf ``clknet_leaf_12_hclk`` took the spare flop
+as its 39th pin, and the router laid the leaf again. The 38 flops that were on it moved by at most
+2.0 ps in late arrival and 1.2 ps in early arrival (mean +1.5 ps), from the timer on both
+databases with their SPEF.
+
+Gate simulation of the netlists (``trial/metal-1/id_read_tb.sv``, resets, then AHB reads of ID
+and STATUS)::
+
+    base: ID 0x52444f01, STATUS 0x00000002, expected ID 0x52444f01
+    trial: ID 0x52444f02, STATUS 0x00000002, expected ID 0x52444f02
+    revision: ID 0x52444ffe, STATUS 0x00000002, expected ID 0x52444ffe
+
+The last line is a second ECO (``trial/metal-1/revision_fe.txt``, 46 s) that flips all eight
+revision bits, so every pair can be turned. The bench fails when ID differs from ``+expect_id``
+(seen on the base netlist with 0x5244_4F02 expected).
+
+``make check-spares`` on the ECO's layout fails as it must on the two spares it used, and reads
+the revision from the wiring::
+
+    ties         every spare input on a tie cell of its own cluster, SETN high, the rest low, 3 not (spare_42_0_sdfhx1/CLK) FAIL
+    outputs      every spare output open, 2 drive a load (spare_42_0_sdfhx1/QN)                                       FAIL
+    revision     0x02 in metal (expected 0x02), pairs abutted, one wired a bit                                        PASS
+
+Sign-off
+--------
+
+Not run yet at the time of writing.
