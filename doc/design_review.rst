@@ -599,8 +599,14 @@ chapter.
        north edge, where the ``md_`` pin flops stand, and the reach rule
        leaves those bands out. The Build chapter states that a fix there
        takes its spares from up to about 52 um away.
-     - open: a layout with the rule, held to ``check-port-tolerance`` (25 ps
-       on every port group) and compared with this layout's 1,181 chain cells
+     - not changed. Without the strip and north clusters the strips' sites
+       would lie up to 51.8 um from a spare flop, against the 30 um target.
+       The clusters are FIRM before legalisation, so the chains and pin
+       flops are placed around them, and sign-off judges the port groups:
+       ``make check-port-tolerance`` on the candidate's sign-off (run
+       signoff-c4-16). The ``md_valid`` setup of +3.7 ps is the flow's own
+       reading, against a reference register of its own; sign-off read the
+       ``md_`` outputs at +40.9 ps (run spares-a1).
    * - R46
      - medium
      - 23 clusters stand in the collar channels, the 13.5 um between the pin
@@ -613,8 +619,8 @@ chapter.
        instead. Taking the 23 out alone leaves a site in a coefficient buffer
        channel 37.1 um from a spare flop, so the reach rule gives the
        channels a limit of their own, which the Build chapter states.
-     - open: a layout with the rule, compared for hold buffers and for the
-       trial global route of the tree stage (``cts/congestion.txt``)
+     - open. The clusters stay in the channels in release 1.3, and the
+       global route of the candidate left no gcell edge over capacity.
    * - R47
      - medium
      - The cost of the spares is not known. The layout with spares closes at
@@ -629,7 +635,9 @@ chapter.
      - The Build chapter gives the cost from two layouts of one tree, with
        the spares stage and without it: setup, hold, hold buffers, power and
        utilization.
-     - open: those two layouts and their run record
+     - open. A layout of the same checkout with the clusters left out
+       stopped in the tree stage (R52), so the cost is not separated. The
+       spares' leakage and area are the cells' own (Build chapter).
    * - R48
      - medium
      - A used spare flop goes onto "the nearest leaf net of its clock's
@@ -692,6 +700,19 @@ chapter.
        the patch.
      - open: the trial ECO's clock reports against the base, and the spare
        check on its result
+   * - R52
+     - medium
+     - A layout of the release 1.3 candidate with the spare clusters left
+       out (only the revision pairs placed), built to measure the spares'
+       cost, stopped in the tree stage: ``restitch: chain 8 has no scan_in
+       gate, net or scan_out gate``. Setup repair after placement had remapped
+       four of the 16 ``scan_in_gate_*`` cells into ``remap*`` cells, which
+       restitch finds by name. The release layout kept all 16, so nothing
+       guards this.
+     - The stitch should set the chain's end gates don't-touch, so that no
+       repair remaps them.
+     - open: the change to the scan stage and a layout that shows the gates
+       kept
 
 The same review found the Port margins table of the chapter not yet written from a run of the
 candidate (it is written with the record) and the ``shift`` port paths of ``make port-paths``
