@@ -14,6 +14,15 @@ switch $::env(FLOW_STEP) {
         global_placement -incremental -density $place_density -random_seed $place_seed
 
         buffer_ports
+
+        # The chains' end gates are don't-touch, because the restitch after the tree finds them by
+        # name, and setup repair here had remapped some of them (design review R52)
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[regexp {^scan_(in|out)_gate_\d+$} [$inst getName]]} {
+                $inst setDoNotTouch 1
+            }
+        }
+
         estimate_parasitics -placement
         repair_design
 

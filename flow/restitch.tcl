@@ -112,6 +112,8 @@ proc restitch_chains {old_list new_list} {
         if {$previous_net eq "NULL" || $in_gate eq "NULL" || $out_gate eq "NULL"} {
             error "restitch: chain $chain has no scan_in gate, net or scan_out gate"
         }
+        $in_gate setDoNotTouch 0
+        $out_gate setDoNotTouch 0
         $in_gate setLocation {*}[inst_centre [lindex $order 0]]
         $in_gate setPlacementStatus PLACED
         set previous_clock ""
@@ -144,6 +146,8 @@ proc restitch_chains {old_list new_list} {
         [$out_gate findITerm A] connect $previous_net
         $out_gate setLocation {*}[inst_centre [lindex $order end]]
         $out_gate setPlacementStatus PLACED
+        $in_gate setDoNotTouch 1
+        $out_gate setDoNotTouch 1
         puts $list "$chain [incr position] port scan_out\[$chain\] -"
     }
     close $list

@@ -53,6 +53,12 @@ set spare_edge_east 12.5
 set spare_edge_other 3
 set spare_macro_clearance 2
 
+# Nor within 15 um of an md_ pin: two clusters under those pins cut the setup plus hold of
+# md_threshold[0] to [15] from 59 to 61 ps to 51 to 56 ps, which left no split with 25 ps on both
+# sides (runs spares-a1 and signoff-c4-16)
+set spare_pin_keepout {md_*}
+set spare_pin_clearance 15
+
 # Clock tree. The buffers are LVT, which keeps the insertion delay and its share of OCV small.
 # The skew bound leaves the port registers within sign-off's 30 ps of their mean arrival, and the
 # slew bound at the slow corner keeps the typical one under sign-off's 60 ps.
@@ -92,8 +98,13 @@ set repair_port_tolerance 25
 # 2 to 7 ps lower than the placement's estimate and their hold 1 to 3 ps higher (medians of the
 # 40 pins in two layouts, runs tolerance-a1 and tolerance-a2). The chains start all SLVT, whose
 # delay costs the least setup, and the ECO balances the two sides by turning chain cells into LVT
-# (port_delay_swap_gain: setup lost and hold gained by each). That only trades setup for hold, so
-# the chains aim setup 12 ps over hold. They stop where hold at FF reaches 24 ps over the port tolerance of the repair stages,
+# (port_delay_swap_gain: setup lost and hold gained by each). That only trades setup for hold, at
+# a loss of 3.4 ps of window a swap, so the chains should end slightly setup-heavy at sign-off. On
+# the md_ pins of the layout with spares, extraction read setup 1.5 ps above the placement's
+# estimate and hold 3.6 ps below it, and sign-off another 1.2 to 2.8 ps above and 1.0 to 1.9 ps
+# below (md_threshold[1], run spares-a2). With the chains aimed 16 ps setup-heavy at placement the
+# ECO had to turn four cells of every md_ chain and the windows fell from 69 to 52 ps, so the chains
+# now aim hold 6 ps over setup at placement. They stop where hold at FF reaches 24 ps over the port tolerance of the repair stages,
 # since the AHB inputs' hold fell by up to 24 ps from that estimate where repair moved their input
 # buffers. coef_ready is left to repair, because it fans out to 136 flops and a chain at its pin
 # would delay every branch.
@@ -101,7 +112,7 @@ set port_delay_inputs {res_valid res_last res_data[*] md_threshold[*] md_thresho
                        hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready}
 set port_delay_main {BUFx4_ASAP7_75t_SL 12.7 25.0}
 set port_delay_fine {BUFx2_ASAP7_75t_SL 9.3 18.3}
-set port_delay_setup_bias 12
+set port_delay_setup_bias -6
 set port_delay_hold_cap 24
 set port_delay_swap_gain {BUFx4 {4.5 1.1} BUFx2 {3.6 1.0}}
 

@@ -51,3 +51,5 @@ views-6,2026-12-25,0ca1a41,4,hand-off views,141991,,,,,,,,53582,,"make views THR
 release-1.2,2026-12-25,f05f559,4,release,132039,33869,23.1,,,7.1,0,0,53582,63.4,"fresh clean clone: make signoff SIGNOFF PASS (29 checks, record 34 of 34); own checks pass on the final netlist, check-port-tolerance PASS; checks-final-selftest 4 of 4; views-7: 0 items failed, tables and port margins match; signoff run --release SIGNOFF PASS (29 checks, record 34 of 34)"
 views-7,2026-12-25,f05f559,4,hand-off views,141991,,,,,,,,53582,,"make views THREADS=6 in the release clone of f05f559 beside its sign-off: views 0 items failed; pin order, 3 integration tables and port margins match"
 hclk-tree-1,2026-12-25,f05f559,4,clock tree,,,,,,,,,,,"hclk tree of release 1.1 (8f00bfb, signoff-c4-14 build) against release 1.2 (signoff-c4-15 build): mean arrival at SS 203.5 to 161.5 ps; BUFx8 at levels 2 and 3 and 19 leaves became BUFx12f with 16 leaves (34.4 ps) and the root moved to the pin (9.1 ps), after global placement changed with the SLVT cells in the database and the Liberty set; tree stage rerun at 4 threads byte-identical for both releases, swapped scripts give the tree of the placed database; global placement rerun identical; placement seeds 2 and 3 gave 4-level trees at 162.6-164.3 and 153.4-156.5 ps by the tree stage's estimate (174.7-176.5 for release 1.2), not routed"
+spares-a1,2026-12-25,a44012d,4,timing sign-off,145604,,21.2,0,,9.1,0,0,53582,63.2,"first layouts with 122 spare clusters and the revision pairs: the first left the 488 spare clocks open (check-spares failed); the second, signoff --only timing,clocks: setup +21.2, hold +9.1, port skew func 23.3 ps, md_ inputs 27.0 / 24.1 ps (hold 0.9 ps short of the tolerance); spares 378.9 um2, 1.56%, farthest site 27.0 um; hold buffers 2,379"
+signoff-c4-16,2026-12-25,6e32545,4,whole sign-off,132090,,21.2,,,9.1,0,0,53582,63.2,"make signoff SIGNOFF_ARGS=--record in a clean clone, candidate of release 1.3 with the chain balance counting sign-off's offsets: SIGNOFF PASS (28 checks, record written); own checks pass but check-port-tolerance: md_ inputs 25.0 / 24.3 ps; md_threshold[0] to [15] windows 50.9 to 56 ps (59 to 61 in release 1.2) under two spare clusters below the md_ pins; record not used"

@@ -6,6 +6,7 @@ Reads the DEF after global placement and writes one line per cell:
     revision BIT INSTANCE MASTER X Y ORIENT
 """
 import argparse
+import fnmatch
 import math
 import re
 import sys
@@ -24,7 +25,7 @@ def read_settings(path):
         settings[match.group(1)] = match.group(2).strip("{}").split()
     needed = ["spare_flops", "spare_gates", "spare_low", "spare_high", "spare_pitch",
               "spare_window", "spare_reach", "spare_edge_west", "spare_edge_east", "spare_edge_other",
-              "spare_macro_clearance"]
+              "spare_macro_clearance", "spare_pin_keepout", "spare_pin_clearance"]
     for name in needed:
         if name not in settings:
             fail(f"{path} sets no {name}")
@@ -80,10 +81,19 @@ def read_def(path, sizes):
         width, height = sizes[master]
         cells.append((name.replace("\\", ""), master, status, int(x), int(y),
                       int(round(width * units)), int(round(height * units)), orient))
+    pins = []
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    if not section:
+        fail(f"{path} has no PINS section")
+    for entry in section.group(1).split(";\n"):
+        name = re.search(r"-\s+(\S+)\s+\+\s+NET", entry)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        if name and place:
+            pins.append((name.group(1).replace("\\", ""), int(place.group(1)), int(place.group(2))))
     xs = [row[2] for row in rows] + [row[3] for row in rows]
     ys = [row[0] for row in rows]
     core = (min(xs), min(ys), max(xs), max(ys) + int(round(0.27 * units)))
-    return units, rows, cells, core
+    return units, rows, cells, core, pins
 
 
 class Grid:
@@ -128,7 +138,7 @@ def main():
 
     settings = read_settings(args.settings)
     sizes = read_sizes(args.lef)
-    units, rows, cells, core = read_def(args.def_path, sizes)
+    units, rows, cells, core, pins = read_def(args.def_path, sizes)
     um = lambda value: int(round(float(value) * units))
     pitch = um(settings["spare_pitch"][0])
     window = um(settings["spare_window"][0])
@@ -165,6 +175,15 @@ def main():
         if status == "PLACED":
             grid.add(x, y, width, height)
 
+    # Boxes around the pins whose input paths have the least window, where the pin flops and their
+    # hold chains stand
+    clearance_pin = um(settings["spare_pin_clearance"][0])
+    keepout = [(x - clearance_pin, y - clearance_pin, x + clearance_pin, y + clearance_pin)
+               for name, x, y in pins
+               if any(fnmatch.fnmatchcase(name, pattern) for pattern in settings["spare_pin_keepout"])]
+    if not keepout:
+        fail("no pin matches spare_pin_keepout")
+
     west = core[0] + um(settings["spare_edge_west"][0])
     east = core[2] - um(settings["spare_edge_east"][0])
     south = core[1] + um(settings["spare_edge_other"][0])
@@ -184,6 +203,9 @@ def main():
             for x0, x1 in blocked.get(row_y, []) + taken.get(row_y, []):
                 if x0 < x + footprint and x < x1:
                     return False
+        for x0, y0, x1, y1 in keepout:
+            if x0 < x + footprint and x < x1 and y0 < y + 2 * row_height and y < y1:
+                return False
         for name, master, status, mx, my, width, height, orient in macros if strips else []:
             if (mx - clearance < x + footprint and x < mx + width + clearance and
                     my - clearance < y + 2 * row_height and y < my + height + clearance):
