@@ -619,8 +619,10 @@ chapter.
        instead. Taking the 23 out alone leaves a site in a coefficient buffer
        channel 37.1 um from a spare flop, so the reach rule gives the
        channels a limit of their own, which the Build chapter states.
-     - open. The clusters stay in the channels in release 1.3, and the
-       global route of the candidate left no gcell edge over capacity.
+     - open. The clusters stay in the channels in release 1.3. The global
+       route of the candidate left no gcell edge over capacity, and its
+       layout has 1,512 hold buffers, fewer than release 1.2's 1,609 (run
+       spares-a2).
    * - R47
      - medium
      - The cost of the spares is not known. The layout with spares closes at
@@ -709,10 +711,11 @@ chapter.
        four of the 16 ``scan_in_gate_*`` cells into ``remap*`` cells, which
        restitch finds by name. The release layout kept all 16, so nothing
        guards this.
-     - The stitch should set the chain's end gates don't-touch, so that no
-       repair remaps them.
-     - open: the change to the scan stage and a layout that shows the gates
-       kept
+     - The chains' end gates are don't-touch from placement on, and the
+       restitch releases them while it reconnects them. The same fault then
+       stopped a layout with the spare clusters too, before the fix.
+     - run spares-a2: every layout after the fix kept all 16
+       ``scan_in_gate_*`` and ``scan_out_gate_*`` cells
 
 The same review found the Port margins table of the chapter not yet written from a run of the
 candidate (it is written with the record) and the ``shift`` port paths of ``make port-paths``
