@@ -2,8 +2,8 @@ Metal-only ECO trial (metal-trial-1)
 ====================================
 
 This trial is not released. It shows that the lane can take a logic fix in metal alone, on the
-candidate layout of release 1.3 (``45be318``, whose final DEF and GDS equal those of the record
-clone byte for byte: DEF ``4e877b02...``, GDS ``74db5cb7...``). Its RTL, patch and sign-off
+candidate layout of release 1.3 (``1bbb79d``, built in the working checkout, whose final DEF and
+GDS are compared with the record clone's below). Its RTL, patch and sign-off
 configuration live in ``trial/metal-1/`` and are not part of the release build.
 
 The fix
@@ -14,14 +14,14 @@ The fix
 (``bist_failed_copy``). ``trial/metal-1/make_patch.py`` writes the patch from the base's final
 netlist and DEF. It finds the status flop ``u_cdc.u_status.status[134]``, the inverter behind its
 QN and the one load of that true net whose cone reaches ``hrdata[6]`` (``_144358_/B1``), and it
-takes the nearest spare cluster (42, 13.6 um away) and the status flop's own ``hclk`` leaf::
+takes the nearest spare cluster (42, 13.7 um away) and the status flop's own ``hclk`` leaf::
 
     revision 0 low
     revision 1 high
     net trial_failed_n
     net trial_failed
     connect spare_42_0_sdfhx1 D _036573_
-    connect spare_42_0_sdfhx1 CLK clknet_leaf_12_hclk
+    connect spare_42_0_sdfhx1 CLK clknet_leaf_7_hclk
     connect spare_42_0_sdfhx1 QN trial_failed_n
     connect spare_42_6_invx2 A trial_failed_n
     connect spare_42_6_invx2 Y trial_failed
@@ -34,13 +34,14 @@ Commands, from the working checkout on the candidate's build: ``make trial-synth
 ECO
 ---
 
-``make eco-metal`` took 46 s from the final database to the new GDS (4 threads): 10 edits, 9 nets
-routed again, 0 router markers, and the same 301,614 instances in the same places. The final
-report of the ECO's layout reads the same setup and hold as the base (+3.7 ps and +9.9 ps in
-``func``, the flow's own reading). The ``hclk`` leaf ``clknet_leaf_12_hclk`` took the spare flop
+``make eco-metal`` took 35 s from the final database to the new GDS (4 threads): 10 edits, 9 nets
+routed again, 0 router markers, and the same 300,620 instances in the same places. The final
+report of the ECO's layout reads the same setup and hold as the base (+16.5 ps and +8.8 ps in
+``func``, the flow's own reading). The ``hclk`` leaf ``clknet_leaf_7_hclk`` took the spare flop
 as its 39th pin, and the router laid the leaf again. The 38 flops that were on it moved by at most
-2.0 ps in late arrival and 1.2 ps in early arrival (mean +1.5 ps), from the timer on both
-databases with their SPEF.
+1.6 ps in late arrival and 0.8 ps in early arrival (mean +1.4 ps), from the timer on both
+databases with their SPEF. On the first candidate (``45be318``) the same patch, on leaf 12, took
+46 s and moved that leaf's flops by at most 2.0 ps.
 
 Gate simulation of the netlists (``trial/metal-1/id_read_tb.sv``, resets, then AHB reads of ID
 and STATUS)::
@@ -49,7 +50,7 @@ and STATUS)::
     trial: ID 0x52444f02, STATUS 0x00000002, expected ID 0x52444f02
     revision: ID 0x52444ffe, STATUS 0x00000002, expected ID 0x52444ffe
 
-The last line is a second ECO (``trial/metal-1/revision_fe.txt``, 46 s) that flips all eight
+The last line is a second ECO (``trial/metal-1/revision_fe.txt``) that flips all eight
 revision bits, so every pair can be turned. The bench fails when ID differs from ``+expect_id``
 (seen on the base netlist with 0x5244_4F02 expected).
 
