@@ -2,8 +2,9 @@ Metal-only ECO trial (metal-trial-1)
 ====================================
 
 This trial is not released. It shows that the lane can take a logic fix in metal alone, on the
-candidate layout of release 1.3 (``1bbb79d``, built in the working checkout, whose final DEF and
-GDS are compared with the record clone's below). Its RTL, patch and sign-off
+candidate layout of release 1.3 (``1bbb79d``), built in the working checkout, whose final DEF and
+GDS equal those of the record clone of run signoff-c4-17 byte for byte (DEF ``433f8f15...``, GDS
+``b8bd7bca...``). Its RTL, patch and sign-off
 configuration live in ``trial/metal-1/`` and are not part of the release build.
 
 The fix
