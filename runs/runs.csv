@@ -53,3 +53,6 @@ views-7,2026-12-25,f05f559,4,hand-off views,141991,,,,,,,,53582,,"make views THR
 hclk-tree-1,2026-12-25,f05f559,4,clock tree,,,,,,,,,,,"hclk tree of release 1.1 (8f00bfb, signoff-c4-14 build) against release 1.2 (signoff-c4-15 build): mean arrival at SS 203.5 to 161.5 ps; BUFx8 at levels 2 and 3 and 19 leaves became BUFx12f with 16 leaves (34.4 ps) and the root moved to the pin (9.1 ps), after global placement changed with the SLVT cells in the database and the Liberty set; tree stage rerun at 4 threads byte-identical for both releases, swapped scripts give the tree of the placed database; global placement rerun identical; placement seeds 2 and 3 gave 4-level trees at 162.6-164.3 and 153.4-156.5 ps by the tree stage's estimate (174.7-176.5 for release 1.2), not routed"
 spares-a1,2026-12-25,a44012d,4,timing sign-off,145604,,21.2,0,,9.1,0,0,53582,63.2,"first layouts with 122 spare clusters and the revision pairs: the first left the 488 spare clocks open (check-spares failed); the second, signoff --only timing,clocks: setup +21.2, hold +9.1, port skew func 23.3 ps, md_ inputs 27.0 / 24.1 ps (hold 0.9 ps short of the tolerance); spares 378.9 um2, 1.56%, farthest site 27.0 um; hold buffers 2,379"
 signoff-c4-16,2026-12-25,6e32545,4,whole sign-off,132090,,21.2,,,9.1,0,0,53582,63.2,"make signoff SIGNOFF_ARGS=--record in a clean clone, candidate of release 1.3 with the chain balance counting sign-off's offsets: SIGNOFF PASS (28 checks, record written); own checks pass but check-port-tolerance: md_ inputs 25.0 / 24.3 ps; md_threshold[0] to [15] windows 50.9 to 56 ps (59 to 61 in release 1.2) under two spare clusters below the md_ pins; record not used"
+views-8,2026-12-25,6e32545,4,hand-off views,145604,,,,,,,,53582,,"make views THREADS=6 in the clone of signoff-c4-16 beside its sign-off: views 0 items failed, check-handoff 3 of 3 files equal to what DRC and LVS read, pin order table matches; integration tables differed as a new layout's must; not used"
+signoff-c4-17,2026-12-25,1bbb79d,4,whole sign-off,132094,,21.8,,,9.3,0,0,53582,63.2,"make signoff SIGNOFF_ARGS=--record in a clean clone, release 1.3 candidate (spares kept 15 um from md_ pins, chains aimed hold-heavy, end gates don't-touch): SIGNOFF PASS (28 checks, record written); own checks pass: spares 7 of 7 (1.56%, 27.0 um), chains, SLVT 0.3%, scan shift, xcheck, BIST path, sdc environment; check-port-tolerance PASS (md_ 27.7 / 28.4 ps, clk 28.4 later / 27.7 earlier, hclk 39.0 / 95.7); port skew func 6.5 ps, shift 35.5 ps; power 196.45 mW; IR 0.90 / 1.09%; 144,352 cells, 1,512 hold buffers, 1,084 chain cells; final DEF and GDS equal to the working build's byte for byte"
+views-9,2026-12-25,1bbb79d,4,hand-off views,144352,,,,,,,,53582,,"make views THREADS=6 in the clone of signoff-c4-17: views 0 items failed, check-handoff 3 of 3 files equal, pin order table matches; the integration tables and port margins were written into the chapter from this build and signoff-c4-17; hclk mean arrival at SS 155.9 ps"

@@ -19,29 +19,26 @@ the row-result store and coefficient buffer along the south.
 
 ## Status
 
-**Release 1.2: commit f05f559, run on 2026-12-25 (`runs/release-1.2.rst`).** The lane is
-**signed off**. `make signoff` from a fresh clean clone of f05f559, without `--record`, gave
-SIGNOFF PASS with all 29 checks passing, the record check included (34 of 34 figures against
-those that signoff-c4-15 recorded), among them slack in every mode at SS and FF, port skew, gate
-simulation of both netlists, DRC, LVS, equivalence, static IR, mutants, coverage and every goal.
-Our own checks on the same build pass on the final netlist, the clock tolerance among them, and
-`make checks-final-selftest` passed 4 of 4. `make views` in the same clone found the Integration
-chapter's tables and port margins equal to the views it built (run views-7), and `signoff run
-signoff/rdo_lane.toml --release` gave SIGNOFF PASS with 29 checks passing (run release-1.2).
-`doc/build.rst` gives the release procedure, and `doc/integration.rst` is written for the chip
+**Release 1.3 is recorded, and its fresh-clone release runs are still to be made.** Its record
+is that of run signoff-c4-17, made in a clean clone of 1bbb79d: `make signoff
+SIGNOFF_ARGS=--record` gave SIGNOFF PASS with 28 checks passing, and our own checks passed on the
+same build, the clock tolerance and the spare check among them. `make views` in that clone
+(run views-9) found 0 items failed and the hand-off GDS and netlists equal to the GDS and DEF
+that sign-off's DRC and LVS read, and the Integration chapter's tables and port margins come from
+those runs. The release procedure of `doc/build.rst` (a fresh clean clone of the record commit,
+`make signoff` with the record compared, `make checks-final-selftest`, `make views` and
+`signoff run --release`) has not been run for 1.3, so **release 1.2 (commit f05f559) stays the
+signed-off release** (`runs/release-1.2.rst`). `doc/integration.rst` is written for the chip
 team.
 
-Release 1.2 lets the chip's clock arrive 25 ps earlier or later at the lane's `clk` and `hclk`
-pins than the arrival the lane was closed with, in `func`, `mbist` and `shift`, which the
-Specification now requires. Release 1.1 allowed 9.5 ps earlier at `clk` and 8.7 ps later at
-`hclk`. Every port group keeps at least 28.0 ps of setup and of hold at sign-off, and
-`make check-port-tolerance` holds the Port margins table of the Integration chapter to 25 ps.
-The repair stages close the port paths with the tolerance in hand, each input whose hold falls
-short gets a chain of SLVT buffers behind its input buffer that the ECO balances on the
-extracted layout by swapping chain cells to LVT, and the `md_` pin flops are SLVT SDFHx2
-(runs port-paths-1, tolerance-a1 and tolerance-a2). `make shift-power` prices scan shift at
-80.1 mW for random patterns and 118.5 mW for a pattern that changes every flop in every cycle
-(run shift-power-1).
+Release 1.3 adds 122 clusters of spare cells (1.56% of the standard-cell area, every site within
+27.0 um of a spare flop) and a metal-programmable revision in ID[7:0], so that a late logic fix
+costs metal masks only, and `make eco-metal` applies such a fix as a patch of connections (runs
+spares-a1, spares-a2, metal-trial-1). A trial fix, not released, changed the revision to 0x02
+and put a spare `hclk` register in front of STATUS[6] in 35 s of layout, and a gate simulation
+of its netlist reads ID 0x5244_4F02. The clock tolerance of release 1.2 holds: every port group
+keeps at least 27.7 ps of setup and hold. `constraints/` no longer reads the environment
+(`make check-sdc-environment`).
 
 Releases are named by their commit:
 
@@ -90,34 +87,36 @@ flag's clear (run r28-clear-1), and the macro clock gates (run recovery-a2). Rel
 changed the flow and the constraints only (the port tolerance in repair, the hold chains and the
 SLVT `md_` pin flops), and its placed design fills the same core to 62.4%.
 
-The table below is release 1.2's. Its layout and sign-off figures come from run signoff-c4-15
-(commit 783898e), the bench figures from its bench check and `tb/run.sh` on the same RTL, and
-our own checks from the same build; `runs/` holds the run table and records, and
-`runs/signoff.csv` the figures that signoff-c4-15 recorded.
+The table below is release 1.3's record. Its layout and sign-off figures come from run
+signoff-c4-17 (commit 1bbb79d), the bench figures from its bench check and `tb/run.sh` on the
+same RTL, and our own checks from the same build; `runs/` holds the run table and records, and
+`runs/signoff.csv` the figures that signoff-c4-17 recorded.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV | 741 ps | +23.1 ps worst setup slack (flow: +17.4 ps) | signoff-c4-15 |
-| hold at FF | no negative slack | +7.1 ps (flow: +7.1 ps) | signoff-c4-15 |
-| port skew at the port registers, `clk` at SS | at most 37.05 ps in `func` and `mbist`, 250 ps in `shift` (5% of the period) | 19.9 ps in `func` and `mbist` with 0 of 364 registers over, 22.8 ps in `shift` with 0 of 394 over (sign-off's clocks items, whose largest is its port skew figure, 22.8 ps) | signoff-c4-15 |
-| clock tolerance at the pins, every mode | `clk` and `hclk` 25 ps later and earlier | `clk` 28.0 ps later, 30.5 ps earlier; `hclk` 40.7 and 97.6 ps | signoff-c4-15, check-port-tolerance |
-| placed timing before the tree, SS | within 5% of the period (-37 ps) | +14.0 ps in func (flow, detailed placement) | signoff-c4-15 |
-| 16x16, all 16 types (x COLUMNS / 8) | 1,100 cycles | 2,048 at 4 columns (1,024 scaled) | signoff-c4-15, bench |
-| 32x32 DCT (x COLUMNS / 8) | 270 cycles | 539 at 4 columns (269.5 scaled) | signoff-c4-15, bench |
-| memory BIST, March C- over 36 macros | 6,000 cycles | 1,287 | signoff-c4-15, bench |
-| no BIST logic between read-data pins and the first functional flop | every read-data pin of the 36 macros | 2,304 of 2,304 pins of 36 macros go straight into their collar's capture flops | signoff-c4-15, check-bist-path |
-| cells | about 80,000, planned at 8 columns | 132,259 after synthesis at 4 columns (sign-off counts 132,223), 141,991 standard cells routed (1,609 of them hold buffers and 1,126 port hold chain cells), the fewest the line units allow (173,241 at 8) | signoff-c4-15, synth-c8-1 |
-| SLVT share | at most 28% | 0.3% (421 of 141,991 standard cells of the final netlist) | signoff-c4-15, own checks |
-| scan chains | 16 within 10% of the mean | 16 of 2,113 to 2,114 flops; every chain shifts in the final netlist | signoff-c4-15, own checks |
-| utilization at placement | 62% | 62.4% (700 rows, die 286.74 x 191.16 um) | signoff-c4-15, own checks |
-| static IR drop with the spec's bumps | 2.5% per rail, 1.5% the lane's share | 0.90% VDD, 1.09% VSS (estimate: macro power) | signoff-c4-15 |
-| power, workload at TT | at most 274 mW (5% below release 1.0.1) | 195.5 mW (estimate: macro power) | signoff-c4-15 |
-| scan shift power at TT | | 80.1 mW random, 118.5 mW alternating (estimate) | shift-power-1 |
-| routing M1 to M7, power on M8 and M9 | | 0 router markers, no overflow, DRC passes | signoff-c4-15 |
-| equivalence of the final netlist | proved | equivalent | signoff-c4-15 |
-| top-level bench | every run passes | 11 of 11 sign-off runs, on RTL and both netlists | signoff-c4-15 |
-| coverage of lines and branches | 90% | 99.7% of lines, 98.5% of branches | signoff-c4-15 |
-| mutants | 85% caught | 86.7% (26 of 30), control 85% (17 of 20) | signoff-c4-15, mutant-clear-1 |
+| core clock at SS, 0.63 V, 100 C, OCV | 741 ps | +21.8 ps worst setup slack (flow: +16.5 ps) | signoff-c4-17 |
+| hold at FF | no negative slack | +9.3 ps (flow: +8.8 ps) | signoff-c4-17 |
+| port skew at the port registers, `clk` at SS | at most 37.05 ps in `func` and `mbist`, 250 ps in `shift` (5% of the period) | 6.5 ps in `func` and `mbist` with 0 of 364 registers over, 35.5 ps in `shift` (sign-off's clocks items, whose largest is its port skew figure, 35.5 ps) | signoff-c4-17 |
+| clock tolerance at the pins, every mode | `clk` and `hclk` 25 ps later and earlier | `clk` 28.4 ps later, 27.7 ps earlier; `hclk` 39.0 and 95.7 ps | signoff-c4-17, check-port-tolerance |
+| placed timing before the tree, SS | within 5% of the period (-37 ps) | +13.3 ps in func (flow, detailed placement) | signoff-c4-17 |
+| 16x16, all 16 types (x COLUMNS / 8) | 1,100 cycles | 2,048 at 4 columns (1,024 scaled) | signoff-c4-17, bench |
+| 32x32 DCT (x COLUMNS / 8) | 270 cycles | 539 at 4 columns (269.5 scaled) | signoff-c4-17, bench |
+| memory BIST, March C- over 36 macros | 6,000 cycles | 1,287 | signoff-c4-17, bench |
+| no BIST logic between read-data pins and the first functional flop | every read-data pin of the 36 macros | 2,304 of 2,304 pins of 36 macros go straight into their collar's capture flops | signoff-c4-17, check-bist-path |
+| cells | about 80,000, planned at 8 columns | 132,094 after synthesis at 4 columns (sign-off's count), 144,352 standard cells routed (1,512 of them hold buffers, 1,084 port hold chain cells and 2,684 spares), the fewest the line units allow (173,241 at 8) | signoff-c4-17, synth-c8-1 |
+| spare cells | 1 to 3% of the standard-cell area, every site within 30 um of a spare flop | 122 clusters, 378.9 um2 (1.56%), farthest site 27.0 um | signoff-c4-17, check-spares |
+| metal revision | ID 0x5244_4F01, ID[7:0] metal-programmable | 0x5244_4F01; 0x5244_4F02 and 0x5244_4FFE after metal-only trials | signoff-c4-17, metal-trial-1 |
+| SLVT share | at most 28% | 0.3% (433 of 144,352 standard cells of the final netlist) | signoff-c4-17, own checks |
+| scan chains | 16 within 10% of the mean | 16 of 2,113 to 2,114 flops; every chain shifts in the final netlist | signoff-c4-17, own checks |
+| utilization at placement | 62% | 63.2% with the spares, 62.4% without (700 rows, die 286.74 x 191.16 um) | signoff-c4-17, own checks |
+| static IR drop with the spec's bumps | 2.5% per rail, 1.5% the lane's share | 0.90% VDD, 1.09% VSS (estimate: macro power) | signoff-c4-17 |
+| power, workload at TT | at most 274 mW (5% below release 1.0.1) | 196.4 mW (estimate: macro power) | signoff-c4-17 |
+| scan shift power at TT | | 80.1 mW random, 118.5 mW alternating (estimate, release 1.2's layout) | shift-power-1 |
+| routing M1 to M7, power on M8 and M9 | | 0 router markers, no overflow, DRC passes | signoff-c4-17 |
+| equivalence of the final netlist | proved | equivalent | signoff-c4-17 |
+| top-level bench | every run passes | 11 of 11 sign-off runs, on RTL and both netlists | signoff-c4-17 |
+| coverage of lines and branches | 90% | 99.7% of lines, 98.5% of branches | signoff-c4-17 |
+| mutants | 85% caught | 86.7% (26 of 30), control 85% (17 of 20) | signoff-c4-17, mutant-clear-1 |
 
 The cell count is 1.7 times the planned 80,000, and above the 110,000 synthesized cells that
 the requirements give as what sign-off fits on this machine; on 8 jobs the whole run took
