@@ -65,4 +65,33 @@ the revision from the wiring::
 Sign-off
 --------
 
-Not run yet at the time of writing.
+``make trial-signoff THREADS=8`` writes ``trial/metal-1/rdo_lane_trial.toml`` again from
+``signoff/rdo_lane.toml``, requires it to equal the committed one, and runs sign-off on it: the
+lane's locked limits, the trial's design description (its RTL), the trial's synthesized netlist
+as ``files.synth``, the ECO's DEF and GDS, and a ``[frozen]`` section that keeps ``base_layers``,
+``pins`` and ``outline`` against the base's final DEF. It took 35 minutes::
+
+  PASS  frozen       3 of 3 items passed (base_layers 0 changes, pins 0, outline 0)
+        figures: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 7
+  PASS  equiv 6/6, rtl 6/6, lvs 7/7, drc 3/3, routing 6/6, slack 63/63, clocks 24/24, crossings 9/9,
+        structure 7/7, design 14/14, power 4/4, ir 2/2, and the rest of the 24 that passed
+  FAIL  bench        11 of 15 items passed
+  FAIL  gatesim      14 of 22 items passed
+  ERROR coverage, mutants, goals, record
+  SIGNOFF FAIL rdo_lane-trial (not signed off): 24 passed; failed: bench, coverage, mutants,
+        gatesim, goals, record; not applicable: antenna, rebuilt, levels, faults
+
+Setup (+21.8 ps) and hold (+9.3 ps) equal the base's. The failures and their causes:
+
+* bench and gatesim: the locked bench expects ID 0x5244_4F01, and the trial reads 0x5244_4F02
+  (``test=tables`` and both ``test=reset`` runs, on the RTL and on both netlists). The
+  ``test=bist`` run fails because STATUS[6] now follows STATUS[5] by one ``hclk`` cycle: the
+  bench reads BIST done with BIST failed still low, after a fault it injected. The locked bench
+  thereby catches that the trial's fix, harmless as it looks, breaks the register's promise that
+  both bits change together. A real fix would need the bench's own update first.
+* coverage and mutants: both need the bench to pass on the RTL with no mutant, so they stop.
+* goals: the BIST cycle count is measured by the failing ``test=bist`` run.
+* record: ``runs/signoff.csv`` has no row for ``rdo_lane-trial``, since the trial is not
+  recorded.
+
+Not run on the trial: the own checks of the release build, shift power and the hand-off views.
