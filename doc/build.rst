@@ -74,6 +74,18 @@ Target                     What it does
                            ``OVERHEAD_SIGNOFF`` can name another build's folders
 ``overhead-selftest``      the overhead table on its bad inputs, which it must fail, and on a
                            small good design
+``check-spares``           the spare clusters and the metal revision on the final DEF and
+                           netlist, and the utilization at placement with and without spares
+``check-sdc-environment``  every mode's constraints written out with and without
+                           ``FLOW_PORT_TOLERANCE=25`` in the shell, which must agree
+``check-handoff``          the hand-off GDS and netlists against the GDS and DEF that
+                           sign-off's DRC and LVS read (``views`` runs it)
+``worst-paths``            the worst setup and hold path of the last sign-off run, for the
+                           release record
+``eco-metal``              a metal-only ECO of the final database from a patch
+                           (``ECO_NAME``, ``ECO_PATCH``) into ``build/eco/NAME/``
+``trial``                  the metal trial of ``trial/metal-1/``: its synthesis, ECO, ID
+                           reads, the all-bits revision ECO and its sign-off
 ``doc-images``             the README's pictures, scaled down from the flow's (ImageMagick)
 ``clean``                  removes the build products
 =========================  =====================================================================
@@ -98,8 +110,9 @@ synth             ``tools/synth.tcl``   synthesis at the slow corner            
                   ``pdn.tcl``,
                   ``scan.tcl``
 3_1 to 3_3        ``place.tcl``,        global placement, 16 chains and the           39 s
-                  ``scan.tcl``          ``scan_en`` tree, setup repair by sizing,
-                                        legal placement
+                  ``scan.tcl``,         ``scan_en`` tree, the spare clusters and the
+                  ``spares.tcl``        revision's tie cells (``3_2_spares``), setup
+                                        repair by sizing, legal placement
 4_1_tree          ``cts.tcl``,          clock trees, the macros' early branch, the    38 s
                   ``restitch.tcl``      chains restitched by leaf
 4_2_repair        ``cts.tcl``           setup and hold repair behind the tree         52 s
@@ -448,14 +461,20 @@ three ends of each side with sign-off's and the flow's slacks, which must pass w
 they give, and fails on an end that the flow leaves untimed and on a sign-off slack that is no
 number. ``scripts/port_margins.py`` must pass on a port of each direction and fail on a port of no
 group, and with ``--tolerance 25`` fail on a ``res_`` hold of 10.8 ps and pass at 10 ps.
-``make checks-selftest`` runs 37 cases in all, 28 bad inputs and 9 good ones.
+``scripts/check_handoff.py`` must pass on a nine-cell sample and fail on a copy with one pin
+moved to another net, and ``scripts/worst_paths.py`` must read a short sign-off folder and fail on
+the same folder with its setup report cut after line 40. ``make checks-selftest`` runs 41 cases
+in all, 30 bad inputs and 11 good ones.
 
-``make checks-final-selftest`` runs the four checks that read the final netlist or its SPEF on
-copies of it that ``tests/cases/checks/final_netlist_break.py`` writes with one fault each: a scan
-flop behind a hold buffer takes its scan input from a constant (one chain must fail the scan
-shift), the driver of ``coef_valid`` is cut (the four-state check must find it unknown), and a
-third of the standard cells become SLVT (the SLVT share must fail). The shift power reads the final
-SPEF cut after its first net and must stop on the drivers it leaves bare. It needs ``make gds``
+``make checks-final-selftest`` runs eight cases of the checks that read the final netlist or its
+SPEF, on copies of it that ``tests/cases/checks/final_netlist_break.py`` writes with one fault
+each: a scan flop behind a hold buffer takes its scan input from a constant (one chain must fail
+the scan shift), the driver of ``coef_valid`` is cut (the four-state check must find it unknown),
+a third of the standard cells become SLVT (the SLVT share must fail), a spare input moves to
+another cluster's tie, a spare reset flop leaves reset, and the wired tie cells of revision bits
+0 and 1 swap loads (the spare check must fail each). The shift power reads the final SPEF cut after
+its first net and must stop on the drivers it leaves bare, and a copy of the ``func`` constraints
+whose one budget reads the shell must fail ``make check-sdc-environment``. It needs ``make gds``
 first, and the scan case builds a second simulation of about ten minutes, so it runs outside CI.
 
 Equivalence
@@ -526,9 +545,12 @@ within its tolerance). We make a release in this order.
    on the same build, ``make checks-final-selftest``, ``make views THREADS=8`` (which fails when
    a table of the Integration chapter differs from the views it built) and
    ``signoff run signoff/rdo_lane.toml --release -j 8 --out build/so_release``.
-#. Write ``runs/release-VERSION.rst`` with the verdict lines of those runs, and add the release to
-   the README's release table with its commit, date and runs. This commit names the release
-   commit and changes no recorded figure.
+#. Write ``runs/release-VERSION.rst`` with the verdict lines of those runs, the SHA-256 of the
+   final DEF and GDS (the base of any later metal ECO), the worst setup and hold paths that
+   ``make worst-paths`` excerpts from the record run's sign-off folder with two or three sentences
+   on where their slack goes, and a table of every changed figure, and add the release to the
+   README's release table with its commit, date and runs. This commit names the release commit
+   and changes no recorded figure.
 
 A release that changes no recorded figure, such as one of documents and scripts only, keeps the
 record it has and starts at step 3. If a later commit moves a recorded figure, the record is
