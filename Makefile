@@ -374,7 +374,7 @@ checks-final-selftest: $(CHECK_NETLIST)
 		FLOW_NETLIST=$(FINAL_NETLIST) FLOW_SPEF=$(SELFTEST)/bare.spef FLOW_SHIFT_POWER=$(SELFTEST)/shift_power.txt \
 		$(SHIFT_POWER))
 	sed '/^ INVx2_ASAP7_75t_R spare_0_6_invx2 /s/spare_0_low/spare_1_low/' $(FINAL_NETLIST) > $(SELFTEST)/spares.v
-	$(call expect_failure,final_spares,^ties +every spare input on a tie cell of its own cluster$(COMMA) 1 not \(spare_0_6_invx2/A\) +FAIL$$,\
+	$(call expect_failure,final_spares,^ties +every spare input on a tie cell of its own cluster$(COMMA) SETN high$(COMMA) the rest low$(COMMA) 1 not \(spare_0_6_invx2/A\) +FAIL$$,\
 		$(SPARE_CHECK) --def $(FINAL_DEF) --netlist $(SELFTEST)/spares.v --revision $(REVISION))
 	$(PYTHON) $(BAD)/final_netlist_break.py $(FINAL_NETLIST) $(SELFTEST)/spare_reset.v --fault spare_reset
 	$(call expect_failure,final_spare_reset,^ties .* 1 not \(spare_[0-9]+_3_dffasrhqnx1/RESETN\) +FAIL$$,\
