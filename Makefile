@@ -380,7 +380,7 @@ checks-final-selftest: $(CHECK_NETLIST)
 	$(call expect_failure,final_spare_reset,^ties .* 1 not \(spare_[0-9]+_3_dffasrhqnx1/RESETN\) +FAIL$$,\
 		$(SPARE_CHECK) --def $(FINAL_DEF) --netlist $(SELFTEST)/spare_reset.v --revision $(REVISION))
 	$(PYTHON) $(BAD)/final_netlist_break.py $(FINAL_NETLIST) $(SELFTEST)/revision.v --fault revision
-	$(call expect_failure,final_revision,^revision .*bit 0's wired tie cell reaches hrdata\[1\] +FAIL$$,\
+	$(call expect_failure,final_revision,^revision .*bit 0.s wired tie cell reaches hrdata\[1\] +FAIL$$,\
 		$(SPARE_CHECK) --def $(FINAL_DEF) --netlist $(SELFTEST)/revision.v --revision $(REVISION))
 	$(call expect_failure,final_sdc_environment,^sdc environment: .* differs with FLOW_PORT_TOLERANCE=25 in the shell FAIL$$,\
 		$(MAKE) --no-print-directory -s sdc-environment-case)
