@@ -58,8 +58,12 @@ check (7 of 7 rules), the constraints in any shell, and the clock tolerance::
 
   port margins: every group keeps 25 ps of setup and hold in func, mbist, shift PASS
 
-The release run (``signoff run signoff/rdo_lane.toml --release -j 8 --out build/so_release``) was
-still running when this record was written, so release 1.3 is not yet signed off.
+The release run, on the same build::
+
+  signoff run signoff/rdo_lane.toml --release -j 8 --out build/so_release (42 minutes)
+  PASS  the same 28 checks, gatesim 22/22, drc 3/3 and mutants 2/2 among them
+  PASS  record       34 of 34 items passed, 0 s
+  SIGNOFF PASS rdo_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Worst paths at sign-off
 -----------------------

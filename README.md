@@ -19,16 +19,15 @@ the row-result store and coefficient buffer along the south.
 
 ## Status
 
-**Release 1.3 is recorded, and its fresh-clone release runs are still to be made.** Its record
-is that of run signoff-c4-17, made in a clean clone of 1bbb79d: `make signoff
-SIGNOFF_ARGS=--record` gave SIGNOFF PASS with 28 checks passing, and our own checks passed on the
-same build, the clock tolerance and the spare check among them. `make views` in that clone
-(run views-9) found 0 items failed and the hand-off GDS and netlists equal to the GDS and DEF
-that sign-off's DRC and LVS read, and the Integration chapter's tables and port margins come from
-those runs. The release procedure of `doc/build.rst` (a fresh clean clone of the record commit,
-`make signoff` with the record compared, `make checks-final-selftest`, `make views` and
-`signoff run --release`) has not been run for 1.3, so **release 1.2 (commit f05f559) stays the
-signed-off release** (`runs/release-1.2.rst`). `doc/integration.rst` is written for the chip
+**Release 1.3: commit f22a4a0, run on 2026-12-25 (`runs/release-1.3.rst`).** The lane is
+**signed off**. `make signoff` from a fresh clean clone of f22a4a0, without `--record`, gave
+SIGNOFF PASS with all 29 checks passing, the record check included (34 of 34 figures against
+those that signoff-c4-17 recorded). Our own checks on the same build pass on the final netlist,
+the clock tolerance and the spare check among them, and `make checks-final-selftest` passed 8 of
+8 once two of its own patterns were mended. `make views` in the same clone found the Integration
+chapter's tables and port margins equal to the views it built (run views-10), and `signoff run
+signoff/rdo_lane.toml --release` gave SIGNOFF PASS with 29 checks passing (run release-1.3).
+`doc/build.rst` gives the release procedure, and `doc/integration.rst` is written for the chip
 team.
 
 Release 1.3 adds 122 clusters of spare cells (1.56% of the standard-cell area, every site within
@@ -48,6 +47,7 @@ Releases are named by their commit:
 | 1.0.1 | c2ab601 | 2026-12-25 | release-1.0.1, views-3 | no design change: the commit holds its own record, our own checks read the final netlist, the Integration chapter's tables are generated from the views, and the two-port models count same-word reads from their first idle edge (a netlist started from all ones failed every gate simulation of a first candidate, 4ce3f2b) |
 | 1.1 | 8f00bfb | 2026-12-25 | signoff-c4-14, views-4, release-1.1, views-5 | hold-buffer and power recovery in the same outline: scan chains restitched by clock leaf, hold margin 6 ps, a clock gate at every macro clock pin (195.7 mW against 288.7, 2,627 hold buffers against 8,838); the flow's timing agrees with sign-off; port margins in the Integration chapter |
 | 1.2 | f05f559 | 2026-12-25 | signoff-c4-15, views-6, release-1.2, views-7 | the chip's clock may arrive 25 ps earlier or later at `clk` and `hclk` (at least 28.0 ps of setup and hold in every port group, against 9.5 and 8.7 ps): repair with the tolerance in hand, SLVT hold chains behind the inputs balanced in the ECO, SLVT `md_` pin flops; `make check-port-tolerance`; shift power priced (80.1 / 118.5 mW) |
+| 1.3 | f22a4a0 | 2026-12-25 | signoff-c4-17, views-9, release-1.3, views-10 | spare cells (122 clusters, 1.56% of the cell area, every site within 27.0 um of a spare flop) and a metal-programmable revision in ID[7:0]; `make eco-metal` for metal-only fixes, tried on a trial that passes the frozen check (metal-trial-1); constraints independent of the shell; hand-off files checked against what DRC and LVS read; worst paths in the release records |
 
 The figures that release 1.2 changed against release 1.1, each from a whole sign-off or its build:
 
