@@ -237,7 +237,8 @@ and netlist: the mix of every cluster, every input on a tie cell of its own clus
 open, the spares' share of the standard-cell area (1 to 3%), the Manhattan distance from the centre
 of every site of every row to the centre of the nearest spare flop (at most 30 um), and the
 revision that the wiring of the pairs gives. It also gives the utilization at placement with and
-without the spares.
+without the spares, and draws the clusters over the rows and macros
+(``doc/images/rdo_lane_spares.png``, release 1.3).
 
 Metal-only ECO. ``make eco-metal ECO_NAME=NAME ECO_PATCH=FILE`` applies a patch to
 ``build/flow/6_final.odb`` and writes the result into ``build/eco/NAME/``, with a final DEF,
