@@ -153,6 +153,7 @@ include tools/equiv.mk
 SELFTEST := $(CHECKS)/selftest
 COMMA := ,
 BAD := tests/cases/checks
+ECO_CASES := tests/cases/eco
 BIST_PATH_MACRO := --instance 'u_coefbuf.g_bank[0].u_sram.u_macro' --pin rd_out --bit 5
 
 # The read-back's cases are a small hand-off folder and its read-back results, and copies with one fault each
@@ -347,7 +348,11 @@ $(CHECKS)/shift_power_%.txt: $(SHIFT_POWER_NETLIST) $(SHIFT_POWER_SPEF) flow/shi
 
 # The checks that read the final netlist, each on a copy of it with one fault: a scan flop behind a
 # hold buffer takes its scan input from a constant, a control output loses its driver, a third
-# of the cells become SLVT, and the shift power reads a SPEF cut after its first net. It needs the
+# of the cells become SLVT, the shift power reads a SPEF cut after its first net, a spare input
+# moves to another cluster's tie, a spare reset flop leaves reset, a spare scan flop is stitched
+# into a chain, the odd clusters lose their spare flops (reach), two revision bits cross, three
+# metal patches that make eco-metal must refuse (a second driver, an undriven input, the output of
+# a cell that is not a spare), and the constraints read the shell's tolerance. It needs the
 # flow's final DEF, and the scan case builds a second simulation (about ten minutes), so it stays
 # out of CI.
 BREAK_FINAL = $(PYTHON) $(BAD)/final_netlist_break.py $(CHECK_NETLIST)
@@ -379,12 +384,24 @@ checks-final-selftest: $(CHECK_NETLIST)
 	$(PYTHON) $(BAD)/final_netlist_break.py $(FINAL_NETLIST) $(SELFTEST)/spare_reset.v --fault spare_reset
 	$(call expect_failure,final_spare_reset,^ties .* 1 not \(spare_[0-9]+_3_dffasrhqnx1/RESETN\) +FAIL$$,\
 		$(SPARE_CHECK) --def $(FINAL_DEF) --netlist $(SELFTEST)/spare_reset.v --revision $(REVISION))
+	$(PYTHON) $(BAD)/final_netlist_break.py $(FINAL_NETLIST) $(SELFTEST)/spare_chain.v --fault spare_chain
+	$(call expect_failure,final_spare_chain,^outputs +every spare output open$(COMMA) 1 drive a load \(spare_0_0_sdfhx1/QN\) +FAIL$$,\
+		$(SPARE_CHECK) --def $(FINAL_DEF) --netlist $(SELFTEST)/spare_chain.v --revision $(REVISION))
+	grep -v -E '^    - spare_[0-9]*[13579]_[0-3]_' $(FINAL_DEF) > $(SELFTEST)/spare_reach.def
+	$(call expect_failure,final_spare_reach,^reach +[0-9]+ of [0-9]+ sites farther than 30 um from a spare flop; farthest at .* um away +FAIL$$,\
+		$(SPARE_CHECK) --def $(SELFTEST)/spare_reach.def --netlist $(FINAL_NETLIST) --revision $(REVISION))
 	$(PYTHON) $(BAD)/final_netlist_break.py $(FINAL_NETLIST) $(SELFTEST)/revision.v --fault revision
 	$(call expect_failure,final_revision,^revision .*bit 0.s wired tie cell reaches hrdata\[1\] +FAIL$$,\
 		$(SPARE_CHECK) --def $(FINAL_DEF) --netlist $(SELFTEST)/revision.v --revision $(REVISION))
+	$(call expect_failure,eco_second_driver,metal eco: spare_0_high has 2 drivers,\
+		$(MAKE) --no-print-directory eco-metal ECO_NAME=selftest-second-driver ECO_PATCH=$(ECO_CASES)/second_driver.txt)
+	$(call expect_failure,eco_undriven,metal eco: eco_selftest_floating has 0 drivers,\
+		$(MAKE) --no-print-directory eco-metal ECO_NAME=selftest-undriven ECO_PATCH=$(ECO_CASES)/undriven.txt)
+	$(call expect_failure,eco_fixed_output,metal eco: u_regfile.g_revision.0..u_high/H is an output of a cell that is not a spare,\
+		$(MAKE) --no-print-directory eco-metal ECO_NAME=selftest-fixed-output ECO_PATCH=$(ECO_CASES)/fixed_output.txt)
 	$(call expect_failure,final_sdc_environment,^sdc environment: .* differs with FLOW_PORT_TOLERANCE=25 in the shell FAIL$$,\
 		$(MAKE) --no-print-directory -s sdc-environment-case)
-	@echo "8 passed, 0 failed"
+	@echo "13 passed, 0 failed"
 
 .PHONY: sdc-environment-case
 sdc-environment-case:
@@ -618,4 +635,4 @@ overhead-selftest:
 		-a ! -e $(SELFTEST)/overhead_activity_unparsed.txt -a ! -e $(SELFTEST)/overhead_activity_no_clock.txt \
 		-a ! -e $(SELFTEST)/overhead_activity_no_data.txt || \
 		{ echo "selftest: the overhead table was written from a bad input"; exit 1; }
-	@echo "10 passed, 0 failed"
+	@echo "13 passed, 0 failed"

@@ -578,8 +578,11 @@ chapter.
        path of its own ID bit. The reach rule prints the farthest site.
      - ``make checks-final-selftest`` cases ``final_spare_reset`` and
        ``final_revision``, which make both copies from the final netlist and
-       fail as they must. The reach rule still prints the first site out of
-       reach in a row, not the farthest.
+       fail as they must. The reach rule now measures every site against
+       every spare flop and prints the count out of reach and the farthest;
+       case ``final_spare_reach`` (the odd clusters' flops taken out of the
+       final DEF) fails it, and case ``final_spare_chain`` (a spare scan flop
+       stitched between two chain flops) fails the outputs and ties rules.
    * - R45
      - high
      - Sites that the lattice leaves out of reach get a cluster "in the

@@ -208,41 +208,35 @@ def main():
                 x0, y0, x1, y1, master = boxes[name]
                 if master in settings["spare_flops"]:
                     flops.append(((x0 + x1) / 2, (y0 + y1) / 2))
+        # Every site's distance to its nearest spare flop; on a miss the farthest site and the count
+        import numpy
         reach = REACH * units
-        worst = (0.0, None)
+        flop_x = numpy.array([fx for fx, fy in flops])
+        flop_y = numpy.array([fy for fx, fy in flops])
         sites_count = 0
+        outside = 0
+        farthest = (-1.0, None)
         for y, x, step, count, height in rows:
             centre_y = y + height / 2
-            near = sorted((fx - (reach - abs(centre_y - fy)), fx + (reach - abs(centre_y - fy)))
-                          for fx, fy in flops if abs(centre_y - fy) <= reach)
+            centres = x + step * (numpy.arange(count) + 0.5)
             sites_count += count
-            position = x + step / 2
-            last = x + step * (count - 0.5)
-            for left, right in near:
-                if left > position:
-                    break
-                position = max(position, right + step - ((right - x - step / 2) % step))
-            if position <= last:
-                distance = min(abs(position - fx) + abs(centre_y - fy) for fx, fy in flops)
-                if distance > worst[0]:
-                    worst = (distance, (position, centre_y))
-        if worst[1]:
-            rule("reach", False, f"site at ({worst[1][0] / units:.2f}, {worst[1][1] / units:.2f}) um is "
-                 f"{worst[0] / units:.1f} um from the nearest spare flop (at most {REACH:.0f} um)")
+            if not len(flops):
+                continue
+            distance = (numpy.abs(centres[:, None] - flop_x[None, :])
+                        + numpy.abs(flop_y - centre_y)[None, :]).min(axis=1)
+            outside += int((distance > reach).sum())
+            index = int(distance.argmax())
+            if distance[index] > farthest[0]:
+                farthest = (float(distance[index]), (float(centres[index]), centre_y))
+        if not flops or not sites_count:
+            rule("reach", False, f"{len(flops)} spare flops and {sites_count} placement sites: nothing to measure")
+        elif outside:
+            rule("reach", False, f"{outside} of {sites_count} sites farther than {REACH:.0f} um from a spare flop; "
+                 f"farthest at ({farthest[1][0] / units:.2f}, {farthest[1][1] / units:.2f}) um, "
+                 f"{farthest[0] / units:.1f} um away")
         else:
-            # Every site's distance, to give the farthest
-            import numpy
-            flop_x = numpy.array([fx for fx, fy in flops])
-            flop_y = numpy.array([fy for fx, fy in flops])
-            farthest = 0.0
-            for y, x, step, count, height in rows:
-                centre_y = y + height / 2
-                near = numpy.abs(flop_y - centre_y) <= reach
-                centres = x + step * (numpy.arange(count) + 0.5)
-                distance = numpy.abs(centres[:, None] - flop_x[near][None, :]) + numpy.abs(flop_y[near] - centre_y)[None, :]
-                farthest = max(farthest, float(distance.min(axis=1).max()))
             rule("reach", True, f"{sites_count} sites within {REACH:.0f} um of a spare flop "
-                 f"({len(flops)} flops; farthest {farthest / units:.1f} um)")
+                 f"({len(flops)} flops; farthest {farthest[0] / units:.1f} um)")
 
         # Revision: both tie cells of a bit in one row and abutted, exactly one wired, and that one
         # reaching hrdata of its own bit alone through gates

@@ -74,6 +74,31 @@ def break_spare_reset(text):
     return text[:start] + f"spare_{match.group(2)}_high" + text[match.start(3) + pin.end(1):]
 
 
+def break_spare_chain(text):
+    """Stitch the first spare scan flop into a chain: it takes the scan input of a chain flop in the
+    middle of the netlist and drives that flop's scan input from its QN."""
+    spare = re.search(r"^\s*SDFH\w+\s+(spare_\d+_\d+_\w+)\s*\((.*?)\);", text, re.M | re.S)
+    if not spare:
+        raise SystemExit("final_netlist_break: no spare scan flop")
+    spare_input = re.search(r"\.SI\((spare_\d+_low)\)", spare.group(2))
+    if not spare_input or ".QN(" in spare.group(2):
+        raise SystemExit(f"final_netlist_break: {spare.group(1)} is not tied with QN open")
+    chain = [match for match in re.finditer(r"^\s*SDFH\w+\s+(?!spare_)(\S+)\s*\((.*?)\);", text, re.M | re.S)
+             if re.search(r"\.SI\(([^)']+)\)", match.group(2))]
+    if not chain:
+        raise SystemExit("final_netlist_break: no chain flop with a scan input net")
+    flop = chain[len(chain) // 2]
+    flop_input = re.search(r"\.SI\(([^)']+)\)", flop.group(2))
+    net = flop_input.group(1).strip()
+    print(f"spare_chain: {spare.group(1)} takes SI from {net} and drives {flop.group(1)}/SI from its QN")
+    edits = [(flop.start(2) + flop_input.start(1), flop.start(2) + flop_input.end(1), "spare_chain_link"),
+             (spare.start(2) + spare_input.start(1), spare.start(2) + spare_input.end(1), net),
+             (spare.end(2), spare.end(2), ",\n    .QN(spare_chain_link)")]
+    for start, end, new in sorted(edits, reverse=True):
+        text = text[:start] + new + text[end:]
+    return re.sub(r"^(\s*)wire\b", r"\1wire spare_chain_link;\n\1wire", text, count=1, flags=re.M)
+
+
 def break_revision(text):
     """Cross the wired tie cells of revision bits 0 and 1, which then read the wrong bits."""
     nets = []
@@ -96,7 +121,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("out")
-    parser.add_argument("--fault", choices=("scan", "reset", "slvt", "spare_reset", "revision"), required=True)
+    parser.add_argument("--fault", choices=("scan", "reset", "slvt", "spare_reset", "spare_chain", "revision"), required=True)
     parser.add_argument("--port", default="coef_valid", help="the control output that the reset fault cuts")
     parser.add_argument("--chain-flop", type=int, default=None,
                         help="how many scan flops behind hold buffers to pass over first (default: half)")
@@ -109,6 +134,8 @@ def main():
         text = break_reset(text, args.port)
     elif args.fault == "spare_reset":
         text = break_spare_reset(text)
+    elif args.fault == "spare_chain":
+        text = break_spare_chain(text)
     elif args.fault == "revision":
         text = break_revision(text)
     else:
