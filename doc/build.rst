@@ -467,7 +467,7 @@ moved to another net, and ``scripts/worst_paths.py`` must read a short sign-off 
 the same folder with its setup report cut after line 40. ``make checks-selftest`` runs 41 cases
 in all, 30 bad inputs and 11 good ones.
 
-``make checks-final-selftest`` runs ten cases of the checks that read the final netlist or its
+``make checks-final-selftest`` runs thirteen cases of the checks that read the final netlist or its
 SPEF, on copies of it that ``tests/cases/checks/final_netlist_break.py`` writes with one fault
 each: a scan flop behind a hold buffer takes its scan input from a constant (one chain must fail
 the scan shift), the driver of ``coef_valid`` is cut (the four-state check must find it unknown),
@@ -476,7 +476,10 @@ another cluster's tie, a spare reset flop leaves reset, the first spare scan flo
 a chain between two chain flops (its QN then drives a load), and the wired tie cells of revision
 bits 0 and 1 swap loads (the spare check must fail each). A copy of the final DEF without the
 spare flops of the odd-numbered clusters must fail the spare check's reach, which then names the
-count of sites out of reach and the farthest one. The shift power reads the final SPEF cut after
+count of sites out of reach and the farthest one. Three metal patches under ``tests/cases/eco`` must stop
+``make eco-metal`` before routing: a spare inverter's output on its cluster's high tie net (two
+drivers), a spare input on a new net that nothing drives, and the output of the wired revision tie
+cell of bit 0 moved to another net (only spares may change an output). The shift power reads the final SPEF cut after
 its first net and must stop on the drivers it leaves bare, and a copy of the ``func`` constraints
 whose one budget reads the shell must fail ``make check-sdc-environment``. It needs ``make gds``
 first, and the scan case builds a second simulation of about ten minutes, so it runs outside CI.
