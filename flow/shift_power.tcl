@@ -41,9 +41,24 @@ with_output_to_variable annotation { report_parasitic_annotation -report_unannot
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
     error "shift power: cannot read the parasitic annotation report: [string range $annotation 0 400]"
 }
+# The open outputs of the spare cells have no net, and are listed apart
+set listed [regexp -all -inline -line {^\s+(\S+/\S+)\s*$} $annotation]
+set spare_outputs 0
+set others {}
+foreach {line pin} $listed {
+    if {[string match spare_* $pin]} {
+        incr spare_outputs
+    } else {
+        lappend others $pin
+    }
+}
+if {$spare_outputs + [llength $others] != $bare} {
+    error "shift power: the annotation report lists [expr {$spare_outputs + [llength $others]}] drivers, not $bare"
+}
+set bare [llength $others]
 set nets [llength [get_nets *]]
-puts "shift power: $bare of $nets nets' drivers have no parasitics"
-puts [string range $annotation 0 2000]
+puts "shift power: $bare of $nets nets' drivers have no parasitics ($spare_outputs open spare outputs aside)"
+puts [lrange $others 0 40]
 if {$bare > 0.01 * $nets} {
     error "shift power: $bare of $nets drivers have no parasitics in $::env(FLOW_SPEF)"
 }
