@@ -42,10 +42,14 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
     error "shift power: cannot read the parasitic annotation report: [string range $annotation 0 400]"
 }
 # The open outputs of the spare cells have no net, and are listed apart
-set listed [regexp -all -inline -line {^\s+(\S+/\S+)\s*$} $annotation]
+# (pins of cells and input ports, one a line after the count)
+if {![regexp {unannotated drivers\.?\s*\n(.*)$} $annotation -> listing]} {
+    error "shift power: the annotation report lists no drivers after its count"
+}
 set spare_outputs 0
 set others {}
-foreach {line pin} $listed {
+foreach pin [regexp -all -inline -line {^\s+\S+\s*$} $listing] {
+    set pin [string trim $pin]
     if {[string match spare_* $pin]} {
         incr spare_outputs
     } else {
