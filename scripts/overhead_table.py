@@ -22,6 +22,7 @@ BUFFER_OR_INVERTER = re.compile(r"(BUF|INV|CKINV)")
 HOLD_BUFFER = re.compile(r"hold\d+")
 PORT_DELAY = re.compile(r"port_delay_")
 SCAN_FLOP = re.compile(r"SDFH")
+SPARE = re.compile(r"spare_\d+_")
 BANK_GROUPS = [("residual buffer", ("u_resbuf",)), ("row-result store", ("u_rowstore",)),
                ("forward and inverse transpose", ("u_fwd_transpose", "u_inv_transpose")),
                ("coefficient buffer", ("u_coefbuf",))]
@@ -29,6 +30,7 @@ PORT_GROUPS = [("res_ (west)", r"res_"), ("coef_ (east)", r"coef_"), ("md_ (nort
                ("AHB (south)", r"(h\w+|irq)(\[|$)")]
 # Names the flow gives to the cells it adds, in the order they are tried
 FLOW_KINDS = [
+    ("spare cells", r"spare_\d+_"),
     ("hold buffers", r"hold\d+"),
     ("port hold delays", r"port_delay_"),
     ("clock tree buffers", r"clkbuf_|u_\w+_clock\d*$"),
@@ -205,7 +207,7 @@ def holding_registers(netlist, power, activity, path, sink_roots, clock_cells, r
     internal power, and its share of the clock cell that drives its CLK net."""
     flops, missing = [], collections.defaultdict(list)
     for (name, master, _, _), unit in zip(netlist.instances, rows):
-        if not netlist.library[master]["ff"]:
+        if not netlist.library[master]["ff"] or SPARE.match(name):
             continue
         root = sink_roots.get(name)
         if root is None:
@@ -550,6 +552,8 @@ def main():
         # Group of every instance
         def group(name, master):
             cell = library[master]
+            if SPARE.match(name):
+                return "spare cells"
             if cell["macro"]:
                 return "macros"
             if name in clock_cells:
@@ -568,9 +572,13 @@ def main():
         # Units as the unit table attributes them. Cells that the flow added have no hierarchical name,
         # so they take part in the vote under an anonymous one.
         prefixes = {prefix: title for title, names in ROWS for prefix in names}
+        # The spare cells drive nothing by design and form a row of their own.
         voting = [(name if origin(name) == "synthesis" else f"_{index}_", master, inputs, outputs)
-                  for index, (name, master, inputs, outputs) in enumerate(netlist.instances)]
-        rows, shared = attribute(voting, netlist.ports, prefixes)
+                  for index, (name, master, inputs, outputs) in enumerate(netlist.instances)
+                  if not SPARE.match(name)]
+        voted, shared = attribute(voting, netlist.ports, prefixes)
+        voted = iter(voted)
+        rows = ["spare cells" if SPARE.match(name) else next(voted) for name, _, _, _ in netlist.instances]
 
         # Power of each instance
         names = set(netlist.master)
@@ -588,7 +596,8 @@ def main():
                 raise InputError(f"{power_path}: {instance} ({cell}) is not in the netlist")
 
         groups = collections.OrderedDict((title, [0, 0.0, 0.0, 0.0, 0.0, 0.0]) for title in
-                                         ("clock network", "registers", "hold buffers", "other logic", "macros"))
+                                         ("clock network", "registers", "hold buffers", "other logic",
+                                          "spare cells", "macros"))
         units = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0, 0.0])
         kinds = collections.OrderedDict((kind, [0, 0.0, 0.0]) for kind, _ in [("synthesis", "")] + FLOW_KINDS)
         kinds["other flow cells"] = [0, 0.0, 0.0]
