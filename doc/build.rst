@@ -240,6 +240,15 @@ revision that the wiring of the pairs gives. It also gives the utilization at pl
 without the spares, and draws the clusters over the rows and macros
 (``doc/images/rdo_lane_spares.png``, release 1.3).
 
+Cost of the spares. The clusters take 378.9 um2, 1.56% of the standard-cell area, and 0.8
+points of utilization at placement (63.2% with them, 62.4% without, release 1.3). Their own power
+at TT is under 0.01 mW: tied inputs and clocks draw leakage only. Run nospare-1 built the release
+1.3 checkout again without the clusters: against it the release reads 4.3 ps less setup at SS
+(+21.8 against +26.1 ps), the same hold at FF (+9.3 ps), 1.5 mW more on the workload at TT
+(196.45 against 194.97 mW, 0.9 mW of it in the clock network) and fewer hold buffers (1,512
+against 1,935). That is one pair of layouts, which diverge from detailed placement on, so it
+bounds the cost rather than separating it from the spread between layouts.
+
 Metal-only ECO. ``make eco-metal ECO_NAME=NAME ECO_PATCH=FILE`` applies a patch to
 ``build/flow/6_final.odb`` and writes the result into ``build/eco/NAME/``, with a final DEF,
 GDS, netlist, SPEF, the router's markers and antenna report, and the timing summary of every mode

@@ -640,9 +640,13 @@ chapter.
      - The Build chapter gives the cost from two layouts of one tree, with
        the spares stage and without it: setup, hold, hold buffers, power and
        utilization.
-     - open. A layout of the same checkout with the clusters left out
-       stopped in the tree stage (R52), so the cost is not separated. The
-       spares' leakage and area are the cells' own (Build chapter).
+     - run nospare-1: the release 1.3 checkout built again with the
+       clusters taken out of the spare plan. Against release 1.3 it reads
+       setup +26.1 against +21.8 ps, hold +9.3 against +9.3 ps, 194.97
+       against 196.45 mW (0.9 mW of it in the clock network), 1,935 against
+       1,512 hold buffers and 62.7 against 63.2% utilization at placement;
+       the spare cells' own power is under 0.01 mW. One pair of layouts: the
+       spread between layouts that differ by chance was not measured.
    * - R48
      - medium
      - A used spare flop goes onto "the nearest leaf net of its clock's

@@ -59,3 +59,5 @@ views-9,2026-12-25,1bbb79d,4,hand-off views,144352,,,,,,,,53582,,"make views THR
 metal-trial-1,2026-12-25,8e05e89,4,metal ECO trial,144352,,21.8,,,9.3,0,0,53582,,"not released: trial/metal-1 on the signoff-c4-17 layout (equal DEF and GDS): make eco-metal 35 s, 10 edits, 9 nets, 0 markers; ID 0x5244_4F02 and, all bits flipped, 0x5244_4FFE in gate simulation; make trial-signoff: frozen PASS (base layers, pins, outline 0 changes; 0 cells added, removed, resized or moved; 7 nets rerouted), equiv, rtl, lvs, drc, slack pass; SIGNOFF FAIL on bench and gatesim (locked bench expects ID 0x01, and test=bist sees STATUS[6] one hclk after STATUS[5]), coverage, mutants, goals and record following from them"
 views-10,2026-12-25,f22a4a0,4,hand-off views,144352,,,,,,,,53582,,"make views THREADS=6 in the fresh release clone of f22a4a0 beside its sign-off: views 0 items failed, check-handoff 3 of 3, pin order, 3 integration tables and port margins match"
 release-1.3,2026-12-25,f22a4a0,4,release,132094,,21.8,,,9.3,0,0,53582,63.2,"fresh clean clone: make signoff SIGNOFF PASS (29 checks, record 34 of 34), own checks pass, check-port-tolerance PASS; checks-final-selftest 8 of 8 once two stale patterns were fixed (3682637, e7db445); views-10 match; final DEF 433f8f15..., GDS b8bd7bca...; signoff run --release SIGNOFF PASS (29 checks, record 34 of 34)"
+shift-power-2,2026-12-25,224d9a0,4,measurement,144352,,,,,,,,,,"make shift-power at TT on the release 1.3 layout (final DEF 433f8f15...): first attempt stopped on 2701 of 153248 bare drivers, 2440 of them the open spare outputs; with those listed apart 261 bare, 80.71 mW random / 119.56 mW alternating (release 1.2: 80.08 / 118.45)"
+nospare-1,2026-12-25,816217c+no clusters,4,cost of spares,143037,,26.1,,,9.3,0,,53582,62.7,"the release 1.3 checkout with the spares plan emptied of clusters (revision pairs kept), not committed: signoff --only slack,power setup +26.1 / hold +9.3 ps, 194.97 mW (1.3: +21.8 / +9.3, 196.45); 1,935 hold buffers + 996 port hold delays (1.3: 1,512 + 1,084); clock network 17.36 mW (1.3: 18.28); utilization 62.7% (1.3: 63.2%); spare cells own < 0.01 mW"

@@ -39,6 +39,15 @@ of its netlist reads ID 0x5244_4F02. The clock tolerance of release 1.2 holds: e
 keeps at least 27.7 ps of setup and hold. `constraints/` no longer reads the environment
 (`make check-sdc-environment`).
 
+Since release 1.3 the design and the flow's layout are unchanged; the commits after it add
+checks and measurements. The release 1.3 checkout built without the spare clusters (run
+nospare-1) reads 4.3 ps more setup, the same hold and 1.5 mW less power on the workload, so the
+spares cost at most that in this pair of layouts. The scan shift power on the release 1.3 layout
+is 80.7 / 119.6 mW (run shift-power-2), once the shift power script and the overhead table list
+the spares' open outputs apart. The spare check names the count and the farthest of any sites
+out of reach, and `make checks-final-selftest` also stitches a spare into a chain, takes the
+odd clusters' flops out, and gives `make eco-metal` three patches that it must refuse.
+
 Releases are named by their commit:
 
 | release | commit | date | runs | what changed |
@@ -111,7 +120,7 @@ same RTL, and our own checks from the same build; `runs/` holds the run table an
 | utilization at placement | 62% | 63.2% with the spares, 62.4% without (700 rows, die 286.74 x 191.16 um) | signoff-c4-17, own checks |
 | static IR drop with the spec's bumps | 2.5% per rail, 1.5% the lane's share | 0.90% VDD, 1.09% VSS (estimate: macro power) | signoff-c4-17 |
 | power, workload at TT | at most 274 mW (5% below release 1.0.1) | 196.4 mW (estimate: macro power) | signoff-c4-17 |
-| scan shift power at TT | | 80.1 mW random, 118.5 mW alternating (estimate, release 1.2's layout) | shift-power-1 |
+| scan shift power at TT | | 80.7 mW random, 119.6 mW alternating (estimate, release 1.3's layout) | shift-power-2 |
 | routing M1 to M7, power on M8 and M9 | | 0 router markers, no overflow, DRC passes | signoff-c4-17 |
 | equivalence of the final netlist | proved | equivalent | signoff-c4-17 |
 | top-level bench | every run passes | 11 of 11 sign-off runs, on RTL and both netlists | signoff-c4-17 |
