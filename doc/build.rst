@@ -576,8 +576,10 @@ tag is not used, because a clone of the repository does not carry it.
 Continuous integration
 ----------------------
 
-CI runs ``.ci/run`` in a fresh clone. It installs the Debian packages and pytest that the project
-uses, then ``make -k ci``, which runs:
+CI runs ``.ci/run`` in a fresh clone. It stops at once when the clone's file system has less
+than 10 GB free (the build takes about 5 GB, and a full disk otherwise shows up as a failed
+layout stage or compiler run far from its cause), installs the Debian packages and pytest that
+the project uses, then runs ``make -k ci``, which runs:
 
 #. ``signoff run signoff/rdo_lane.toml --only lock,design,bench,coverage,mutants``
 #. the model's tests
