@@ -587,7 +587,7 @@ the project uses, then runs ``make -k ci``, which runs:
 #. ``signoff run signoff/rdo_lane.toml --early`` on the placed DEF, into its own folder
 #. the floorplan check on the placed design and the four-state reset check of the RTL
 #. the route check (router DRC and negative slack that ``signoff/pending`` does not list)
-#. the SLVT share and the four-state reset check of the final netlist
+#. the SLVT share, the four-state reset check and the spare check of the final netlist
 #. the BIST path check on the final netlist
 #. the checks' self-test, after the flow because its BIST path cases copy the final netlist
 #. the equivalence proof of the final netlist against the RTL
