@@ -46,7 +46,10 @@ spares cost at most that in this pair of layouts. The scan shift power on the re
 is 80.7 / 119.6 mW (run shift-power-2), once the shift power script and the overhead table list
 the spares' open outputs apart. The spare check names the count and the farthest of any sites
 out of reach, and `make checks-final-selftest` also stitches a spare into a chain, takes the
-odd clusters' flops out, and gives `make eco-metal` three patches that it must refuse.
+odd clusters' flops out, and gives `make eco-metal` three patches that it must refuse. On
+commit 020080a, whose build gives the release's final DEF and GDS byte for byte, `make signoff`
+gave SIGNOFF PASS with 29 checks passing, the record 34 of 34, and our own checks passed (run
+signoff-head-10).
 
 Releases are named by their commit:
 
