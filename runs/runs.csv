@@ -62,3 +62,4 @@ release-1.3,2026-12-25,f22a4a0,4,release,132094,,21.8,,,9.3,0,0,53582,63.2,"fres
 shift-power-2,2026-12-25,224d9a0,4,measurement,144352,,,,,,,,,,"make shift-power at TT on the release 1.3 layout (final DEF 433f8f15...): first attempt stopped on 2701 of 153248 bare drivers, 2440 of them the open spare outputs; with those listed apart 261 bare, 80.71 mW random / 119.56 mW alternating (release 1.2: 80.08 / 118.45)"
 nospare-1,2026-12-25,816217c+no clusters,4,cost of spares,143037,,26.1,,,9.3,0,,53582,62.7,"the release 1.3 checkout with the spares plan emptied of clusters (revision pairs kept), not committed: signoff --only slack,power setup +26.1 / hold +9.3 ps, 194.97 mW (1.3: +21.8 / +9.3, 196.45); 1,935 hold buffers + 996 port hold delays (1.3: 1,512 + 1,084); clock network 17.36 mW (1.3: 18.28); utilization 62.7% (1.3: 63.2%); spare cells own < 0.01 mW"
 signoff-head-10,2026-12-25,020080a,4,whole sign-off,132094,,21.8,,,9.3,0,0,53582,63.2,"make signoff THREADS=8 on the build of main after release 1.3 (same final DEF 433f8f15... and GDS b8bd7bca... as the release): SIGNOFF PASS, 29 checks, record 34 of 34; own checks pass with the reworked spare reach rule; port margins 25 ps PASS; CI clean clone of d444de0 exit 0 in 27 min"
+views-11,2026-12-25,ee96d58,4,hand-off views,144352,,,,,,,,53582,,"make views THREADS=6 on the build of main after release 1.3 (same final DEF and GDS as the release): views 0 items failed, check-handoff 3 of 3, pin order, 3 integration tables and port margins match doc/integration.rst"
