@@ -558,7 +558,11 @@ module rdo_input
     offer_kinds_left = slot_kinds[offer_slot] & ~(4'd1 << offer_kind);
   end
 
-  assign job_valid = slot_full[offer_slot];
+  // A narrow pair can fill a slot while the slot's previous pair still streams
+  // its last replay, which updates the slot by stream_slot alone. The slot's
+  // jobs wait until that stream has ended, so that it never counts for the
+  // new pair.
+  assign job_valid = slot_full[offer_slot] && !slot_draining[offer_slot];
 
   always_comb begin
     job = slot_job[offer_slot];
