@@ -118,6 +118,9 @@ module rdo_input
   // Candidate boundaries as the beats are taken at the pins. A drain for the
   // memory BIST lowers res_ready so that no beat after a candidate's last is
   // taken, which the parse stage behind the skid buffer learns too late.
+  // Inside a candidate the drain takes one beat at a time, because any beat
+  // may carry the res_last that ends it early or ends a discard, and res_ready
+  // is a flop that the pin flops see a cycle late.
   typedef enum logic [1:0] {
     T_HEADER,
     T_BEATS,
@@ -166,15 +169,11 @@ module rdo_input
     end
   end
 
-  // Boundary and last-beat tests without the header's size, which a header
-  // never needs here because every block has at least two beats
+  // Boundary test without the header's size
   logic at_boundary;
-  logic one_left;
 
   assign at_boundary = track == T_HEADER ? !(pin_taken && !pin_last) : (pin_taken && pin_last);
-  assign one_left = track == T_BEATS && !(pin_taken && pin_last)
-                 && (pin_taken ? track_left == 8'd2 : track_left == 8'd1);
-  assign close_now = closing && (at_boundary || (one_left && ready_q));
+  assign close_now = closing && (at_boundary || ready_q);
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
