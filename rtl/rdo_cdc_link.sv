@@ -235,19 +235,29 @@ module rdo_cdc_link (
     .status(seen)
   );
 
-  // Fabric view
-  assign bist_busy = start_busy | seen.bist_busy;
-  assign tables_default = seen.tables_default;
-  assign bist_waiting = seen.bist_waiting;
-  assign bist_done = seen.bist_done;
-  assign bist_failed = seen.bist_failed;
-  assign result_valid = seen.result_valid;
-  assign first_macro = seen.first_macro;
-  assign first_addr = seen.first_addr;
-  assign fail_map = seen.fail_map;
-  assign bist_cycles = seen.bist_cycles;
-  assign errors = seen.errors;
-  assign candidates = seen.candidates;
-  assign aborts = seen.aborts;
+  // Fabric view. The status copy takes the reset values only at the next hclk
+  // edge, so the view selects them itself while the core's reset flag is high,
+  // to keep STATUS[0] and the old status out of one read. A BIST start clears
+  // the previous run's result in the core, and the view shows it cleared from
+  // the request's cycle until the snapshot that carries the acknowledge.
+  status_t view;
+  logic result_hidden;
+
+  assign view = core_reset_view ? reset_value : seen;
+  assign result_hidden = start_request | start_busy;
+
+  assign bist_busy = start_busy | view.bist_busy;
+  assign tables_default = view.tables_default;
+  assign bist_waiting = view.bist_waiting;
+  assign bist_done = view.bist_done & ~result_hidden;
+  assign bist_failed = view.bist_failed & ~result_hidden;
+  assign result_valid = view.result_valid & ~result_hidden;
+  assign first_macro = result_hidden ? '0 : view.first_macro;
+  assign first_addr = result_hidden ? '0 : view.first_addr;
+  assign fail_map = result_hidden ? '0 : view.fail_map;
+  assign bist_cycles = result_hidden ? '0 : view.bist_cycles;
+  assign errors = view.errors;
+  assign candidates = view.candidates;
+  assign aborts = view.aborts;
 
 endmodule
