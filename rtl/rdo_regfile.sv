@@ -3,11 +3,12 @@
 // data phase is stretched). Reads are answered in the first data-phase cycle
 // from a multiplexer over flops. Writes are posted: hwdata lands in a flop at
 // the end of the data phase and the register takes it one cycle later, and a
-// read in that cycle sees the value being written. hreadyout is a flop whose
-// value for the next data phase is decided before that transfer is known, so
-// a stall for a commit in progress starts from state, and only a write to the
-// staged tables then waits for the commit to end. In reset hreadyout is high
-// except while a transfer is in its data phase, which waits for the release.
+// read in that cycle sees the value being written. The wait for the next data
+// phase is a flop decided from state before that transfer is known, and
+// hreadyout applies it only to a NONSEQ or SEQ transfer, so IDLE and BUSY
+// never wait. Only a write to the staged tables waits for a busy commit to
+// end. In reset hreadyout is high except while a transfer is in its data
+// phase, which waits for the release.
 module rdo_regfile (
   input  logic hclk,
   input  logic rst,
@@ -78,7 +79,6 @@ module rdo_regfile (
   logic ready_q;
   logic [31:0] wdata_q;
 
-  logic idle_phase;
   logic held_valid;
   logic held_write;
   logic [9:0] held_addr;
@@ -135,7 +135,6 @@ module rdo_regfile (
     held_addr <= cur_addr;
   end
 
-  assign idle_phase = ready_q & sel_q & ~trans_q;
   assign complete = cur_valid & hreadyout;
 
   // Posted write
@@ -166,23 +165,22 @@ module rdo_regfile (
 
   // Wait states. A write to the staged tables waits while a commit is busy
   // or while the clear that a fabric reset left pending has not been done.
-  // Every other transfer held by the state-based wait completes one cycle
-  // later, an IDLE one included. ready needs no reset, because in reset
-  // hreadyout does not use it and it is decided afresh in every cycle.
+  // Any other NONSEQ or SEQ transfer held by the state-based wait completes
+  // one cycle later. An IDLE or BUSY data phase has cur_valid low and is
+  // never held. ready needs no reset, because in reset hreadyout does not use
+  // it and it is decided afresh in every cycle.
   assign staged_blocked = commit_busy_view | clear_pending;
   assign cur_staged_write = cur_valid && cur_write && (cur_addr[9:4] == PAGE_LEVEL_COST || cur_addr[9:4] == PAGE_TYPE_COST);
 
   always_ff @(posedge hclk) begin
     if (cur_valid && !hreadyout) begin
       ready <= !(cur_staged_write && staged_blocked);
-    end else if (idle_phase && !hreadyout) begin
-      ready <= 1'b1;
     end else begin
       ready <= !(staged_blocked || (complete && cur_write && cur_addr == ADDR_COMMIT));
     end
   end
 
-  assign hreadyout = rst ? !cur_valid : ready;
+  assign hreadyout = rst ? !cur_valid : ready | !cur_valid;
   assign hresp = 1'b0;
 
   // Staged tables. A fabric reset clears them only once no commit is copying
