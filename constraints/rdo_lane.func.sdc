@@ -3,7 +3,6 @@ set core_period 741
 set fabric_period 2500
 set crossing_bound 741
 set scan_enable 0
-set bist_enable 0
 set constraints_dir [file dirname [info script]]
 
 source $constraints_dir/clocks.sdc

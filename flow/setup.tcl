@@ -42,9 +42,9 @@ if {[info exists ::env(FLOW_CLOCK_TREE)]} {
     set ::clock_tree_built 1
 }
 
-# Stages time the union of the modes: scan_en and the BIST mode select are left free, so that
-# shift and BIST paths get their repairs too. A report of one mode keeps its straps. The tree
-# stage reads the constraints again once it has built the tree.
+# Stages time the union of the modes: scan_en is left free, so that shift paths get their repairs
+# too. A report of one mode keeps its strap. The tree stage reads the constraints again once it
+# has built the tree.
 proc read_constraints {} {
     if {[info exists ::env(FLOW_PORT_TOLERANCE)]} {
         set ::flow_port_tolerance $::repair_port_tolerance
@@ -52,9 +52,6 @@ proc read_constraints {} {
     read_sdc $::env(FLOW_SDC)
     if {![info exists ::env(FLOW_MODE)]} {
         unset_case_analysis [get_ports scan_en]
-        if {[info exists ::bist_mode_pin]} {
-            unset_case_analysis $::bist_mode_pin
-        }
     }
     if {[info exists ::clock_tree_built]} {
         set_propagated_clock [all_clocks]
