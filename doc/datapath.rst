@@ -146,9 +146,12 @@ row kind. A column job is a column pair of a column pass, read from the
 row-result store. Column jobs go first, so a column pass is never held back by
 the next candidate's rows. The line-pair buffer has two slots of eight beats,
 so the next pair fills while the current one is replayed, and a slot takes a
-new beat only behind the reads of its previous pair's last job. A row beat is
-released ``BUFFER_READ_LATENCY`` cycles after its grant, so both kinds of job
-meet the engine input register in grant order.
+new beat only behind the reads of its previous pair's last job. A slot's row
+jobs are offered to the engine only once the slot's previous pair has finished
+its last replay, so the stream of an older pair never changes the state of the
+pair that refilled its slot. A row beat is released ``BUFFER_READ_LATENCY``
+cycles after its grant, so both kinds of job meet the engine input register in
+grant order.
 
 At ``COLUMNS`` = 4 the engine has one line unit, so every job is sent twice:
 its beats once with ``segment`` = 0 in the line configuration (line 0 of the

@@ -112,11 +112,11 @@ Each buffer's collars take the operation from a registered copy of their own
 in the controller (``bist_op[4:0]`` of rdo_mbist, one per buffer). The flow is
 free to place each copy beside its buffer's macro row, so the broadcast has a
 whole cycle to cross the die with five loads per bit, and the wide fanout to
-the collars stays inside one region. ``bist_mode`` itself is not repeated,
-because the mode constraints hold it at the controller's flop. The stage was
-added for a 78 ps setup miss of ``expected`` in ``mbist`` in run place-c8-1. No
-placement has been run since, so the slack of the new paths is not measured
-yet.
+the collars stays inside one region. The stage was added for a 78 ps setup
+miss of ``expected`` in ``mbist`` in run place-c8-1. ``bist_mode`` itself is
+not repeated per buffer. No mode constraint holds it, so its paths are timed
+at the core clock in ``func`` and ``mbist`` alike (Specification, section
+Clocks, resets and modes).
 
 ======  ==================  ======
 Copy    Buffer              Macros
@@ -285,27 +285,32 @@ end of the data phase and the register takes it one cycle later. A read in
 that cycle returns the value being written, so back-to-back transfers need no
 wait state.
 
-Out of reset ``hreadyout`` is a flop, and its value for a data phase is set
-before that transfer is known. Wait states therefore start from state alone,
-which is why a busy commit costs every transfer, an IDLE one too, a wait
-state. AHB-Lite asks for none on IDLE transfers. Meeting that would need
-logic between the bus inputs and their flops, or a staged write posted and
-held through the commit, so we accept the single wait state.
+Out of reset the wait for a data phase is a flop, set before that transfer is
+known, so a wait state starts from state alone. ``hreadyout`` is that flop
+ORed with the inverse of the data-phase valid, so it applies only to a NONSEQ
+or SEQ transfer, and IDLE and BUSY transfers never wait. While a commit is
+busy a NONSEQ or SEQ transfer takes one wait state, unless it is a staged
+table write, which waits for the commit. So does the transfer right after any
+COMMIT write, a write of 0 included, because the flop is set in the write's
+data phase, before its data has been captured. A write of 0 starts nothing.
 
 =============================================  =================================
 Condition                                      ``hreadyout`` in the data phase
 =============================================  =================================
 normal                                         high, no wait state
+IDLE or BUSY transfer, in any state            high
 register file in reset, no transfer in its     high
 data phase
 register file in reset, a transfer in its      low until the register file
 data phase                                     leaves reset, then the transfer
                                                is carried out
-commit busy, or a clear of the staged tables   low for one cycle, then high
-pending after a fabric reset                   unless the transfer writes a
-                                               staged table register
+NONSEQ or SEQ transfer while a commit is       low for one cycle, then high
+busy or a clear of the staged tables is        unless the transfer writes a
+pending after a fabric reset, or right after   staged table register that must
+a COMMIT write                                 wait (below)
 write to a staged table register while a       low until the commit ends
-commit is busy
+commit is busy or a clear of the staged
+tables is pending
 =============================================  =================================
 
 In reset ``hreadyout`` is the inverse of the data-phase valid, selected by the
@@ -314,10 +319,10 @@ fabric reset, which asserts asynchronously. A transfer in its data phase when
 reset with the lane it raises ``hready``, the transfer is abandoned and has no
 effect. Otherwise it waits and is carried out after the release, like one
 whose address phase falls in the release. The register file leaves reset on
-the second ``hclk`` edge after ``hresetn`` rises, and from that edge on no
-transfer waits unless a commit is busy. ``hresp`` is always OKAY. ``hsize``,
-``hburst``, ``hprot``, ``htrans[0]``, ``haddr[1:0]`` and ``hwdata[31:8]`` are
-not used.
+the second ``hclk`` edge after ``hresetn`` rises, and from that edge on a
+transfer waits only as the table above gives. ``hresp`` is always OKAY.
+``hsize``, ``hburst``, ``hprot``, ``htrans[0]``, ``haddr[1:0]`` and
+``hwdata[31:8]`` are not used.
 
 Crossings
 =========
@@ -329,7 +334,12 @@ under Resets. Requests go from ``hclk`` to ``clk`` as toggles. The core's
 acknowledges come back inside the status snapshot rather than through
 synchronisers of their own, so the register file sees a request done in the
 same snapshot that shows its effect (STATUS[1] after a commit, STATUS[5] and
-the result after a BIST run).
+the result after a BIST run). The BIST start needs more, because the core
+clears the previous run's result only when the start reaches it. The fabric
+view therefore shows STATUS[5], STATUS[6], BIST_RESULT, the fail maps and
+BIST_CYCLES cleared from the cycle after the BIST_CTRL write's data phase
+until the snapshot that carries the start's acknowledge, so no read that shows
+STATUS[3] shows the previous run's result.
 
 =====================  =================  =============  ========================
 Crossing               Direction          Mechanism      Qualifies
@@ -419,19 +429,23 @@ fabric's clear waits while a commit is busy. Its acknowledge comes back in
 the first snapshot after the release, and only then are COMMIT[0] cleared and
 IRQ_STATUS[1] set.
 
-The status return runs the other way under the same rule. The core returns
-its toggle to 0 only in its own reset while the fabric is in reset, and takes
-no snapshot while the fabric is in reset or announces a clear, so every
-snapshot that the fabric copies after its reset carries acknowledges that have
-followed the clear. The fabric acknowledges every toggle it sees, and copies
-the snapshot only when neither side is in reset. It shows the core's reset
-values while its copy of the core's reset flag is high and for one cycle
-after its own last clear, and meanwhile compares each request toggle with
-itself, so a clear never shows as a busy cycle. That copy of the flag is held
-two ``hclk`` cycles past its synchroniser, because a toggle that the core
-makes on its last reset edge passes a synchroniser of its own and can reach
-the fabric one cycle after the flag. The fabric must still take it as a
-realignment, not as a snapshot from before the reset.
+The status return runs the other way under the same rule. The core returns its
+toggle to 0 only in its own reset while the fabric is in reset, and takes no
+snapshot while the fabric is in reset or announces a clear, so every snapshot
+that the fabric copies after its reset carries acknowledges that have followed
+the clear. The fabric acknowledges every toggle it sees, and copies the
+snapshot only when neither side is in reset. It shows the core's reset values
+while its copy of the core's reset flag is high and for one cycle after its
+own last clear, and meanwhile compares each request toggle with itself, so a
+clear never shows as a busy cycle. The view selects the reset values itself
+from the first cycle of that flag, which is also STATUS[0], so every read that
+shows STATUS[0] set shows STATUS, the result registers and the counters at
+their reset values, except STATUS[2] and STATUS[3], which still show a commit
+or BIST start that waits in the fabric. That copy of the flag is held two
+``hclk`` cycles past its synchroniser, because a toggle that the core makes on
+its last reset edge passes a synchroniser of its own and can reach the fabric
+one cycle after the flag. The fabric must still take it as a realignment, not
+as a snapshot from before the reset.
 
 A core reset never makes the register file ignore a COMMIT or BIST_CTRL
 write. If STATUS[0] read 1 when the register file took the write, the request

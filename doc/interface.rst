@@ -17,10 +17,10 @@ Ports
 Every budgeted input lands in a flop before any logic, and every budgeted
 output comes straight from a flop, with two exceptions. The handshake outputs
 (``res_ready``, ``coef_valid``, ``md_valid``) pass one AND gate with their
-domain's reset after the flop, and in reset ``hreadyout`` is selected from the
-inverse of the data-phase valid instead of its flop. ``hrdata`` is a multiplexer over
-flops selected by the registered address, so that a read needs no wait state,
-and its 1.25 ns budget leaves ample time for it. Budgets are the outside
+domain's reset after the flop, and ``hreadyout`` is its flop ORed with the
+inverse of the data-phase valid, or in reset that inverse alone. ``hrdata`` is
+a multiplexer over flops selected by the registered address, so that a read
+needs no wait state, and its 1.25 ns budget leaves ample time for it. Budgets are the outside
 delays, counted from the mean clock arrival at the port registers, with a
 BUFx2_ASAP7_75t_R driver and a 5 fF load on every budgeted port. How the
 remaining time is spent is derived in the Specification_ (section Timing
@@ -109,12 +109,21 @@ Port           Dir    Width  Clock         Meaning
                                            else low (tied low in the RTL)
 =============  =====  =====  ============  ========================================
 
-The scan ports have no budget in ``func`` and ``mbist``. In ``shift`` both
-clocks run at 5 ns and each scan port has 500 ps outside the lane (a tenth of
-the period), each way.
-``scan_in[0]`` feeds chain 0, which starts on ``hclk`` flops, and the other
-scan inputs start on ``clk`` flops. Every chain ends on a ``clk`` flop. The
-Integration_ chapter describes the hookup.
+Each scan port's budget is a tenth of its clock's period in every mode, and
+its hold budget is zero. In ``shift`` both clocks run at 5 ns.
+
+=================  ======  =======================  ==========
+Ports              Clock   ``func`` and ``mbist``   ``shift``
+=================  ======  =======================  ==========
+``scan_in[0]``     hclk    250 ps in                500 ps in
+``scan_in[15:1]``  clk     74.1 ps in               500 ps in
+``scan_out``       clk     74.1 ps out              500 ps out
+=================  ======  =======================  ==========
+
+In ``func`` and ``mbist`` ``scan_en`` is low, so the scan ports carry no
+timed path there. ``scan_in[0]`` feeds chain 0, which starts on ``hclk``
+flops, and the other scan inputs start on ``clk`` flops. Every chain ends on a
+``clk`` flop. The Integration_ chapter describes the hookup.
 
 Candidate stream
 ================
@@ -202,7 +211,10 @@ Samples are signed 16-bit. The residual of 8-bit video lies in -255 to 255.
 A sample outside that range is clamped to it at the input, the lane sets the
 sticky status bit STATUS[9], and the SSE compares against the clamped value.
 The candidate is otherwise priced normally and its output carries no error
-flag.
+flag. Only a candidate whose W x H / 8 residual beats all arrive sets
+STATUS[9], one with an empty effective mask or without ``res_last`` on its
+final beat included. Discarded beats and the beats of a candidate cut short or
+of an invalid size do not.
 
 Output packet
 =============
@@ -254,8 +266,8 @@ For every candidate the lane raises ``md_valid`` for exactly one cycle, with
 valid in that cycle. Results come in candidate order. The result of a
 candidate comes no later than the cycle in which its packet's header beat is
 first offered on ``coef_``. When ``md_no_winner`` is high, ``md_type`` and
-``md_cost`` are zero. A result is not held back by ``coef_ready`` unless the
-packets waiting ahead of it reach the bound of the section below.
+``md_cost`` are zero. A result is held back by ``coef_ready`` only as the
+section below describes.
 
 The cost of a type is defined in the Arithmetic chapter. The lane drops type k
 as soon as its running cost reaches the bound while it is priced. The bound is
@@ -292,8 +304,8 @@ beat is taken. Waiting packets hold two resources that a later candidate
 needs, so ``coef_ready`` can hold back that candidate's result.
 
 * The lane works on at most four candidates whose packets have not left. It
-  takes the header of a fifth, lowers ``res_ready`` within a few beats, and
-  prices that candidate once the oldest packet's last beat has been taken.
+  takes the header of a fifth and at most two beats after it, and prices that
+  candidate once the oldest packet's last beat has been taken.
 * A packet with a winner keeps its slot in the coefficient buffer
   (Specification, section Memories) until its last level beat has been read
   into the output, which holds up to five beats (the pin register and a
@@ -302,31 +314,41 @@ needs, so ``coef_ready`` can hold back that candidate's result.
   the one that holds the candidate's best type so far.
 
 The first limit applies to every size. The second matters only for a 32x32
-candidate with both DCT_DCT and IDTX in its effective mask: three waiting
+candidate with both DCT_DCT and IDTX in its effective mask. Three waiting
 32x32 packets keep three of the four slots of 1,024 levels, DCT_DCT takes the
-last one and keeps it as the best, and IDTX has to wait for a slot. Smaller
-blocks have eight or sixteen slots and never run short with three packets
-ahead.
+last one and keeps it as the best, and IDTX has to wait for a slot. Such a
+candidate also needs its second slot beside the two that the candidate ahead
+of it holds until that candidate's result (its best type and the type it is
+pricing). So below the bound its result can still come later with
+``coef_ready`` low than with it high, by up to the rest of the pricing of the
+candidate ahead. Smaller blocks have eight or sixteen slots and never run
+short with three packets ahead.
 
-=================================================  ==========  ================
-Candidate                                          Slots       Bound (packets
+=================================================  ==========  ================  ============================
+Candidate                                          Slots       Bound (packets    Result below the bound
                                                                waiting ahead)
-=================================================  ==========  ================
-up to 256 levels (up to 16x16, 8x32 and 32x8)      16 of 256   4
-16x32 and 32x16                                    8 of 512    4
-32x32 with one type in its effective mask          4 of 1,024  4
-32x32 with DCT_DCT and IDTX in its effective mask  4 of 1,024  3
-=================================================  ==========  ================
+=================================================  ==========  ================  ============================
+up to 256 levels (up to 16x16, 8x32 and 32x8)      16 of 256   4                 independent of
+                                                                                 ``coef_ready``
+16x32 and 32x16                                    8 of 512    4                 independent of
+                                                                                 ``coef_ready``
+32x32 with one type in its effective mask          4 of 1,024  4                 independent of
+                                                                                 ``coef_ready``
+32x32 with DCT_DCT and IDTX in its effective mask  4 of 1,024  3                 later with ``coef_ready``
+                                                                                 low by up to the rest of
+                                                                                 the pricing of the
+                                                                                 candidate ahead
+=================================================  ==========  ================  ============================
 
-While fewer packets than the bound wait ahead of a candidate, its result does
-not depend on ``coef_ready``. At the bound the result waits, with ``md_valid``
-low and ``coef_`` offering the oldest packet's next beat. At the bound of
-four it waits until the oldest packet's last beat has been taken. At the
-bound of three it waits until the slot of the oldest packet with levels
-returns. Once the beat that releases it has been taken, the candidate is
-priced and its result follows whatever ``coef_ready`` does next, with the
-outcome defined above, in candidate order and no later than its own header
-beat.
+Except for that last case, while fewer packets than the bound wait ahead of a
+candidate, its result does not depend on ``coef_ready``. At the bound the
+result waits, with ``md_valid`` low and ``coef_`` offering the oldest packet's
+next beat. At the bound of four it waits until the oldest packet's last beat
+has been taken. At the bound of three it waits until the slot of the oldest
+packet with levels returns. Once the beat that releases it has been taken, the
+candidate is priced and its result follows whatever ``coef_ready`` does next,
+with the outcome defined above, in candidate order and no later than its own
+header beat.
 
 Three details decide whether a 32x32 candidate with two types waits at the
 bound of three. A packet without a winner keeps no slot, so only packets with
@@ -335,11 +357,20 @@ for IDTX. A packet of a smaller block holds only part of a 32x32 slot, so when
 one of the three is smaller the result waits only if the three lie in three
 different slots of 1,024 levels, which depends on where the pool placed them.
 
-For example, with ``coef_ready`` low from an idle lane and five 32x32
-candidates with DCT_DCT and IDTX sent, three results come. The fourth comes
-once ``coef_ready`` has taken 124 beats, the first packet's beats ahead of its
-last five. The fifth needs the first packet to have left (129 beats) and the
-second packet's slot (253 beats), so it comes once 253 beats have been taken.
+For example, three 32x32 candidates with DCT_DCT and IDTX sent to an idle
+lane give their third result 54 cycles later with ``coef_ready`` low than with
+it high, although only two packets wait ahead of it. When the third
+candidate's IDTX needs a slot, the four slots hold the first packet, the
+second candidate's best type and the IDTX that it is still pricing, and the
+third candidate's own DCT_DCT, so IDTX waits for the second candidate's last
+decision. With ``coef_ready`` high the first packet's slot has returned by
+then. The results and levels are the same, and only the cycle moves.
+
+With ``coef_ready`` low from an idle lane and five such candidates sent, three
+results come. The fourth comes once ``coef_ready`` has taken 124 beats, the
+first packet's beats ahead of its last five. The fifth needs the first packet
+to have left (129 beats) and the second packet's slot (253 beats), so it comes
+once 253 beats have been taken.
 
 Register map
 ============
@@ -347,48 +378,51 @@ Register map
 Registers are 32 bits wide at byte addresses. Every access is a word access
 (``hsize`` and ``haddr[1:0]`` are ignored), ``hburst`` and ``hprot`` are
 ignored, and ``hresp`` is always OKAY. A transfer is taken when ``hsel`` is
-high, ``htrans`` is NONSEQ or SEQ and ``hready`` is high, and IDLE and BUSY
-transfers have no effect. Unmapped addresses read as zero and ignore writes.
+high, ``htrans`` is NONSEQ or SEQ and ``hready`` is high. IDLE and BUSY
+transfers have no effect and always complete with no wait state, whatever the
+state of the lane. Unmapped addresses read as zero and ignore writes.
 Reserved bits read as zero.
 
 Reads and writes complete with no wait state. A write takes effect in the
 second cycle after its data phase, and a read in the cycle between returns the
 value being written. The exceptions are these:
 
-* From a COMMIT write until the commit has ended (COMMIT[0] reads 0), every
-  transfer takes one wait state, an IDLE transfer with ``hsel`` high
-  included, and a write to a staged table register waits until the commit
-  ends.
+* While a commit is busy (COMMIT[0] reads 1, from the COMMIT write until the
+  commit has ended), a write to a staged table register waits until the
+  commit ends, and every other NONSEQ or SEQ transfer takes one wait state.
+  A write of 0 to COMMIT starts nothing, and the transfer after it may take
+  one wait state.
 * A transfer whose address phase falls before the register file has left
   reset (the second ``hclk`` edge after ``hresetn`` rises) waits until then.
   After a fabric reset that met a busy commit, a write to a staged table
   register waits until the commit has ended and the tables have been set to
   their reset values.
 
-=============  ==============  ======  =============  ========================================
-Address        Name            Access  Reset          Content
-=============  ==============  ======  =============  ========================================
-0x000          ID              RO      0x5244_4F01    [31:8] identifies the lane, [7:0]
-                                                      metal revision
-0x004          CTRL            RW      0x0000_0000    [0] interrupt on BIST done,
-                                                      [1] interrupt on commit done
-0x008          STATUS          RO      0x0000_0002    see below
-0x00C          COMMIT          WO/RO   0x0000_0000    write 1 to copy the staged tables to
-                                                      the core, reads [0] busy
-0x010          BIST_CTRL       WO      0x0000_0000    write 1 to start the memory BIST
-0x014          BIST_RESULT     RO      0x0000_0000    [5:0] first failing macro, [22:16] its
-                                                      address, [31] valid
-0x018          BIST_FAILMAP0   RO      0x0000_0000    [31:0] macros 0 to 31, 1 = failed
-0x01C          BIST_FAILMAP1   RO      0x0000_0000    [3:0] macros 32 to 35
-0x020          CANDIDATES      RO      0x0000_0000    ``md_`` results issued, wraps
-0x024          ABORTS          RO      0x0000_0000    types dropped by early abort, wraps
-0x028          IRQ_STATUS      RW1C    0x0000_0000    [0] BIST done, [1] commit done
-0x040 + 4k     LEVEL_COST k    RW      table below    [7:0] staged cost of level magnitude
-                                                      k, k = 0 to 15
-0x080 + 4t     TYPE_COST t     RW      4t             [7:0] staged cost of type t,
-                                                      t = 0 to 15
-0x0C0          BIST_CYCLES     RO      0x0000_0000    [15:0] core cycles of the last BIST run
-=============  ==============  ======  =============  ========================================
+=============  ==============  ===========  =============  ========================================
+Address        Name            Access       Reset          Content
+=============  ==============  ===========  =============  ========================================
+0x000          ID              RO           0x5244_4F01    [31:8] identifies the lane, [7:0]
+                                                           metal revision
+0x004          CTRL            RW           0x0000_0000    [0] interrupt on BIST done,
+                                                           [1] interrupt on commit done
+0x008          STATUS          RO           0x0000_0002    see below
+0x00C          COMMIT          WO/RO        0x0000_0000    write 1 to copy the staged tables to
+                                                           the core, reads [0] busy
+0x010          BIST_CTRL       WO, reads 0  0x0000_0000    write 1 to start the memory BIST
+0x014          BIST_RESULT     RO           0x0000_0000    [5:0] first failing macro, [22:16] its
+                                                           address, [31] valid
+0x018          BIST_FAILMAP0   RO           0x0000_0000    [31:0] macros 0 to 31, 1 = failed
+0x01C          BIST_FAILMAP1   RO           0x0000_0000    [3:0] macros 32 to 35
+0x020          CANDIDATES      RO           0x0000_0000    ``md_`` results issued, wraps
+0x024          ABORTS          RO           0x0000_0000    types dropped by early abort, wraps
+0x028          IRQ_STATUS      RW1C         0x0000_0000    [0] BIST done, [1] commit done
+0x040 + 4k     LEVEL_COST k    RW           table below    [7:0] staged cost of level magnitude
+                                                           k, k = 0 to 15
+0x080 + 4t     TYPE_COST t     RW           4t             [7:0] staged cost of type t,
+                                                           t = 0 to 15
+0x0C0          BIST_CYCLES     RO           0x0000_0000    [15:0] core cycles of the last BIST
+                                                           run, counting while a run is busy
+=============  ==============  ===========  =============  ========================================
 
 ID[7:0] is the metal revision. Each of its bits comes from a pair of tie cells
 placed side by side beside the read multiplexer, one tied high and one tied
@@ -462,19 +496,27 @@ Candidates in between use one or the other.
 Memory BIST run
 ---------------
 
-Software writes 1 to BIST_CTRL. STATUS[3] goes high, the result of the
-previous run (STATUS[5] and [6], BIST_RESULT, the fail maps and BIST_CYCLES) is
-cleared, and the lane closes its input at the next candidate boundary. Every
-candidate already taken completes with its ``md_`` result and its ``coef_``
-packet, and only then does the BIST take the macros. STATUS[4] reads 1 while
-the drain lasts. When the run ends, STATUS[3] falls, STATUS[5] rises, STATUS[6]
-and the BIST_RESULT, fail map and BIST_CYCLES registers show the result, and
-IRQ_STATUS[0] is set. The buffers and the sequencer then start again as after a
-core reset (the cost tables are kept), and ``res_ready`` rises again. A run
-takes 1,287 core cycles after the drain (Specification, section Memory BIST).
-A fail map bit is set for every macro that returned a wrong word, and
-BIST_RESULT holds the lowest-numbered macro that failed at the first failing
-read, with the address of that read.
+Software writes 1 to BIST_CTRL. From the first data phase after the write,
+every read that shows STATUS[3] set shows STATUS[5], STATUS[6], BIST_RESULT
+and both fail maps cleared. BIST_CYCLES is cleared with them and reads 0
+through the drain, then counts the run's core cycles while the run is busy and
+holds the last run's count afterwards.
+
+The lane closes its input at the end of the candidate in progress, whatever
+ends it (its last beat by count, an early ``res_last``, or the ``res_last``
+that ends a discard), and takes no header after it once the start has reached
+the core. While the drain waits inside a candidate, ``res_ready`` is high at
+most every other cycle, because the lane must see each beat's ``res_last``
+before it takes the next beat. Every candidate already taken completes with
+its ``md_`` result and its ``coef_`` packet, and only then does the BIST take
+the macros. STATUS[4] reads 1 while the drain lasts. When the run ends,
+STATUS[3] falls, STATUS[5] rises, STATUS[6] and the BIST_RESULT and fail map
+registers show the result, and IRQ_STATUS[0] is set. The buffers and the
+sequencer then start again as after a core reset (the cost tables are kept),
+and ``res_ready`` rises again. A run takes 1,287 core cycles after the drain
+(Specification, section Memory BIST). A fail map bit is set for every macro
+that returned a wrong word, and BIST_RESULT holds the lowest-numbered macro
+that failed at the first failing read, with the address of that read.
 
 Resets
 ======
@@ -525,8 +567,8 @@ in reset.
      - zero
      - kept, read again after the release
      - zero
-   * - STATUS and result registers
-     - reset values, with STATUS[0] set while the core is in reset
+   * - STATUS, result registers and counters
+     - reset values in every read that shows STATUS[0] set, except STATUS[2] or STATUS[3] for a COMMIT or BIST_CTRL write that waits for the core
      - the values from before the reset, until the first snapshot after the
        release
      - reset values
@@ -596,10 +638,10 @@ commit during a BIST run                    carried out, the tables are flops an
 BIST start during traffic                   the input closes at the next candidate boundary, every
                                             taken candidate completes on ``md_`` and ``coef_``, then
                                             BIST runs
-BIST start in the middle of a candidate     the input stays open until that candidate's last beat
-                                            (by count, or the ``res_last`` that ends a discard), then
-                                            closes, so BIST waits for the source to finish the
-                                            candidate
+BIST start in the middle of a candidate     the input stays open until that candidate ends, at its
+                                            last beat by count, an early ``res_last`` or the
+                                            ``res_last`` that ends a discard, then closes, so BIST
+                                            waits for the source to finish the candidate
 ``coef_ready`` low during the BIST drain    the BIST waits with STATUS[4] set, and starts once the
                                             last packet has been taken
 new event and IRQ_STATUS clear in the same  the bit stays set
@@ -622,8 +664,9 @@ beat (the header beat included)             error flag, STATUS[7] is set, and th
 expected final beat without ``res_last``    the candidate is priced normally and its packet has the
                                             error flag, STATUS[7] is set, and every beat up to and
                                             including the next ``res_last`` is discarded
-invalid size code (14 or 15)                the candidate ends at the next ``res_last`` with no winner
-                                            and the error flag, and STATUS[10] is set
+invalid size code (14 or 15)                the candidate ends at the first ``res_last`` from its
+                                            header beat on, with no winner and the error flag, and
+                                            STATUS[10] is set (STATUS[7] is not)
 empty effective mask                        the beats are taken by count, the candidate has no winner
                                             and the error flag, and STATUS[8] is set
 sample outside -255 to 255                  clamped to the range, STATUS[9] is set, no error flag

@@ -320,10 +320,16 @@ shift   both 5 ns from        1            scan shift through the 16 chains
         their own pins
 ======  ====================  ===========  =================================================
 
-Each mode has its own constraints. Those of ``func`` and ``mbist`` differ only
-in the BIST controller's ``bist_mode`` register, which they hold at 0 and 1, so
-that each mode times its own paths into the collars. In ``shift`` the
-crossings are bounded by half a period, the time that the lockup latches leave.
+Each mode has its own constraints. The BIST controller's ``bist_mode``
+register switches in normal operation at each start and end of a BIST run, and
+it drives every collar's request-flop select and compare, the BIST cycle
+counter and each buffer's clock enable, so no mode holds it and its paths are
+timed at the core clock. ``func`` and ``mbist`` therefore time the same paths
+(every path into the collars from both the datapath and the BIST broadcast,
+and those of ``bist_mode`` itself), and their constraints differ only in
+name. The two modes are kept because the chip's constraints name them. In
+``shift`` the crossings are bounded by half a period, the time that the
+lockup latches leave.
 The Integration chapter says how the chip applies the constraints.
 
 Area
