@@ -25,7 +25,9 @@ proc port_slack {port side} {
     return $slack
 }
 
-# The input buffer at the pin and the net that it drives
+# The input buffer at the pin and the net that it drives. Setup repair at placement may have put
+# an inverter pair in the buffer's place, and the inverter at the pin serves as well, since a
+# chain of buffers behind it keeps its polarity.
 proc port_buffer_net {name} {
     set bterm [[ord::get_db_block] findBTerm $name]
     set loads [lsearch -all -inline -not [[$bterm getNet] getITerms] "*NULL*"]
@@ -33,7 +35,7 @@ proc port_buffer_net {name} {
         error "port delays: $name drives [llength $loads] pins, not one input buffer"
     }
     set buffer [[lindex $loads 0] getInst]
-    if {![regexp {^BUF} [[$buffer getMaster] getName]]} {
+    if {![regexp {^(BUF|INV)} [[$buffer getMaster] getName]]} {
         error "port delays: $name drives [$buffer getName] ([[$buffer getMaster] getName]), not an input buffer"
     }
     return [list $buffer [[$buffer findITerm Y] getNet]]
