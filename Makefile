@@ -323,11 +323,13 @@ checks-selftest:
 	$(call expect_failure,handoff_moved,^netlist +.*moved/rdo_lane\.v: 1 difference from .* first: pin _101_/A is on net net1 in the hand-off netlist and on net _000001_ in files\.def FAIL$$,\
 		$(PYTHON) scripts/check_handoff.py --handoff $(SELFTEST)/handoff/moved --top rdo_lane \
 		--gds $(SELFTEST)/handoff/rdo_lane.gds --def $(BAD)/handoff/rdo_lane.def)
+	$(call expect_failure,bist_mode_held,^bist mode paths: func setup ss untimed,\
+		$(call bist_mode_paths,$(BAD)/bist_mode_held.sdc,func,$(SELFTEST)/bist_mode_held.txt))
 	$(call expect_pass,worst_paths_good,^worst setup: func SS$(COMMA) slack \+23\.1 ps$$,\
 		$(PYTHON) scripts/worst_paths.py $(BAD)/worst_paths/good)
 	$(call expect_failure,worst_paths_cut,^worst paths: .*cut/timing/func/SS/setup\.rpt:40: the path ends before its .data required time. FAIL$$,\
 		$(PYTHON) scripts/worst_paths.py $(BAD)/worst_paths/cut)
-	@echo "41 passed, 0 failed"
+	@echo "42 passed, 0 failed"
 
 # Scan shift power at TT on the final netlist and its SPEF with every clock gate open: random data
 # in all 16 chains (activity 0.5) and a pattern that changes every flop in every cycle (1.0)
@@ -464,6 +466,24 @@ correlation: $(FLOW_BUILD)/6_final.odb
 	FLOW_SLACKS=$(CORRELATION).flow $(STAGE_RUN) flow/endpoint_slacks.tcl > $(CORRELATION).log 2>&1
 	$(PYTHON) scripts/correlate.py --signoff $(BUILD)/signoff/rdo_lane/timing --mode func \
 		--flow $(CORRELATION).flow --run "$(CORRELATION_RUN)" --out $(CORRELATION).txt
+
+# Worst setup and hold of the paths from the BIST controller's bist_mode register in func and
+# mbist, timed in the flow's own session on the final database and SPEF, for the sign-off record.
+# $(call bist_mode_paths,SDC,MODE,REPORT)
+BIST_MODE_PATHS := $(REPORTS)/final/bist_mode_paths
+bist_mode_paths = FLOW_TOP=$(FLOW_TOP) FLOW_SDC=$(1) FLOW_MODE=$(2) $(TREE_ENV) FLOW_INPUT=$(FLOW_BUILD)/6_final.odb \
+	FLOW_SPEF=$(FINAL_SPEF) FLOW_REPORT=$(3) $(STAGE_RUN) flow/bist_mode_paths.tcl
+
+.PHONY: bist-mode-paths
+bist-mode-paths: $(FLOW_BUILD)/6_final.odb $(FINAL_SPEF)
+	@mkdir -p $(REPORTS)/final
+	for mode in func mbist; do \
+		$(call bist_mode_paths,constraints/rdo_lane.$$mode.sdc,$$mode,$(BIST_MODE_PATHS).$$mode) \
+			> $(BIST_MODE_PATHS).$$mode.log 2>&1 || \
+			{ grep '^bist mode paths' $(BIST_MODE_PATHS).$$mode.log; \
+			echo "bist-mode-paths: $$mode failed, see $(BIST_MODE_PATHS).$$mode.log"; exit 1; }; \
+	done
+	@cat $(BIST_MODE_PATHS).func $(BIST_MODE_PATHS).mbist | tee $(BIST_MODE_PATHS).txt
 
 # Cells, registers and area of each unit in the synthesized netlist, for the specification
 
