@@ -293,6 +293,7 @@ module rdo_infra_tb;
   );
 
   // The 36 macros in the lane's index order, with shared functional inputs
+  // and every buffer clock gate open
   logic we128 = 1'b0;
   logic [6:0] waddr128 = '0;
   logic re128 = 1'b0;
@@ -314,6 +315,7 @@ module rdo_infra_tb;
       .clk(clk), .rst(core_rst),
       .we(we128), .waddr(waddr128), .wdata(wdata), .wmask(wmask),
       .re(re128), .raddr(raddr128), .rdata(rdata[i]),
+      .lane_clk(clk), .clock_open(1'b1), .test_enable(1'b0),
       .bist_mode(bist_mode), .bist_op(bist_op[0]), .bist_fail(bist_fail[i])
     );
   end
@@ -323,6 +325,7 @@ module rdo_infra_tb;
       .clk(clk), .rst(core_rst),
       .we(we128), .waddr(waddr128), .wdata(wdata), .wmask(wmask),
       .re(re128), .raddr(raddr128), .rdata(rdata[4 + i]),
+      .lane_clk(clk), .clock_open(1'b1), .test_enable(1'b0),
       .bist_mode(bist_mode), .bist_op(bist_op[1]), .bist_fail(bist_fail[4 + i])
     );
   end
@@ -332,6 +335,7 @@ module rdo_infra_tb;
       .clk(clk), .rst(core_rst),
       .we(we64), .waddr(waddr64), .wdata(wdata64), .wmask(wmask),
       .re(re64), .raddr(raddr64), .rdata(rdata[12 + i]),
+      .lane_clk(clk), .clock_open(1'b1), .test_enable(1'b0),
       .bist_mode(bist_mode), .bist_op(bist_op[2]), .bist_fail(bist_fail[12 + i])
     );
   end
@@ -341,6 +345,7 @@ module rdo_infra_tb;
       .clk(clk), .rst(core_rst),
       .we(we64), .waddr(waddr64), .wdata(wdata64), .wmask(wmask),
       .re(re64), .raddr(raddr64), .rdata(rdata[20 + i]),
+      .lane_clk(clk), .clock_open(1'b1), .test_enable(1'b0),
       .bist_mode(bist_mode), .bist_op(bist_op[3]), .bist_fail(bist_fail[20 + i])
     );
   end
@@ -349,6 +354,7 @@ module rdo_infra_tb;
     rdo_sram_1p_128x64 u_sram (
       .clk(clk), .rst(core_rst),
       .ce(ce1), .we(we1), .addr(addr1), .wdata(wdata), .rdata(rdata[28 + i]),
+      .lane_clk(clk), .clock_open(1'b1), .test_enable(1'b0),
       .bist_mode(bist_mode), .bist_op(bist_op[4]), .bist_fail(bist_fail[28 + i])
     );
   end
@@ -418,6 +424,13 @@ module rdo_infra_tb;
     if (!core_rst && commit_accept) begin
       accepts <= accepts + 1;
     end
+  end
+
+  // Core cycles, to bound BIST_CYCLES during a run
+  int clk_count = 0;
+
+  always @(posedge clk) begin
+    clk_count <= clk_count + 1;
   end
 
   // ---------------------------------------------------------------- helpers
@@ -516,6 +529,73 @@ module rdo_infra_tb;
       waits++;
     end
     #0.1;
+  endtask
+
+  // Address phases of any transfer type with hsel high, pipelined as in
+  // ahb_run. Each data phase leaves its read data, its wait states and the
+  // core cycle count at its end.
+  typedef struct {
+    logic [1:0] trans;
+    bit write;
+    logic [11:0] addr;
+    logic [31:0] data;
+  } phase_t;
+
+  logic [31:0] phase_data [$];
+  int phase_waits [$];
+  int phase_clock [$];
+  logic phase_core_reset [$];
+
+  task automatic ahb_phases(input phase_t list [$]);
+    int in_address;
+    int in_data;
+    int waits;
+    in_address = 0;
+    in_data = -1;
+    waits = 0;
+    phase_data.delete();
+    phase_waits.delete();
+    phase_clock.delete();
+    phase_core_reset.delete();
+    forever begin
+      if (in_address < list.size()) begin
+        hsel = 1'b1;
+        htrans = list[in_address].trans;
+        hwrite = list[in_address].write;
+        haddr = list[in_address].addr;
+        hsize = 3'd2;
+      end else begin
+        hsel = 1'b0;
+        htrans = 2'b00;
+      end
+      if (in_data >= 0 && list[in_data].write) begin
+        hwdata = list[in_data].data;
+      end
+      @(posedge hclk);
+      if (hready) begin
+        if (in_data >= 0) begin
+          phase_data.push_back(hrdata);
+          phase_waits.push_back(waits);
+          phase_clock.push_back(clk_count);
+          phase_core_reset.push_back(core_in_reset);
+        end
+        waits = 0;
+        if (in_address < list.size()) begin
+          in_data = in_address;
+          in_address++;
+        end else begin
+          in_data = -1;
+        end
+      end else if (in_data >= 0) begin
+        waits++;
+      end
+      #0.1;
+      if (in_data < 0 && in_address >= list.size()) begin
+        break;
+      end
+    end
+    hsel = 1'b0;
+    htrans = 2'b00;
   endtask
 
   task automatic ahb_write(input logic [11:0] addr, input logic [31:0] data);
@@ -1560,6 +1640,318 @@ module rdo_infra_tb;
     check(bist_fail === '0, "collar compare outside BIST");
   endtask
 
+  // The two-fault case of bist_fault, so that the result, both fail maps and
+  // STATUS[6] are set when the run ends
+  task automatic set_two_faults();
+    rdo_sram_fault_pkg::coupling_macro = "g_res[3].u_sram.u_macro";
+    rdo_sram_fault_pkg::coupling_aggressor = 0;
+    rdo_sram_fault_pkg::coupling_victim = 1;
+    rdo_sram_fault_pkg::coupling_bit = 5;
+    rdo_sram_fault_pkg::coupling_rise = 1'b1;
+    rdo_sram_fault_pkg::coupling_value = 1'b1;
+    rdo_sram_fault_pkg::stuck_macro = "g_coef[7].u_sram.u_macro";
+    rdo_sram_fault_pkg::stuck_addr = 2;
+    rdo_sram_fault_pkg::stuck_bit = 40;
+    rdo_sram_fault_pkg::stuck_value = 1'b1;
+  endtask
+
+  task automatic clear_faults();
+    rdo_sram_fault_pkg::coupling_macro = "";
+    rdo_sram_fault_pkg::stuck_macro = "";
+  endtask
+
+  task automatic run_failing_bist(input string what);
+    set_two_faults();
+    ahb_write(REG_BIST_CTRL, 32'h1);
+    poll(REG_STATUS, 32'h28, 32'h20, 800, {what, ": failing run ends"});
+    clear_faults();
+    expect_read(REG_BIST_RESULT, 32'h8001_0003, {what, ": first failing macro"});
+    expect_read(REG_FAILMAP0, 32'h8, {what, ": fail map"});
+    expect_read(REG_FAILMAP1, 32'h8, {what, ": fail map"});
+    expect_read(REG_BIST_CYCLES, 32'd1287, {what, ": BIST cycles"});
+  endtask
+
+  // A read while a BIST run started elapsed core cycles ago is still busy
+  task automatic check_restarted(input logic [11:0] addr, input logic [31:0] value, input int elapsed,
+                                 input string what);
+    case (addr)
+      REG_STATUS: begin
+        check(value[3] === 1'b1, $sformatf("%s: STATUS 0x%03h without STATUS[3]", what, value));
+        check(value[6:5] === 2'b00, $sformatf("%s: STATUS 0x%03h shows the previous run", what, value));
+      end
+      REG_BIST_CYCLES: begin
+        check(value <= 32'(elapsed), $sformatf("%s: BIST_CYCLES %0d, %0d core cycles after the start", what, value,
+                                               elapsed));
+      end
+      default: begin
+        check(value === 32'h0, $sformatf("%s: 0x%03h reads 0x%08h, not cleared", what, addr, value));
+      end
+    endcase
+  endtask
+
+  // A second BIST start after a failing run: every read after the start
+  // shows STATUS[3] with the previous result cleared, in the first data phase
+  // after the write too
+  task automatic test_bist_restart();
+    logic [11:0] result_regs [4];
+    logic [11:0] first_read;
+    phase_t list [$];
+    bit running;
+    int batches;
+    result_regs = '{REG_BIST_RESULT, REG_FAILMAP0, REG_FAILMAP1, REG_BIST_CYCLES};
+    power_up();
+    for (int trial = 0; trial < 10; trial++) begin
+      run_failing_bist($sformatf("trial %0d", trial));
+      expect_read(REG_STATUS, 32'h62, $sformatf("trial %0d: STATUS after the failing run", trial));
+
+      // Second start, then reads in every cycle with STATUS every other one
+      first_read = trial % 5 == 0 ? REG_STATUS : result_regs[trial % 5 - 1];
+      list.delete();
+      list.push_back('{2'b10, 1'b1, REG_BIST_CTRL, 32'h1});
+      list.push_back('{2'b10, 1'b0, first_read, 32'h0});
+      for (int i = 0; i < 24; i++) begin
+        list.push_back('{2'b10, 1'b0, i % 2 == 0 ? REG_STATUS : result_regs[(i / 2 + trial) % 4], 32'h0});
+      end
+      ahb_phases(list);
+      for (int i = 1; i < list.size(); i++) begin
+        check(phase_waits[i] == 0, $sformatf("trial %0d: read %0d after the start waited", trial, i));
+        check_restarted(list[i].addr, phase_data[i], phase_clock[i] - phase_clock[0],
+                        $sformatf("trial %0d, read %0d after the start", trial, i));
+      end
+
+      // STATUS in every cycle until the run ends
+      list.delete();
+      for (int i = 0; i < 16; i++) begin
+        list.push_back('{2'b10, 1'b0, REG_STATUS, 32'h0});
+      end
+      running = 1'b1;
+      batches = 0;
+      while (running && batches < 40) begin
+        ahb_phases(list);
+        foreach (phase_data[i]) begin
+          if (running && phase_data[i][3] === 1'b1) begin
+            check(phase_data[i][6:5] === 2'b00,
+                  $sformatf("trial %0d: STATUS 0x%03h during the second run", trial, phase_data[i]));
+          end else if (running) begin
+            running = 1'b0;
+            check(phase_data[i][6:5] === 2'b01,
+                  $sformatf("trial %0d: STATUS 0x%03h as the second run ends", trial, phase_data[i]));
+          end
+        end
+        batches++;
+      end
+      check(!running, $sformatf("trial %0d: second run never ended", trial));
+      expect_read(REG_BIST_RESULT, 32'h0, $sformatf("trial %0d: result of the passing run", trial));
+      expect_read(REG_FAILMAP0, 32'h0, $sformatf("trial %0d: fail map of the passing run", trial));
+      expect_read(REG_FAILMAP1, 32'h0, $sformatf("trial %0d: fail map of the passing run", trial));
+      expect_read(REG_BIST_CYCLES, 32'd1287, $sformatf("trial %0d: length of the passing run", trial));
+      ahb_write(REG_IRQ_STATUS, 32'h3);
+    end
+  endtask
+
+  // What each result register holds after run_failing_bist and
+  // core_events(count + 3, count + 2, ...)
+  function automatic logic [31:0] value_before_reset(input logic [11:0] addr, input int count);
+    case (addr)
+      REG_STATUS: return 32'h7E0;
+      REG_CANDIDATES: return 32'(count + 3);
+      REG_ABORTS: return 32'(count + 2);
+      REG_BIST_RESULT: return 32'h8001_0003;
+      REG_FAILMAP0: return 32'h8;
+      REG_FAILMAP1: return 32'h8;
+      REG_BIST_CYCLES: return 32'd1287;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // Reads in every cycle while rst_n falls, at several phases of both clocks,
+  // after the core has set every status field it can. A read shows STATUS[0]
+  // as the register file's core_in_reset stood in its data phase. The STATUS
+  // trials check that, so the trials of the other registers use it to find
+  // their reads in the STATUS[0] window.
+  task automatic test_reset_core_status();
+    logic [11:0] regs [7];
+    phase_t list [$];
+    real delay;
+    int trial;
+    int in_reset;
+    bit seen_reset;
+    regs = '{REG_STATUS, REG_CANDIDATES, REG_ABORTS, REG_BIST_RESULT, REG_FAILMAP0, REG_FAILMAP1, REG_BIST_CYCLES};
+    power_up();
+    trial = 0;
+    foreach (regs[r]) begin
+      for (int phase = 0; phase < 6; phase++) begin
+        write_tables(trial);
+        ahb_write(REG_COMMIT, 32'h1);
+        poll(REG_COMMIT, 32'h1, 32'h0, 30, "commit before the core reset");
+        run_failing_bist($sformatf("trial %0d", trial));
+        core_events(3 + trial, 2 + trial, 4'b1111);
+        hclk_cycles(12);
+        expect_read(REG_STATUS, 32'h7E0, $sformatf("trial %0d: STATUS before the core reset", trial));
+
+        list.delete();
+        for (int i = 0; i < 32; i++) begin
+          list.push_back('{2'b10, 1'b0, regs[r], 32'h0});
+        end
+        delay = 10.0 + 0.43 * phase + 0.07 * r;
+        fork
+          ahb_phases(list);
+          begin
+            #(delay);
+            rst_n = 1'b0;
+            #(CORE_RESET_NS);
+            rst_n = 1'b1;
+          end
+        join
+
+        check(phase_data[0] === value_before_reset(regs[r], trial),
+              $sformatf("trial %0d: 0x%03h reads 0x%08h before the core reset", trial, regs[r], phase_data[0]));
+        in_reset = 0;
+        seen_reset = 1'b0;
+        foreach (phase_data[i]) begin
+          if (regs[r] == REG_STATUS) begin
+            check(phase_data[i][0] === phase_core_reset[i],
+                  $sformatf("trial %0d, read %0d: STATUS 0x%03h, core_in_reset %b", trial, i, phase_data[i],
+                            phase_core_reset[i]));
+          end
+          if (phase_core_reset[i] === 1'b1) begin
+            in_reset++;
+            seen_reset = 1'b1;
+            check(phase_data[i] === (regs[r] == REG_STATUS ? 32'h3 : 32'h0),
+                  $sformatf("trial %0d, read %0d with STATUS[0] set (%0d in the window): 0x%03h reads 0x%08h", trial,
+                            i, in_reset, regs[r], phase_data[i]));
+          end else if (seen_reset && regs[r] == REG_STATUS) begin
+            check(phase_data[i] === 32'h2, $sformatf("trial %0d, read %0d: STATUS 0x%03h after the core reset",
+                                                     trial, i, phase_data[i]));
+          end
+        end
+        check(in_reset >= 6, $sformatf("trial %0d: only %0d reads with STATUS[0] set", trial, in_reset));
+        check(phase_core_reset[31] === 1'b0, $sformatf("trial %0d: core still in reset after the reads", trial));
+        poll(REG_STATUS, 32'h1, 32'h0, 20, "core leaves reset");
+        expect_read(regs[r], regs[r] == REG_STATUS ? 32'h2 : 32'h0,
+                    $sformatf("trial %0d: after the core reset", trial));
+        ahb_write(REG_IRQ_STATUS, 32'h3);
+        trial++;
+      end
+    end
+  endtask
+
+  // Wait states of IDLE and BUSY data phases
+  task automatic run_and_check_idle(input phase_t list [$], input string what);
+    ahb_phases(list);
+    foreach (list[i]) begin
+      if (list[i].trans == 2'b00 || list[i].trans == 2'b01) begin
+        check(phase_waits[i] == 0, $sformatf("%s: %0s in phase %0d took %0d wait states", what,
+                                             list[i].trans == 2'b00 ? "IDLE" : "BUSY", i, phase_waits[i]));
+      end
+    end
+  endtask
+
+  // IDLE and BUSY transfers with hsel high never wait, after a COMMIT write
+  // of 0 or 1 and all through a busy commit. A staged table write during the
+  // commit still waits for its end. Other transfers may wait while the commit
+  // is busy, so only the IDLE and BUSY data phases are checked.
+  task automatic test_idle_commit();
+    phase_t list [$];
+    int start_accepts;
+    int start_bank;
+    power_up();
+
+    // BUSY belongs inside a burst, so every transfer here is an INCR burst
+    hburst = 3'b001;
+
+    // COMMIT written with 0 starts nothing
+    start_accepts = accepts;
+    list.delete();
+    list.push_back('{2'b10, 1'b1, REG_COMMIT, 32'h0});
+    list.push_back('{2'b00, 1'b0, REG_STATUS, 32'h0});
+    list.push_back('{2'b00, 1'b1, REG_COMMIT, 32'h0});
+    list.push_back('{2'b10, 1'b1, REG_COMMIT, 32'h0});
+    list.push_back('{2'b10, 1'b0, REG_ID, 32'h0});
+    list.push_back('{2'b01, 1'b0, REG_CTRL, 32'h0});
+    list.push_back('{2'b11, 1'b0, REG_CTRL, 32'h0});
+    list.push_back('{2'b00, 1'b0, REG_ID, 32'h0});
+    run_and_check_idle(list, "after a COMMIT write of 0");
+    check(phase_data[4] === 32'h5244_4F01, "ID read between COMMIT writes of 0");
+    hclk_cycles(20);
+    check(accepts == start_accepts, "a COMMIT write of 0 started a commit");
+    expect_read(REG_COMMIT, 32'h0, "COMMIT after writes of 0");
+
+    // A commit to a free bank with IDLE transfers right behind the write
+    write_tables(10);
+    start_accepts = accepts;
+    list.delete();
+    list.push_back('{2'b10, 1'b1, REG_COMMIT, 32'h1});
+    for (int i = 0; i < 8; i++) begin
+      list.push_back('{2'b00, i[0], REG_STATUS, 32'h0});
+    end
+    run_and_check_idle(list, "commit to a free bank");
+    poll(REG_COMMIT, 32'h1, 32'h0, 30, "commit to a free bank ends");
+    check(accepts == start_accepts + 1, "commit to a free bank taken once");
+    check_bank(int'(active_bank), 10, "commit to a free bank");
+
+    // A commit held by a bank in use: IDLE trains, IDLE behind reads, and
+    // BUSY inside an incrementing burst, in every cycle of the commit
+    @(negedge clk);
+    bank_in_use = 2'b00;
+    bank_in_use[~active_bank] = 1'b1;
+    write_tables(20);
+    start_accepts = accepts;
+    start_bank = int'(active_bank);
+    list.delete();
+    list.push_back('{2'b10, 1'b1, REG_COMMIT, 32'h1});
+    for (int i = 0; i < 8; i++) begin
+      list.push_back('{2'b00, 1'b0, REG_ID, 32'h0});
+    end
+    run_and_check_idle(list, "IDLE after COMMIT");
+    for (int round = 0; round < 4; round++) begin
+      list.delete();
+      list.push_back('{2'b10, 1'b0, REG_ID, 32'h0});
+      list.push_back('{2'b01, 1'b0, REG_CTRL, 32'h0});
+      list.push_back('{2'b01, 1'b0, REG_CTRL, 32'h0});
+      list.push_back('{2'b11, 1'b0, REG_CTRL, 32'h0});
+      list.push_back('{2'b01, 1'b0, REG_STATUS, 32'h0});
+      list.push_back('{2'b11, 1'b0, REG_STATUS, 32'h0});
+      list.push_back('{2'b00, 1'b1, REG_LEVEL_COST + 12'h8, 32'hEE});
+      list.push_back('{2'b00, 1'b0, REG_ID, 32'h0});
+      list.push_back('{2'b10, 1'b0, REG_COMMIT, 32'h0});
+      list.push_back('{2'b00, 1'b0, REG_ID, 32'h0});
+      for (int i = 0; i < round; i++) begin
+        list.push_back('{2'b00, 1'b0, REG_ID, 32'h0});
+      end
+      run_and_check_idle(list, $sformatf("busy commit, round %0d", round));
+      check(phase_data[0] === 32'h5244_4F01, "ID read in a burst during the commit");
+      check(phase_data[5][2] === 1'b1, "STATUS shows the commit busy");
+      check(phase_data[8] === 32'h1, "COMMIT reads busy");
+    end
+    expect_read(REG_LEVEL_COST + 12'h8, 32'd22, "IDLE write to a staged register has no effect");
+
+    // A staged write waits for the commit, which copies the value from before it
+    fork
+      begin
+        list.delete();
+        list.push_back('{2'b10, 1'b1, REG_LEVEL_COST + 12'h8, 32'd99});
+        list.push_back('{2'b00, 1'b0, REG_ID, 32'h0});
+        list.push_back('{2'b00, 1'b0, REG_ID, 32'h0});
+        run_and_check_idle(list, "staged write during the commit");
+      end
+      begin
+        hclk_cycles(20);
+        check(hreadyout === 1'b0 && commit_busy === 1'b1, "staged write not held during the commit");
+        check(staged_level_cost[2] == 8'd22, "staged register changed while held");
+        @(negedge clk);
+        bank_in_use = 2'b00;
+      end
+    join
+    check(phase_waits[0] > 15, $sformatf("staged write waited only %0d cycles", phase_waits[0]));
+    check(accepts == start_accepts + 1, "held commit taken once");
+    check(int'(active_bank) != start_bank, "held commit switches the bank");
+    check_bank(int'(active_bank), 20, "commit copies the values from before the held write");
+    expect_read(REG_COMMIT, 32'h0, "commit ended before the held write completed");
+    expect_read(REG_LEVEL_COST + 12'h8, 32'd99, "held write done after the commit");
+    hburst = 3'b000;
+  endtask
+
   // ------------------------------------------------------------------- main
 
   initial begin
@@ -1579,6 +1971,9 @@ module rdo_infra_tb;
       "bist_fault": test_bist_fault();
       "bist_reset": test_bist_reset();
       "sram": test_sram();
+      "bist_restart": test_bist_restart();
+      "reset_core_status": test_reset_core_status();
+      "idle_commit": test_idle_commit();
       default: begin
         $error("unknown test %s", test_name);
         errors++;
