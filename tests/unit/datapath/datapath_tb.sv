@@ -8,6 +8,7 @@
 //   +test=stream     sustained streams of 16x16 (all types) and 32x32 (DCT)
 //   +test=framing    framing errors, invalid sizes and empty masks mixed in
 //   +test=threshold  md_threshold active on some blocks
+//   +test=bist_boundary  BIST starts in mid-stream, no header taken after it
 //   +test=file +cases=F  candidates from a hex file, one a line: [3:0] size,
 //                    [19:4] mask, [35:20] lambda, [51:36] residual seed and
 //                    [55:52] the winner type to expect (F: the bench's own)
@@ -37,6 +38,11 @@ module datapath_tb;
   logic [31:0] md_cost;
   logic [31:0] md_threshold = '1;
   logic [7:0] md_threshold_block = 8'hFF;
+  logic hsel = 1'b0;
+  logic [11:0] haddr = '0;
+  logic [1:0] htrans = 2'b00;
+  logic hwrite = 1'b0;
+  logic [31:0] hwdata = '0;
   logic [31:0] hrdata;
   logic hreadyout;
   logic hresp;
@@ -64,15 +70,15 @@ module datapath_tb;
     .md_cost(md_cost),
     .md_threshold(md_threshold),
     .md_threshold_block(md_threshold_block),
-    .hsel(1'b0),
-    .haddr(12'h000),
-    .htrans(2'b00),
-    .hwrite(1'b0),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
     .hsize(3'b010),
     .hburst(3'b000),
     .hprot(4'b0011),
-    .hwdata(32'h0),
-    .hready(1'b1),
+    .hwdata(hwdata),
+    .hready(hreadyout),
     .hrdata(hrdata),
     .hreadyout(hreadyout),
     .hresp(hresp),
@@ -107,7 +113,8 @@ module datapath_tb;
     logic [7:0] block;
     logic [7:0] tag;
     int early_last;       // beat index that carries an early res_last, or -1
-    bit missing_last;     // final beat without res_last, then one more beat with it
+    bit missing_last;     // final beat without res_last, then discard_beats more, the last with it
+    int discard_beats;
     int expect_type;      // winner type the bench is told to expect, or -1
     int residual [32][32];
   } cand_t;
@@ -258,6 +265,11 @@ module datapath_tb;
   int gap_pct = 0;
   int ready_low_pct = 0;
   bit taken = 1'b0;
+  int offered_candidate = -1;
+  int offered_beat = 0;
+  int taken_candidate = -1;
+  int taken_beat = 0;
+  longint header_times [$];
 
   task automatic send_all();
     while (source.size() > 0) begin
@@ -268,6 +280,7 @@ module datapath_tb;
       int h;
       int total;
       c = source.pop_front();
+      offered_candidate++;
       beats.push_back({68'h0, c.tag, c.block, c.lambda, 8'h00, c.mask, c.size});
       lasts.push_back(1'b0);
       w = c.size < 4'd14 ? width_of(c.size) : 4;
@@ -291,8 +304,10 @@ module datapath_tb;
         end
         lasts[c.early_last] = 1'b1;
       end else if (c.missing_last) begin
-        beats.push_back(128'h1234);
-        lasts.push_back(1'b1);
+        for (int b = 0; b < c.discard_beats; b++) begin
+          beats.push_back(128'h1234 + 128'(b));
+          lasts.push_back(b == c.discard_beats - 1);
+        end
       end else begin
         lasts[total - 1] = 1'b1;
       end
@@ -309,6 +324,7 @@ module datapath_tb;
         res_valid = 1'b1;
         res_data = beats[b];
         res_last = lasts[b];
+        offered_beat = b;
         do @(negedge clk); while (!taken);
       end
       res_valid = 1'b0;
@@ -325,6 +341,13 @@ module datapath_tb;
 
   always @(posedge clk) begin
     taken <= res_valid && res_ready;
+    if (rst_n && res_valid && res_ready) begin
+      taken_candidate <= offered_candidate;
+      taken_beat <= offered_beat;
+      if (offered_beat == 0) begin
+        header_times.push_back(cycle);
+      end
+    end
   end
 
   always @(posedge clk) begin
@@ -347,6 +370,7 @@ module datapath_tb;
   expect_t packet;
   bit packet_open = 1'b0;
   int packet_beat = 0;
+  longint packet_end_times [$];
 
   always @(posedge clk) begin
     if (rst_n && coef_valid && coef_ready) begin
@@ -367,10 +391,45 @@ module datapath_tb;
         packet_beat++;
         if (coef_last) begin
           packet_open = 1'b0;
+          packet_end_times.push_back(cycle);
         end
       end
     end
   end
+
+  // ---------------------------------------------------------------------
+  // AHB master, one transfer at a time, driven at the falling edge of hclk
+
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_BIST_CTRL = 12'h010;
+  localparam logic [11:0] REG_BIST_CYCLES = 12'h0C0;
+
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata);
+    @(negedge hclk);
+    while (!hreadyout) @(negedge hclk);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    haddr = address;
+    hwrite = write;
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    hwdata = wdata;
+    while (!hreadyout) @(negedge hclk);
+    rdata = hrdata;
+    @(posedge hclk);
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    ahb_transfer(1'b1, address, data, unused);
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    ahb_transfer(1'b0, address, 32'h0, data);
+  endtask
 
   // ---------------------------------------------------------------------
   // Tests
@@ -386,6 +445,7 @@ module datapath_tb;
     c.tag = 8'(next_tag);
     c.early_last = -1;
     c.missing_last = 1'b0;
+    c.discard_beats = 1;
     c.expect_type = -1;
     next_tag++;
     for (int r = 0; r < 32; r++) begin
@@ -507,6 +567,118 @@ module datapath_tb;
     wait_done(200000);
   endtask
 
+  // A BIST start while a stream of 8x8 candidates runs with res_valid always
+  // high. Each candidate ends in one of three ways: a discard after a final
+  // beat without res_last, an early res_last on residual beat 5, or by count.
+  // The write starts when beat `trigger` of the third candidate is taken, for
+  // every beat of it, so that the start meets each point of the framing.
+  // The start reaches the core within START_BOUND cycles of the write's data
+  // phase: one hclk cycle for the register (3.4 clk cycles), three clk edges
+  // through the synchroniser, one for the drain request and three for the
+  // input flops and the registered res_ready, with margin. No header may be
+  // taken after that until the run has ended, which is at least BIST_RUN
+  // cycles after the last packet of the candidates already taken.
+  localparam int START_BOUND = 16;
+  localparam int BIST_RUN = 1287;
+
+  task automatic bist_during_stream(input int ending, input int trigger);
+    int first_candidate;
+    int first_header;
+    int first_packet;
+    int first_md;
+    longint written;
+    int admitted;
+    bit busy_seen;
+    logic [31:0] status;
+    logic [31:0] bist_cycles;
+    string what;
+    what = $sformatf("%s, write from beat %0d of the third candidate",
+                     ending == 0 ? "discard" : (ending == 1 ? "early res_last" : "ending by count"), trigger);
+    first_candidate = offered_candidate + 1;
+    first_header = header_times.size();
+    first_packet = packet_end_times.size();
+    first_md = md_count;
+    for (int n = 0; n < 10; n++) begin
+      cand_t c;
+      c = make(4'd1, 16'h0001, 40);
+      if (ending == 0) begin
+        c.missing_last = 1'b1;
+        c.discard_beats = 2;
+      end else if (ending == 1) begin
+        c.early_last = 5;
+      end
+      source.push_back(c);
+    end
+    busy_seen = 1'b0;
+    written = 0;
+    fork
+      send_all();
+      begin
+        wait (taken_candidate > first_candidate + 2
+              || (taken_candidate == first_candidate + 2 && taken_beat >= trigger));
+        reg_write(REG_BIST_CTRL, 32'h1);
+        written = cycle;
+        for (int poll = 0; poll < 1000; poll++) begin
+          reg_read(REG_STATUS, status);
+          busy_seen |= status[3];
+          if (busy_seen && !status[3] && status[5]) break;
+        end
+      end
+    join
+    wait_done(20000);
+
+    if (!busy_seen) begin
+      fail({what, ": STATUS[3] never read 1 after the BIST_CTRL write"});
+    end
+    if (!status[5] || status[3] || status[6]) begin
+      fail($sformatf("%s: STATUS 0x%08h at the end, expected the run done and passed", what, status));
+    end
+    reg_read(REG_BIST_CYCLES, bist_cycles);
+    if (bist_cycles != 32'(BIST_RUN)) begin
+      fail($sformatf("%s: BIST_CYCLES %0d, expected %0d", what, bist_cycles, BIST_RUN));
+    end
+    if (md_count - first_md != 10) begin
+      fail($sformatf("%s: %0d results for 10 candidates", what, md_count - first_md));
+    end
+
+    // Headers taken before the start reached the core, then any taken before
+    // the run could have ended
+    admitted = 0;
+    while (first_header + admitted < header_times.size()
+           && header_times[first_header + admitted] <= written + START_BOUND) begin
+      admitted++;
+    end
+    if (admitted > 0 && admitted < 10) begin
+      longint next;
+      longint drained;
+      int early;
+      next = header_times[first_header + admitted];
+      drained = packet_end_times[first_packet + admitted - 1];
+      early = 0;
+      for (int n = admitted; n < 10; n++) begin
+        if (header_times[first_header + n] < drained + BIST_RUN) early++;
+      end
+      if (early > 0) begin
+        fail({what, $sformatf(": %0d headers taken after the start reached the core and before the run could end,",
+                              early), $sformatf(" the first %0d cycles after the BIST_CTRL write", next - written)});
+      end
+    end
+  endtask
+
+  task automatic test_bist_boundary();
+    gap_pct = 0;
+    ready_low_pct = 0;
+    for (int trigger = 0; trigger <= 10; trigger++) begin
+      bist_during_stream(0, trigger);
+    end
+    for (int trigger = 0; trigger <= 5; trigger++) begin
+      bist_during_stream(1, trigger);
+    end
+    for (int trigger = 0; trigger <= 8; trigger++) begin
+      bist_during_stream(2, trigger);
+    end
+  endtask
+
   task automatic test_threshold();
     gap_pct = 0;
     ready_low_pct = 10;
@@ -553,7 +725,8 @@ module datapath_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
-    repeat (4) @(posedge hclk);
+    // Both resets past the 15 ns minimum
+    repeat (7) @(posedge hclk);
     hresetn = 1'b1;
     rst_n = 1'b1;
     repeat (10) @(posedge clk);
@@ -563,6 +736,7 @@ module datapath_tb;
       "stream": test_stream();
       "framing": test_framing();
       "threshold": test_threshold();
+      "bist_boundary": test_bist_boundary();
       "file": test_file();
       "stream32": begin
         for (int n = 0; n < 8; n++) source.push_back(make(4'd3, 16'h0001, 3));
@@ -576,9 +750,10 @@ module datapath_tb;
     if (errors == 0 && md_count > 0) begin
       $display("1 passed, 0 failed");
       $finish;
+    end else begin
+      $display("0 passed, 1 failed");
+      $fatal(1, "datapath bench failed");
     end
-    $display("0 passed, 1 failed");
-    $fatal(1, "datapath bench failed");
   end
 
   initial begin

@@ -5,7 +5,7 @@
 set -u
 cd "$(dirname "$0")/../../.."
 
-tests_default=(sizes framing threshold stream "file +cases=tests/cases/datapath/mixed.hex")
+tests_default=(sizes framing threshold stream bist_boundary "file +cases=tests/cases/datapath/mixed.hex")
 four_state=0
 tests=()
 for argument in "$@"; do
