@@ -419,8 +419,15 @@ sdc-environment-case:
 EARLY_OUT := $(BUILD)/signoff/rdo_lane.ci_early
 
 .PHONY: ci ci-signoff-sources ci-place ci-gds ci-route ci-bist-path ci-early ci-placed-checks ci-final-checks ci-equiv
-ci: ci-signoff-sources model-test ci-early ci-placed-checks ci-route ci-final-checks ci-bist-path checks-selftest \
-	ci-equiv
+ci: ci-signoff-sources model-test unit-regressions ci-early ci-placed-checks ci-route ci-final-checks ci-bist-path \
+	checks-selftest ci-equiv
+
+# The unit tests that each failed on a fault of release 1.3 and pass on its mend
+.PHONY: unit-regressions
+unit-regressions:
+	tests/unit/infra/run.sh bist_restart reset_core_status idle_commit
+	tests/unit/datapath/run.sh bist_boundary
+	tests/unit/lane_fixes/run.sh
 
 ci-signoff-sources:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS)

@@ -45,6 +45,11 @@ Target                     What it does
 ``power-sources``          the bump feed points of static IR, written into
                            ``signoff/rdo_lane.toml`` from the routed DEF
 ``checks-selftest``        each of our checks on its bad input, which it must fail
+``unit-regressions``       the unit tests of the faults mended since release 1.3 (below), which
+                           CI runs
+``bist-mode-paths``        the worst setup and hold of the paths from the BIST controller's
+                           ``bist_mode`` register in ``func`` and ``mbist``, on the final
+                           database and SPEF
 ``ci``                     what CI runs (below)
 ``signoff``                a clean rebuild to GDS, then ``signoff run signoff/rdo_lane.toml``
                            and our own checks
@@ -85,7 +90,8 @@ Target                     What it does
 ``eco-metal``              a metal-only ECO of the final database from a patch
                            (``ECO_NAME``, ``ECO_PATCH``) into ``build/eco/NAME/``
 ``trial``                  the metal trial of ``trial/metal-1/``: its synthesis, ECO, ID
-                           reads, the all-bits revision ECO and its sign-off
+                           reads, the all-bits revision ECO and its sign-off, on the release
+                           1.3 layout (commit cc6aef9, below)
 ``doc-images``             the README's pictures, scaled down from the flow's (ImageMagick)
 ``clean``                  removes the build products
 =========================  =====================================================================
@@ -278,7 +284,9 @@ writes them into ``build/eco/NAME/base.sha256``. Sign-off of the ECO needs a con
 own, with the new RTL in its design description, the resynthesised RTL as ``files.synth`` for
 the equivalence check, the ECO's DEF and GDS as ``files.def`` and ``files.gds``, and a
 ``[frozen]`` section against the base's final DEF that keeps ``base_layers``, ``pins`` and
-``outline``. The trial in ``trial/metal-1/`` is an example (run metal-trial-1).
+``outline``. The trial in ``trial/metal-1/`` is an example (run metal-trial-1). Its RTL and patch
+were written for release 1.3, so ``make trial`` runs at commit cc6aef9, whose build gives that
+layout. It is not part of CI, and the later layout does not need it.
 
 Timing sessions. Every session times a gate's inputs one by one, as sign-off's timer does
 (``tools/layout_settings.tcl``). A session on extracted wires reads the SPEF before the
@@ -473,8 +481,11 @@ number. ``scripts/port_margins.py`` must pass on a port of each direction and fa
 group, and with ``--tolerance 25`` fail on a ``res_`` hold of 10.8 ps and pass at 10 ps.
 ``scripts/check_handoff.py`` must pass on a nine-cell sample and fail on a copy with one pin
 moved to another net, and ``scripts/worst_paths.py`` must read a short sign-off folder and fail on
-the same folder with its setup report cut after line 40. ``make checks-selftest`` runs 41 cases
-in all, 30 bad inputs and 11 good ones.
+the same folder with its setup report cut after line 40. ``flow/bist_mode_paths.tcl`` must fail
+on the functional constraints with the ``bist_mode`` register held at 0 by case analysis, as the
+constraints of release 1.3 held it, which leaves its paths untimed
+(``tests/cases/checks/bist_mode_held.sdc``, on the final database). ``make checks-selftest`` runs
+42 cases in all, 31 bad inputs and 11 good ones.
 
 ``make checks-final-selftest`` runs thirteen cases of the checks that read the final netlist or its
 SPEF, on copies of it that ``tests/cases/checks/final_netlist_break.py`` writes with one fault
@@ -583,6 +594,7 @@ the project uses, then runs ``make -k ci``, which runs:
 
 #. ``signoff run signoff/rdo_lane.toml --only lock,design,bench,coverage,mutants``
 #. the model's tests
+#. the unit tests of the faults mended since release 1.3 (``make unit-regressions``)
 #. the flow at full size through detailed routing and the final views
 #. ``signoff run signoff/rdo_lane.toml --early`` on the placed DEF, into its own folder
 #. the floorplan check on the placed design and the four-state reset check of the RTL

@@ -322,7 +322,18 @@ of every column release (``--run`` traces another run, ``--size`` another
 size). Neither is a sign-off run.
 
 The unit benches under ``tests/unit/`` (arithmetic, engine, datapath,
-infrastructure, release, SRAM gate) are run by hand, not in CI. The SRAM gate
+infrastructure, release, SRAM gate, lane fixes) are run by hand, apart from the
+tests that CI runs as ``make unit-regressions``. Each of those failed on a
+fault of release 1.3 and passes on its mend: ``bist_restart``,
+``reset_core_status`` and ``idle_commit`` of the infrastructure bench (the
+previous run's BIST result after a second start, the status from before a core
+reset, wait states on IDLE and BUSY transfers), ``bist_boundary`` of the
+datapath bench (a BIST start behind candidates that end on an early
+``res_last`` or a discard), and the lane fixes bench. That bench builds the
+lane with its real engines and compares every result and level of narrow
+candidates sent right behind wide ones with the reference model
+(``tests/cases/lane_fixes/``, written by ``tests/unit/lane_fixes/gen_cases.py``).
+The SRAM gate
 bench (``tests/unit/sram_gate/run.sh``) runs each SRAM wrapper with its macro
 clock gates beside the ungated wrapper of release 1.0.1 (commit c2ab601, read
 from the repository's history), both behind a unit gate with its own random
