@@ -165,7 +165,7 @@ correlate = $(PYTHON) scripts/correlate.py --signoff $(BAD)/correlation/$(1) --c
 
 # The port margins' cases: a port of each direction, and a port of no group
 port_margins = $(PYTHON) scripts/port_margins.py --signoff $(BAD)/port_margins/$(1) --modes func --run selftest \
-	--rst $(SELFTEST)/ports.rst
+	--rst $(SELFTEST)/ports.rst --pending /dev/null
 
 # The chapter tables' cases read the same small folder: $(call integration_tables,RST[,FOLDER])
 integration_tables = $(PYTHON) scripts/integration_tables.py --handoff $(SELFTEST)/views/$(or $(2),good)/handoff \
@@ -310,6 +310,10 @@ checks-selftest:
 		$(call port_margins,timing_unknown) --check)
 	$(call expect_failure,port_tolerance,^port margins: func res_ inputs hold at FF 10.8 ps is under the tolerance of 25 ps FAIL$$,\
 		$(call port_margins,timing) --tolerance 25)
+	$(call expect_pass,port_tolerance_listed,^port margins: func res_ inputs hold at FF 10.8 ps is under the tolerance of 25 ps listed in .*pending_listed as port-tolerance$$,\
+		$(call port_margins,timing) --tolerance 25 --pending $(BAD)/port_margins/pending_listed)
+	$(call expect_failure,port_tolerance_stale,^port margins: every group keeps 10 ps.* still lists port-tolerance FAIL$$,\
+		$(call port_margins,timing) --tolerance 10 --pending $(BAD)/port_margins/pending_listed)
 	$(call expect_pass,port_tolerance_good,^port margins: every group keeps 10 ps of setup and hold in func PASS$$,\
 		$(call port_margins,timing) --tolerance 10)
 	@mkdir -p $(SELFTEST)/handoff/good $(SELFTEST)/handoff/moved
@@ -329,7 +333,7 @@ checks-selftest:
 		$(PYTHON) scripts/worst_paths.py $(BAD)/worst_paths/good)
 	$(call expect_failure,worst_paths_cut,^worst paths: .*cut/timing/func/SS/setup\.rpt:40: the path ends before its .data required time. FAIL$$,\
 		$(PYTHON) scripts/worst_paths.py $(BAD)/worst_paths/cut)
-	@echo "42 passed, 0 failed"
+	@echo "44 passed, 0 failed"
 
 # Scan shift power at TT on the final netlist and its SPEF with every clock gate open: random data
 # in all 16 chains (activity 0.5) and a pattern that changes every flop in every cycle (1.0)

@@ -99,6 +99,9 @@ def table(folder, modes, run):
     return lines, rows
 
 
+PENDING_KEY = "port-tolerance"
+
+
 def short_of(rows, tolerance):
     """Each group's side whose slack falls under the clock tolerance."""
     misses = []
@@ -135,6 +138,8 @@ def main():
     parser.add_argument("--check", action="store_true")
     parser.add_argument("--tolerance", type=float,
                         help="ps of setup and hold that every group must keep, so that the clock may move that far")
+    parser.add_argument("--pending", default="signoff/pending",
+                        help="listed misses; a row port-tolerance lets the tolerance's misses pass as listed")
     args = parser.parse_args()
 
     try:
@@ -147,10 +152,18 @@ def main():
         print(f"port margins: {error} FAIL")
         return 1
     if args.tolerance is not None:
+        try:
+            listed = PENDING_KEY in {line.split()[0] for line in open(args.pending) if line.strip()}
+        except OSError:
+            listed = False
         misses = short_of(rows, args.tolerance)
         for miss in misses:
-            print(f"port margins: {miss} FAIL")
+            print(f"port margins: {miss} " + (f"listed in {args.pending} as {PENDING_KEY}" if listed else "FAIL"))
         if misses:
+            return 0 if listed else 1
+        if listed:
+            print(f"port margins: every group keeps {args.tolerance:g} ps, but {args.pending} still lists "
+                  f"{PENDING_KEY} FAIL")
             return 1
         print(f"port margins: every group keeps {args.tolerance:g} ps of setup and hold in "
               f"{', '.join(args.modes)} PASS")
