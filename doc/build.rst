@@ -478,14 +478,16 @@ show the line, and a folder without ``readback.txt`` must fail. ``scripts/correl
 three ends of each side with sign-off's and the flow's slacks, which must pass with the margins
 they give, and fails on an end that the flow leaves untimed and on a sign-off slack that is no
 number. ``scripts/port_margins.py`` must pass on a port of each direction and fail on a port of no
-group, and with ``--tolerance 25`` fail on a ``res_`` hold of 10.8 ps and pass at 10 ps.
+group, and with ``--tolerance 25`` fail on a ``res_`` hold of 10.8 ps and pass at 10 ps. With a
+pending list that has the row ``port-tolerance``, the miss at 25 ps must pass as listed and the
+pass at 10 ps must fail, because the row would then be stale.
 ``scripts/check_handoff.py`` must pass on a nine-cell sample and fail on a copy with one pin
 moved to another net, and ``scripts/worst_paths.py`` must read a short sign-off folder and fail on
 the same folder with its setup report cut after line 40. ``flow/bist_mode_paths.tcl`` must fail
 on the functional constraints with the ``bist_mode`` register held at 0 by case analysis, as the
 constraints of release 1.3 held it, which leaves its paths untimed
 (``tests/cases/checks/bist_mode_held.sdc``, on the final database). ``make checks-selftest`` runs
-42 cases in all, 31 bad inputs and 11 good ones.
+44 cases in all, 32 bad inputs and 12 good ones.
 
 ``make checks-final-selftest`` runs thirteen cases of the checks that read the final netlist or its
 SPEF, on copies of it that ``tests/cases/checks/final_netlist_break.py`` writes with one fault
