@@ -426,10 +426,11 @@ EARLY_OUT := $(BUILD)/signoff/rdo_lane.ci_early
 ci: ci-signoff-sources model-test unit-regressions ci-early ci-placed-checks ci-route ci-final-checks ci-bist-path \
 	checks-selftest ci-equiv
 
-# The unit tests that each failed on a fault of release 1.3 and pass on its mend
+# The unit tests that each failed on a fault of release 1.3 and pass on its mend, and the fault in
+# every macro that catches a surviving mutant of the fail map
 .PHONY: unit-regressions
 unit-regressions:
-	tests/unit/infra/run.sh bist_restart reset_core_status idle_commit
+	tests/unit/infra/run.sh bist_restart reset_core_status idle_commit bist_every_macro
 	tests/unit/datapath/run.sh bist_boundary
 	tests/unit/lane_fixes/run.sh
 

@@ -258,7 +258,14 @@ a write select of the cost tables, now caught by the IDTX-only probe of
 ``+test=tables``, and bit 2 of the height compare in ``tile_bypass`` inverted
 where the sequencer loads the inverse countdown, which gives 32x32 the slower
 constant, keeps every result right and is now caught by the workload's
-interval check at 548 cycles against 540). Seven survivors have no test, for these reasons:
+interval check at 548 cycles against 540). One survivor is caught only
+outside the sign-off runs: FAILMAP0 bit 3 stuck at 0 in the fabric's view of
+the fail map. The top-level bench injects faults into a few macros only, and
+it is locked. The infrastructure bench's ``bist_every_macro`` and
+``bist_fault`` both fail on it (``read 0x018 = 0x00000000, expected
+0x00000008``, on a copy of the RTL with the mutant, run lane-fixes-1), but
+the mutant check runs the sign-off runs alone, so it still counts as a
+survivor there. Seven survivors have no test, for these reasons:
 
 =======================================  ===============================================
 Mutant                                   Why no run catches it
@@ -327,7 +334,9 @@ tests that CI runs as ``make unit-regressions``. Each of those failed on a
 fault of release 1.3 and passes on its mend: ``bist_restart``,
 ``reset_core_status`` and ``idle_commit`` of the infrastructure bench (the
 previous run's BIST result after a second start, the status from before a core
-reset, wait states on IDLE and BUSY transfers), ``bist_boundary`` of the
+reset, wait states on IDLE and BUSY transfers), ``bist_every_macro`` of the
+same bench (a stuck-at fault in each of the 36 macros in turn, each of which
+must show as its own fail-map bit, index and address), ``bist_boundary`` of the
 datapath bench (a BIST start behind candidates that end on an early
 ``res_last`` or a discard), and the lane fixes bench. That bench builds the
 lane with its real engines and compares every result and level of narrow

@@ -1497,6 +1497,50 @@ module rdo_infra_tb;
     check_bank(1, 1, "BIST leaves the tables alone");
   endtask
 
+  // Fault target of each macro index
+  function automatic string macro_name(input int macro);
+    if (macro < 4) begin
+      return $sformatf("g_res[%0d].u_sram.u_macro", macro);
+    end else if (macro < 12) begin
+      return $sformatf("g_row[%0d].u_sram.u_macro", macro - 4);
+    end else if (macro < 20) begin
+      return $sformatf("g_fwd[%0d].u_sram.u_macro", macro - 12);
+    end else if (macro < 28) begin
+      return $sformatf("g_inv[%0d].u_sram.u_macro", macro - 20);
+    end
+    return $sformatf("g_coef[%0d].u_sram.u_macro", macro - 28);
+  endfunction
+
+  // One stuck-at fault in each macro in turn, at a word, bit and value that
+  // change with the macro and the seed, then a clean run
+  task automatic test_bist_every_macro();
+    int words;
+    int addr;
+    int bit_index;
+    bit value;
+    power_up();
+    write_tables(2);
+    ahb_write(REG_COMMIT, 32'h1);
+    poll(REG_COMMIT, 32'h1, 32'h0, 30, "commit ends");
+
+    for (int macro = 0; macro < MACROS; macro++) begin
+      words = macro >= 12 && macro < 28 ? 64 : 128;
+      addr = (37 * macro + 11 * seed) % words;
+      bit_index = (23 * macro + 5 * seed) % 64;
+      value = 1'((macro + seed) % 2);
+      rdo_sram_fault_pkg::stuck_macro = macro_name(macro);
+      rdo_sram_fault_pkg::stuck_addr = addr;
+      rdo_sram_fault_pkg::stuck_bit = bit_index;
+      rdo_sram_fault_pkg::stuck_value = value;
+      run_bist_expect(36'h1 << macro, macro, addr,
+                      $sformatf("macro %0d, word %0d bit %0d stuck at %0d", macro, addr, bit_index, value));
+    end
+
+    clear_faults();
+    run_bist_expect('0, 0, 0, "clean run after the faults");
+    check_bank(1, 2, "BIST leaves the tables alone");
+  endtask
+
   // Resets during a BIST run
   task automatic test_bist_reset();
     logic [31:0] value;
@@ -1969,6 +2013,7 @@ module rdo_infra_tb;
       "reset_overlap": test_reset_overlap();
       "bist": test_bist();
       "bist_fault": test_bist_fault();
+      "bist_every_macro": test_bist_every_macro();
       "bist_reset": test_bist_reset();
       "sram": test_sram();
       "bist_restart": test_bist_restart();

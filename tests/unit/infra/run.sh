@@ -9,7 +9,7 @@ mkdir -p build/infra
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
   tests=(sram ahb counters commit reset_core reset_fabric reset_fabric_wait reset_requests reset_overlap reset_release
-         reset_sweep bist bist_fault bist_reset bist_restart reset_core_status idle_commit)
+         reset_sweep bist bist_fault bist_every_macro bist_reset bist_restart reset_core_status idle_commit)
 fi
 
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
