@@ -346,8 +346,8 @@ engines' line units and doubles the cycles of every pass. It is still above
 110,000 cells, and the whole sign-off run fits on six jobs in 53 minutes and at
 most 25 GB (run signoff-c4-3).
 
-Synthesis of the RTL with the column release and the last-tile bypass (``make synth``,
-slow corner, RVT and LVT) gives 132,188 cells, 36 of them macros, and 33,833 registers,
+Synthesis of the RTL of release 1.4 (``make synth``, slow corner, RVT and LVT) gives
+133,278 cells, 36 of them macros, and 33,833 registers,
 where the frozen RTL gave 129,457 and 33,549. The table below shows
 where they go. A unit's row holds its own instance with its clock gate and
 activity counter, and the buffers' rows hold their collars and macros. The cell
@@ -357,7 +357,7 @@ in the Floorplan section.
 
 .. include:: unit_table.txt
 
-The two engines take 60,824 cells, 46% of the standard cells, and 14,387
+The two engines take 61,267 cells, 46% of the standard cells, and 14,387
 registers. The quantizer, the input and the SSE and rate unit follow with
 about 35,000 cells together, and everything else is small. Registers dominate
 throughout. The library's flip-flops have only an inverted output and
