@@ -63,3 +63,5 @@ shift-power-2,2026-12-25,224d9a0,4,measurement,144352,,,,,,,,,,"make shift-power
 nospare-1,2026-12-25,816217c+no clusters,4,cost of spares,143037,,26.1,,,9.3,0,,53582,62.7,"the release 1.3 checkout with the spares plan emptied of clusters (revision pairs kept), not committed: signoff --only slack,power setup +26.1 / hold +9.3 ps, 194.97 mW (1.3: +21.8 / +9.3, 196.45); 1,935 hold buffers + 996 port hold delays (1.3: 1,512 + 1,084); clock network 17.36 mW (1.3: 18.28); utilization 62.7% (1.3: 63.2%); spare cells own < 0.01 mW"
 signoff-head-10,2026-12-25,020080a,4,whole sign-off,132094,,21.8,,,9.3,0,0,53582,63.2,"make signoff THREADS=8 on the build of main after release 1.3 (same final DEF 433f8f15... and GDS b8bd7bca... as the release): SIGNOFF PASS, 29 checks, record 34 of 34; own checks pass with the reworked spare reach rule; port margins 25 ps PASS; CI clean clone of d444de0 exit 0 in 27 min"
 views-11,2026-12-25,ee96d58,4,hand-off views,144352,,,,,,,,53582,,"make views THREADS=6 on the build of main after release 1.3 (same final DEF and GDS as the release): views 0 items failed, check-handoff 3 of 3, pin order, 3 integration tables and port margins match doc/integration.rst"
+lane-fixes-1,2026-12-26,afcf93e,4,unit benches,,,,,,,,,,,"five faults of release 1.3 each with a unit test that fails on cc6aef9's RTL and passes on the mended RTL: lane fixes narrow 49 of 122 candidates wrong before; bist_boundary 17 of 25 cases before; bist_restart, reset_core_status, idle_commit fail before on every seed; tb/run.sh 12 passed on the mended RTL; bist_mode paths on the release 1.3 layout with the new constraints: setup +126.2 / hold +32.8 ps, 2,261 endpoints; the infrastructure bench's macros were unclocked since release 1.1 (bist, bist_fault, reset_requests failed unseen)"
+signoff-c4-18,2026-12-26,35470e1,4,whole sign-off,133242,,14.9,,,9.7,0,0,53582,63.2,"make signoff THREADS=8 SIGNOFF_ARGS=--record in a clean clone of the mended RTL and constraints (new layout run): SIGNOFF PASS (27 checks; lock n/a outside the project's folder; record written, 32 figures); own checks pass but check-port-tolerance: md_ inputs setup at SS 14.9 ps under 25 (hold 27.2; windows 49 to 57 ps per pin, chains hold-heavy); clk may arrive 27.2 later / 14.9 earlier, hclk 35.3 / 89.5; port skew 24.7 ps; power 195.11 mW; IR 0.89 / 1.09%; 146,038 cells, 2,031 hold buffers, 1,218 chain cells; bist_mode paths setup +108.4 / hold +35.5 ps over 2,262 endpoints; mutants 26 of 30 (new survivor: fail map bit 3 of the fabric view stuck at 0); final DEF 932598d0..., GDS 8f4a28e4..., equal to the working build's"
