@@ -65,3 +65,5 @@ signoff-head-10,2026-12-25,020080a,4,whole sign-off,132094,,21.8,,,9.3,0,0,53582
 views-11,2026-12-25,ee96d58,4,hand-off views,144352,,,,,,,,53582,,"make views THREADS=6 on the build of main after release 1.3 (same final DEF and GDS as the release): views 0 items failed, check-handoff 3 of 3, pin order, 3 integration tables and port margins match doc/integration.rst"
 lane-fixes-1,2026-12-26,afcf93e,4,unit benches,,,,,,,,,,,"five faults of release 1.3 each with a unit test that fails on cc6aef9's RTL and passes on the mended RTL: lane fixes narrow 49 of 122 candidates wrong before; bist_boundary 17 of 25 cases before; bist_restart, reset_core_status, idle_commit fail before on every seed; tb/run.sh 12 passed on the mended RTL; bist_mode paths on the release 1.3 layout with the new constraints: setup +126.2 / hold +32.8 ps, 2,261 endpoints; the infrastructure bench's macros were unclocked since release 1.1 (bist, bist_fault, reset_requests failed unseen)"
 signoff-c4-18,2026-12-26,35470e1,4,whole sign-off,133242,,14.9,,,9.7,0,0,53582,63.2,"make signoff THREADS=8 SIGNOFF_ARGS=--record in a clean clone of the mended RTL and constraints (new layout run): SIGNOFF PASS (27 checks; lock n/a outside the project's folder; record written, 32 figures); own checks pass but check-port-tolerance: md_ inputs setup at SS 14.9 ps under 25 (hold 27.2; windows 49 to 57 ps per pin, chains hold-heavy); clk may arrive 27.2 later / 14.9 earlier, hclk 35.3 / 89.5; port skew 24.7 ps; power 195.11 mW; IR 0.89 / 1.09%; 146,038 cells, 2,031 hold buffers, 1,218 chain cells; bist_mode paths setup +108.4 / hold +35.5 ps over 2,262 endpoints; mutants 26 of 30 (new survivor: fail map bit 3 of the fabric view stuck at 0); final DEF 932598d0..., GDS 8f4a28e4..., equal to the working build's"
+views-12,2026-12-26,35470e1,4,hand-off views,146038,,,,,,,,53582,,"make views THREADS=6 in the clone of signoff-c4-18: views 0 items failed, check-handoff 3 of 3 files equal, pin order table matches; the integration tables and port margins written into the chapter from this build and signoff-c4-18 (VIEWS_RUN and SIGNOFF_RUN defaults renamed); clk mean arrival at SS 331.6 ps, hclk 151.5 ps"
+shift-power-3,2026-12-26,6f588d8,4,measurement,146038,,,,,,,,,,"make shift-power at TT on the release 1.4 layout (final DEF 932598d0..., the build of signoff-c4-18): 80.64 mW random, 119.69 mW alternating (release 1.3: 80.71 / 119.56)"
