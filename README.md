@@ -9,47 +9,56 @@ go north to mode decision and its levels east to the entropy coder. The lane is 
 block with 36 SRAM macros, an AHB-Lite register file, memory BIST and full scan, clocked at
 1.35 GHz (741 ps).
 
-![Routed lane, run signoff-c4-15](doc/images/rdo_lane_routed.png)
+![Routed lane, run signoff-c4-18](doc/images/rdo_lane_routed.png)
 
-The picture is the routed lane of run signoff-c4-15 (release 1.2), drawn by `flow/image.tcl`
-from `build/flow/final/rdo_lane.def` without the supply nets. `doc/images/rdo_lane_placed.png`
-shows the placed design of the same run with its macro rows: the residual buffer at the west,
-the inverse transpose along the north, the forward transpose in the middle row at the east, and
-the row-result store and coefficient buffer along the south.
+The picture is the routed lane of run signoff-c4-18 (release 1.4), drawn by `flow/image.tcl`
+from `build/flow/final/rdo_lane.def` without the supply nets and scaled by `make doc-images`.
+`doc/images/rdo_lane_placed.png` shows the placed design of the same build with its macro rows:
+the residual buffer at the west, the inverse transpose along the north, the forward transpose in
+the middle row at the east, and the row-result store and coefficient buffer along the south.
 
 ## Status
 
-**Release 1.3: commit f22a4a0, run on 2026-12-25 (`runs/release-1.3.rst`).** The lane is
-**signed off**. `make signoff` from a fresh clean clone of f22a4a0, without `--record`, gave
-SIGNOFF PASS with all 29 checks passing, the record check included (34 of 34 figures against
-those that signoff-c4-17 recorded). Our own checks on the same build pass on the final netlist,
-the clock tolerance and the spare check among them, and `make checks-final-selftest` passed 8 of
-8 once two of its own patterns were mended. `make views` in the same clone found the Integration
-chapter's tables and port margins equal to the views it built (run views-10), and `signoff run
-signoff/rdo_lane.toml --release` gave SIGNOFF PASS with 29 checks passing (run release-1.3).
-`doc/build.rst` gives the release procedure, and `doc/integration.rst` is written for the chip
-team.
+**Release 1.4 (`runs/release-1.4.rst`).** The lane is **signed off** by the sign-off command:
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` in a clean clone of 35470e1 gave SIGNOFF PASS with
+27 checks passing (run signoff-c4-18), and this commit holds its record. The release runs of the
+Build chapter's procedure on this commit follow in the release record. One target of the
+specification is **not met** on this layout: the clock tolerance. The `md_` inputs keep 14.9 ps of setup at SS, so `clk` may arrive
+only 14.9 ps earlier than the lane was closed with (the target is 25 ps each way; later, 27.2 ps).
+`make check-port-tolerance` lists it from `signoff/pending` (row `port-tolerance`), and every
+other own check passes on the final netlist. `make views` in the same clone found the hand-off
+files equal to what DRC and LVS read (run views-12). `doc/build.rst` gives the release
+procedure, and `doc/integration.rst` is written for the chip team.
 
-Release 1.3 adds 122 clusters of spare cells (1.56% of the standard-cell area, every site within
-27.0 um of a spare flop) and a metal-programmable revision in ID[7:0], so that a late logic fix
-costs metal masks only, and `make eco-metal` applies such a fix as a patch of connections (runs
-spares-a1, spares-a2, metal-trial-1). A trial fix, not released, changed the revision to 0x02
-and put a spare `hclk` register in front of STATUS[6] in 35 s of layout, and a gate simulation
-of its netlist reads ID 0x5244_4F02. The clock tolerance of release 1.2 holds: every port group
-keeps at least 27.7 ps of setup and hold. `constraints/` no longer reads the environment
-(`make check-sdc-environment`).
+Release 1.4 mends five faults of release 1.3 and an untimed path, in one new layout run of the
+mended RTL and constraints (runs lane-fixes-1 and signoff-c4-18). Each fault has a unit test
+that failed on release 1.3 and passes now, and CI runs them (`make unit-regressions`).
 
-Since release 1.3 the design and the flow's layout are unchanged; the commits after it add
-checks and measurements. The release 1.3 checkout built without the spare clusters (run
-nospare-1) reads 4.3 ps more setup, the same hold and 1.5 mW less power on the workload, so the
-spares cost at most that in this pair of layouts. The scan shift power on the release 1.3 layout
-is 80.7 / 119.6 mW (run shift-power-2), once the shift power script and the overhead table list
-the spares' open outputs apart. The spare check names the count and the farthest of any sites
-out of reach, and `make checks-final-selftest` also stitches a spare into a chain, takes the
-odd clusters' flops out, and gives `make eco-metal` three patches that it must refuse. On
-commit 020080a, whose build gives the release's final DEF and GDS byte for byte, `make signoff`
-gave SIGNOFF PASS with 29 checks passing, the record 34 of 34, and our own checks passed (run
-signoff-head-10).
+| fault of release 1.3 | mend | test |
+|---|---|---|
+| a 4-wide candidate with one row kind right behind a 16-wide one got wrong levels and cost | the input offers a line-pair slot's jobs only once the slot's previous pair has finished its last replay | lane fixes bench, 122 candidates against the reference model |
+| a second BIST start showed the previous run's result for about six `hclk` cycles | the fabric's view shows the result cleared from the start's request until its acknowledge | infrastructure bench `bist_restart` |
+| a BIST start did not close the input after candidates ending on an early `res_last` or a discard | while the drain waits inside a candidate, the input takes one beat at a time | datapath bench `bist_boundary` |
+| the first STATUS read after `rst_n` fell showed the values from before the reset | the fabric's view selects the reset values while the core's reset flag is high | infrastructure bench `reset_core_status` |
+| IDLE and BUSY transfers took wait states while a commit was busy and after a COMMIT write | `hreadyout` applies its wait only to NONSEQ and SEQ transfers | infrastructure bench `idle_commit` |
+| the `bist_mode` register's own paths were untimed in every mode | the mode constraints no longer hold it, so `func` and `mbist` time its 2,262 endpoints: setup +108.4 ps, hold +35.5 ps | `make bist-mode-paths` and its self-test case |
+
+The new layout reads setup +14.9 ps and hold +9.7 ps at sign-off (release 1.3: +21.8 and +9.3),
+195.1 mW on the workload (196.4), 133,242 cells after synthesis (132,094) and 2,031 hold buffers
+(1,512). Its worst setup path is the `md_threshold_block[3]` input, which is also the clock
+tolerance's miss: the `md_` port registers are clocked 25 to 36 ps before the budgets' reference
+register at SS, which costs their windows about 14 ps, and their hold chains ended hold-heavy
+(`runs/release-1.4.rst`). The infrastructure bench had not clocked its macros since the macro
+clock gates came in, so three of its tests had failed unseen; it now passes all but its listed
+`sram` case.
+
+The metal trial of release 1.3 (`trial/metal-1/`, `make trial`) was written for that layout, and
+this layout does not need it. It stays in the tree, outside the build and CI, and runs at commit
+cc6aef9, the last commit whose build gives release 1.3's layout (final DEF 433f8f15..., GDS
+b8bd7bca...). Its figures (ID 0x5244_4F02 after a metal-only fix) belong to release 1.3. The
+spare clusters and the metal revision of release 1.3 are in this layout too (122 clusters, 1.56%
+of the cell area, every site within 27.3 um of a spare flop, ID 0x5244_4F01 with ID[7:0] in
+metal), and `make eco-metal` applies a metal fix to it.
 
 Releases are named by their commit:
 
@@ -60,6 +69,7 @@ Releases are named by their commit:
 | 1.1 | 8f00bfb | 2026-12-25 | signoff-c4-14, views-4, release-1.1, views-5 | hold-buffer and power recovery in the same outline: scan chains restitched by clock leaf, hold margin 6 ps, a clock gate at every macro clock pin (195.7 mW against 288.7, 2,627 hold buffers against 8,838); the flow's timing agrees with sign-off; port margins in the Integration chapter |
 | 1.2 | f05f559 | 2026-12-25 | signoff-c4-15, views-6, release-1.2, views-7 | the chip's clock may arrive 25 ps earlier or later at `clk` and `hclk` (at least 28.0 ps of setup and hold in every port group, against 9.5 and 8.7 ps): repair with the tolerance in hand, SLVT hold chains behind the inputs balanced in the ECO, SLVT `md_` pin flops; `make check-port-tolerance`; shift power priced (80.1 / 118.5 mW) |
 | 1.3 | f22a4a0 | 2026-12-25 | signoff-c4-17, views-9, release-1.3, views-10 | spare cells (122 clusters, 1.56% of the cell area, every site within 27.0 um of a spare flop) and a metal-programmable revision in ID[7:0]; `make eco-metal` for metal-only fixes, tried on a trial that passes the frozen check (metal-trial-1); constraints independent of the shell; hand-off files checked against what DRC and LVS read; worst paths in the release records |
+| 1.4 | this commit | 2026-12-26 | lane-fixes-1, signoff-c4-18, views-12, release-1.4 | five faults of release 1.3 mended and the `bist_mode` register's paths timed, in a new layout run; unit tests of each fault in CI; the clock tolerance is not met at the `md_` inputs (14.9 ps of setup) |
 
 The figures that release 1.2 changed against release 1.1, each from a whole sign-off or its build:
 
@@ -75,13 +85,15 @@ The figures that release 1.2 changed against release 1.1, each from a whole sign
 | shift power at TT, random / alternating | | 80.5 / 119.3 mW | 80.1 / 118.5 mW |
 | SLVT cells | at most 28% | 0 | 421 (0.3%) |
 
-Nothing of the specification's targets is open. The mutant check leaves one survivor that
-came with release 1.0, the sequencer's early-flag clear inverted where it feeds the bypass flag,
-which cannot change a port (reasoned in the Verification chapter). The two-port models count
-same-cycle reads, which the bench checks; that fails the gap run on the clear inverted as a whole
-without the RTL's assertions (`runs/mutant-clear-1.rst`, `runs/release-1.0.1.rst`). The
-infrastructure unit bench's `sram` test is a listed miss in `signoff/pending` under a key of our
-own.
+The clock tolerance is the one target of the specification that is open (above). The mutant
+check leaves four survivors of its draw of 30: the sequencer's early-flag clear inverted where it
+feeds the bypass flag, which came with release 1.0 and cannot change a port, two that cannot
+change a port either, and bit 3 of the fabric's view of the fail map stuck at 0, which the locked
+top-level bench cannot see because it injects faults into a few macros only. The infrastructure
+bench's `bist_every_macro` catches that one, outside the sign-off runs (Verification chapter,
+Surviving mutants). The two-port models count same-cycle reads, which the bench checks
+(`runs/mutant-clear-1.rst`, `runs/release-1.0.1.rst`). The infrastructure unit bench's `sram`
+test is a listed miss in `signoff/pending` under a key of our own.
 
 The lane runs at `COLUMNS` = 4 (the requirements accept 4 to 8), and the flow takes it from RTL
 to a routed, filled layout with GDS in about 10 minutes on 4 threads. The lane is one flat
@@ -97,38 +109,41 @@ denser power grid (run ir-c4-2), and `rtl/` gained the column release (run
 interval-32x32-a1), the last-tile bypass (run interval-32x32-a2) and the fix of its early
 flag's clear (run r28-clear-1), and the macro clock gates (run recovery-a2). Release 1.2
 changed the flow and the constraints only (the port tolerance in repair, the hold chains and the
-SLVT `md_` pin flops), and its placed design fills the same core to 62.4%.
+SLVT `md_` pin flops), and its placed design fills the same core to 62.4%. Release 1.4 changed
+`rtl/` and `constraints/` for five mends and the timing of the `bist_mode` register, in a new
+layout run of the same outline rather than an ECO, because the flow rebuilds the lane in about
+ten minutes and the spares could not carry all six (run lane-fixes-1).
 
-The table below is release 1.3's record. Its layout and sign-off figures come from run
-signoff-c4-17 (commit 1bbb79d), the bench figures from its bench check and `tb/run.sh` on the
+The table below is release 1.4's record. Its layout and sign-off figures come from run
+signoff-c4-18 (commit 35470e1), the bench figures from its bench check and `tb/run.sh` on the
 same RTL, and our own checks from the same build; `runs/` holds the run table and records, and
-`runs/signoff.csv` the figures that signoff-c4-17 recorded.
+`runs/signoff.csv` the figures that signoff-c4-18 recorded.
 
 | target | required | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, OCV | 741 ps | +21.8 ps worst setup slack (flow: +16.5 ps) | signoff-c4-17 |
-| hold at FF | no negative slack | +9.3 ps (flow: +8.8 ps) | signoff-c4-17 |
-| port skew at the port registers, `clk` at SS | at most 37.05 ps in `func` and `mbist`, 250 ps in `shift` (5% of the period) | 6.5 ps in `func` and `mbist` with 0 of 364 registers over, 35.5 ps in `shift` (sign-off's clocks items, whose largest is its port skew figure, 35.5 ps) | signoff-c4-17 |
-| clock tolerance at the pins, every mode | `clk` and `hclk` 25 ps later and earlier | `clk` 28.4 ps later, 27.7 ps earlier; `hclk` 39.0 and 95.7 ps | signoff-c4-17, check-port-tolerance |
-| placed timing before the tree, SS | within 5% of the period (-37 ps) | +13.3 ps in func (flow, detailed placement) | signoff-c4-17 |
-| 16x16, all 16 types (x COLUMNS / 8) | 1,100 cycles | 2,048 at 4 columns (1,024 scaled) | signoff-c4-17, bench |
-| 32x32 DCT (x COLUMNS / 8) | 270 cycles | 539 at 4 columns (269.5 scaled) | signoff-c4-17, bench |
-| memory BIST, March C- over 36 macros | 6,000 cycles | 1,287 | signoff-c4-17, bench |
-| no BIST logic between read-data pins and the first functional flop | every read-data pin of the 36 macros | 2,304 of 2,304 pins of 36 macros go straight into their collar's capture flops | signoff-c4-17, check-bist-path |
-| cells | about 80,000, planned at 8 columns | 132,094 after synthesis at 4 columns (sign-off's count), 144,352 standard cells routed (1,512 of them hold buffers, 1,084 port hold chain cells and 2,684 spares), the fewest the line units allow (173,241 at 8) | signoff-c4-17, synth-c8-1 |
-| spare cells | 1 to 3% of the standard-cell area, every site within 30 um of a spare flop | 122 clusters, 378.9 um2 (1.56%), farthest site 27.0 um | signoff-c4-17, check-spares |
-| metal revision | ID 0x5244_4F01, ID[7:0] metal-programmable | 0x5244_4F01; 0x5244_4F02 and 0x5244_4FFE after metal-only trials | signoff-c4-17, metal-trial-1 |
-| SLVT share | at most 28% | 0.3% (433 of 144,352 standard cells of the final netlist) | signoff-c4-17, own checks |
-| scan chains | 16 within 10% of the mean | 16 of 2,113 to 2,114 flops; every chain shifts in the final netlist | signoff-c4-17, own checks |
-| utilization at placement | 62% | 63.2% with the spares, 62.4% without (700 rows, die 286.74 x 191.16 um) | signoff-c4-17, own checks |
-| static IR drop with the spec's bumps | 2.5% per rail, 1.5% the lane's share | 0.90% VDD, 1.09% VSS (estimate: macro power) | signoff-c4-17 |
-| power, workload at TT | at most 274 mW (5% below release 1.0.1) | 196.4 mW (estimate: macro power) | signoff-c4-17 |
-| scan shift power at TT | | 80.7 mW random, 119.6 mW alternating (estimate, release 1.3's layout) | shift-power-2 |
-| routing M1 to M7, power on M8 and M9 | | 0 router markers, no overflow, DRC passes | signoff-c4-17 |
-| equivalence of the final netlist | proved | equivalent | signoff-c4-17 |
-| top-level bench | every run passes | 11 of 11 sign-off runs, on RTL and both netlists | signoff-c4-17 |
-| coverage of lines and branches | 90% | 99.7% of lines, 98.5% of branches | signoff-c4-17 |
-| mutants | 85% caught | 86.7% (26 of 30), control 85% (17 of 20) | signoff-c4-17, mutant-clear-1 |
+| core clock at SS, 0.63 V, 100 C, OCV | 741 ps | +14.9 ps worst setup slack (flow: +15.7 ps) | signoff-c4-18 |
+| hold at FF | no negative slack | +9.7 ps (flow: +10.0 ps) | signoff-c4-18 |
+| port skew at the port registers, `clk` at SS | at most 37.05 ps in `func` and `mbist`, 250 ps in `shift` (5% of the period) | 24.7 ps in every mode with 0 of 364 registers over (395 in `shift`), at `u_md_port.md_cost[31]` | signoff-c4-18 |
+| clock tolerance at the pins, every mode | `clk` and `hclk` 25 ps later and earlier | **not met**: `clk` 27.2 ps later, 14.9 ps earlier in `func` and `mbist` (the `md_` inputs' setup), 56.2 ps earlier in `shift`; `hclk` 35.3 and 89.5 ps; listed in `signoff/pending` | signoff-c4-18, check-port-tolerance |
+| placed timing before the tree, SS | within 5% of the period (-37 ps) | +11.9 ps in func (flow, detailed placement) | signoff-c4-18 |
+| 16x16, all 16 types (x COLUMNS / 8) | 1,100 cycles | 2,048 at 4 columns (1,024 scaled) | signoff-c4-18, bench |
+| 32x32 DCT (x COLUMNS / 8) | 270 cycles | 539 at 4 columns (269.5 scaled) | signoff-c4-18, bench |
+| memory BIST, March C- over 36 macros | 6,000 cycles | 1,287 | signoff-c4-18, bench |
+| no BIST logic between read-data pins and the first functional flop | every read-data pin of the 36 macros | 2,304 of 2,304 pins of 36 macros go straight into their collar's capture flops | signoff-c4-18, check-bist-path |
+| cells | about 80,000, planned at 8 columns | 133,242 after synthesis at 4 columns (sign-off's count), 146,038 standard cells routed (2,031 of them hold buffers, 1,218 port hold chain cells and 2,684 spares), the fewest the line units allow (173,241 at 8) | signoff-c4-18, synth-c8-1 |
+| spare cells | 1 to 3% of the standard-cell area, every site within 30 um of a spare flop | 122 clusters, 378.9 um2 (1.56%), farthest site 27.3 um | signoff-c4-18, check-spares |
+| metal revision | ID 0x5244_4F01, ID[7:0] metal-programmable | 0x5244_4F01 in metal; 0x5244_4F02 and 0x5244_4FFE after metal-only trials on release 1.3's layout | signoff-c4-18, metal-trial-1 |
+| SLVT share | at most 28% | 0.3% (492 of 146,038 standard cells of the final netlist) | signoff-c4-18, own checks |
+| scan chains | 16 within 10% of the mean | 16 of 2,113 to 2,114 flops; every chain shifts in the final netlist | signoff-c4-18, own checks |
+| utilization at placement | 62% | 63.2% with the spares (700 rows, die 286.74 x 191.16 um) | signoff-c4-18, own checks |
+| static IR drop with the spec's bumps | 2.5% per rail, 1.5% the lane's share | 0.89% VDD, 1.09% VSS (estimate: macro power) | signoff-c4-18 |
+| power, workload at TT | at most 274 mW (5% below release 1.0.1) | 195.1 mW (estimate: macro power) | signoff-c4-18 |
+| scan shift power at TT | | 80.6 mW random, 119.7 mW alternating (estimate) | shift-power-3 |
+| routing M1 to M7, power on M8 and M9 | | 0 router markers, no overflow, DRC passes | signoff-c4-18 |
+| equivalence of the final netlist | proved | equivalent | signoff-c4-18 |
+| top-level bench | every run passes | 11 of 11 sign-off runs, on RTL and both netlists | signoff-c4-18 |
+| coverage of lines and branches | 90% | 99.7% of lines, 98.6% of branches | signoff-c4-18 |
+| mutants | 85% caught | 86.7% (26 of 30), control 85% (17 of 20) | signoff-c4-18 |
 
 The cell count is 1.7 times the planned 80,000, and above the 110,000 synthesized cells that
 the requirements give as what sign-off fits on this machine; on 8 jobs the whole run took
