@@ -723,6 +723,77 @@ chapter.
        stopped a layout with the spare clusters too, before the fix.
      - run spares-a2: every layout after the fix kept all 16
        ``scan_in_gate_*`` and ``scan_out_gate_*`` cells
+   * - R53
+     - high
+     - A 4-wide line pair is one beat, so it can refill a line-pair buffer
+       slot while the slot's previous 16-wide pair still streams its last
+       replay, which updates the slot by ``stream_slot`` alone. With one row
+       kind the new pair's only job was granted at once, and the older
+       stream then advanced the read count for it: the engine got another
+       pair's data and the result was wrong.
+     - A slot's jobs are offered only once its previous pair has drained.
+     - the lane fixes bench: 49 of 122 candidates wrong on release 1.3's
+       RTL, none after the mend (run lane-fixes-1)
+   * - R54
+     - high
+     - A second BIST start showed the previous run's result beside STATUS[3]
+       for about six ``hclk`` cycles, until the snapshot with the start's
+       acknowledge arrived, so software that polls STATUS[5] took the old
+       result.
+     - The fabric's view shows the result cleared from the start's request
+       until its acknowledge.
+     - ``bist_restart`` of the infrastructure bench (run lane-fixes-1)
+   * - R55
+     - medium
+     - The BIST drain lowered ``res_ready`` ahead only for the final beat by
+       count, so a candidate that ended on an early ``res_last`` or a discard
+       let the next header in, and BIST waited for as long as such
+       candidates came.
+     - Inside a candidate the drain takes one beat at a time.
+     - ``bist_boundary`` of the datapath bench (run lane-fixes-1)
+   * - R56
+     - medium
+     - The first STATUS read after ``rst_n`` fell showed STATUS[0] with the
+       status from before the reset, because the fabric's copy took the
+       reset values only at the next ``hclk`` edge.
+     - The view selects the reset values while the core's reset flag is
+       high.
+     - ``reset_core_status`` of the infrastructure bench (run lane-fixes-1)
+   * - R57
+     - medium
+     - IDLE and BUSY transfers took wait states while a commit was busy and
+       after a COMMIT write, which AHB-Lite forbids.
+     - ``hreadyout`` applies the wait flop to NONSEQ and SEQ transfers only.
+     - ``idle_commit`` of the infrastructure bench (run lane-fixes-1)
+   * - R58
+     - medium
+     - The mode constraints held the ``bist_mode`` register by case
+       analysis, so none of its paths (to every collar, the BIST counter and
+       the buffers' clock enables) was timed in any mode, although it
+       switches in normal operation.
+     - No mode holds it. ``make bist-mode-paths`` gives the worst slack of
+       its paths.
+     - 2,262 endpoints, setup +108.4 ps, hold +35.5 ps (run signoff-c4-18);
+       the self-test case with the old case analysis fails as untimed
+   * - R59
+     - high
+     - The new layout of release 1.4 keeps 14.9 ps of setup at the ``md_``
+       inputs, under the 25 ps of the clock tolerance. Their hold chains are
+       built at placement aimed hold-heavy and the ECO's swaps only move a
+       chain toward hold, so a layout whose routing moves setup down leaves
+       them short, and the pin flops' later clock lengthened the chains.
+     - A chain that the routed layout can move both ways, for example an ECO
+       that takes a fine buffer out of a hold-heavy chain.
+     - open: listed in ``signoff/pending`` as ``port-tolerance``
+       (runs signoff-c4-18, release-1.4)
+   * - R60
+     - low
+     - The infrastructure bench never connected the SRAM wrappers' clock
+       gate ports, so its macros were unclocked and three of its tests had
+       failed since release 1.1 while the pending list said they passed.
+     - The bench holds every wrapper's gate open.
+     - 51 of 54 runs pass, the 3 being the listed ``sram`` miss (run
+       lane-fixes-1)
 
 The same review found the Port margins table of the chapter not yet written from a run of the
 candidate (it is written with the record) and the ``shift`` port paths of ``make port-paths``
