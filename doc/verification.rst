@@ -91,9 +91,9 @@ Runs
 The sign-off command appends ``+period_ns=0.741`` to each run. The fabric clock
 runs at 2.5 ns with a phase drawn from the seed.
 
-=========================  =====================================================================  ================
+=========================  =====================================================================  =================
 Run                        What it checks                                                         Review findings
-=========================  =====================================================================  ================
+=========================  =====================================================================  =================
 ``+test=workload``         Sustained streams of every size with ``coef_ready`` high: 16x16 with   R1, R3, R12
                            all types, 32x32 DCT_DCT alone, and each other size with the full
                            mask. Prints ``FIGURE interval_WxH`` for every size (the mean
@@ -184,7 +184,7 @@ Run                        What it checks                                       
                            beat the next one must come with ``coef_ready`` low again. The bounds
                            fall at beats 65 and 129 for the fifth 16x32 and 32x32 candidates,
                            and at 124 and 253 for the fourth and fifth with two types.
-``+test=gap``              A 32x32 DCT_DCT candidate, then a short one after a gap of 505 to     R28
+``+test=gap``              A 32x32 DCT_DCT candidate, then a short one after a gap of 505 to      R28
                            540 cycles from the last 32x32 beat, from an idle lane each time,
                            for 4x4, 4x8 and 8x4 DCT_DCT and for a 4x4 with every type under a
                            threshold of 0, whose types all abort. Two 32x32 candidates
@@ -192,7 +192,7 @@ Run                        What it checks                                       
                            data. One gap of each places the short inverse row pass in the cycle
                            before the 32x32 release countdown ends, and the next gap in the
                            cycle it ends.
-=========================  =====================================================================  ================
+=========================  =====================================================================  =================
 
 A COMMIT or BIST_CTRL write taken while STATUS[0] still reads 1, which it can
 for up to five ``hclk`` cycles after the core leaves reset (Infrastructure
