@@ -182,7 +182,8 @@ against `signoff/rdo_lane.toml`, together with the tools listed in `tools/README
 5, OpenROAD, Python 3 with pytest, and the ASAP7 platform in `$FLOW_HOME`. The test command is
 `make ci`, which `.ci/run` calls after installing what it uses. It runs
 `signoff run signoff/rdo_lane.toml --only lock,design,bench,coverage,mutants`, the model tests,
-the flow through detailed routing and the final views, `signoff run --early` on the placed DEF,
+the unit tests of the faults mended in release 1.4 (`make unit-regressions`), the flow through
+detailed routing and the final views, `signoff run --early` on the placed DEF,
 our own checks on the placed and final design (the SLVT share, the four-state reset check and the BIST read path among them), the checks'
 self-tests, and the equivalence proof of the final netlist. `make signoff` rebuilds from a clean
 checkout to GDS and runs the whole sign-off and our checks. `doc/build.rst` lists every make
