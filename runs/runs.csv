@@ -67,3 +67,6 @@ lane-fixes-1,2026-12-26,afcf93e,4,unit benches,,,,,,,,,,,"five faults of release
 signoff-c4-18,2026-12-26,35470e1,4,whole sign-off,133242,,14.9,,,9.7,0,0,53582,63.2,"make signoff THREADS=8 SIGNOFF_ARGS=--record in a clean clone of the mended RTL and constraints (new layout run): SIGNOFF PASS (27 checks; lock n/a outside the project's folder; record written, 32 figures); own checks pass but check-port-tolerance: md_ inputs setup at SS 14.9 ps under 25 (hold 27.2; windows 49 to 57 ps per pin, chains hold-heavy); clk may arrive 27.2 later / 14.9 earlier, hclk 35.3 / 89.5; port skew 24.7 ps; power 195.11 mW; IR 0.89 / 1.09%; 146,038 cells, 2,031 hold buffers, 1,218 chain cells; bist_mode paths setup +108.4 / hold +35.5 ps over 2,262 endpoints; mutants 26 of 30 (new survivor: fail map bit 3 of the fabric view stuck at 0); final DEF 932598d0..., GDS 8f4a28e4..., equal to the working build's"
 views-12,2026-12-26,35470e1,4,hand-off views,146038,,,,,,,,53582,,"make views THREADS=6 in the clone of signoff-c4-18: views 0 items failed, check-handoff 3 of 3 files equal, pin order table matches; the integration tables and port margins written into the chapter from this build and signoff-c4-18 (VIEWS_RUN and SIGNOFF_RUN defaults renamed); clk mean arrival at SS 331.6 ps, hclk 151.5 ps"
 shift-power-3,2026-12-26,6f588d8,4,measurement,146038,,,,,,,,,,"make shift-power at TT on the release 1.4 layout (final DEF 932598d0..., the build of signoff-c4-18): 80.64 mW random, 119.69 mW alternating (release 1.3: 80.71 / 119.56)"
+release-1.4,2026-12-26,00a4275,4,release,133242,,14.9,,,9.7,0,0,53582,63.2,"fresh clean clone beside the project's folder: make signoff SIGNOFF PASS (29 checks, lock 3 of 3, record 34 of 34), own checks pass with the clock tolerance's md_ miss passing as listed (port-tolerance), exit 0; final DEF 932598d0..., GDS 8f4a28e4..., equal to signoff-c4-18's"
+views-13,2026-12-26,00a4275,4,hand-off views,146038,,,,,,,,53582,,"make views THREADS=6 in the release clone: views 0 items failed, check-handoff 3 of 3, pin order, 3 integration tables and port margins match doc/integration.rst"
+metal-trial-2,2026-12-26,cc6aef9,4,metal ECO trial,144352,,,,,,,,53582,,"not released: make trial-synth trial-eco trial-id trial-revision at cc6aef9 (make gds gave release 1.3's final DEF 433f8f15... and GDS b8bd7bca...): eco-metal 43 s and 45 s, ID 0x5244_4F01 base, 0x5244_4F02 trial, 0x5244_4FFE all bits; trial-signoff not run"

@@ -19,16 +19,19 @@ the middle row at the east, and the row-result store and coefficient buffer alon
 
 ## Status
 
-**Release 1.4 (`runs/release-1.4.rst`).** The lane is **signed off** by the sign-off command:
-`make signoff THREADS=8 SIGNOFF_ARGS=--record` in a clean clone of 35470e1 gave SIGNOFF PASS with
-27 checks passing (run signoff-c4-18), and this commit holds its record. The release runs of the
-Build chapter's procedure on this commit follow in the release record. One target of the
-specification is **not met** on this layout: the clock tolerance. The `md_` inputs keep 14.9 ps of setup at SS, so `clk` may arrive
-only 14.9 ps earlier than the lane was closed with (the target is 25 ps each way; later, 27.2 ps).
-`make check-port-tolerance` lists it from `signoff/pending` (row `port-tolerance`), and every
-other own check passes on the final netlist. `make views` in the same clone found the hand-off
-files equal to what DRC and LVS read (run views-12). `doc/build.rst` gives the release
-procedure, and `doc/integration.rst` is written for the chip team.
+**Release 1.4: commit 00a4275, run on 2026-12-26 (`runs/release-1.4.rst`).** The lane is
+**signed off** by the sign-off command: `make signoff` from a fresh clean clone of 00a4275,
+without `--record`, gave SIGNOFF PASS with all 29 checks passing, the lock and the record check
+included (34 of 34 figures against those that signoff-c4-18 recorded), and `make
+checks-final-selftest` passed 13 of 13 on the same build. `signoff run signoff/rdo_lane.toml
+--release` gave SIGNOFF PASS with 29 checks passing (run release-1.4). One target of the
+specification is **not met** on this layout: the clock tolerance. The `md_` inputs keep 14.9 ps
+of setup at SS, so `clk` may arrive only 14.9 ps earlier than the lane was closed with (the
+target is 25 ps each way; later, 27.2 ps). `make check-port-tolerance` lists it from
+`signoff/pending` (row `port-tolerance`), and every other own check passes on the final netlist.
+`make views` in the same clone found the Integration chapter's tables and port margins equal to
+the views it built (run views-13). `doc/build.rst` gives the release procedure, and
+`doc/integration.rst` is written for the chip team.
 
 Release 1.4 mends five faults of release 1.3 and an untimed path, in one new layout run of the
 mended RTL and constraints (runs lane-fixes-1 and signoff-c4-18). Each fault has a unit test
@@ -55,7 +58,8 @@ clock gates came in, so three of its tests had failed unseen; it now passes all 
 The metal trial of release 1.3 (`trial/metal-1/`, `make trial`) was written for that layout, and
 this layout does not need it. It stays in the tree, outside the build and CI, and runs at commit
 cc6aef9, the last commit whose build gives release 1.3's layout (final DEF 433f8f15..., GDS
-b8bd7bca...). Its figures (ID 0x5244_4F02 after a metal-only fix) belong to release 1.3. The
+b8bd7bca...). There its synthesis, metal ECOs and ID reads gave 0x5244_4F02 and 0x5244_4FFE
+again (run metal-trial-2); its own sign-off was not run again. The
 spare clusters and the metal revision of release 1.3 are in this layout too (122 clusters, 1.56%
 of the cell area, every site within 27.3 um of a spare flop, ID 0x5244_4F01 with ID[7:0] in
 metal), and `make eco-metal` applies a metal fix to it.
@@ -69,7 +73,7 @@ Releases are named by their commit:
 | 1.1 | 8f00bfb | 2026-12-25 | signoff-c4-14, views-4, release-1.1, views-5 | hold-buffer and power recovery in the same outline: scan chains restitched by clock leaf, hold margin 6 ps, a clock gate at every macro clock pin (195.7 mW against 288.7, 2,627 hold buffers against 8,838); the flow's timing agrees with sign-off; port margins in the Integration chapter |
 | 1.2 | f05f559 | 2026-12-25 | signoff-c4-15, views-6, release-1.2, views-7 | the chip's clock may arrive 25 ps earlier or later at `clk` and `hclk` (at least 28.0 ps of setup and hold in every port group, against 9.5 and 8.7 ps): repair with the tolerance in hand, SLVT hold chains behind the inputs balanced in the ECO, SLVT `md_` pin flops; `make check-port-tolerance`; shift power priced (80.1 / 118.5 mW) |
 | 1.3 | f22a4a0 | 2026-12-25 | signoff-c4-17, views-9, release-1.3, views-10 | spare cells (122 clusters, 1.56% of the cell area, every site within 27.0 um of a spare flop) and a metal-programmable revision in ID[7:0]; `make eco-metal` for metal-only fixes, tried on a trial that passes the frozen check (metal-trial-1); constraints independent of the shell; hand-off files checked against what DRC and LVS read; worst paths in the release records |
-| 1.4 | this commit | 2026-12-26 | lane-fixes-1, signoff-c4-18, views-12, release-1.4 | five faults of release 1.3 mended and the `bist_mode` register's paths timed, in a new layout run; unit tests of each fault in CI; the clock tolerance is not met at the `md_` inputs (14.9 ps of setup) |
+| 1.4 | 00a4275 | 2026-12-26 | lane-fixes-1, signoff-c4-18, views-12, release-1.4, views-13 | five faults of release 1.3 mended and the `bist_mode` register's paths timed, in a new layout run; unit tests of each fault in CI; the clock tolerance is not met at the `md_` inputs (14.9 ps of setup) |
 
 The figures that release 1.2 changed against release 1.1, each from a whole sign-off or its build:
 
