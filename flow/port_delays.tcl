@@ -245,7 +245,8 @@ proc place_port_delays {ports} {
 
 # On the extracted layout: swap chain cells between SLVT and LVT, one at a time and the one that
 # helps most first, while that raises the smaller of setup at SS and hold at FF. SLVT to LVT gives
-# hold for setup, LVT to SLVT the other way round.
+# hold for setup, LVT to SLVT the other way round. Only the sizes of port_delay_swap_gain take
+# part; the routed lane's chain ECO (flow/port_eco.tcl) may have left others.
 proc tune_port_delays {ports} {
     upvar #0 port_delay_swap_gain gains
     lassign $::port_delay_signoff_offset setup_offset hold_offset
@@ -263,7 +264,8 @@ proc tune_port_delays {ports} {
         set cells {}
         foreach inst $chains {
             if {[string match port_delay_${label}_* [$inst getName]]
-                && [regexp {^(BUFx\d+)_ASAP7_75t_(SL|L)$} [[$inst getMaster] getName] -> size vt]} {
+                && [regexp {^(BUFx\d+f?)_ASAP7_75t_(SL|L)$} [[$inst getMaster] getName] -> size vt]
+                && [dict exists $gains $size]} {
                 lappend cells [list $inst $size $vt]
             }
         }

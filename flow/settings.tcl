@@ -121,6 +121,25 @@ set port_delay_swap_gain {BUFx4 {4.5 1.1} BUFx2 {3.6 1.0}}
 # in, at their least favourable ends
 set port_delay_signoff_offset {2.1 -1.9}
 
+# The routed lane's chain ECO (flow/port_eco.tcl) works on every chain whose smaller side, as
+# sign-off is expected to read it, is under port_eco_floor ps over the port tolerance. It
+# makes at most port_eco_changes changes to a chain, each a cell taken out or made another of
+# port_eco_cells, and lays the fillers again within port_eco_fill_reach um of a changed cell.
+set port_eco_floor 4
+set port_eco_changes 12
+set port_eco_cells {}
+foreach vt {SL L} {
+    foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f} {
+        lappend port_eco_cells ${size}_ASAP7_75t_$vt
+    }
+}
+set port_eco_fill_reach 3
+
+# Sign-off read the md_ pins of release 1.4's layout 0.2 to 1.2 ps lower in setup at SS and 0.5
+# to 1.3 ps lower in hold at FF than the ECO session on the same database and wires (run
+# port-eco-1), so the chain ECO counts those offsets in, at their least favourable ends
+set port_eco_signoff_offset {-1.2 -1.3}
+
 # The md_ pin flops are SLVT SDFHx2, whose setup at SS plus twice its hold at FF is 7 ps less than
 # the LVT SDFHx1's that synthesis chose (on the routed layout of run tolerance-a1)
 set port_flop_inputs {md_threshold[*] md_threshold_block[*]}
