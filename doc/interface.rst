@@ -321,27 +321,38 @@ candidate also needs its second slot beside the two that the candidate ahead
 of it holds until that candidate's result (its best type and the type it is
 pricing). So below the bound its result can still come later with
 ``coef_ready`` low than with it high, by up to the rest of the pricing of the
-candidate ahead. Smaller blocks have eight or sixteen slots and never run
-short with three packets ahead.
+candidate ahead. For the same cause the candidate right behind a 32x32
+candidate with both types, of any size, can also come later with
+``coef_ready`` low, by up to the rest of that candidate's pricing, since that
+candidate holds two slots of 1,024 levels until its result. Apart from that,
+smaller blocks have eight or sixteen slots and never run short with three
+packets ahead.
 
 =================================================  ==========  ================  ============================
 Candidate                                          Slots       Bound (packets    Result below the bound
                                                                waiting ahead)
 =================================================  ==========  ================  ============================
 up to 256 levels (up to 16x16, 8x32 and 32x8)      16 of 256   4                 independent of
-                                                                                 ``coef_ready``
+                                                                                 ``coef_ready``, except
+                                                                                 right behind a 32x32
+                                                                                 candidate with both types
 16x32 and 32x16                                    8 of 512    4                 independent of
-                                                                                 ``coef_ready``
+                                                                                 ``coef_ready``, except
+                                                                                 right behind a 32x32
+                                                                                 candidate with both types
 32x32 with one type in its effective mask          4 of 1,024  4                 independent of
-                                                                                 ``coef_ready``
+                                                                                 ``coef_ready``, except
+                                                                                 right behind a 32x32
+                                                                                 candidate with both types
 32x32 with DCT_DCT and IDTX in its effective mask  4 of 1,024  3                 later with ``coef_ready``
                                                                                  low by up to the rest of
                                                                                  the pricing of the
                                                                                  candidate ahead
 =================================================  ==========  ================  ============================
 
-Except for that last case, while fewer packets than the bound wait ahead of a
-candidate, its result does not depend on ``coef_ready``. At the bound the
+Except for a 32x32 candidate with both types and the candidate right behind
+one, while fewer packets than the bound wait ahead of a candidate, its result
+does not depend on ``coef_ready``. At the bound the
 result waits, with ``md_valid`` low and ``coef_`` offering the oldest packet's
 next beat. At the bound of four it waits until the oldest packet's last beat
 has been taken. At the bound of three it waits until the slot of the oldest
@@ -497,8 +508,9 @@ Memory BIST run
 ---------------
 
 Software writes 1 to BIST_CTRL. From the first data phase after the write,
-every read that shows STATUS[3] set shows STATUS[5], STATUS[6], BIST_RESULT
-and both fail maps cleared. BIST_CYCLES is cleared with them and reads 0
+STATUS[5] and STATUS[6] read 0 while STATUS[3] reads 1, and BIST_RESULT and
+both fail maps, cleared at the start, show each failure of the run as it is
+found. BIST_CYCLES is cleared with them and reads 0
 through the drain, then counts the run's core cycles while the run is busy and
 holds the last run's count afterwards.
 
