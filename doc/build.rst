@@ -126,6 +126,9 @@ synth             ``tools/synth.tcl``   synthesis at the slow corner            
 5_2_detail_route  ``route.tcl``         detailed route and the router's check         26 s
 5_3_eco           ``eco.tcl``           extraction, then threshold-voltage swaps for  32 s
                                         the last setup misses on extracted wires
+5_4_ports,        ``port_eco.tcl``,     the port hold chains balanced again on        38 s,
+5_5_ports         ``eco.tcl``           extracted wires, in two rounds, with the      34 s
+                                        changed cells' nets routed again
 6_final           ``final.tcl``         final DEF, netlist, extraction and SPEF       13 s
 gds               ``gds.py``            GDS from the final DEF and the kit's cells    12 s
 7_abstract        ``abstract.tcl``      abstract LEF of the block                     < 1 s
@@ -190,7 +193,20 @@ buffers into them. Extraction moves the two sides of a pin by up to 10 ps from t
 the ECO's search turns chain cells into LVT, one at a time, as long as that raises the smaller of
 setup and hold on the extracted layout. Each such swap gives about 1 ps of hold for 4 ps of
 setup, and the cell keeps its size and pins. Where setup is plentiful, as on the ``res_`` and AHB
-inputs, every chain cell ends in LVT. The ``md_`` pin flops become SLVT SDFHx2, whose setup plus
+inputs, every chain cell ends in LVT. Those swaps only move a chain toward hold, so a chain that
+routing left hold-heavy needs the chain ECO of stages 5_4_ports and 5_5_ports
+(``flow/port_eco.tcl``). It works on every chain whose smaller side, with the offsets by which
+sign-off read the ``md_`` pins of release 1.4's layout below the ECO session
+(``port_eco_signoff_offset``), is under 4 ps over the tolerance. One change at a time, the one that
+raises the smaller side most, a chain cell goes or becomes another buffer of BUFx2 to BUFx6f in
+SLVT or LVT. Taking delay out gains about two ps of setup for each ps of hold, and a BUFx2 made
+BUFx3 or BUFx6f about 1 ps of setup for 0.2 to 0.5 of hold, so a hold-heavy chain's window widens
+as it is balanced. The first round may grow a cell, which legalisation, with every other cell
+held, may move a few um from its chain; those moves took up to 3.8 ps off the setup that the
+round expected. The second round, on the first's extracted wires, keeps every cell within its
+place and also tries pairs of changes, and came within 0.8 ps of what it expected. Each round
+lays the fillers within 3 um of a changed cell again and routes only the nets of cells that moved
+or changed their width (run port-eco-1). The ``md_`` pin flops become SLVT SDFHx2, whose setup plus
 twice its hold is 7 ps less than the SDFHx1 that synthesis chose. ``coef_ready`` fans out to 136
 flops and is left to repair. SLVT cells are loaded in every stage and barred from the
 optimizers. ``make port-paths`` writes the worst paths of every port group in full for each mode
