@@ -782,10 +782,11 @@ chapter.
        built at placement aimed hold-heavy and the ECO's swaps only move a
        chain toward hold, so a layout whose routing moves setup down leaves
        them short, and the pin flops' later clock lengthened the chains.
-     - A chain that the routed layout can move both ways, for example an ECO
-       that takes a fine buffer out of a hold-heavy chain.
-     - open: listed in ``signoff/pending`` as ``port-tolerance``
-       (runs signoff-c4-18, release-1.4)
+     - A chain ECO on the routed database takes chain cells out or gives
+       them another buffer, which moves a chain either way
+       (``flow/port_eco.tcl``).
+     - closed: 26.5 ps of setup and 26.6 ps of hold at the ``md_`` inputs
+       (runs port-eco-1, signoff-c4-19)
    * - R60
      - low
      - The infrastructure bench never connected the SRAM wrappers' clock

@@ -70,3 +70,7 @@ shift-power-3,2026-12-26,6f588d8,4,measurement,146038,,,,,,,,,,"make shift-power
 release-1.4,2026-12-26,00a4275,4,release,133242,,14.9,,,9.7,0,0,53582,63.2,"fresh clean clone beside the project's folder: make signoff SIGNOFF PASS (29 checks, lock 3 of 3, record 34 of 34), own checks pass with the clock tolerance's md_ miss passing as listed (port-tolerance), exit 0; final DEF 932598d0..., GDS 8f4a28e4..., equal to signoff-c4-18's"
 views-13,2026-12-26,00a4275,4,hand-off views,146038,,,,,,,,53582,,"make views THREADS=6 in the release clone: views 0 items failed, check-handoff 3 of 3, pin order, 3 integration tables and port margins match doc/integration.rst"
 metal-trial-2,2026-12-26,cc6aef9,4,metal ECO trial,144352,,,,,,,,53582,,"not released: make trial-synth trial-eco trial-id trial-revision at cc6aef9 (make gds gave release 1.3's final DEF 433f8f15... and GDS b8bd7bca...): eco-metal 43 s and 45 s, ID 0x5244_4F01 base, 0x5244_4F02 trial, 0x5244_4FFE all bits; trial-signoff not run"
+port-eco-1,2026-12-26,c6451ae,4,chain ECO,146037,,23.2,,,9.7,0,0,53582,63.2,"make gds THREADS=8 in the working checkout (5_3_eco DEF equal to release 1.4's, 932598d0...), then the chain ECO: 5_4_ports 48 changes to 47 cells, 5_5_ports 35 changes, 0 router markers; signoff --only slack (830 s): slack 63 of 63, setup +23.2 ps, hold +9.7 ps, md_ inputs 26.5 / 26.6 ps (release 1.4: 14.9 / 27.2), clk may arrive 26.6 later / 26.5 earlier; on release 1.4's build sign-off read the md_ pins 0.2 to 1.2 ps (setup) and 0.5 to 1.3 ps (hold) below the ECO session; final DEF da71d7f1..., GDS dd5ade78..."
+signoff-c4-19,2026-12-26,d8d49a2,4,whole sign-off,133242,,23.2,,,9.7,0,0,53582,63.2,"make signoff THREADS=8 SIGNOFF_ARGS=--record in a clean clone beside the project's folder: SIGNOFF PASS (28 checks, lock 3 of 3; record written, 32 figures); own checks pass, check-port-tolerance with no pending row (every group keeps 25 ps); md_ inputs setup 26.5 / hold 26.6 ps, clk may arrive 26.6 later / 26.5 earlier, hclk 35.3 / 89.5; port skew 24.7 ps; power 195.11 mW; IR 0.89 / 1.09%; 146,037 cells, 2,031 hold buffers, 1,217 chain cells; SLVT 494; mutants 26 of 30; final DEF da71d7f1..., GDS dd5ade78..., equal to port-eco-1's"
+shift-power-4,2026-12-26,d8d49a2,4,measurement,146037,,,,,,,,,,"make shift-power at TT on the release 1.5 layout (final DEF da71d7f1..., the working build equal to signoff-c4-19's): 80.64 mW random, 119.69 mW alternating, the same as release 1.4's (shift-power-3)"
+views-14,2026-12-26,d8d49a2,4,hand-off views,146037,,,,,,,,53582,,"make views THREADS=8 in the clone of signoff-c4-19: views 0 items failed, check-handoff 3 of 3 files equal, pin order table matches; check-integration-tables failed on the release 1.4 tables (standard cells 146,038 against 146,037), as it should; the integration tables and port margins then written into the chapter from this build and signoff-c4-19 (VIEWS_RUN and SIGNOFF_RUN defaults renamed), and both checks and check-port-tolerance pass; clk mean arrival at SS 331.6 ps, hclk 151.5 ps"
