@@ -74,3 +74,5 @@ port-eco-1,2026-12-26,c6451ae,4,chain ECO,146037,,23.2,,,9.7,0,0,53582,63.2,"mak
 signoff-c4-19,2026-12-26,d8d49a2,4,whole sign-off,133242,,23.2,,,9.7,0,0,53582,63.2,"make signoff THREADS=8 SIGNOFF_ARGS=--record in a clean clone beside the project's folder: SIGNOFF PASS (28 checks, lock 3 of 3; record written, 32 figures); own checks pass, check-port-tolerance with no pending row (every group keeps 25 ps); md_ inputs setup 26.5 / hold 26.6 ps, clk may arrive 26.6 later / 26.5 earlier, hclk 35.3 / 89.5; port skew 24.7 ps; power 195.11 mW; IR 0.89 / 1.09%; 146,037 cells, 2,031 hold buffers, 1,217 chain cells; SLVT 494; mutants 26 of 30; final DEF da71d7f1..., GDS dd5ade78..., equal to port-eco-1's"
 shift-power-4,2026-12-26,d8d49a2,4,measurement,146037,,,,,,,,,,"make shift-power at TT on the release 1.5 layout (final DEF da71d7f1..., the working build equal to signoff-c4-19's): 80.64 mW random, 119.69 mW alternating, the same as release 1.4's (shift-power-3)"
 views-14,2026-12-26,d8d49a2,4,hand-off views,146037,,,,,,,,53582,,"make views THREADS=8 in the clone of signoff-c4-19: views 0 items failed, check-handoff 3 of 3 files equal, pin order table matches; check-integration-tables failed on the release 1.4 tables (standard cells 146,038 against 146,037), as it should; the integration tables and port margins then written into the chapter from this build and signoff-c4-19 (VIEWS_RUN and SIGNOFF_RUN defaults renamed), and both checks and check-port-tolerance pass; clk mean arrival at SS 331.6 ps, hclk 151.5 ps"
+release-1.5,2026-12-26,e1e3a92,4,release,133242,,23.2,,,9.7,0,0,53582,63.2,"fresh clean clone beside the project's folder: make signoff SIGNOFF PASS (29 checks, lock 3 of 3, record 34 of 34), own checks pass with no pending row for the clock tolerance (every group keeps 25 ps), exit 0; signoff --release SIGNOFF PASS (29 checks, 62 min); checks-final-selftest 13 of 13; final DEF da71d7f1..., GDS dd5ade78..., equal to signoff-c4-19's; CI in a fresh clone of e1e3a92 exit 0 in 43 min"
+views-15,2026-12-26,e1e3a92,4,hand-off views,146037,,,,,,,,53582,,"make views THREADS=6 in the release clone: views 0 items failed, check-handoff 3 of 3, pin order, 3 integration tables and port margins match doc/integration.rst"

@@ -19,15 +19,16 @@ the middle row at the east, and the row-result store and coefficient buffer alon
 
 ## Status
 
-**Release 1.5 (runs signoff-c4-19 and views-14).** The lane is **signed off** and meets every
-target of the specification. `make signoff THREADS=8 SIGNOFF_ARGS=--record` in a clean clone of
-d8d49a2 beside the project's folder gave SIGNOFF PASS with 28 checks passing, the lock included
-(the record was written, 32 figures), and every own check passed, `make check-port-tolerance`
-with no pending row among them (run signoff-c4-19). `make views` in the same clone wrote the
-Integration chapter's tables and port margins (run views-14). The release commit is the one that
-commits that record, and the Build chapter's release procedure signs it off again from a fresh
-clean clone. `doc/build.rst` gives that procedure, and `doc/integration.rst` is written for the
-chip team.
+**Release 1.5: commit e1e3a92, run on 2026-12-26 (`runs/release-1.5.rst`).** The lane is
+**signed off** and meets every target of the specification. `make signoff` from a fresh clean
+clone of e1e3a92, without `--record`, gave SIGNOFF PASS with all 29 checks passing, the lock and
+the record check included (34 of 34 figures against those that signoff-c4-19 recorded), and
+every own check passed, `make check-port-tolerance` with no pending row among them. On the same
+build `make checks-final-selftest` passed 13 of 13, `make views` found the Integration chapter's
+tables and port margins equal to the views it built (run views-15), and `signoff run
+signoff/rdo_lane.toml --release` gave SIGNOFF PASS with 29 checks passing (run release-1.5).
+`doc/build.rst` gives the release procedure, and `doc/integration.rst` is written for the chip
+team.
 
 Release 1.5 is release 1.4's layout with its port hold chains balanced again by a chain ECO on
 the routed database (stages 5_4_ports and 5_5_ports, `flow/port_eco.tcl`). On extracted wires
@@ -54,7 +55,7 @@ unit-regressions`).
 Release 1.5 reads setup +23.2 ps and hold +9.7 ps at sign-off, 195.1 mW on the workload,
 133,242 cells after synthesis and 2,031 hold buffers. Its worst setup path is inside the inverse
 engine (`out_taps[68]` of its 32-point stage), and the `md_threshold[17]` input follows at
-26.5 ps. The infrastructure bench passes all but its listed `sram` case.
+26.5 ps (`runs/release-1.5.rst`). The infrastructure bench passes all but its listed `sram` case.
 
 The metal trial of release 1.3 (`trial/metal-1/`, `make trial`) was written for that layout, and
 this layout does not need it. It stays in the tree, outside the build and CI, and runs at commit
@@ -75,6 +76,7 @@ Releases are named by their commit:
 | 1.2 | f05f559 | 2026-12-25 | signoff-c4-15, views-6, release-1.2, views-7 | the chip's clock may arrive 25 ps earlier or later at `clk` and `hclk` (at least 28.0 ps of setup and hold in every port group, against 9.5 and 8.7 ps): repair with the tolerance in hand, SLVT hold chains behind the inputs balanced in the ECO, SLVT `md_` pin flops; `make check-port-tolerance`; shift power priced (80.1 / 118.5 mW) |
 | 1.3 | f22a4a0 | 2026-12-25 | signoff-c4-17, views-9, release-1.3, views-10 | spare cells (122 clusters, 1.56% of the cell area, every site within 27.0 um of a spare flop) and a metal-programmable revision in ID[7:0]; `make eco-metal` for metal-only fixes, tried on a trial that passes the frozen check (metal-trial-1); constraints independent of the shell; hand-off files checked against what DRC and LVS read; worst paths in the release records |
 | 1.4 | 00a4275 | 2026-12-26 | lane-fixes-1, signoff-c4-18, views-12, release-1.4, views-13 | five faults of release 1.3 mended and the `bist_mode` register's paths timed, in a new layout run; unit tests of each fault in CI; the clock tolerance is not met at the `md_` inputs (14.9 ps of setup) |
+| 1.5 | e1e3a92 | 2026-12-26 | port-eco-1, signoff-c4-19, views-14, release-1.5, views-15 | the clock tolerance met again at the `md_` inputs (26.5 ps of setup, 26.6 ps of hold): a chain ECO on the routed database of release 1.4's layout balances the port hold chains both ways |
 
 The figures that release 1.2 changed against release 1.1, each from a whole sign-off or its build:
 
