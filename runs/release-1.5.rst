@@ -175,3 +175,19 @@ power, workload at TT                            195.106 mW               195.10
 
 Every other recorded figure, the port skew (24.7 ps), IR drop (0.89 and 1.09%), ``hclk``'s
 tolerance (35.3 and 89.5 ps), the hold buffers (2,031), coverage and mutants, is unchanged.
+
+Rebuilt on a new machine
+------------------------
+
+On 2026-12-27 the layout was rebuilt from the committed files of 1d9f9b2 on a new machine of the
+same kind (run signoff-head-11), with an empty ``build/``. ``make gds THREADS=8`` wrote the final
+DEF and GDS with the SHA-256 above, and ``make signoff THREADS=8`` on that build gave::
+
+  PASS  record       34 of 34 items passed, 0 s
+  SIGNOFF PASS rdo_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  spares: 7 of 7 rules pass PASS
+  port margins: every group keeps 25 ps of setup and hold in func, mbist, shift PASS
+
+CI in a fresh clone of 1d9f9b2 on that machine (``.ci/run`` with ``CI=true`` and an empty home)
+ended with ``ci: 44 minutes, exit 0``. ``make views`` and ``make checks-final-selftest`` were not
+run again there.

@@ -76,3 +76,4 @@ shift-power-4,2026-12-26,d8d49a2,4,measurement,146037,,,,,,,,,,"make shift-power
 views-14,2026-12-26,d8d49a2,4,hand-off views,146037,,,,,,,,53582,,"make views THREADS=8 in the clone of signoff-c4-19: views 0 items failed, check-handoff 3 of 3 files equal, pin order table matches; check-integration-tables failed on the release 1.4 tables (standard cells 146,038 against 146,037), as it should; the integration tables and port margins then written into the chapter from this build and signoff-c4-19 (VIEWS_RUN and SIGNOFF_RUN defaults renamed), and both checks and check-port-tolerance pass; clk mean arrival at SS 331.6 ps, hclk 151.5 ps"
 release-1.5,2026-12-26,e1e3a92,4,release,133242,,23.2,,,9.7,0,0,53582,63.2,"fresh clean clone beside the project's folder: make signoff SIGNOFF PASS (29 checks, lock 3 of 3, record 34 of 34), own checks pass with no pending row for the clock tolerance (every group keeps 25 ps), exit 0; signoff --release SIGNOFF PASS (29 checks, 62 min); checks-final-selftest 13 of 13; final DEF da71d7f1..., GDS dd5ade78..., equal to signoff-c4-19's; CI in a fresh clone of e1e3a92 exit 0 in 43 min"
 views-15,2026-12-26,e1e3a92,4,hand-off views,146037,,,,,,,,53582,,"make views THREADS=6 in the release clone: views 0 items failed, check-handoff 3 of 3, pin order, 3 integration tables and port margins match doc/integration.rst"
+signoff-head-11,2026-12-27,1d9f9b2,4,whole sign-off,133242,,23.2,,,9.7,0,0,53582,63.2,"new machine, empty build: make gds THREADS=8 gave the release 1.5 final DEF da71d7f1... and GDS dd5ade78...; make signoff THREADS=8 SIGNOFF PASS (29 checks, record 34 of 34), own checks pass, port margins 25 ps PASS; CI clean clone of 1d9f9b2 exit 0 in 44 min"
